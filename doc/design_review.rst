@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan of hanksite-dfe, eight converter lanes filtered in hardened
+partitions and read out of a shared SRAM ring by three time-aligned links, was
+reviewed against the requirements before design work began. Each finding below
+gives the failing case, its severity, the fix now in *Plan* and *Interface*,
+and the bench run or flow run that shows the fix works. Rows R1 to R13 and M1
+to M5 come from the review of the first plan. Rows S1 to S5 come from a second
+review of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two 320 MHz links each rounded to their own sample grid, with tags off
+       by a cycle in opposite directions, and ended 1.5 to 1.6 samples apart.
+       Offsets from the nominal period added 2.5 cycles more.
+     - serious
+     - Rounding happens once per link against the links already started, tags
+       average a whole block, and positions use the measured period. The
+       budget is 3.09 cycles against 3.32.
+     - ``test=bandwidth_mix``, every pair of links at different converter
+       phases
+   * - R2
+     - Converter clocks 0.6% apart drifted one sample apart after 169 beats.
+     - serious
+     - Every converter clock comes from the one sampling PLL, and each reader
+       re-checks every slot at every new tag.
+     - ``test=workload``, at least 20 blocks per lane, alignment checked at
+       every block
+   * - R3
+     - A boundary 6 cycles after a bitmap write left taps 0 to 5 new and 6 to
+       11 old for a packet. A second boundary swapped back, and a new lane ran
+       on the reset set.
+     - serious
+     - A pending flag set by a completed build, a swap only with it set and
+       only at a fold start, and a direct load into the active set at lane
+       start.
+     - ``test=coefficients``
+   * - R4
+     - A converter reset in block 3 gave 88 stale samples, then put the lane
+       232 samples off, or stalled the link.
+     - serious
+     - A block closed early carries its word count, the slot is masked while
+       its lane is in reset or re-finding, and the other slots carry on.
+     - ``test=resets``, each ``adcN_rst_n`` alone in mid-traffic
+   * - R5
+     - With ready low for 3,100 cycles at 320 MHz the writer lapped the reader
+       and stale data went out with no flag.
+     - serious
+     - A lap bit on the pointers, and on overrun the reader drops valid, sets
+       a sticky flag and re-finds its place. The longest lossless hold is 768
+       samples (2,550 cycles at 320 MS/s).
+     - ``test=ready_hold``, just under the hold and past the ring
+   * - R6
+     - The divider held by the ``clk_cfg`` reset synchronizer stopped the clock
+       that synchronizer needed to release, and AXI outputs kept stale values
+       through reset.
+     - serious
+     - The divider is never held and is cleared by a core-synchronized copy of
+       ``rst_cfg_n``. Handshake outputs are gated by the synchronized reset.
+     - ``test=resets``, ``rst_cfg_n`` alone with an access in the first cycle
+       after release, and the four-state reset simulation
+   * - R7
+     - A core reset alone left the FIFO write side running, so it filled, set
+       a false overflow and released 8 stale beats.
+     - serious
+     - ``rst_core_n`` is carried into every adc domain and clears the write
+       side too.
+     - ``test=resets``, ``rst_core_n`` alone in mid-traffic
+   * - R8
+     - Two beats reaching the 3-cycle fold 2 cycles apart lost a sample.
+     - serious
+     - The FIFO pops only when the filter chain can take a beat, and stamps are
+       taken when a beat becomes visible.
+     - ``test=lanes``, lane held and released, converter valid gaps
+   * - R9
+     - The writer's pointer ran ahead of its write pipeline, longer for lanes 0
+       and 1, so a reader that caught up read the last lap's word.
+     - serious
+     - The pointer the readers compare against is published by the bank after
+       the write has landed.
+     - ``test=latency``, a reader caught up with lanes 0 and 1
+   * - R10
+     - 320 ps of top tree and 240 ps in a lane put the late accumulators at 710
+       ps against 595.
+     - serious
+     - The base tree is held to 480 ps (260 and 220), the accumulators close
+       with no offset, and their offset is capped at 585 ps less the measured
+       base.
+     - insertion-delay check on the routed trees of both levels
+   * - R11
+     - Leaf buffers can only delay, so the early SRAM offset came out late and
+       the SRAM input hold needed the whole top hold budget.
+     - serious
+     - The SRAM clock pins are driven from an early branch of the top trunk
+       and then trimmed.
+     - routed skew schedule and the top's hold-buffer share
+   * - R12
+     - A complex product took about 860 ps derated against 823 ps.
+     - serious
+     - Real products are registered uncombined and combined in the accumulate
+       stage, sized for 16 taps.
+     - placed timing at SS with ``MASK_TAPS`` at 16 and at the chosen value
+   * - R13
+     - At nominal clocks a lane takes 1.2047 samples per cycle, below 1.21, and
+       the power check forbids faster converter clocks.
+     - serious
+     - The workload runs ``clk_core`` 0.6% slow (0.9468 ns).
+     - ``test=workload`` figures and the power check
+   * - M1
+     - The accumulate stage grows from 9 operands at 12 taps to 13 at 16.
+     - minor
+     - Sized for 13 with R12.
+     - as R12
+   * - M2
+     - The swap lands up to 3.2 us after the boundary in air time.
+     - minor
+     - Stated in *Interface*. It stays inside the 16 us inter-frame gap.
+     - ``test=coefficients``, swap checked against the model's sample index
+   * - M3
+     - With synchronous resets a beat could pass at the first edge after a
+       reset asserted.
+     - minor
+     - Handshake outputs are gated by the synchronized reset, and a transfer
+       before they fall is complete.
+     - ``test=resets`` with ready held high
+   * - M4
+     - A 400 by 286 um die gave 53.7 to 55% at the top.
+     - minor
+     - The first cut is 408 by 292 um and is reworked from measured areas.
+     - utilization check
+   * - M5
+     - ``clk_cfg`` registers at 420 ps against core registers near 480 ps left
+       a skew gap on every crossing.
+     - minor
+     - The registers on both sides are kept within about 60 ps.
+     - hold-buffer share check
+   * - S1
+     - Resets assert asynchronously, so a gated handshake output could change
+       inside the far side's setup window, and the divider clear could cut a
+       runt ``clk_cfg`` pulse.
+     - serious
+     - Every reset synchronizer ends in two plain flops, and the gates and the
+       divider clear take their output.
+     - ``test=resets`` and the four-state reset simulation
+   * - S2
+     - A 20 MHz link and a 320 MHz link could not start at one air time. A 20
+       MS/s block closes every 6.4 us, while the 320 MS/s ring holds 3.2 us.
+     - serious
+     - Positions in an open block are extrapolated from the last closed tag
+       and the measured period, and a start waits until every enabled lane
+       has closed two blocks.
+     - ``test=bandwidth_mix``
+   * - S3
+     - A converter that paused without a reset stalled every lane of its link
+       until the others overran.
+     - serious
+     - A lane with no beat for 64 core cycles is flushed (block closed early,
+       mask clear) and restarts with a fresh tag.
+     - ``test=lanes``
+   * - S4
+     - After a core reset alone the links waited for a stale start time up to
+       minutes away.
+     - serious
+     - After a core reset the stored start time is ignored and enabled links
+       restart from one new common time once their lanes have closed two
+       blocks.
+     - ``test=resets``
+   * - S5
+     - A bitmap change just after a boundary could leave the lanes of one link
+       with different filters.
+     - serious
+     - A boundary with the pending flag set latches a swap request, and the
+       builder leaves the shadow set alone until that swap is done.
+     - ``test=coefficients``

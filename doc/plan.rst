@@ -1,0 +1,401 @@
+Plan
+====
+
+hanksite-dfe is the receive front end of a tri-band Wi-Fi 7 access point. It
+takes eight converter lanes at 1,280 MS/s on the south edge, decimates and
+filters each lane in its own hardened partition, writes the results into a
+ring of 16 SRAM macros at the top level, and delivers three time-aligned links
+of 128-bit beats to the baseband receivers on the north edge. It is built in
+ASAP7 and signed off at 1,062.5 MHz at SS, 0.63 V and 100 C with 5% OCV, with
+hold also checked at FF.
+
+What the ports and registers do is specified in *Interface*, and the filter
+arithmetic (coefficients, widths and rounding) in *Lane data path arithmetic*.
+
+
+Levels and units
+----------------
+
+=========  ========  ======  ==========================  ==============
+Level      Module    Copies  Own cells (estimate)        Signal layers
+=========  ========  ======  ==========================  ==============
+top        dfe_top   1       15,000 and 16 SRAM macros   M1 to M7
+lane       dfe_lane  8       26,000                      M1 to M5
+=========  ========  ======  ==========================  ==============
+
+The lane is hardened once and its abstract is placed eight times, all in R0,
+as ``u_lane0`` to ``u_lane7``. Every copy then sees the same pins and the same
+clock latency. Its RTL stays in the top's file list and is instantiated
+without parameter overrides. M8 and M9 carry power only.
+
+The lane contains, from its south edge to its north edge:
+
+==================  ====================  ========  ==============================================
+Unit                Module                Clock     Job
+==================  ====================  ========  ==============================================
+capture             dfe_capture           adc_clk   registers the converter beat on the falling
+                                                    edge, then on the rising edge
+dual-clock FIFO     dfe_async_fifo        both      8 beats of 96 bits, Gray pointers through
+                                                    3-flop synchronizers, sticky overflow
+HB1, HB2            dfe_halfband_fixed    clk_core  fixed halfbands, 1,280 to 640 to 320 MS/s
+masking FIR         dfe_mask_fir          clk_core  ``MASK_TAPS`` complex taps folded over 3 cycles
+coefficient build   dfe_mask_coef         clk_core  builds the shadow set from the puncture bitmap
+halfband engine     dfe_hb_engine         clk_core  0 to 4 folded decimate-by-2 stages
+lane control        dfe_lane_control      clk_core  start, flush, silence and the north outputs
+==================  ====================  ========  ==============================================
+
+The top contains:
+
+==================  ====================  ==============================================================
+Unit                Module                Job
+==================  ====================  ==============================================================
+lane map            dfe_lane_map          passes each lane its enable, bandwidth, bitmap and boundary,
+                                          and resolves slot claims
+ring writer         dfe_ring_writer       packs two samples per word, keeps the write pointers and
+                                          the block tags
+ring banks          dfe_ring_bank         the 16 macros, a write port per lane, a read port and read
+                                          register per reader, the published write pointers
+link readers        dfe_link_reader (3)   slot positions, reads, beat assembly, prefetch, valid/ready
+start control       dfe_link_start        start condition, start time conversion and link order
+registers           dfe_regs              AXI4-Lite slave on clk_cfg
+time base           dfe_time              tsf_tick, linear time and TSF time
+time conversion     dfe_time_convert      linear to TSF format, one per reader
+==================  ====================  ==============================================================
+
+Every synchronizer, reset synchronizer, clock gate, clock mux, clock divider
+and SRAM is instantiated through its wrapper (``dfe_sync``,
+``dfe_reset_sync``, ``dfe_clock_gate``, ``dfe_clock_mux``, ``dfe_clk_div``
+and ``dfe_sram``). ``MASK_TAPS`` is defined once in ``dfe_pkg``. It is 12 now,
+may be set from 8 to 16, and will be set after the first synthesis to bring the
+lane nearest 26,000 cells.
+
+
+Data flow
+---------
+
+A converter delivers one beat of four samples per 3.125 ns, which is
+1,280/1,062.5 = 1.2047 samples per core cycle. The requirement is 1.21, so the
+workload run keeps the converter clocks at 3.125 ns and runs ``clk_core`` 0.6%
+slow (0.9468 ns), inside the 1% by which the main clock may differ from its
+stated period. The lane then takes 1.2119 samples per core cycle.
+
+==============================  ========================  ==========================
+Stage                           Rate at 320 MHz           Capacity
+==============================  ========================  ==========================
+converter beats                 0.301 beats per cycle     FIFO pops up to 1 per cycle
+HB1 output                      0.602 samples per cycle   2 per beat
+HB2 output, masking FIR input   0.301 samples per cycle   1 per 3 cycles (0.333)
+masking FIR output              one per 3.32 cycles       one per 3 cycles
+ring writes, per lane           0.151 words per cycle     1 per cycle per lane
+ring writes, per macro          one per 13.3 cycles       1 per cycle
+reader reads, per link          0.60 words per cycle      1 per cycle
+link beats                      one per 3.32 cycles       target at most 3.32
+==============================  ========================  ==========================
+
+The fold leaves 3.32/3 − 1 = 10% headroom at nominal clocks and 3.30/3 − 1 =
+10% in the slow workload. The FIFO pops only when HB1 can take the next beat,
+so a beat that arrives while the fold is busy waits in the FIFO rather than
+being lost. Every beat is stamped in the cycle in which it becomes visible,
+before any such wait.
+
+Each lane has a write port of its own into its two macros, so the eight lanes
+never compete with each other. Consecutive words of a lane alternate between
+its two macros. A lane feeds one slot of one link, so a macro is read by at
+most one reader, and the only contention is between a lane's write and one
+reader. The write wins and the read is retried in the next cycle, which costs
+a reader at most one cycle in 13.
+
+The reader needs 0.60 reads per cycle at 320 MHz bandwidth and can issue one,
+so after a hold it catches up at 1/0.60 = 1.66 times the arrival rate. At
+lower bandwidths every rate above falls by the decimation.
+
+
+Clocks
+------
+
+===============  =========================================  ============  ===========================
+Clock            Source                                     Period        Clocks
+===============  =========================================  ============  ===========================
+clk_core         port, chip PLL                             0.941176 ns   everything but capture
+                                                                          and AXI
+clk_cfg          ``u_clk_div``, clk_core divided by 2       1.882353 ns   register block
+clk_cfg_out      clk_cfg forwarded to a port                1.882353 ns   the AXI master outside
+adc_clk0 to 7    ports, forwarded by the converters         3.125 ns      capture and FIFO write side
+scan_clk         port                                       10 ns         every register, shift only
+===============  =========================================  ============  ===========================
+
+The converter clocks are asynchronous to the core and to each other in phase,
+but they come from one sampling PLL and share its frequency. ``clk_cfg`` is
+synchronous to the core and the paths between them are timed as ordinary
+paths. There are two modes. In ``func`` the constraints hold ``test_mode`` and
+``scan_en`` at 0. In ``shift`` both are 1, a clock mux at every clock root
+selects ``scan_clk`` (``u_core_clock_mux`` and ``u_cfg_clock_mux`` at the top,
+``u_core_clock_mux`` and ``u_adc_clock_mux`` in each lane), and only
+``scan_clk`` is defined.
+
+Resets
+~~~~~~
+
+Each domain has its own reset input, asserted asynchronously and released
+through ``dfe_reset_sync`` in its own domain. The synchronizer has three reset
+flops, which are the only flops with an asynchronous reset and are not scanned,
+followed by two plain flops. Every synchronous reset, every handshake gate and
+the divider clear is taken from the plain flops, so they change only just
+after an edge of their own clock. Without them an asynchronous assertion could
+drop a handshake output inside the far side's setup window, or cut a runt
+pulse from the divider.
+
+``rst_core_n`` is synchronized once at the top and the lanes receive the
+retimed copy. Each lane carries it into its adc domain with another
+synchronizer, so both FIFO pointers clear together. ``adc_rst_n`` is
+synchronized in the lane on ``adc_clk`` and on ``clk_core``. ``rst_cfg_n`` is
+synchronized on ``clk_cfg`` for the register block and on ``clk_core``
+(``u_cfg_core_reset_sync``) for the divider. The divider is never held. It is
+cleared in the first core cycle of that reset and otherwise toggles, so
+``clk_cfg`` keeps running and the register block's synchronous resets get
+their edges. What each reset does alone is given in *Interface*.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The limit is 595 ps from the ``clk_core`` port to any core flop, and it binds
+the late accumulators as well. We hold the base tree to 260 ps from the port
+to a lane clock pin and 220 ps inside a lane, 480 ps in all. These are the
+figures we expect at SS from a tree over a 408 um top and a 160 um lane,
+including the detour round the keep-out to lanes 0 and 1, and they are checked
+on the routed trees. An accumulator scheduled late then arrives
+at 480 + offset, so its offset may be at most 595 − 480 = 115 ps where the base
+is at its ceiling. The full 150 ps is allowed only where the measured base is
+445 ps or less. The accumulate stage closes without any offset, so the offset
+is margin and is set on the routed tree to the smaller of 150 ps and
+585 ps less the base, keeping 10 ps to the limit.
+
+``clk_cfg`` is counted from the ``clk_core`` port (420 ps limit). The divider
+sits next to the ``clk_core`` pin. The core registers that exchange data with
+the register block are placed near it and held within about 60 ps of the
+``clk_cfg`` registers, so those paths need few hold buffers. ``clk_cfg_out``
+leaves from the same divider and is balanced by hand against the register
+block, and the AXI budgets are counted from it at its pin. Each ``adc_clk``
+builds a small tree from its lane's south pin (595 ps limit, about 150 ps
+expected).
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Skew is held to 80 ps inside a lane and 100 ps across the hierarchy,
+scheduled endpoints aside. Two groups are scheduled, each measured on the
+routed tree:
+
+==============  ==========================================  ==============  =============================
+Group           Endpoints                                   Offset          Reason
+==============  ==========================================  ==============  =============================
+SRAM clocks     clock pins of the 16 macros                 early, up to    more time for the one-cycle
+                                                            150 ps          read and bank select, and the
+                                                                            50 ps SRAM input hold moved
+                                                                            away from zero
+accumulators    ``acc_re_q`` and ``acc_im_q`` in            late, up to     more time for the product sum
+                ``u_mask_fir`` of every lane                115 ps (see     in front of the loop that
+                                                            above)          cannot be pipelined
+==============  ==========================================  ==============  =============================
+
+Leaf buffers can only delay, so the groups are built differently. The
+accumulators get leaf buffers after the tree and ahead of timing repair,
+because the tree builder ignores latencies set on pins. The SRAM clock pins
+are disconnected before the tree is built, driven from a branch taken off the
+top trunk where the arrival is early enough, and then trimmed with leaf
+buffers. A late accumulator tightens hold on the product registers feeding it,
+and those hold buffers count against the lane's budget.
+
+
+Timing budgets
+--------------
+
+A core stage at SS has this much room for clock-to-output, logic and setup:
+
+=======================================================  =========
+Item                                                     ps
+=======================================================  =========
+period                                                   941
+setup uncertainty, 3%                                    −28
+skew inside a lane                                       −80
+OCV on the uncommon clock path, 5% of about 200 ps       −10
+left for the data path, derated                          823
+the same without the 5% data derate (823/1.05)           784
+flop clock-to-output and setup, LVT at SS (estimate)     −85
+logic                                                    about 700
+=======================================================  =========
+
+At about 28 ps per gate that is 25 gates. Every longer path is pipelined in
+the RTL before the first placement.
+
+==================  =================================================================================
+Path                Plan
+==================  =================================================================================
+ring read           240 ps derated access, up to 60 ps of wire, 5 gates of select and setup, helped
+                    by the early SRAM clock
+mask products       registered uncombined (carry-save if needed), because a complex product with its
+                    adder came to about 860 ps derated against 823
+mask accumulate     carry-save sum of 2 × ceil(``MASK_TAPS``/3) products and the accumulator (9
+                    operands at 12 taps, 13 at 16), the 30-bit add and the clear mux, closed at 16
+                    taps without an offset
+converter input     captured on the falling edge, about 310 ps into the 2,025 ps valid window
+                    (1,250 to 3,275 ps), where the rising edge would sit at its very end
+link ports          0.425 ns output and 0.375 ns input delay from the mean core arrival at the port
+                    registers, leaving about 490 ps to and from the pins
+AXI                 0.94 ns in and out against ``clk_cfg_out`` at its pin
+lane boundary       registered on both sides, half a period each way
+==================  =================================================================================
+
+Flat timing across both levels is checked on the routed netlists and
+parasitics of both levels.
+
+
+Memories and sizes
+------------------
+
+The 16 macros are the platform's ``fakeram_256x64``, 16.72 by 42 um, single
+port, with every signal pin on one 42 um edge in M4. Access is 218 ps, setup
+and hold are 50 ps at every input, and only a typical view exists, so sign-off
+derates them by 10% and every figure resting on them is an estimate. The
+platform's simulation model ORs a write into the old word, so the testbench
+uses a model of its own that writes plainly and returns the old word on a
+write cycle.
+
+Ring
+  Two macros per lane give 512 words of two samples, 1,024 samples. Word w of
+  lane L is in macro 2L + w[0] at row w[8:1]. The ring is 8 blocks of 64
+  words (128 samples). At 320 MS/s it holds 3.2 us and at 20 MS/s 51.2 us. The
+  write pointer is 10 bits, a lap bit over the word, and the readers compare
+  against the copy published by the bank after the write has landed, so the
+  extra write stage of lanes 0 and 1 cannot let a reader pass a write.
+
+Tags
+  The tag file holds 8 blocks for each of the 8 lanes. An entry is 40 bits of
+  time (a 32-bit cycle count and 7 fraction bits, one spare), a valid bit, a
+  lap bit, an early-close flag and a 7-bit word count, 50 bits in all, 3,200
+  bits for the file. The block size is a compromise. A shorter block would
+  average fewer beats, so its tag would be less exact, and it would need more
+  entries. A longer one would lengthen the wait for two closed blocks at
+  20 MS/s beyond the 12.8 us it is now.
+
+FIFO
+  A beat written at an adc edge is visible to the read side after the Gray
+  register and three core flops, at most 4 core cycles (1.2 beats). A pop is
+  visible to the write side after a core register and three adc flops plus up
+  to one adc cycle of phase, about 13.4 ns (4.3 beats). The read side pops a
+  beat within 3 cycles of seeing it, so at most 2 beats are really held, and
+  the write side can see up to 2 + 4.3 = 6.3. Eight entries cover that and are
+  the next power of two for the Gray code.
+
+The derivation of the longest ready hold (768 samples) and of the alignment
+budget between links (at most 3.09 core cycles against 3.32 at 320 MS/s) is in
+*Interface*. The alignment rests on three choices. The rounding to a sample
+happens once per link, against the links already started. Tags average the
+stamps of a whole block, and because 1,062.5/320 is exactly 425/128 a block
+covers every phase of the two clocks. Positions in a block use the period
+measured between tags, never the nominal one.
+
+
+Floorplan
+---------
+
+The first cut below assumes a lane of about 3,400 um² of cells. At RTL freeze
+it is reworked from the measured cell areas by the same rules (58% in a lane,
+53% at the top) and then frozen.
+
+The top's utilization counts the top's cells, the macros and the lane
+outlines over the core less the keep-out. With 8 lanes of 37 by 160 um
+(47,360 um²), 16 macros (11,236 um²) and about 3,700 um² of top cells, the
+core must be (47,360 + 11,236 + 3,700)/0.53 + 1,600 = 119,140 um². At 1.4 to 1
+that is 408 by 292 um. A lane of 37 by 160 um at 58% holds 3,434 um² of cells.
+
+=================  ===============================================================================
+Item               First cut
+=================  ===============================================================================
+die                408 by 292 um, wide side south, no IO ring
+keep-out           40 by 40 um at the south-west corner for the sampling PLL's reference buffer,
+                   no cells and no signal routing, M8 and M9 power may cross
+port strip         6 um along the south edge for the converter input buffers
+lanes              one row from x = 48 um, pitch 45 um (37 um lane and 8 um channel), y = 6 to
+                   166 um, so lane 7 ends at x = 400 um
+SRAM array         centred above the lanes, y = 174 to 274 um. Two rows of 4 facing pairs, each
+                   an MY and an R0 macro with pin edges across a 10 um channel, and a 16 um reader
+                   channel between the rows
+north band         y = 274 to 292 um, link output stage and port buffers
+north-west         register block, time base and divider, next to the ``clk_core`` pin
+=================  ===============================================================================
+
+The read path decides the array. With the macros packed round the reader
+channel no macro output travels more than about 100 um, the first level of the
+bank select sits in each pair channel, and the rest sits in the reader
+channel. Writes and addresses are pipelined freely, so lanes 0 and 1, which the
+keep-out pushes furthest from their macros, only gain a register stage.
+
+Every converter port is on the south edge directly below its lane, with
+``adc_clkN`` at the lane's centre. Link ports run along the north edge above
+the array, link 0 to the west. AXI, ``clk_cfg_out``, the resets and
+``tsf_tick`` are on the north edge west of the links, and ``clk_core`` in the
+middle of it. Scan ports are on the west edge above the keep-out. The lane has
+its converter pins on its south edge and every other pin on its north edge,
+with its clock pin in the middle.
+
+
+Power
+-----
+
+The 3% static IR limit is shared out as 1% inside a lane and 2% at the top,
+because a lane's drop adds to the top grid's drop at its supply pins. The top
+takes the larger share since its mesh carries every lane's current and the
+macros, counted at 2.0 mW each (32 mW in all).
+
+Each lane has M1 and M2 rails, M5 vertical straps and M6 horizontal straps, and
+its M6 straps are its supply pins. The top has the same lower grid in its own
+areas, straps over the macros that reach their M4 supply pins, and an M8 and
+M9 mesh fed from VDD and VSS bumps on a staggered pitch of about 40 um. Each
+bump is modelled as the M9 points under a 16 um pad.
+
+LVT is the base flavour for logic, flops and clock buffers. SLVT is used only
+where a path needs it, at most 35% of cells. Hold buffers come from the HB
+cells and stay within 8% of the standard-cell area in each lane and 10% at the
+top.
+
+
+Scan
+----
+
+Every register except synchronizer stages, the reset synchronizers' reset
+flops and the clock divider is a scan flop with a synchronous reset. Each lane
+has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has 20: chains
+2N and 2N+1 are lane N's, and chains 16 to 19 are the top's own. A lockup latch
+is placed wherever a chain passes from one clock tree to another, which in a
+lane is the crossing between the ``adc_clk`` and ``clk_core`` trees. No chain
+ends on a synchronizer's first stage. The scan ports exist in the RTL of both
+levels with the outputs tied to 0, and the chains are stitched after placement.
+In shift mode every reset synchronizer output is held inactive. A shift
+simulation through every chain is part of sign-off.
+
+
+Verification
+------------
+
+The self-checking testbench is written from *Interface* and compares every
+lane stream with the reference model. Its runs are selected by a plusarg:
+
+========================  ===========================================================================
+Run                       Covers
+========================  ===========================================================================
+``test=workload``         sustained traffic on every lane and link, prints ``FIGURE
+                          lane_samples_per_cycle`` (at least 1.21) and ``FIGURE
+                          link_cycles_per_beat`` (at most 3.32), activity for power
+``test=bandwidth_mix``    links at different bandwidths, start and alignment of every pair
+``test=resets``           each reset alone in mid-traffic, an access in the first cycle after each
+                          release, core reset restart
+``test=coefficients``     bitmap changes against boundaries, pending and swap cases
+``test=ready_hold``       ready held just under the longest lossless hold and past the ring
+``test=lanes``            lane map, slot contention, silence, valid gaps and lane restarts
+``test=latency``          ready to data and the prefetch buffer
+``test=axi``              register map, byte enables, concurrent read and write
+========================  ===========================================================================
+
+A short four-state simulation shows that no control output is unknown after
+reset.
