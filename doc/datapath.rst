@@ -1,0 +1,245 @@
+Lane data path arithmetic
+=========================
+
+Each lane turns the converter's 1,280 MS/s complex stream into one complex 16-bit sample stream at the link's bandwidth. Two fixed halfband decimators bring the rate to 320 MS/s, the masking filter removes the punctured 20 MHz subchannels, and the halfband engine decimates further for channels narrower than 320 MHz. Every operation below is exact integer arithmetic, so the RTL must match the Python reference model (model/dfe_model.py) bit for bit. The coefficients are designed by model/gen_tables.py, which writes them into the generated package ``dfe_tables_pkg``. We never edit that package by hand.
+
+Number formats
+--------------
+
+Every sample is a complex pair of two's complement integers, I and Q, and I and Q always go through identical arithmetic. Only the rounding shift and the saturation narrow a value. Every adder and accumulator before them is wide enough that it never wraps, so the sums are exact whatever width the RTL chooses above the minimum given here.
+
+Two operations are used at every stage output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - definition
+   * - round(a, k)
+     - (a + 2^(k-1)) >> k, with an arithmetic shift (round half up, so -2.5 becomes -2)
+   * - sat(v, N)
+     - v limited to the range -2^(N-1) to 2^(N-1) - 1
+
+Sample order
+------------
+
+A converter beat carries four samples, and sample k of the beat sits in bits [24k+23:24k] with I in the low 12 bits. Sample 0 is the earliest. We number the input stream from the lane start, so beat b carries input samples x[4b] to x[4b+3]. Beat 0 is the first beat that the lane takes from its FIFO after a start (enable rise, either reset end, flush end).
+
+Stages
+------
+
+The halfband filters all use the same decimation rule. Output m of a stage is
+
+   y[m] = sat(round(sum over j of h[j] * x[2m+1-j], k), N)
+
+so output m is complete when input 2m+1 arrives. The odd inputs meet the non-zero side taps (even j) and the even inputs meet only the centre tap h[(L-1)/2], which is 2^12 in every halfband. The masking filter does not decimate. Its output n is
+
+   z[n] = sat(round(sum over t of c[t] * y[n-t], 9), 16)
+
+with the complex product (c_re y_re - c_im y_im) + i (c_re y_im + c_im y_re). The table gives the exact widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - input
+     - coefficients (dfe_tables_pkg)
+     - taps
+     - sum needs
+     - k
+     - output
+     - gain
+   * - HB1, 1,280 to 640 MS/s
+     - 12 bit
+     - ``HB1_COEF``, 14 bit
+     - 11
+     - 26 bit
+     - 11
+     - 14 bit
+     - 4
+   * - HB2, 640 to 320 MS/s
+     - 14 bit
+     - ``HB2_COEF``, 14 bit
+     - 11
+     - 28 bit
+     - 13
+     - 14 bit
+     - 1
+   * - masking filter, 320 MS/s
+     - 14 bit
+     - built from ``MASK_BASIS_RE`` and ``MASK_BASIS_IM``, 12 bit
+     - MASK_TAPS
+     - 30 bit
+     - 9
+     - 16 bit
+     - 3.97
+   * - halfband engine, each stage
+     - 16 bit
+     - ``ENGINE_COEF``, 14 bit
+     - 19
+     - 30 bit
+     - 13
+     - 16 bit
+     - 1
+
+The sum widths are the worst case over every input and every coefficient set. HB1 has a gain of 4 so that a full-scale converter sample fills the 14-bit word. The masking filter's gain of 2032 / 512 does the same for its 16-bit output. In the masking filter each real product of 14 by 12 bits needs 26 bits, and a complex part needs 27. The worst case sum of 16 such parts is still below 2^29, so the 30-bit accumulators (``acc_re_q``, ``acc_im_q``) never wrap for any MASK_TAPS up to 16.
+
+Each HB1 beat gives two outputs, y1[2b] (complete at x[4b+1]) and y1[2b+1] (complete at x[4b+3]). HB2 gives one output per beat, y2[b], complete when y1[2b+1] is. The masking filter gives z[b] from beat b. The engine's first stage gives one output for every two masking filter outputs, and in general a lane at bandwidth code c (decimation D = 2^c, codes 5 to 7 act as 4) gives output m when beat D(m+1) - 1 has been taken. Code 0 bypasses the engine and z is the lane output.
+
+Masking filter coefficients
+---------------------------
+
+The bitmap marks a punctured subchannel with a 1. Subchannel s is centred at -150 + 20s MHz in the 320 MS/s stream, so bit 0 is the lowest 20 MHz of the channel. Tap t of the filter is
+
+   c[t] = sat(sum of BASIS[s][t] over every s whose bitmap bit is 0, 12)
+
+separately for the real and imaginary parts. The basis entries are at most 127 in magnitude, so no sum can reach 2,047 and the saturation never acts. It is kept so that the builder's result is defined for any table. With no subchannel punctured the set is exactly 2,032 at tap ``MASK_CENTRE_TAP`` and zero elsewhere, so the filter is a pure delay. A fully punctured bitmap gives all-zero taps and a zero output.
+
+The lane filters its samples with one set at a time. An output is computed from a single set, never a mix, because the bank swap happens at a fold start. The reference model takes the swap as an output index n_swap: outputs z[n] with n < n_swap use the old set and outputs from n_swap on use the new one, over the same delay line contents. The delay line is not cleared at a swap.
+
+Start state
+-----------
+
+At a lane start every delay line (HB1, HB2, the masking filter and every engine stage) holds zeros, and the active coefficient bank holds the set built from the bitmap present at the start. No output is suppressed, so the first lane output is y[0] of the last stage, computed with zeros standing in for every input before beat 0. At code 0 the first output comes from beat 0, and at code c from beat 2^c - 1. The first output carries ``out_start``.
+
+Latency and alignment
+---------------------
+
+Following the centre tap back through every stage gives the input sample that an output represents. With the 11-tap halfbands, MASK_TAPS = 12 (centre tap 5) and the 19-tap engine, output n at any bandwidth code is centred on input sample 4D(n - 8), which is sample 0 of beat D(n - 8). The filters therefore delay the signal by 8 output samples at every bandwidth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - input rate (MS/s)
+     - centre tap
+     - group delay (input samples)
+     - group delay (ns)
+   * - HB1
+     - 1,280
+     - 5
+     - 5
+     - 3.906
+   * - HB2
+     - 640
+     - 5
+     - 5
+     - 7.813
+   * - masking filter
+     - 320
+     - 5
+     - 5
+     - 15.625
+   * - engine stage i (1 to 4)
+     - 320 / 2^(i-1)
+     - 9
+     - 9
+     - 28.125 x 2^(i-1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - bandwidth (MHz)
+     - D
+     - output n centred on beat
+     - output n complete at beat
+     - filter delay (core cycles)
+   * - 0
+     - 320
+     - 1
+     - n - 8
+     - n
+     - 26.5625
+   * - 1
+     - 160
+     - 2
+     - 2n - 16
+     - 2n + 1
+     - 53.125
+   * - 2
+     - 80
+     - 4
+     - 4n - 32
+     - 4n + 3
+     - 106.25
+   * - 3
+     - 40
+     - 8
+     - 8n - 64
+     - 8n + 7
+     - 212.5
+   * - 4
+     - 20
+     - 16
+     - 16n - 128
+     - 16n + 15
+     - 425
+
+The filter delay is 8D beats of 425/128 core cycles. Every value is exact in 7 fraction bits, and it is the filters' share of ``LANE_DELAY_CYCLES``. The RTL adds its own pipeline cycles from the beat stamp to ``out_valid``. When MASK_TAPS changes, the masking filter's centre tap moves to (MASK_TAPS - 1) / 2 rounded down, and the model gives the new figures.
+
+Coefficient design
+------------------
+
+The halfbands are designed as a least-squares fit refined towards equal ripple by iterative reweighting. Only the odd-offset taps are free, and their sum is held at a quarter of the scale, which gives exactly unity gain at DC and a zero at half the input rate. The quantized side taps are corrected in the largest one to keep that sum exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - filter
+     - pass band edge
+     - stop band from
+     - stop band
+     - pass band ripple
+   * - HB1
+     - 160 MHz (0.125 of 1,280 MS/s)
+     - 480 MHz
+     - 54.1 dB
+     - 0.017 dB
+   * - HB2
+     - 128 MHz (0.2 of 640 MS/s)
+     - 192 MHz
+     - 25.2 dB
+     - 0.47 dB
+   * - engine
+     - 0.2 of its input rate
+     - 0.3 of its input rate
+     - 38.3 dB
+     - 0.11 dB
+
+HB2 is the weak stage. With 11 taps it cannot keep a flat pass band close to the 160 MHz channel edge and still reject what folds back onto the outer subchannels. We chose the pass band edge at 128 MHz and leave the rest to the converter's own anti-alias filter.
+
+The basis filter of subchannel s is the least-squares fit, over the whole band, of an ideal 20 MHz pass band around its centre. That fit is the truncated sinc (1/16) sinc(m/16) modulated to the centre frequency, where m is the tap's distance from the centre tap. It is scaled by 2,032 and rounded. Because the centre sits on a whole tap, the 16 basis filters add up exactly to a delay. With an even MASK_TAPS the last tap has no mirror, so a punctured set is not exactly linear phase, although its pass band delay stays close to the centre tap. With 12 taps the filter resolves only about 27 MHz, so a single punctured subchannel is attenuated by 10.3 dB at its centre and by at least 7.9 dB within 8 MHz of it. A wider hole is deeper. With bits 4 to 7 set, the two inner subchannels are attenuated by at least 23.4 dB within 8 MHz of their centres, and the two outer ones by 7.9 dB.
+
+Link alignment budget
+---------------------
+
+The model also holds a timing model of the ring's block tags and of the readers' alignment rule, which we use to put a figure on how far apart two links can deliver the same air time. Eight converter clocks run at one frequency with random phases. A beat's stamp is the first core edge after its pointer change plus the synchronizer, and a change that lands within 0.1 cycle before an edge is caught by that edge or the next one at random. A tag averages the stamps over its block and is kept to 7 fraction bits. Positions in the open block are extrapolated from the last closed tag with the period measured between the last two tags. The start falls in the third block, once two blocks are closed. Links 0, 1 and 2 carry lanes 0 to 2, 3 to 5 and 6 and 7, and lane 0 is the anchor.
+
+``python3 model/dfe_model.py`` runs 1,000 such starts at codes 0 and 1 and prints the worst cases, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - code 0 (one sample is 3.32)
+     - code 1 (one sample is 6.64)
+   * - tag error, spread between lanes
+     - 0.057
+     - 0.044
+   * - any lane to the anchor's sample
+     - 1.88
+     - 3.40
+   * - any two lanes on different links
+     - 3.38
+     - 6.59
+   * - positions re-found in 20 blocks
+     - 0
+     - 0
+
+Against the anchor every lane is within half a sample plus 0.22 cycles. Most of the 0.22 comes from extrapolating over up to two blocks with a period measured across a single block, which multiplies the tag error. Two links that both align to the anchor can pick samples on opposite sides of it, so their difference can reach a whole sample plus the tag errors. The worst such pair at code 0 is 3.38 cycles, which is more than one sample.
+
+Reference model and vectors
+---------------------------
+
+``python3 model/gen_tables.py && python3 model/gen_cases.py`` regenerates the package and every vector file in tests/cases/ byte for byte. ``python3 model/test_model.py`` checks the model's filters against direct convolution and the package against the generator. The vector files are listed in tests/cases/manifest.txt.

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Testbench vectors for the lanes, written to tests/cases/."""
+
+import math
+import pathlib
+import sys
+
+import dfe_model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+LANES = 8
+CODES = range(5)
+INPUT_BEATS = 6400
+COEF_BEATS = 2048
+BANDWIDTH_BITMAP = 0x0000
+
+# bitmap pairs (A, B) of the coefficient cases, one pair per link
+COEF_PAIRS = [
+    (0x0000, 0x0080),
+    (0x8001, 0x0FF0),
+    (0x0F00, 0x5555),
+]
+
+HEADER = "// written by model/gen_cases.py"
+
+
+class Xorshift:
+    """Small generator of our own, so that the vectors never depend on a library's stream."""
+
+    def __init__(self, seed):
+        self.state = (seed * 0x9E3779B97F4A7C15 + 0x2545F4914F6CDD1D) & ((1 << 64) - 1) or 1
+
+    def next(self):
+        state = self.state
+        state ^= (state << 13) & ((1 << 64) - 1)
+        state ^= state >> 7
+        state ^= (state << 17) & ((1 << 64) - 1)
+        self.state = state
+        return state
+
+    def uniform(self, low, high):
+        return low + (high - low) * (self.next() >> 11) / float(1 << 53)
+
+
+def lane_signal(lane, beats):
+    """Multi-tone converter samples, different per lane, with one stretch driven past full scale."""
+    rng = Xorshift(lane + 1)
+    tones = []
+
+    # in-band tones, then two above 160 MHz that the halfbands must remove
+    for _ in range(5):
+        tones.append((rng.uniform(-150.0, 150.0), rng.uniform(0.05, 0.2), rng.uniform(0.0, 2 * math.pi)))
+    for _ in range(2):
+        frequency = rng.uniform(200.0, 600.0) * (1 if rng.uniform(0, 1) < 0.5 else -1)
+        tones.append((frequency, rng.uniform(0.05, 0.15), rng.uniform(0.0, 2 * math.pi)))
+    overload_start = int(rng.uniform(0.1, 0.2) * beats) * 4
+
+    samples = []
+    for index in range(4 * beats):
+        real = 0.0
+        imag = 0.0
+        for frequency, amplitude, phase in tones:
+            angle = 2 * math.pi * frequency * index / 1280.0 + phase
+            real += amplitude * math.cos(angle)
+            imag += amplitude * math.sin(angle)
+        real += rng.uniform(-0.01, 0.01)
+        imag += rng.uniform(-0.01, 0.01)
+
+        # a clipped square wave drives every stage into saturation for 1024 samples
+        if overload_start <= index < overload_start + 1024:
+            square = 1.5 if (index - overload_start) % 512 < 256 else -1.5
+            real = 4 * real + square
+            imag = 4 * imag - square
+        samples.append(
+            (
+                dfe_model.saturate(round(2048 * real), dfe_model.ADC_BITS),
+                dfe_model.saturate(round(2048 * imag), dfe_model.ADC_BITS),
+            )
+        )
+
+    return [dfe_model.pack_beat(samples[4 * beat : 4 * beat + 4]) for beat in range(beats)]
+
+
+def write_hex(name, comment, words, digits):
+    path = CASES / name
+    lines = [HEADER, f"// {comment}"]
+    lines += [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+    return name, len(words), comment
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    manifest = []
+
+    pairs = []
+    for first, second in COEF_PAIRS:
+        pairs += [first, second]
+    manifest.append(write_hex("coef_bitmaps.hex", "bitmaps A0 B0 A1 B1 A2 B2 of the coefficient cases", pairs, 4))
+
+    for lane in range(LANES):
+        beats = lane_signal(lane, INPUT_BEATS)
+        manifest.append(write_hex(f"lane{lane}_adc.hex", f"lane {lane} converter beats, 96 bit, sample 0 in the low bits", beats, 24))
+
+        filtered = dfe_model.hb2(dfe_model.hb1(dfe_model.unpack_beats(beats)))
+        coef = dfe_model.mask_coefficients(BANDWIDTH_BITMAP)
+        masked = dfe_model.mask_fir(filtered, coef)
+        for code in CODES:
+            outputs = [dfe_model.pack_output(sample) for sample in dfe_model.hb_engine(masked, code)]
+            comment = f"lane {lane} output {{I, Q}}, bandwidth code {code}, bitmap {BANDWIDTH_BITMAP:04x}, from beat 0"
+            manifest.append(write_hex(f"lane{lane}_bw{code}.hex", comment, outputs, 8))
+
+        for pair, bitmaps in enumerate(COEF_PAIRS):
+            for label, bitmap in zip("ab", bitmaps):
+                coef = dfe_model.mask_coefficients(bitmap)
+                outputs = [dfe_model.pack_output(sample) for sample in dfe_model.mask_fir(filtered[:COEF_BEATS], coef)]
+                comment = f"lane {lane} output {{I, Q}}, bandwidth code 0, bitmap {bitmap:04x} (pair {pair} set {label.upper()}), first {COEF_BEATS} beats"
+                manifest.append(write_hex(f"lane{lane}_coef{pair}{label}.hex", comment, outputs, 8))
+
+    lines = [f"{HEADER}, one line per file: name, data lines, content"]
+    for name, count, comment in manifest:
+        lines.append(f"{name:20s} {count:5d}  {comment}")
+    (CASES / "manifest.txt").write_text("\n".join(lines) + "\n")
+    print(f"wrote {len(manifest)} files and manifest.txt in {CASES.relative_to(ROOT)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
