@@ -552,7 +552,7 @@ Reset              Effect alone
 ``rst_cfg_n``      Registers return to their reset values, so every lane and link is
                    disabled and the links stop. The AXI ready and valid outputs are low.
                    ``clk_cfg`` keeps running. The divider is cleared in the first core cycle
-                   of the reset, which can stretch one low phase of ``clk_cfg`` and
+                   of the reset and in the first after it, each of which can stretch one low phase of ``clk_cfg`` and
                    ``clk_cfg_out`` by one core cycle but never shortens one. The core logic
                    and time base run on.
 ``adcN_rst_n``     Lane N's capture and FIFO write side clear. A copy synchronized on

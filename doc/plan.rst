@@ -151,9 +151,11 @@ synchronizer, so both FIFO pointers clear together. ``adc_rst_n`` is
 synchronized in the lane on ``adc_clk`` and on ``clk_core``. ``rst_cfg_n`` is
 synchronized on ``clk_cfg`` for the register block and on ``clk_core``
 (``u_cfg_core_reset_sync``) for the divider. The divider is never held. It is
-cleared in the first core cycle of that reset and otherwise toggles, so
-``clk_cfg`` keeps running and the register block's synchronous resets get
-their edges. What each reset does alone is given in *Interface*.
+cleared in the first core cycle of that reset and in the first core cycle
+after it, and otherwise toggles, so ``clk_cfg`` keeps running and the register
+block's synchronous resets get their edges. The clear at the release also
+gives the divider a known state after power-up, when its state before the
+reset is unknown. What each reset does alone is given in *Interface*.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -1,6 +1,8 @@
-// Divide-by-2 clock for the register block. The divider is never held: in the first core
-// cycle of a register-block reset it is cleared, which fixes its phase, and it toggles
-// on every other edge, so clk_cfg keeps running through that reset.
+// Divide-by-2 clock for the register block. The divider is never held: it is loaded with 0
+// in the first core cycle of a register-block reset and in the first core cycle after it,
+// and toggles otherwise, so clk_cfg keeps running through that reset. A load of 0 can only
+// stretch a low phase by one core cycle, never shorten one. The load at the release also
+// gives the divider a known state after power-up, when its state before the reset is unknown.
 module dfe_clk_div (
   input  logic clk_in,
   input  logic cfg_reset_n,
@@ -15,7 +17,7 @@ module dfe_clk_div (
   end
 
   always_ff @(posedge clk_in) begin
-    if (!cfg_reset_n && !reset_seen_q) begin
+    if (!cfg_reset_n != reset_seen_q) begin
       divide_q <= 1'b0;
     end else begin
       divide_q <= !divide_q;

@@ -1,8 +1,12 @@
 // Shared sizes and codes
 package dfe_pkg;
 
-  // masking filter size (accepted range 8 to 16)
+  // masking filter size (accepted range 8 to 16); the layout flow sets DFE_MASK_TAPS to size other builds
+`ifdef DFE_MASK_TAPS
+  localparam int MASK_TAPS = `DFE_MASK_TAPS;
+`else
   localparam int MASK_TAPS = 12;
+`endif
   localparam int MASK_FOLD = 3;
   localparam int MASK_TAPS_PER_CYCLE = (MASK_TAPS + MASK_FOLD - 1) / MASK_FOLD;
 
@@ -14,6 +18,13 @@ package dfe_pkg;
   localparam int COEF_BITS = 12;
   localparam int ACC_BITS = 30;
   localparam int OUT_BITS = 16;
+
+  // rounding shifts of the lane filters
+  localparam int HB1_SHIFT = 11;
+  localparam int HB2_SHIFT = 13;
+  localparam int MASK_SHIFT = 9;
+  localparam int ENGINE_SHIFT = 13;
+  localparam int ENGINE_STAGES = 4;
 
   // bandwidth codes
   localparam logic [2:0] BW_320 = 3'd0;
@@ -39,5 +50,8 @@ package dfe_pkg;
 
   // nominal converter beat period in core cycles, 1062.5 / 320 = 425 / 128
   localparam int BEAT_PERIOD_X128 = 425;
+
+  // lane delay per bandwidth code, in core cycles with 7 fraction bits
+  localparam int LANE_DELAY_X128 [5] = '{0, 0, 0, 0, 0};
 
 endpackage
