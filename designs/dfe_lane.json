@@ -1,0 +1,109 @@
+{
+  "top": "dfe_lane",
+  "files": [
+    "rtl/dfe_pkg.sv",
+    "rtl/dfe_tables_pkg.sv",
+    "rtl/dfe_sync.sv",
+    "rtl/dfe_reset_sync.sv",
+    "rtl/dfe_clock_gate.sv",
+    "rtl/dfe_clock_mux.sv",
+    "rtl/dfe_capture.sv",
+    "rtl/dfe_async_fifo.sv",
+    "rtl/dfe_halfband_fixed.sv",
+    "rtl/dfe_carry_save_sum.sv",
+    "rtl/dfe_mask_coef.sv",
+    "rtl/dfe_mask_fir.sv",
+    "rtl/dfe_hb_engine.sv",
+    "rtl/dfe_lane_control.sv",
+    "rtl/dfe_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 3.125,
+      "target_ns": 3.125
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dfe_tb",
+    "files": [
+      "rtl/dfe_clk_div.sv",
+      "rtl/dfe_sram.sv",
+      "rtl/dfe_time.sv",
+      "rtl/dfe_time_convert.sv",
+      "rtl/dfe_lane_map.sv",
+      "rtl/dfe_ring_tags.sv",
+      "rtl/dfe_ring_writer.sv",
+      "rtl/dfe_ring_bank.sv",
+      "rtl/dfe_regs.sv",
+      "rtl/dfe_prefetch_buffer.sv",
+      "rtl/dfe_slot_finder.sv",
+      "rtl/dfe_link_start.sv",
+      "rtl/dfe_link_reader.sv",
+      "rtl/dfe_top.sv",
+      "tb/fakeram_256x64.v",
+      "tb/dfe_tb_pkg.sv",
+      "tb/dfe_axi_master.sv",
+      "tb/dfe_adc_driver.sv",
+      "tb/dfe_link_monitor.sv",
+      "tb/dfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bandwidth_mix",
+      "+test=resets",
+      "+test=coefficients",
+      "+test=ready_hold",
+      "+test=lanes",
+      "+test=latency",
+      "+test=axi"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dfe_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dfe_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

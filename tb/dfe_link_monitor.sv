@@ -1,0 +1,297 @@
+// Link port: ready control, beat checks against the model's lane streams
+module dfe_link_monitor (
+  input  logic         clk,
+  input  int           link,
+  input  logic [127:0] data,
+  input  logic         valid,
+  input  logic [3:0]   lane_mask,
+  input  logic [39:0]  time_stamp,
+  output logic         ready
+);
+
+  import dfe_tb_pkg::*;
+
+  localparam realtime DRIVE_DELAY_NS = 0.1;
+  // A slot that re-enters after its lane restarted may show the filters' start-up
+  // samples first, which no continuous stream contains.
+  localparam int SETTLE_SAMPLES = 48;
+
+  // per slot state
+  bit locked [SLOTS];
+  int next_index [SLOTS];
+  bit settling [SLOTS];
+  int settle_count [SLOTS];
+  bit last_mask [SLOTS];
+  realtime slot_air_time [SLOTS];
+
+  int seen_lane_restarts [LANES];
+  int seen_record_restarts = 0;
+  longint aligned_beat = -1;
+  longint ready_rise_cycle = -1;
+  bit first_alignment = 1'b1;
+
+  initial begin
+    ready = 1'b0;
+    foreach (seen_lane_restarts[l]) begin
+      seen_lane_restarts[l] = 0;
+    end
+    foreach (locked[s]) begin
+      locked[s] = 1'b0;
+      next_index[s] = 0;
+      settling[s] = 1'b0;
+      settle_count[s] = 0;
+      last_mask[s] = 1'b0;
+    end
+  end
+
+  function automatic realtime output_period();
+    return ADC_PERIOD_NS * (1 << link_bandwidth[link]);
+  endfunction
+
+  // Converter time of an output sample of a lane. Output n is centred on sample 0 of
+  // beat D(n - 8) at every bandwidth code.
+  function automatic realtime sample_air_time(int lane, int index);
+    int delay;
+    int beat;
+    delay = 1 << link_bandwidth[link];
+    beat = delay * (index - FILTER_DELAY_SAMPLES);
+    if (beat < 0) begin
+      return beat_time[lane][0] + beat * ADC_PERIOD_NS;
+    end
+    if (beat >= adc_beat_count[lane] || beat_time[lane][beat] == 0.0) begin
+      return -1.0;
+    end
+    return beat_time[lane][beat];
+  endfunction
+
+  // 40-bit TSF time in bench nanoseconds, with tsf_tick exactly 1 us apart
+  function automatic realtime stated_ns(logic [39:0] value);
+    return real'(value[39:11]) * 1000.0 + real'(value[10:0]) * core_period_ns;
+  endfunction
+
+  function automatic bit is_expected(int slot, int index, logic [31:0] sample, bit second);
+    int lane;
+    int bandwidth;
+    lane = link_slot_lane[link][slot];
+    bandwidth = link_bandwidth[link];
+    if (index < 0) begin
+      return 1'b0;
+    end
+    if (second) begin
+      return index < second_count[lane] && second_set[lane][index] === sample;
+    end
+    return index < expected_count[lane][bandwidth] && expected[lane][bandwidth][index] === sample;
+  endfunction
+
+  // index of a sample in the stream, -1 when absent or not unique
+  function automatic int find_sample(int slot, logic [31:0] sample, bit second);
+    int lane;
+    int limit;
+    int found;
+    int hits;
+    lane = link_slot_lane[link][slot];
+    limit = second ? second_count[lane] : expected_count[lane][link_bandwidth[link]];
+    found = -1;
+    hits = 0;
+    for (int i = 0; i < limit; i++) begin
+      if (is_expected(slot, i, sample, second)) begin
+        hits++;
+        found = i;
+      end
+    end
+    return hits == 1 ? found : -1;
+  endfunction
+
+  function automatic void note_switch(int slot, int index);
+    link_switched[link][slot] = 1'b1;
+    link_switch_index[link][slot] = index;
+    link_switch_time[link][slot] = sample_air_time(link_slot_lane[link][slot], index);
+  endfunction
+
+  // one slot of an accepted beat
+  function automatic void check_slot(int slot, logic mask, logic [31:0] sample);
+    int lane;
+    int index;
+    bit second;
+    lane = link_slot_lane[link][slot];
+
+    if (mask !== 1'b1) begin
+      check(mask === 1'b0, $sformatf("link %0d slot %0d: lane mask unknown", link, slot));
+      check(sample === 32'h0, $sformatf("link %0d slot %0d: data 0x%08h with its mask bit clear", link, slot, sample));
+      locked[slot] = 1'b0;
+      last_mask[slot] = 1'b0;
+      return;
+    end
+    last_mask[slot] = 1'b1;
+    if (lane < 0) begin
+      fail($sformatf("link %0d slot %0d: mask set on a slot that no lane feeds", link, slot));
+      return;
+    end
+    check(!link_mask_forbidden[link][slot],
+          $sformatf("link %0d slot %0d: mask set while lane %0d is held", link, slot, lane));
+
+    // locked: the next sample of the stream, or the one switch to the second set
+    if (locked[slot]) begin
+      index = next_index[slot];
+      second = link_switched[link][slot];
+      if (link_use_second_set[link][slot] && !second && !is_expected(slot, index, sample, 1'b0)
+          && is_expected(slot, index, sample, 1'b1)) begin
+        note_switch(slot, index);
+        second = 1'b1;
+      end
+      if (is_expected(slot, index, sample, second)) begin
+        next_index[slot] = index + 1;
+        slot_air_time[slot] = sample_air_time(lane, index);
+        return;
+      end
+      if (!link_allow_jump[link][slot]) begin
+        fail($sformatf("link %0d slot %0d lane %0d: sample %0d is 0x%08h, expected 0x%08h", link, slot, lane, index,
+                       sample, second ? second_set[lane][index] : expected[lane][link_bandwidth[link]][index]));
+      end
+      link_allow_jump[link][slot] = 1'b0;
+      locked[slot] = 1'b0;
+    end
+
+    // unlocked: find the sample in the stream
+    second = link_switched[link][slot];
+    index = find_sample(slot, sample, second);
+    if (index < 0 && link_use_second_set[link][slot] && !second) begin
+      index = find_sample(slot, sample, 1'b1);
+      if (index >= 0) begin
+        note_switch(slot, index);
+      end
+    end
+    if (index >= 0) begin
+      locked[slot] = 1'b1;
+      if (link_lock_count[link][slot] == 0) begin
+        link_first_index[link][slot] = index;
+      end
+      link_lock_count[link][slot]++;
+      next_index[slot] = index + 1;
+      settling[slot] = 1'b0;
+      slot_air_time[slot] = sample_air_time(lane, index);
+      check(slot_air_time[slot] > 0.0,
+            $sformatf("link %0d slot %0d lane %0d: sample %0d delivered before its beat was sent", link, slot, lane, index));
+      if (slot_air_time[slot] < link_earliest_air_time[link]) begin
+        fail($sformatf("link %0d slot %0d lane %0d: stale sample %0d from %0.3f ns", link, slot, lane, index,
+                       slot_air_time[slot]));
+      end
+      return;
+    end
+    if (settling[slot] && settle_count[slot] < SETTLE_SAMPLES) begin
+      settle_count[slot]++;
+      return;
+    end
+    fail($sformatf("link %0d slot %0d lane %0d: sample 0x%08h is not in the lane's stream", link, slot, lane, sample));
+  endfunction
+
+  // after a lane restart its slot is found again, possibly after start-up samples
+  function automatic void lane_restarted(int lane);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (link_slot_lane[link][s] == lane) begin
+        locked[s] = 1'b0;
+        settling[s] = 1'b1;
+        settle_count[s] = 0;
+      end
+    end
+  endfunction
+
+  // slots of one link carry samples of one air time
+  function automatic void check_slot_alignment();
+    realtime low;
+    realtime high;
+    int count;
+    low = 0.0;
+    high = 0.0;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (link_slot_lane[link][s] >= 0 && last_mask[s] && locked[s] && !lane_gapped[link_slot_lane[link][s]]) begin
+        if (count == 0 || slot_air_time[s] < low) begin
+          low = slot_air_time[s];
+        end
+        if (count == 0 || slot_air_time[s] > high) begin
+          high = slot_air_time[s];
+        end
+        count++;
+      end
+    end
+    if (count > 0) begin
+      check(high - low <= output_period(),
+            $sformatf("link %0d: slots %0.3f ns apart in air time", link, high - low));
+      link_air_time[link] = (high + low) / 2.0;
+      if (first_alignment) begin
+        link_first_air_time[link] = link_air_time[link];
+        first_alignment = 1'b0;
+      end
+    end
+    link_aligned[link] = count > 0;
+  endfunction
+
+  // ready
+  always @(posedge clk) begin
+    bit next_ready;
+    case (link_ready_mode[link])
+      READY_HIGH: next_ready = 1'b1;
+      READY_LOW: next_ready = 1'b0;
+      default: next_ready = ($urandom(link * 104729 + int'(core_cycle)) % 4) != 0;
+    endcase
+    #(DRIVE_DELAY_NS);
+    if (next_ready && !ready) begin
+      ready_rise_cycle = core_cycle;
+    end
+    ready = next_ready;
+  end
+
+  // accepted beats
+  always @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (seen_lane_restarts[l] != lane_restarts[l]) begin
+        seen_lane_restarts[l] = lane_restarts[l];
+        lane_restarted(l);
+      end
+    end
+    if (seen_record_restarts != link_record_restarts[link]) begin
+      seen_record_restarts = link_record_restarts[link];
+      restart_records();
+    end
+
+    link_block_event[link] = 1'b0;
+    if (link_checking[link]) begin
+      check(valid !== 1'bx, $sformatf("link %0d: valid unknown", link));
+    end
+    if (link_checking[link] && valid === 1'b1 && ready === 1'b1) begin
+      link_beats[link]++;
+      link_last_beat_cycle[link] = core_cycle;
+      if (link_window_open[link]) begin
+        link_window_beats[link]++;
+        if (link_window_first_cycle[link] < 0) begin
+          link_window_first_cycle[link] = core_cycle;
+        end
+      end
+      if (ready_rise_cycle >= 0) begin
+        if (int'(core_cycle - ready_rise_cycle) > link_latency_max[link]) begin
+          link_latency_max[link] = int'(core_cycle - ready_rise_cycle);
+        end
+        ready_rise_cycle = -1;
+      end
+
+      for (int s = 0; s < SLOTS; s++) begin
+        check_slot(s, lane_mask[s], data[32*s+:32]);
+      end
+      check_slot_alignment();
+      link_stated_time[link] = stated_ns(time_stamp);
+      if (link_aligned[link] && (aligned_beat < 0 || link_beats[link] - aligned_beat >= 128)) begin
+        aligned_beat = link_beats[link];
+        link_block_event[link] = 1'b1;
+      end
+    end
+  end
+
+  // start a new measurement and alignment record
+  function automatic void restart_records();
+    aligned_beat = -1;
+    first_alignment = 1'b1;
+    ready_rise_cycle = -1;
+  endfunction
+
+endmodule

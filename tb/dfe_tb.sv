@@ -1,0 +1,1130 @@
+// Top-level testbench of dfe_top
+module dfe_tb;
+
+  import dfe_tb_pkg::*;
+
+  // clocks, resets and the microsecond tick
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic tsf_tick = 1'b0;
+  logic clk_cfg_out;
+
+  // converter ports
+  logic adc_clk [LANES];
+  logic adc_rst_n [LANES];
+  logic adc_valid [LANES];
+  logic [95:0] adc_data [LANES];
+
+  // link ports
+  logic [127:0] link_data [LINKS];
+  logic link_valid [LINKS];
+  logic link_ready [LINKS];
+  logic [3:0] link_lane_mask [LINKS];
+  logic [39:0] link_time [LINKS];
+  logic link_boundary [LINKS];
+
+  // AXI4-Lite
+  logic [11:0] axi_awaddr;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [11:0] axi_araddr;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  // scan held off
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  dfe_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .adc_clk0(adc_clk[0]),
+    .adc0_rst_n(adc_rst_n[0]),
+    .adc0_valid(adc_valid[0]),
+    .adc0_data(adc_data[0]),
+    .adc_clk1(adc_clk[1]),
+    .adc1_rst_n(adc_rst_n[1]),
+    .adc1_valid(adc_valid[1]),
+    .adc1_data(adc_data[1]),
+    .adc_clk2(adc_clk[2]),
+    .adc2_rst_n(adc_rst_n[2]),
+    .adc2_valid(adc_valid[2]),
+    .adc2_data(adc_data[2]),
+    .adc_clk3(adc_clk[3]),
+    .adc3_rst_n(adc_rst_n[3]),
+    .adc3_valid(adc_valid[3]),
+    .adc3_data(adc_data[3]),
+    .adc_clk4(adc_clk[4]),
+    .adc4_rst_n(adc_rst_n[4]),
+    .adc4_valid(adc_valid[4]),
+    .adc4_data(adc_data[4]),
+    .adc_clk5(adc_clk[5]),
+    .adc5_rst_n(adc_rst_n[5]),
+    .adc5_valid(adc_valid[5]),
+    .adc5_data(adc_data[5]),
+    .adc_clk6(adc_clk[6]),
+    .adc6_rst_n(adc_rst_n[6]),
+    .adc6_valid(adc_valid[6]),
+    .adc6_data(adc_data[6]),
+    .adc_clk7(adc_clk[7]),
+    .adc7_rst_n(adc_rst_n[7]),
+    .adc7_valid(adc_valid[7]),
+    .adc7_data(adc_data[7]),
+    .link0_data(link_data[0]),
+    .link0_valid(link_valid[0]),
+    .link0_ready(link_ready[0]),
+    .link0_lane_mask(link_lane_mask[0]),
+    .link0_time(link_time[0]),
+    .link0_boundary(link_boundary[0]),
+    .link1_data(link_data[1]),
+    .link1_valid(link_valid[1]),
+    .link1_ready(link_ready[1]),
+    .link1_lane_mask(link_lane_mask[1]),
+    .link1_time(link_time[1]),
+    .link1_boundary(link_boundary[1]),
+    .link2_data(link_data[2]),
+    .link2_valid(link_valid[2]),
+    .link2_ready(link_ready[2]),
+    .link2_lane_mask(link_lane_mask[2]),
+    .link2_time(link_time[2]),
+    .link2_boundary(link_boundary[2]),
+    .clk_cfg_out(clk_cfg_out),
+    .rst_cfg_n(rst_cfg_n),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .tsf_tick(tsf_tick),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench components
+  dfe_axi_master axi (
+    .clk(clk_cfg_out),
+    .awaddr(axi_awaddr),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .bresp(axi_bresp),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .araddr(axi_araddr),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready)
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_converter
+    dfe_adc_driver u_driver (
+      .lane(l),
+      .adc_clk(adc_clk[l]),
+      .adc_rst_n(adc_rst_n[l]),
+      .adc_valid(adc_valid[l]),
+      .adc_data(adc_data[l])
+    );
+  end
+
+  for (genvar n = 0; n < LINKS; n++) begin : gen_link
+    dfe_link_monitor u_monitor (
+      .clk(clk_core),
+      .link(n),
+      .data(link_data[n]),
+      .valid(link_valid[n]),
+      .lane_mask(link_lane_mask[n]),
+      .time_stamp(link_time[n]),
+      .ready(link_ready[n])
+    );
+  end
+
+  // run selection and timing
+  string test_name;
+  realtime stated_period_ns;
+  realtime watchdog_ns;
+  logic [32:0] sample_buffer [MAX_SAMPLES];
+  logic [96:0] beat_buffer [MAX_BEATS];
+  bit links_started_together = 1'b0;
+  bit pair_checked [LINKS][LINKS];
+  realtime pair_worst_ns = 0.0;
+  realtime cfg_reset_fall = -1.0;
+  realtime core_reset_fall = -1.0;
+  int cfg_edges_in_reset = 0;
+  int cfg_edges_after_release = 99;
+  int core_edges_in_reset = 0;
+  int core_edges_after_release = 99;
+  int latency_worst = -1;
+
+  // Edges are placed at exact multiples of the half period, so that rounding to the
+  // time precision never accumulates into the measured rates.
+  initial begin
+    realtime origin;
+    longint edge_count;
+    wait (core_period_ns > 0.0);
+    origin = $realtime;
+    edge_count = 0;
+    forever begin
+      edge_count++;
+      #(origin + edge_count * core_period_ns / 2.0 - $realtime);
+      clk_core = !clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  // Ticks 1 us apart, 4 ns wide, so each microsecond of linkN_time is 1,000 ns of bench time
+  initial begin
+    wait (core_period_ns > 0.0);
+    #(310.0);
+    forever begin
+      tsf_tick = 1'b1;
+      #(4.0);
+      tsf_tick = 1'b0;
+      #(996.0);
+    end
+  end
+
+  // Handshake outputs stay low from the third edge after a reset falls to the fifth after it rises
+  always @(posedge clk_cfg_out) begin
+    if (!rst_cfg_n) begin
+      cfg_edges_in_reset++;
+      cfg_edges_after_release = 0;
+    end else begin
+      cfg_edges_in_reset = 0;
+      if (cfg_edges_after_release < 99) begin
+        cfg_edges_after_release++;
+      end
+    end
+    if ((!rst_cfg_n && cfg_edges_in_reset >= 3) || (rst_cfg_n && cfg_edges_after_release <= 5)) begin
+      check(axi_awready === 1'b0 && axi_wready === 1'b0 && axi_arready === 1'b0 && axi_bvalid === 1'b0
+            && axi_rvalid === 1'b0, "AXI handshake output high while the register block is in reset");
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_edges_in_reset++;
+      core_edges_after_release = 0;
+    end else begin
+      core_edges_in_reset = 0;
+      if (core_edges_after_release < 99) begin
+        core_edges_after_release++;
+      end
+    end
+    if ((!rst_core_n && core_edges_in_reset >= 3) || (rst_core_n && core_edges_after_release <= 5)) begin
+      for (int n = 0; n < LINKS; n++) begin
+        check(link_valid[n] === 1'b0, $sformatf("link %0d valid while the core is in reset", n));
+      end
+    end
+  end
+
+  // Air-time difference of every pair of links, at the start and at every block
+  always @(negedge clk_core) begin
+    for (int x = 0; x < LINKS; x++) begin
+      if (link_block_event[x] && link_aligned[x]) begin
+        for (int y = 0; y < LINKS; y++) begin
+          if (y != x && link_checking[y] && link_aligned[y]) begin
+            check_pair(x, y);
+          end
+        end
+      end
+    end
+  end
+
+  function automatic realtime sample_period(int link);
+    return ADC_PERIOD_NS * (1 << link_bandwidth[link]);
+  endfunction
+
+  function automatic void check_pair(int x, int y);
+    realtime window;
+    realtime difference;
+    window = sample_period(x) > sample_period(y) ? sample_period(x) : sample_period(y);
+
+    // first samples of links started together
+    if (links_started_together && !pair_checked[x][y]) begin
+      pair_checked[x][y] = 1'b1;
+      pair_checked[y][x] = 1'b1;
+      difference = link_first_air_time[x] - link_first_air_time[y];
+      check(difference <= window && -difference <= window,
+            $sformatf("links %0d and %0d start %0.3f ns apart in air time", x, y, difference));
+    end
+
+    // air time against the stated time of each link
+    difference = (link_air_time[x] - link_stated_time[x]) - (link_air_time[y] - link_stated_time[y]);
+    if (difference > pair_worst_ns) begin
+      pair_worst_ns = difference;
+    end
+    if (-difference > pair_worst_ns) begin
+      pair_worst_ns = -difference;
+    end
+    check(difference <= window && -difference <= window,
+          $sformatf("links %0d and %0d differ by %0.3f ns in air time at equal linkN_time", x, y, difference));
+  endfunction
+
+  // vectors
+  task automatic load_beats(int lane);
+    string path;
+    path = $sformatf("tests/cases/lane%0d_adc.hex", lane);
+    foreach (beat_buffer[i]) begin
+      beat_buffer[i] = {1'b1, 96'h0};
+    end
+    $readmemh(path, beat_buffer);
+    adc_beat_count[lane] = 0;
+    while (adc_beat_count[lane] < MAX_BEATS && !beat_buffer[adc_beat_count[lane]][96]) begin
+      adc_beats[lane][adc_beat_count[lane]] = beat_buffer[adc_beat_count[lane]][95:0];
+      adc_beat_count[lane]++;
+    end
+    check(adc_beat_count[lane] > 0, $sformatf("no converter beats in %s", path));
+  endtask
+
+  task automatic load_samples(string path, output int count);
+    foreach (sample_buffer[i]) begin
+      sample_buffer[i] = {1'b1, 32'h0};
+    end
+    $readmemh(path, sample_buffer);
+    count = 0;
+    while (count < MAX_SAMPLES && !sample_buffer[count][32]) begin
+      count++;
+    end
+    check(count > 0, $sformatf("no samples in %s", path));
+  endtask
+
+  task automatic load_expected(int lane, int bandwidth);
+    int count;
+    load_samples($sformatf("tests/cases/lane%0d_bw%0d.hex", lane, bandwidth), count);
+    for (int i = 0; i < count; i++) begin
+      expected[lane][bandwidth][i] = sample_buffer[i][31:0];
+    end
+    expected_count[lane][bandwidth] = count;
+  endtask
+
+  // A coefficient pair: set A replaces the code 0 stream, set B is the second set
+  task automatic load_coefficient_pair(int lane, int pair);
+    int count;
+    load_samples($sformatf("tests/cases/lane%0d_coef%0da.hex", lane, pair), count);
+    for (int i = 0; i < count; i++) begin
+      expected[lane][0][i] = sample_buffer[i][31:0];
+    end
+    expected_count[lane][0] = count;
+    load_samples($sformatf("tests/cases/lane%0d_coef%0db.hex", lane, pair), count);
+    for (int i = 0; i < count; i++) begin
+      second_set[lane][i] = sample_buffer[i][31:0];
+    end
+    second_count[lane] = count;
+  endtask
+
+  // bitmaps A0 B0 A1 B1 A2 B2
+  logic [15:0] coefficient_bitmaps [6];
+
+  // small steps
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic set_lane(int lane, bit enable, int link, int slot);
+    axi.write(REG_LANE_CFG + 12'(4 * lane), {22'h0, 2'(slot), 2'h0, 2'(link), 3'h0, enable});
+  endtask
+
+  task automatic set_link(int link, bit enable, int bandwidth, logic [15:0] bitmap);
+    axi.write(REG_LINK_CFG + 12'(4 * link), {bitmap, 9'h0, 3'(bandwidth), 3'h0, enable});
+  endtask
+
+  task automatic read_time(output logic [39:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    axi.read(REG_TIME_LO, low);
+    axi.read(REG_TIME_HI, high);
+    value = {high[7:0], low};
+  endtask
+
+  // start every enabled link at the current time plus a lead in microseconds
+  task automatic start_links(int lead_us);
+    logic [39:0] now;
+    logic [39:0] start;
+    read_time(now);
+    start = now + (40'(lead_us) << 11);
+    axi.write(REG_START_TIME_LO, start[31:0]);
+    axi.write(REG_START_TIME_HI, {24'h0, start[39:32]});
+    axi.write(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic stop_links();
+    axi.write(REG_CONTROL, 32'h2);
+  endtask
+
+  // power-up with every converter clock at its own phase
+  task automatic power_up(realtime period);
+    core_period_ns = period;
+    for (int l = 0; l < LANES; l++) begin
+      adc_phase_ns[l] = 0.13 + 0.37 * l;
+      adc_clock_on[l] = 1'b1;
+      adc_reset[l] = 1'b1;
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      link_boundary[n] = 1'b0;
+      link_ready_mode[n] = READY_HIGH;
+      link_earliest_air_time[n] = 0.0;
+      for (int s = 0; s < SLOTS; s++) begin
+        link_slot_lane[n][s] = -1;
+      end
+    end
+    #(40.0);
+    for (int l = 0; l < LANES; l++) begin
+      adc_reset[l] = 1'b0;
+    end
+    #(10.0);
+    rst_cfg_n = 1'b1;
+    @(posedge clk_core);
+    #(0.1);
+    rst_core_n = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // map a lane to a slot in the design and in the monitor
+  task automatic map_lane(int lane, int link, int slot);
+    set_lane(lane, 1'b1, link, slot);
+    link_slot_lane[link][slot] = lane;
+  endtask
+
+  task automatic enable_link(int link, int bandwidth, logic [15:0] bitmap);
+    set_link(link, 1'b1, bandwidth, bitmap);
+    link_bandwidth[link] = bandwidth;
+    link_checking[link] = 1'b1;
+  endtask
+
+  // converters send from beat 0 so that the lane's stream starts with the model's
+  task automatic start_converters(logic [LANES-1:0] lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        for (int b = 0; b < MAX_BEATS; b++) begin
+          beat_time[l][b] = 0.0;
+        end
+        adc_next_beat[l] = 0;
+        adc_sending[l] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic stop_converters(logic [LANES-1:0] lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        adc_sending[l] = 1'b0;
+      end
+    end
+  endtask
+
+  // forget the monitors' records before a new start
+  task automatic restart_monitors();
+    for (int n = 0; n < LINKS; n++) begin
+      link_record_restarts[n]++;
+      link_beats[n] = 0;
+      for (int x = 0; x < LINKS; x++) begin
+        pair_checked[n][x] = 1'b0;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_restarts[l]++;
+    end
+  endtask
+
+  function automatic bit slot_found(int link, int slot);
+    return link_lock_count[link][slot] > 0;
+  endfunction
+
+  // wait until every mapped slot of the given links has been found
+  task automatic wait_found(logic [LINKS-1:0] links, int timeout_cycles, string what);
+    bit done;
+    int cycles;
+    cycles = 0;
+    do begin
+      wait_cycles(16);
+      cycles += 16;
+      done = 1'b1;
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (links[n] && link_slot_lane[n][s] >= 0 && !slot_found(n, s)) begin
+            done = 1'b0;
+          end
+        end
+      end
+    end while (!done && cycles < timeout_cycles);
+    check(done, $sformatf("%s: slots not found within %0d cycles", what, timeout_cycles));
+    $display("%s: slots found after %0d cycles", what, cycles);
+  endtask
+
+  task automatic clear_lock_counts();
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        link_lock_count[n][s] = 0;
+      end
+    end
+  endtask
+
+  task automatic expect_status(logic [31:0] value, string what);
+    logic [31:0] status;
+    axi.read(REG_STATUS, status);
+    check(status == value, $sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, status, value));
+  endtask
+
+  task automatic pulse_boundary(int link);
+    @(posedge clk_core);
+    #(0.1);
+    link_boundary[link] = 1'b1;
+    @(posedge clk_core);
+    #(0.1);
+    link_boundary[link] = 1'b0;
+  endtask
+
+  // all resets low, every converter quiet, monitors cleared
+  task automatic reset_everything();
+    stop_converters('1);
+    for (int n = 0; n < LINKS; n++) begin
+      link_checking[n] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        link_slot_lane[n][s] = -1;
+        link_use_second_set[n][s] = 1'b0;
+        link_switched[n][s] = 1'b0;
+        link_mask_forbidden[n][s] = 1'b0;
+      end
+    end
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(50.0);
+    restart_monitors();
+    clear_lock_counts();
+  endtask
+
+  // sustained traffic on every lane at 320 MHz, with clk_core 0.6% slow
+  task automatic run_workload();
+    longint start_cycle;
+    longint start_samples [LANES];
+    realtime lane_rate;
+    realtime lowest_rate;
+    realtime beat_cycles;
+    realtime slowest_link;
+
+    power_up(stated_period_ns * 1.006);
+    for (int l = 0; l < 4; l++) begin
+      map_lane(l, 0, l);
+    end
+    for (int l = 4; l < 7; l++) begin
+      map_lane(l, 1, l - 4);
+    end
+    map_lane(7, 2, 0);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, 16'h0000);
+    end
+    wait_cycles(100);
+    start_converters('1);
+    links_started_together = 1'b1;
+    start_links(2);
+    wait_found('1, 12000, "workload start");
+
+    // measurement window of 20 blocks per lane
+    start_cycle = core_cycle;
+    for (int l = 0; l < LANES; l++) begin
+      start_samples[l] = adc_samples_sent[l];
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      link_window_beats[n] = 0;
+      link_window_first_cycle[n] = -1;
+      link_window_open[n] = 1'b1;
+    end
+    while (adc_next_beat[0] < 6300 && (link_window_beats[0] < 2600 || link_window_beats[1] < 2600
+                                       || link_window_beats[2] < 2600)) begin
+      @(posedge clk_core);
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      link_window_open[n] = 1'b0;
+    end
+
+    lowest_rate = 1.0e9;
+    for (int l = 0; l < LANES; l++) begin
+      lane_rate = real'(adc_samples_sent[l] - start_samples[l]) / real'(core_cycle - start_cycle);
+      if (lane_rate < lowest_rate) begin
+        lowest_rate = lane_rate;
+      end
+    end
+    slowest_link = 0.0;
+    for (int n = 0; n < LINKS; n++) begin
+      check(link_window_beats[n] >= 20 * 128,
+            $sformatf("link %0d delivered %0d beats in the window", n, link_window_beats[n]));
+      beat_cycles = real'(link_last_beat_cycle[n] - link_window_first_cycle[n]) / real'(link_window_beats[n] - 1);
+      if (beat_cycles > slowest_link) begin
+        slowest_link = beat_cycles;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] == 1,
+                $sformatf("link %0d slot %0d was found %0d times", n, s, link_lock_count[n][s]));
+        end
+      end
+    end
+
+    // no sample lost: no FIFO overflow and no overrun
+    expect_status(32'h0, "workload");
+    $display("FIGURE lane_samples_per_cycle %0.4f", lowest_rate);
+    $display("FIGURE link_cycles_per_beat %0.4f", slowest_link);
+    $display("alignment: worst pair difference %0.3f ns", pair_worst_ns);
+    check(lowest_rate >= 1.21, "lane throughput below 1.21 samples per core cycle");
+    check(slowest_link <= 3.32, "link slower than 3.32 core cycles per beat");
+  endtask
+
+  // three links at different bandwidths, twice
+  task automatic bandwidth_phase(int bandwidth0, int bandwidth1, int bandwidth2, int lead_us, int run_beats);
+    int bandwidths [LINKS];
+    bandwidths = '{bandwidth0, bandwidth1, bandwidth2};
+    power_up(stated_period_ns);
+    for (int l = 0; l < LANES; l++) begin
+      map_lane(l, l / 3, l % 3);
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      for (int l = 0; l < LANES; l++) begin
+        load_expected(l, bandwidths[n]);
+      end
+      enable_link(n, bandwidths[n], 16'h0000);
+    end
+    wait_cycles(100);
+    start_converters('1);
+    links_started_together = 1'b1;
+    start_links(lead_us);
+    wait_found('1, lead_us * 1100 + 8000, "bandwidth mix start");
+    wait (adc_next_beat[0] >= run_beats);
+    expect_status(32'h0, "bandwidth mix");
+  endtask
+
+  task automatic run_bandwidth_mix();
+    bandwidth_phase(0, 1, 3, 8, 5600);
+    $display("bandwidth mix 320/160/40: worst pair difference %0.3f ns", pair_worst_ns);
+    reset_everything();
+    pair_worst_ns = 0.0;
+    bandwidth_phase(0, 4, 2, 14, 6300);
+    $display("bandwidth mix 320/20/80: worst pair difference %0.3f ns", pair_worst_ns);
+  endtask
+
+  // common start for the runs at 320 MHz
+  task automatic start_320(int lead_us);
+    power_up(stated_period_ns);
+    for (int l = 0; l < 4; l++) begin
+      map_lane(l, 0, l);
+    end
+    map_lane(4, 1, 0);
+    map_lane(5, 1, 1);
+    map_lane(6, 2, 0);
+    map_lane(7, 2, 1);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, 16'h0000);
+    end
+    wait_cycles(100);
+    start_converters('1);
+    links_started_together = 1'b1;
+    start_links(lead_us);
+    wait_found('1, 12000, "start");
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_resets();
+    int locks [LINKS][SLOTS];
+    logic [31:0] value;
+    logic [39:0] time_before;
+    logic [39:0] time_after;
+    longint beats_at_release;
+    int cfg_edges;
+
+    start_320(2);
+    wait_cycles(1000);
+
+    // converter 2 alone: slot 2 of link 0 masked, the rest carry on
+    locks = link_lock_count;
+    adc_junk_in_reset[2] = 1'b1;
+    adc_reset[2] = 1'b1;
+    wait_cycles(60);
+    link_mask_forbidden[0][2] = 1'b1;
+    wait_cycles(200);
+    lane_restarts[2]++;
+    link_mask_forbidden[0][2] = 1'b0;
+    adc_reset[2] = 1'b0;
+    wait_cycles(3000);
+    check(link_lock_count[0][2] == locks[0][2] + 1, "converter reset: slot 2 of link 0 not found again");
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!(n == 0 && s == 2) && link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] == locks[n][s],
+                $sformatf("converter reset: link %0d slot %0d lost its place", n, s));
+        end
+      end
+    end
+    expect_status(32'h0, "converter reset");
+
+    // core reset alone: ready stays high from the first cycle after the release
+    locks = link_lock_count;
+    @(posedge clk_core);
+    #(0.1);
+    rst_core_n = 1'b0;
+    wait_cycles(150);
+    restart_monitors();
+    links_started_together = 1'b1;
+    #(0.1);
+    rst_core_n = 1'b1;
+    for (int n = 0; n < LINKS; n++) begin
+      link_earliest_air_time[n] = $realtime;
+    end
+    beats_at_release = link_beats[0] + link_beats[1] + link_beats[2];
+    wait_cycles(300);
+    check(link_beats[0] + link_beats[1] + link_beats[2] == beats_at_release,
+          "core reset: a link delivered a beat before its lanes closed two blocks");
+    wait_cycles(3000);
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] > locks[n][s], $sformatf("core reset: link %0d slot %0d not restarted", n, s));
+        end
+      end
+    end
+    expect_status(32'h0, "core reset");
+
+    // register block reset alone: an access in the first cycle after the release
+    read_time(time_before);
+    @(posedge clk_cfg_out);
+    #(0.2);
+    rst_cfg_n = 1'b0;
+    cfg_edges = 0;
+    repeat (20) begin
+      @(posedge clk_cfg_out);
+      cfg_edges++;
+    end
+    #(0.2);
+    rst_cfg_n = 1'b1;
+    axi.expect_read(REG_ID, ID_VALUE);
+    axi.expect_read(REG_LANE_CFG, 32'h0000_0030);
+    axi.expect_read(REG_LINK_CFG, 32'h0);
+    read_time(time_after);
+    check(time_after > time_before, "register reset: the time base stopped");
+    for (int n = 0; n < LINKS; n++) begin
+      link_checking[n] = 1'b0;
+    end
+    wait_cycles(2000);
+    for (int n = 0; n < LINKS; n++) begin
+      check(link_valid[n] === 1'b0, $sformatf("register reset: link %0d still offers beats", n));
+    end
+    axi.read(REG_LINK_STATE, value);
+    check(value[2:0] == 3'b000, "register reset: links still running");
+  endtask
+
+  // one coefficient case from a fresh lane start with set A (or B) on lanes 0 and 1
+  task automatic coefficient_start(int pair, bit start_with_second);
+    reset_everything();
+    for (int l = 0; l < 2; l++) begin
+      load_coefficient_pair(l, pair);
+    end
+    power_up(stated_period_ns);
+    link_use_second_set[0][0] = 1'b1;
+    link_use_second_set[0][1] = 1'b1;
+    enable_link(0, 0, coefficient_bitmaps[2 * pair + (start_with_second ? 1 : 0)]);
+    map_lane(0, 0, 0);
+    map_lane(1, 0, 1);
+    wait_cycles(300);
+    start_converters(8'b0000_0011);
+    links_started_together = 1'b1;
+    start_links(1);
+    wait_found(3'b001, 5000, "coefficient case start");
+  endtask
+
+  // the switch lands on both lanes at one air time, soon after the boundary
+  task automatic expect_switch(string what, realtime boundary_time);
+    wait_cycles(1500);
+    for (int s = 0; s < 2; s++) begin
+      check(link_switched[0][s], $sformatf("%s: slot %0d never switched to set B", what, s));
+      if (link_switched[0][s]) begin
+        check(link_switch_time[0][s] >= boundary_time - 150.0 && link_switch_time[0][s] <= boundary_time + 20.0,
+              $sformatf("%s: slot %0d switched at air time %0.3f ns, boundary at %0.3f ns", what, s,
+                        link_switch_time[0][s], boundary_time));
+      end
+    end
+    if (link_switched[0][0] && link_switched[0][1]) begin
+      check(link_switch_time[0][0] - link_switch_time[0][1] <= ADC_PERIOD_NS
+            && link_switch_time[0][1] - link_switch_time[0][0] <= ADC_PERIOD_NS,
+            $sformatf("%s: lanes 0 and 1 switched %0.3f ns apart", what, link_switch_time[0][0] - link_switch_time[0][1]));
+    end
+  endtask
+
+  task automatic run_coefficients();
+    realtime boundary_time;
+    logic [15:0] bitmap_c;
+    int first_lock [2];
+    $readmemh("tests/cases/coef_bitmaps.hex", coefficient_bitmaps);
+
+    // a boundary during a build does nothing, the next one after it swaps
+    coefficient_start(0, 1'b0);
+    set_link(0, 1'b1, 0, coefficient_bitmaps[1]);
+    wait_cycles(4);
+    pulse_boundary(0);
+    wait_cycles(500);
+    check(!link_switched[0][0] && !link_switched[0][1], "boundary during a build: set B used before the second boundary");
+    pulse_boundary(0);
+    boundary_time = $realtime;
+    expect_switch("boundary during a build", boundary_time);
+
+    // a new bitmap drops the pending set
+    coefficient_start(1, 1'b0);
+    bitmap_c = ~(coefficient_bitmaps[2] | coefficient_bitmaps[3]);
+    set_link(0, 1'b1, 0, bitmap_c);
+    wait_cycles(400);
+    set_link(0, 1'b1, 0, coefficient_bitmaps[3]);
+    wait_cycles(400);
+    pulse_boundary(0);
+    boundary_time = $realtime;
+    expect_switch("new bitmap while a set is pending", boundary_time);
+
+    // a second boundary does not swap back
+    coefficient_start(2, 1'b0);
+    set_link(0, 1'b1, 0, coefficient_bitmaps[5]);
+    wait_cycles(400);
+    pulse_boundary(0);
+    boundary_time = $realtime;
+    wait_cycles(300);
+    pulse_boundary(0);
+    expect_switch("two boundaries after one change", boundary_time);
+
+    // a lane start uses the current bitmap at once
+    coefficient_start(0, 1'b1);
+    wait_cycles(1000);
+    for (int s = 0; s < 2; s++) begin
+      check(link_switched[0][s] && link_switch_index[0][s] == link_first_index[0][s],
+            $sformatf("lane start: slot %0d did not start with set B", s));
+    end
+
+    // A bitmap arriving within three cycles after a boundary waits for the swap. The
+    // boundary is raised at the write response, and the bitmap reaches the core within
+    // four cycles of it.
+    coefficient_start(1, 1'b0);
+    set_link(0, 1'b1, 0, coefficient_bitmaps[3]);
+    wait_cycles(400);
+    fork
+      set_link(0, 1'b1, 0, 16'hFFFF);
+      begin
+        @(posedge axi_bvalid);
+        pulse_boundary(0);
+        boundary_time = $realtime;
+      end
+    join
+    expect_switch("bitmap after a boundary", boundary_time);
+  endtask
+
+  // ready held low just under the longest safe hold, then past the overrun figure
+  task automatic run_ready_hold();
+    int locks [LINKS][SLOTS];
+    logic [31:0] value;
+    bit dropped;
+
+    power_up(stated_period_ns);
+    map_lane(0, 0, 0);
+    map_lane(1, 0, 1);
+    map_lane(2, 1, 0);
+    enable_link(0, 0, 16'h0000);
+    enable_link(1, 0, 16'h0000);
+    wait_cycles(100);
+    start_converters(8'b0000_0111);
+    links_started_together = 1'b1;
+    start_links(2);
+    wait_found(3'b011, 12000, "ready hold start");
+    wait_cycles(500);
+
+    // 2,450 cycles: nothing lost, nothing flagged
+    locks = link_lock_count;
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(2450);
+    link_ready_mode[0] = READY_HIGH;
+    wait_cycles(1500);
+    expect_status(32'h0, "hold under the limit");
+    check(link_lock_count[0][0] == locks[0][0] && link_lock_count[0][1] == locks[0][1],
+          "hold under the limit: link 0 lost its place");
+
+    // 3,600 cycles: overrun, valid dropped, position found again on the grid
+    link_allow_jump[0][0] = 1'b1;
+    link_allow_jump[0][1] = 1'b1;
+    link_ready_mode[0] = READY_LOW;
+    dropped = 1'b0;
+    repeat (3600) begin
+      @(posedge clk_core);
+      if (link_valid[0] === 1'b0) begin
+        dropped = 1'b1;
+      end
+    end
+    link_ready_mode[0] = READY_HIGH;
+    check(dropped, "hold past the limit: valid never dropped");
+    wait_cycles(2000);
+    expect_status(32'h0001_0000, "hold past the limit");
+    check(link_lock_count[0][0] == locks[0][0] + 1 && link_lock_count[0][1] == locks[0][1] + 1,
+          "hold past the limit: link 0 not found again exactly once");
+    check(link_lock_count[1][0] == locks[1][0], "hold past the limit: link 1 disturbed");
+
+    // the overrun bit clears on a write of 1 only
+    axi.write(REG_STATUS, 32'h0000_0000);
+    expect_status(32'h0001_0000, "STATUS after a write of 0");
+    axi.write(REG_STATUS, 32'h0001_0000);
+    expect_status(32'h0, "STATUS after a write of 1");
+  endtask
+
+  // valid gaps, a lane held and released, a silent converter, a reader at the writer
+  task automatic run_lanes();
+    int locks [LINKS][SLOTS];
+
+    power_up(stated_period_ns);
+    map_lane(0, 0, 0);
+    map_lane(1, 0, 1);
+    map_lane(2, 1, 0);
+    map_lane(3, 1, 1);
+    map_lane(6, 1, 2);
+    map_lane(4, 2, 0);
+    map_lane(5, 2, 1);
+    map_lane(7, 2, 2);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, 16'h0000);
+    end
+    adc_gap_period[4] = 6;
+    adc_gap_period[5] = 6;
+    lane_gapped[4] = 1'b1;
+    lane_gapped[5] = 1'b1;
+    wait_cycles(100);
+    start_converters('1);
+
+    // a start time of now puts every reader at its writer's position
+    wait_cycles(1500);
+    links_started_together = 1'b1;
+    start_links(0);
+    wait_found('1, 12000, "lanes start");
+    wait_cycles(1500);
+
+    // lane 3 held and released
+    locks = link_lock_count;
+    set_lane(3, 1'b0, 1, 1);
+    wait_cycles(60);
+    link_mask_forbidden[1][1] = 1'b1;
+    wait_cycles(400);
+    link_mask_forbidden[1][1] = 1'b0;
+    lane_restarts[3]++;
+    set_lane(3, 1'b1, 1, 1);
+    wait_cycles(2500);
+    check(link_lock_count[1][1] == locks[1][1] + 1, "lane 3 not found again after its release");
+
+    // converter 2 silent for 60 beats, longer than the 64-cycle timeout
+    locks = link_lock_count;
+    adc_paused[2] = 1'b1;
+    wait_cycles(100);
+    link_mask_forbidden[1][0] = 1'b1;
+    wait_cycles(100);
+    link_mask_forbidden[1][0] = 1'b0;
+    lane_restarts[2]++;
+    adc_paused[2] = 1'b0;
+    wait_cycles(2500);
+    check(link_lock_count[1][0] == locks[1][0] + 1, "lane 2 not found again after its converter paused");
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!(n == 1 && s == 0) && link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] == locks[n][s],
+                $sformatf("converter pause: link %0d slot %0d lost its place", n, s));
+        end
+      end
+    end
+    expect_status(32'h0, "lanes");
+  endtask
+
+  // ready to data after stalls of several lengths
+  task automatic run_latency();
+    int stalls [8] = '{1, 2, 3, 5, 9, 40, 200, 1000};
+    start_320(2);
+    wait_cycles(500);
+    link_latency_max[0] = -1;
+    foreach (stalls[i]) begin
+      link_ready_mode[0] = READY_LOW;
+      wait_cycles(stalls[i]);
+      link_ready_mode[0] = READY_HIGH;
+      wait_cycles(300);
+    end
+
+    // random ready for a while, every beat still checked
+    link_ready_mode[0] = READY_RANDOM;
+    wait_cycles(1500);
+    link_ready_mode[0] = READY_HIGH;
+    wait_cycles(200);
+    $display("FIGURE link_latency_cycles %0d", link_latency_max[0]);
+    check(link_latency_max[0] >= 1 && link_latency_max[0] <= 5,
+          $sformatf("ready to data latency %0d cycles", link_latency_max[0]));
+    expect_status(32'h0, "latency");
+  endtask
+
+  // register map, same-cycle access, unmapped addresses, STATUS
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] low_first;
+    logic [31:0] low_second;
+    logic [11:0] unmapped [5] = '{12'h030, 12'h04C, 12'h060, 12'h400, 12'hFFC};
+
+    power_up(stated_period_ns);
+
+    // reset values
+    axi.expect_read(REG_ID, ID_VALUE);
+    axi.expect_read(REG_CONTROL, 32'h0);
+    axi.expect_read(REG_START_TIME_LO, 32'h0);
+    axi.expect_read(REG_START_TIME_HI, 32'h0);
+    for (int l = 0; l < LANES; l++) begin
+      axi.expect_read(REG_LANE_CFG + 12'(4 * l), 32'h0000_0030);
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      axi.expect_read(REG_LINK_CFG + 12'(4 * n), 32'h0);
+    end
+    axi.expect_read(REG_STATUS, 32'h0);
+    axi.expect_read(REG_LINK_STATE, 32'h0);
+
+    // read-back of every writable field
+    axi.write(REG_START_TIME_LO, 32'hA5A5_5A5A);
+    axi.write(REG_START_TIME_HI, 32'h1234_56C3);
+    axi.expect_read(REG_START_TIME_LO, 32'hA5A5_5A5A);
+    axi.expect_read(REG_START_TIME_HI, 32'h0000_00C3);
+    axi.write(REG_LANE_CFG + 12'h00C, 32'hFFFF_FFFE);
+    axi.expect_read(REG_LANE_CFG + 12'h00C, 32'h0000_0330);
+    axi.write(REG_LINK_CFG + 12'h004, 32'hFFFF_FFFE);
+    axi.expect_read(REG_LINK_CFG + 12'h004, 32'hFFFF_0070);
+    axi.write(REG_ID, 32'h0);
+    axi.expect_read(REG_ID, ID_VALUE);
+    axi.write(REG_LINK_CFG + 12'h008, 32'hBEEF_0070, 4'b1100);
+    axi.expect_read(REG_LINK_CFG + 12'h008, 32'hBEEF_0000);
+
+    // read and write of one register in one cycle: the read sees the old value
+    axi.read_write(REG_START_TIME_LO, 32'h1357_9BDF, value);
+    check(value == 32'hA5A5_5A5A, $sformatf("same-cycle read returned 0x%08h", value));
+    axi.expect_read(REG_START_TIME_LO, 32'h1357_9BDF);
+
+    // unmapped addresses read 0 and change nothing
+    foreach (unmapped[i]) begin
+      axi.write(unmapped[i], 32'hFFFF_FFFF);
+      axi.expect_read(unmapped[i], 32'h0);
+    end
+    axi.expect_read(REG_START_TIME_LO, 32'h1357_9BDF);
+    axi.expect_read(REG_LANE_CFG + 12'h00C, 32'h0000_0330);
+    axi.expect_read(REG_LINK_CFG, 32'h0);
+
+    // the time runs, and TIME_HI belongs to the last TIME_LO read
+    axi.read(REG_TIME_LO, low_first);
+    axi.read(REG_TIME_LO, low_second);
+    check(low_second != low_first, "TIME_LO does not advance");
+
+    // an overrun sets STATUS, a write of 1 clears it
+    axi.write(REG_LANE_CFG + 12'h00C, 32'h0000_0030);
+    axi.write(REG_LINK_CFG + 12'h004, 32'h0);
+    axi.write(REG_LINK_CFG + 12'h008, 32'h0);
+    map_lane(0, 0, 0);
+    enable_link(0, 0, 16'h0000);
+    wait_cycles(100);
+    start_converters(8'b0000_0001);
+    start_links(2);
+    axi.expect_read(REG_CONTROL, 32'h1);
+    wait_found(3'b001, 12000, "axi start");
+    axi.expect_read(REG_CONTROL, 32'h0);
+    axi.expect_read(REG_LINK_STATE, 32'h1, 32'h0000_0707);
+    link_allow_jump[0][0] = 1'b1;
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(4000);
+    link_ready_mode[0] = READY_HIGH;
+    wait_cycles(200);
+    expect_status(32'h0001_0000, "overrun");
+    axi.write(REG_STATUS, 32'h0000_00FF);
+    expect_status(32'h0001_0000, "STATUS after clearing other bits");
+    axi.write(REG_STATUS, 32'h0001_0000);
+    expect_status(32'h0, "STATUS after its clear");
+
+    // stop clears every link enable
+    stop_links();
+    axi.expect_read(REG_LINK_CFG, 32'h0);
+    axi.expect_read(REG_CONTROL, 32'h0);
+    wait_cycles(100);
+    axi.expect_read(REG_LINK_STATE, 32'h0, 32'h0000_0007);
+  endtask
+
+  // run selection
+  initial begin
+    core_period_ns = 0.0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", stated_period_ns)) begin
+      stated_period_ns = 0.941176;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      load_beats(l);
+      for (int b = 0; b < BANDWIDTHS; b++) begin
+        load_expected(l, b);
+      end
+    end
+    load_expected(0, 0);
+    $display("run %s, clk_core stated at %0.6f ns", test_name, stated_period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "bandwidth_mix": run_bandwidth_mix();
+      "resets": run_resets();
+      "coefficients": run_coefficients();
+      "ready_hold": run_ready_hold();
+      "lanes": run_lanes();
+      "latency": run_latency();
+      "axi": run_axi();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("%0d checks, %0d failures, %0d core cycles", checks, failures, core_cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(120_000.0);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,111 @@
+// Shared constants, vectors and bookkeeping of the testbench
+package dfe_tb_pkg;
+
+  localparam int LANES = 8;
+  localparam int LINKS = 3;
+  localparam int SLOTS = 4;
+  localparam int BANDWIDTHS = 5;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_START_TIME_LO = 12'h008;
+  localparam logic [11:0] REG_START_TIME_HI = 12'h00C;
+  localparam logic [11:0] REG_LANE_CFG = 12'h010;
+  localparam logic [11:0] REG_LINK_CFG = 12'h040;
+  localparam logic [11:0] REG_STATUS = 12'h050;
+  localparam logic [11:0] REG_LINK_STATE = 12'h054;
+  localparam logic [11:0] REG_TIME_LO = 12'h058;
+  localparam logic [11:0] REG_TIME_HI = 12'h05C;
+  localparam logic [31:0] ID_VALUE = 32'h0DFE_0001;
+
+  // converter clock, 4 samples per beat
+  localparam realtime ADC_PERIOD_NS = 3.125;
+
+  // vector sizes, upper bounds of what the model writes
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_SAMPLES = 8192;
+
+  // converter beats per lane, and the time each beat was launched
+  logic [95:0] adc_beats [LANES][MAX_BEATS];
+  int adc_beat_count [LANES];
+  realtime beat_time [LANES][MAX_BEATS];
+
+  // expected lane output per lane and bandwidth code
+  logic [31:0] expected [LANES][BANDWIDTHS][MAX_SAMPLES];
+  int expected_count [LANES][BANDWIDTHS];
+
+  // converter driver controls and counts, per lane
+  realtime adc_phase_ns [LANES];
+  bit adc_clock_on [LANES];
+  bit adc_sending [LANES];
+  bit adc_paused [LANES];
+  bit adc_junk_in_reset [LANES];
+  bit adc_reset [LANES];
+  int adc_gap_period [LANES];
+  int adc_next_beat [LANES];
+  longint adc_samples_sent [LANES];
+
+  // link monitor controls and results, per link
+  int link_slot_lane [LINKS][SLOTS];
+  int link_bandwidth [LINKS];
+  bit link_checking [LINKS];
+  int link_ready_mode [LINKS];
+  bit link_mask_forbidden [LINKS][SLOTS];
+  bit link_allow_jump [LINKS][SLOTS];
+  bit link_use_second_set [LINKS][SLOTS];
+  longint link_beats [LINKS];
+  longint link_window_beats [LINKS];
+  longint link_window_first_cycle [LINKS];
+  longint link_last_beat_cycle [LINKS];
+  bit link_window_open [LINKS];
+  int link_latency_max [LINKS];
+  int link_lock_count [LINKS][SLOTS];
+  int link_first_index [LINKS][SLOTS];
+  bit lane_gapped [LANES];
+  bit link_switched [LINKS][SLOTS];
+  int link_switch_index [LINKS][SLOTS];
+  realtime link_switch_time [LINKS][SLOTS];
+  realtime link_first_air_time [LINKS];
+  realtime link_air_time [LINKS];
+  realtime link_stated_time [LINKS];
+  bit link_aligned [LINKS];
+  bit link_block_event [LINKS];
+  realtime link_earliest_air_time [LINKS];
+
+  // restart notices from the run to the monitors
+  int lane_restarts [LANES];
+  int link_record_restarts [LINKS];
+
+  // coefficient cases: the stream of the second set per lane
+  logic [31:0] second_set [LANES][MAX_SAMPLES];
+  int second_count [LANES];
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // filter delay of the lane in output samples, the same at every bandwidth code
+  localparam int FILTER_DELAY_SAMPLES = 8;
+
+  // run bookkeeping
+  realtime core_period_ns;
+  longint core_cycle;
+  int failures;
+  int checks;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30) begin
+      $display("BENCH FAIL %0t: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks++;
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+endpackage
