@@ -1,5 +1,6 @@
 # Synthesis of one level: gatesyn tools/synth.tcl LEVEL FILELIST OUTDIR
-# The environment gives SYNTH_THREADS, SYNTH_LIBS, SYNTH_MACRO_LIBS and SYNTH_DEFINES.
+# The environment gives SYNTH_THREADS, SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_DEFINES
+# and SYNTH_BLACKBOXES (hardened blocks that stay instances).
 
 lassign $argv level file_list out_dir
 if {$level eq "" || $file_list eq "" || $out_dir eq ""} {
@@ -40,7 +41,11 @@ set defines {}
 foreach define [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : ""}] {
   lappend defines -define $define
 }
-read_rtl -top $level {*}$defines {*}$sources
+set blackboxes {}
+foreach module [expr {[info exists env(SYNTH_BLACKBOXES)] ? $env(SYNTH_BLACKBOXES) : ""}] {
+  lappend blackboxes -blackbox $module
+}
+read_rtl -top $level {*}$defines {*}$blackboxes {*}$sources
 
 # functional constraints; they source the sign-off helpers
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc

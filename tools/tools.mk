@@ -26,6 +26,7 @@ define synthesize
 		$(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 \
 		|| { tail -n 30 $(3)/synth.log; exit 1; }
 	$(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(4),--lib $(lib)) $(foreach define,$(5),-D $(define)) \
+		$(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
 		--threads $(THREADS) -o $(3)/ref.v -f $(2) > $(3)/ref.log 2>&1 \
 		|| { tail -n 30 $(3)/ref.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(3)/synth.log
