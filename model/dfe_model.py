@@ -233,94 +233,207 @@ def true_sample_time(phase, index, code):
 class LaneTiming:
     """One lane's block tags and its estimate of any sample's time."""
 
-    def __init__(self, phase, code, blocks, rng, aperture=0.1):
-        decimation = 1 << min(code, 4)
+    def __init__(self, phase, code, blocks, rng, aperture=0.1, period_blocks=1):
+        self.decimation = 1 << min(code, 4)
         self.phase = phase
         self.code = code
-        self.stamps = beat_stamps(phase, blocks * BLOCK_SAMPLES * decimation, rng, aperture)
+        self.period_blocks = period_blocks
+        self.stamps = beat_stamps(phase, blocks * BLOCK_SAMPLES * self.decimation, rng, aperture)
         self.tags = block_tags(self.stamps, code)
 
-    def estimate(self, index, closed_blocks):
-        """Sample time from the last closed block's tag and the period measured between tags."""
+    def sample_cycles(self):
+        return self.decimation * BEAT_CYCLES
+
+    def closed_at(self, time):
+        """Blocks closed by core cycle time (a block closes with its last beat's stamp)."""
+        ends = self.stamps[BLOCK_SAMPLES * self.decimation - 1 :: BLOCK_SAMPLES * self.decimation]
+        return int(np.searchsorted(ends[: len(self.tags)], time, side="right"))
+
+    def newest_sample(self, time):
+        """Index of the newest output sample whose beats have all been stamped by time."""
+        beats = int(np.searchsorted(self.stamps, time, side="right"))
+        return beats // self.decimation - 1
+
+    def period(self, closed_blocks):
+        """Sample period measured between the newest tag and the one period_blocks before it."""
         last = closed_blocks - 1
-        period = (self.tags[last] - self.tags[last - 1]) / BLOCK_SAMPLES
-        return quantize_time(self.tags[last] + (index - last * BLOCK_SAMPLES) * period)
+        span = self.period_blocks
+        return (self.tags[last] - self.tags[last - span]) / (span * BLOCK_SAMPLES)
+
+    def estimate(self, index, closed_blocks):
+        """Sample time from the last closed block's tag and the measured period."""
+        last = closed_blocks - 1
+        return quantize_time(self.tags[last] + (index - last * BLOCK_SAMPLES) * self.period(closed_blocks))
 
     def nearest(self, time, closed_blocks):
         last = closed_blocks - 1
-        period = (self.tags[last] - self.tags[last - 1]) / BLOCK_SAMPLES
-        guess = last * BLOCK_SAMPLES + int(round((time - self.tags[last]) / period))
+        guess = last * BLOCK_SAMPLES + int(round((time - self.tags[last]) / self.period(closed_blocks)))
         candidates = [guess - 1, guess, guess + 1]
         return min(candidates, key=lambda index: abs(self.estimate(index, closed_blocks) - time))
 
 
-def align_links(lanes, links, start_time, closed_blocks):
+def link_target(rule, started, sample_cycles):
+    """Estimated time that a further link aims at, from the links already started.
+
+    started holds (reference time, sample cycles) of every started link in
+    link order. With rule "window" the target is the middle of the window in
+    which the new link lies within one sample of the slower link of each pair
+    of every started link. Rule "first" is the older rule, the first link's time.
+    """
+    if rule == "first":
+        return started[0][0]
+    low = max(time - max(cycles, sample_cycles) for time, cycles in started)
+    high = min(time + max(cycles, sample_cycles) for time, cycles in started)
+    assert low <= high
+    return (low + high) / 2
+
+
+def align_links(lanes, links, start_time, closed, rule="window"):
     """Sample index picked by every lane of every link.
 
-    links is a list of lane lists, one per enabled link, in link order. The
-    first lane of the first link picks the sample nearest the start time, and
-    every other lane picks its sample nearest that sample's time.
+    links is a list of lane lists, one per enabled link, in link order, with
+    the reference slot first. The first link's reference picks the sample
+    nearest the start time, every further reference picks by link_target, and
+    the other slots of a link pick the sample nearest their own reference.
     """
-    anchor_lane = links[0][0]
-    anchor_index = lanes[anchor_lane].nearest(start_time, closed_blocks)
-    anchor_time = lanes[anchor_lane].estimate(anchor_index, closed_blocks)
     picks = {}
-    for lane_list in links:
-        for lane in lane_list:
-            if lane == anchor_lane:
-                picks[lane] = anchor_index
-            else:
-                picks[lane] = lanes[lane].nearest(anchor_time, closed_blocks)
+    started = []
+    for position, lane_list in enumerate(links):
+        reference = lane_list[0]
+        timing = lanes[reference]
+        target = start_time if position == 0 else link_target(rule, started, timing.sample_cycles())
+        picks[reference] = timing.nearest(target, closed[reference])
+        reference_time = timing.estimate(picks[reference], closed[reference])
+        started.append((reference_time, timing.sample_cycles()))
+
+        # the older rule aligned every slot to the first link's reference
+        slot_target = started[0][0] if rule == "first" else reference_time
+        for lane in lane_list[1:]:
+            picks[lane] = lanes[lane].nearest(slot_target, closed[lane])
     return picks
 
 
-def alignment_budget(trials=400, blocks=20, code=0, aperture=0.1, seed=1):
-    """Worst air-time difference of picked samples, in core cycles, over random converter phases."""
+def corner_phases(rng, link_cycles, lanes_of_link):
+    """Converter phases that put each reference near the edge of its window.
+
+    Link 1's reference sits about half a sample after link 0's. Link 2's sits
+    either about half a sample before link 0's, where the older rule leaves it
+    a whole sample from link 1, or about three quarters of a sample after it,
+    at the far edge of its window under the window rule. The spread of 0.05
+    cycles is about the size of the estimate errors, so trials land on both
+    sides of every edge.
+    """
+    base = rng.uniform(0.0, 1000.0)
+    sample = link_cycles[0]
+    margin = rng.uniform(-0.05, 0.05, 2)
+    offsets = [0.0, sample / 2 - margin[0]]
+    if len(link_cycles) > 2:
+        offsets.append(rng.choice([-(sample / 2 - margin[1]), 0.75 * sample - margin[1]]))
+    phases = rng.uniform(0.0, 1000.0, sum(len(link) for link in lanes_of_link))
+    for link, lane_list in enumerate(lanes_of_link):
+        whole = rng.integers(0, 200) * link_cycles[link]
+        phases[lane_list[0]] = base + offsets[link] + whole
+    return phases
+
+
+def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", period_blocks=1, seed=1, corner=False):
+    """Air-time differences of the picked samples, in core cycles, over random converter phases.
+
+    Every lane closes 1 + period_blocks blocks before the links start. The
+    start time lies up to one block of the fastest link behind the newest
+    written sample, or up to 9 samples ahead of it (a stale start time
+    replaced by the current time).
+    """
     rng = np.random.default_rng(seed)
-    links = [[0, 1, 2], [3, 4, 5], [6, 7]]
-    worst_anchor = 0.0
-    worst_link_pair = 0.0
-    tag_errors = []
+    layout = [[0, 1, 2], [3, 4, 5], [6, 7]][: len(codes)]
+    if len(codes) == 2:
+        layout = [[0, 1, 2, 3], [4, 5, 6, 7]]
+    lane_code = {lane: codes[link] for link, lane_list in enumerate(layout) for lane in lane_list}
+    link_cycles = [(1 << min(code, 4)) * BEAT_CYCLES for code in codes]
+    slowest = max(link_cycles)
+    fastest = min(link_cycles)
+
+    worst_pair = {}
+    worst_slot_pair = 0.0
+    worst_to_reference = 0.0
+    estimate_errors = {"tag": [], "in block": [], "open block": [], "picked": []}
+    farthest = 0
     refinds = 0
     for _ in range(trials):
-        phases = rng.uniform(0.0, 1000.0, 8)
-        lanes = [LaneTiming(phase, code, blocks, rng, aperture) for phase in phases]
-        for lane in lanes:
-            for block, tag in enumerate(lane.tags):
-                tag_errors.append(tag - true_sample_time(lane.phase, block * BLOCK_SAMPLES, code))
+        if corner:
+            phases = corner_phases(rng, link_cycles, layout)
+        else:
+            phases = rng.uniform(0.0, 1000.0, 8)
 
-        # start inside the third block of the anchor, once two blocks are closed
-        anchor = lanes[links[0][0]]
-        closed = 2
-        start = anchor.tags[1] + rng.uniform(BLOCK_SAMPLES, 2 * BLOCK_SAMPLES) * (1 << code) * BEAT_CYCLES
-        picks = align_links(lanes, links, start, closed)
-        times = {lane: true_sample_time(lanes[lane].phase, index, code) for lane, index in picks.items()}
+        # enough blocks to start and then re-check 8 tags of the slowest lane
+        span = (period_blocks + 10) * BLOCK_SAMPLES * slowest + 2000.0
+        lanes = {}
+        for lane, code in lane_code.items():
+            cycles = (1 << min(code, 4)) * BEAT_CYCLES
+            blocks = int(span / (BLOCK_SAMPLES * cycles)) + 1
+            lanes[lane] = LaneTiming(phases[lane], code, blocks, rng, aperture, period_blocks)
 
-        anchor_time = times[links[0][0]]
-        for link in links[1:]:
-            for lane in link:
-                worst_anchor = max(worst_anchor, abs(times[lane] - anchor_time))
-        for first in range(len(links)):
-            for second in range(first + 1, len(links)):
-                for lane_a in links[first]:
-                    for lane_b in links[second]:
-                        worst_link_pair = max(worst_link_pair, abs(times[lane_a] - times[lane_b]))
+        # start once every lane has closed enough blocks
+        ready = max(lane.stamps[(period_blocks + 1) * BLOCK_SAMPLES * lane.decimation - 1] for lane in lanes.values())
+        closed = {number: lane.closed_at(ready) for number, lane in lanes.items()}
+        newest = max(true_sample_time(lane.phase, lane.newest_sample(ready), lane.code) for lane in lanes.values())
+        start = newest + rng.uniform(-BLOCK_SAMPLES, 9) * fastest
+        picks = align_links(lanes, layout, start, closed, rule)
+        times = {lane: true_sample_time(lanes[lane].phase, index, lane_code[lane]) for lane, index in picks.items()}
+
+        # estimate errors
+        for number, lane in lanes.items():
+            last = closed[number] - 1
+            base = last * BLOCK_SAMPLES
+            in_block = base + BLOCK_SAMPLES - 1
+            open_block = base + 2 * BLOCK_SAMPLES - 1
+            errors = {
+                "tag": lane.tags[last] - true_sample_time(lane.phase, base, lane.code),
+                "in block": lane.estimate(in_block, closed[number]) - true_sample_time(lane.phase, in_block, lane.code),
+                "open block": lane.estimate(open_block, closed[number]) - true_sample_time(lane.phase, open_block, lane.code),
+                "picked": lane.estimate(picks[number], closed[number]) - times[number],
+            }
+            for name, error in errors.items():
+                estimate_errors[name].append(error)
+            farthest = max(farthest, picks[number] - base)
+
+        # reference pairs, judged against one sample of the slower link
+        for first in range(len(layout)):
+            reference = layout[first][0]
+            for lane in layout[first][1:]:
+                worst_to_reference = max(worst_to_reference, abs(times[lane] - times[reference]))
+            for second in range(first + 1, len(layout)):
+                allowed = max(link_cycles[first], link_cycles[second])
+                difference = abs(times[reference] - times[layout[second][0]])
+                key = (min(codes[first], codes[second]), max(codes[first], codes[second]))
+                worst_pair[key] = max(worst_pair.get(key, 0.0), difference)
+                for lane_a in layout[first]:
+                    for lane_b in layout[second]:
+                        worst_slot_pair = max(worst_slot_pair, abs(times[lane_a] - times[lane_b]) / allowed)
 
         # every new tag re-checks the position, which must not move at one frequency
-        decimation = 1 << code
-        for closed_now in range(3, blocks + 1):
-            for lane, index in picks.items():
-                offset = closed_now - closed
-                moved = index + offset * BLOCK_SAMPLES
-                expected = lanes[lane].estimate(picks[lane], closed) + offset * BLOCK_SAMPLES * decimation * BEAT_CYCLES
-                if abs(lanes[lane].estimate(moved, closed_now) - expected) > decimation * BEAT_CYCLES / 2:
+        for number, lane in lanes.items():
+            step = BLOCK_SAMPLES * lane.decimation * BEAT_CYCLES
+            expected_base = lane.estimate(picks[number], closed[number])
+            for closed_now in range(closed[number] + 1, len(lane.tags) + 1):
+                offset = closed_now - closed[number]
+                moved = picks[number] + offset * BLOCK_SAMPLES
+                expected = expected_base + offset * step
+                if abs(lane.estimate(moved, closed_now) - expected) > lane.decimation * BEAT_CYCLES / 2:
                     refinds += 1
+
+    pairs = {}
+    for key, difference in worst_pair.items():
+        allowed = max((1 << min(code, 4)) * BEAT_CYCLES for code in key)
+        pairs[key] = {"worst": difference, "sample_cycles": allowed, "share": difference / allowed}
     return {
-        "sample_cycles": (1 << code) * BEAT_CYCLES,
-        "worst_to_anchor": worst_anchor,
-        "worst_link_pair": worst_link_pair,
+        "pairs": pairs,
+        "worst_share": max(pair["share"] for pair in pairs.values()),
+        "worst_slot_pair_share": worst_slot_pair,
+        "worst_to_reference": worst_to_reference,
         # the mean is a bias common to every lane and drops out of every difference
-        "worst_tag_error": float(np.max(np.abs(np.array(tag_errors) - np.mean(tag_errors)))),
+        "estimate_errors": {name: float(np.max(np.abs(np.array(values) - np.mean(values)))) for name, values in estimate_errors.items()},
+        "farthest_from_tag": farthest,
         "refinds": refinds,
     }
 
@@ -339,20 +452,46 @@ def link_beat(slot_samples):
     return data, lane_mask
 
 
+BANDWIDTH_MHZ = {0: 320, 1: 160, 2: 80, 3: 40, 4: 20}
+
+SWEEPS = [(0, 0, 0), (1, 1, 1), (4, 4, 4), (4, 0), (4, 0, 0), (0, 4, 0)]
+
+
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Link alignment budget from the timing model.")
+    parser = argparse.ArgumentParser(description="Link alignment from the timing model.")
     parser.add_argument("--trials", type=int, default=1000)
     parser.add_argument("--aperture", type=float, default=0.1)
+    parser.add_argument("--rule", choices=("window", "first"), default="window")
+    parser.add_argument("--period-blocks", type=int, choices=(1, 2), default=1)
+    parser.add_argument("--corner", action="store_true", help="place the references at the edges of their windows")
     args = parser.parse_args(argv)
 
-    for code in (0, 1):
-        budget = alignment_budget(trials=args.trials, code=code, aperture=args.aperture)
-        print(
-            f"code {code}: sample {budget['sample_cycles']:.4f} cycles, "
-            f"worst lane to anchor {budget['worst_to_anchor']:.4f}, "
-            f"worst pair of links {budget['worst_link_pair']:.4f}, "
-            f"worst tag error {budget['worst_tag_error']:.4f}, re-finds {budget['refinds']}"
+    print(f"rule {args.rule}, period over {args.period_blocks} block(s), aperture {args.aperture}, {args.trials} trials")
+    for codes in SWEEPS:
+        if args.corner and len(set(codes)) > 1:
+            continue
+        budget = alignment_budget(
+            trials=args.trials,
+            codes=codes,
+            aperture=args.aperture,
+            rule=args.rule,
+            period_blocks=args.period_blocks,
+            corner=args.corner,
         )
+        links = "/".join(str(BANDWIDTH_MHZ[code]) for code in codes)
+        errors = budget["estimate_errors"]
+        print(
+            f"links {links} MHz: tag {errors['tag']:.3f}, in block {errors['in block']:.3f}, "
+            f"open block {errors['open block']:.3f}, picked {errors['picked']:.3f} cycles, "
+            f"farthest {budget['farthest_from_tag']} samples past the tag, re-finds {budget['refinds']}"
+        )
+        for key, pair in sorted(budget["pairs"].items()):
+            names = "/".join(str(BANDWIDTH_MHZ[code]) for code in key)
+            print(
+                f"  pair {names}: worst {pair['worst']:.3f} of {pair['sample_cycles']:.3f} cycles "
+                f"({pair['share']:.3f} sample)"
+            )
+        print(f"  any two slots of different links: {budget['worst_slot_pair_share']:.3f} sample")
     return 0
 
 

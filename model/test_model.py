@@ -145,8 +145,18 @@ def check_beats(rng):
 def check_budget():
     budget = dfe_model.alignment_budget(trials=40)
     assert budget["refinds"] == 0
-    assert budget["worst_to_anchor"] < budget["sample_cycles"] / 2 + 0.3
-    assert budget["worst_tag_error"] < 0.1
+    assert budget["worst_to_reference"] < dfe_model.BEAT_CYCLES / 2 + 0.6
+    assert budget["estimate_errors"]["tag"] < 0.1
+    assert budget["estimate_errors"]["open block"] < 0.5
+
+
+def check_link_pairs():
+    # random phases at one rate and mixed, then references placed at the edges of their windows
+    sweeps = [((0, 0, 0), False, 100), ((4, 0, 0), False, 20), ((0, 0, 0), True, 100)]
+    for codes, corner, trials in sweeps:
+        budget = dfe_model.alignment_budget(trials=trials, codes=codes, corner=corner, seed=3)
+        for key, pair in budget["pairs"].items():
+            assert pair["share"] <= 1.0, f"links {codes}, pair {key}: {pair['worst']:.3f} of {pair['sample_cycles']:.3f} cycles"
 
 
 def check_cases():
@@ -171,6 +181,7 @@ def main():
         ("output alignment", check_alignment),
         ("beat format", lambda: check_beats(rng)),
         ("alignment budget", check_budget),
+        ("link pairs within one sample", check_link_pairs),
         ("vectors", check_cases),
     ]
     for name, check in checks:
