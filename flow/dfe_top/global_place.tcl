@@ -1,0 +1,29 @@
+# dfe_top global placement
+
+source flow/common.tcl
+source flow/dfe_top/setup.tcl
+
+# Kit cells first: the first Liberty read sets the time unit.
+read_liberty_only
+read_macro_views 0
+read_db $build_dir/1_floorplan.odb
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+global_placement -timing_driven -density $place_density
+
+# Cells are legalized before the checks, because the supply check reads their rails.
+detailed_placement
+
+set faults [placement_faults $macro_orients]
+foreach fault $faults {
+    puts "fault: $fault"
+}
+if {[llength $faults]} {
+    error "global placement: [llength $faults] faults"
+}
+
+save_stage $build_dir 2_global_place
