@@ -1,0 +1,532 @@
+// Link reader. Each of the four slots reads its lane's ring from a position found from the
+// block tags, so that every slot carries the sample nearest the beat time. A start, an
+// overrun or a lane that stops sends slots back to the search, which runs one slot at a time
+// and is repeated at every new tag of the slot's lane to follow the lanes' clocks. Beats are
+// assembled when every active slot holds its word and go through a short buffer with their
+// TSF time to the link port.
+module dfe_link_reader (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  // link configuration
+  input  logic             link_enable,
+  input  logic [2:0]       link_bandwidth,
+  input  logic [3:0][2:0]  slot_lane,
+  input  logic [3:0]       slot_used,
+
+  // start control, times are linear and bit 39 is not used
+  input  logic             start,
+  input  logic             start_anchor,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [39:0]      start_target,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic             anchor_valid,
+  output logic [39:0]      anchor_time,
+
+  // time base
+  input  logic [7:0][31:0] us_start_cycle,
+  input  logic [28:0]      us_start_tsf,
+
+  // tag file, shared with the other readers
+  output logic             tag_request,
+  input  logic             tag_grant,
+  output logic [2:0]       tag_lane,
+  output logic [2:0]       tag_block,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [39:0]      tag_time,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic             tag_valid,
+  input  logic             tag_early,
+  input  logic [6:0]       tag_words,
+  input  logic             tag_lap,
+  input  logic             tag_event,
+  input  logic [2:0]       tag_event_lane,
+  input  logic [7:0]       lane_restart,
+
+  // ring read port
+  output logic             rd_valid,
+  output logic [2:0]       rd_lane,
+  output logic [8:0]       rd_word,
+  input  logic             rd_grant,
+  input  logic [63:0]      rd_data,
+  input  logic [7:0][9:0]  wr_pointer,
+
+  // link port
+  output logic [127:0]     link_data,
+  output logic             link_valid,
+  output logic [3:0]       link_lane_mask,
+  output logic [39:0]      link_time,
+  input  logic             link_ready,
+
+  // status
+  output logic             overrun,
+  output logic             running,
+  output logic             searching
+);
+
+  // grant to read data, through the bank's select register
+  localparam int READ_LATENCY = 2;
+  localparam int CONVERT_LATENCY = 6;
+
+  // A slot whose word the writer has passed by this much is lapped. The four words below a
+  // full ring cover the pointer's publish delay and a read held by write contention.
+  localparam logic [9:0] LAP_WORDS = 10'd508;
+  localparam logic [9:0] AHEAD_WORDS = 10'd896;
+
+  typedef enum logic [1:0] {
+    LINK_IDLE,
+    LINK_SEARCH,
+    LINK_RUN
+  } link_state_t;
+
+  link_state_t state_q;
+
+  // bandwidth codes above 4 run as 4
+  logic [2:0]  bandwidth;
+  logic [19:0] period_nominal;
+
+  assign bandwidth = (link_bandwidth > 3'd4) ? 3'd4 : link_bandwidth;
+  assign period_nominal = 20'd54400 << bandwidth;
+
+  // beat time with 14 fraction bits and the measured sample period
+  logic [45:0] beat_time_q;
+  logic [19:0] period_q;
+  logic [45:0] jump_time;
+
+  // The beat time jumps by 512 samples after an overrun or a lost search, which keeps the
+  // link on its sample grid and puts it half a ring behind the writer.
+  assign jump_time = beat_time_q + {17'd0, period_q, 9'd0};
+
+  // per slot state
+  logic [3:0]        active_q;
+  logic [3:0]        pending_q;
+  logic [3:0][10:0]  position_q;
+  logic [3:0][63:0]  hold_q;
+  logic [3:0]        hold_valid_q;
+  logic [3:0]        outstanding_q;
+  logic [3:0]        end_valid_q;
+  logic [3:0][9:0]   end_word_q;
+  logic [3:0][9:0]   distance_q;
+  logic [3:0]        moved_q;
+  logic              anchor_pending_q;
+  logic              jump_pending_q;
+
+  // reference slot, the lowest used one
+  logic [1:0] reference_slot;
+
+  always_comb begin
+    reference_slot = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (slot_used[slot]) begin
+        reference_slot = 2'(slot);
+      end
+    end
+  end
+
+  // ring position checks
+  logic [3:0] at_end;
+  logic [3:0] landed;
+  logic [3:0] lapped;
+  logic       lap_seen;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      at_end[slot] = end_valid_q[slot] && (position_q[slot][10:1] == end_word_q[slot]);
+      landed[slot] = (distance_q[slot] != 10'd0) && (distance_q[slot] < LAP_WORDS) && !moved_q[slot];
+      lapped[slot] = (distance_q[slot] >= LAP_WORDS) && (distance_q[slot] < AHEAD_WORDS) && !moved_q[slot]
+                     && active_q[slot];
+    end
+  end
+
+  assign lap_seen = (state_q == LINK_RUN) && (|lapped);
+
+  // link events
+  logic start_link;
+  logic stop_link;
+  logic flush;
+  logic finder_busy;
+  logic finder_done;
+  logic lost_all;
+  logic search_over;
+
+  assign start_link = start && link_enable;
+  assign stop_link = !link_enable && (state_q != LINK_IDLE);
+  assign lost_all = (state_q == LINK_RUN) && !(|active_q) && !(|pending_q) && !finder_busy && !finder_done;
+  assign search_over = (state_q == LINK_SEARCH) && !anchor_pending_q && !(|(pending_q & slot_used))
+                       && !finder_busy && !finder_done;
+  assign flush = start_link || stop_link || lap_seen || lost_all;
+
+  // search launch
+  logic [3:0] search_ready;
+  logic       search_launch;
+  logic [1:0] search_slot;
+  logic [1:0] finder_slot_q;
+  logic [10:0] snapshot_position_q;
+
+  always_comb begin
+    if (anchor_pending_q) begin
+      search_ready = pending_q & slot_used & (4'd1 << reference_slot);
+    end else begin
+      search_ready = pending_q & slot_used;
+    end
+    search_slot = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (search_ready[slot]) begin
+        search_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign search_launch = (state_q != LINK_IDLE) && !finder_busy && (|search_ready) && !flush;
+
+  always_ff @(posedge clk) begin
+    if (search_launch) begin
+      finder_slot_q <= search_slot;
+      snapshot_position_q <= position_q[search_slot];
+    end
+  end
+
+  // position search
+  logic        finder_found;
+  logic        finder_lost;
+  logic [10:0] finder_position;
+  logic        finder_end_valid;
+  logic [9:0]  finder_end_word;
+  logic [45:0] finder_sample_time;
+  logic        finder_period_valid;
+  logic [19:0] finder_period;
+  logic        result;
+  logic        result_anchor;
+  logic [10:0] result_shift;
+  logic [3:0]  result_moves;
+
+  dfe_slot_finder u_slot_finder (
+    .clk(clk),
+    .reset_n(reset_n),
+    .find_start(search_launch),
+    .find_abort(flush),
+    .find_lane(slot_lane[search_slot]),
+    .find_time(beat_time_q[45:7]),
+    .bandwidth(bandwidth),
+    .period_in(period_q),
+    .tag_request(tag_request),
+    .tag_grant(tag_grant),
+    .tag_lane(tag_lane),
+    .tag_block(tag_block),
+    .tag_time(tag_time[38:0]),
+    .tag_valid(tag_valid),
+    .tag_early(tag_early && !tag_words[6]),
+    .tag_words(tag_words[5:0]),
+    .tag_lap(tag_lap),
+    .busy(finder_busy),
+    .done(finder_done),
+    .found(finder_found),
+    .lost(finder_lost),
+    .position(finder_position),
+    .end_valid(finder_end_valid),
+    .end_word(finder_end_word),
+    .sample_time(finder_sample_time),
+    .period_valid(finder_period_valid),
+    .period_measured(finder_period)
+  );
+
+  assign result = finder_done && !flush;
+  assign result_anchor = result && anchor_pending_q;
+  assign result_shift = finder_position - snapshot_position_q;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      result_moves[slot] = result && (finder_slot_q == 2'(slot))
+                           && (!finder_found || !active_q[slot] || (result_shift != 11'd0));
+    end
+  end
+
+  // beat assembly
+  logic         beat_space;
+  logic         assemble;
+  logic [127:0] beat_data;
+
+  assign assemble = (state_q == LINK_RUN) && (|active_q) && ((hold_valid_q | ~active_q) == 4'hf) && beat_space
+                    && !lap_seen;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (!active_q[slot]) begin
+        beat_data[32 * slot +: 32] = 32'd0;
+      end else if (position_q[slot][0]) begin
+        beat_data[32 * slot +: 32] = hold_q[slot][63:32];
+      end else begin
+        beat_data[32 * slot +: 32] = hold_q[slot][31:0];
+      end
+    end
+  end
+
+  // link state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state_q <= LINK_IDLE;
+      anchor_pending_q <= 1'b0;
+      jump_pending_q <= 1'b0;
+      overrun <= 1'b0;
+      anchor_valid <= 1'b0;
+    end else begin
+      overrun <= lap_seen;
+      anchor_valid <= result_anchor && finder_found;
+      if (start_link) begin
+        state_q <= LINK_SEARCH;
+        anchor_pending_q <= start_anchor;
+        jump_pending_q <= 1'b0;
+      end else if (stop_link) begin
+        state_q <= LINK_IDLE;
+        anchor_pending_q <= 1'b0;
+      end else if (lap_seen || lost_all) begin
+        state_q <= LINK_SEARCH;
+        jump_pending_q <= 1'b0;
+      end else if (result_anchor) begin
+        anchor_pending_q <= !finder_found;
+      end else if (result && !finder_found && finder_lost && (state_q == LINK_SEARCH)) begin
+        jump_pending_q <= 1'b1;
+      end else if (search_over && (|active_q)) begin
+        state_q <= LINK_RUN;
+      end else if (search_over && jump_pending_q) begin
+        jump_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  // beat time and period
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_time_q <= '0;
+      period_q <= 20'd54400;
+    end else if (start_link) begin
+      beat_time_q <= {start_target[38:0], 7'd0};
+      period_q <= period_nominal;
+    end else if (lap_seen) begin
+      beat_time_q <= jump_time;
+    end else if (!flush) begin
+      if (result_anchor && finder_found) begin
+        beat_time_q <= finder_sample_time;
+      end else if (result_anchor && finder_lost) begin
+        beat_time_q <= jump_time;
+      end else if (search_over && !(|active_q) && jump_pending_q) begin
+        beat_time_q <= jump_time;
+      end else if (assemble) begin
+        beat_time_q <= beat_time_q + {26'd0, period_q};
+      end
+      if (result && finder_period_valid) begin
+        period_q <= finder_period;
+      end
+    end
+  end
+
+  assign anchor_time = {1'b0, beat_time_q[45:7]};
+
+  // slots
+  logic [3:0] lane_tagged;
+  logic [3:0] lane_restarted;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      lane_tagged[slot] = tag_event && (tag_event_lane == slot_lane[slot]);
+      lane_restarted[slot] = lane_restart[slot_lane[slot]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active_q <= '0;
+      pending_q <= '0;
+      end_valid_q <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (start_link || lap_seen) begin
+          active_q[slot] <= 1'b0;
+          pending_q[slot] <= slot_used[slot];
+        end else if (stop_link || !slot_used[slot]) begin
+          active_q[slot] <= 1'b0;
+          pending_q[slot] <= 1'b0;
+        end else begin
+          if (result && (finder_slot_q == 2'(slot))) begin
+            active_q[slot] <= finder_found;
+            end_valid_q[slot] <= finder_found && finder_end_valid;
+            end_word_q[slot] <= finder_end_word;
+          end else if (lane_restarted[slot] || at_end[slot]) begin
+            active_q[slot] <= 1'b0;
+          end
+          if (lane_tagged[slot]) begin
+            pending_q[slot] <= 1'b1;
+          end else if (search_launch && (search_slot == 2'(slot))) begin
+            pending_q[slot] <= 1'b0;
+          end else if (result_anchor && finder_lost && (finder_slot_q == 2'(slot))) begin
+            pending_q[slot] <= 1'b1;
+          end else if (search_over && !(|active_q) && jump_pending_q) begin
+            pending_q[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Positions move with every beat, also for slots that are not active, so that a search
+  // result can be applied as a shift against the position it started from.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (!reset_n) begin
+        position_q[slot] <= 11'd0;
+      end else if (result && (finder_slot_q == 2'(slot)) && finder_found) begin
+        position_q[slot] <= position_q[slot] + 11'(assemble) + result_shift;
+      end else if (assemble) begin
+        position_q[slot] <= position_q[slot] + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      moved_q[slot] <= result_moves[slot] || (assemble && position_q[slot][0]);
+      distance_q[slot] <= wr_pointer[slot_lane[slot]] - position_q[slot][10:1];
+    end
+  end
+
+  // read requests
+  logic [3:0] read_ready;
+  logic [1:0] read_slot;
+  logic       request_q;
+  logic [1:0] request_slot_q;
+  logic [2:0] request_lane_q;
+  logic [9:0] request_word_q;
+  logic       granted;
+
+  assign granted = request_q && rd_grant;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      read_ready[slot] = active_q[slot] && !hold_valid_q[slot] && !outstanding_q[slot] && landed[slot]
+                         && !at_end[slot] && !(request_q && (request_slot_q == 2'(slot)));
+    end
+    read_slot = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (read_ready[slot]) begin
+        read_slot = 2'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || stop_link) begin
+      request_q <= 1'b0;
+    end else if (!request_q || rd_grant) begin
+      request_q <= |read_ready;
+      request_slot_q <= read_slot;
+      request_lane_q <= slot_lane[read_slot];
+      request_word_q <= position_q[read_slot][10:1];
+    end
+  end
+
+  assign rd_valid = request_q;
+  assign rd_lane = request_lane_q;
+  assign rd_word = request_word_q[8:0];
+
+  // reads in flight
+  logic [READ_LATENCY-1:0]      flight_valid_q;
+  logic [READ_LATENCY-1:0][1:0] flight_slot_q;
+  logic [READ_LATENCY-1:0][9:0] flight_word_q;
+  logic                         arrival;
+  logic [1:0]                   arrival_slot;
+  logic [9:0]                   arrival_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flight_valid_q <= '0;
+    end else begin
+      flight_valid_q <= {flight_valid_q[READ_LATENCY-2:0], granted};
+    end
+    flight_slot_q <= {flight_slot_q[READ_LATENCY-2:0], request_slot_q};
+    flight_word_q <= {flight_word_q[READ_LATENCY-2:0], request_word_q};
+  end
+
+  assign arrival = flight_valid_q[READ_LATENCY-1];
+  assign arrival_slot = flight_slot_q[READ_LATENCY-1];
+  assign arrival_word = flight_word_q[READ_LATENCY-1];
+
+  // A word only fills the hold register if the slot still wants it, because a search may
+  // have moved the slot while the read was in flight.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding_q <= '0;
+      hold_valid_q <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (granted && (request_slot_q == 2'(slot))) begin
+          outstanding_q[slot] <= 1'b1;
+        end else if (arrival && (arrival_slot == 2'(slot))) begin
+          outstanding_q[slot] <= 1'b0;
+        end
+        if (result_moves[slot]) begin
+          hold_valid_q[slot] <= 1'b0;
+        end else if (assemble && position_q[slot][0]) begin
+          hold_valid_q[slot] <= 1'b0;
+        end else if (arrival && (arrival_slot == 2'(slot)) && (arrival_word == position_q[slot][10:1])) begin
+          hold_valid_q[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (arrival && (arrival_slot == 2'(slot))) begin
+        hold_q[slot] <= rd_data;
+      end
+    end
+  end
+
+  // TSF time of each assembled beat
+  logic [CONVERT_LATENCY-1:0] convert_valid_q;
+  logic [39:0]                beat_tsf;
+
+  dfe_time_convert u_time_convert (
+    .clk(clk),
+    .time_in({1'b0, beat_time_q[45:7]}),
+    .us_start_cycle(us_start_cycle),
+    .us_start_tsf(us_start_tsf),
+    .time_out(beat_tsf)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      convert_valid_q <= '0;
+    end else begin
+      convert_valid_q <= {convert_valid_q[CONVERT_LATENCY-2:0], assemble};
+    end
+  end
+
+  // beat buffer and link port
+  logic link_valid_q;
+
+  dfe_prefetch_buffer u_prefetch_buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .flush(flush),
+    .beat_write(assemble),
+    .beat_data(beat_data),
+    .beat_mask(active_q),
+    .beat_space(beat_space),
+    .time_write(convert_valid_q[CONVERT_LATENCY-1]),
+    .time_value(beat_tsf),
+    .out_data(link_data),
+    .out_valid(link_valid_q),
+    .out_mask(link_lane_mask),
+    .out_time(link_time),
+    .out_ready(link_ready)
+  );
+
+  // valid falls with the reset itself, not at the next edge
+  assign link_valid = link_valid_q && reset_n;
+
+  // status
+  assign running = (state_q == LINK_RUN);
+  assign searching = (state_q == LINK_SEARCH) || ((state_q == LINK_RUN) && (|(slot_used & ~active_q)));
+
+endmodule
