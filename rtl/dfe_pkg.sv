@@ -51,7 +51,10 @@ package dfe_pkg;
   // nominal converter beat period in core cycles, 1062.5 / 320 = 425 / 128
   localparam int BEAT_PERIOD_X128 = 425;
 
-  // lane delay per bandwidth code, in core cycles with 7 fraction bits
-  localparam int LANE_DELAY_X128 [5] = '{0, 0, 0, 0, 0};
+  // Air time of a block's first sample against the stamp of the beat that starts its span, in
+  // core cycles with 7 fraction bits. The filters centre output n on beat D(n-8), D = 2^code,
+  // and a beat is stamped about 10.14 cycles after its launching converter edge (two converter
+  // periods through capture and the synchronizers, plus 3.5 core cycles).
+  localparam int LANE_DELAY_X128 [5] = '{-4698, -8098, -14898, -28498, -55698};
 
 endpackage
