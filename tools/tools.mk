@@ -22,11 +22,12 @@ SYNTH_SOURCES = tools/synth.tcl tools/tools.mk
 # $(call synthesize,LEVEL,FILELIST,OUTDIR,MACRO_LIBS,DEFINES)
 define synthesize
 	@mkdir -p $(3)
+	@printf '%s\n' $(SYNTH_LIBS) $(4) > $(3)/libs.txt
 	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(4)" SYNTH_DEFINES="$(5)" \
 		$(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 \
 		|| { tail -n 30 $(3)/synth.log; exit 1; }
 	$(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(4),--lib $(lib)) $(foreach define,$(5),-D $(define)) \
-		$(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
+		$(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
 		--threads $(THREADS) -o $(3)/ref.v -f $(2) > $(3)/ref.log 2>&1 \
 		|| { tail -n 30 $(3)/ref.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(3)/synth.log
