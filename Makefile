@@ -69,3 +69,39 @@ $(LANE_BUILD)/3_place.png: $(LANE_BUILD)/3_place.odb flow/picture.tcl
 check-lane: $(LANE_BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level dfe_lane --def $(LANE_BUILD)/3_place.def \
 		--settings flow/dfe_lane/setup.tcl --files $(LANE_FILES)
+
+# Equivalence of the lane's placed netlist with its RTL
+equiv-lane: $(LANE_BUILD)/2_global_place.odb
+	tools/equiv.sh dfe_lane $(LANE_SYNTH) $(LANE_BUILD)/2_global_place.v $(BUILD)/equiv/$(LANE_TAG) $(THREADS)
+
+# Constraints of each level against the locked limits, before routing
+early-lane: $(LANE_BUILD)/2_global_place.odb
+	signoff run signoff/dfe_lane.toml --early $(LANE_BUILD)/2_global_place.def --out $(BUILD)/signoff/early_lane
+
+early-top-synth: $(BUILD)/synth/dfe_top/netlist.v
+	signoff run signoff/dfe_top.toml --early $(BUILD)/synth/dfe_top/netlist.v --out $(BUILD)/signoff/early_top
+
+# Floorplan and scan targets on the lane's globally placed design
+check-lane-gpl: $(LANE_BUILD)/2_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level dfe_lane --def $(LANE_BUILD)/2_global_place.def \
+		--settings flow/dfe_lane/setup.tcl --files $(LANE_FILES)
+
+# Reference model: self-check, and the generated tables and vectors as committed
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_tables.py
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- rtl/dfe_tables_pkg.sv tests/cases
+
+# RTL, testbench and mutants of both levels
+function-top:
+	signoff run signoff/dfe_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+
+function-lane:
+	signoff run signoff/dfe_lane.toml --only lock,design,bench --out $(BUILD)/signoff/function_lane
+
+# Every landing: sources, bench, the lane through global placement with its equivalence,
+# the top's synthesis, and the early constraint checks of both levels
+ci: model-check function-top function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
+
+.PHONY: equiv-lane early-lane early-top-synth check-lane-gpl model-check function-top function-lane ci
