@@ -38,3 +38,10 @@ define layout
 	$(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 		|| { tail -n 40 $(2); exit 1; }
 endef
+
+# The programs that the flow and its checks call; all ship with the machine image.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) poppy eqcheck signoff openroad yosys verilator klayout python3; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
