@@ -29,9 +29,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # converter interface, against the adc_clk pin
-set converter_inputs [get_ports {adc_rst_n adc_valid adc_data[*]}]
+set converter_inputs [get_ports {adc_valid adc_data[*]}]
 set_input_delay -clock adc_clk -max 1250 $converter_inputs
 set_input_delay -clock adc_clk -min 150 $converter_inputs
+
+# The converter reset is asynchronous and enters only through its
+# synchronizers, so it is bounded like a crossing and has no hold check.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports adc_rst_n]
+set_false_path -hold -from [get_ports adc_rst_n]
 
 # lane configuration, output stream and scan ports, half a clk_core period each way
 set core_inputs [get_ports {rst_core_n lane_enable lane_bandwidth[*] lane_bitmap[*] lane_boundary scan_in[*]}]

@@ -23,12 +23,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Every other port is timed on scan_clk too, so that no path in this mode
-# is left without a bound. The budget is 30% of the period each way
-# because the converter inputs reach falling-edge flops, which leave half a
-# period. The functional clock ports carry no clock here and get none.
+# is left without a bound, with 40% of the period each way. The converter
+# inputs reach falling-edge flops, which leave them 1 ns at this budget.
+# The functional clock ports carry no clock here and get none.
 set shift_inputs [get_ports {rst_core_n lane_enable lane_bandwidth[*] lane_bitmap[*] lane_boundary adc_rst_n adc_valid adc_data[*] scan_in[*]}]
 set shift_side [at_mean_arrival scan_clk]
-set_input_delay {*}$shift_side -max 3000 $shift_inputs
+set_input_delay {*}$shift_side -max 4000 $shift_inputs
 set_input_delay {*}$shift_side -min 0 $shift_inputs
-set_output_delay {*}$shift_side -max 3000 [all_outputs]
+set_output_delay {*}$shift_side -max 4000 [all_outputs]
 set_output_delay {*}$shift_side -min 0 [all_outputs]
