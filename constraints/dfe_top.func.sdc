@@ -95,3 +95,12 @@ set async_inputs [get_ports {tsf_tick rst_core_n rst_cfg_n adc*_rst_n}]
 set_input_delay -clock clk_core 0.0 $async_inputs
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# lane clock crossings
+# A path from clk_core into the adc_clk registers of a lane is an asynchronous crossing,
+# which the lane bounds in its own constraints. The lane's timing view drops exceptions
+# written with -to, so the same bound of one core period of data delay, without a hold
+# check, is stated here for every such path that reaches a lane pin. No lane output is
+# launched on adc_clk, so the reverse direction has no path at this level.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_clk*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_clk*]

@@ -142,9 +142,11 @@ def main():
     # utilization: cells, taps and macros over the core
     core_x = [float(row[1]) / units for row in rows]
     core_y = [float(row[2]) / units for row in rows]
-    row_width = max(int(row[3]) * float(row[5]) for row in rows) / units
+    # Rows may be cut around macros, so the core spans from the first row start to the last row end.
+    core_right = max((float(row[1]) + int(row[3]) * float(row[5])) / units for row in rows)
     row_height = masters[components[next(iter(components))]["master"]]["size"][1] if components else 0.27
-    core_area = (max(core_x) + row_width - min(core_x)) * (max(core_y) + 0.27 - min(core_y))
+    core_area = (core_right - min(core_x)) * (max(core_y) + 0.27 - min(core_y))
+    core_area -= sum((right - left) * (top - bottom) for left, bottom, right, top in target["keepouts"])
     area = 0.0
     for component in components.values():
         master = masters.get(component["master"])
@@ -223,12 +225,14 @@ def main():
                 loads[net].append((instance, pin))
     output_net = {}
     input_net = {}
+    partition_net = {}
     for net, connections in nets.items():
         for instance, pin in connections:
             direction = masters.get(components.get(instance, {}).get("master"), {"pins": {}})["pins"].get(pin)
             key = (instance, pin)
             if direction == "OUTPUT":
                 output_net[instance] = net
+                partition_net[key] = net
             else:
                 input_net[key] = net
     port_nets = defaultdict(list)
@@ -271,6 +275,8 @@ def main():
                     hops.append((instance, "lockup"))
                 elif PASS_THROUGH.match(master) and instance in output_net:
                     queue.append(output_net[instance])
+                elif masters.get(master, {"class": ""})["class"].startswith("BLOCK") and pin.startswith("scan_in["):
+                    hops.append((instance, pin.replace("scan_in", "scan_out")))
         return hops
 
     sync_names = synchronizer_names(arguments.files)
@@ -297,15 +303,21 @@ def main():
             if kind == "flop":
                 on_chain.add(instance)
                 domains.append((instance, tuple(sorted(set(clock_ports(instance)) & set(target["clocks"])))))
+                net = output_net.get(instance)
+            elif kind.startswith("scan_out["):
+                # A partition's own check covers its chain, and its ends sit behind its own lockups.
+                domains.append((instance, "lockup"))
+                net = partition_net.get((instance, kind))
             else:
                 domains.append((instance, "lockup"))
-            net = output_net.get(instance)
+                net = output_net.get(instance)
             if len(elements) > len(components):
                 faults.append(f"chain {index} loops")
                 break
         if ended != f"scan_out[{index}]":
             faults.append(f"chain {index} ends at {ended}, not scan_out[{index}]")
         flops = [instance for instance, kind in elements if kind == "flop"]
+        partitions = [instance for instance, kind in elements if kind.startswith("scan_out[")]
         if flops and is_synchronizer(flops[-1], sync_names):
             faults.append(f"chain {index} ends on the synchronizer stage {unescape(flops[-1])}")
         crossings = 0
@@ -315,7 +327,8 @@ def main():
             if first_domain != second_domain:
                 faults.append(f"chain {index} crosses from {first_domain} to {second_domain} at {unescape(second)} without a lockup latch")
         lockups = sum(1 for _, kind in elements if kind == "lockup")
-        print(f"chain {index}: {len(flops)} flops, {lockups} lockup latches, ends at {ended}")
+        through = f", through {', '.join(unescape(name) for name in partitions)}" if partitions else ""
+        print(f"chain {index}: {len(flops)} flops, {lockups} lockup latches{through}, ends at {ended}")
         chains += 1
     for name in scan_flops - on_chain:
         faults.append(f"scan flop {unescape(name)} is on no chain")

@@ -27,10 +27,32 @@ lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set row_width [expr {8 * $lane_width + 7 * $lane_channel}]
 
 # die
-# The width follows from the lane row, with the keep-out and a channel to its west and
-# one channel of margin to its east. The height keeps the outline at 1.4 to 1.
-set die_width [snap [expr {$keepout_x2 + $lane_channel + $row_width + $lane_channel}] $site_width]
+# Utilization counts the top's cells, the SRAMs and the lane outlines over the core less
+# the keep-out. The netlist's cell area is scaled by the growth that port buffers and repair
+# gave on the last placement, and taps take a fixed share of the core.
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set sram_width [micron [$sram_master getWidth]]
+set sram_height [micron [$sram_master getHeight]]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+set macro_area [expr {16 * $sram_width * $sram_height + 8 * $lane_width * $lane_height}]
+set keepout_area [expr {($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)}]
+set die_area [expr {($cell_area * $cell_growth + $macro_area + $utilization * $keepout_area) / ($utilization - $tap_share)}]
+set die_width [snap [expr {sqrt($die_area * $aspect)}] $site_width]
 set die_height [snap [expr {$die_width / $aspect}] $row_height]
+puts [format "die %.3f x %.3f um from %.1f um2 of cells and %.1f um2 of macros" \
+    $die_width $die_height $cell_area $macro_area]
+
+# The lane row starts one channel east of the keep-out and needs at least one more channel
+# of margin at the east edge.
+set row_space [expr {$die_width - $keepout_x2 - $row_width}]
+if {$row_space < 2 * $lane_channel} {
+    error [format "the lane row needs %.1f um more width" [expr {2 * $lane_channel - $row_space}]]
+}
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
@@ -81,9 +103,6 @@ set lane_top [expr {$lane_y + $lane_height}]
 # Lane L owns macros 2L and 2L+1, which form one facing pair. The even macro is
 # mirrored (MY) so that both pin edges face the pair channel. Pair columns run west to
 # east with lanes 0 and 1 in the west column, the even lane in the south row.
-set sram_master [[ord::get_db] findMaster fakeram_256x64]
-set sram_width [micron [$sram_master getWidth]]
-set sram_height [micron [$sram_master getHeight]]
 set mirror_offset [expr {ceil(($sram_width + $pair_channel) / $site_width) * $site_width}]
 set pair_width [expr {$mirror_offset + ceil($sram_width / $site_width) * $site_width}]
 set array_width [expr {4 * $pair_width}]

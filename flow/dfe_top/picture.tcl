@@ -9,8 +9,12 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $::env(LANE_LEF)
 read_def $::env(PICTURE_DEF)
 
+# floorplan view
+# The supply nets are hidden, because the straps on M5 to M9 cover the whole die and would
+# leave only the grid in view. Lanes, SRAMs, the keep-out and the placed cells remain.
 save_image -resolution 0.25 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-    -display_option {Layers/M3 false} -display_option {Layers/M4 false} \
-    -display_option {Layers/M7 false} \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Pins false} \
     $::env(PICTURE_FILE)

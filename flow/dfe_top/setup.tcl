@@ -10,6 +10,9 @@ set func_sdc constraints/dfe_top.func.sdc
 # floorplan
 set aspect 1.4
 set utilization 0.53
+# placed over synthesized cell area, and tap area over the core, on the last placement
+set cell_growth 1.23
+set tap_share 0.0039
 set keepout {0 0 40 40}
 set lane_channel 8.0
 set port_strip 6.0
