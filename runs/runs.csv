@@ -1,0 +1,8 @@
+run,date,commit,level,stage reached,MASK_TAPS,cells,area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,note
+L1,2026-12-20,(first RTL snapshot),dfe_lane,detailed placement,12,28174,,58.0,+41.0,0,,0,,first full lane through placement; ideal clocks
+L2,2026-12-20,(first RTL snapshot),dfe_lane,detailed placement,16,30539,,59.2,+8.2,0,,0,,accumulate path u_mask_fir product_q to acc_re_q is the worst
+S1,2026-12-20,88e2d1f,dfe_lane,synthesis,8/12/13/14/16,22820/25346/27075/27362/29436,3407/3760/4007/4044/4332,,,,,,,MASK_TAPS sizing; 12 is nearest 26000
+L3,2026-12-20,925cd7c,dfe_lane,detailed placement,12,25346,4406,59.3,+29.1,0,,0,,lane RTL as committed; ideal clocks
+T0,2026-12-20,78a3895,dfe_top,synthesis,,46733 -> 39995,,,,,,,,top's own logic before and after one shared tag read port and a smaller time converter
+T1,2026-12-20,(top flow first run),dfe_top,detailed placement,,58809,19128,56.3,-1005.4,-23900,-761.5,0.099,,every failing endpoint at a lane pin; scan_in and rst_core_n checked against adc_clkN
+T2,2026-12-20,dd59a69 (top RTL still under change),dfe_top,detailed placement,,45870,17402,52.9,+74.3,0,-8.0,0,,lane crossings bounded and scan arcs cut from the lane view; ideal clocks
