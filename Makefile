@@ -66,6 +66,77 @@ $(LANE_BUILD)/3_place.png: $(LANE_BUILD)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_BUILD)/3_place.def PICTURE_FILE=$@ FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(LANE_BUILD)/3_place.picture.log 2>&1
 
+# Clock trees, routing, finish and views. Each stage restarts from the
+# database of the one before.
+LANE_LATE_FLOW := $(LANE_FLOW) flow/dfe_lane/backend.tcl
+LANE_CORNERS := SS TT FF
+LANE_VIEWS := $(LANE_BUILD)/views
+
+cts-lane: $(LANE_BUILD)/4_cts.odb
+route-lane: $(LANE_BUILD)/5_route.odb
+finish-lane: $(LANE_BUILD)/final.odb
+gds-lane: $(LANE_BUILD)/final.gds
+views-lane: $(LANE_VIEWS)/dfe_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dfe_lane_$(corner).lib)
+
+$(LANE_BUILD)/4_cts.inputs: $(LANE_BUILD)/3_place.odb FORCE
+	$(call stamp,$< constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/clock.tcl)
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.inputs
+	$(LANE_ENV) $(call layout,flow/dfe_lane/clock.tcl,$(LANE_BUILD)/4_cts.log)
+
+$(LANE_BUILD)/5_route.inputs: $(LANE_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/route.tcl)
+
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.inputs
+	$(LANE_ENV) $(call layout,flow/dfe_lane/route.tcl,$(LANE_BUILD)/5_route.log)
+
+$(LANE_BUILD)/6_eco.inputs: $(LANE_BUILD)/5_route.odb FORCE
+	$(call stamp,$< constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/eco.tcl)
+
+$(LANE_BUILD)/6_eco.odb: $(LANE_BUILD)/6_eco.inputs
+	$(LANE_ENV) $(call layout,flow/dfe_lane/eco.tcl,$(LANE_BUILD)/6_eco.log)
+
+$(LANE_BUILD)/final.inputs: $(LANE_BUILD)/6_eco.odb FORCE
+	$(call stamp,$< constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/finish.tcl)
+
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v &: $(LANE_BUILD)/final.inputs
+	$(LANE_ENV) $(call layout,flow/dfe_lane/finish.tcl,$(LANE_BUILD)/final.log)
+
+# The cells' layouts are the kit's, merged by KLayout in the platform's layer map.
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/dfe_lane/merge_gds.py
+	$(PYTHON) flow/dfe_lane/merge_gds.py --def $< --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+		--lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		--layers $(ASAP7)/KLayout/asap7.lyt --out $@ > $(LANE_BUILD)/final.gds.log 2>&1 \
+		|| { tail -n 20 $(LANE_BUILD)/final.gds.log; exit 1; }
+
+# Each corner's view is written in a session of its own, and the slow one
+# also writes the abstract.
+lane_view = LANE_VIEW_CORNER=$(1) LANE_VIEWS=$(LANE_VIEWS) $(2) $(LANE_ENV) \
+	$(call layout,flow/dfe_lane/views.tcl,$(LANE_VIEWS)/view_$(1).log)
+
+$(LANE_VIEWS)/inputs: $(LANE_BUILD)/final.odb FORCE
+	$(call stamp,$< constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/views.tcl)
+
+$(LANE_VIEWS)/dfe_lane_SS.lib $(LANE_VIEWS)/dfe_lane.lef &: $(LANE_VIEWS)/inputs
+	$(call lane_view,SS,LANE_LEF=$(LANE_VIEWS)/dfe_lane.lef)
+
+$(LANE_VIEWS)/dfe_lane_TT.lib: $(LANE_VIEWS)/inputs
+	$(call lane_view,TT)
+
+$(LANE_VIEWS)/dfe_lane_FF.lib: $(LANE_VIEWS)/inputs
+	$(call lane_view,FF)
+
+# The whole sign-off of the routed lane. It takes long, so it runs alone.
+signoff-lane: $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
+	signoff run signoff/dfe_lane.toml --out $(BUILD)/signoff/lane_full
+
+# Slack and electrical checks alone, between layouts
+slack-lane: $(LANE_BUILD)/final.def
+	signoff run signoff/dfe_lane.toml --only slack,electrical --out $(BUILD)/signoff/lane_slack
+
+.PHONY: cts-lane route-lane finish-lane gds-lane views-lane signoff-lane slack-lane
+
 check-lane: $(LANE_BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level dfe_lane --def $(LANE_BUILD)/3_place.def \
 		--settings flow/dfe_lane/setup.tcl --files $(LANE_FILES)

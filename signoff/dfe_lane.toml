@@ -54,24 +54,30 @@ model = ["tb/fakeram_256x64.v"]
 # converter side to core side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray_q*"]
-reason = "Gray-coded write pointer, one bit changes per beat"
+from = ["u_fifo.write_gray_q*", "u_fifo.read_gray_q*"]
+reason = "Gray-coded FIFO pointers, one bit changes per beat or pop"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.read_gray_q*"]
-reason = "Gray-coded read pointer, one bit changes per pop"
+from = ["u_fifo.overflow_q"]
+reason = "sticky overflow level, held until a reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.storage_q*"]
+from = ["u_fifo.g_entry[*].entry_q"]
 reason = "FIFO words are read only after the synchronized write pointer shows them"
 
+# rst_core_n arrives already synchronized on clk_core by the top
 [[crossing]]
 scheme = "reset"
-from = ["adc_rst_n", "rst_core_n"]
-reason = "resets enter only through their synchronizers"
+from = ["adc_rst_n", "core_reset_q", "write_reset_q"]
+reason = "resets cross into the other domain only through their synchronizers"
 modes = ["func"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain passes from the adc_clk tree to the clk_core tree"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
