@@ -41,6 +41,18 @@ module dfe_lane_map (
     end
   end
 
+  // A bitmap is held back three cycles, so that it reaches the lanes after a boundary
+  // that the baseband raises in the cycle after the write response.
+  logic [2:0][2:0][15:0] bitmap_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bitmap_delay_q <= '0;
+    end else begin
+      bitmap_delay_q <= {bitmap_delay_q[1:0], cfg_link_bitmap};
+    end
+  end
+
   // per lane settings from its link
   logic [7:0]       lane_active;
   logic [7:0]       lane_enable_q;
@@ -65,7 +77,7 @@ module dfe_lane_map (
         lane_enable_q[lane] <= lane_active[lane];
         if (cfg_lane_link[lane] != NO_LINK) begin
           lane_bandwidth_q[lane] <= cfg_link_bandwidth[cfg_lane_link[lane]];
-          lane_bitmap_q[lane] <= cfg_link_bitmap[cfg_lane_link[lane]];
+          lane_bitmap_q[lane] <= bitmap_delay_q[2][cfg_lane_link[lane]];
           lane_boundary_q[lane] <= boundary_q[cfg_lane_link[lane]];
         end else begin
           lane_bandwidth_q[lane] <= '0;

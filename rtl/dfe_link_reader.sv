@@ -42,6 +42,7 @@ module dfe_link_reader (
   input  logic             tag_event,
   input  logic [2:0]       tag_event_lane,
   input  logic [7:0]       lane_restart,
+  input  logic [7:0]       lane_flush,
 
   // ring read port
   output logic             rd_valid,
@@ -66,7 +67,6 @@ module dfe_link_reader (
 
   // grant to read data, through the bank's select register
   localparam int READ_LATENCY = 2;
-  localparam int CONVERT_LATENCY = 6;
 
   // A slot whose word the writer has passed by this much is lapped. The four words below a
   // full ring cover the pointer's publish delay and a read held by write contention.
@@ -101,8 +101,11 @@ module dfe_link_reader (
   logic [3:0]        active_q;
   logic [3:0]        pending_q;
   logic [3:0][10:0]  position_q;
+  logic [3:0][15:0]  offset_q;
   logic [3:0][63:0]  hold_q;
   logic [3:0]        hold_valid_q;
+  logic [3:0][63:0]  next_q;
+  logic [3:0]        next_valid_q;
   logic [3:0]        outstanding_q;
   logic [3:0]        end_valid_q;
   logic [3:0][9:0]   end_word_q;
@@ -125,14 +128,18 @@ module dfe_link_reader (
 
   // ring position checks
   logic [3:0] at_end;
+  logic [3:0] next_at_end;
   logic [3:0] landed;
+  logic [3:0] next_landed;
   logic [3:0] lapped;
   logic       lap_seen;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       at_end[slot] = end_valid_q[slot] && (position_q[slot][10:1] == end_word_q[slot]);
+      next_at_end[slot] = end_valid_q[slot] && (position_q[slot][10:1] + 10'd1 == end_word_q[slot]);
       landed[slot] = (distance_q[slot] != 10'd0) && (distance_q[slot] < LAP_WORDS) && !moved_q[slot];
+      next_landed[slot] = (distance_q[slot] > 10'd1) && (distance_q[slot] < LAP_WORDS) && !moved_q[slot];
       lapped[slot] = (distance_q[slot] >= LAP_WORDS) && (distance_q[slot] < AHEAD_WORDS) && !moved_q[slot]
                      && active_q[slot];
     end
@@ -177,7 +184,9 @@ module dfe_link_reader (
     end
   end
 
-  assign search_launch = (state_q != LINK_IDLE) && !finder_busy && (|search_ready) && !flush;
+  // No search starts in the cycle a result lands, because its snapshot would miss that
+  // result's shift and the next result would apply the shift a second time.
+  assign search_launch = (state_q != LINK_IDLE) && !finder_busy && !finder_done && (|search_ready) && !flush;
 
   always_ff @(posedge clk) begin
     if (search_launch) begin
@@ -190,6 +199,7 @@ module dfe_link_reader (
   logic        finder_found;
   logic        finder_lost;
   logic [10:0] finder_position;
+  logic [15:0] finder_offset;
   logic        finder_end_valid;
   logic [9:0]  finder_end_word;
   logic [45:0] finder_sample_time;
@@ -209,6 +219,9 @@ module dfe_link_reader (
     .find_time(beat_time_q[45:7]),
     .bandwidth(bandwidth),
     .period_in(period_q),
+    .find_active(active_q[search_slot]),
+    .find_position(position_q[search_slot]),
+    .find_offset(offset_q[search_slot]),
     .tag_request(tag_request),
     .tag_grant(tag_grant),
     .tag_lane(tag_lane),
@@ -223,6 +236,7 @@ module dfe_link_reader (
     .found(finder_found),
     .lost(finder_lost),
     .position(finder_position),
+    .offset(finder_offset),
     .end_valid(finder_end_valid),
     .end_word(finder_end_word),
     .sample_time(finder_sample_time),
@@ -325,11 +339,13 @@ module dfe_link_reader (
   // slots
   logic [3:0] lane_tagged;
   logic [3:0] lane_restarted;
+  logic [3:0] lane_held;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       lane_tagged[slot] = tag_event && (tag_event_lane == slot_lane[slot]);
       lane_restarted[slot] = lane_restart[slot_lane[slot]];
+      lane_held[slot] = lane_flush[slot_lane[slot]];
     end
   end
 
@@ -348,10 +364,11 @@ module dfe_link_reader (
           pending_q[slot] <= 1'b0;
         end else begin
           if (result && (finder_slot_q == 2'(slot))) begin
-            active_q[slot] <= finder_found;
+            active_q[slot] <= finder_found && !lane_held[slot];
             end_valid_q[slot] <= finder_found && finder_end_valid;
             end_word_q[slot] <= finder_end_word;
-          end else if (lane_restarted[slot] || at_end[slot]) begin
+            offset_q[slot] <= finder_offset;
+          end else if (lane_restarted[slot] || lane_held[slot] || at_end[slot]) begin
             active_q[slot] <= 1'b0;
           end
           if (lane_tagged[slot]) begin
@@ -400,10 +417,21 @@ module dfe_link_reader (
 
   assign granted = request_q && rd_grant;
 
+  // A slot fetches its current word, and once that is held, the word after it, so that the
+  // next read overlaps the two beats that use the current one.
+  logic [3:0]       fetch_ready;
+  logic [3:0][9:0]  fetch_word;
+
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      read_ready[slot] = active_q[slot] && !hold_valid_q[slot] && !outstanding_q[slot] && landed[slot]
-                         && !at_end[slot] && !(request_q && (request_slot_q == 2'(slot)));
+      if (hold_valid_q[slot]) begin
+        fetch_ready[slot] = !next_valid_q[slot] && next_landed[slot] && !next_at_end[slot];
+      end else begin
+        fetch_ready[slot] = landed[slot] && !at_end[slot];
+      end
+      fetch_word[slot] = position_q[slot][10:1] + 10'(hold_valid_q[slot]);
+      read_ready[slot] = active_q[slot] && !outstanding_q[slot] && fetch_ready[slot]
+                         && !(request_q && (request_slot_q == 2'(slot)));
     end
     read_slot = 2'd0;
     for (int slot = 3; slot >= 0; slot--) begin
@@ -420,7 +448,7 @@ module dfe_link_reader (
       request_q <= |read_ready;
       request_slot_q <= read_slot;
       request_lane_q <= slot_lane[read_slot];
-      request_word_q <= position_q[read_slot][10:1];
+      request_word_q <= fetch_word[read_slot];
     end
   end
 
@@ -450,12 +478,27 @@ module dfe_link_reader (
   assign arrival_slot = flight_slot_q[READ_LATENCY-1];
   assign arrival_word = flight_word_q[READ_LATENCY-1];
 
-  // A word only fills the hold register if the slot still wants it, because a search may
-  // have moved the slot while the read was in flight.
+  // A word only fills a register if the slot still wants it, because a search may have
+  // moved the slot while the read was in flight. When a beat uses up the current word, the
+  // next one moves down, or an arriving next word goes straight to the hold register.
+  logic [3:0] word_used;
+  logic [3:0] arrive_current;
+  logic [3:0] arrive_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      word_used[slot] = assemble && position_q[slot][0];
+      arrive_current[slot] = arrival && (arrival_slot == 2'(slot)) && (arrival_word == position_q[slot][10:1]);
+      arrive_next[slot] = arrival && (arrival_slot == 2'(slot))
+                          && (arrival_word == position_q[slot][10:1] + 10'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding_q <= '0;
       hold_valid_q <= '0;
+      next_valid_q <= '0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (granted && (request_slot_q == 2'(slot))) begin
@@ -465,10 +508,17 @@ module dfe_link_reader (
         end
         if (result_moves[slot]) begin
           hold_valid_q[slot] <= 1'b0;
-        end else if (assemble && position_q[slot][0]) begin
-          hold_valid_q[slot] <= 1'b0;
-        end else if (arrival && (arrival_slot == 2'(slot)) && (arrival_word == position_q[slot][10:1])) begin
-          hold_valid_q[slot] <= 1'b1;
+          next_valid_q[slot] <= 1'b0;
+        end else if (word_used[slot]) begin
+          hold_valid_q[slot] <= next_valid_q[slot] || arrive_next[slot];
+          next_valid_q[slot] <= 1'b0;
+        end else begin
+          if (arrive_current[slot]) begin
+            hold_valid_q[slot] <= 1'b1;
+          end
+          if (arrive_next[slot]) begin
+            next_valid_q[slot] <= 1'b1;
+          end
         end
       end
     end
@@ -476,31 +526,54 @@ module dfe_link_reader (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (arrival && (arrival_slot == 2'(slot))) begin
+      if (word_used[slot] && next_valid_q[slot]) begin
+        hold_q[slot] <= next_q[slot];
+      end else if (arrive_current[slot] || (word_used[slot] && arrive_next[slot])) begin
         hold_q[slot] <= rd_data;
+      end
+      if (arrive_next[slot]) begin
+        next_q[slot] <= rd_data;
       end
     end
   end
 
-  // TSF time of each assembled beat
-  logic [CONVERT_LATENCY-1:0] convert_valid_q;
-  logic [39:0]                beat_tsf;
+  // TSF time of the next beat. The conversion runs on every cycle, and a tag that changes
+  // with the beat time tells the buffer which results belong to which beat.
+  logic        time_moves;
+  logic [3:0]  time_tag_q;
+  logic        fast_valid;
+  logic [3:0]  fast_tag;
+  logic [39:0] fast_tsf;
+  logic        slow_valid;
+  logic [3:0]  slow_tag;
+  logic [39:0] slow_tsf;
+
+  assign time_moves = start_link || lap_seen
+                      || (!flush && ((result_anchor && (finder_found || finder_lost))
+                                     || (search_over && !(|active_q) && jump_pending_q) || assemble));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      time_tag_q <= 4'd0;
+    end else if (time_moves) begin
+      time_tag_q <= time_tag_q + 4'd1;
+    end
+  end
 
   dfe_time_convert u_time_convert (
     .clk(clk),
     .time_in({1'b0, beat_time_q[45:7]}),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
-    .time_out(beat_tsf)
+    .valid_in(reset_n),
+    .tag_in(time_tag_q),
+    .fast_valid(fast_valid),
+    .fast_tag(fast_tag),
+    .fast_out(fast_tsf),
+    .time_valid(slow_valid),
+    .time_tag(slow_tag),
+    .time_out(slow_tsf)
   );
-
-  always_ff @(posedge clk) begin
-    if (!reset_n || flush) begin
-      convert_valid_q <= '0;
-    end else begin
-      convert_valid_q <= {convert_valid_q[CONVERT_LATENCY-2:0], assemble};
-    end
-  end
 
   // beat buffer and link port
   logic link_valid_q;
@@ -512,9 +585,14 @@ module dfe_link_reader (
     .beat_write(assemble),
     .beat_data(beat_data),
     .beat_mask(active_q),
+    .beat_tag(time_tag_q),
     .beat_space(beat_space),
-    .time_write(convert_valid_q[CONVERT_LATENCY-1]),
-    .time_value(beat_tsf),
+    .fast_valid(fast_valid),
+    .fast_tag(fast_tag),
+    .fast_time(fast_tsf),
+    .slow_valid(slow_valid),
+    .slow_tag(slow_tag),
+    .slow_time(slow_tsf),
     .out_data(link_data),
     .out_valid(link_valid_q),
     .out_mask(link_lane_mask),

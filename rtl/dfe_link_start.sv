@@ -2,8 +2,8 @@
 // two blocks, converts the start time from TSF to linear time and starts the lowest enabled
 // link that has a lane. That link's reader picks its sample nearest the start time and
 // returns the sample's time, and the other enabled links are then started on that time.
-// After a core reset the stored start time is ignored and the enabled links start together
-// a little after the current time.
+// A start time more than one block behind the newest written sample is replaced by the
+// current time, and after a core reset the enabled links start together at the current time.
 module dfe_link_start (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -15,6 +15,7 @@ module dfe_link_start (
 
   // configuration
   input  logic [2:0]           link_enable,
+  input  logic [2:0][2:0]      link_bandwidth,
   input  logic [2:0][3:0]      slot_used,
   input  logic [2:0][3:0][2:0] slot_lane,
   input  logic [7:0][1:0]      lane_blocks_closed,
@@ -34,12 +35,12 @@ module dfe_link_start (
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // A start is never placed earlier than this many cycles after it is accepted.
-  localparam logic [31:0] START_MARGIN = 32'd64;
+  import dfe_pkg::*;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     START_IDLE,
     START_LANES,
+    START_HISTORY,
     START_CONVERT,
     START_FLOOR,
     START_CLAMP,
@@ -49,7 +50,11 @@ module dfe_link_start (
   } start_state_t;
 
   start_state_t state_q;
+  logic [28:0]  us_delta_q;
+  logic         us_parity_q;
+  logic [38:0]  now_q;
   logic         restart_q;
+  logic [1:0]   settle_q;
   logic         requested_q;
   logic         release_q;
   logic [2:0]   step_q;
@@ -78,6 +83,7 @@ module dfe_link_start (
   logic [2:0] link_has_lane;
   logic [1:0] lead;
   logic       lead_valid;
+  logic [2:0] fastest;
 
   always_comb begin
     for (int link = 0; link < 3; link++) begin
@@ -85,25 +91,59 @@ module dfe_link_start (
     end
     lead = 2'd0;
     lead_valid = |link_has_lane;
+    fastest = BW_20;
     for (int link = 2; link >= 0; link--) begin
       if (link_has_lane[link]) begin
         lead = 2'(link);
       end
+      if (link_has_lane[link] && (link_bandwidth[link] < fastest)) begin
+        fastest = link_bandwidth[link];
+      end
     end
   end
 
-  // TSF to linear. We take the history entry with the same low three microsecond bits and
-  // add the remaining whole microseconds at 1062.5 cycles each, 2125 x 64 in the time's
-  // 1/128 cycle units, so a time inside the history needs no extrapolation.
-  logic [25:0] us_back_eights;
+  // Stale limit behind the current time, in 1/128 cycles. The newest written sample lies the
+  // lane delay before the current time, and one block of the fastest link goes further back.
+  logic [19:0] stale_x128;
+
+  always_comb begin
+    case (fastest)
+      BW_320: stale_x128 = 20'(54400 - LANE_DELAY_X128[0]);
+      BW_160: stale_x128 = 20'(108800 - LANE_DELAY_X128[1]);
+      BW_80: stale_x128 = 20'(217600 - LANE_DELAY_X128[2]);
+      BW_40: stale_x128 = 20'(435200 - LANE_DELAY_X128[3]);
+      default: stale_x128 = 20'(870400 - LANE_DELAY_X128[4]);
+    endcase
+  end
+
+  // TSF to linear. A microsecond inside the history uses its own start. A later one counts
+  // forward from the newest start and an older one back from the oldest, at 1062.5 cycles
+  // per microsecond, 2125 x 64 in the time's 1/128 cycle units.
+  logic        us_future;
+  logic        us_old;
   logic [2:0]  history_index;
   logic [31:0] history_cycle;
   logic [38:0] coarse;
+  logic [28:0] us_older;
 
-  assign us_back_eights = 26'((us_start_tsf - start_time[39:11]) >> 3);
-  assign history_index = us_start_tsf[2:0] - start_time[13:11];
+  assign us_future = !us_delta_q[28];
+  assign us_old = us_delta_q[28] && (us_delta_q < 29'h1FFF_FFF9);
+  assign us_older = us_delta_q + 29'd7;
+
+  always_comb begin
+    if (us_future) begin
+      history_index = 3'd0;
+      coarse = {10'd0, us_delta_q};
+    end else if (us_old) begin
+      history_index = 3'd7;
+      coarse = {{10{1'b1}}, us_older};
+    end else begin
+      history_index = 3'(-us_delta_q[2:0]);
+      coarse = '0;
+    end
+  end
+
   assign history_cycle = us_start_cycle[history_index] + {21'd0, start_time[10:0]};
-  assign coarse = -{{10{us_back_eights[25]}}, us_back_eights, 3'd0};
 
   logic [38:0] coarse_term;
 
@@ -125,6 +165,7 @@ module dfe_link_start (
     if (!reset_n) begin
       state_q <= START_IDLE;
       restart_q <= 1'b1;
+      settle_q <= '0;
       requested_q <= 1'b0;
       release_q <= 1'b0;
       lanes_ready_q <= 1'b0;
@@ -133,6 +174,7 @@ module dfe_link_start (
       start_done <= 1'b0;
     end else begin
       lanes_ready_q <= lanes_ready;
+      settle_q <= {settle_q[0], 1'b1};
       link_start <= '0;
       start_done <= 1'b0;
       if (!start_request) begin
@@ -140,10 +182,12 @@ module dfe_link_start (
       end
 
       case (state_q)
+        // The link enables come out of reset a cycle after the core, so a restart waits
+        // for them before it decides that no link is enabled.
         START_IDLE: begin
-          if (restart_q && !(|link_enable)) begin
+          if (settle_q[1] && restart_q && !(|link_enable)) begin
             restart_q <= 1'b0;
-          end else if (restart_q || (start_request && !release_q)) begin
+          end else if (settle_q[1] && (restart_q || (start_request && !release_q))) begin
             requested_q <= !restart_q;
             state_q <= START_LANES;
           end
@@ -156,10 +200,21 @@ module dfe_link_start (
           end else if (!restart_q && !start_request) begin
             state_q <= START_IDLE;
           end else if (lanes_ready_q) begin
+            us_delta_q <= start_time[39:11] - us_start_tsf;
+            us_parity_q <= us_start_tsf[0];
+            state_q <= requested_q ? START_HISTORY : START_FLOOR;
+          end
+        end
+
+        // A microsecond that begins between the two steps shifts the history, so we go back.
+        START_HISTORY: begin
+          if (us_parity_q != us_start_tsf[0]) begin
+            state_q <= START_LANES;
+          end else begin
             target_q <= {history_cycle, 7'd0};
             coarse_q <= coarse;
             step_q <= 3'd0;
-            state_q <= requested_q ? START_CONVERT : START_FLOOR;
+            state_q <= START_CONVERT;
           end
         end
 
@@ -172,13 +227,14 @@ module dfe_link_start (
         end
 
         START_FLOOR: begin
-          floor_q <= {cycle_count + START_MARGIN, 7'd0};
+          now_q <= {cycle_count, 7'd0};
+          floor_q <= {cycle_count, 7'd0} - {19'd0, stale_x128};
           state_q <= START_CLAMP;
         end
 
         START_CLAMP: begin
           if (!requested_q || late) begin
-            target_q <= floor_q;
+            target_q <= now_q;
           end
           lead_q <= lead;
           lead_valid_q <= lead_valid;

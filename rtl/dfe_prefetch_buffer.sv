@@ -1,6 +1,10 @@
-// Beat buffer in front of the link port. A beat is written with its data and lane mask
-// when it is assembled and gets its TSF time some cycles later from the time conversion,
-// in the same order. Only beats with a time move into the output register.
+// Beat buffer in front of the link port, three beats and the output register. A beat is
+// written with its data,
+// lane mask and the tag of its time, and takes its TSF time from the time conversion when a
+// result with that tag comes out. The conversion runs ahead on the time of the next beat,
+// so a beat usually has its time in the cycle it is written. Beats are timed in order, and
+// only timed beats move into the output register. A timed beat that finds the buffer empty
+// and the output register free goes straight into the output register.
 module dfe_prefetch_buffer (
   input  logic         clk,
   input  logic         reset_n,
@@ -10,9 +14,16 @@ module dfe_prefetch_buffer (
   input  logic         beat_write,
   input  logic [127:0] beat_data,
   input  logic [3:0]   beat_mask,
+  input  logic [3:0]   beat_tag,
   output logic         beat_space,
-  input  logic         time_write,
-  input  logic [39:0]  time_value,
+
+  // time conversion results
+  input  logic         fast_valid,
+  input  logic [3:0]   fast_tag,
+  input  logic [39:0]  fast_time,
+  input  logic         slow_valid,
+  input  logic [3:0]   slow_tag,
+  input  logic [39:0]  slow_time,
 
   // link port
   output logic [127:0] out_data,
@@ -22,31 +33,52 @@ module dfe_prefetch_buffer (
   input  logic         out_ready
 );
 
-  localparam int ENTRIES = 3;
+  localparam logic [1:0] LAST = 2'd2;
 
-  logic [ENTRIES-1:0][127:0] entry_data_q;
-  logic [ENTRIES-1:0][3:0]   entry_mask_q;
-  logic [ENTRIES-1:0][39:0]  entry_time_q;
-  logic [1:0]                write_index_q;
-  logic [1:0]                time_index_q;
-  logic [1:0]                read_index_q;
-  logic [1:0]                filled_q;
-  logic [1:0]                timed_q;
-  logic                      out_valid_q;
-  logic                      out_load;
-  logic                      time_take;
+  logic [2:0][127:0] entry_data_q;
+  logic [2:0][3:0]   entry_mask_q;
+  logic [2:0][3:0]   entry_tag_q;
+  logic [2:0][39:0]  entry_time_q;
+  logic [1:0]        write_index_q;
+  logic [1:0]        time_index_q;
+  logic [1:0]        read_index_q;
+  logic [1:0]        filled_q;
+  logic [1:0]        timed_q;
+  logic              out_valid_q;
+  logic              out_free;
+  logic              out_load;
+  logic              direct;
+  logic              beat_enter;
+  logic              time_enter;
 
-  // A time with no beat waiting for it belongs to a beat dropped by a flush.
-  assign time_take = time_write && (filled_q != timed_q);
-  assign out_load = (timed_q != 2'd0) && (!out_valid_q || out_ready);
+  // oldest beat without a time, which may be the one written now
+  logic        waiting;
+  logic [3:0]  waiting_tag;
+  logic        fast_match;
+  logic        slow_match;
+  logic        time_take;
+  logic [39:0] time_value;
+
+  assign waiting = (filled_q != timed_q) || beat_write;
+  assign waiting_tag = (filled_q != timed_q) ? entry_tag_q[time_index_q] : beat_tag;
+  assign fast_match = fast_valid && (fast_tag == waiting_tag);
+  assign slow_match = slow_valid && (slow_tag == waiting_tag);
+  assign time_take = waiting && (fast_match || slow_match);
+  assign time_value = fast_match ? fast_time : slow_time;
+  assign out_free = !out_valid_q || out_ready;
+  assign out_load = (timed_q != 2'd0) && out_free;
+  assign direct = beat_write && (filled_q == 2'd0) && time_take && out_free;
+  assign beat_enter = beat_write && !direct;
+  assign time_enter = time_take && !direct;
 
   // entry writes
   always_ff @(posedge clk) begin
-    if (beat_write) begin
+    if (beat_enter) begin
       entry_data_q[write_index_q] <= beat_data;
       entry_mask_q[write_index_q] <= beat_mask;
+      entry_tag_q[write_index_q] <= beat_tag;
     end
-    if (time_take) begin
+    if (time_enter) begin
       entry_time_q[time_index_q] <= time_value;
     end
   end
@@ -60,17 +92,17 @@ module dfe_prefetch_buffer (
       filled_q <= 2'd0;
       timed_q <= 2'd0;
     end else begin
-      if (beat_write) begin
-        write_index_q <= (write_index_q == 2'(ENTRIES - 1)) ? 2'd0 : write_index_q + 2'd1;
+      if (beat_enter) begin
+        write_index_q <= (write_index_q == LAST) ? 2'd0 : write_index_q + 2'd1;
       end
-      if (time_take) begin
-        time_index_q <= (time_index_q == 2'(ENTRIES - 1)) ? 2'd0 : time_index_q + 2'd1;
+      if (time_enter) begin
+        time_index_q <= (time_index_q == LAST) ? 2'd0 : time_index_q + 2'd1;
       end
       if (out_load) begin
-        read_index_q <= (read_index_q == 2'(ENTRIES - 1)) ? 2'd0 : read_index_q + 2'd1;
+        read_index_q <= (read_index_q == LAST) ? 2'd0 : read_index_q + 2'd1;
       end
-      filled_q <= filled_q + 2'(beat_write) - 2'(out_load);
-      timed_q <= timed_q + 2'(time_take) - 2'(out_load);
+      filled_q <= filled_q + 2'(beat_enter) - 2'(out_load);
+      timed_q <= timed_q + 2'(time_enter) - 2'(out_load);
     end
   end
 
@@ -78,7 +110,7 @@ module dfe_prefetch_buffer (
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
       out_valid_q <= 1'b0;
-    end else if (out_load) begin
+    end else if (out_load || direct) begin
       out_valid_q <= 1'b1;
     end else if (out_ready) begin
       out_valid_q <= 1'b0;
@@ -86,14 +118,18 @@ module dfe_prefetch_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (direct) begin
+      out_data <= beat_data;
+      out_mask <= beat_mask;
+      out_time <= time_value;
+    end else if (out_load) begin
       out_data <= entry_data_q[read_index_q];
       out_mask <= entry_mask_q[read_index_q];
       out_time <= entry_time_q[read_index_q];
     end
   end
 
-  assign beat_space = (filled_q != 2'(ENTRIES));
+  assign beat_space = (filled_q != 2'd3);
   assign out_valid = out_valid_q;
 
 endmodule

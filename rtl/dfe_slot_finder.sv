@@ -4,7 +4,9 @@
 // A position past the newest block is extrapolated into the open block, and the result also
 // gives the exact time of the chosen sample, so the first link can hand it on as the anchor.
 // The tag port is shared, so a search first waits for its grant and holds it until the
-// previous block's tag has been read.
+// previous block's tag has been read. A re-check of a running slot keeps its sample unless
+// that sample's offset from the wanted time has moved by more than half a sample since the
+// last check, so that tag jitter near the half-way point never moves a slot.
 module dfe_slot_finder (
   input  logic        clk,
   input  logic        reset_n,
@@ -16,6 +18,9 @@ module dfe_slot_finder (
   input  logic [38:0] find_time,
   input  logic [2:0]  bandwidth,
   input  logic [19:0] period_in,
+  input  logic        find_active,
+  input  logic [10:0] find_position,
+  input  logic [15:0] find_offset,
 
   // tag file
   output logic        tag_request,
@@ -34,6 +39,7 @@ module dfe_slot_finder (
   output logic        found,
   output logic        lost,
   output logic [10:0] position,
+  output logic [15:0] offset,
   output logic        end_valid,
   output logic [9:0]  end_word,
   output logic [45:0] sample_time,
@@ -52,10 +58,16 @@ module dfe_slot_finder (
     FIND_RANGE,
     FIND_DIVIDE,
     FIND_ROUND,
-    FIND_RESULT
+    FIND_RESULT,
+    FIND_OFFSET,
+    FIND_CHANGE,
+    FIND_DECIDE
   } find_state_t;
 
   find_state_t state_q;
+  logic        active_q;
+  logic [10:0] snapshot_q;
+  logic [15:0] offset_old_q;
   logic [2:0]  lane_q;
   logic [38:0] time_q;
   logic [2:0]  block_q;
@@ -103,6 +115,24 @@ module dfe_slot_finder (
   logic [20:0] correction_q;
   logic [8:0]  index_q;
 
+  // Offset of the slot's current sample, in 1/128 cycles. The correction and the period
+  // carry 14 fraction bits.
+  logic [10:0] shift;
+  logic [15:0] residual;
+  logic [15:0] period_x128;
+  logic [15:0] offset_new_q;
+  logic        near_q;
+  logic [15:0] change_q;
+  logic [15:0] half_period;
+  logic        keep;
+
+  assign shift = position - snapshot_q;
+  assign residual = -16'($signed(correction_q) >>> 7);
+  assign period_x128 = {3'd0, divisor_q[19:7]};
+  assign half_period = {4'd0, divisor_q[19:8]};
+  assign keep = active_q && near_q && ($signed(change_q) <= $signed(half_period))
+                && ($signed(change_q) >= -$signed(half_period));
+
   assign distance = time_q - tag_time;
   // best tag less the previous one, both taken from the wanted time
   assign block_span = span_q - best_distance_q;
@@ -147,6 +177,9 @@ module dfe_slot_finder (
           if (find_start) begin
             lane_q <= find_lane;
             time_q <= find_time;
+            active_q <= find_active;
+            snapshot_q <= find_position;
+            offset_old_q <= find_offset;
             state_q <= FIND_WAIT;
           end
         end
@@ -257,6 +290,33 @@ module dfe_slot_finder (
           end_word <= {best_lap_q, best_block_q, best_words_q};
           sample_time <= {time_q, 7'd0} - {{25{correction_q[20]}}, correction_q};
           period_valid <= measured_q;
+          state_q <= FIND_OFFSET;
+        end
+
+        FIND_OFFSET: begin
+          near_q <= (shift == 11'd0) || (shift == 11'd1) || (shift == 11'h7ff);
+          if (shift == 11'd1) begin
+            offset_new_q <= residual - period_x128;
+          end else if (shift == 11'h7ff) begin
+            offset_new_q <= residual + period_x128;
+          end else begin
+            offset_new_q <= residual;
+          end
+          state_q <= FIND_CHANGE;
+        end
+
+        FIND_CHANGE: begin
+          change_q <= offset_new_q - offset_old_q;
+          state_q <= FIND_DECIDE;
+        end
+
+        FIND_DECIDE: begin
+          if (keep) begin
+            position <= snapshot_q;
+            offset <= offset_new_q;
+          end else begin
+            offset <= residual;
+          end
           done <= 1'b1;
           state_q <= FIND_IDLE;
         end

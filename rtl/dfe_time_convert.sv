@@ -1,8 +1,9 @@
 // Linear time to TSF time, six cycles from time_in to time_out. A time inside the last
-// 8 microseconds is converted exactly against the start history. An older time is counted
-// back from the oldest start in microseconds of 1062.5 cycles, by a division by 2125 in
-// half cycles whose remainder also gives the cycle within the microsecond. Cycle counts
-// are compared modulo 2^17, so a time must lie within 65,000 cycles of the history.
+// 8 microseconds is converted exactly against the start history, and is also given three
+// cycles after time_in on fast_out. An older time is counted back from the oldest start in
+// microseconds of 1062.5 cycles, by a division by 2125 in half cycles whose remainder also
+// gives the cycle within the microsecond. Cycle counts are compared modulo 2^17, so a time
+// must lie within 65,000 cycles of the history. A tag travels with each time.
 module dfe_time_convert (
   input  logic             clk,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -10,8 +11,24 @@ module dfe_time_convert (
   input  logic [7:0][31:0] us_start_cycle,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [28:0]      us_start_tsf,
+  input  logic             valid_in,
+  input  logic [3:0]       tag_in,
+  output logic             fast_valid,
+  output logic [3:0]       fast_tag,
+  output logic [39:0]      fast_out,
+  output logic             time_valid,
+  output logic [3:0]       time_tag,
   output logic [39:0]      time_out
 );
+
+  // valid and tag beside the stages
+  logic [5:0]      valid_q;
+  logic [5:0][3:0] tag_q;
+
+  always_ff @(posedge clk) begin
+    valid_q <= {valid_q[4:0], valid_in};
+    tag_q <= {tag_q[4:0], tag_in};
+  end
 
   localparam logic [17:0] HALF_US_ROUND = 18'd2124;
   localparam logic [17:0] US_X2 = 18'd2125;
@@ -105,6 +122,20 @@ module dfe_time_convert (
     end
   endfunction
 
+  // fast result for a time inside the history
+  logic        fast_valid_q;
+  logic [39:0] fast_q;
+
+  always_ff @(posedge clk) begin
+    fast_valid_q <= valid_q[1] && hit_2_q;
+    fast_q[39:11] <= us_start_tsf + ~{26'd0, quotient_2_q[2:0]} + {28'd0, us_start_tsf[0] == us_parity_2_q};
+    fast_q[10:0] <= remainder_2_q[10:0];
+  end
+
+  assign fast_valid = fast_valid_q;
+  assign fast_tag = tag_q[2];
+  assign fast_out = fast_q;
+
   // stage 3: quotient bits 5 and 4
   /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0] step_3;
@@ -176,6 +207,8 @@ module dfe_time_convert (
     end
   end
 
+  assign time_valid = valid_q[5];
+  assign time_tag = tag_q[5];
   assign time_out = time_q;
 
 endmodule
