@@ -1,12 +1,14 @@
 // Link reader. Each of the four slots reads its lane's ring from a position found from the
-// block tags, so that every slot carries the sample nearest the beat time. A start, an
-// overrun or a lane that stops sends slots back to the search, which runs one slot at a time
-// and is repeated at every new tag of the slot's lane to follow the lanes' clocks. Beats are
-// assembled when every active slot holds its word and go through a short buffer with their
-// TSF time to the link port.
+// block tags, so that every slot carries the sample nearest the beat time. A start picks the
+// reference slot's sample nearest the start target first and takes its time as the beat
+// time. A start, an overrun or a lane that stops sends slots back to the search in the shared
+// slot finder, which is repeated at every new tag of the slot's lane to follow the lanes'
+// clocks. Beats are assembled when every active slot holds its word and go through a short
+// buffer with their TSF time to the link port.
 module dfe_link_reader (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // link configuration
   input  logic             link_enable,
@@ -16,7 +18,6 @@ module dfe_link_reader (
 
   // start control, times are linear and bit 39 is not used
   input  logic             start,
-  input  logic             start_anchor,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]      start_target,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -27,18 +28,30 @@ module dfe_link_reader (
   input  logic [7:0][31:0] us_start_cycle,
   input  logic [28:0]      us_start_tsf,
 
-  // tag file, shared with the other readers
-  output logic             tag_request,
-  input  logic             tag_grant,
-  output logic [2:0]       tag_lane,
-  output logic [2:0]       tag_block,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]      tag_time,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic             tag_valid,
-  input  logic             tag_early,
-  input  logic [6:0]       tag_words,
-  input  logic             tag_lap,
+  // slot finder, shared with the other readers
+  output logic             find_request,
+  input  logic             find_grant,
+  output logic [2:0]       find_lane,
+  output logic [38:0]      find_time,
+  output logic [2:0]       find_bandwidth,
+  output logic [19:0]      find_period,
+  output logic             find_active,
+  output logic [10:0]      find_position,
+  output logic [15:0]      find_offset,
+  output logic             find_abort,
+  input  logic             finder_busy,
+  input  logic             finder_done,
+  input  logic             finder_found,
+  input  logic             finder_lost,
+  input  logic [10:0]      finder_shift,
+  input  logic [15:0]      finder_offset,
+  input  logic             finder_end_valid,
+  input  logic [9:0]       finder_end_word,
+  input  logic [45:0]      finder_sample_time,
+  input  logic             finder_period_valid,
+  input  logic [19:0]      finder_period,
+
+  // block tags
   input  logic             tag_event,
   input  logic [2:0]       tag_event_lane,
   input  logic [7:0]       lane_restart,
@@ -68,10 +81,9 @@ module dfe_link_reader (
   // grant to read data, through the bank's select register
   localparam int READ_LATENCY = 2;
 
-  // A slot whose word the writer has passed by this much is lapped. The four words below a
-  // full ring cover the pointer's publish delay and a read held by write contention.
+  // A word is readable while the writer is at most this far past it. The four words below
+  // a full ring cover the pointer's publish delay and a read held by write contention.
   localparam logic [9:0] LAP_WORDS = 10'd508;
-  localparam logic [9:0] AHEAD_WORDS = 10'd896;
 
   typedef enum logic [1:0] {
     LINK_IDLE,
@@ -91,11 +103,18 @@ module dfe_link_reader (
   // beat time with 14 fraction bits and the measured sample period
   logic [45:0] beat_time_q;
   logic [19:0] period_q;
-  logic [45:0] jump_time;
 
-  // The beat time jumps by 512 samples after an overrun or a lost search, which keeps the
-  // link on its sample grid and puts it half a ring behind the writer.
-  assign jump_time = beat_time_q + {17'd0, period_q, 9'd0};
+  // Jumps along the link's own sample grid, by a whole number of samples. The count is
+  // multiplied by the period one bit per cycle, from the top bit down.
+  logic [10:0] jump_count_q;
+  logic [29:0] jump_addend_q;
+  logic        jumping;
+  logic [29:0] step_addend;
+  logic [45:0] beat_step;
+
+  assign jumping = (jump_count_q != 11'd0);
+  assign step_addend = jumping ? jump_addend_q : {10'd0, period_q};
+  assign beat_step = beat_time_q + {16'd0, step_addend};
 
   // per slot state
   logic [3:0]        active_q;
@@ -104,12 +123,12 @@ module dfe_link_reader (
   logic [3:0][15:0]  offset_q;
   logic [3:0][63:0]  hold_q;
   logic [3:0]        hold_valid_q;
-  logic [3:0][63:0]  next_q;
   logic [3:0]        next_valid_q;
   logic [3:0]        outstanding_q;
   logic [3:0]        end_valid_q;
   logic [3:0][9:0]   end_word_q;
   logic [3:0][9:0]   distance_q;
+  logic [3:0][3:0]   lap_blocks_q;
   logic [3:0]        moved_q;
   logic              anchor_pending_q;
   logic              jump_pending_q;
@@ -140,8 +159,7 @@ module dfe_link_reader (
       next_at_end[slot] = end_valid_q[slot] && (position_q[slot][10:1] + 10'd1 == end_word_q[slot]);
       landed[slot] = (distance_q[slot] != 10'd0) && (distance_q[slot] < LAP_WORDS) && !moved_q[slot];
       next_landed[slot] = (distance_q[slot] > 10'd1) && (distance_q[slot] < LAP_WORDS) && !moved_q[slot];
-      lapped[slot] = (distance_q[slot] >= LAP_WORDS) && (distance_q[slot] < AHEAD_WORDS) && !moved_q[slot]
-                     && active_q[slot];
+      lapped[slot] = lap_blocks_q[slot][3] && (lap_blocks_q[slot] < 4'd14) && !moved_q[slot] && active_q[slot];
     end
   end
 
@@ -151,8 +169,6 @@ module dfe_link_reader (
   logic start_link;
   logic stop_link;
   logic flush;
-  logic finder_busy;
-  logic finder_done;
   logic lost_all;
   logic search_over;
 
@@ -162,13 +178,14 @@ module dfe_link_reader (
   assign search_over = (state_q == LINK_SEARCH) && !anchor_pending_q && !(|(pending_q & slot_used))
                        && !finder_busy && !finder_done;
   assign flush = start_link || stop_link || lap_seen || lost_all;
+  assign find_abort = flush;
 
   // search launch
   logic [3:0] search_ready;
   logic       search_launch;
   logic [1:0] search_slot;
   logic [1:0] finder_slot_q;
-  logic [10:0] snapshot_position_q;
+  logic       overrun_jump_q;
 
   always_comb begin
     if (anchor_pending_q) begin
@@ -185,73 +202,37 @@ module dfe_link_reader (
   end
 
   // No search starts in the cycle a result lands, because its snapshot would miss that
-  // result's shift and the next result would apply the shift a second time.
-  assign search_launch = (state_q != LINK_IDLE) && !finder_busy && !finder_done && (|search_ready) && !flush;
+  // result's shift and the next result would apply the shift a second time. None starts
+  // during a jump either, since the beat time is still moving.
+  assign find_request = (state_q != LINK_IDLE) && !finder_busy && !finder_done && (|search_ready) && !flush
+                        && !jumping && !overrun_jump_q;
+  assign search_launch = find_request && find_grant;
+  assign find_lane = slot_lane[search_slot];
+  assign find_time = beat_time_q[45:7];
+  assign find_bandwidth = bandwidth;
+  assign find_period = period_q;
+  assign find_active = active_q[search_slot];
+  assign find_position = position_q[search_slot];
+  assign find_offset = offset_q[search_slot];
 
   always_ff @(posedge clk) begin
     if (search_launch) begin
       finder_slot_q <= search_slot;
-      snapshot_position_q <= position_q[search_slot];
     end
   end
 
-  // position search
-  logic        finder_found;
-  logic        finder_lost;
-  logic [10:0] finder_position;
-  logic [15:0] finder_offset;
-  logic        finder_end_valid;
-  logic [9:0]  finder_end_word;
-  logic [45:0] finder_sample_time;
-  logic        finder_period_valid;
-  logic [19:0] finder_period;
+  // search results
   logic        result;
   logic        result_anchor;
-  logic [10:0] result_shift;
   logic [3:0]  result_moves;
-
-  dfe_slot_finder u_slot_finder (
-    .clk(clk),
-    .reset_n(reset_n),
-    .find_start(search_launch),
-    .find_abort(flush),
-    .find_lane(slot_lane[search_slot]),
-    .find_time(beat_time_q[45:7]),
-    .bandwidth(bandwidth),
-    .period_in(period_q),
-    .find_active(active_q[search_slot]),
-    .find_position(position_q[search_slot]),
-    .find_offset(offset_q[search_slot]),
-    .tag_request(tag_request),
-    .tag_grant(tag_grant),
-    .tag_lane(tag_lane),
-    .tag_block(tag_block),
-    .tag_time(tag_time[38:0]),
-    .tag_valid(tag_valid),
-    .tag_early(tag_early && !tag_words[6]),
-    .tag_words(tag_words[5:0]),
-    .tag_lap(tag_lap),
-    .busy(finder_busy),
-    .done(finder_done),
-    .found(finder_found),
-    .lost(finder_lost),
-    .position(finder_position),
-    .offset(finder_offset),
-    .end_valid(finder_end_valid),
-    .end_word(finder_end_word),
-    .sample_time(finder_sample_time),
-    .period_valid(finder_period_valid),
-    .period_measured(finder_period)
-  );
 
   assign result = finder_done && !flush;
   assign result_anchor = result && anchor_pending_q;
-  assign result_shift = finder_position - snapshot_position_q;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       result_moves[slot] = result && (finder_slot_q == 2'(slot))
-                           && (!finder_found || !active_q[slot] || (result_shift != 11'd0));
+                           && (!finder_found || !active_q[slot] || (finder_shift != 11'd0));
     end
   end
 
@@ -288,7 +269,7 @@ module dfe_link_reader (
       anchor_valid <= result_anchor && finder_found;
       if (start_link) begin
         state_q <= LINK_SEARCH;
-        anchor_pending_q <= start_anchor;
+        anchor_pending_q <= 1'b1;
         jump_pending_q <= 1'b0;
       end else if (stop_link) begin
         state_q <= LINK_IDLE;
@@ -308,6 +289,61 @@ module dfe_link_reader (
     end
   end
 
+  // Overrun skip. Every slot that was active needs the samples up to the start of the block
+  // its writer is in, and the link skips the largest of these, so that every sample of its
+  // next beat lies in a block being written.
+  logic [3:0]       skip_slots_q;
+  logic [3:0][10:0] slot_skip;
+  logic [10:0]      skip_low;
+  logic [10:0]      skip_high;
+  logic [10:0]      overrun_skip;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (skip_slots_q[slot] && (lap_blocks_q[slot] < 4'd14)) begin
+        slot_skip[slot] = {lap_blocks_q[slot], 7'd0} - {4'd0, position_q[slot][6:0]};
+      end else begin
+        slot_skip[slot] = 11'd0;
+      end
+    end
+    skip_low = (slot_skip[1] > slot_skip[0]) ? slot_skip[1] : slot_skip[0];
+    skip_high = (slot_skip[3] > slot_skip[2]) ? slot_skip[3] : slot_skip[2];
+    overrun_skip = (skip_high > skip_low) ? skip_high : skip_low;
+  end
+
+  // a lost anchor search or a link that lost every slot moves on by half a ring
+  logic jump_lost;
+
+  assign jump_lost = !flush && ((result_anchor && finder_lost) || (search_over && !(|active_q) && jump_pending_q));
+
+  always_ff @(posedge clk) begin
+    if (lap_seen) begin
+      skip_slots_q <= active_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start_link || stop_link) begin
+      overrun_jump_q <= 1'b0;
+      jump_count_q <= '0;
+    end else if (lap_seen) begin
+      overrun_jump_q <= 1'b1;
+      jump_count_q <= '0;
+    end else if (overrun_jump_q) begin
+      overrun_jump_q <= 1'b0;
+      jump_count_q <= overrun_skip;
+    end else if (jump_lost) begin
+      jump_count_q <= 11'd512;
+    end else if (jumping) begin
+      jump_count_q <= {jump_count_q[9:0], 1'b0};
+    end
+    if (lap_seen || jump_lost) begin
+      jump_addend_q <= {period_q, 10'd0};
+    end else if (jumping) begin
+      jump_addend_q <= {1'b0, jump_addend_q[29:1]};
+    end
+  end
+
   // beat time and period
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -316,17 +352,15 @@ module dfe_link_reader (
     end else if (start_link) begin
       beat_time_q <= {start_target[38:0], 7'd0};
       period_q <= period_nominal;
-    end else if (lap_seen) begin
-      beat_time_q <= jump_time;
+    end else if (jumping) begin
+      if (jump_count_q[10]) begin
+        beat_time_q <= beat_step;
+      end
     end else if (!flush) begin
       if (result_anchor && finder_found) begin
         beat_time_q <= finder_sample_time;
-      end else if (result_anchor && finder_lost) begin
-        beat_time_q <= jump_time;
-      end else if (search_over && !(|active_q) && jump_pending_q) begin
-        beat_time_q <= jump_time;
       end else if (assemble) begin
-        beat_time_q <= beat_time_q + {26'd0, period_q};
+        beat_time_q <= beat_step;
       end
       if (result && finder_period_valid) begin
         period_q <= finder_period;
@@ -392,17 +426,29 @@ module dfe_link_reader (
       if (!reset_n) begin
         position_q[slot] <= 11'd0;
       end else if (result && (finder_slot_q == 2'(slot)) && finder_found) begin
-        position_q[slot] <= position_q[slot] + 11'(assemble) + result_shift;
+        position_q[slot] <= position_q[slot] + 11'(assemble) + finder_shift;
       end else if (assemble) begin
         position_q[slot] <= position_q[slot] + 11'd1;
       end
     end
   end
 
+  // block of each slot's writer that holds its last written word
+  logic [3:0][9:0] slot_pointer;
+  logic [3:0][3:0] written_block;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_pointer[slot] = wr_pointer[slot_lane[slot]];
+      written_block[slot] = slot_pointer[slot][9:6] - 4'(slot_pointer[slot][5:0] == 6'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
       moved_q[slot] <= result_moves[slot] || (assemble && position_q[slot][0]);
-      distance_q[slot] <= wr_pointer[slot_lane[slot]] - position_q[slot][10:1];
+      distance_q[slot] <= slot_pointer[slot] - position_q[slot][10:1];
+      lap_blocks_q[slot] <= written_block[slot] - position_q[slot][10:7];
     end
   end
 
@@ -524,17 +570,41 @@ module dfe_link_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
+  // word registers on gated clocks, one pair per slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_word
+    logic hold_clock;
+    logic next_clock;
+
+    dfe_clock_gate u_hold_gate (
+      .clk_in(clk),
+      .enable(arrive_current[slot] || (word_used[slot] && (next_valid_q[slot] || arrive_next[slot]))),
+      .test_enable(scan_en),
+      .clk_out(hold_clock)
+    );
+
+    dfe_clock_gate u_next_gate (
+      .clk_in(clk),
+      .enable(arrive_next[slot]),
+      .test_enable(scan_en),
+      .clk_out(next_clock)
+    );
+
+    logic [63:0] hold_word_q;
+    logic [63:0] next_word_q;
+
+    always_ff @(posedge hold_clock) begin
       if (word_used[slot] && next_valid_q[slot]) begin
-        hold_q[slot] <= next_q[slot];
-      end else if (arrive_current[slot] || (word_used[slot] && arrive_next[slot])) begin
-        hold_q[slot] <= rd_data;
-      end
-      if (arrive_next[slot]) begin
-        next_q[slot] <= rd_data;
+        hold_word_q <= next_word_q;
+      end else begin
+        hold_word_q <= rd_data;
       end
     end
+
+    always_ff @(posedge next_clock) begin
+      next_word_q <= rd_data;
+    end
+
+    assign hold_q[slot] = hold_word_q;
   end
 
   // TSF time of the next beat. The conversion runs on every cycle, and a tag that changes
@@ -548,9 +618,7 @@ module dfe_link_reader (
   logic [3:0]  slow_tag;
   logic [39:0] slow_tsf;
 
-  assign time_moves = start_link || lap_seen
-                      || (!flush && ((result_anchor && (finder_found || finder_lost))
-                                     || (search_over && !(|active_q) && jump_pending_q) || assemble));
+  assign time_moves = start_link || jumping || (!flush && ((result_anchor && finder_found) || assemble));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -581,6 +649,7 @@ module dfe_link_reader (
   dfe_prefetch_buffer u_prefetch_buffer (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .flush(flush),
     .beat_write(assemble),
     .beat_data(beat_data),

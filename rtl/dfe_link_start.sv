@@ -1,9 +1,10 @@
 // Link start control. A start waits until every lane mapped to an enabled link has closed
-// two blocks, converts the start time from TSF to linear time and starts the lowest enabled
-// link that has a lane. That link's reader picks its sample nearest the start time and
-// returns the sample's time, and the other enabled links are then started on that time.
-// A start time more than one block behind the newest written sample is replaced by the
-// current time, and after a core reset the enabled links start together at the current time.
+// two blocks and converts the start time from TSF to linear time. The links are then started
+// one at a time in link order, and each reader returns the time of the sample it picked. The
+// first link aims at the start time, the second at the first link's sample, and the third at
+// the middle of the window in which it lies within one sample of the slower link of each pair
+// of both. A start time more than one block behind the newest written sample is replaced by
+// the current time, and after a core reset the enabled links start at the current time.
 module dfe_link_start (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -27,7 +28,6 @@ module dfe_link_start (
 
   // readers, times are linear and bit 39 is not used
   output logic [2:0]           link_start,
-  output logic [2:0]           link_anchor,
   output logic [39:0]          link_target,
   input  logic [2:0]           anchor_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -44,9 +44,13 @@ module dfe_link_start (
     START_CONVERT,
     START_FLOOR,
     START_CLAMP,
-    START_LEAD,
-    START_ANCHOR,
-    START_FOLLOW
+    START_NEXT,
+    START_EDGES,
+    START_MIDDLE,
+    START_TARGET,
+    START_LAUNCH,
+    START_WAIT,
+    START_DONE
   } start_state_t;
 
   start_state_t state_q;
@@ -61,8 +65,6 @@ module dfe_link_start (
   logic [38:0]  target_q;
   logic [38:0]  floor_q;
   logic [38:0]  coarse_q;
-  logic [1:0]   lead_q;
-  logic         lead_valid_q;
 
   // every mapped lane of every enabled link has closed two blocks
   logic lanes_ready;
@@ -79,28 +81,77 @@ module dfe_link_start (
     end
   end
 
-  // lead link, the lowest enabled one with a lane
-  logic [2:0] link_has_lane;
-  logic [1:0] lead;
-  logic       lead_valid;
-  logic [2:0] fastest;
+  // links that can start, and the fastest of them
+  logic [2:0]      link_has_lane;
+  logic [2:0][2:0] code;
+  logic [2:0]      fastest;
 
   always_comb begin
     for (int link = 0; link < 3; link++) begin
       link_has_lane[link] = link_enable[link] && (|slot_used[link]);
+      code[link] = (link_bandwidth[link] > BW_20) ? BW_20 : link_bandwidth[link];
     end
-    lead = 2'd0;
-    lead_valid = |link_has_lane;
     fastest = BW_20;
     for (int link = 2; link >= 0; link--) begin
-      if (link_has_lane[link]) begin
-        lead = 2'(link);
-      end
-      if (link_has_lane[link] && (link_bandwidth[link] < fastest)) begin
-        fastest = link_bandwidth[link];
+      if (link_has_lane[link] && (code[link] < fastest)) begin
+        fastest = code[link];
       end
     end
   end
+
+  // Links started so far. Once the first link has picked its sample, target_q holds that
+  // sample's time, and the second link's sample is kept as its distance from it.
+  logic [2:0]  waiting_q;
+  logic [2:0]  laneless_q;
+  logic [1:0]  current_q;
+  logic [1:0]  started_q;
+  logic [2:0]  first_code_q;
+  logic [2:0]  second_code_q;
+  logic [23:0] difference_q;
+  logic [1:0]  next;
+
+  always_comb begin
+    next = 2'd0;
+    for (int link = 2; link >= 0; link--) begin
+      if (waiting_q[link]) begin
+        next = 2'(link);
+      end
+    end
+  end
+
+  // Window of the third link, relative to the first link's time, in 1/128 cycles. Each
+  // pair allows one output sample of its slower link, 425/128 cycles << code.
+  logic [2:0]  code_first;
+  logic [2:0]  code_second;
+  logic [12:0] width_first;
+  logic [12:0] width_second;
+  logic [12:0] width_first_q;
+  logic [12:0] width_second_q;
+  logic [24:0] low_first;
+  logic [24:0] low_second;
+  logic [24:0] high_first;
+  logic [24:0] high_second;
+  logic [24:0] low_q;
+  logic [24:0] high_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] middle;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] middle_q;
+  logic [38:0] middle_wide;
+  logic [20:0] target_low;
+  logic        target_carry_q;
+
+  assign code_first = (code[next] > first_code_q) ? code[next] : first_code_q;
+  assign code_second = (code[next] > second_code_q) ? code[next] : second_code_q;
+  assign width_first = 13'd425 << code_first;
+  assign width_second = 13'd425 << code_second;
+  assign low_first = -{12'd0, width_first_q};
+  assign low_second = {difference_q[23], difference_q} - {12'd0, width_second_q};
+  assign high_first = {12'd0, width_first_q};
+  assign high_second = {difference_q[23], difference_q} + {12'd0, width_second_q};
+  assign middle = low_q + high_q;
+  assign middle_wide = {{15{middle_q[23]}}, middle_q};
+  assign target_low = {1'b0, target_q[19:0]} + {1'b0, middle_wide[19:0]};
 
   // Stale limit behind the current time, in 1/128 cycles. The newest written sample lies the
   // lane delay before the current time, and one block of the fastest link goes further back.
@@ -170,7 +221,6 @@ module dfe_link_start (
       release_q <= 1'b0;
       lanes_ready_q <= 1'b0;
       link_start <= '0;
-      link_anchor <= '0;
       start_done <= 1'b0;
     end else begin
       lanes_ready_q <= lanes_ready;
@@ -236,34 +286,72 @@ module dfe_link_start (
           if (!requested_q || late) begin
             target_q <= now_q;
           end
-          lead_q <= lead;
-          lead_valid_q <= lead_valid;
-          state_q <= START_LEAD;
+          waiting_q <= link_has_lane;
+          laneless_q <= link_enable & ~link_has_lane;
+          started_q <= 2'd0;
+          state_q <= START_NEXT;
         end
 
-        START_LEAD: begin
-          if (lead_valid_q) begin
-            link_start[lead_q] <= 1'b1;
-            link_anchor <= 3'b001 << lead_q;
-            state_q <= START_ANCHOR;
+        // next link in link order
+        START_NEXT: begin
+          current_q <= next;
+          waiting_q[next] <= 1'b0;
+          width_first_q <= width_first;
+          width_second_q <= width_second;
+          if (waiting_q == 3'd0) begin
+            state_q <= START_DONE;
+          end else if (started_q == 2'd2) begin
+            state_q <= START_EDGES;
           end else begin
-            state_q <= START_FOLLOW;
+            state_q <= START_LAUNCH;
           end
         end
 
-        START_ANCHOR: begin
-          if (!link_enable[lead_q]) begin
-            link_anchor <= '0;
-            state_q <= START_IDLE;
-          end else if (anchor_valid[lead_q]) begin
-            target_q <= anchor_time[lead_q][38:0];
-            state_q <= START_FOLLOW;
+        START_EDGES: begin
+          low_q <= ($signed(low_second) > $signed(low_first)) ? low_second : low_first;
+          high_q <= ($signed(high_second) < $signed(high_first)) ? high_second : high_first;
+          state_q <= START_MIDDLE;
+        end
+
+        START_MIDDLE: begin
+          middle_q <= middle[24:1];
+          state_q <= START_TARGET;
+        end
+
+        // the first link's time plus the middle, low half first
+        START_TARGET: begin
+          target_q[19:0] <= target_low[19:0];
+          target_carry_q <= target_low[20];
+          state_q <= START_LAUNCH;
+        end
+
+        START_LAUNCH: begin
+          if (started_q == 2'd2) begin
+            target_q[38:20] <= target_q[38:20] + middle_wide[38:20] + {18'd0, target_carry_q};
+          end
+          link_start[current_q] <= 1'b1;
+          state_q <= START_WAIT;
+        end
+
+        // A link that is disabled while it searches is left out.
+        START_WAIT: begin
+          if (!link_enable[current_q]) begin
+            state_q <= START_NEXT;
+          end else if (anchor_valid[current_q]) begin
+            if (started_q == 2'd0) begin
+              target_q <= anchor_time[current_q][38:0];
+              first_code_q <= code[current_q];
+            end else begin
+              difference_q <= anchor_time[current_q][23:0] - target_q[23:0];
+              second_code_q <= code[current_q];
+            end
+            started_q <= started_q + 2'd1;
+            state_q <= START_NEXT;
           end
         end
 
-        START_FOLLOW: begin
-          link_start <= link_enable & ~link_anchor;
-          link_anchor <= '0;
+        START_DONE: begin
+          link_start <= laneless_q & link_enable;
           restart_q <= 1'b0;
           if (start_request && !release_q) begin
             start_done <= 1'b1;

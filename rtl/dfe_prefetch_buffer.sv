@@ -1,13 +1,13 @@
 // Beat buffer in front of the link port, three beats and the output register. A beat is
-// written with its data,
-// lane mask and the tag of its time, and takes its TSF time from the time conversion when a
-// result with that tag comes out. The conversion runs ahead on the time of the next beat,
+// written with its data, lane mask and the tag of its time, and takes its TSF time from the
+// time conversion when a result with that tag comes out. The conversion runs ahead on the time of the next beat,
 // so a beat usually has its time in the cycle it is written. Beats are timed in order, and
 // only timed beats move into the output register. A timed beat that finds the buffer empty
 // and the output register free goes straight into the output register.
 module dfe_prefetch_buffer (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         flush,
 
   // beats in
@@ -35,10 +35,10 @@ module dfe_prefetch_buffer (
 
   localparam logic [1:0] LAST = 2'd2;
 
-  logic [2:0][127:0] entry_data_q;
-  logic [2:0][3:0]   entry_mask_q;
-  logic [2:0][3:0]   entry_tag_q;
-  logic [2:0][39:0]  entry_time_q;
+  logic [2:0][127:0] entry_data;
+  logic [2:0][3:0]   entry_mask;
+  logic [2:0][3:0]   entry_tag;
+  logic [2:0][39:0]  entry_time;
   logic [1:0]        write_index_q;
   logic [1:0]        time_index_q;
   logic [1:0]        read_index_q;
@@ -60,7 +60,7 @@ module dfe_prefetch_buffer (
   logic [39:0] time_value;
 
   assign waiting = (filled_q != timed_q) || beat_write;
-  assign waiting_tag = (filled_q != timed_q) ? entry_tag_q[time_index_q] : beat_tag;
+  assign waiting_tag = (filled_q != timed_q) ? entry_tag[time_index_q] : beat_tag;
   assign fast_match = fast_valid && (fast_tag == waiting_tag);
   assign slow_match = slow_valid && (slow_tag == waiting_tag);
   assign time_take = waiting && (fast_match || slow_match);
@@ -71,16 +71,45 @@ module dfe_prefetch_buffer (
   assign beat_enter = beat_write && !direct;
   assign time_enter = time_take && !direct;
 
-  // entry writes
-  always_ff @(posedge clk) begin
-    if (beat_enter) begin
-      entry_data_q[write_index_q] <= beat_data;
-      entry_mask_q[write_index_q] <= beat_mask;
-      entry_tag_q[write_index_q] <= beat_tag;
+  // Entry writes, each entry on its own gated clocks so that its 176 bits need no hold
+  // multiplexers.
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic beat_clock;
+    logic time_clock;
+
+    dfe_clock_gate u_beat_gate (
+      .clk_in(clk),
+      .enable(beat_enter && (write_index_q == 2'(entry))),
+      .test_enable(scan_en),
+      .clk_out(beat_clock)
+    );
+
+    dfe_clock_gate u_time_gate (
+      .clk_in(clk),
+      .enable(time_enter && (time_index_q == 2'(entry))),
+      .test_enable(scan_en),
+      .clk_out(time_clock)
+    );
+
+    logic [127:0] data_q;
+    logic [3:0]   mask_q;
+    logic [3:0]   tag_q;
+    logic [39:0]  time_q;
+
+    always_ff @(posedge beat_clock) begin
+      data_q <= beat_data;
+      mask_q <= beat_mask;
+      tag_q <= beat_tag;
     end
-    if (time_enter) begin
-      entry_time_q[time_index_q] <= time_value;
+
+    always_ff @(posedge time_clock) begin
+      time_q <= time_value;
     end
+
+    assign entry_data[entry] = data_q;
+    assign entry_mask[entry] = mask_q;
+    assign entry_tag[entry] = tag_q;
+    assign entry_time[entry] = time_q;
   end
 
   // pointers and counts
@@ -123,9 +152,9 @@ module dfe_prefetch_buffer (
       out_mask <= beat_mask;
       out_time <= time_value;
     end else if (out_load) begin
-      out_data <= entry_data_q[read_index_q];
-      out_mask <= entry_mask_q[read_index_q];
-      out_time <= entry_time_q[read_index_q];
+      out_data <= entry_data[read_index_q];
+      out_mask <= entry_mask[read_index_q];
+      out_time <= entry_time[read_index_q];
     end
   end
 

@@ -1,15 +1,11 @@
-// Block tag file, 8 lanes by 8 blocks, with one read port that the link readers share. A
-// reader asks for the port for a whole search and gets it in round-robin order, and its
-// address is registered before the 64:1 read, so data follows an address by two cycles.
-// An entry keeps its tag modulo 2^17 cycles, and the read port restores the upper cycle
-// bits from the current count, which is safe because a live tag is never older than a
-// ring span (about 54,000 cycles at 20 MHz). A closed block is announced on the tag
-// event, one lane per cycle, after its tag is readable.
+// Block tag file, 8 lanes by 8 blocks, read by the slot finder. The address is registered
+// before the 64:1 read, so data follows an address by two cycles. An entry keeps its tag
+// modulo 2^17 cycles, and the finder works with distances of that width. A closed block is
+// announced on the tag event, one lane per cycle, after its tag is readable.
 module dfe_ring_tags (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 scan_en,
-  input  logic [31:0]          cycle_count,
 
   // block closes from the lanes
   input  logic [7:0]           close_valid,
@@ -19,25 +15,19 @@ module dfe_ring_tags (
   input  logic [7:0][5:0]      close_words,
   input  logic [7:0]           close_lap,
 
-  // shared read port
-  input  logic [2:0]           tag_request,
-  output logic [2:0]           tag_grant,
-  input  logic [2:0][2:0]      tag_lane,
-  input  logic [2:0][2:0]      tag_block,
-  output logic [39:0]          tag_time,
+  // read port of the slot finder
+  input  logic [2:0]           tag_lane,
+  input  logic [2:0]           tag_block,
+  output logic [23:0]          tag_time,
   output logic                 tag_valid,
   output logic                 tag_early,
-  output logic [6:0]           tag_words,
+  output logic [5:0]           tag_words,
   output logic                 tag_lap,
 
   // close events
   output logic                 tag_event,
   output logic [2:0]           tag_event_lane
 );
-
-  // a tag may lie up to this many cycles after the current count
-  localparam logic [31:0] TAG_AHEAD_CYCLES = 32'd4096;
-  localparam logic [31:0] TAG_SPAN_CYCLES = 32'd131072;
 
   // entry valid flags
   logic [63:0] entry_write;
@@ -91,111 +81,32 @@ module dfe_ring_tags (
     assign entry_lap[entry] = lap_q;
   end
 
-  // upper cycle bits for a tag at or before the reference, and one span earlier
-  logic [31:0] reference_q;
-  logic [14:0] reference_before_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] reference_before;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign reference_before = cycle_count + TAG_AHEAD_CYCLES - TAG_SPAN_CYCLES;
-
-  always_ff @(posedge clk) begin
-    reference_q <= cycle_count + TAG_AHEAD_CYCLES;
-    reference_before_q <= reference_before[31:17];
-  end
-
-  // Port arbiter. The owner keeps the port until it drops its request, and the next
-  // owner is searched from the reader after the last one.
-  logic [2:0] grant_q;
-  logic [1:0] last_q;
-  logic [1:0] first;
-  logic [1:0] second;
-  logic [1:0] third;
-  logic [2:0] next_grant;
-  logic [1:0] next_last;
-
-  always_comb begin
-    case (last_q)
-      2'd0: begin
-        first = 2'd1;
-        second = 2'd2;
-        third = 2'd0;
-      end
-      2'd1: begin
-        first = 2'd2;
-        second = 2'd0;
-        third = 2'd1;
-      end
-      default: begin
-        first = 2'd0;
-        second = 2'd1;
-        third = 2'd2;
-      end
-    endcase
-    next_grant = 3'd0;
-    next_last = last_q;
-    if (tag_request[first]) begin
-      next_grant[first] = 1'b1;
-      next_last = first;
-    end else if (tag_request[second]) begin
-      next_grant[second] = 1'b1;
-      next_last = second;
-    end else if (tag_request[third]) begin
-      next_grant[third] = 1'b1;
-      next_last = third;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      grant_q <= '0;
-      last_q <= 2'd2;
-    end else if ((grant_q & tag_request) == 3'd0) begin
-      grant_q <= next_grant;
-      last_q <= next_last;
-    end
-  end
-
-  assign tag_grant = grant_q;
-
-  // address of the owner
+  // address register
   logic [5:0] read_entry_q;
 
   always_ff @(posedge clk) begin
-    read_entry_q <= ({6{grant_q[0]}} & {tag_lane[0], tag_block[0]})
-                    | ({6{grant_q[1]}} & {tag_lane[1], tag_block[1]})
-                    | ({6{grant_q[2]}} & {tag_lane[2], tag_block[2]});
+    read_entry_q <= {tag_lane, tag_block};
   end
 
   // read register
-  logic [23:0] read_low;
-  logic [38:0] read_time_q;
+  logic [23:0] read_time_q;
   logic        read_valid_q;
   logic        read_early_q;
   logic [5:0]  read_words_q;
   logic        read_lap_q;
 
-  assign read_low = entry_time[read_entry_q];
-
   always_ff @(posedge clk) begin
-    read_time_q[23:0] <= read_low;
-    if (read_low[23:7] > reference_q[16:0]) begin
-      read_time_q[38:24] <= reference_before_q;
-    end else begin
-      read_time_q[38:24] <= reference_q[31:17];
-    end
+    read_time_q <= entry_time[read_entry_q];
     read_valid_q <= entry_valid_q[read_entry_q];
     read_early_q <= entry_early[read_entry_q];
     read_words_q <= entry_words[read_entry_q];
     read_lap_q <= entry_lap[read_entry_q];
   end
 
-  // Linear times wrap at 2^39, so bit 39 of a tag time is always 0.
-  assign tag_time = {1'b0, read_time_q};
+  assign tag_time = read_time_q;
   assign tag_valid = read_valid_q;
   assign tag_early = read_early_q;
-  assign tag_words = read_early_q ? {1'b0, read_words_q} : 7'd64;
+  assign tag_words = read_words_q;
   assign tag_lap = read_lap_q;
 
   // Close events, lowest lane first. A lane closes a block at most every 64 words, so

@@ -7,7 +7,7 @@ module dfe_ring_writer (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 scan_en,
-  input  logic [31:0]          cycle_count,
+  input  logic [23:0]          cycle_count,
 
   // lanes
   input  logic [7:0]           lane_valid,
@@ -25,14 +25,12 @@ module dfe_ring_writer (
   output logic [7:0][63:0]     wr_data,
 
   // tag file
-  input  logic [2:0]           tag_request,
-  output logic [2:0]           tag_grant,
-  input  logic [2:0][2:0]      tag_lane,
-  input  logic [2:0][2:0]      tag_block,
-  output logic [39:0]          tag_time,
+  input  logic [2:0]           tag_lane,
+  input  logic [2:0]           tag_block,
+  output logic [23:0]          tag_time,
   output logic                 tag_valid,
   output logic                 tag_early,
-  output logic [6:0]           tag_words,
+  output logic [5:0]           tag_words,
   output logic                 tag_lap,
   output logic                 tag_event,
   output logic [2:0]           tag_event_lane
@@ -49,6 +47,13 @@ module dfe_ring_writer (
   logic [7:0]       close_early;
   logic [7:0][5:0]  close_words;
   logic [7:0]       close_lap;
+
+  // cycle count of the previous cycle, high half, for the second half of every stamp sum
+  logic [11:0] cycle_high_q;
+
+  always_ff @(posedge clk) begin
+    cycle_high_q <= cycle_count[23:12];
+  end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic flush_q;
@@ -78,7 +83,8 @@ module dfe_ring_writer (
     logic        word_valid_q;
     logic        word_lap_q;
     logic [8:0]  word_q;
-    logic [63:0] word_data_q;
+    logic [31:0] word_low_q;
+    logic [31:0] word_high_q;
     logic        word_done;
     logic        block_open;
 
@@ -105,21 +111,38 @@ module dfe_ring_writer (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (sample_valid && !half_q) begin
-        word_data_q[31:0] <= lane_data[lane];
-      end
-      if (word_done) begin
-        word_data_q[63:32] <= lane_data[lane];
-        word_lap_q <= pointer_q[9];
-        word_q <= pointer_q[8:0];
-      end
+    // both halves of the word register on gated clocks
+    logic low_clock;
+    logic high_clock;
+
+    dfe_clock_gate u_low_gate (
+      .clk_in(clk),
+      .enable(sample_valid && !half_q),
+      .test_enable(scan_en),
+      .clk_out(low_clock)
+    );
+
+    dfe_clock_gate u_high_gate (
+      .clk_in(clk),
+      .enable(word_done),
+      .test_enable(scan_en),
+      .clk_out(high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      word_low_q <= lane_data[lane];
+    end
+
+    always_ff @(posedge high_clock) begin
+      word_high_q <= lane_data[lane];
+      word_lap_q <= pointer_q[9];
+      word_q <= pointer_q[8:0];
     end
 
     assign wr_valid[lane] = word_valid_q;
     assign wr_lap[lane] = word_lap_q;
     assign wr_word[lane] = word_q;
-    assign wr_data[lane] = word_data_q;
+    assign wr_data[lane] = {word_high_q, word_low_q};
 
     // beat position inside the block's span of 128 * 2^bandwidth beats
     logic [2:0]  bandwidth;
@@ -144,51 +167,66 @@ module dfe_ring_writer (
     end
 
     // Stamp sum over the window. Summing the low 24 bits of the cycle count gives 128
-    // times the mean stamp modulo 2^24, which is the mean in 1/128 cycles, exactly.
-    logic [23:0] sum_q;
+    // times the mean stamp modulo 2^24, which is the mean in 1/128 cycles, exactly. The sum
+    // starts from the tag offset, so the finished sum is the tag. The high half is added a
+    // cycle after the low half, from the shared delayed count, with the carry registered
+    // between them to keep the carry chain short. Window beats are at least two cycles apart.
+    logic [23:0] tag_offset;
+    logic [12:0] low_sum;
+    logic [11:0] sum_low_q;
+    logic [11:0] sum_high_q;
+    logic        carry_q;
+    logic        first_q;
+    logic        high_due_q;
     logic        sum_done_q;
+    logic        sum_ready_q;
     logic        window_beat;
+    logic        window_first;
 
+    assign tag_offset = 24'(LANE_DELAY_X128[bandwidth] - WINDOW_MEAN_X128);
     assign window_beat = beat && (beat_index_q[10:7] == 4'd0);
+    assign window_first = (beat_index_q[6:0] == 7'd0);
+    assign low_sum = {1'b0, window_first ? tag_offset[11:0] : sum_low_q} + {1'b0, cycle_count[11:0]};
 
     always_ff @(posedge clk) begin
       if (!reset_n || lane_flush[lane]) begin
+        high_due_q <= 1'b0;
         sum_done_q <= 1'b0;
+        sum_ready_q <= 1'b0;
       end else begin
+        high_due_q <= window_beat;
         sum_done_q <= window_beat && (beat_index_q[6:0] == 7'd127);
+        sum_ready_q <= sum_done_q;
       end
     end
 
     always_ff @(posedge clk) begin
       if (window_beat) begin
-        if (beat_index_q[6:0] == 7'd0) begin
-          sum_q <= cycle_count[23:0];
-        end else begin
-          sum_q <= sum_q + cycle_count[23:0];
-        end
+        sum_low_q <= low_sum[11:0];
+        carry_q <= low_sum[12];
+        first_q <= window_first;
+      end
+      if (high_due_q) begin
+        sum_high_q <= (first_q ? tag_offset[23:12] : sum_high_q) + cycle_high_q + {11'd0, carry_q};
       end
     end
 
-    // Tag by block parity. The offset is added as the sum is stored, which is safe
-    // because no window beat can follow in the next cycle. At 20 MHz a block can close
-    // after the next window has begun, so two tags are kept.
-    logic [23:0]      tag_offset;
+    // Tag by block parity. At 20 MHz a block can close after the next window has begun,
+    // so two tags are kept.
     logic [1:0][23:0] pending_q;
     logic             window_parity_q;
-
-    assign tag_offset = 24'(LANE_DELAY_X128[bandwidth] - WINDOW_MEAN_X128);
 
     always_ff @(posedge clk) begin
       if (!reset_n || lane_flush[lane]) begin
         window_parity_q <= 1'b0;
-      end else if (sum_done_q) begin
+      end else if (sum_ready_q) begin
         window_parity_q <= !window_parity_q;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (sum_done_q) begin
-        pending_q[window_parity_q] <= sum_q + tag_offset;
+      if (sum_ready_q) begin
+        pending_q[window_parity_q] <= {sum_high_q, sum_low_q};
       end
     end
 
@@ -227,15 +265,12 @@ module dfe_ring_writer (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .cycle_count(cycle_count),
     .close_valid(close_valid),
     .close_block(close_block),
     .close_time(close_time),
     .close_early(close_early),
     .close_words(close_words),
     .close_lap(close_lap),
-    .tag_request(tag_request),
-    .tag_grant(tag_grant),
     .tag_lane(tag_lane),
     .tag_block(tag_block),
     .tag_time(tag_time),

@@ -1,55 +1,52 @@
-// Slot position search. We read the eight tags of the slot's lane and take the newest block
-// whose tag is at or before the wanted time, then divide the distance by the sample period
-// measured between that block's tag and its predecessor's, rounding to the nearest sample.
-// A position past the newest block is extrapolated into the open block, and the result also
-// gives the exact time of the chosen sample, so the first link can hand it on as the anchor.
-// The tag port is shared, so a search first waits for its grant and holds it until the
-// previous block's tag has been read. A re-check of a running slot keeps its sample unless
-// that sample's offset from the wanted time has moved by more than half a sample since the
-// last check, so that tag jitter near the half-way point never moves a slot.
+// Slot position search, shared by the three link readers. A reader asks for a search, and
+// the finder takes the requests in round-robin order, one search at a time. We read the eight
+// tags of the slot's lane and take the newest block whose tag is at or before the wanted time,
+// then divide the distance by the sample period measured between that block's tag and its
+// predecessor's, rounding to the nearest sample. A position past the newest block is
+// extrapolated into the open block, and the result also gives the exact time of the chosen
+// sample. A re-check of a running slot keeps its sample unless that sample's offset from the
+// wanted time has moved by more than half a sample since the last check.
 module dfe_slot_finder (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic                  clk,
+  input  logic                  reset_n,
 
-  // request
-  input  logic        find_start,
-  input  logic        find_abort,
-  input  logic [2:0]  find_lane,
-  input  logic [38:0] find_time,
-  input  logic [2:0]  bandwidth,
-  input  logic [19:0] period_in,
-  input  logic        find_active,
-  input  logic [10:0] find_position,
-  input  logic [15:0] find_offset,
+  // requests, one per reader
+  input  logic [2:0]            find_request,
+  input  logic [2:0]            find_abort,
+  input  logic [2:0][2:0]       find_lane,
+  input  logic [2:0][38:0]      find_time,
+  input  logic [2:0][2:0]       find_bandwidth,
+  input  logic [2:0][19:0]      find_period,
+  input  logic [2:0]            find_active,
+  input  logic [2:0][10:0]      find_position,
+  input  logic [2:0][15:0]      find_offset,
+  output logic [2:0]            find_grant,
+  output logic [2:0]            find_busy,
+  output logic [2:0]            find_done,
 
   // tag file
-  output logic        tag_request,
-  input  logic        tag_grant,
-  output logic [2:0]  tag_lane,
-  output logic [2:0]  tag_block,
-  input  logic [38:0] tag_time,
-  input  logic        tag_valid,
-  input  logic        tag_early,
-  input  logic [5:0]  tag_words,
-  input  logic        tag_lap,
+  output logic [2:0]            tag_lane,
+  output logic [2:0]            tag_block,
+  input  logic [23:0]           tag_time,
+  input  logic                  tag_valid,
+  input  logic                  tag_early,
+  input  logic [5:0]            tag_words,
+  input  logic                  tag_lap,
 
-  // result
-  output logic        busy,
-  output logic        done,
-  output logic        found,
-  output logic        lost,
-  output logic [10:0] position,
-  output logic [15:0] offset,
-  output logic        end_valid,
-  output logic [9:0]  end_word,
-  output logic [45:0] sample_time,
-  output logic        period_valid,
-  output logic [19:0] period_measured
+  // result, held until the next search ends
+  output logic                  found,
+  output logic                  lost,
+  output logic [10:0]           shift,
+  output logic [15:0]           offset,
+  output logic                  end_valid,
+  output logic [9:0]            end_word,
+  output logic [45:0]           sample_time,
+  output logic                  period_valid,
+  output logic [19:0]           period_measured
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     FIND_IDLE,
-    FIND_WAIT,
     FIND_SCAN,
     FIND_PREVIOUS,
     FIND_FETCH,
@@ -58,30 +55,78 @@ module dfe_slot_finder (
     FIND_RANGE,
     FIND_DIVIDE,
     FIND_ROUND,
-    FIND_RESULT,
+    FIND_ROUND_HIGH,
+    FIND_POSITION,
+    FIND_TIME_HIGH,
     FIND_OFFSET,
     FIND_CHANGE,
     FIND_DECIDE
   } find_state_t;
 
   find_state_t state_q;
+  logic [1:0]  owner_q;
   logic        active_q;
   logic [10:0] snapshot_q;
   logic [15:0] offset_old_q;
   logic [2:0]  lane_q;
   logic [38:0] time_q;
+  logic [2:0]  bandwidth_q;
+  logic [19:0] period_in_q;
   logic [2:0]  block_q;
 
-  // block scan pipeline, two cycles from address to tag
+  // round-robin grant, taken only while idle
+  logic [1:0] last_q;
+  logic [1:0] first;
+  logic [1:0] second;
+  logic [1:0] third;
+  logic [1:0] pick;
+  logic       abort;
+
+  always_comb begin
+    case (last_q)
+      2'd0: begin
+        first = 2'd1;
+        second = 2'd2;
+        third = 2'd0;
+      end
+      2'd1: begin
+        first = 2'd2;
+        second = 2'd0;
+        third = 2'd1;
+      end
+      default: begin
+        first = 2'd0;
+        second = 2'd1;
+        third = 2'd2;
+      end
+    endcase
+    if (find_request[first]) begin
+      pick = first;
+    end else if (find_request[second]) begin
+      pick = second;
+    end else begin
+      pick = third;
+    end
+    find_grant = '0;
+    if ((state_q == FIND_IDLE) && (|find_request)) begin
+      find_grant[pick] = 1'b1;
+    end
+  end
+
+  assign abort = (state_q != FIND_IDLE) && find_abort[owner_q];
+
+  // Block scan pipeline, two cycles from address to tag. Distances are taken modulo 2^24,
+  // the width of a stored tag, which is safe because a live tag lies within 65,536 cycles of
+  // any time a reader looks for, and only a distance below 2^22 can give a position.
   logic        issue_q;
   logic        fetch_q;
   logic [2:0]  fetch_block_q;
   logic        response_q;
   logic [2:0]  response_block_q;
-  logic [38:0] distance;
+  logic [23:0] distance;
   logic        candidate_q;
   logic        candidate_pending_q;
-  logic [38:0] candidate_distance_q;
+  logic [22:0] candidate_distance_q;
   logic [2:0]  candidate_block_q;
   logic        candidate_early_q;
   logic [5:0]  candidate_words_q;
@@ -89,15 +134,15 @@ module dfe_slot_finder (
 
   // best block so far
   logic        best_q;
-  logic [38:0] best_distance_q;
+  logic [22:0] best_distance_q;
   logic [2:0]  best_block_q;
   logic        best_early_q;
   logic [5:0]  best_words_q;
   logic        best_lap_q;
 
   // period and division
-  logic [38:0] block_span;
-  logic [38:0] span_q;
+  logic [23:0] block_span;
+  logic [23:0] span_q;
   logic        previous_ok_q;
   logic [19:0] span_low;
   logic [20:0] span_high;
@@ -109,15 +154,28 @@ module dfe_slot_finder (
   logic [8:0]  quotient_q;
   logic [3:0]  step_q;
 
-  // rounding
+  // rounding, in two halves with the borrow registered between them
   logic [8:0]  index;
-  logic [21:0] correction;
+  logic [21:0] round_subtrahend;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] round_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] round_high;
+  logic        round_borrow_q;
+  logic [9:0]  correction_low_q;
   logic [20:0] correction_q;
   logic [8:0]  index_q;
 
+  // sample time, also in two halves
+  logic [45:0] correction_wide;
+  logic [23:0] time_low;
+  logic [22:0] time_high;
+  logic        time_borrow_q;
+
   // Offset of the slot's current sample, in 1/128 cycles. The correction and the period
   // carry 14 fraction bits.
-  logic [10:0] shift;
+  logic [10:0] position_q;
+  logic [10:0] position_shift;
   logic [15:0] residual;
   logic [15:0] period_x128;
   logic [15:0] offset_new_q;
@@ -126,47 +184,53 @@ module dfe_slot_finder (
   logic [15:0] half_period;
   logic        keep;
 
-  assign shift = position - snapshot_q;
+  assign position_shift = position_q - snapshot_q;
   assign residual = -16'($signed(correction_q) >>> 7);
   assign period_x128 = {3'd0, divisor_q[19:7]};
   assign half_period = {4'd0, divisor_q[19:8]};
   assign keep = active_q && near_q && ($signed(change_q) <= $signed(half_period))
                 && ($signed(change_q) >= -$signed(half_period));
 
-  assign distance = time_q - tag_time;
+  assign distance = time_q[23:0] - tag_time;
   // best tag less the previous one, both taken from the wanted time
-  assign block_span = span_q - best_distance_q;
+  assign block_span = span_q - {1'b0, best_distance_q};
   assign trial = remainder_q - {2'b00, divisor_q};
   assign index = (quotient_q + 9'd1) >> 1;
 
   // accepted measured period, nominal 54400 << bandwidth within one eighth
-  assign span_low = 20'd47600 << bandwidth;
-  assign span_high = 21'd61200 << bandwidth;
-  assign span_ok = previous_ok_q && (span_q[38:20] == '0) && (span_q[19:0] > span_low)
+  assign span_low = 20'd47600 << bandwidth_q;
+  assign span_high = 21'd61200 << bandwidth_q;
+  assign span_ok = previous_ok_q && (span_q[23:20] == '0) && (span_q[19:0] > span_low)
                    && ({1'b0, span_q[19:0]} < span_high);
 
   // Remainder less the divisor when we rounded up, so that the sample time comes out as
   // the wanted time less half of it.
-  assign correction = {1'b0, remainder_q[21:1]} - (quotient_q[0] ? {2'b00, divisor_q} : 22'd0);
+  assign round_subtrahend = quotient_q[0] ? {2'b00, divisor_q} : 22'd0;
+  assign round_low = {1'b0, remainder_q[11:1]} - {1'b0, round_subtrahend[10:0]};
+  assign round_high = {1'b0, remainder_q[21:12]} - round_subtrahend[21:11] - {10'd0, round_borrow_q};
+
+  assign correction_wide = {{25{correction_q[20]}}, correction_q};
+  assign time_low = {1'b0, time_q[15:0], 7'd0} - {1'b0, correction_wide[22:0]};
+  assign time_high = time_q[38:16] - correction_wide[45:23] - {22'd0, time_borrow_q};
 
   always_ff @(posedge clk) begin
-    if (!reset_n || find_abort) begin
+    if (!reset_n || abort) begin
       state_q <= FIND_IDLE;
       issue_q <= 1'b0;
       fetch_q <= 1'b0;
       response_q <= 1'b0;
       candidate_q <= 1'b0;
       candidate_pending_q <= 1'b0;
-      done <= 1'b0;
+      find_done <= '0;
     end else begin
-      done <= 1'b0;
+      find_done <= '0;
       fetch_q <= issue_q;
       fetch_block_q <= block_q;
       response_q <= fetch_q;
       response_block_q <= fetch_block_q;
       candidate_pending_q <= response_q;
-      candidate_q <= response_q && tag_valid && !distance[38];
-      candidate_distance_q <= distance;
+      candidate_q <= response_q && tag_valid && !distance[23];
+      candidate_distance_q <= distance[22:0];
       candidate_block_q <= response_block_q;
       candidate_early_q <= tag_early;
       candidate_words_q <= tag_words;
@@ -174,18 +238,15 @@ module dfe_slot_finder (
 
       case (state_q)
         FIND_IDLE: begin
-          if (find_start) begin
-            lane_q <= find_lane;
-            time_q <= find_time;
-            active_q <= find_active;
-            snapshot_q <= find_position;
-            offset_old_q <= find_offset;
-            state_q <= FIND_WAIT;
-          end
-        end
-
-        FIND_WAIT: begin
-          if (tag_grant) begin
+          if (|find_request) begin
+            owner_q <= pick;
+            lane_q <= find_lane[pick];
+            time_q <= find_time[pick];
+            bandwidth_q <= find_bandwidth[pick];
+            period_in_q <= find_period[pick];
+            active_q <= find_active[pick];
+            snapshot_q <= find_position[pick];
+            offset_old_q <= find_offset[pick];
             block_q <= 3'd0;
             issue_q <= 1'b1;
             best_q <= 1'b0;
@@ -214,7 +275,7 @@ module dfe_slot_finder (
               found <= 1'b0;
               lost <= 1'b1;
               period_valid <= 1'b0;
-              done <= 1'b1;
+              find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
             end
           end
@@ -244,7 +305,7 @@ module dfe_slot_finder (
           if (span_ok) begin
             divisor_q <= span_q[19:0];
           end else begin
-            divisor_q <= period_in;
+            divisor_q <= period_in_q;
           end
           state_q <= FIND_DIVIDE;
           step_q <= 4'd0;
@@ -254,11 +315,11 @@ module dfe_slot_finder (
           // a time two blocks or more past the tag is not in the ring yet
           if (step_q == 4'd0) begin
             remainder_q <= {1'b0, best_distance_q[20:0]};
-            if ((best_distance_q[38:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
+            if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
               found <= 1'b0;
               lost <= 1'b0;
               period_valid <= measured_q;
-              done <= 1'b1;
+              find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
             end
           end else begin
@@ -278,30 +339,43 @@ module dfe_slot_finder (
 
         FIND_ROUND: begin
           index_q <= index;
-          correction_q <= 21'($signed(correction) >>> 1);
-          state_q <= FIND_RESULT;
+          correction_low_q <= round_low[10:1];
+          round_borrow_q <= round_low[11];
+          state_q <= FIND_ROUND_HIGH;
         end
 
-        FIND_RESULT: begin
+        FIND_ROUND_HIGH: begin
+          correction_q <= {round_high, correction_low_q};
+          state_q <= FIND_POSITION;
+        end
+
+        FIND_POSITION: begin
           lost <= best_early_q && (index_q >= {2'b00, best_words_q, 1'b0});
           found <= !index_q[8] && !(best_early_q && (index_q >= {2'b00, best_words_q, 1'b0}));
-          position <= {best_lap_q, best_block_q, 7'd0} + {2'b00, index_q};
+          position_q <= {best_lap_q, best_block_q, 7'd0} + {2'b00, index_q};
           end_valid <= best_early_q;
           end_word <= {best_lap_q, best_block_q, best_words_q};
-          sample_time <= {time_q, 7'd0} - {{25{correction_q[20]}}, correction_q};
+          sample_time[22:0] <= time_low[22:0];
+          time_borrow_q <= time_low[23];
           period_valid <= measured_q;
+          state_q <= FIND_TIME_HIGH;
+        end
+
+        FIND_TIME_HIGH: begin
+          sample_time[45:23] <= time_high;
           state_q <= FIND_OFFSET;
         end
 
         FIND_OFFSET: begin
-          near_q <= (shift == 11'd0) || (shift == 11'd1) || (shift == 11'h7ff);
-          if (shift == 11'd1) begin
+          near_q <= (position_shift == 11'd0) || (position_shift == 11'd1) || (position_shift == 11'h7ff);
+          if (position_shift == 11'd1) begin
             offset_new_q <= residual - period_x128;
-          end else if (shift == 11'h7ff) begin
+          end else if (position_shift == 11'h7ff) begin
             offset_new_q <= residual + period_x128;
           end else begin
             offset_new_q <= residual;
           end
+          shift <= position_shift;
           state_q <= FIND_CHANGE;
         end
 
@@ -312,12 +386,12 @@ module dfe_slot_finder (
 
         FIND_DECIDE: begin
           if (keep) begin
-            position <= snapshot_q;
+            shift <= 11'd0;
             offset <= offset_new_q;
           end else begin
             offset <= residual;
           end
-          done <= 1'b1;
+          find_done[owner_q] <= 1'b1;
           state_q <= FIND_IDLE;
         end
 
@@ -328,9 +402,20 @@ module dfe_slot_finder (
     end
   end
 
-  assign busy = (state_q != FIND_IDLE);
-  assign tag_request = (state_q == FIND_WAIT) || (state_q == FIND_SCAN) || (state_q == FIND_PREVIOUS)
-                       || (state_q == FIND_FETCH) || (state_q == FIND_MEASURE);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_q <= 2'd2;
+    end else if ((state_q == FIND_IDLE) && (|find_request)) begin
+      last_q <= pick;
+    end
+  end
+
+  always_comb begin
+    for (int reader = 0; reader < 3; reader++) begin
+      find_busy[reader] = (state_q != FIND_IDLE) && (owner_q == 2'(reader));
+    end
+  end
+
   assign tag_lane = lane_q;
   assign tag_block = block_q;
   assign period_measured = divisor_q;

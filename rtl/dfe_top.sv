@@ -485,14 +485,12 @@ module dfe_top (
   logic [7:0][8:0]  wr_word;
   logic [7:0][63:0] wr_data;
   logic [7:0][9:0]  wr_pointer;
-  logic [2:0]       tag_request;
-  logic [2:0]       tag_grant;
-  logic [2:0][2:0]  tag_lane;
-  logic [2:0][2:0]  tag_block;
-  logic [39:0]      tag_time;
+  logic [2:0]       tag_lane;
+  logic [2:0]       tag_block;
+  logic [23:0]      tag_time;
   logic             tag_valid;
   logic             tag_early;
-  logic [6:0]       tag_words;
+  logic [5:0]       tag_words;
   logic             tag_lap;
   logic             tag_event;
   logic [2:0]       tag_event_lane;
@@ -501,7 +499,7 @@ module dfe_top (
     .clk(core_clock),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
-    .cycle_count(cycle_count),
+    .cycle_count(cycle_count[23:0]),
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .lane_beat(lane_beat),
@@ -513,8 +511,6 @@ module dfe_top (
     .wr_lap(wr_lap),
     .wr_word(wr_word),
     .wr_data(wr_data),
-    .tag_request(tag_request),
-    .tag_grant(tag_grant),
     .tag_lane(tag_lane),
     .tag_block(tag_block),
     .tag_time(tag_time),
@@ -551,7 +547,6 @@ module dfe_top (
 
   // link start
   logic [2:0]       link_start;
-  logic [2:0]       link_anchor;
   logic [39:0]      link_target;
   logic [2:0]       anchor_valid;
   logic [2:0][39:0] anchor_time;
@@ -571,10 +566,65 @@ module dfe_top (
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
     .link_start(link_start),
-    .link_anchor(link_anchor),
     .link_target(link_target),
     .anchor_valid(anchor_valid),
     .anchor_time(anchor_time)
+  );
+
+  // slot finder, shared by the readers
+  logic [2:0]        find_request;
+  logic [2:0]        find_grant;
+  logic [2:0][2:0]   find_lane;
+  logic [2:0][38:0]  find_time;
+  logic [2:0][2:0]   find_bandwidth;
+  logic [2:0][19:0]  find_period;
+  logic [2:0]        find_active;
+  logic [2:0][10:0]  find_position;
+  logic [2:0][15:0]  find_offset;
+  logic [2:0]        find_abort;
+  logic [2:0]        finder_busy;
+  logic [2:0]        finder_done;
+  logic              finder_found;
+  logic              finder_lost;
+  logic [10:0]       finder_shift;
+  logic [15:0]       finder_offset;
+  logic              finder_end_valid;
+  logic [9:0]        finder_end_word;
+  logic [45:0]       finder_sample_time;
+  logic              finder_period_valid;
+  logic [19:0]       finder_period;
+
+  dfe_slot_finder u_slot_finder (
+    .clk(core_clock),
+    .reset_n(core_reset_n),
+    .find_request(find_request),
+    .find_abort(find_abort),
+    .find_lane(find_lane),
+    .find_time(find_time),
+    .find_bandwidth(find_bandwidth),
+    .find_period(find_period),
+    .find_active(find_active),
+    .find_position(find_position),
+    .find_offset(find_offset),
+    .find_grant(find_grant),
+    .find_busy(finder_busy),
+    .find_done(finder_done),
+    .tag_lane(tag_lane),
+    .tag_block(tag_block),
+    .tag_time(tag_time),
+    .tag_valid(tag_valid),
+    .tag_early(tag_early),
+    .tag_words(tag_words),
+    .tag_lap(tag_lap),
+    .found(finder_found),
+    .lost(finder_lost),
+    .shift(finder_shift),
+    .offset(finder_offset),
+    .end_valid(finder_end_valid),
+    .end_word(finder_end_word),
+    .sample_time(finder_sample_time),
+    .period_valid(finder_period_valid),
+    .period_measured(finder_period)
   );
 
   // link readers
@@ -590,26 +640,38 @@ module dfe_top (
   dfe_link_reader u_link_reader0 (
     .clk(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .link_enable(link_enable[0]),
     .link_bandwidth(link_bandwidth[0]),
     .slot_lane(slot_lane[0]),
     .slot_used(slot_used[0]),
     .start(link_start[0]),
-    .start_anchor(link_anchor[0]),
     .start_target(link_target),
     .anchor_valid(anchor_valid[0]),
     .anchor_time(anchor_time[0]),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
-    .tag_request(tag_request[0]),
-    .tag_grant(tag_grant[0]),
-    .tag_lane(tag_lane[0]),
-    .tag_block(tag_block[0]),
-    .tag_time(tag_time),
-    .tag_valid(tag_valid),
-    .tag_early(tag_early),
-    .tag_words(tag_words),
-    .tag_lap(tag_lap),
+    .find_request(find_request[0]),
+    .find_grant(find_grant[0]),
+    .find_lane(find_lane[0]),
+    .find_time(find_time[0]),
+    .find_bandwidth(find_bandwidth[0]),
+    .find_period(find_period[0]),
+    .find_active(find_active[0]),
+    .find_position(find_position[0]),
+    .find_offset(find_offset[0]),
+    .find_abort(find_abort[0]),
+    .finder_busy(finder_busy[0]),
+    .finder_done(finder_done[0]),
+    .finder_found(finder_found),
+    .finder_lost(finder_lost),
+    .finder_shift(finder_shift),
+    .finder_offset(finder_offset),
+    .finder_end_valid(finder_end_valid),
+    .finder_end_word(finder_end_word),
+    .finder_sample_time(finder_sample_time),
+    .finder_period_valid(finder_period_valid),
+    .finder_period(finder_period),
     .tag_event(tag_event),
     .tag_event_lane(tag_event_lane),
     .lane_restart(lane_restart),
@@ -634,26 +696,38 @@ module dfe_top (
   dfe_link_reader u_link_reader1 (
     .clk(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .link_enable(link_enable[1]),
     .link_bandwidth(link_bandwidth[1]),
     .slot_lane(slot_lane[1]),
     .slot_used(slot_used[1]),
     .start(link_start[1]),
-    .start_anchor(link_anchor[1]),
     .start_target(link_target),
     .anchor_valid(anchor_valid[1]),
     .anchor_time(anchor_time[1]),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
-    .tag_request(tag_request[1]),
-    .tag_grant(tag_grant[1]),
-    .tag_lane(tag_lane[1]),
-    .tag_block(tag_block[1]),
-    .tag_time(tag_time),
-    .tag_valid(tag_valid),
-    .tag_early(tag_early),
-    .tag_words(tag_words),
-    .tag_lap(tag_lap),
+    .find_request(find_request[1]),
+    .find_grant(find_grant[1]),
+    .find_lane(find_lane[1]),
+    .find_time(find_time[1]),
+    .find_bandwidth(find_bandwidth[1]),
+    .find_period(find_period[1]),
+    .find_active(find_active[1]),
+    .find_position(find_position[1]),
+    .find_offset(find_offset[1]),
+    .find_abort(find_abort[1]),
+    .finder_busy(finder_busy[1]),
+    .finder_done(finder_done[1]),
+    .finder_found(finder_found),
+    .finder_lost(finder_lost),
+    .finder_shift(finder_shift),
+    .finder_offset(finder_offset),
+    .finder_end_valid(finder_end_valid),
+    .finder_end_word(finder_end_word),
+    .finder_sample_time(finder_sample_time),
+    .finder_period_valid(finder_period_valid),
+    .finder_period(finder_period),
     .tag_event(tag_event),
     .tag_event_lane(tag_event_lane),
     .lane_restart(lane_restart),
@@ -678,26 +752,38 @@ module dfe_top (
   dfe_link_reader u_link_reader2 (
     .clk(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .link_enable(link_enable[2]),
     .link_bandwidth(link_bandwidth[2]),
     .slot_lane(slot_lane[2]),
     .slot_used(slot_used[2]),
     .start(link_start[2]),
-    .start_anchor(link_anchor[2]),
     .start_target(link_target),
     .anchor_valid(anchor_valid[2]),
     .anchor_time(anchor_time[2]),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
-    .tag_request(tag_request[2]),
-    .tag_grant(tag_grant[2]),
-    .tag_lane(tag_lane[2]),
-    .tag_block(tag_block[2]),
-    .tag_time(tag_time),
-    .tag_valid(tag_valid),
-    .tag_early(tag_early),
-    .tag_words(tag_words),
-    .tag_lap(tag_lap),
+    .find_request(find_request[2]),
+    .find_grant(find_grant[2]),
+    .find_lane(find_lane[2]),
+    .find_time(find_time[2]),
+    .find_bandwidth(find_bandwidth[2]),
+    .find_period(find_period[2]),
+    .find_active(find_active[2]),
+    .find_position(find_position[2]),
+    .find_offset(find_offset[2]),
+    .find_abort(find_abort[2]),
+    .finder_busy(finder_busy[2]),
+    .finder_done(finder_done[2]),
+    .finder_found(finder_found),
+    .finder_lost(finder_lost),
+    .finder_shift(finder_shift),
+    .finder_offset(finder_offset),
+    .finder_end_valid(finder_end_valid),
+    .finder_end_word(finder_end_word),
+    .finder_sample_time(finder_sample_time),
+    .finder_period_valid(finder_period_valid),
+    .finder_period(finder_period),
     .tag_event(tag_event),
     .tag_event_lane(tag_event_lane),
     .lane_restart(lane_restart),
