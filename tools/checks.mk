@@ -1,0 +1,133 @@
+# Checks that the sign-off command does not make, on both levels.
+# Each reads what the flow has built and builds nothing itself. The top is
+# taken at its routed database once it exists, else at its placed one.
+
+CHECKS := $(BUILD)/checks
+CHECK_LANE := $(BUILD)/dfe_lane
+CHECK_TOP := $(BUILD)/dfe_top
+CHECK_TOP_STAGE ?= $(if $(wildcard $(CHECK_TOP)/final.def),final,3_place)
+CHECK_LANE_LEF := $(CHECK_LANE)/views/dfe_lane.lef
+CHECK_SRAM_LEF := $(ASAP7)/lef/fakeram_256x64.lef
+CHECK_SRAM_LIB := $(ASAP7_LIB)/fakeram_256x64.lib
+CHECK_TOP_LEFS := --lef $(CHECK_SRAM_LEF) --lef $(CHECK_LANE_LEF)
+CHECK_LANES := 0 1 2 3 4 5 6 7
+
+FORCE:
+
+.PHONY: checks checks-lane checks-top checks-faults check-latency \
+	check-scan-lane check-scan-top check-reset-lane check-reset-top \
+	check-hold-lane check-hold-top check-vt-lane check-vt-top \
+	check-clock-lane check-clock-top check-flat-lane check-flat-top
+
+checks: checks-lane checks-top check-latency
+checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
+checks-top: check-scan-top check-reset-top check-hold-top check-vt-top check-clock-top check-flat-top
+
+# scan shift through every chain
+check-scan-lane:
+	$(PYTHON) scripts/check_scan_shift.py --level dfe_lane --def $(CHECK_LANE)/final.def \
+		--netlist $(CHECK_LANE)/final.v --chains 2 --build $(CHECKS)/scan_lane --threads $(THREADS)
+
+check-scan-top:
+	$(PYTHON) scripts/check_scan_shift.py --level dfe_top --def $(CHECK_TOP)/$(CHECK_TOP_STAGE).def \
+		--netlist $(CHECK_TOP)/$(CHECK_TOP_STAGE).v --chains 20 \
+		--partition dfe_lane $(CHECK_LANE)/final.def $(CHECK_LANE)/final.v $(CHECK_TOP_LEFS) \
+		--model tb/fakeram_256x64.v --build $(CHECKS)/scan_top --threads $(THREADS)
+
+# four-state reset in poppy
+check-reset-lane:
+	tools/reset_check.sh dfe_lane rtl/files_lane.f $(CHECKS)/reset_lane
+
+check-reset-top:
+	tools/reset_check.sh dfe_top rtl/files_top.f $(CHECKS)/reset_top tb/fakeram_256x64.v
+
+# hold buffers and Vt mix
+check-hold-lane:
+	$(PYTHON) scripts/check_hold_buffers.py --level dfe_lane --def $(CHECK_LANE)/final.def --limit 8
+
+check-hold-top:
+	$(PYTHON) scripts/check_hold_buffers.py --level dfe_top --def $(CHECK_TOP)/$(CHECK_TOP_STAGE).def \
+		--limit 10 $(CHECK_TOP_LEFS)
+
+check-vt-lane:
+	$(PYTHON) scripts/check_vt_mix.py --level dfe_lane --def $(CHECK_LANE)/final.def --limit 35
+
+check-vt-top:
+	$(PYTHON) scripts/check_vt_mix.py --level dfe_top --def $(CHECK_TOP)/$(CHECK_TOP_STAGE).def \
+		--limit 35 $(CHECK_TOP_LEFS)
+
+# Parasitics for the timing checks, extracted from a routed DEF or estimated
+# from a placed one. The DEF is not a prerequisite, so that a check never
+# starts the flow; the file is written again whenever the DEF is newer.
+# $(call check_spef,DEF,SPEF,LEFS,LIBS)
+define check_spef
+	@mkdir -p $(dir $(2))
+	@test -f $(1) || { echo "FAIL: no $(1)"; exit 1; }
+	@if [ ! -f $(2) ] || [ $(1) -nt $(2) ] || [ scripts/write_spef.tcl -nt $(2) ]; then \
+		echo "parasitics of $(1)"; \
+		FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(1) SPEF_OUT=$(2).new SPEF_LEFS="$(3)" SPEF_LIBS="$(4)" \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/write_spef.tcl > $(2).log 2>&1 \
+		&& mv -f $(2).new $(2) || { tail -n 20 $(2).log; exit 1; }; \
+	fi
+endef
+
+$(CHECKS)/parasitics/dfe_lane.spef: FORCE
+	$(call check_spef,$(CHECK_LANE)/final.def,$@)
+
+$(CHECKS)/parasitics/dfe_top.spef: FORCE
+	$(call check_spef,$(CHECK_TOP)/$(CHECK_TOP_STAGE).def,$@,$(CHECK_SRAM_LEF) $(CHECK_LANE_LEF),\
+		$(CHECK_SRAM_LIB) $(CHECK_LANE)/views/dfe_lane_SS.lib)
+
+CHECK_LANE_TIMING := --level dfe_lane --netlist $(CHECK_LANE)/final.v --spef .=$(CHECKS)/parasitics/dfe_lane.spef
+CHECK_TOP_TIMING := --level dfe_top --netlist $(CHECK_LANE)/final.v --netlist $(CHECK_TOP)/$(CHECK_TOP_STAGE).v \
+	--lib $(CHECK_SRAM_LIB) --spef .=$(CHECKS)/parasitics/dfe_top.spef \
+	$(foreach lane,$(CHECK_LANES),--spef u_lane$(lane)=$(CHECKS)/parasitics/dfe_lane.spef)
+
+# Timed alone, the lane's clk_core tree is charged with the 260 ps that the
+# top's tree may take to its pin.
+check-clock-lane: $(CHECKS)/parasitics/dfe_lane.spef
+	$(PYTHON) scripts/check_clock_tree.py $(CHECK_LANE_TIMING) --sdc constraints/dfe_lane.func.sdc \
+		--above clk_core=260 --build $(CHECKS)/clock_lane
+
+check-clock-top: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/dfe_top.spef
+	$(PYTHON) scripts/check_clock_tree.py $(CHECK_TOP_TIMING) --sdc constraints/dfe_top.func.sdc \
+		--build $(CHECKS)/clock_top
+
+# flat timing, both modes
+check-flat-lane: $(CHECKS)/parasitics/dfe_lane.spef
+	$(PYTHON) scripts/check_flat_timing.py $(CHECK_LANE_TIMING) --func-sdc constraints/dfe_lane.func.sdc \
+		--shift-sdc constraints/dfe_lane.shift.sdc --build $(CHECKS)/flat_lane --sessions 4 --threads 2
+
+check-flat-top: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/dfe_top.spef
+	$(PYTHON) scripts/check_flat_timing.py $(CHECK_TOP_TIMING) $(if $(filter 3_place,$(CHECK_TOP_STAGE)),--estimated) \
+		--func-sdc constraints/dfe_top.func.sdc --shift-sdc constraints/dfe_top.shift.sdc \
+		--build $(CHECKS)/flat_top --sessions 2 --threads 4
+
+# link latency from the testbench's latency run
+CHECK_LATENCY_LOG ?= $(BUILD)/signoff/function_top/bench/run.test=latency.log
+check-latency:
+	$(PYTHON) scripts/check_link_latency.py --log '$(CHECK_LATENCY_LOG)' --limit 5
+
+# Every check must reject a damaged copy of the lane's files. A check that
+# passes here is itself at fault.
+CHECK_BAD := $(CHECKS)/bad_inputs
+expect_failure = if $(1) > $(CHECK_BAD)/$(2).log 2>&1; then echo "$(2): the check passed a bad input"; exit 1; \
+	else tail -n 1 $(CHECK_BAD)/$(2).log; fi
+
+checks-faults: $(CHECKS)/parasitics/dfe_lane.spef
+	$(PYTHON) scripts/make_bad_inputs.py --netlist $(CHECK_LANE)/final.v --def $(CHECK_LANE)/final.def \
+		--files rtl/files_lane.f --spef $(CHECKS)/parasitics/dfe_lane.spef --out $(CHECK_BAD)
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --level dfe_lane --def $(CHECK_LANE)/final.def \
+		--netlist $(CHECK_BAD)/cut_chain.v --chains 2 --build $(CHECK_BAD)/scan --threads $(THREADS),scan)
+	@$(call expect_failure,tools/reset_check.sh dfe_lane $(CHECK_BAD)/files.f $(CHECK_BAD)/reset,reset)
+	@$(call expect_failure,$(PYTHON) scripts/check_hold_buffers.py --level dfe_lane \
+		--def $(CHECK_BAD)/hold_heavy.def --limit 8,hold)
+	@$(call expect_failure,$(PYTHON) scripts/check_vt_mix.py --level dfe_lane --def $(CHECK_BAD)/slvt_heavy.def --limit 35,vt)
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_tree.py --level dfe_lane --netlist $(CHECK_LANE)/3_place.v \
+		--spef .=$(CHECKS)/parasitics/dfe_lane.spef --sdc constraints/dfe_lane.func.sdc --above clk_core=260 \
+		--build $(CHECK_BAD)/clock,clock)
+	@$(call expect_failure,$(PYTHON) scripts/check_flat_timing.py --level dfe_lane --netlist $(CHECK_LANE)/final.v \
+		--spef .=$(CHECK_BAD)/partial.spef --func-sdc constraints/dfe_lane.func.sdc \
+		--shift-sdc constraints/dfe_lane.shift.sdc --build $(CHECK_BAD)/flat --sessions 4 --threads 2,flat)
+	@$(call expect_failure,$(PYTHON) scripts/check_link_latency.py --log $(CHECK_BAD)/latency.log --limit 5,latency)
+	@echo "checks-faults: every check rejected its bad input"
