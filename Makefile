@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 -include flow/dfe_top/top.mk
+include tools/checks.mk
 
 .PHONY: synth-lane floorplan-lane gpl-lane place-lane check-lane FORCE
 FORCE:

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Writes damaged copies of a level's files, each of which one check must reject."""
+
+import argparse
+import os
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--files", required=True, help="the level's RTL file list")
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    # scan: the thousandth chain input tied low
+    text = open(arguments.netlist).read()
+    links = list(re.finditer(r"\.SI\(([^)]*)\)", text))
+    cut = links[min(1000, len(links) - 1)]
+    with open(os.path.join(arguments.out, "cut_chain.v"), "w") as handle:
+        handle.write(text[:cut.start()] + ".SI(1'b0)" + text[cut.end():])
+    print(f"cut_chain.v: chain input {cut.group(1)} tied low")
+
+    # reset: the converter FIFO's sticky overflow flag loses its reset
+    sources = [re.sub(r"//.*", "", line).strip() for line in open(arguments.files)]
+    fifo = next(source for source in sources if source.endswith("dfe_async_fifo.sv"))
+    rtl = open(fifo).read()
+    cleared = re.sub(r"if \(!write_reset_n\) begin\s*overflow_q <= 1'b0;\s*end else if", "if", rtl)
+    if cleared == rtl:
+        print("FAIL: the overflow flag's reset was not found")
+        return 1
+    copy = os.path.join(arguments.out, "dfe_async_fifo.sv")
+    with open(copy, "w") as handle:
+        handle.write(cleared)
+    with open(os.path.join(arguments.out, "files.f"), "w") as handle:
+        handle.write("\n".join(copy if source == fifo else source for source in sources if source) + "\n")
+    print("files.f: dfe_async_fifo.sv without the overflow flag's reset")
+
+    # cell mix: every plain buffer and inverter made an HB cell, every LVT logic cell an SLVT one
+    placed = open(arguments.def_file).read()
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", placed, re.S | re.M)
+    section = components.group(0)
+    held = re.sub(r"\b(BUF|INV)x\w+?_ASAP7_75t_(L|SL)\b", r"HB4xp67_ASAP7_75t_\2", section)
+    with open(os.path.join(arguments.out, "hold_heavy.def"), "w") as handle:
+        handle.write(placed[:components.start()] + held + placed[components.end():])
+    fast = re.sub(r"\b((?!FILLER|TAPCELL|DECAP)\w+_ASAP7_75t_)L\b", r"\1SL", section)
+    with open(os.path.join(arguments.out, "slvt_heavy.def"), "w") as handle:
+        handle.write(placed[:components.start()] + fast + placed[components.end():])
+    print("hold_heavy.def, slvt_heavy.def: masters renamed")
+
+    # parasitics: the nets after the first 40% dropped, as from a cut-off write
+    spef = open(arguments.spef).read()
+    nets = [match.start() for match in re.finditer(r"^\*D_NET ", spef, re.M)]
+    with open(os.path.join(arguments.out, "partial.spef"), "w") as handle:
+        handle.write(spef[:nets[len(nets) * 2 // 5]])
+    print(f"partial.spef: {len(nets) - len(nets) * 2 // 5} of {len(nets)} nets dropped")
+
+    # latency: a passing run that measured one cycle too many
+    with open(os.path.join(arguments.out, "latency.log"), "w") as handle:
+        handle.write("run latency\nFIGURE link_latency_cycles 6\n100 checks, 0 failures\nBENCH PASS\n")
+    print("latency.log: 6 cycles")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
