@@ -149,12 +149,21 @@ module dfe_prefetch_buffer (
   always_ff @(posedge clk) begin
     if (direct) begin
       out_data <= beat_data;
-      out_mask <= beat_mask;
       out_time <= time_value;
     end else if (out_load) begin
       out_data <= entry_data[read_index_q];
-      out_mask <= entry_mask[read_index_q];
       out_time <= entry_time[read_index_q];
+    end
+  end
+
+  // the mask is a control output, so it is cleared by the reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_mask <= 4'd0;
+    end else if (direct) begin
+      out_mask <= beat_mask;
+    end else if (out_load) begin
+      out_mask <= entry_mask[read_index_q];
     end
   end
 
