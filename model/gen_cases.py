@@ -12,8 +12,14 @@ CASES = ROOT / "tests" / "cases"
 
 LANES = 8
 CODES = range(5)
+PHASE_CODES = range(1, 5)
 INPUT_BEATS = 6400
 COEF_BEATS = 2048
+
+# A lane decimates from the first beat it keeps after its start, so at a reduced bandwidth
+# the bench needs every decimation phase. It reads those lanes only well after this beat.
+PHASE_FIRST_BEAT = 2048
+
 BANDWIDTH_BITMAP = 0x0000
 
 # bitmap pairs (A, B) of the coefficient cases, one pair per link
@@ -83,9 +89,25 @@ def lane_signal(lane, beats):
     return [dfe_model.pack_beat(samples[4 * beat : 4 * beat + 4]) for beat in range(beats)]
 
 
-def write_hex(name, comment, words, digits):
+def phase_outputs(masked, code):
+    """Lane outputs at every decimation phase, indexed by the beat that completes each one.
+
+    Phase p is the lane started at beat p of the masking filter's stream, and its output m
+    is complete at beat p + D(m + 1) - 1, so every beat from D - 1 on completes exactly one.
+    """
+    decimation = 1 << code
+    outputs = [None] * len(masked)
+    for phase in range(decimation):
+        for index, sample in enumerate(dfe_model.hb_engine(masked[phase:], code)):
+            outputs[phase + decimation * (index + 1) - 1] = dfe_model.pack_output(sample)
+    return outputs
+
+
+def write_hex(name, comment, words, digits, address=None):
     path = CASES / name
     lines = [HEADER, f"// {comment}"]
+    if address is not None:
+        lines.append(f"@{address:x}")
     lines += [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
     return name, len(words), comment
@@ -111,6 +133,12 @@ def main():
             outputs = [dfe_model.pack_output(sample) for sample in dfe_model.hb_engine(masked, code)]
             comment = f"lane {lane} output {{I, Q}}, bandwidth code {code}, bitmap {BANDWIDTH_BITMAP:04x}, from beat 0"
             manifest.append(write_hex(f"lane{lane}_bw{code}.hex", comment, outputs, 8))
+
+        for code in PHASE_CODES:
+            outputs = phase_outputs(masked, code)[PHASE_FIRST_BEAT:]
+            comment = (f"lane {lane} output {{I, Q}}, bandwidth code {code}, bitmap {BANDWIDTH_BITMAP:04x}, "
+                       f"every decimation phase, one line per completing beat from beat {PHASE_FIRST_BEAT}")
+            manifest.append(write_hex(f"lane{lane}_bw{code}_phases.hex", comment, outputs, 8, PHASE_FIRST_BEAT))
 
         for pair, bitmaps in enumerate(COEF_PAIRS):
             for label, bitmap in zip("ab", bitmaps):

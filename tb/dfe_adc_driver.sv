@@ -18,11 +18,14 @@ module dfe_adc_driver (
 
   int edges = 0;
 
+  // the reset falls after time 0, so that its asynchronous clear acts before the first edge
   initial begin
     adc_clk = 1'b0;
-    adc_rst_n = 1'b0;
+    adc_rst_n = 1'b1;
     adc_valid = 1'b0;
     adc_data = '0;
+    #(0.05);
+    adc_rst_n = 1'b0;
   end
 
   // forwarded clock, edges at exact multiples of the half period

@@ -22,6 +22,7 @@ module dfe_link_monitor (
   bit settling [SLOTS];
   int settle_count [SLOTS];
   bit last_mask [SLOTS];
+  int slot_phase [SLOTS];
   realtime slot_air_time [SLOTS];
 
   int seen_lane_restarts [LANES];
@@ -41,6 +42,7 @@ module dfe_link_monitor (
       settling[s] = 1'b0;
       settle_count[s] = 0;
       last_mask[s] = 1'b0;
+      slot_phase[s] = -1;
     end
   end
 
@@ -48,13 +50,16 @@ module dfe_link_monitor (
     return ADC_PERIOD_NS * (1 << link_bandwidth[link]);
   endfunction
 
-  // Converter time of an output sample of a lane. Output n is centred on sample 0 of
-  // beat D(n - 8) at every bandwidth code.
+  // beats between consecutive samples of a slot
+  function automatic int sample_step();
+    return 1 << link_bandwidth[link];
+  endfunction
+
+  // Converter time of an output sample of a lane, given by the beat that completes it. The
+  // sample completed at beat b is centred on sample 0 of beat b + 1 - 9D at every code.
   function automatic realtime sample_air_time(int lane, int index);
-    int delay;
     int beat;
-    delay = 1 << link_bandwidth[link];
-    beat = delay * (index - FILTER_DELAY_SAMPLES);
+    beat = index + 1 - sample_step() * (FILTER_DELAY_SAMPLES + 1);
     if (beat < 0) begin
       return beat_time[lane][0] + beat * ADC_PERIOD_NS;
     end
@@ -80,26 +85,33 @@ module dfe_link_monitor (
     if (second) begin
       return index < second_count[lane] && second_set[lane][index] === sample;
     end
-    return index < expected_count[lane][bandwidth] && expected[lane][bandwidth][index] === sample;
+    return index >= expected_first[lane][bandwidth] && index < expected_count[lane][bandwidth]
+           && expected[lane][bandwidth][index] === sample;
   endfunction
 
-  // index of a sample in the stream, -1 when absent or not unique
+  // Index of a sample in the stream, in the slot's decimation phase once that is known.
+  // Returns -1 when the sample is absent and -2 when it is not unique.
   function automatic int find_sample(int slot, logic [31:0] sample, bit second);
     int lane;
+    int first;
     int limit;
     int found;
     int hits;
     lane = link_slot_lane[link][slot];
+    first = second ? 0 : expected_first[lane][link_bandwidth[link]];
     limit = second ? second_count[lane] : expected_count[lane][link_bandwidth[link]];
     found = -1;
     hits = 0;
-    for (int i = 0; i < limit; i++) begin
-      if (is_expected(slot, i, sample, second)) begin
+    for (int i = first; i < limit; i++) begin
+      if ((slot_phase[slot] < 0 || i % sample_step() == slot_phase[slot]) && is_expected(slot, i, sample, second)) begin
         hits++;
         found = i;
       end
     end
-    return hits == 1 ? found : -1;
+    if (hits > 1) begin
+      return -2;
+    end
+    return found;
   endfunction
 
   function automatic void note_switch(int slot, int index);
@@ -140,13 +152,17 @@ module dfe_link_monitor (
         second = 1'b1;
       end
       if (is_expected(slot, index, sample, second)) begin
-        next_index[slot] = index + 1;
+        next_index[slot] = index + sample_step();
         slot_air_time[slot] = sample_air_time(lane, index);
         return;
       end
+
+      // A slot may be re-found, but only behind a masked beat, because every unmasked slot
+      // must move on by exactly one sample per beat.
       if (!link_allow_jump[link][slot]) begin
-        fail($sformatf("link %0d slot %0d lane %0d: sample %0d is 0x%08h, expected 0x%08h", link, slot, lane, index,
-                       sample, second ? second_set[lane][index] : expected[lane][link_bandwidth[link]][index]));
+        fail($sformatf("link %0d slot %0d lane %0d: sample %0d is 0x%08h, expected 0x%08h (found at %0d)", link, slot,
+                       lane, index, sample, second ? second_set[lane][index] : expected[lane][link_bandwidth[link]][index],
+                       find_sample(slot, sample, second)));
       end
       link_allow_jump[link][slot] = 1'b0;
       locked[slot] = 1'b0;
@@ -161,13 +177,21 @@ module dfe_link_monitor (
         note_switch(slot, index);
       end
     end
+    if (index == -2) begin
+      return;
+    end
     if (index >= 0) begin
       locked[slot] = 1'b1;
       if (link_lock_count[link][slot] == 0) begin
         link_first_index[link][slot] = index;
       end
       link_lock_count[link][slot]++;
-      next_index[slot] = index + 1;
+      if (slot_phase[slot] < 0 && sample_step() > 1) begin
+        $display("link %0d slot %0d lane %0d: decimation phase %0d of %0d", link, slot, lane,
+                 (index + 1) % sample_step(), sample_step());
+      end
+      slot_phase[slot] = index % sample_step();
+      next_index[slot] = index + sample_step();
       settling[slot] = 1'b0;
       slot_air_time[slot] = sample_air_time(lane, index);
       check(slot_air_time[slot] > 0.0,
@@ -190,6 +214,7 @@ module dfe_link_monitor (
     for (int s = 0; s < SLOTS; s++) begin
       if (link_slot_lane[link][s] == lane) begin
         locked[s] = 1'b0;
+        slot_phase[s] = -1;
         settling[s] = 1'b1;
         settle_count[s] = 0;
       end
@@ -287,11 +312,21 @@ module dfe_link_monitor (
     end
   end
 
-  // start a new measurement and alignment record
+  // Start a new measurement and alignment record. Every slot is found afresh, including
+  // slots whose lane the run has already unmapped.
   function automatic void restart_records();
     aligned_beat = -1;
     first_alignment = 1'b1;
     ready_rise_cycle = -1;
+    link_aligned[link] = 1'b0;
+    link_air_time[link] = 0.0;
+    link_first_air_time[link] = 0.0;
+    link_stated_time[link] = 0.0;
+    for (int s = 0; s < SLOTS; s++) begin
+      locked[s] = 1'b0;
+      last_mask[s] = 1'b0;
+      slot_phase[s] = -1;
+    end
   endfunction
 
 endmodule

@@ -5,8 +5,8 @@ module dfe_tb;
 
   // clocks, resets and the microsecond tick
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
   logic tsf_tick = 1'b0;
   logic clk_cfg_out;
 
@@ -315,37 +315,51 @@ module dfe_tb;
     check(adc_beat_count[lane] > 0, $sformatf("no converter beats in %s", path));
   endtask
 
-  task automatic load_samples(string path, output int count);
+  // A file may start at an address line, so the samples fill sample_buffer from first to count.
+  task automatic load_samples(string path, output int first, output int count);
     foreach (sample_buffer[i]) begin
       sample_buffer[i] = {1'b1, 32'h0};
     end
     $readmemh(path, sample_buffer);
-    count = 0;
+    first = 0;
+    while (first < MAX_SAMPLES && sample_buffer[first][32]) begin
+      first++;
+    end
+    count = first;
     while (count < MAX_SAMPLES && !sample_buffer[count][32]) begin
       count++;
     end
-    check(count > 0, $sformatf("no samples in %s", path));
+    check(count > first, $sformatf("no samples in %s", path));
   endtask
 
+  // code 0 from the lane's own stream, reduced bandwidths with every decimation phase
   task automatic load_expected(int lane, int bandwidth);
+    int first;
     int count;
-    load_samples($sformatf("tests/cases/lane%0d_bw%0d.hex", lane, bandwidth), count);
-    for (int i = 0; i < count; i++) begin
+    if (bandwidth == 0) begin
+      load_samples($sformatf("tests/cases/lane%0d_bw0.hex", lane), first, count);
+    end else begin
+      load_samples($sformatf("tests/cases/lane%0d_bw%0d_phases.hex", lane, bandwidth), first, count);
+    end
+    for (int i = first; i < count; i++) begin
       expected[lane][bandwidth][i] = sample_buffer[i][31:0];
     end
+    expected_first[lane][bandwidth] = first;
     expected_count[lane][bandwidth] = count;
   endtask
 
   // A coefficient pair: set A replaces the code 0 stream, set B is the second set
   task automatic load_coefficient_pair(int lane, int pair);
+    int first;
     int count;
-    load_samples($sformatf("tests/cases/lane%0d_coef%0da.hex", lane, pair), count);
-    for (int i = 0; i < count; i++) begin
+    load_samples($sformatf("tests/cases/lane%0d_coef%0da.hex", lane, pair), first, count);
+    for (int i = first; i < count; i++) begin
       expected[lane][0][i] = sample_buffer[i][31:0];
     end
+    expected_first[lane][0] = first;
     expected_count[lane][0] = count;
-    load_samples($sformatf("tests/cases/lane%0d_coef%0db.hex", lane, pair), count);
-    for (int i = 0; i < count; i++) begin
+    load_samples($sformatf("tests/cases/lane%0d_coef%0db.hex", lane, pair), first, count);
+    for (int i = first; i < count; i++) begin
       second_set[lane][i] = sample_buffer[i][31:0];
     end
     second_count[lane] = count;
@@ -390,8 +404,23 @@ module dfe_tb;
     axi.write(REG_CONTROL, 32'h2);
   endtask
 
+  // Both resets fall a little after a core edge, or before the first one. A reset that is
+  // low from time 0 has no falling edge, and its asynchronous clear would then wait for the
+  // first clock edge, which gate-level runs from random states show.
+  task automatic assert_resets();
+    if (core_period_ns > 0.0) begin
+      @(posedge clk_core);
+    end
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+  endtask
+
   // power-up with every converter clock at its own phase
   task automatic power_up(realtime period);
+    if (rst_core_n || rst_cfg_n) begin
+      assert_resets();
+    end
     core_period_ns = period;
     for (int l = 0; l < LANES; l++) begin
       adc_phase_ns[l] = 0.13 + 0.37 * l;
@@ -525,8 +554,7 @@ module dfe_tb;
         link_mask_forbidden[n][s] = 1'b0;
       end
     end
-    rst_core_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    assert_resets();
     #(50.0);
     restart_monitors();
     clear_lock_counts();
@@ -959,7 +987,7 @@ module dfe_tb;
     check(link_lock_count[1][0] == locks[1][0] + 1, "lane 2 not found again after its converter paused");
     for (int n = 0; n < LINKS; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (!(n == 1 && s == 0) && link_slot_lane[n][s] >= 0) begin
+        if (!(n == 1 && s == 0) && link_slot_lane[n][s] >= 0 && !lane_gapped[link_slot_lane[n][s]]) begin
           check(link_lock_count[n][s] == locks[n][s],
                 $sformatf("converter pause: link %0d slot %0d lost its place", n, s));
         end

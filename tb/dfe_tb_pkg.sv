@@ -31,8 +31,11 @@ package dfe_tb_pkg;
   int adc_beat_count [LANES];
   realtime beat_time [LANES][MAX_BEATS];
 
-  // expected lane output per lane and bandwidth code
+  // Expected lane output per lane and bandwidth code, indexed by the beat that completes
+  // each sample. At code c every beat from 2^c - 1 on completes one sample of one of the
+  // 2^c decimation phases. Entries from expected_first up to expected_count are present.
   logic [31:0] expected [LANES][BANDWIDTHS][MAX_SAMPLES];
+  int expected_first [LANES][BANDWIDTHS];
   int expected_count [LANES][BANDWIDTHS];
 
   // converter driver controls and counts, per lane
