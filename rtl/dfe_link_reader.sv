@@ -236,6 +236,23 @@ module dfe_link_reader (
     end
   end
 
+  // A slot that a re-check moves is masked for the next beat, so that the baseband never
+  // takes the jump in its sample sequence for continuous data.
+  logic [3:0] refound_q;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (!reset_n) begin
+        refound_q[slot] <= 1'b0;
+      end else if (result && (finder_slot_q == 2'(slot)) && finder_found && active_q[slot]
+                   && (finder_shift != 11'd0)) begin
+        refound_q[slot] <= 1'b1;
+      end else if (assemble) begin
+        refound_q[slot] <= 1'b0;
+      end
+    end
+  end
+
   // beat assembly
   logic         beat_space;
   logic         assemble;
@@ -246,7 +263,7 @@ module dfe_link_reader (
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (!active_q[slot]) begin
+      if (!active_q[slot] || refound_q[slot]) begin
         beat_data[32 * slot +: 32] = 32'd0;
       end else if (position_q[slot][0]) begin
         beat_data[32 * slot +: 32] = hold_q[slot][63:32];
@@ -653,7 +670,7 @@ module dfe_link_reader (
     .flush(flush),
     .beat_write(assemble),
     .beat_data(beat_data),
-    .beat_mask(active_q),
+    .beat_mask(active_q & ~refound_q),
     .beat_tag(time_tag_q),
     .beat_space(beat_space),
     .fast_valid(fast_valid),
