@@ -23,7 +23,7 @@ Two operations are used at every stage output.
 Sample order
 ------------
 
-A converter beat carries four samples, and sample k of the beat sits in bits [24k+23:24k] with I in the low 12 bits. Sample 0 is the earliest. We number the input stream from the lane start, so beat b carries input samples x[4b] to x[4b+3]. Beat 0 is the first beat that the lane takes from its FIFO after a start (enable rise, either reset end, flush end).
+A converter beat carries four samples, and sample k of the beat sits in bits [24k+23:24k] with I in the low 12 bits. Sample 0 is the earliest. We number the input stream from the lane start, so beat b carries input samples x[4b] to x[4b+3]. Beat 0 is the first beat that the lane keeps after a start (enable rise, either reset end, flush end). Beats that arrive while the lane is held or builds its first coefficient set (about 200 core cycles) are dropped, so the decimation phase of every stage is fixed relative to beat 0 and not to the converter stream.
 
 Stages
 ------
@@ -97,10 +97,12 @@ separately for the real and imaginary parts. The basis entries are at most 127 i
 
 The lane filters its samples with one set at a time. An output is computed from a single set, never a mix, because the bank swap happens at a fold start. The reference model takes the swap as an output index n_swap: outputs z[n] with n < n_swap use the old set and outputs from n_swap on use the new one, over the same delay line contents. The delay line is not cleared at a swap.
 
+With a set pending and ``lane_boundary`` high in cycle T, the new set is used from the first sample that enters the masking filter in cycle T+2 or later. The lane map passes ``linkN_boundary`` to ``lane_boundary`` through two registers, and it holds a new bitmap back three cycles behind the boundary, so that a bitmap written just after a boundary cannot overtake it.
+
 Start state
 -----------
 
-At a lane start every delay line (HB1, HB2, the masking filter and every engine stage) holds zeros, and the active coefficient bank holds the set built from the bitmap present at the start. No output is suppressed, so the first lane output is y[0] of the last stage, computed with zeros standing in for every input before beat 0. At code 0 the first output comes from beat 0, and at code c from beat 2^c - 1. The first output carries ``out_start``.
+At a lane start every delay line (HB1, HB2, the masking filter and every engine stage) holds zeros, and the active coefficient bank holds the set built from the bitmap present at the start. A change of bandwidth code while the lane is enabled restarts it with a new build. A restart after converter silence clears the delay lines and keeps the active set. No output is suppressed, so the first lane output is y[0] of the last stage, computed with zeros standing in for every input before beat 0. At code 0 the first output comes from beat 0, and at code c from beat 2^c - 1. The first output carries ``out_start``.
 
 Latency and alignment
 ---------------------
@@ -176,7 +178,7 @@ Following the centre tap back through every stage gives the input sample that an
      - 16n + 15
      - 425
 
-The filter delay is 8D beats of 425/128 core cycles. Every value is exact in 7 fraction bits, and it is the filters' share of ``LANE_DELAY_CYCLES``. The RTL adds its own pipeline cycles from the beat stamp to ``out_valid``. When MASK_TAPS changes, the masking filter's centre tap moves to (MASK_TAPS - 1) / 2 rounded down, and the model gives the new figures.
+The filter delay is 8D beats of 425/128 core cycles, and every value is exact in 7 fraction bits. ``LANE_DELAY_X128`` in ``dfe_pkg`` adds to it the 1,298/128 = 10.14 core cycles from a beat's launching ``adc_clk`` edge to its stamp, giving -(3,400 x 2^code + 1,298) in 1/128 core cycle, the air time of a block's first sample against the stamp of the beat that starts its span. The pipeline from the stamp to ``out_valid`` does not enter, because tags are computed from stamps. When MASK_TAPS changes, the masking filter's centre tap moves to (MASK_TAPS - 1) / 2 rounded down, and the model gives the new figures.
 
 Coefficient design
 ------------------
@@ -214,30 +216,50 @@ The basis filter of subchannel s is the least-squares fit, over the whole band, 
 Link alignment budget
 ---------------------
 
-The model also holds a timing model of the ring's block tags and of the readers' alignment rule, which we use to put a figure on how far apart two links can deliver the same air time. Eight converter clocks run at one frequency with random phases. A beat's stamp is the first core edge after its pointer change plus the synchronizer, and a change that lands within 0.1 cycle before an edge is caught by that edge or the next one at random. A tag averages the stamps over its block and is kept to 7 fraction bits. Positions in the open block are extrapolated from the last closed tag with the period measured between the last two tags. The start falls in the third block, once two blocks are closed. Links 0, 1 and 2 carry lanes 0 to 2, 3 to 5 and 6 and 7, and lane 0 is the anchor.
+The model also holds a timing model of the ring's block tags and of the start rule, which we use to put a figure on how far apart the links deliver the same air time. Eight converter clocks run at one frequency with random phases. A beat's stamp is the first core edge after its pointer change plus the synchronizer, and a change that lands within 0.1 cycle before an edge is caught by that edge or the next one at random. A tag averages the stamps over its block and is kept to 7 fraction bits. Positions in the open block are extrapolated from the last closed tag with the period measured between the last two tags. The start falls once every lane has closed two blocks, at a start time between one block of the fastest link behind the newest written sample and a few samples ahead of it. Links 0, 1 and 2 carry lanes 0 to 2, 3 to 5 and 6 and 7 (two links carry four lanes each), and the first lane of each link is its reference. The links start in order by the window rule of *Interface*, and every later tag re-checks every position.
 
-``python3 model/dfe_model.py`` runs 1,000 such starts at codes 0 and 1 and prints the worst cases, in core cycles.
+``python3 model/dfe_model.py`` runs 1,000 starts for each mix of bandwidths and prints the worst cases. ``--corner`` instead places each reference at the edge of its window, and runs the single-bandwidth mixes only. Shares are of one output sample of the slower link of each pair.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - code 0 (one sample is 3.32)
-     - code 1 (one sample is 6.64)
-   * - tag error, spread between lanes
-     - 0.057
-     - 0.044
-   * - any lane to the anchor's sample
-     - 1.88
-     - 3.40
-   * - any two lanes on different links
-     - 3.38
-     - 6.59
-   * - positions re-found in 20 blocks
-     - 0
-     - 0
+   * - links (MHz)
+     - worst pair of references, random phases
+     - worst pair of references, window edges
+     - any two slots of different links, random phases
+     - any two slots of different links, window edges
+   * - 320/320/320
+     - 0.744
+     - 0.765
+     - 1.573
+     - 1.692
+   * - 160/160/160
+     - 0.729
+     - 0.756
+     - 1.521
+     - 1.720
+   * - 20/20/20
+     - 0.746
+     - 0.750
+     - 1.581
+     - 1.704
+   * - 20/320
+     - 0.032
+     -
+     - 0.548
+     -
+   * - 20/320/320
+     - 0.542
+     -
+     - 1.432
+     -
+   * - 320/20/320
+     - 0.531
+     -
+     - 1.387
+     -
 
-Against the anchor every lane is within half a sample plus 0.22 cycles. Most of the 0.22 comes from extrapolating over up to two blocks with a period measured across a single block, which multiplies the tag error. Two links that both align to the anchor can pick samples on opposite sides of it, so their difference can reach a whole sample plus the tag errors. The worst such pair at code 0 is 3.38 cycles, which is more than one sample.
+No position is re-found in any run. The estimate errors of one lane, less their common mean, stay within 0.06 cycle for a tag, 0.14 inside a block and 0.23 in the open block, well inside the written budget of *Interface* (0.10, 0.30 and 0.50). The references therefore meet one output sample with about a quarter of a sample to spare. The other slots of a link do not, because each picks its own sample nearest its link's reference and can sit half a sample to either side of it.
 
 Reference model and vectors
 ---------------------------

@@ -5,19 +5,23 @@ The plan of hanksite-dfe, eight converter lanes filtered in hardened
 partitions and read out of a shared SRAM ring by three time-aligned links, was
 reviewed against the requirements before design work began. Each finding below
 gives the failing case, its severity, the fix now in *Plan* and *Interface*,
-and the bench run or flow run that shows the fix works. Rows R1 to R13 and M1
-to M5 come from the review of the first plan. Rows S1 to S5 come from a second
-review of the specification.
+the bench run (``+test=``) or flow run that covers it, and its status. Rows R1
+to R13 and M1 to M5 come from the review of the first plan, and rows S1 to S5
+from a second review of the specification. Rows D1 and D2 are faults that the
+testbench and the first top synthesis found in the design, whose fixes changed
+the architecture. Flow runs are named as in the run table, and a bench status
+is that of the latest run of all eight bench runs on the current RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 34 20
+   :widths: 5 30 8 30 15 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - Two 320 MHz links each rounded to their own sample grid, with tags off
        by a cycle in opposite directions, and ended 1.5 to 1.6 samples apart.
@@ -25,16 +29,18 @@ review of the specification.
      - serious
      - Rounding happens once per link against the links already started, tags
        average a whole block, and positions use the measured period. The
-       budget is 3.09 cycles against 3.32.
-     - ``test=bandwidth_mix``, every pair of links at different converter
+       written budget bounds two links (2.66 cycles against 3.32) but not three
+       (3.49). The model's worst pair of reference samples is 0.77 of a sample.
+     - bandwidth_mix, workload, every pair of links at different converter
        phases
+     - passes; three links rest on the model
    * - R2
      - Converter clocks 0.6% apart drifted one sample apart after 169 beats.
      - serious
      - Every converter clock comes from the one sampling PLL, and each reader
        re-checks every slot at every new tag.
-     - ``test=workload``, at least 20 blocks per lane, alignment checked at
-       every block
+     - workload, 20 blocks per lane, alignment checked at every block
+     - passes
    * - R3
      - A boundary 6 cycles after a bitmap write left taps 0 to 5 new and 6 to
        11 old for a packet. A second boundary swapped back, and a new lane ran
@@ -43,22 +49,25 @@ review of the specification.
      - A pending flag set by a completed build, a swap only with it set and
        only at a fold start, and a direct load into the active set at lane
        start.
-     - ``test=coefficients``
+     - coefficients
+     - passes
    * - R4
      - A converter reset in block 3 gave 88 stale samples, then put the lane
        232 samples off, or stalled the link.
      - serious
      - A block closed early carries its word count, the slot is masked while
        its lane is in reset or re-finding, and the other slots carry on.
-     - ``test=resets``, each ``adcN_rst_n`` alone in mid-traffic
+     - resets, each ``adcN_rst_n`` alone in mid-traffic
+     - passes
    * - R5
      - With ready low for 3,100 cycles at 320 MHz the writer lapped the reader
        and stale data went out with no flag.
      - serious
-     - A lap bit on the pointers, and on overrun the reader drops valid, sets
-       a sticky flag and re-finds its place. The longest lossless hold is 768
-       samples (2,550 cycles at 320 MS/s).
-     - ``test=ready_hold``, just under the hold and past the ring
+     - A lap test per block, and on overrun the reader drops valid, sets a
+       sticky flag, skips to the block being written and re-finds. The longest
+       lossless hold is 768 samples (2,550 cycles at 320 MS/s).
+     - ready_hold, 2,450 and 3,600 cycles
+     - passes
    * - R6
      - The divider held by the ``clk_cfg`` reset synchronizer stopped the clock
        that synchronizer needed to release, and AXI outputs kept stale values
@@ -66,28 +75,32 @@ review of the specification.
      - serious
      - The divider is never held and is cleared by a core-synchronized copy of
        ``rst_cfg_n``. Handshake outputs are gated by the synchronized reset.
-     - ``test=resets``, ``rst_cfg_n`` alone with an access in the first cycle
-       after release, and the four-state reset simulation
+     - resets, ``rst_cfg_n`` alone with an access in the first cycle after
+       release, and the four-state reset simulation
+     - passes
    * - R7
-     - A core reset alone left the FIFO write side running, so it filled, set
-       a false overflow and released 8 stale beats.
+     - A core reset alone left the FIFO write side running, so it filled, set a
+       false overflow and released 8 stale beats.
      - serious
      - ``rst_core_n`` is carried into every adc domain and clears the write
        side too.
-     - ``test=resets``, ``rst_core_n`` alone in mid-traffic
+     - resets, ``rst_core_n`` alone in mid-traffic
+     - passes
    * - R8
      - Two beats reaching the 3-cycle fold 2 cycles apart lost a sample.
      - serious
      - The FIFO pops only when the filter chain can take a beat, and stamps are
        taken when a beat becomes visible.
-     - ``test=lanes``, lane held and released, converter valid gaps
+     - lanes, lane held and released, converter valid gaps
+     - passes
    * - R9
      - The writer's pointer ran ahead of its write pipeline, longer for lanes 0
        and 1, so a reader that caught up read the last lap's word.
      - serious
      - The pointer the readers compare against is published by the bank after
        the write has landed.
-     - ``test=latency``, a reader caught up with lanes 0 and 1
+     - lanes, every reader started at its writer, lanes 0 and 1 included
+     - passes
    * - R10
      - 320 ps of top tree and 240 ps in a lane put the late accumulators at 710
        ps against 595.
@@ -96,53 +109,64 @@ review of the specification.
        with no offset, and their offset is capped at 585 ps less the measured
        base.
      - insertion-delay check on the routed trees of both levels
+     - lane routed and checked; top tree not built yet
    * - R11
      - Leaf buffers can only delay, so the early SRAM offset came out late and
        the SRAM input hold needed the whole top hold budget.
      - serious
-     - The SRAM clock pins are driven from an early branch of the top trunk
-       and then trimmed.
+     - The SRAM clock pins are driven from an early branch of the top trunk and
+       then trimmed.
      - routed skew schedule and the top's hold-buffer share
+     - open, the top is placed only (T2)
    * - R12
      - A complex product took about 860 ps derated against 823 ps.
      - serious
      - Real products are registered uncombined and combined in the accumulate
        stage, sized for 16 taps.
-     - placed timing at SS with ``MASK_TAPS`` at 16 and at the chosen value
+     - L2 (16 taps, +8.2 ps), L3 (12 taps, +29.1 ps) and the lane's routed
+       layout
+     - met
    * - R13
      - At nominal clocks a lane takes 1.2047 samples per cycle, below 1.21, and
        the power check forbids faster converter clocks.
      - serious
      - The workload runs ``clk_core`` 0.6% slow (0.9468 ns).
-     - ``test=workload`` figures and the power check
+     - workload figures (1.2118 samples per cycle, 3.30 cycles per beat) and
+       the power check
+     - figures met; power check not run yet
    * - M1
      - The accumulate stage grows from 9 operands at 12 taps to 13 at 16.
      - minor
      - Sized for 13 with R12.
      - as R12
+     - met
    * - M2
      - The swap lands up to 3.2 us after the boundary in air time.
      - minor
      - Stated in *Interface*. It stays inside the 16 us inter-frame gap.
-     - ``test=coefficients``, swap checked against the model's sample index
+     - coefficients, swap checked against the model's sample index
+     - passes
    * - M3
      - With synchronous resets a beat could pass at the first edge after a
        reset asserted.
      - minor
      - Handshake outputs are gated by the synchronized reset, and a transfer
        before they fall is complete.
-     - ``test=resets`` with ready held high
+     - resets with ready held high
+     - passes
    * - M4
      - A 400 by 286 um die gave 53.7 to 55% at the top.
      - minor
-     - The first cut is 408 by 292 um and is reworked from measured areas.
-     - utilization check
+     - The die is reworked from measured areas by the same rule.
+     - utilization check, T2 (52.9% top) and L3 (59.3% lane)
+     - met at placement
    * - M5
      - ``clk_cfg`` registers at 420 ps against core registers near 480 ps left
        a skew gap on every crossing.
      - minor
      - The registers on both sides are kept within about 60 ps.
      - hold-buffer share check
+     - open, the top is placed only (T2)
    * - S1
      - Resets assert asynchronously, so a gated handshake output could change
        inside the far side's setup window, and the divider clear could cut a
@@ -150,34 +174,55 @@ review of the specification.
      - serious
      - Every reset synchronizer ends in two plain flops, and the gates and the
        divider clear take their output.
-     - ``test=resets`` and the four-state reset simulation
+     - resets and the four-state reset simulation
+     - fixed in the RTL, passes
    * - S2
      - A 20 MHz link and a 320 MHz link could not start at one air time. A 20
        MS/s block closes every 6.4 us, while the 320 MS/s ring holds 3.2 us.
      - serious
-     - Positions in an open block are extrapolated from the last closed tag
-       and the measured period, and a start waits until every enabled lane
-       has closed two blocks.
-     - ``test=bandwidth_mix``
+     - Positions in an open block are extrapolated from the last closed tag and
+       the measured period, and a start is accepted only after every mapped
+       lane has closed two blocks.
+     - bandwidth_mix, 320/20/80 and 320/160/40
+     - fixed in the RTL, passes
    * - S3
      - A converter that paused without a reset stalled every lane of its link
        until the others overran.
      - serious
      - A lane with no beat for 64 core cycles is flushed (block closed early,
        mask clear) and restarts with a fresh tag.
-     - ``test=lanes``
+     - lanes, converter 2 paused
+     - fixed in the RTL, passes
    * - S4
      - After a core reset alone the links waited for a stale start time up to
        minutes away.
      - serious
-     - After a core reset the stored start time is ignored and enabled links
-       restart from one new common time once their lanes have closed two
-       blocks.
-     - ``test=resets``
+     - After a core reset the stored start time is ignored, and enabled links
+       restart from the current time once their lanes have closed two blocks.
+     - resets
+     - fixed in the RTL, passes
    * - S5
      - A bitmap change just after a boundary could leave the lanes of one link
        with different filters.
      - serious
      - A boundary with the pending flag set latches a swap request, and the
-       builder leaves the shadow set alone until that swap is done.
-     - ``test=coefficients``
+       builder leaves the shadow set alone until that swap is done. The lane
+       map holds a bitmap three cycles behind a boundary.
+     - coefficients, a bitmap written at the boundary
+     - fixed in the RTL, passes
+   * - D1
+     - With one word read at a time per slot, the two-cycle read left the link
+       short of one beat per 3.32 cycles at 320 MS/s.
+     - serious
+     - Each slot reads the word after its current one ahead of use.
+     - workload (3.30 cycles per beat)
+     - passes
+   * - D2
+     - Three tag file read ports, one per reader, each with its own search
+       logic, made the top's own logic 46,733 cells.
+     - serious
+     - One read port and one slot finder serve all three readers, one search of
+       about 30 cycles at a time, granted round-robin. A re-find can wait about
+       60 cycles more.
+     - T0 (39,995 cells), bandwidth_mix and resets
+     - passes

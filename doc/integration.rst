@@ -34,8 +34,9 @@ against the register block. The AXI master must be clocked by
 ``clk_cfg_out``, or by a clock with its phase, and the AXI input and output
 delays of 0.94 ns are counted from ``clk_cfg_out`` at the block's pin.
 ``clk_cfg_out`` runs whenever ``clk_core`` runs, including during
-``rst_cfg_n``. The start of that reset can stretch one low phase by one core
-cycle (to 1.88 ns), and never shortens one.
+``rst_cfg_n``. The first core cycle of that reset and the first after it can
+each stretch one low phase by one core cycle (to 1.88 ns), and never shorten
+one.
 
 
 Port timing
@@ -55,7 +56,8 @@ AXI4-Lite                   0.94 ns input and output delay against ``clk_cfg_out
 The link port delivers the next beat at most 5 core cycles after
 ``linkN_ready`` rises, given that the beat's samples are in the ring and no
 write contends for the bank. The baseband's skid buffer is sized on that
-figure.
+figure. A beat whose last sample is still being written follows about 8 core
+cycles after that write.
 
 ``tsf_tick`` is synchronized inside the block and may arrive at any phase. Each
 pulse must be high for at least 3 ns and low for at least 3 ns. The block
@@ -79,6 +81,9 @@ At power-up we suggest this order:
 #. Program ``LANE_CFG`` and ``LINK_CFG``, write ``START_TIME`` and set
    ``CONTROL`` bit 0.
 
+A start waits until every lane mapped to an enabled link has closed two
+blocks, so each of those converters must be out of reset and delivering beats.
+A converter that never does holds up the start of every link.
 Any reset can later be applied alone, in mid-traffic, with the effects given
 in *Interface*. A converter may also stop its clock or drop ``adcN_valid``
 without a reset, and its lane is then flushed after 64 core cycles and

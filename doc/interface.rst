@@ -100,15 +100,27 @@ scan_in             in   2       scan_clk
 scan_out            out  2       scan_clk
 ==================  ===  ======  ========  ==================================================
 
-``out_beat`` pulses in the core cycle in which the synchronized FIFO write
-pointer first shows a new converter beat. The pointer advances by one per beat
-and the core samples it 3.3 times per beat, so every update shows exactly one
-new beat. That cycle is the beat's stamp.
+``out_beat`` pulses in the core cycle after the one in which the
+synchronized FIFO write pointer first shows a new converter beat (see
+`Internal time`_ for its delay from the converter edge). The pointer advances
+by one per beat and the core samples it 3.3 times per beat, so every update
+shows exactly one new beat. The ring writer takes the cycle of the pulse as
+the beat's stamp. A beat that the lane drops gets no pulse.
 
 ``out_overflow`` is set when a beat arrives at a full FIFO (the beat is dropped)
 and is cleared only by either reset of the lane. ``out_flush`` is high while
-``lane_enable`` is low, while the lane's core side is in either reset, and
+``lane_enable`` is low, while the lane's core side is in either reset, while
+the lane builds its first coefficient set and waits for its first beat, and
 while the converter is silent (see `Converter silence`_).
+
+When ``lane_enable`` rises or a reset ends, the lane builds the coefficient
+set of the current bitmap (16 × ``MASK_TAPS`` cycles plus a few, about 200
+core cycles at 12 taps) and then keeps the next beat that arrives. Beats that
+arrive while the lane is held or building are dropped without ``out_beat``
+and without an overflow. A change of ``lane_bandwidth`` while the lane is
+enabled restarts it in the same way, including the build. A restart after
+silence keeps the active set and does not rebuild it. When a lane is flushed,
+up to about 5 beats that were already stamped produce no output sample.
 
 The bandwidth codes are:
 
@@ -160,9 +172,13 @@ in a reset or an overrun. ``linkN_valid`` never waits for ``linkN_ready``.
 
 Each beat carries one output sample per slot. The four lanes of a link run at
 the link's bandwidth, and beat k+1 follows beat k by exactly one output sample
-in every unmasked slot. ``linkN_time`` is the time of the beat's reference
-sample, which is the sample of the lowest-numbered unmasked slot. Every other
-unmasked slot holds its lane's sample nearest to that time.
+in every unmasked slot. Every link keeps its own time grid, and
+``linkN_time`` is the time of the beat's reference sample, the sample of the
+link's reference slot (the lowest-numbered slot with an enabled lane mapped to
+it). The grid is set when the reference slot is found at a start, and moves by
+the measured sample period with every beat. Every other unmasked slot holds
+its lane's sample nearest to ``linkN_time``. If the reference slot is masked,
+``linkN_time`` stays on the grid.
 
 A slot is unmasked only while its lane is enabled and mapped to it, running and
 found. Its ``linkN_lane_mask`` bit is cleared, and its data is zero, while any
@@ -175,39 +191,59 @@ of the following holds:
   written before the close until the slot is found again.
 * The lane is silent (see `Converter silence`_).
 * The slot is re-finding its position.
+* The slot was moved by a re-check, for the next beat only.
 
-The other slots carry on through all of these. A slot is found again once its
-lane has closed two blocks since its restart, by the same search as at a start
-(see `Start rules`_). At 320 MS/s that takes 256 samples (0.8 us) after the
-lane restarts, and at 20 MS/s 12.8 us.
+The mask bit is cleared, and the slot's data is zero, from the first beat
+assembled after ``out_flush`` of its lane rises. The other slots carry on
+through all of these. A slot that lost its lane is searched for again at each
+new block tag of the lane, by the same search as at a start (see `Start
+rules`_), so it is normally found at the first block that the lane closes
+after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at 20 MS/s).
 
-The reader re-checks every slot at each new block tag of its lane. If the
-slot's offset from the link's time has changed by more than half an output
-sample since the last tag, the slot is re-found. With every converter clock at
-one frequency this does not occur in normal operation.
+At every new tag of a slot's lane the slot is re-checked. The slot is moved
+only if its offset from ``linkN_time`` has changed by more than half an output
+sample since the last tag. A moved slot has its mask bit clear, and its data
+zero, for the next beat, so that a jump in its samples never looks like
+continuous data. With every converter clock at one frequency no slot is moved
+in normal operation.
 
 Latency
 ~~~~~~~
 
-The reader keeps a prefetch buffer of four beats. While it holds a beat,
-``linkN_valid`` is high and the beat is taken at the first edge at which
-``linkN_ready`` is high. When the buffer is empty and the samples of the next
-beat are already in the ring, the beat is offered (``linkN_valid`` high) at
-most 5 core cycles after ``linkN_ready`` rises, or after the last of those
-samples is written, whichever is later. Each cycle in which the reader's bank
-is being written adds one cycle. A lane writes a given bank at most once every
-13 core cycles at 320 MS/s.
+The reader reads each slot's current word and the word after it ahead of
+use, assembles beats as soon as every unmasked slot holds its word, and keeps
+them in a prefetch buffer of three entries and the output register, four
+beats in all. While the output register holds a beat, ``linkN_valid`` is high
+and the beat is taken at the first edge at which ``linkN_ready`` is high.
+
+When ``linkN_ready`` rises and the next beat is buffered, or its samples are
+already in the ring, the beat is transferred at most 5 core cycles later
+without write contention. The latency run measures 5 cycles after a stall.
+When the reader has caught up with the writers, a beat is offered about 8 core
+cycles after the last of its samples is written (the published pointer, the
+read request, the two-cycle read, assembly and the output register), so the
+5-cycle figure does not apply from that write. Each cycle in which the
+reader's bank is being written adds one cycle. A lane writes a given bank at
+most once every 13 core cycles at 320 MS/s.
 
 Ready hold and overrun
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While ``linkN_ready`` is low the ring writers go on. The ring of each lane
-holds 1,024 samples in 8 blocks of 128. The reader has overrun when a writer
-begins the block that holds the reader's next unread word, one lap ahead. The
-block being written is lost to the reader, so a reader can trail its writers
-by at most 7 blocks (896 samples). At a start the reader may begin up to one
-block (128 samples) behind the writers (see `Start rules`_). The longest hold
-that loses nothing is therefore 1,024 − 128 − 128 = 768 samples:
+holds 1,024 samples in 8 blocks of 128, and blocks are numbered modulo 16
+with the lap bit. A slot has overrun when the block that holds its writer's
+last written word is 8 to 13 blocks ahead of the block of the slot's current
+sample. When the writer sits exactly on a block boundary, the block being
+written is taken as the one just completed. A distance of 14 or 15 blocks
+means that the slot is ahead of its writer, waiting for data. The link
+overruns when any active slot has.
+
+While the writer is at most 7 blocks ahead, the slot's block is intact, so a
+slot can trail its writer by 1,024 samples less the position of its current
+sample in its block, which is at least 896 samples. At a start the reader
+begins at most one block (128 samples) behind the newest written sample (see
+`Start rules`_). The longest hold that loses nothing is therefore
+896 − 128 = 768 samples:
 
 =========  ================  ==========  ===============
 Bandwidth  Sample period     Hold        Core cycles
@@ -220,23 +256,36 @@ Bandwidth  Sample period     Hold        Core cycles
 =========  ================  ==========  ===============
 
 A hold of up to these figures never loses or repeats a sample, and the beats
-that follow carry on at the next sample. A hold longer than 1,040 samples
-(3,453 core cycles at 320 MS/s, 55,250 at 20 MS/s) always ends in an overrun.
-A hold between the two figures ends either without loss or in an overrun,
-depending on where the reader stood. Stale data is never delivered as current.
+that follow carry on at the next sample. After ``linkN_ready`` falls the
+reader can still assemble up to four beats, so its current sample lies at most 5
+samples past the newest written one. An overrun then needs the first word of
+the block 8 ahead, at most 1,024 + 6 samples further on, and a few cycles for
+the published pointer and the test. A hold longer than 1,040 samples (3,453
+core cycles at 320 MS/s, 55,250 at 20 MS/s) therefore always ends in an
+overrun. A hold between the two figures ends either without loss or in an
+overrun, depending on where the reader stood. Stale data is never delivered as
+current.
 
-On an overrun the reader drops ``linkN_valid``, sets its sticky bit in
-``STATUS`` and its searching bit in ``LINK_STATE``, and skips forward along its
-own time grid (its time advances by whole output samples) to the first beat
-whose samples all lie in the block being written. It then resumes. Alignment
-with the other links is kept because the grid is kept, and ``linkN_time``
-jumps forward by a whole number of output sample periods.
+On an overrun the reader drops ``linkN_valid``, empties its buffer, sets its
+sticky bit in ``STATUS`` and its searching bit in ``LINK_STATE``. Every slot
+that was active needs a skip to the start of the block its writer is writing,
+and the link skips forward by the largest of these, a whole number of output
+samples along its own grid. The skip is added to the link's time over up to 11
+cycles. Every slot is then searched for again from the new time. Alignment with
+the other links is kept because the grid is kept, and ``linkN_time`` jumps
+forward by a whole number of output sample periods.
+
+A fixed skip of 512 samples is used in two cases only. One is a search for
+the reference slot at a start that finds no tag at or before the link's time,
+because that time has been overwritten. The other is a link with no active
+slot whose round of searches ends with such a loss.
 
 Boundary input
 ~~~~~~~~~~~~~~
 
 A cycle in which ``linkN_boundary`` is high is a packet boundary of link N. It
-reaches every lane mapped to the link in the same cycle. Holding the input
+reaches every lane mapped to the link in the same cycle, two core cycles after
+it is sampled. Holding the input
 high for several cycles is harmless, because a boundary does nothing unless a
 new coefficient set is pending (see `Coefficient sets`_).
 
@@ -250,23 +299,31 @@ Internal time
 Stamps, block tags and start times are kept as a linear count of core cycles
 since ``rst_core_n`` was released, modulo 2\ :sup:`32` (4.04 s), with 7
 fraction bits. Differences are taken modulo 2\ :sup:`32` and are only used
-over spans far shorter than 2\ :sup:`31` cycles.
+over spans far shorter than 2\ :sup:`31` cycles. Block tags are stored modulo
+2\ :sup:`17` cycles, twice the span of the slowest ring (54,400 cycles at
+20 MS/s).
 
-The time of a converter sample is the stamp of its beat plus k · 425/512 core
-cycles for sample k of the beat. The time of a lane output sample is the time
-of the converter sample at the centre of the lane filters' response, given
-in *Lane data path arithmetic*, section Latency and alignment. The offset from
-a beat's launching ``adc_clkN`` edge to its stamp is the same for every lane to within
-one core cycle (two adc cycles for capture and the FIFO write, then three or
-four core cycles through the synchronizer), so it cancels between links.
+The time of a converter sample is the time of its beat's launching
+``adc_clkN`` edge plus k · 425/512 core cycles for sample k of the beat. A
+beat's stamp (its ``out_beat`` cycle) lies about 10.14 core cycles after that
+edge, two converter periods through capture and the FIFO write and then
+about 3.5 core cycles through the synchronizer to ``out_beat``. The offset is the same for
+every lane to within one core cycle, so it cancels between links. The time of
+a lane output sample is the time of the converter sample at the centre of the
+lane filters' response, given in *Lane data path arithmetic*, section Latency
+and alignment.
 
-A block tag is the time of the block's first sample. It is the mean over the
-block's beats of each stamp less that beat's nominal offset from the first,
-plus the lane's fixed delay for its bandwidth (``LANE_DELAY_X128``, in 1/128 core cycle). Because
-1,062.5/320 is exactly 425/128, one block covers every phase of the two clocks
-and the one-cycle spread of the stamps averages out. Positions inside a block,
-and in the open block after the last closed one, use the sample period measured
-between the last two tags.
+A block tag is the time of the block's first sample. A block of 128 output
+samples spans 128 × 2\ :sup:`code` converter beats. The tag is the mean, over
+the first 128 beats of the span, of each stamp less that beat's nominal offset
+(j × 425/128 cycles for beat j), plus ``LANE_DELAY_X128`` of ``dfe_pkg``. That
+constant is the air time of the block's first sample against the stamp of the
+beat that starts its span, −(3,400 × 2\ :sup:`code` + 1,298) in 1/128 core
+cycle: 8 × 2\ :sup:`code` beats of filter delay and the 10.14-cycle stamp
+offset. Because 1,062.5/320 is exactly 425/128, 128 beats cover every phase of
+the two clocks and the one-cycle spread of the stamps averages out. Positions
+inside a block, and in the open block after the last closed one, use the
+sample period measured between the last two tags.
 
 TSF format
 ~~~~~~~~~~
@@ -347,7 +404,8 @@ Offset   Name            Access  Reset        Contents
 
 CONTROL
   Writing 1 to bit 0 starts every enabled link at ``START_TIME`` (see
-  `Start rules`_). The bit reads 1 until every enabled link is running, or
+  `Start rules`_), including links that are already running, which restart.
+  The bit reads 1 until the start control has started every enabled link, or
   until a stop. Writing 1 to bit 1 clears the enable bit of every
   ``LINK_CFG``, which stops every link and cancels a start. Bit 1 reads 0.
   Writing 0 to either bit does nothing.
@@ -355,12 +413,16 @@ CONTROL
 LANE_CFG
   A lane is enabled when bit 0 is 1 and its link field is not 3. An enabled
   lane runs and fills its ring even if its link is disabled or it lost its
-  slot. A change of link, or of the link's bandwidth, while the lane is
-  enabled restarts the lane as a new enable would.
+  slot, at its link's bandwidth. A change of the bandwidth it runs at, by a
+  move to another link or a write of ``LINK_CFG``, restarts the lane as a new
+  enable would. A move to a link of the same bandwidth does not restart it.
+  The lane then takes the new link's bitmap as a new bitmap, and its new slot
+  is searched for at the lane's next block tag if that link is running.
 
 LINK_CFG
-  Bit 0 requests the link. A link enabled while other links run joins them as
-  described under `Start rules`_. The bitmap is passed to every lane of the
+  Bit 0 requests the link. A link enabled while other links run does not
+  join them on its own. It waits, with ``linkN_valid`` low, for the next
+  start through ``CONTROL``, which restarts every enabled link. The bitmap is passed to every lane of the
   link. Bit s = 1 means 20 MHz subchannel s is punctured.
 
 STATUS
@@ -373,9 +435,11 @@ STATUS
 TIME
   A read of ``TIME_LO`` latches bits [39:32] for the next read of ``TIME_HI``.
 
-A written value reaches the core logic within 4 core cycles after the write
-response is given, and every lane of a link sees a new bitmap, bandwidth or
-boundary in the same core cycle.
+A written value reaches the lanes and readers within 4 core cycles after the
+write response is given, and every lane of a link sees a new bitmap,
+bandwidth or boundary in the same core cycle. A new bitmap is held three
+cycles longer, so that a bitmap written just after a boundary cannot reach the
+lanes ahead of that boundary.
 
 
 Where requests meet
@@ -403,6 +467,12 @@ Boundary and new bitmap in one cycle                  the boundary is taken firs
                                                       rows above
 Overrun in one slot's lane                            the whole link overruns (see `Ready hold and
                                                       overrun`_)
+Searches of several slots or links at once            one slot finder serves every reader through
+                                                      the tag file's one read port, granted
+                                                      round-robin between readers and in slot order
+                                                      within one, one search of about 30 core
+                                                      cycles at a time, so a search can wait about
+                                                      60 cycles for the other readers
 ====================================================  ==============================================
 
 The order of a boundary and a bitmap change a few cycles apart decides which
@@ -424,16 +494,16 @@ build of the shadow set, which takes 16 × ``MASK_TAPS`` core cycles (192 at 12
 taps). When the build completes the set is pending. A boundary with the set
 pending requests a swap, and the swap is done at the next start of a fold, so
 every masking filter output is computed wholly with one set. The first output
-with the new set is the first whose fold starts at least 4 core cycles after
-``linkN_boundary`` was sampled high. At reduced bandwidths the halfband engine
+with the new set is that of the first sample to enter the masking filter 4 or
+more core cycles after a cycle in which ``linkN_boundary`` is high (2 or more
+after ``lane_boundary``, see *Lane data path arithmetic*). At reduced
+bandwidths the halfband engine
 blends a few outputs across the change, as *Lane data path arithmetic*
 describes.
 
 When a lane starts, it builds the set for the current bitmap and loads it
-straight into the active bank before its first sample enters the filter. Beats
-that arrive while the lane is disabled, held or building this first set are
-dropped from the FIFO without an overflow, and the lane runs from the first
-beat after the build.
+straight into the active bank before its first sample enters the filter (see
+`Ports of dfe_lane`_ for the beats dropped meanwhile).
 
 The ring readers trail the air by up to the ring depth, so the baseband sees
 the change up to 3.2 us (at 320 MS/s) after the boundary it signalled in air
@@ -443,49 +513,67 @@ time. That is well inside the 16 us inter-frame gap.
 Start rules
 -----------
 
-A link is started by ``CONTROL`` bit 0 with its ``LINK_CFG`` enable set. Once
-every live mapped lane of every enabled link has closed two blocks since its
-own start, the start time is converted to internal time and the readers start
-in link order. A lane that is in reset or silent at that moment is left out,
-and its slot joins later by re-finding. At 320 MS/s two blocks take 0.8 us and
-at 20 MS/s 12.8 us.
+A link is started by ``CONTROL`` bit 0 with its ``LINK_CFG`` enable set. The
+start waits until every lane mapped to an enabled link has closed two blocks
+since its own last restart. At 320 MS/s two blocks take 0.8 us and at 20 MS/s
+12.8 us. The start time is then converted to internal time, and the links
+start one at a time in link order. Each reader searches for the sample of its
+reference slot nearest its target and reports that sample's estimated time,
+which becomes the link's time. Its other slots then pick their samples nearest
+that time.
 
-The start time must lie no more than one block (128 samples) behind the newest
-written sample of any mapped lane. An older start time is stale and is
-replaced by the current internal time. A start time in the future is waited
-for with ``linkN_valid`` low.
+Let W\ :sub:`XY` be one output sample of the slower of links X and Y,
+(425/128 cycles) << max(code\ :sub:`X`, code\ :sub:`Y`).
 
-The links are aligned as follows. Let P\ :sub:`X` be link X's output sample
-period and W\ :sub:`XY` the longer of P\ :sub:`X` and P\ :sub:`Y`.
+#. The first link aims at the start time.
+#. The second link aims at the first link's sample.
+#. The third link aims at the middle of the window in which it lies within
+   W\ :sub:`XY` of both started links. The window's edges are taken relative
+   to the first link's sample in 1/128 cycles, and the middle is rounded down
+   to a 1/128 cycle.
 
-#. The lowest-numbered link that can start picks its sample nearest the start
-   time.
-#. Each further link X picks its sample nearest the middle of the window in
-   which it lies within W\ :sub:`XY` of every link Y already started.
+For three links at one rate the third aims at the midpoint of the first two.
+Aiming it at the first link alone is not enough, because the second and third
+could then sit half a sample on either side of the first, a whole sample
+apart.
 
-For two links this is the sample nearest the first link's sample. For three
-links at one rate it is the sample nearest the midpoint of the first two.
-Picking the third link nearest the first alone is not enough, because the
-second and third could then sit half a sample on either side of it, a whole
-sample apart.
+A start time more than one block of the fastest enabled link behind the
+newest written sample is stale and is replaced by the current internal time.
+The newest written sample is taken as the current time plus
+``LANE_DELAY_X128`` of that link's code. A start time in the future is waited
+for with ``linkN_valid`` low. The search is repeated at every new tag of the
+reference lane until the time lies within two blocks of the newest tag.
 
-A link that starts while others run (a late enable, a link whose lanes were
-all silent, or a link after an overrun) joins them by rule 2, using the
-running links' current times.
+A link that is disabled while it searches is left out, and the next link
+starts. An enabled link with no lane mapped to it is started last, and stays
+without a valid beat. A link enabled while others run waits for the next
+``CONTROL`` start, which restarts every enabled link.
 
 After ``rst_core_n`` alone the stored start time is ignored, because the
 internal time and ``tsf_us`` restarted from zero and the stored time may lie
-minutes ahead. Every link whose enable bit is set restarts from one new common
-time, the current internal time at the moment every live mapped lane has
-closed two blocks.
+minutes ahead. Every link whose enable bit is set restarts from the current
+internal time at the moment every mapped lane has closed two blocks.
 
 Links at different bandwidths start the same way. A 20 MS/s lane closes a block
 only every 6.4 us, while a 320 MS/s ring holds only 3.2 us, so the position of
-a start time inside a 20 MS/s lane's open block is extrapolated from its last
-closed tag and the measured period.
+a start time inside a lane's open block is extrapolated from its last closed
+tag and the measured period.
+
+The start has two limitations. A mapped lane that never closes two blocks (its
+converter held in reset or silent) holds up the start of every link. A link
+whose reference lane never produces a sample holds up the links after it in
+link order, because the start control waits for that link's reported time.
 
 Alignment budget
 ~~~~~~~~~~~~~~~~
+
+Links are promised the same air time within one output sample of the slower
+link of each pair for their reference samples, whose times are the links'
+``linkN_time``. Inside one link, every unmasked slot lies within half an
+output sample of the reference plus the two lanes' estimate errors, because
+the lanes sample at different phases. A slot other than the reference can
+therefore lie further from another link's slots, up to 1.72 samples in the
+reference model.
 
 The sample a link picks lies within half an output sample of its target in
 estimated time. Estimated and true times differ by the tag error:
@@ -502,16 +590,20 @@ of the period error from two tags
 sample in the open block, up to 255/128 of it        0.50
 ==================================================  ===========
 
-At 320 MS/s (3.32 cycles per sample) the first two links differ by at most
-1.66 + 2 × 0.30 = 2.26 cycles. A third link lies within 0.75 × 3.32 = 2.49
-cycles of both in estimated time, so at most 2.49 + 0.60 = 3.09 cycles in true
-time. Every pair is within one output sample of the slower link of the pair.
-The budget applies to the reference samples, whose times are the links'
-``linkN_time``. The bench checks it with the converter clocks at different
-phases, for every pair of links, at every block. Inside one link, every
-unmasked slot lies within half an output sample plus 0.60 cycles of the
-reference, because the lanes sample at different phases. An extrapolated 20 MS/s position (0.50 cycles)
-is small against half of its output sample (26.6 cycles).
+A picked sample can lie in the open block, so the worst case uses 0.50. At
+320 MS/s (3.32 cycles per sample) the first two links differ by at most
+1.66 + 2 × 0.50 = 2.66 cycles. A third link lies within 0.75 × 3.32 = 2.49
+cycles of both in estimated time, so at most 2.49 + 2 × 0.50 = 3.49 cycles in
+true time. That exceeds one sample (3.32), so the worst-case sum is not a
+proof for three links.
+
+The measured margin comes from the reference model's timing model of the tags
+and the start rule (see *Lane data path arithmetic*, section Link alignment
+budget). Over 1,000 random converter phases and the cases that put each
+reference at the edge of its window, the worst pair of reference samples is
+0.77 of an output sample at 320, 160 and 20 MS/s, and less for mixed
+bandwidths. The testbench checks every pair of links at every block, with the
+converter clocks at different phases.
 
 Positions are recomputed from the newest tag at every block, so the errors do
 not accumulate. Alignment holds only while every converter clock has the same
@@ -524,7 +616,8 @@ Converter silence
 An enabled lane that sees no beat for 64 core cycles (about 19 beat periods)
 is flushed. ``out_flush`` rises, the ring writer closes the lane's block
 early, and the slot's mask bit is cleared. When beats return the lane restarts
-(``out_start``) with a fresh tag, and its slot is re-found after two blocks.
+(``out_start``) with its active coefficient set and a fresh tag, and its slot
+is searched for again at each new tag of the lane.
 Gaps in ``adcN_valid`` shorter than 64 core cycles are not silence.
 
 
@@ -534,9 +627,9 @@ Resets
 Each clock domain has its own reset input, asserted asynchronously. Every
 reset synchronizer ends in two plain flops in its own domain, and every
 synchronous reset and handshake gate is taken from that output, so handshake
-outputs change only just after an edge of their own clock. The output falls
-just after the second edge after the input falls, and rises just after the
-fifth or sixth edge after the input rises. No port accepts a transfer while
+outputs change only just after an edge of their own clock. They fall by the
+second edge of that clock after the reset input falls, and rise no earlier
+than the fifth edge after it rises. No port accepts a transfer while
 the logic behind it is in reset. Converter beats that arrive while the capture
 side is held by either reset are dropped without an overflow.
 
@@ -552,9 +645,9 @@ Reset              Effect alone
 ``rst_cfg_n``      Registers return to their reset values, so every lane and link is
                    disabled and the links stop. The AXI ready and valid outputs are low.
                    ``clk_cfg`` keeps running. The divider is cleared in the first core cycle
-                   of the reset and in the first after it, each of which can stretch one low phase of ``clk_cfg`` and
-                   ``clk_cfg_out`` by one core cycle but never shortens one. The core logic
-                   and time base run on.
+                   of the reset and in the first after it. Each clear can stretch one low
+                   phase of ``clk_cfg`` and ``clk_cfg_out`` by one core cycle, and never
+                   shortens one. The core logic and time base run on.
 ``adcN_rst_n``     Lane N's capture and FIFO write side clear. A copy synchronized on
                    ``clk_core`` clears the FIFO read side and flushes the lane's core side.
                    The ring writer closes lane N's block early and its next block gets a fresh

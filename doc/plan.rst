@@ -52,10 +52,13 @@ Unit                Module                Job
 lane map            dfe_lane_map          passes each lane its enable, bandwidth, bitmap and boundary,
                                           and resolves slot claims
 ring writer         dfe_ring_writer       packs two samples per word, keeps the write pointers and
-                                          the block tags
+                                          computes the block tags
+tag file            dfe_ring_tags         8 tags per lane, one read port
 ring banks          dfe_ring_bank         the 16 macros, a write port per lane, a read port and read
                                           register per reader, the published write pointers
-link readers        dfe_link_reader (3)   slot positions, reads, beat assembly, prefetch, valid/ready
+slot finder         dfe_slot_finder       one position search at a time for all three readers
+link readers        dfe_link_reader (3)   slot positions, reads, beat assembly, prefetch buffer
+                                          (``dfe_prefetch_buffer``), valid/ready
 start control       dfe_link_start        start condition, start time conversion and link order
 registers           dfe_regs              AXI4-Lite slave on clk_cfg
 time base           dfe_time              tsf_tick, linear time and TSF time
@@ -106,8 +109,18 @@ reader. The write wins and the read is retried in the next cycle, which costs
 a reader at most one cycle in 13.
 
 The reader needs 0.60 reads per cycle at 320 MHz bandwidth and can issue one,
-so after a hold it catches up at 1/0.60 = 1.66 times the arrival rate. At
-lower bandwidths every rate above falls by the decimation.
+so after a hold it catches up at 1/0.60 = 1.66 times the arrival rate. A read
+takes two cycles to the read register, so each slot reads the word after its
+current one ahead of use. With one word at a time per slot the link fell
+short of one beat per 3.32 cycles. At lower bandwidths every rate above falls
+by the decimation.
+
+Position searches are rare, at a start and once per block of each slot's lane
+(one per 128 samples). The three readers share one slot finder and the tag
+file's one read port, which cost less area than a read port per reader. A
+search reads the lane's 8 tags, measures the period, divides and rounds, in
+about 30 core cycles, and the finder grants waiting readers round-robin, so a
+search waits at most about 60 cycles for the other two.
 
 
 Clocks
@@ -272,10 +285,13 @@ Ring
   extra write stage of lanes 0 and 1 cannot let a reader pass a write.
 
 Tags
-  The tag file holds 8 blocks for each of the 8 lanes. An entry is 40 bits of
-  time (a 32-bit cycle count and 7 fraction bits, one spare), a valid bit, a
-  lap bit, an early-close flag and a 7-bit word count, 50 bits in all, 3,200
-  bits for the file. The block size is a compromise. A shorter block would
+  The tag file holds 8 blocks for each of the 8 lanes. An entry is 24 bits of
+  time (the cycle count modulo 2\ :sup:`17` and 7 fraction bits), a lap bit,
+  an early-close flag and a 6-bit count of the words written before an early
+  close, 32 bits, with a valid bit beside it, so the file stores 2,048 bits and
+  64 flags. 2\ :sup:`17` cycles is more than twice the 54,400 cycles that the
+  ring holds at 20 MS/s, so a tag's distance from any time a reader looks for
+  is never ambiguous. The block size is a compromise. A shorter block would
   average fewer beats, so its tag would be less exact, and it would need more
   entries. A longer one would lengthen the wait for two closed blocks at
   20 MS/s beyond the 12.8 us it is now.
@@ -289,9 +305,13 @@ FIFO
   the write side can see up to 2 + 4.3 = 6.3. Eight entries cover that and are
   the next power of two for the Gray code.
 
-The derivation of the longest ready hold (768 samples) and of the alignment
-budget between links (at most 3.09 core cycles against 3.32 at 320 MS/s) is in
-*Interface*. The alignment rests on three choices. The rounding to a sample
+The derivations of the longest ready hold (768 samples) and of the alignment
+budget between links are in *Interface*. The worst-case sum of the estimate
+errors bounds two links at 320 MS/s to 2.66 core cycles against 3.32, but
+gives 3.49 for three links, which is more than one sample. For three links we
+rely on the reference model, whose worst pair of reference samples over random
+converter phases and the window-edge cases is 0.77 of an output sample. The
+alignment rests on three choices. The rounding to a sample
 happens once per link, against the links already started. Tags average the
 stamps of a whole block, and because 1,062.5/320 is exactly 425/128 a block
 covers every phase of the two clocks. Positions in a block use the period
