@@ -167,10 +167,10 @@ model-check:
 
 # RTL, testbench and mutants of both levels
 function-top:
-	signoff run signoff/dfe_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+	signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_top
 
 function-lane:
-	signoff run signoff/dfe_lane.toml --only lock,design,bench --out $(BUILD)/signoff/function_lane
+	signoff run signoff/dfe_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_lane
 
 # Every landing: sources, bench, the lane through global placement with its equivalence,
 # the top's synthesis, and the early constraint checks of both levels
