@@ -174,6 +174,6 @@ function-lane:
 
 # Every landing: sources, bench, the lane through global placement with its equivalence,
 # the top's synthesis, and the early constraint checks of both levels
-ci: tools-check model-check function-top function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
+ci: tools-check model-check function-top check-latency check-reset-top check-reset-lane function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
 
 .PHONY: equiv-lane early-lane early-top-synth check-lane-gpl model-check function-top function-lane ci
