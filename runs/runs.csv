@@ -6,3 +6,4 @@ L3,2026-12-20,925cd7c,dfe_lane,detailed placement,12,25346,4406,59.3,+29.1,0,,0,
 T0,2026-12-20,78a3895,dfe_top,synthesis,,46733 -> 39995,,,,,,,,top's own logic before and after one shared tag read port and a smaller time converter
 T1,2026-12-20,(top flow first run),dfe_top,detailed placement,,58809,19128,56.3,-1005.4,-23900,-761.5,0.099,,every failing endpoint at a lane pin; scan_in and rst_core_n checked against adc_clkN
 T2,2026-12-20,dd59a69 (top RTL still under change),dfe_top,detailed placement,,45870,17402,52.9,+74.3,0,-8.0,0,,lane crossings bounded and scan arcs cut from the lane view; ideal clocks
+B1,2026-12-20,e332f26,dfe_top,bench,12,,,,,,,,,all eight runs pass; mutants 17 of 30 (all) and 15 of 20 (control)
