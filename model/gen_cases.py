@@ -13,14 +13,16 @@ CASES = ROOT / "tests" / "cases"
 LANES = 8
 CODES = range(5)
 PHASE_CODES = range(1, 5)
-INPUT_BEATS = 6400
+INPUT_BEATS = 8192
 COEF_BEATS = 2048
 
 # A lane decimates from the first beat it keeps after its start, so at a reduced bandwidth
 # the bench needs every decimation phase. It reads those lanes only well after this beat.
 PHASE_FIRST_BEAT = 2048
 
-BANDWIDTH_BITMAP = 0x0000
+# One punctured subchannel gives every tap of the masking filter a distinct complex value,
+# where the empty bitmap would make the filter a pure delay.
+BANDWIDTH_BITMAP = 0x0080
 
 # bitmap pairs (A, B) of the coefficient cases, one pair per link
 COEF_PAIRS = [
@@ -61,7 +63,7 @@ def lane_signal(lane, beats):
     for _ in range(2):
         frequency = rng.uniform(200.0, 600.0) * (1 if rng.uniform(0, 1) < 0.5 else -1)
         tones.append((frequency, rng.uniform(0.05, 0.15), rng.uniform(0.0, 2 * math.pi)))
-    overload_start = int(rng.uniform(0.1, 0.2) * beats) * 4
+    overload_start = int(rng.uniform(0.25, 0.3) * beats) * 4
 
     samples = []
     for index in range(4 * beats):

@@ -15,6 +15,9 @@ module dfe_link_monitor (
   // A slot that re-enters after its lane restarted may show the filters' start-up
   // samples first, which no continuous stream contains.
   localparam int SETTLE_SAMPLES = 48;
+  // Each time is rounded to a core cycle, and a microsecond begins three or four cycles
+  // after its tick, so two converted times can be off by two cycles between them.
+  localparam real TIME_STEP_CYCLES = 2.2;
 
   // per slot state
   bit locked [SLOTS];
@@ -29,7 +32,7 @@ module dfe_link_monitor (
   int seen_record_restarts = 0;
   longint aligned_beat = -1;
   longint ready_rise_cycle = -1;
-  bit first_alignment = 1'b1;
+  realtime last_stated_ns = -1.0;
 
   initial begin
     ready = 1'b0;
@@ -72,6 +75,30 @@ module dfe_link_monitor (
   // 40-bit TSF time in bench nanoseconds, with tsf_tick exactly 1 us apart
   function automatic realtime stated_ns(logic [39:0] value);
     return real'(value[39:11]) * 1000.0 + real'(value[10:0]) * core_period_ns;
+  endfunction
+
+  // linkN_time moves on by one output sample per beat, or by whole samples at an overrun
+  function automatic void check_time_step(logic [39:0] value);
+    realtime stated;
+    realtime step;
+    realtime samples;
+    realtime tolerance;
+    stated = stated_ns(value);
+    tolerance = TIME_STEP_CYCLES * core_period_ns;
+    if (last_stated_ns >= 0.0) begin
+      step = stated - last_stated_ns;
+      samples = 1.0;
+      if (link_time_jump[link] && step > 0.0) begin
+        samples = $floor(step / output_period() + 0.5);
+        if (samples < 1.0) begin
+          samples = 1.0;
+        end
+      end
+      check(step - samples * output_period() <= tolerance && samples * output_period() - step <= tolerance,
+            $sformatf("link %0d: time 0x%010h is %0.3f ns after the last beat's, one sample is %0.3f ns", link,
+                      value, step, output_period()));
+    end
+    last_stated_ns = stated;
   endfunction
 
   function automatic bit is_expected(int slot, int index, logic [31:0] sample, bit second);
@@ -244,10 +271,6 @@ module dfe_link_monitor (
       check(high - low <= output_period(),
             $sformatf("link %0d: slots %0.3f ns apart in air time", link, high - low));
       link_air_time[link] = (high + low) / 2.0;
-      if (first_alignment) begin
-        link_first_air_time[link] = link_air_time[link];
-        first_alignment = 1'b0;
-      end
     end
     link_aligned[link] = count > 0;
   endfunction
@@ -305,6 +328,10 @@ module dfe_link_monitor (
       end
       check_slot_alignment();
       link_stated_time[link] = stated_ns(time_stamp);
+      if (last_stated_ns < 0.0) begin
+        link_first_stated_time[link] = link_stated_time[link];
+      end
+      check_time_step(time_stamp);
       if (link_aligned[link] && (aligned_beat < 0 || link_beats[link] - aligned_beat >= 128)) begin
         aligned_beat = link_beats[link];
         link_block_event[link] = 1'b1;
@@ -316,12 +343,11 @@ module dfe_link_monitor (
   // slots whose lane the run has already unmapped.
   function automatic void restart_records();
     aligned_beat = -1;
-    first_alignment = 1'b1;
     ready_rise_cycle = -1;
     link_aligned[link] = 1'b0;
     link_air_time[link] = 0.0;
-    link_first_air_time[link] = 0.0;
     link_stated_time[link] = 0.0;
+    last_stated_ns = -1.0;
     for (int s = 0; s < SLOTS; s++) begin
       locked[s] = 1'b0;
       last_mask[s] = 1'b0;

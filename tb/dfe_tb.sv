@@ -212,13 +212,22 @@ module dfe_tb;
 
   // Ticks 1 us apart, 4 ns wide, so each microsecond of linkN_time is 1,000 ns of bench time
   initial begin
+    tsf_running = 1'b1;
     wait (core_period_ns > 0.0);
     #(310.0);
     forever begin
-      tsf_tick = 1'b1;
+      tsf_tick = tsf_running;
       #(4.0);
       tsf_tick = 1'b0;
       #(996.0);
+    end
+  end
+
+  always @(posedge tsf_tick or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tsf_ticks = 0;
+    end else begin
+      tsf_ticks++;
     end
   end
 
@@ -278,13 +287,14 @@ module dfe_tb;
     realtime difference;
     window = sample_period(x) > sample_period(y) ? sample_period(x) : sample_period(y);
 
-    // first samples of links started together
+    // The first beats of links started together carry times within one sample, and a
+    // core cycle for the rounding of each.
     if (links_started_together && !pair_checked[x][y]) begin
       pair_checked[x][y] = 1'b1;
       pair_checked[y][x] = 1'b1;
-      difference = link_first_air_time[x] - link_first_air_time[y];
-      check(difference <= window && -difference <= window,
-            $sformatf("links %0d and %0d start %0.3f ns apart in air time", x, y, difference));
+      difference = link_first_stated_time[x] - link_first_stated_time[y];
+      check(difference <= window + core_period_ns && -difference <= window + core_period_ns,
+            $sformatf("links %0d and %0d start %0.3f ns apart", x, y, difference));
     end
 
     // air time against the stated time of each link
@@ -570,6 +580,9 @@ module dfe_tb;
     realtime slowest_link;
 
     power_up(stated_period_ns * 1.006);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
     for (int l = 0; l < 4; l++) begin
       map_lane(l, 0, l);
     end
@@ -577,9 +590,6 @@ module dfe_tb;
       map_lane(l, 1, l - 4);
     end
     map_lane(7, 2, 0);
-    for (int n = 0; n < LINKS; n++) begin
-      enable_link(n, 0, 16'h0000);
-    end
     wait_cycles(100);
     start_converters('1);
     links_started_together = 1'b1;
@@ -636,41 +646,62 @@ module dfe_tb;
     check(slowest_link <= 3.32, "link slower than 3.32 core cycles per beat");
   endtask
 
-  // three links at different bandwidths, twice
-  task automatic bandwidth_phase(int bandwidth0, int bandwidth1, int bandwidth2, int lead_us, int run_beats);
+  // Three links at the given codes. A hold of ready makes a link's reader trail the air
+  // by up to the given number of cycles, so its times pass through every microsecond of
+  // the conversion history and past its oldest one.
+  task automatic bandwidth_phase(int bandwidth0, int bandwidth1, int bandwidth2, int lead_us, int run_beats,
+                                 int hold0 = 0, int hold1 = 0, int hold2 = 0);
     int bandwidths [LINKS];
+    int holds [LINKS];
     bandwidths = '{bandwidth0, bandwidth1, bandwidth2};
+    holds = '{hold0, hold1, hold2};
     power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, bandwidths[n], LINK_BITMAP);
+    end
     for (int l = 0; l < LANES; l++) begin
       map_lane(l, l / 3, l % 3);
-    end
-    for (int n = 0; n < LINKS; n++) begin
-      for (int l = 0; l < LANES; l++) begin
-        load_expected(l, bandwidths[n]);
-      end
-      enable_link(n, bandwidths[n], 16'h0000);
     end
     wait_cycles(100);
     start_converters('1);
     links_started_together = 1'b1;
     start_links(lead_us);
     wait_found('1, lead_us * 1100 + 8000, "bandwidth mix start");
-    wait (adc_next_beat[0] >= run_beats);
-    expect_status(32'h0, "bandwidth mix");
-  endtask
 
-  task automatic run_bandwidth_mix();
-    bandwidth_phase(0, 1, 3, 8, 5600);
-    $display("bandwidth mix 320/160/40: worst pair difference %0.3f ns", pair_worst_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      if (holds[n] > 0) begin
+        fork
+          automatic int link = n;
+          begin
+            link_ready_mode[link] = READY_LOW;
+            wait_cycles(holds[link]);
+            link_ready_mode[link] = READY_HIGH;
+          end
+        join_none
+      end
+    end
+    wait (adc_next_beat[0] >= run_beats);
+    expect_status(32'h0, $sformatf("bandwidth mix %0d/%0d/%0d", bandwidth0, bandwidth1, bandwidth2));
+    $display("bandwidth mix codes %0d/%0d/%0d: worst pair difference %0.3f ns", bandwidth0, bandwidth1, bandwidth2,
+             pair_worst_ns);
     reset_everything();
     pair_worst_ns = 0.0;
-    bandwidth_phase(0, 4, 2, 14, 6300);
-    $display("bandwidth mix 320/20/80: worst pair difference %0.3f ns", pair_worst_ns);
+  endtask
+
+  // Every lane runs at codes 1 to 3 in turn, then all at code 4. Code 0 is the workload's.
+  task automatic run_bandwidth_mix();
+    bandwidth_phase(1, 2, 3, 8, 7900, 4700, 0, 10000);
+    bandwidth_phase(2, 3, 1, 8, 4300);
+    bandwidth_phase(3, 1, 2, 8, 4300);
+    bandwidth_phase(4, 4, 4, 14, 6300);
   endtask
 
   // common start for the runs at 320 MHz
   task automatic start_320(int lead_us);
     power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
     for (int l = 0; l < 4; l++) begin
       map_lane(l, 0, l);
     end
@@ -678,9 +709,6 @@ module dfe_tb;
     map_lane(5, 1, 1);
     map_lane(6, 2, 0);
     map_lane(7, 2, 1);
-    for (int n = 0; n < LINKS; n++) begin
-      enable_link(n, 0, 16'h0000);
-    end
     wait_cycles(100);
     start_converters('1);
     links_started_together = 1'b1;
@@ -691,6 +719,7 @@ module dfe_tb;
   // each reset alone in mid-traffic
   task automatic run_resets();
     int locks [LINKS][SLOTS];
+    int reset_group [LANES] = '{0, 1, 2, 3, 0, 1, 0, 1};
     logic [31:0] value;
     logic [39:0] time_before;
     logic [39:0] time_after;
@@ -721,6 +750,41 @@ module dfe_tb;
       end
     end
     expect_status(32'h0, "converter reset");
+
+    // Every converter reset for one or two of its clock cycles, one lane of each link at a
+    // time. A short reset ends before the FIFO's read side has cleared, which must not
+    // look like a full FIFO.
+    for (int group = 0; group < 4; group++) begin
+      locks = link_lock_count;
+      for (int l = 0; l < LANES; l++) begin
+        if (reset_group[l] == group) begin
+          adc_reset[l] = 1'b1;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (reset_group[l] == group) begin
+          repeat (1 + group % 2) @(posedge adc_clk[l]);
+          #(1.0);
+          adc_reset[l] = 1'b0;
+        end
+      end
+      wait_cycles(100);
+      for (int l = 0; l < LANES; l++) begin
+        if (reset_group[l] == group) begin
+          lane_restarts[l]++;
+        end
+      end
+      wait_cycles(1400);
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (link_slot_lane[n][s] >= 0 && reset_group[link_slot_lane[n][s]] == group) begin
+            check(link_lock_count[n][s] == locks[n][s] + 1,
+                  $sformatf("short converter reset: link %0d slot %0d not found again once", n, s));
+          end
+        end
+      end
+      expect_status(32'h0, "short converter resets");
+    end
 
     // core reset alone: ready stays high from the first cycle after the release
     locks = link_lock_count;
@@ -884,11 +948,11 @@ module dfe_tb;
     bit dropped;
 
     power_up(stated_period_ns);
+    enable_link(0, 0, LINK_BITMAP);
+    enable_link(1, 0, LINK_BITMAP);
     map_lane(0, 0, 0);
     map_lane(1, 0, 1);
     map_lane(2, 1, 0);
-    enable_link(0, 0, 16'h0000);
-    enable_link(1, 0, 16'h0000);
     wait_cycles(100);
     start_converters(8'b0000_0111);
     links_started_together = 1'b1;
@@ -909,6 +973,7 @@ module dfe_tb;
     // 3,600 cycles: overrun, valid dropped, position found again on the grid
     link_allow_jump[0][0] = 1'b1;
     link_allow_jump[0][1] = 1'b1;
+    link_time_jump[0] = 1'b1;
     link_ready_mode[0] = READY_LOW;
     dropped = 1'b0;
     repeat (3600) begin
@@ -932,22 +997,26 @@ module dfe_tb;
     expect_status(32'h0, "STATUS after a write of 1");
   endtask
 
-  // valid gaps, a lane held and released, a silent converter, a reader at the writer
+  // valid gaps, lanes held and released, silent converters, a reader at the writer
   task automatic run_lanes();
     int locks [LINKS][SLOTS];
+    int first;
+    int count;
 
+    // Link 0 leaves slot 0 free, so its reference is slot 1. Lane 7 claims slot 0 of
+    // link 2 as lane 4 does, and loses it to the lower-numbered lane.
     power_up(stated_period_ns);
-    map_lane(0, 0, 0);
-    map_lane(1, 0, 1);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
+    map_lane(0, 0, 1);
+    map_lane(1, 0, 2);
     map_lane(2, 1, 0);
     map_lane(3, 1, 1);
     map_lane(6, 1, 2);
+    set_lane(7, 1'b1, 2, 0);
     map_lane(4, 2, 0);
     map_lane(5, 2, 1);
-    map_lane(7, 2, 2);
-    for (int n = 0; n < LINKS; n++) begin
-      enable_link(n, 0, 16'h0000);
-    end
     adc_gap_period[4] = 6;
     adc_gap_period[5] = 6;
     lane_gapped[4] = 1'b1;
@@ -962,17 +1031,38 @@ module dfe_tb;
     wait_found('1, 12000, "lanes start");
     wait_cycles(1500);
 
-    // lane 3 held and released
+    // Lanes 1 and 3 held and released. Link 0 takes a new bitmap meanwhile, which lane 1
+    // builds straight into its active set when it starts again. Lane 0 runs on and only
+    // holds the new set pending, because no boundary comes.
     locks = link_lock_count;
+    set_lane(1, 1'b0, 0, 2);
     set_lane(3, 1'b0, 1, 1);
     wait_cycles(60);
+    link_mask_forbidden[0][2] = 1'b1;
     link_mask_forbidden[1][1] = 1'b1;
+    $readmemh("tests/cases/coef_bitmaps.hex", coefficient_bitmaps);
+    set_link(0, 1'b1, 0, coefficient_bitmaps[3]);
+    load_samples("tests/cases/lane1_coef1b.hex", first, count);
+    for (int i = first; i < count; i++) begin
+      expected[1][0][i] = sample_buffer[i][31:0];
+    end
+    expected_first[1][0] = first;
+    expected_count[1][0] = count;
     wait_cycles(400);
+    link_mask_forbidden[0][2] = 1'b0;
     link_mask_forbidden[1][1] = 1'b0;
+    lane_restarts[1]++;
     lane_restarts[3]++;
+    set_lane(1, 1'b1, 0, 2);
     set_lane(3, 1'b1, 1, 1);
     wait_cycles(2500);
+    check(link_lock_count[0][2] == locks[0][2] + 1, "lane 1 not found again after its release");
     check(link_lock_count[1][1] == locks[1][1] + 1, "lane 3 not found again after its release");
+
+    // lane 1's vectors end here, so the lane is held again and its slot left unread
+    set_lane(1, 1'b0, 0, 2);
+    wait_cycles(60);
+    link_slot_lane[0][2] = -1;
 
     // converter 2 silent for 60 beats, longer than the 64-cycle timeout
     locks = link_lock_count;
@@ -1018,6 +1108,71 @@ module dfe_tb;
     check(link_latency_max[0] >= 1 && link_latency_max[0] <= 5,
           $sformatf("ready to data latency %0d cycles", link_latency_max[0]));
     expect_status(32'h0, "latency");
+  endtask
+
+  // A TIME read and the core cycle at which its data arrived. Every read is made at the
+  // same phase of clk_cfg, so the data always lags its sample by the same number of cycles.
+  task automatic read_time_at(output logic [31:0] value, output longint cycle);
+    @(posedge clk_cfg_out);
+    axi.read(REG_TIME_LO, value);
+    cycle = core_cycle;
+  endtask
+
+  // TIME against the bench's own count of ticks and core cycles
+  task automatic check_time_count();
+    localparam int READS = 24;
+    logic [31:0] value [READS];
+    longint cycle [READS];
+    logic [31:0] high;
+    int length;
+    int microsecond;
+    longint position;
+    bit matched;
+    string found;
+
+    // The first tick after the release comes before cycle 531 and moves the phase only,
+    // and a tick is counted three or four cycles after its pin rises.
+    read_time_at(value[0], cycle[0]);
+    axi.read(REG_TIME_HI, high);
+    check(high == 32'h0, $sformatf("TIME_HI reads 0x%08h within the first seconds", high));
+    check(int'(value[0][31:11]) == tsf_ticks - 1 || int'(value[0][31:11]) == tsf_ticks - 2,
+          $sformatf("TIME counts %0d microseconds after %0d ticks", value[0][31:11], tsf_ticks));
+
+    // With the tick stopped, microseconds of 1,062 and 1,063 cycles alternate.
+    @(negedge tsf_tick);
+    tsf_running = 1'b0;
+    wait_cycles(20);
+    for (int i = 0; i < READS; i++) begin
+      read_time_at(value[i], cycle[i]);
+      wait_cycles(190 + 17 * (i % 5));
+    end
+    tsf_running = 1'b1;
+    for (int i = 0; i < READS; i++) begin
+      check(value[i][10:0] < 11'd1063, $sformatf("TIME shows cycle %0d of a microsecond", value[i][10:0]));
+    end
+    found = "";
+    for (int first_length = 1062; first_length <= 1063; first_length++) begin
+      matched = 1'b1;
+      for (int i = 1; i < READS; i++) begin
+        position = longint'(value[0][10:0]) + (cycle[i] - cycle[0]);
+        microsecond = int'(value[0][31:11]);
+        length = first_length;
+        while (position >= length) begin
+          position -= length;
+          microsecond++;
+          length = 2125 - length;
+        end
+        if (value[i] != {21'(microsecond), 11'(position)}) begin
+          matched = 1'b0;
+        end
+      end
+      if (matched) begin
+        found = $sformatf("%0d", first_length);
+      end
+    end
+    check(found != "", "TIME does not alternate microseconds of 1,062 and 1,063 cycles without a tick");
+    $display("time without a tick: %0d reads over %0d cycles, first microsecond %s cycles long", READS,
+             cycle[READS - 1] - cycle[0], found);
   endtask
 
   // register map, same-cycle access, unmapped addresses, STATUS
@@ -1075,14 +1230,15 @@ module dfe_tb;
     axi.read(REG_TIME_LO, low_first);
     axi.read(REG_TIME_LO, low_second);
     check(low_second != low_first, "TIME_LO does not advance");
+    check_time_count();
 
     // an overrun sets STATUS, a write of 1 clears it
     axi.write(REG_LANE_CFG + 12'h00C, 32'h0000_0030);
     axi.write(REG_LINK_CFG + 12'h004, 32'h0);
     axi.write(REG_LINK_CFG + 12'h008, 32'h0);
+    enable_link(0, 0, LINK_BITMAP);
     map_lane(0, 0, 0);
-    enable_link(0, 0, 16'h0000);
-    wait_cycles(100);
+    wait_cycles(300);
     start_converters(8'b0000_0001);
     start_links(2);
     axi.expect_read(REG_CONTROL, 32'h1);
@@ -1090,6 +1246,7 @@ module dfe_tb;
     axi.expect_read(REG_CONTROL, 32'h0);
     axi.expect_read(REG_LINK_STATE, 32'h1, 32'h0000_0707);
     link_allow_jump[0][0] = 1'b1;
+    link_time_jump[0] = 1'b1;
     link_ready_mode[0] = READY_LOW;
     wait_cycles(4000);
     link_ready_mode[0] = READY_HIGH;
@@ -1102,7 +1259,7 @@ module dfe_tb;
 
     // stop clears every link enable
     stop_links();
-    axi.expect_read(REG_LINK_CFG, 32'h0);
+    axi.expect_read(REG_LINK_CFG, {LINK_BITMAP, 16'h0});
     axi.expect_read(REG_CONTROL, 32'h0);
     wait_cycles(100);
     axi.expect_read(REG_LINK_STATE, 32'h0, 32'h0000_0007);

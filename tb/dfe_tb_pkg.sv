@@ -19,6 +19,9 @@ package dfe_tb_pkg;
   localparam logic [11:0] REG_TIME_HI = 12'h05C;
   localparam logic [31:0] ID_VALUE = 32'h0DFE_0001;
 
+  // puncture bitmap of every link outside the coefficient cases, as in the model's vectors
+  localparam logic [15:0] LINK_BITMAP = 16'h0080;
+
   // converter clock, 4 samples per beat
   localparam realtime ADC_PERIOD_NS = 3.125;
 
@@ -69,12 +72,17 @@ package dfe_tb_pkg;
   bit link_switched [LINKS][SLOTS];
   int link_switch_index [LINKS][SLOTS];
   realtime link_switch_time [LINKS][SLOTS];
-  realtime link_first_air_time [LINKS];
   realtime link_air_time [LINKS];
   realtime link_stated_time [LINKS];
+  realtime link_first_stated_time [LINKS];
   bit link_aligned [LINKS];
   bit link_block_event [LINKS];
   realtime link_earliest_air_time [LINKS];
+  bit link_time_jump [LINKS];
+
+  // microsecond tick on or stopped, and ticks since the core reset was released
+  bit tsf_running;
+  int tsf_ticks;
 
   // restart notices from the run to the monitors
   int lane_restarts [LANES];
