@@ -41,21 +41,29 @@ proc scan_master_name {master_name} {
   return ""
 }
 
-proc scan_candidates {sync_names} {
+# plain_patterns names further flops that stay plain, such as a clock divider.
+proc scan_candidates {sync_names {plain_patterns {}}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[scan_master_name [[$inst getMaster] getName]] eq ""} continue
     if {[is_synchronizer [$inst getName] $sync_names]} continue
+    set plain 0
+    foreach pattern $plain_patterns {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        set plain 1
+      }
+    }
+    if {$plain} continue
     lappend flops $inst
   }
   return $flops
 }
 
 # cell area in um2 that the swap adds
-proc scan_area_growth {sync_names} {
+proc scan_area_growth {sync_names {plain_patterns {}}} {
   set db [ord::get_db]
   set growth 0.0
-  foreach inst [scan_candidates $sync_names] {
+  foreach inst [scan_candidates $sync_names $plain_patterns] {
     set master [$inst getMaster]
     set twin [$db findMaster [scan_master_name [$master getName]]]
     set growth [expr {$growth + [micron [$twin getWidth]] * [micron [$twin getHeight]] - [micron [$master getWidth]] * [micron [$master getHeight]]}]
@@ -79,12 +87,12 @@ proc port_net {name} {
 
 # Swaps every plain flop but the synchronizer stages for its scan twin. The
 # twin keeps the name and nets, and its enable goes to scan_en.
-proc swap_scan_flops {sync_names} {
+proc swap_scan_flops {sync_names {plain_patterns {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_enable [port_net scan_en]
   set count 0
-  foreach inst [scan_candidates $sync_names] {
+  foreach inst [scan_candidates $sync_names $plain_patterns] {
     set name [$inst getName]
     set twin [$db findMaster [scan_master_name [[$inst getMaster] getName]]]
     set nets {}
@@ -282,5 +290,83 @@ proc remove_if_unread {net} {
         odb::dbInst_destroy $inst
       }
     }
+  }
+}
+
+# Stitches a level's own chains, numbered from first, by placed location.
+# Flops that core_port does not reach sit behind a divided clock. Each chain
+# takes a share of those, a lockup latch on their clock, and a share of the
+# core flops from north to south, so it passes between the two trees once.
+proc stitch_own_chains {first chains core_port lockup_cell band_um} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set band [expr {int($band_um * [$block getDbUnitsPerMicron])}]
+
+  set divided {}
+  set core {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set ports [clock_ports $inst]
+    if {$core_port in $ports} {
+      lappend core $inst
+    } elseif {"scan_clk" in $ports} {
+      lappend divided $inst
+    } else {
+      error "scan flop [$inst getName] is clocked from neither $core_port nor a divided clock ($ports)"
+    }
+  }
+
+  set divided_groups [split_by_x $divided $chains]
+  set core_groups [split_by_x $core $chains]
+  set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+
+  for {set index 0} {$index < $chains} {incr index} {
+    set chain [expr {$first + $index}]
+    set slow [snake_order [lindex $divided_groups $index] $band down]
+    set fast [snake_order [lindex $core_groups $index] $band down]
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $slow {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+
+    # lockup latch on the launching clock, transparent while it is low
+    set lockups 0
+    if {[llength $slow] && [llength $fast]} {
+      set last [lindex $slow end]
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_$chain"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      set lockups 1
+    }
+
+    foreach inst $fast {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+
+    # chain output through a buffer, replacing the tie of the RTL
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$bterm getNet]
+    if {$old_net ne "NULL"} {
+      $bterm disconnect
+      remove_if_unread $old_net
+    }
+    set out_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $bterm connect $out_net
+    set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm Y] connect $out_net
+    set end [expr {[llength $fast] ? [lindex $fast end] : [lindex $slow end]}]
+    $out_buffer setLocation {*}[$end getLocation]
+    $out_buffer setPlacementStatus PLACED
+
+    set length [expr {[llength $slow] + [llength $fast]}]
+    puts "scan: chain $chain has $length flops ([llength $slow] on the divided clock, [llength $fast] on $core_port) and $lockups lockup latch"
   }
 }

@@ -18,6 +18,7 @@ LEVELS = {
         "clocks": ["adc_clk", "clk_core"],
         "keepouts": [],
         "macro_orients": [],
+        "plain": [],
     },
     "dfe_top": {
         "utilization": (53.0, 2.0),
@@ -27,6 +28,7 @@ LEVELS = {
         "clocks": [f"adc_clk{n}" for n in range(8)] + ["clk_core"],
         "keepouts": [(0.0, 0.0, 40.0, 40.0)],
         "macro_orients": ["N", "FN"],
+        "plain": ["u_clk_div.*"],
     },
 }
 
@@ -335,6 +337,9 @@ def main():
     for name in on_chain:
         if is_synchronizer(name, sync_names):
             faults.append(f"synchronizer stage {unescape(name)} is scanned")
+    for name in scan_flops:
+        if any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), unescape(name)) for pattern in target["plain"]):
+            faults.append(f"{unescape(name)} must stay a plain flop")
     if chains != target["chains"]:
         faults.append(f"{chains} chains traced, {target['chains']} expected")
 

@@ -1,6 +1,7 @@
 # dfe_top floorplan, power grid and pins
 
 source flow/common.tcl
+source flow/scan.tcl
 source flow/dfe_top/setup.tcl
 
 read_technology
@@ -39,13 +40,16 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
 }
+set sync_names [synchronizer_names $file_list]
+set scan_growth [scan_area_growth $sync_names $plain_flops]
+set cell_area [expr {$cell_area + $scan_growth}]
 set macro_area [expr {16 * $sram_width * $sram_height + 8 * $lane_width * $lane_height}]
 set keepout_area [expr {($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)}]
 set die_area [expr {($cell_area * $cell_growth + $macro_area + $utilization * $keepout_area) / ($utilization - $tap_share)}]
 set die_width [snap [expr {sqrt($die_area * $aspect)}] $site_width]
 set die_height [snap [expr {$die_width / $aspect}] $row_height]
-puts [format "die %.3f x %.3f um from %.1f um2 of cells and %.1f um2 of macros" \
-    $die_width $die_height $cell_area $macro_area]
+puts [format "die %.3f x %.3f um from %.1f um2 of cells (%.1f um2 of it scan) and %.1f um2 of macros" \
+    $die_width $die_height $cell_area $scan_growth $macro_area]
 
 # The lane row starts one channel east of the keep-out and needs at least one more channel
 # of margin at the east edge.
@@ -104,8 +108,10 @@ set lane_top [expr {$lane_y + $lane_height}]
 # mirrored (MY) so that both pin edges face the pair channel. Pair columns run west to
 # east with lanes 0 and 1 in the west column, the even lane in the south row.
 set mirror_offset [expr {ceil(($sram_width + $pair_channel) / $site_width) * $site_width}]
-set pair_width [expr {$mirror_offset + ceil($sram_width / $site_width) * $site_width}]
-set array_width [expr {4 * $pair_width}]
+# Neighbouring pairs stand back to back. Their obstructions on M4 reach the
+# macro edges, so a gap of two halos keeps them apart by the spacing rule.
+set pair_pitch [expr {$mirror_offset + ceil(($sram_width + 2 * $macro_halo) / $site_width) * $site_width}]
+set array_width [expr {3 * $pair_pitch + $mirror_offset + ceil($sram_width / $site_width) * $site_width}]
 set array_height [expr {2 * $sram_height + $reader_channel}]
 set array_x0 [snap [expr {$lane_x0 + ($row_width - $array_width) / 2}] $site_width]
 set array_x1 [expr {$array_x0 + $array_width}]
@@ -126,7 +132,7 @@ if {[llength $srams] != 16} {
 foreach entry [lsort -integer -index 0 $srams] {
     lassign $entry index inst
     set lane [expr {$index / 2}]
-    set pair_x [snap [expr {$array_x0 + ($lane / 2) * $pair_width}] $site_width]
+    set pair_x [snap [expr {$array_x0 + ($lane / 2) * $pair_pitch}] $site_width]
     set y [snap [expr {$array_y0 + ($lane % 2) * ($sram_height + $reader_channel)}] $row_height]
     if {$index % 2 == 0} {
         place_macro -macro_name [$inst getName] -location [list $pair_x $y] -orientation MY
@@ -183,5 +189,9 @@ set_io_pin_constraint -region left:[expr {$keepout_y2 + $lane_channel}]-[expr {$
 
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -exclude bottom:* \
     -exclude top:[expr {$middle - 1}]-[expr {$middle + 1}]
+
+# scan flops
+swap_scan_flops $sync_names $plain_flops
+global_connect
 
 save_stage $build_dir 1_floorplan

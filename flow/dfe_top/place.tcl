@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup
 detailed_placement
 improve_placement

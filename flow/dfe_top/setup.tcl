@@ -5,6 +5,7 @@ set build_dir $::env(TOP_BUILD)
 set netlist $::env(TOP_NETLIST)
 set lane_lef $::env(LANE_LEF)
 set lane_lib [expr {[info exists ::env(LANE_LIB)] ? $::env(LANE_LIB) : ""}]
+set file_list $::env(TOP_FILES)
 set func_sdc constraints/dfe_top.func.sdc
 
 # floorplan
@@ -37,6 +38,15 @@ set pin_layer_ns M5
 set pin_layer_ew M4
 set west_north_ports {axi_* clk_cfg_out rst_core_n rst_cfg_n tsf_tick}
 set scan_ports {scan_* test_mode}
+
+# scan
+# The divider stays plain, because a scan mux on its loop would sit in the
+# clk_cfg source path.
+set plain_flops {u_clk_div.*}
+set first_own_chain 16
+set own_chains 4
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_band 5.0
 
 # power grid
 set rail_width 0.018

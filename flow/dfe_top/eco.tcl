@@ -1,0 +1,47 @@
+# dfe_top timing repair on extracted wires
+
+source flow/common.tcl
+source flow/dfe_top/setup.tcl
+source flow/dfe_top/backend.tcl
+
+open_timed_stage 5_route
+add_shift_mode
+set_dont_touch [get_cells [case_port_cells {test_mode scan_en}]]
+extract_routed
+report_slack_figures routed
+set figures [report_clock_figures routed]
+report_sram_offsets routed $figures
+
+# Repair runs only where the routed layout misses. Hold misses alone are
+# mended with HB cells, so plain buffers are barred for that round.
+set setup_missed 0
+set hold_missed 0
+foreach scene [scene_names] {
+  if {[worst_slack -max -scene $scene] < 0} {
+    set setup_missed 1
+  }
+  if {[worst_slack -min -scene $scene] < 0} {
+    set hold_missed 1
+  }
+}
+set electrical_missed [electrical_violations]
+puts "eco: $electrical_missed slew and load violations"
+if {$setup_missed || $hold_missed || $electrical_missed} {
+  set plain_buffers [get_lib_cells {BUFx* HB*}]
+  if {!$setup_missed && !$electrical_missed} {
+    set_dont_use $plain_buffers
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit $detail_route_time_limit]
+  unset_dont_use $plain_buffers
+  set_dont_use $dont_use_cells
+  report_slack_figures repaired
+} else {
+  puts "eco: routed timing met at every corner, nothing repaired"
+}
+report_cell_figures eco
+puts "eco: [router_markers $build_dir/6_eco.drc.rpt] router markers"
+
+save_stage $build_dir 6_eco
