@@ -1,5 +1,5 @@
 # Top level: ring, link readers, registers and the eight lane partitions
-include = "signoff/dfe_top.limits.toml"
+include = ["signoff/dfe_top.limits.toml", "signoff/dfe_top.bumps.toml"]
 design = "designs/dfe_top.json"
 patience = 4
 
@@ -33,9 +33,30 @@ reason = "the MAC's microsecond tick is asynchronous to the core clock"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n", "adc*_rst_n"]
+from = ["rst_core_n", "rst_cfg_n"]
 reason = "resets enter only through their synchronizers"
 modes = ["func"]
+
+[[crossing]]
+scheme = "other"
+from = ["adc*_rst_n"]
+reason = "each converter reset goes straight to its lane's adc_rst_n pin, and the lane synchronizes it on adc_clk and clk_core, as its own run checks"
+modes = ["func"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the top's own chains pass from the clk_cfg tree to the clk_core tree"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every register access completes with OKAY, unmapped addresses included"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[1]", "axi_awaddr[0]", "axi_araddr[1]", "axi_araddr[0]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
