@@ -177,3 +177,12 @@ function-lane:
 ci: tools-check model-check function-top check-latency check-reset-top check-reset-lane function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
 
 .PHONY: equiv-lane early-lane early-top-synth check-lane-gpl model-check function-top function-lane ci
+
+# Both levels from the sources to GDS, the sign-off command on each, then the
+# project's own checks. The lane is signed off first, since the top's run
+# needs the lane's verdict on the same GDS and RTL.
+signoff: signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) -k checks
+
+.PHONY: signoff
