@@ -169,15 +169,13 @@ module dfe_link_reader (
   logic start_link;
   logic stop_link;
   logic flush;
-  logic lost_all;
   logic search_over;
 
   assign start_link = start && link_enable;
   assign stop_link = !link_enable && (state_q != LINK_IDLE);
-  assign lost_all = (state_q == LINK_RUN) && !(|active_q) && !(|pending_q) && !finder_busy && !finder_done;
   assign search_over = (state_q == LINK_SEARCH) && !anchor_pending_q && !(|(pending_q & slot_used))
                        && !finder_busy && !finder_done;
-  assign flush = start_link || stop_link || lap_seen || lost_all;
+  assign flush = start_link || stop_link || lap_seen;
   assign find_abort = flush;
 
   // search launch
@@ -253,13 +251,42 @@ module dfe_link_reader (
     end
   end
 
+  // A running link whose every slot is lost goes on with masked beats, paced so that its
+  // time keeps the lag behind the core cycle count that it had with its last active slot.
+  // The grid then runs on at the sample rate, and each slot is found again at a new tag of
+  // its lane once the link time has passed the lane's restart. Twenty bits cover a port
+  // hold of several laps at 20 MS/s.
+  logic [19:0] cycle_q;
+  logic [19:0] lag_q;
+  logic [19:0] lag_now;
+  logic        lag_reached;
+  logic        masked_ready_q;
+
+  assign lag_now = cycle_q - beat_time_q[33:14];
+  assign lag_reached = $signed(lag_now - lag_q) >= 0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cycle_q <= '0;
+      lag_q <= '0;
+      masked_ready_q <= 1'b0;
+    end else begin
+      cycle_q <= cycle_q + 20'd1;
+      if (|active_q) begin
+        lag_q <= lag_now;
+      end
+      // The flag lags the beat time by a cycle, so it is held low after every beat.
+      masked_ready_q <= (|slot_used) && lag_reached && !assemble;
+    end
+  end
+
   // beat assembly
   logic         beat_space;
   logic         assemble;
   logic [127:0] beat_data;
 
-  assign assemble = (state_q == LINK_RUN) && (|active_q) && ((hold_valid_q | ~active_q) == 4'hf) && beat_space
-                    && !lap_seen;
+  assign assemble = (state_q == LINK_RUN) && ((|active_q) || masked_ready_q)
+                    && ((hold_valid_q | ~active_q) == 4'hf) && beat_space && !lap_seen;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -291,7 +318,7 @@ module dfe_link_reader (
       end else if (stop_link) begin
         state_q <= LINK_IDLE;
         anchor_pending_q <= 1'b0;
-      end else if (lap_seen || lost_all) begin
+      end else if (lap_seen) begin
         state_q <= LINK_SEARCH;
         jump_pending_q <= 1'b0;
       end else if (result_anchor) begin

@@ -131,6 +131,7 @@ module dfe_slot_finder (
   logic        candidate_early_q;
   logic [5:0]  candidate_words_q;
   logic        candidate_lap_q;
+  logic        candidate_closed_early_q;
 
   // best block so far
   logic        best_q;
@@ -139,6 +140,14 @@ module dfe_slot_finder (
   logic        best_early_q;
   logic [5:0]  best_words_q;
   logic        best_lap_q;
+
+  // Blocks closed early, and whether one of them lies after the best block in this lap.
+  // Every position up to such a block runs into its unwritten tail, which still holds the
+  // previous lap, so the search reports it as lost.
+  logic [7:0]  early_block_q;
+  logic [7:0]  early_lap_q;
+  logic [7:0]  early_ahead;
+  logic        hole_ahead_q;
 
   // period and division
   logic [23:0] block_span;
@@ -192,6 +201,15 @@ module dfe_slot_finder (
                 && ($signed(change_q) >= -$signed(half_period));
 
   assign distance = time_q[23:0] - tag_time;
+
+  always_comb begin
+    for (int block = 0; block < 8; block++) begin
+      logic [3:0] blocks_ahead;
+      blocks_ahead = {early_lap_q[block], 3'(block)} - {best_lap_q, best_block_q};
+      early_ahead[block] = early_block_q[block] && (blocks_ahead != 4'd0) && !blocks_ahead[3];
+    end
+  end
+
   // best tag less the previous one, both taken from the wanted time
   assign block_span = span_q - {1'b0, best_distance_q};
   assign trial = remainder_q - {2'b00, divisor_q};
@@ -235,6 +253,7 @@ module dfe_slot_finder (
       candidate_early_q <= tag_early;
       candidate_words_q <= tag_words;
       candidate_lap_q <= tag_lap;
+      candidate_closed_early_q <= response_q && tag_valid && tag_early;
 
       case (state_q)
         FIND_IDLE: begin
@@ -259,6 +278,10 @@ module dfe_slot_finder (
             block_q <= block_q + 3'd1;
             issue_q <= (block_q != 3'd7);
           end
+          if (candidate_pending_q) begin
+            early_block_q[candidate_block_q] <= candidate_closed_early_q;
+            early_lap_q[candidate_block_q] <= candidate_lap_q;
+          end
           if (candidate_q && (!best_q || (candidate_distance_q < best_distance_q))) begin
             best_q <= 1'b1;
             best_distance_q <= candidate_distance_q;
@@ -282,6 +305,7 @@ module dfe_slot_finder (
         end
 
         FIND_PREVIOUS: begin
+          hole_ahead_q <= |early_ahead;
           state_q <= FIND_FETCH;
         end
 
@@ -318,6 +342,12 @@ module dfe_slot_finder (
             if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
               found <= 1'b0;
               lost <= 1'b0;
+              period_valid <= measured_q;
+              find_done[owner_q] <= 1'b1;
+              state_q <= FIND_IDLE;
+            end else if (hole_ahead_q) begin
+              found <= 1'b0;
+              lost <= 1'b1;
               period_valid <= measured_q;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
