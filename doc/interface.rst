@@ -277,8 +277,17 @@ forward by a whole number of output sample periods.
 
 A fixed skip of 512 samples is used in two cases only. One is a search for
 the reference slot at a start that finds no tag at or before the link's time,
-because that time has been overwritten. The other is a link with no active
-slot whose round of searches ends with such a loss.
+because that time has been overwritten. The other is a round of searches after
+a start or an overrun that ends with such a loss.
+
+A running link that loses every slot (all its lanes restart or fall silent
+together) stays running. It delivers beats at its sample rate with every
+``linkN_lane_mask`` bit clear and zero data, and ``linkN_time`` keeps moving
+by one output sample a beat, with the lag behind the newest written sample
+that it had when the last slot was lost. Each slot is searched for again at
+every new tag of its lane. A slot is found only in data written after its
+lane's restart, never past a block that its lane closed early, so a word of the
+previous lap is never delivered.
 
 Boundary input
 ~~~~~~~~~~~~~~
