@@ -7,7 +7,7 @@ reviewed against the requirements before design work began. Each finding below
 gives the failing case, its severity, the fix now in *Plan* and *Interface*,
 the bench run (``+test=``) or flow run that covers it, and its status. Rows R1
 to R13 and M1 to M5 come from the review of the first plan, and rows S1 to S5
-from a second review of the specification. Rows D1 and D2 are faults that the
+from a second review of the specification. Rows D1 to D3 are faults that the
 testbench and the first top synthesis found in the design, whose fixes changed
 the architecture. Flow runs are named as in the run table, and a bench status
 is that of the latest run of all eight bench runs on the current RTL.
@@ -225,4 +225,15 @@ is that of the latest run of all eight bench runs on the current RTL.
        about 30 cycles at a time, granted round-robin. A re-find can wait about
        60 cycles more.
      - T0 (39,995 cells), bandwidth_mix and resets
+     - passes
+   * - D3
+     - All four lanes of a link restart within a few tens of cycles. The link
+       stops, and a later search extrapolates into the unwritten tail of a
+       block closed early, so a word one lap old is delivered with its mask
+       bit set.
+     - serious
+     - A slot is found only past every block its lane closed early, and a link
+       that loses every slot keeps running with masked beats so its time
+       keeps moving.
+     - resets (staggered converter resets), lanes (two converters paused)
      - passes
