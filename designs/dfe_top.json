@@ -158,6 +158,7 @@
       "+test=coefficients",
       "+test=ready_hold",
       "+test=lanes",
+      "+test=silence",
       "+test=latency",
       "+test=axi"
     ]

@@ -20,6 +20,12 @@ COEF_BEATS = 2048
 # the bench needs every decimation phase. It reads those lanes only well after this beat.
 PHASE_FIRST_BEAT = 2048
 
+# A restart after converter silence clears every delay line, so the bench needs one lane's
+# stream as it restarts from the first beat after a pause. Line m is output m of that stream.
+RESTART_LANE = 4
+RESTART_CODE = 1
+RESTART_BEAT = 3000
+
 # One punctured subchannel gives every tap of the masking filter a distinct complex value,
 # where the empty bitmap would make the filter a pure delay.
 BANDWIDTH_BITMAP = 0x0080
@@ -141,6 +147,13 @@ def main():
             comment = (f"lane {lane} output {{I, Q}}, bandwidth code {code}, bitmap {BANDWIDTH_BITMAP:04x}, "
                        f"every decimation phase, one line per completing beat from beat {PHASE_FIRST_BEAT}")
             manifest.append(write_hex(f"lane{lane}_bw{code}_phases.hex", comment, outputs, 8, PHASE_FIRST_BEAT))
+
+        if lane == RESTART_LANE:
+            outputs = [dfe_model.pack_output(sample)
+                       for sample in dfe_model.lane(beats[RESTART_BEAT:], RESTART_CODE, BANDWIDTH_BITMAP)]
+            comment = (f"lane {lane} output {{I, Q}}, bandwidth code {RESTART_CODE}, bitmap {BANDWIDTH_BITMAP:04x}, "
+                       f"delay lines cleared at beat {RESTART_BEAT}, one line per output from that address")
+            manifest.append(write_hex(f"lane{lane}_restart_bw{RESTART_CODE}.hex", comment, outputs, 8, RESTART_BEAT))
 
         for pair, bitmaps in enumerate(COEF_PAIRS):
             for label, bitmap in zip("ab", bitmaps):

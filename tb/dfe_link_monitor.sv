@@ -13,7 +13,8 @@ module dfe_link_monitor (
 
   localparam realtime DRIVE_DELAY_NS = 0.1;
   // A slot that re-enters after its lane restarted may show the filters' start-up
-  // samples first, which no continuous stream contains.
+  // samples first, which no continuous stream contains, unless the run has loaded the
+  // restarted stream.
   localparam int SETTLE_SAMPLES = 48;
   // Each time is rounded to a core cycle, and a microsecond begins three or four cycles
   // after its tick, so two converted times can be off by two cycles between them.
@@ -213,6 +214,7 @@ module dfe_link_monitor (
         link_first_index[link][slot] = index;
       end
       link_lock_count[link][slot]++;
+      link_lock_index[link][slot] = index;
       if (slot_phase[slot] < 0 && sample_step() > 1) begin
         $display("link %0d slot %0d lane %0d: decimation phase %0d of %0d", link, slot, lane,
                  (index + 1) % sample_step(), sample_step());
@@ -242,7 +244,7 @@ module dfe_link_monitor (
       if (link_slot_lane[link][s] == lane) begin
         locked[s] = 1'b0;
         slot_phase[s] = -1;
-        settling[s] = 1'b1;
+        settling[s] = !lane_exact_start[lane];
         settle_count[s] = 0;
       end
     end

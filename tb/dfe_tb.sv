@@ -786,6 +786,37 @@ module dfe_tb;
       expect_status(32'h0, "short converter resets");
     end
 
+    // Every converter reset for one cycle, 23 to 72 core cycles apart, so that all four
+    // lanes of link 0 restart together. Nothing from before a lane's reset may come back
+    // as current.
+    locks = link_lock_count;
+    for (int l = 0; l < LANES; l++) begin
+      for (int n = 0; n < LINKS; n++) begin
+        if (link_slot_lane[n][0] == l) begin
+          link_earliest_air_time[n] = $realtime;
+        end
+      end
+      adc_reset[l] = 1'b1;
+      @(posedge adc_clk[l]);
+      #(1.0);
+      adc_reset[l] = 1'b0;
+      wait_cycles(23 + 7 * l);
+    end
+    wait_cycles(100);
+    for (int l = 0; l < LANES; l++) begin
+      lane_restarts[l]++;
+    end
+    wait_cycles(2500);
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] == locks[n][s] + 1,
+                $sformatf("staggered converter resets: link %0d slot %0d not found again once", n, s));
+        end
+      end
+    end
+    expect_status(32'h0, "staggered converter resets");
+
     // core reset alone: ready stays high from the first cycle after the release
     locks = link_lock_count;
     @(posedge clk_core);
@@ -1083,7 +1114,104 @@ module dfe_tb;
         end
       end
     end
+
+    // converters 4 and 5 silent together, so link 2 has no active slot for a while
+    locks = link_lock_count;
+    link_earliest_air_time[2] = $realtime;
+    adc_paused[4] = 1'b1;
+    adc_paused[5] = 1'b1;
+    wait_cycles(100);
+    link_mask_forbidden[2][0] = 1'b1;
+    link_mask_forbidden[2][1] = 1'b1;
+    wait_cycles(150);
+    link_mask_forbidden[2][0] = 1'b0;
+    link_mask_forbidden[2][1] = 1'b0;
+    lane_restarts[4]++;
+    lane_restarts[5]++;
+    adc_paused[4] = 1'b0;
+    adc_paused[5] = 1'b0;
+    wait_cycles(2500);
+    check(link_lock_count[2][0] > locks[2][0] && link_lock_count[2][1] > locks[2][1],
+          "link 2 not found again after converters 4 and 5 paused");
+    for (int n = 0; n < 2; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] == locks[n][s],
+                $sformatf("pause of converters 4 and 5: link %0d slot %0d lost its place", n, s));
+        end
+      end
+    end
     expect_status(32'h0, "lanes");
+  endtask
+
+  // Converter 4 silent and back at code 1. Link 0 is held as the lane's first block after
+  // the pause is tagged, so that its slot is found near the start of that block, where
+  // the filters begin from cleared delay lines.
+  task automatic run_silence();
+    int locks [LINKS][SLOTS];
+    int first;
+    int count;
+    int restart_beat;
+    int position;
+    realtime first_sample_time;
+
+    // from the pause on, lane 4 carries its restarted stream in one decimation phase
+    load_samples("tests/cases/lane4_restart_bw1.hex", first, count);
+    restart_beat = first;
+    for (int i = restart_beat; i < MAX_SAMPLES; i++) begin
+      expected[4][1][i] = 'x;
+    end
+    for (int i = first; i < count && restart_beat + 2 * (i - first) + 1 < MAX_SAMPLES; i++) begin
+      expected[4][1][restart_beat + 2 * (i - first) + 1] = sample_buffer[i][31:0];
+    end
+    expected_count[4][1] = MAX_SAMPLES;
+
+    // The restarted samples are not timed like a continuous stream, so lane 4 is left out
+    // of the alignment checks.
+    power_up(stated_period_ns);
+    enable_link(0, 1, LINK_BITMAP);
+    map_lane(5, 0, 0);
+    map_lane(4, 0, 1);
+    lane_gapped[4] = 1'b1;
+    lane_exact_start[4] = 1'b1;
+    wait_cycles(100);
+    start_converters(8'b0011_0000);
+    links_started_together = 1'b1;
+    start_links(7);
+    wait_found(3'b001, 7 * 1100 + 8000, "silence start");
+
+    // pause ahead of the restart beat
+    wait (adc_next_beat[4] >= restart_beat);
+    adc_paused[4] = 1'b1;
+    check(adc_next_beat[4] == restart_beat, $sformatf("converter 4 paused at beat %0d", adc_next_beat[4]));
+    locks = link_lock_count;
+    wait_cycles(100);
+    link_mask_forbidden[0][1] = 1'b1;
+    wait_cycles(50);
+    link_mask_forbidden[0][1] = 1'b0;
+    lane_restarts[4]++;
+    adc_paused[4] = 1'b0;
+
+    // The first sample of the new block lies 8 output samples before the beat that starts
+    // it. Ready falls one sample ahead of that time, so the next beats the reader assembles
+    // fall in the first few samples of the block.
+    wait (beat_time[4][restart_beat] != 0.0);
+    first_sample_time = beat_time[4][restart_beat] - 16 * ADC_PERIOD_NS;
+    while (link_air_time[0] < first_sample_time - 2 * ADC_PERIOD_NS) begin
+      @(posedge clk_core);
+    end
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(1300);
+    link_ready_mode[0] = READY_HIGH;
+    wait_cycles(1500);
+
+    check(link_lock_count[0][1] == locks[0][1] + 1, "lane 4 not found again once after its converter paused");
+    position = (link_lock_index[0][1] - restart_beat - 1) / 2;
+    $display("silence: lane 4 found again at output %0d of its restarted stream", position);
+    check(link_lock_index[0][1] > restart_beat && position <= 8,
+          $sformatf("silence: lane 4 found again at output %0d, not within the first 8", position));
+    check(link_lock_count[0][0] == locks[0][0], "silence: lane 5 lost its place");
+    expect_status(32'h0, "silence");
   endtask
 
   // ready to data after stalls of several lengths
@@ -1290,6 +1418,7 @@ module dfe_tb;
       "coefficients": run_coefficients();
       "ready_hold": run_ready_hold();
       "lanes": run_lanes();
+      "silence": run_silence();
       "latency": run_latency();
       "axi": run_axi();
       default: fail($sformatf("unknown run %s", test_name));

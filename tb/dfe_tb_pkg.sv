@@ -69,6 +69,8 @@ package dfe_tb_pkg;
   int link_lock_count [LINKS][SLOTS];
   int link_first_index [LINKS][SLOTS];
   bit lane_gapped [LANES];
+  bit lane_exact_start [LANES];
+  int link_lock_index [LINKS][SLOTS];
   bit link_switched [LINKS][SLOTS];
   int link_switch_index [LINKS][SLOTS];
   realtime link_switch_time [LINKS][SLOTS];
