@@ -7,3 +7,6 @@ T0,2026-12-20,78a3895,dfe_top,synthesis,,46733 -> 39995,,,,,,,,top's own logic b
 T1,2026-12-20,(top flow first run),dfe_top,detailed placement,,58809,19128,56.3,-1005.4,-23900,-761.5,0.099,,every failing endpoint at a lane pin; scan_in and rst_core_n checked against adc_clkN
 T2,2026-12-20,dd59a69 (top RTL still under change),dfe_top,detailed placement,,45870,17402,52.9,+74.3,0,-8.0,0,,lane crossings bounded and scan arcs cut from the lane view; ideal clocks
 B1,2026-12-20,e332f26,dfe_top,bench,12,,,,,,,,,all eight runs pass; mutants 17 of 30 (all) and 15 of 20 (control)
+L4,2026-12-20,cf2500a,dfe_lane,routed GDS and sign-off,12,29851,4617,62.8,+30.7 (sign-off +34.8),0,+8.7 FF (sign-off +8.3),0,0,clock trees 214.5-230.6 ps skew 16.1 ps; hold buffers 4.10%; SLVT 9.9%; no accumulator offset needed
+T3,2026-12-20,94018ac (RTL of f15b218),dfe_top,routed,,71120,9473,53.7,+12.5,0,+4.4 FF (shift -34.9),0,0 router markers,clk_cfg 486-496 ps against 420; SRAM pins 86-91 ps early; hold buffers 5.55%; SLVT 11.4%
+B2,2026-12-20,bb17733,dfe_top,bench and mutants,12,,,,,,,,,nine runs pass; mutants 24 of 30 (all) and 19 of 20 (control)

@@ -1,0 +1,17 @@
+name,figure,value
+dfe_lane,bench_lane_samples_per_cycle,1.2115
+dfe_lane,bench_link_cycles_per_beat,3.3001
+dfe_lane,bench_link_latency_cycles,4
+dfe_lane,cell_area_um2,4617.3
+dfe_lane,core_area_um2,7435.1
+dfe_lane,die_area_um2,7916.59
+dfe_lane,excepted_endpoints,236
+dfe_lane,exceptions,10
+dfe_lane,hold_slack_ns,0.008332
+dfe_lane,max_delays_ns,0.941176
+dfe_lane,period_ns,0.941176
+dfe_lane,power_mw,11.3845
+dfe_lane,setup_slack_ns,0.0348
+dfe_lane,synth_cells,25346
+dfe_lane,timed_endpoints,27505
+dfe_lane,wire_length_um,117656

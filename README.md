@@ -19,27 +19,33 @@ pairs around the reader channel with the top's own cells.
 ## Status
 
 The design is **not signed off**. The RTL, the specification, the reference
-model and the testbench are complete, both levels are placed at 1,062.5 MHz,
-and the lane is routed to GDS. The figures below come from commit
-FIGURES_COMMIT and the runs named in each row (see `runs/`).
+model and the testbench are complete, all nine bench runs pass, both levels
+are routed at 1,062.5 MHz, and the lane passes every layout, timing and deck
+check of the sign-off command. What is still open is listed below and, one row
+for each miss of the sign-off command, in `signoff/pending`. The figures come
+from the commits and runs named in each row; `runs/` has the records.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells (MASK_TAPS 12) | S1 | met |
-| Top's own logic | about 15,000 cells, 45,000 at most | 45,870 cells | T2 | open |
-| Lane placed setup at SS, ideal clocks | WNS at least -47 ps | +29.1 ps | L3 | met |
-| Lane placed setup at 16 taps | WNS at least -47 ps | +8.2 ps | L2 | met |
-| Top placed setup at SS, ideal clocks | WNS at least -47 ps | +74.3 ps | T2 | met |
-| Lane utilization | 58% | 59.3% | L3 | met |
-| Top utilization, by the specification's rule | 53% | 52.9% | T2 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2118 | B1 | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3009 | B1 | met |
-| Link latency, ready to data | at most 5 cycles | 6 cycles | B1 | open |
-| Testbench runs passing | 8 of 8 | 3 of 8 | B1 | open |
-| Sign-off at both levels | SIGNOFF PASS | not run in full | | open |
-
-What is closed and what is open is kept in `signoff/pending`, one row for each
-miss, and in the run records.
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | S1 (88e2d1f) | met |
+| Top's own logic | about 15,000 cells, at most 45,000 synthesized | 41,521 cells | synthesis of 1ca3f33 | under the ceiling, far over the estimate |
+| Lane setup / hold, routed, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L4 (cf2500a) | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.5 to 230.6 ps in the lane / 16.1 ps | L4 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.10%, 9.9% | L4 | met |
+| Lane static IR drop | 1% | passes sign-off's ir check | L4 | met |
+| Top setup / hold, routed, flow timing | 0 ps | +12.5 ps / +4.4 ps (func); shift hold -34.9 ps | T3 (RTL of f15b218) | open |
+| clk_cfg insertion | at most 420 ps | 486 to 496 ps | T3 | open |
+| SRAM clock offset | early, at most 150 ps | 86 to 91 ps early | T3 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 5.55%, 11.4% | T3 | met |
+| Lane utilization | 58% | 59.1% after global placement | L3 | met |
+| Top utilization, by the specification's rule | 53% | 52.9% placed | T2 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | B2 (bb17733) | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | B2 | met |
+| Link latency, ready to data | at most 5 cycles | 4 | B2 | met |
+| Testbench runs passing | 9 of 9 | 9 of 9 | B2 | met |
+| Mutants over all modules / in control logic | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | B2 | open |
+| Sign-off of the lane | SIGNOFF PASS | see runs/L4_lane_signoff.rst | L4 | open |
+| Sign-off of the top | SIGNOFF PASS | not run to the end | | open |
 
 ## Layout of the repository
 
