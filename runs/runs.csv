@@ -10,3 +10,4 @@ B1,2026-12-20,e332f26,dfe_top,bench,12,,,,,,,,,all eight runs pass; mutants 17 o
 L4,2026-12-20,cf2500a,dfe_lane,routed GDS and sign-off,12,29851,4617,62.8,+30.7 (sign-off +34.8),0,+8.7 FF (sign-off +8.3),0,0,clock trees 214.5-230.6 ps skew 16.1 ps; hold buffers 4.10%; SLVT 9.9%; no accumulator offset needed
 T3,2026-12-20,94018ac (RTL of f15b218),dfe_top,routed,,71120,9473,53.7,+12.5,0,+4.4 FF (shift -34.9),0,0 router markers,clk_cfg 486-496 ps against 420; SRAM pins 86-91 ps early; hold buffers 5.55%; SLVT 11.4%
 B2,2026-12-20,bb17733,dfe_top,bench and mutants,12,,,,,,,,,nine runs pass; mutants 24 of 30 (all) and 19 of 20 (control)
+C1,2026-12-20,8865123,dfe_top,coverage,12,,,,,,,,,lines 97.2% branches 96.3%

@@ -18,10 +18,10 @@ pairs around the reader channel with the top's own cells.
 
 ## Status
 
-The design is **not signed off**. The RTL, the specification, the reference
-model and the testbench are complete, all nine bench runs pass, both levels
-are routed at 1,062.5 MHz, and the lane passes every layout, timing and deck
-check of the sign-off command. What is still open is listed below and, one row
+The design is **not signed off**. The lane partition is: the sign-off command
+gives SIGNOFF PASS on the routed lane (run L4). The RTL, the specification,
+the reference model and the testbench are complete, all nine bench runs pass,
+and the top is routed at 1,062.5 MHz but not yet signed off. What is still open is listed below and, one row
 for each miss of the sign-off command, in `signoff/pending`. The figures come
 from the commits and runs named in each row; `runs/` has the records.
 
@@ -29,10 +29,10 @@ from the commits and runs named in each row; `runs/` has the records.
 |---|---|---|---|---|
 | Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | S1 (88e2d1f) | met |
 | Top's own logic | about 15,000 cells, at most 45,000 synthesized | 41,521 cells | synthesis of 1ca3f33 | under the ceiling, far over the estimate |
-| Lane setup / hold, routed, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L4 (cf2500a) | met |
+| Lane setup / hold, routed, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L4 (8865123) | met |
 | Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.5 to 230.6 ps in the lane / 16.1 ps | L4 | met |
 | Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.10%, 9.9% | L4 | met |
-| Lane static IR drop | 1% | passes sign-off's ir check | L4 | met |
+| Lane static IR drop | 1% | 0.32% | L4 | met |
 | Top setup / hold, routed, flow timing | 0 ps | +12.5 ps / +4.4 ps (func); shift hold -34.9 ps | T3 (RTL of f15b218) | open |
 | clk_cfg insertion | at most 420 ps | 486 to 496 ps | T3 | open |
 | SRAM clock offset | early, at most 150 ps | 86 to 91 ps early | T3 | met |
@@ -43,8 +43,9 @@ from the commits and runs named in each row; `runs/` has the records.
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | B2 | met |
 | Link latency, ready to data | at most 5 cycles | 4 | B2 | met |
 | Testbench runs passing | 9 of 9 | 9 of 9 | B2 | met |
-| Mutants over all modules / in control logic | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | B2 | open |
-| Sign-off of the lane | SIGNOFF PASS | see runs/L4_lane_signoff.rst | L4 | open |
+| Top mutants over all modules / in control logic | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | B2 | open |
+| Top coverage, lines / branches | 90% | 97.2% / 96.3% | C1 (8865123) | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | L4 | met |
 | Sign-off of the top | SIGNOFF PASS | not run to the end | | open |
 
 ## Layout of the repository
