@@ -688,12 +688,40 @@ module dfe_tb;
     pair_worst_ns = 0.0;
   endtask
 
-  // Every lane runs at codes 1 to 3 in turn, then all at code 4. Code 0 is the workload's.
+  // Every lane runs at codes 1 to 3 in turn, then all at code 4, and last a link at code 4
+  // starts ahead of one at code 0.
   task automatic run_bandwidth_mix();
     bandwidth_phase(1, 2, 3, 8, 7900, 4700, 0, 10000);
     bandwidth_phase(2, 3, 1, 8, 4300);
     bandwidth_phase(3, 1, 2, 8, 4300);
     bandwidth_phase(4, 4, 4, 14, 6300);
+    narrow_then_wide_phase();
+  endtask
+
+  // Link 0 at 20 MHz starts first and link 2 at 320 MHz second, with link 1 disabled. Lane
+  // 0 opens its third block 12.4 us after its first beat, so a start 13.4 us after that beat
+  // falls 1 us into a block that is still open, and link 0's position is extrapolated.
+  task automatic narrow_then_wide_phase();
+    power_up(stated_period_ns);
+    enable_link(0, 4, LINK_BITMAP);
+    enable_link(2, 0, LINK_BITMAP);
+    for (int l = 0; l < 4; l++) begin
+      map_lane(l, 0, l);
+      map_lane(l + 4, 2, l);
+    end
+    wait_cycles(100);
+    start_converters('1);
+    links_started_together = 1'b1;
+    wait (beat_time[0][0] > 0.0);
+    #(beat_time[0][0] + 400.0 - $realtime);
+    start_links(13);
+    wait_found(3'b101, 22000, "narrow then wide start");
+
+    wait (adc_next_beat[0] >= 8000);
+    expect_status(32'h0, "bandwidth mix 4/off/0");
+    $display("bandwidth mix codes 4/off/0: worst pair difference %0.3f ns", pair_worst_ns);
+    reset_everything();
+    pair_worst_ns = 0.0;
   endtask
 
   // common start for the runs at 320 MHz
