@@ -183,7 +183,8 @@ is that of the latest run of all eight bench runs on the current RTL.
      - Positions in an open block are extrapolated from the last closed tag and
        the measured period, and a start is accepted only after every mapped
        lane has closed two blocks.
-     - bandwidth_mix, 320/20/80 and 320/160/40
+     - bandwidth_mix, a 20 MHz link started first and a 320 MHz link aligned
+       to it with the start inside an open block (4.1 ns against 50 ns)
      - fixed in the RTL, passes
    * - S3
      - A converter that paused without a reset stalled every lane of its link
