@@ -16,14 +16,18 @@ set sram_tap_cell BUFx8_ASAP7_75t_L
 set clock_trim_cell BUFx2_ASAP7_75t_L
 
 # clk_cfg is counted from the clk_core port, and its registers sit close
-# to the core registers that they talk to. The goal leaves room for the
-# 60 to 80 ps that its long branch to the register block gains in routing.
+# to the core registers that they talk to. The register block stands at the
+# pin, so its tree is short and routing moves it little. The goal keeps it
+# within about 60 ps of the core registers and 20 ps under the limit, and
+# trim buffers stop within one step of it.
 set cfg_insertion_limit 420
-set cfg_insertion_goal 350
+set cfg_insertion_goal 400
+set cfg_trim_step 12
 set cfg_out_trim_cell BUFx4_ASAP7_75t_L
 
 # scan clock
 set scan_clock_buffer BUFx12f_ASAP7_75t_L
+set scan_middle_share 0.6
 set scan_delay_cell HB4xp67_ASAP7_75t_L
 
 # timing repair

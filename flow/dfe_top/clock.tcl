@@ -51,8 +51,8 @@ proc pin_location {pin} {
 # beside the muxes and one over the middle of the lane row keep its edge sharp.
 set mux_pins [get_pins {u_core_clock_mux.u_clock_gate/B1 u_cfg_clock_mux.u_clock_gate/B1}]
 set mux_box [[$block findInst u_core_clock_mux.u_clock_gate] getBBox]
-insert_buffer -buffer_cell $scan_clock_buffer -load_pins $mux_pins \
-  -location [list [micron [$mux_box xMin]] [micron [$mux_box yMin]]] \
+set mux_location [list [micron [$mux_box xMin]] [micron [$mux_box yMin]]]
+insert_buffer -buffer_cell $scan_clock_buffer -load_pins $mux_pins -location $mux_location \
   -buffer_name scan_clock_mux -net_name scan_clock_mux
 set lane_scan_pins [get_pins u_lane*/scan_clk]
 set lane_x [mean [lmap pin $lane_scan_pins { lindex [pin_location $pin] 0 }]]
@@ -61,6 +61,23 @@ insert_buffer -buffer_cell $scan_clock_buffer -load_pins $lane_scan_pins \
   -location [list $lane_x [expr {$lane_y + 2.0}]] \
   -buffer_name scan_clock_lanes -net_name scan_clock_lanes
 
+# The port's own driver cannot carry the 300 um from the west edge to those
+# two within the slew limit, so a buffer at the port and one on the way,
+# past the middle, split the run.
+set branch_pins [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_location [list [micron [$port_box xMax]] [micron [$port_box yMin]]]
+set branch_x [expr {([lindex $mux_location 0] + $lane_x) / 2}]
+set branch_y [expr {([lindex $mux_location 1] + $lane_y) / 2}]
+set middle_location [list \
+  [expr {[lindex $port_location 0] + $scan_middle_share * ($branch_x - [lindex $port_location 0])}] \
+  [expr {[lindex $port_location 1] + $scan_middle_share * ($branch_y - [lindex $port_location 1])}]]
+insert_buffer -buffer_cell $scan_clock_buffer -load_pins $branch_pins -location $middle_location \
+  -buffer_name scan_clock_middle -net_name scan_clock_middle
+insert_buffer -buffer_cell $scan_clock_buffer \
+  -load_pins [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"] \
+  -location $port_location -buffer_name scan_clock_port -net_name scan_clock_port
+
 # clock roots at the pin
 # Placement pulls the core clock mux to the middle of its loads. It goes back
 # beside the clk_core pin with the divider and the register block's mux, so
@@ -68,23 +85,39 @@ insert_buffer -buffer_cell $scan_clock_buffer -load_pins $lane_scan_pins \
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set anchor [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - [um 3]}]]
 set moved 0
+set anchored {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[string match u_clk_div.* $name] || [string match u_*_clock_mux.* $name]} {
-    $inst setLocation {*}$anchor
-    incr moved
+    lappend anchored $inst
   }
+}
+
+# The divider's toggle inverter and the gates of its clear carry no name of
+# the divider, so they are found by connection and go with it. Left where
+# placement put them, they drew a repair buffer into the clk_cfg source path.
+foreach iterm $divider_pins {
+  foreach pin [[$iterm getInst] getITerms] {
+    set net [$pin getNet]
+    if {$pin eq $iterm || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 6} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] findMTerm CLK] ne "NULL" || $inst in $anchored} continue
+      lappend anchored $inst
+    }
+  }
+}
+foreach inst $anchored {
+  $inst setLocation {*}$anchor
+  incr moved
 }
 detailed_placement
 puts "clock: $moved clock mux and divider cells moved beside the clk_core pin"
 
 # The tree builder moves the cells of a clock network to the middle of
 # their loads, so these are fixed where they stand.
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[string match u_clk_div.* $name] || [string match u_*_clock_mux.* $name]} {
-    $inst setPlacementStatus FIRM
-  }
+foreach inst $anchored {
+  $inst setPlacementStatus FIRM
 }
 
 # clock trees
@@ -95,6 +128,58 @@ set root_net [[[[$block findInst u_core_clock_mux.u_clock_gate] findITerm Y] get
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -apply_ndr none -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
+
+# clk_cfg source path
+# The tree builder puts a buffer on the divider's output and another on the
+# clk_cfg root, and placement repair may have left one between the divider
+# and its clock buffer. Each of these nets is a few microns long at the
+# anchor, so the buffers only add delay, and they come out.
+set divider_buffer [$block findInst u_clk_div.u_clock_buffer]
+set queue {}
+foreach iterm $divider_pins {
+  foreach pin [[$iterm getInst] getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      lappend queue [list [$pin getNet] 1]
+    }
+  }
+}
+lappend queue [list [[$divider_buffer findITerm Y] getNet] 0]
+set unbuffered 0
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net before_buffer
+  set rescan 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$inst eq $divider_buffer} continue
+    if {[string match BUF* $master] && [regexp {^(clkbuf_|max_length|rebuffer)} [$inst getName]]
+        && ($before_buffer || [string match clkbuf_* [$inst getName]])} {
+      set output_net [[$inst findITerm Y] getNet]
+      foreach load [$output_net getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $net
+      }
+      foreach port [$output_net getBTerms] {
+        $port connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr unbuffered
+      set rescan 1
+      break
+    }
+    if {$before_buffer && [string match INV* $master]} {
+      lappend queue [list [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet] 1]
+    }
+  }
+  if {$rescan} {
+    lappend queue $entry
+  }
+}
+puts "clock: $unbuffered buffers taken out of the clk_cfg source path"
 estimate_parasitics -placement
 
 # trunk nets of clk_core, from the root mux down through the tree's buffers
@@ -260,7 +345,7 @@ set trims 0
 for {set round 0} {$round < 12} {incr round} {
   set cfg_arrivals [dict values [arrivals clk_cfg $cfg_pins $scene]]
   set cfg_high [tcl::mathfunc::max {*}$cfg_arrivals]
-  if {$cfg_high >= $cfg_insertion_goal - 15} break
+  if {$cfg_high >= $cfg_insertion_goal - $cfg_trim_step} break
   incr trims [trim_pins $divider_names $clock_trim_cell divider_clock_trim]
 }
 puts [format "clock: divider on a tap at %s ps behind %d trim buffers, clk_cfg registers %.1f to %.1f ps" \

@@ -65,6 +65,11 @@ set bump_sample 4.0
 set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_L
 
+# register block, held west of the clk_core pin under the north edge
+set register_block u_regs.*
+set register_box_depth 12.0
+set register_box_density 0.5
+
 # macro views: the SRAM has a typical view only
 proc read_macro_views {{with_lef 1}} {
     global platform lane_lef lane_lib
