@@ -344,7 +344,8 @@ SRAM array         centred above the lanes, y = 174 to 274 um. Two rows of 4 fac
                    an MY and an R0 macro with pin edges across a 10 um channel, and a 16 um reader
                    channel between the rows
 north band         y = 274 to 292 um, link output stage and port buffers
-north-west         register block, time base and divider, next to the ``clk_core`` pin
+north middle       register block and divider in a 17 by 12 um box just west of the ``clk_core``
+                   pin, so that ``clk_cfg`` reaches the register block within its 420 ps
 =================  ===============================================================================
 
 The read path decides the array. With the macros packed round the reader
