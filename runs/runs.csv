@@ -11,3 +11,4 @@ L4,2026-12-20,cf2500a,dfe_lane,routed GDS and sign-off,12,29851,4617,62.8,+30.7 
 T3,2026-12-20,94018ac (RTL of f15b218),dfe_top,routed,,71120,9473,53.7,+12.5,0,+4.4 FF (shift -34.9),0,0 router markers,clk_cfg 486-496 ps against 420; SRAM pins 86-91 ps early; hold buffers 5.55%; SLVT 11.4%
 B2,2026-12-20,bb17733,dfe_top,bench and mutants,12,,,,,,,,,nine runs pass; mutants 24 of 30 (all) and 19 of 20 (control)
 C1,2026-12-20,8865123,dfe_top,coverage,12,,,,,,,,,lines 97.2% branches 96.3%
+T4,2026-12-20,47edb84 (RTL of 1ca3f33),dfe_top,routed,,,,53.6,+14.3 (sign-off +24.6),0,+9.7 FF (shift -57.6 at sign-off),0,0 router markers,clk_cfg 369-394 ps; SRAM pins 105-109 ps early; hold buffers 5.27%; SLVT 13.7%

@@ -33,20 +33,20 @@ from the commits and runs named in each row; `runs/` has the records.
 | Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.5 to 230.6 ps in the lane / 16.1 ps | L4 | met |
 | Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.10%, 9.9% | L4 | met |
 | Lane static IR drop | 1% | 0.32% | L4 | met |
-| Top setup / hold, routed, flow timing | 0 ps | +12.5 ps / +4.4 ps (func); shift hold -34.9 ps | T3 (RTL of f15b218) | open |
-| clk_cfg insertion | at most 420 ps | 486 to 496 ps | T3 | open |
-| SRAM clock offset | early, at most 150 ps | 86 to 91 ps early | T3 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 5.55%, 11.4% | T3 | met |
+| Top setup / hold, routed, sign-off's timing | 0 ps | +24.6 ps / +25.5 ps (func SS); shift hold -57.6 ps at clk_cfg_out | T4 (RTL of 1ca3f33) | open |
+| clk_cfg insertion | at most 420 ps | 369 to 394 ps | T4 | met |
+| SRAM clock offset | early, at most 150 ps | 105 to 109 ps early | T4 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 5.27%, 13.7% | T4 | met |
 | Lane utilization | 58% | 59.1% after global placement | L3 | met |
 | Top utilization, by the specification's rule | 53% | 52.9% placed | T2 | met |
 | Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | B2 (bb17733) | met |
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | B2 | met |
 | Link latency, ready to data | at most 5 cycles | 4 | B2 | met |
-| Testbench runs passing | 9 of 9 | 9 of 9 | B2 | met |
+| Testbench runs passing | 9 of 9 | 9 of 9, 41 to 48 s together against a 40 s aim | B2 (a37961c) | met |
 | Top mutants over all modules / in control logic | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | B2 | open |
 | Top coverage, lines / branches | 90% | 97.2% / 96.3% | C1 (8865123) | met |
 | Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | L4 | met |
-| Sign-off of the top | SIGNOFF PASS | not run to the end | | open |
+| Sign-off of the top | SIGNOFF PASS | slack and electrical only: 42 of 45 slack items | T4 | open |
 
 ## Layout of the repository
 
