@@ -10,9 +10,9 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top placed (run T2)](doc/images/dfe_top_place.png)
+![dfe_top placed (run T4)](doc/images/dfe_top_place.png)
 
-The picture shows the placed top of run T2: the eight lanes along the south
+The picture shows the placed top of run T4: the eight lanes along the south
 edge, the keep-out at the south-west corner, and the SRAM array of facing
 pairs around the reader channel with the top's own cells.
 
