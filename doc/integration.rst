@@ -34,7 +34,7 @@ against the register block. The AXI master must be clocked by
 ``clk_cfg_out``, or by a clock with its phase, and the AXI input and output
 delays of 0.94 ns are counted from ``clk_cfg_out`` at the block's pin.
 ``clk_cfg_out`` runs whenever ``clk_core`` runs, including during
-``rst_cfg_n``. The first core cycle of that reset and the first after it can
+``rst_cfg_n``, and is held low while ``test_mode`` is 1. The first core cycle of that reset and the first after it can
 each stretch one low phase by one core cycle (to 1.88 ns), and never shorten
 one.
 
@@ -107,8 +107,9 @@ Scan
 =============  ====  =============================================================================
 Port           Dir   Use
 =============  ====  =============================================================================
-test_mode      in    1 in shift mode, static. Selects ``scan_clk`` at every clock root and holds
-                     every reset synchronizer output inactive. 0 in functional mode.
+test_mode      in    1 in shift mode, static. Selects ``scan_clk`` at every clock root, holds
+                     every reset synchronizer output inactive and ``clk_cfg_out`` low. 0 in
+                     functional mode.
 scan_en        in    1 while shifting
 scan_clk       in    100 MHz shift clock
 scan_in        in    20 chain inputs

@@ -36,7 +36,7 @@ linkN_ready             in   1       clk_core    beat taken
 linkN_lane_mask         out  4       clk_core    slot s carries data when bit s is 1
 linkN_time              out  40      clk_core    sample time of the beat, TSF format
 linkN_boundary          in   1       clk_core    packet boundary, one cycle per boundary
-clk_cfg_out             out  1                   register clock, clk_core divided by 2
+clk_cfg_out             out  1                   register clock, clk_core divided by 2, low in test mode
 rst_cfg_n               in   1       async       register block reset, active low
 axi_awaddr              in   12      clk_cfg     write address
 axi_awvalid             in   1       clk_cfg

@@ -190,7 +190,10 @@ sits next to the ``clk_core`` pin. The core registers that exchange data with
 the register block are placed near it and held within about 60 ps of the
 ``clk_cfg`` registers, so those paths need few hold buffers. ``clk_cfg_out``
 leaves from the same divider and is balanced by hand against the register
-block, and the AXI budgets are counted from it at its pin. Each ``adc_clk``
+block, and the AXI budgets are counted from it at its pin. It passes an AND
+gate that holds it low in test mode, because in shift the divider runs on
+``scan_clk`` and a toggling ``clk_cfg_out`` would be timed as data leaving
+ahead of the scan registers. Each ``adc_clk``
 builds a small tree from its lane's south pin (595 ps limit, about 150 ps
 expected).
 

@@ -130,7 +130,9 @@ module dfe_top (
   dfe_clk_div u_clk_div (
     .clk_in(core_clock),
     .cfg_reset_n(cfg_core_reset_n),
-    .clk_out(cfg_divided)
+    .test_mode(test_mode),
+    .clk_out(cfg_divided),
+    .clk_forward(clk_cfg_out)
   );
 
   dfe_clock_mux u_cfg_clock_mux (
@@ -139,8 +141,6 @@ module dfe_top (
     .select_scan(test_mode),
     .clk_out(cfg_clock)
   );
-
-  assign clk_cfg_out = cfg_divided;
 
   dfe_reset_sync u_core_reset_sync (
     .clk(core_clock),
