@@ -151,12 +151,19 @@ module dfe_hb_engine (
     end
   end
 
-  // A stage must be served before its next input shifts its lines.
+  // A stage must be served before its next input shifts its lines. The state
+  // before the first clear is arbitrary, so the check starts after it.
+`ifndef SYNTHESIS
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (clear) begin
+      checking_q <= 1'b1;
+    end else if (checking_q) begin
       assert ((pending_q & ~grant & stage_in_valid & parity_q) == '0);
     end
   end
+`endif
 
   // outputs since the start, saturating once no entry is masked
   always_ff @(posedge clk) begin

@@ -74,12 +74,19 @@ module dfe_mask_fir (
     end
   end
 
-  // a new sample only after the last phase of the fold before it
+  // A new sample comes only after the last phase of the fold before it. The
+  // state before the first clear is arbitrary, so the check starts after it.
+`ifndef SYNTHESIS
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear && in_valid) begin
+    if (clear) begin
+      checking_q <= 1'b1;
+    end else if (checking_q && in_valid) begin
       assert (!select_active_q || select_phase_q == 2'(MASK_FOLD - 1));
     end
   end
+`endif
 
   // A swap must not land inside a fold, or one output would mix two coefficient sets.
   assign swap_allowed = !select_active_q || select_phase_q == 2'(MASK_FOLD - 1);
