@@ -165,14 +165,14 @@ model-check:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- rtl/dfe_tables_pkg.sv tests/cases
 
-# RTL, testbench and mutants of both levels
+# RTL, testbench, mutants and coverage of both levels
 function-top:
-	signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_top
+	signoff run signoff/dfe_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_top
 
 function-lane:
-	signoff run signoff/dfe_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_lane
+	signoff run signoff/dfe_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_lane
 
-# Every landing: sources, bench, the lane through global placement with its equivalence,
+# Every landing: sources, bench and coverage, the lane through global placement with its equivalence,
 # the top's synthesis, and the early constraint checks of both levels
 ci: tools-check model-check function-top check-latency check-reset-top check-reset-lane function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
 
