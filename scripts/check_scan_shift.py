@@ -6,8 +6,11 @@ import glob
 import math
 import os
 import re
+import shlex
+import signal
 import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_def, read_lef, unescape  # noqa: E402
@@ -128,6 +131,20 @@ def ports(netlist, top):
     return found
 
 
+def command(words, folder, limit):
+    """Exit status and output of a command. It runs in a session of its own,
+    so that a time-out also ends whatever it started."""
+    with subprocess.Popen(words, cwd=folder, text=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                          start_new_session=True) as process:
+        try:
+            output, _ = process.communicate(timeout=max(limit, 1))
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            output, _ = process.communicate()
+            return -1, output + f"\n{words[0]} stopped at the time limit\n"
+    return process.returncode, output
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -139,9 +156,13 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--model", action="append", default=[], help="Verilog of a macro")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulator", required=True,
+                        help="command given -f FILE naming the sources, run in the build folder")
+    parser.add_argument("--run", help="command that runs what the simulator built; without it the simulator runs the bench")
+    parser.add_argument("--time-limit", type=int, default=600, help="seconds for the simulator and the run together")
     parser.add_argument("--spare-cycles", type=int, default=300)
     arguments = parser.parse_args()
+    arguments.build = os.path.abspath(arguments.build)
     os.makedirs(arguments.build, exist_ok=True)
     print(f"read: {arguments.def_file}, {arguments.netlist}"
           + "".join(f", {part[1]}, {part[2]}" for part in arguments.partition))
@@ -221,25 +242,26 @@ def main():
     # simulation
     longest = max(cycles for cycles, _ in expected.values())
     cycles = longest + arguments.spare_cycles
-    objects = os.path.join(arguments.build, "obj")
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-fno-inline",
-             "--x-initial", "unique", "--x-assign", "unique", "--build-jobs", str(arguments.threads),
-             "--top-module", "scan_shift_tb", "--Mdir", objects, "-I" + arguments.build,
-             f"-DSCAN_TOP={arguments.level}", f"-DSCAN_CHAINS={arguments.chains}", f"-DSCAN_CYCLES={cycles}",
-             models, *arguments.model, *netlists,
-             os.path.join(ROOT, "sim", "scan_shift_tb.sv")]
-    with open(os.path.join(arguments.build, "build.log"), "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode:
-            print(f"FAIL: the harness did not build, see {log.name}")
-            print(f"scan shift {arguments.level}: FAIL (build)")
-            return 1
-    run = subprocess.run([os.path.join(objects, "Vscan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-                         capture_output=True, text=True)
-    with open(os.path.join(arguments.build, "run.log"), "w") as log:
-        log.write(run.stdout + run.stderr)
-    records = re.findall(r"^cycle (\d+) in ([01]+) out ([01xzXZ]+)$", run.stdout, re.M)
-    if run.returncode or "shift done" not in run.stdout or len(records) != cycles:
-        print(f"FAIL: the simulation stopped after {len(records)} of {cycles} cycles, see {log.name}")
+    sources = os.path.join(arguments.build, "sources.f")
+    with open(sources, "w") as handle:
+        files = [models, *arguments.model, *netlists, os.path.join(ROOT, "sim", "scan_shift_tb.sv")]
+        handle.write("\n".join([f"-I{os.path.abspath(arguments.build)}", "--top-module scan_shift_tb",
+                                f"-DSCAN_TOP={arguments.level}", f"-DSCAN_CHAINS={arguments.chains}", f"-DSCAN_CYCLES={cycles}",
+                                *map(os.path.abspath, files)]) + "\n")
+    started = time.monotonic()
+    status, output = command(shlex.split(arguments.simulator) + ["-f", sources], arguments.build, arguments.time_limit)
+    if arguments.run and status == 0:
+        with open(os.path.join(arguments.build, "build.log"), "w") as log:
+            log.write(output)
+        status, output = command(shlex.split(arguments.run), arguments.build,
+                                 arguments.time_limit - (time.monotonic() - started))
+    log_name = os.path.join(arguments.build, "run.log")
+    with open(log_name, "w") as log:
+        log.write(output)
+    records = re.findall(r"^cycle (\d+) in ([01]+) out ([01xzXZ]+)$", output, re.M)
+    print(f"simulation: {time.monotonic() - started:.0f} s, {len(records)} of {cycles} cycles, exit {status}")
+    if status or "shift done" not in output or len(records) != cycles:
+        print(f"FAIL: the simulation did not finish, see {log_name}")
         print(f"scan shift {arguments.level}: FAIL (simulation)")
         return 1
 

@@ -7,15 +7,34 @@ import re
 import sys
 
 
+def cut_partition_chain(netlist, out):
+    """The top's routed netlist with lane 5's scan_in[1], and so top chain 11, tied low."""
+    text = open(netlist).read()
+    link = re.search(r"\bdfe_lane\s+u_lane5\s*\((?:(?!\);).)*?\.scan_in\(\{\s*([^\s,}]+)", text, re.S)
+    if not link:
+        print("FAIL: no scan_in connection of u_lane5 found")
+        return 1
+    with open(os.path.join(out, "cut_lane_chain.v"), "w") as handle:
+        handle.write(text[:link.start(1)] + "1'b0" + text[link.end(1):])
+    print(f"cut_lane_chain.v: u_lane5 scan_in[1] ({link.group(1)}) tied low")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("dfe_lane", "dfe_top"), default="dfe_lane")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--files", required=True, help="the level's RTL file list")
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--files", help="the level's RTL file list")
+    parser.add_argument("--spef")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    if arguments.level == "dfe_top":
+        return cut_partition_chain(arguments.netlist, arguments.out)
+    missing = [name for name in ("def_file", "files", "spef") if getattr(arguments, name) is None]
+    if missing:
+        parser.error(f"dfe_lane needs {', '.join('--' + name.replace('_file', '') for name in missing)}")
 
     # scan: the thousandth chain input tied low
     text = open(arguments.netlist).read()
