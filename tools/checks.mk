@@ -15,7 +15,7 @@ CHECK_LANES := 0 1 2 3 4 5 6 7
 FORCE:
 
 .PHONY: checks checks-lane checks-top checks-faults check-latency \
-	check-scan-lane check-scan-top check-reset-lane check-reset-top \
+	check-scan-lane check-scan-top check-scan-top-fault check-reset-lane check-reset-top \
 	check-hold-lane check-hold-top check-vt-lane check-vt-top \
 	check-clock-lane check-clock-top check-flat-lane check-flat-top
 
@@ -23,16 +23,35 @@ checks: checks-lane checks-top check-latency
 checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
 checks-top: check-scan-top check-reset-top check-hold-top check-vt-top check-clock-top check-flat-top
 
-# scan shift through every chain
+# Scan shift through every chain, in poppy's compiled two-state mode with
+# registers started at random. Its four-state mode took 7.5 minutes on the
+# routed top against 13 seconds here.
+CHECK_SCAN_SIMULATOR := --simulator "poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	-Wno-style --x-initial unique --x-assign unique --build-jobs $(THREADS) --Mdir obj -o bench" \
+	--run "obj/bench +verilator+rand+reset+2 +verilator+seed+7"
+CHECK_SCAN_TOP := --level dfe_top --def $(CHECK_TOP)/$(CHECK_TOP_STAGE).def --chains 20 \
+	--partition dfe_lane $(CHECK_LANE)/final.def $(CHECK_LANE)/final.v $(CHECK_TOP_LEFS) \
+	--model tb/fakeram_256x64.v $(CHECK_SCAN_SIMULATOR)
+
 check-scan-lane:
 	$(PYTHON) scripts/check_scan_shift.py --level dfe_lane --def $(CHECK_LANE)/final.def \
-		--netlist $(CHECK_LANE)/final.v --chains 2 --build $(CHECKS)/scan_lane --threads $(THREADS)
+		--netlist $(CHECK_LANE)/final.v --chains 2 --build $(CHECKS)/scan_lane $(CHECK_SCAN_SIMULATOR)
 
 check-scan-top:
-	$(PYTHON) scripts/check_scan_shift.py --level dfe_top --def $(CHECK_TOP)/$(CHECK_TOP_STAGE).def \
-		--netlist $(CHECK_TOP)/$(CHECK_TOP_STAGE).v --chains 20 \
-		--partition dfe_lane $(CHECK_LANE)/final.def $(CHECK_LANE)/final.v $(CHECK_TOP_LEFS) \
-		--model tb/fakeram_256x64.v --build $(CHECKS)/scan_top --threads $(THREADS)
+	$(PYTHON) scripts/check_scan_shift.py $(CHECK_SCAN_TOP) --netlist $(CHECK_TOP)/$(CHECK_TOP_STAGE).v \
+		--build $(CHECKS)/scan_top
+
+# The top's check must fail on exactly one chain when lane 5's second chain
+# input is tied low in a copy of its netlist, with the DEF left whole.
+check-scan-top-fault:
+	$(PYTHON) scripts/make_bad_inputs.py --level dfe_top --netlist $(CHECK_TOP)/$(CHECK_TOP_STAGE).v \
+		--out $(CHECK_BAD)/top
+	@if $(PYTHON) scripts/check_scan_shift.py $(CHECK_SCAN_TOP) --netlist $(CHECK_BAD)/top/cut_lane_chain.v \
+		--build $(CHECK_BAD)/scan_top > $(CHECK_BAD)/scan_top.log 2>&1; then \
+		echo "scan_top: the check passed a bad input"; exit 1; fi
+	@grep "^FAIL: chain" $(CHECK_BAD)/scan_top.log
+	@grep -q "^scan shift dfe_top: FAIL (20 of 20 chains traced, 1 faults)" $(CHECK_BAD)/scan_top.log \
+		|| { tail -n 3 $(CHECK_BAD)/scan_top.log; echo "scan_top: failed, but not on one chain alone"; exit 1; }
 
 # four-state reset in poppy
 check-reset-lane:
@@ -118,7 +137,7 @@ checks-faults: $(CHECKS)/parasitics/dfe_lane.spef
 	$(PYTHON) scripts/make_bad_inputs.py --netlist $(CHECK_LANE)/final.v --def $(CHECK_LANE)/final.def \
 		--files rtl/files_lane.f --spef $(CHECKS)/parasitics/dfe_lane.spef --out $(CHECK_BAD)
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --level dfe_lane --def $(CHECK_LANE)/final.def \
-		--netlist $(CHECK_BAD)/cut_chain.v --chains 2 --build $(CHECK_BAD)/scan --threads $(THREADS),scan)
+		--netlist $(CHECK_BAD)/cut_chain.v --chains 2 --build $(CHECK_BAD)/scan $(CHECK_SCAN_SIMULATOR),scan)
 	@$(call expect_failure,tools/reset_check.sh dfe_lane $(CHECK_BAD)/files.f $(CHECK_BAD)/reset,reset)
 	@$(call expect_failure,$(PYTHON) scripts/check_hold_buffers.py --level dfe_lane \
 		--def $(CHECK_BAD)/hold_heavy.def --limit 8,hold)
