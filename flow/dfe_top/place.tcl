@@ -10,10 +10,56 @@ read_db $build_dir/2_global_place.odb
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A signal port is buffered when its net holds one buffer, hold buffer or
+# inverter and nothing else.
+proc buffered_ports {} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend names [$port getName]
+    }
+  }
+  return $names
+}
+
 # repair and legalization
+set port_names [buffered_ports]
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
+
+# Timing repair takes out buffers it finds needless, port buffers among
+# them. Each port that lost its buffer gets a new one beside its pin.
+set block [ord::get_db_block]
+set buffered [buffered_ports]
+set lost [lmap name $port_names { expr {$name in $buffered ? [continue] : $name} }]
+set index 0
+foreach name $lost {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$index]
+  set inner [odb::dbNet_create $block port_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "place: [llength $lost] port buffers restored after repair [join $lost]"
+global_connect
 detailed_placement
 improve_placement
 check_placement -verbose
