@@ -180,8 +180,11 @@ ci: tools-check model-check function-top check-latency check-reset-top check-res
 
 # Both levels from the sources to GDS, the sign-off command on each, then the
 # project's own checks. The lane is signed off first, since the top's run
-# needs the lane's verdict on the same GDS and RTL.
+# needs the lane's verdict on the same GDS and RTL. The top is laid out in a
+# make of its own once the routed lane's views exist, because the top picks
+# those views over the placed abstract only when it finds them at start.
 signoff: signoff-lane
+	$(MAKE) views-lane
 	$(MAKE) signoff-top
 	$(MAKE) -k checks
 
