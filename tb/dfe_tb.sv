@@ -650,7 +650,7 @@ module dfe_tb;
   // by up to the given number of cycles, so its times pass through every microsecond of
   // the conversion history and past its oldest one.
   task automatic bandwidth_phase(int bandwidth0, int bandwidth1, int bandwidth2, int lead_us, int run_beats,
-                                 int hold0 = 0, int hold1 = 0, int hold2 = 0);
+                                 int hold0 = 0, int hold1 = 0, int hold2 = 0, int restart_beat = -1);
     int bandwidths [LINKS];
     int holds [LINKS];
     bandwidths = '{bandwidth0, bandwidth1, bandwidth2};
@@ -684,8 +684,65 @@ module dfe_tb;
     expect_status(32'h0, $sformatf("bandwidth mix %0d/%0d/%0d", bandwidth0, bandwidth1, bandwidth2));
     $display("bandwidth mix codes %0d/%0d/%0d: worst pair difference %0.3f ns", bandwidth0, bandwidth1, bandwidth2,
              pair_worst_ns);
+    if (restart_beat >= 0) begin
+      restart_in_converter_reset(bandwidths, restart_beat);
+    end
     reset_everything();
     pair_worst_ns = 0.0;
+  endtask
+
+  // Links stopped and started again at a time a little behind the writers, with converter 6
+  // reset as the start runs. Lane 6 is link 2's reference, so its block is closed early after
+  // the start time was written and before link 2 searches. Link 2 must still take the time
+  // that the first two links give it, and lane 6 is found again in its next block.
+  //
+  // Lane 6 keeps its first beat soon after the converter starts, so its blocks begin near
+  // multiples of the block span, and the sequence starts at the given beat of a block. It
+  // takes about 110 beats to reach the reset.
+  task automatic restart_in_converter_reset(int bandwidths [LINKS], int restart_beat);
+    localparam int LANE = 6;
+    localparam int BEHIND_CYCLES = 200;
+    int block_beats;
+    logic [39:0] now;
+    logic [39:0] start;
+
+    block_beats = 128 << bandwidths[2];
+    wait (adc_next_beat[LANE] % block_beats == restart_beat);
+
+    stop_links();
+    wait_cycles(50);
+    restart_monitors();
+    clear_lock_counts();
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, bandwidths[n], LINK_BITMAP);
+    end
+    links_started_together = 1'b1;
+
+    // start time in the past, well inside one block of the fastest link
+    read_time(now);
+    start = now;
+    if (int'(now[10:0]) >= BEHIND_CYCLES) begin
+      start[10:0] = now[10:0] - 11'(BEHIND_CYCLES);
+    end else begin
+      start[39:11] = now[39:11] - 29'd1;
+      start[10:0] = 11'(1062 + int'(now[10:0]) - BEHIND_CYCLES);
+    end
+    axi.write(REG_START_TIME_LO, start[31:0]);
+    axi.write(REG_START_TIME_HI, {24'h0, start[39:32]});
+    fork
+      axi.write(REG_CONTROL, 32'h1);
+      begin
+        @(posedge axi_bvalid);
+        adc_reset[LANE] = 1'b1;
+        @(posedge adc_clk[LANE]);
+        #(1.0);
+        adc_reset[LANE] = 1'b0;
+        wait_cycles(100);
+        lane_restarts[LANE]++;
+      end
+    join
+    wait_found('1, 4000, "start in a converter reset");
+    expect_status(32'h0, "start in a converter reset");
   endtask
 
   // Every lane runs at codes 1 to 3 in turn, then all at code 4, and last a link at code 4
@@ -693,7 +750,7 @@ module dfe_tb;
   task automatic run_bandwidth_mix();
     bandwidth_phase(1, 2, 3, 8, 7900, 4700, 0, 10000);
     bandwidth_phase(2, 3, 1, 8, 4300);
-    bandwidth_phase(3, 1, 2, 8, 4300);
+    bandwidth_phase(3, 1, 2, 8, 4300, 0, 0, 0, 320);
     bandwidth_phase(4, 4, 4, 14, 6300);
     narrow_then_wide_phase();
   endtask
