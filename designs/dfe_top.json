@@ -160,7 +160,8 @@
       "+test=lanes",
       "+test=silence",
       "+test=latency",
-      "+test=axi"
+      "+test=axi",
+      "+test=start_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,10 +7,11 @@ reviewed against the requirements before design work began. Each finding below
 gives the failing case, its severity, the fix now in *Plan* and *Interface*,
 the bench run (``+test=``) or flow run that covers it, and its status. Rows R1
 to R13 and M1 to M5 come from the review of the first plan, and rows S1 to S5
-from a second review of the specification. Rows D1 to D3 are faults that the
-testbench and the first top synthesis found in the design, whose fixes changed
-the architecture. Flow runs are named as in the run table, and a bench status
-is that of the latest run of all eight bench runs on the current RTL.
+from a second review of the specification. Rows D1 to D4 are faults that the
+testbench and the first top synthesis found in the design. The fixes of D1 to
+D3 changed the architecture, and D4 is open. Flow runs are named as in the run
+table, and a bench status is that of the latest run of all ten bench runs on
+the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,18 @@ is that of the latest run of all eight bench runs on the current RTL.
        keeps moving.
      - resets (staggered converter resets), lanes (two converters paused)
      - passes
+   * - D4
+     - Links started with a start time a little in the past while the
+       converter of link 2's reference lane is reset early in a block, before
+       the 128 beats that make the block's tag. The block is closed early with
+       the tag of the block two before, the slot finder sees an early-closed
+       block ahead of its best one and reports the slot lost, and link 2 skips
+       512 samples. At code 2 its slots are found 6,656 cycles after the start
+       instead of within 4,000, and it starts 6.4 us after links 0 and 1. The
+       specification allows that skip only for an overwritten time.
+     - serious
+     - Not fixed. The tag of a block closed early must come from the last
+       closed tag and the measured period, as positions in an open block do.
+     - start_reset (fails). bandwidth_mix runs the same restart with the reset
+       three quarters into the block, which passes.
+     - open, listed as a miss

@@ -745,6 +745,14 @@ module dfe_tb;
     expect_status(32'h0, "start in a converter reset");
   endtask
 
+  // The restart of bandwidth_mix with the reset early in lane 6's block, before the block's
+  // tag is complete. Link 2 must find its slots as in bandwidth_mix.
+  task automatic run_start_reset();
+    int restart_beat = 64;
+    void'($value$plusargs("restart_beat=%d", restart_beat));
+    bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, restart_beat);
+  endtask
+
   // Every lane runs at codes 1 to 3 in turn, then all at code 4, and last a link at code 4
   // starts ahead of one at code 0.
   task automatic run_bandwidth_mix();
@@ -1506,6 +1514,7 @@ module dfe_tb;
       "silence": run_silence();
       "latency": run_latency();
       "axi": run_axi();
+      "start_reset": run_start_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
