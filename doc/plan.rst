@@ -324,31 +324,46 @@ measured between tags, never the nominal one.
 Floorplan
 ---------
 
-The first cut below assumes a lane of about 3,400 um² of cells. At RTL freeze
-it is reworked from the measured cell areas by the same rules (58% in a lane,
-53% at the top) and then frozen.
+The outline is frozen with the RTL. Both levels are sized by the floorplan
+scripts from the synthesized netlists, so the figures below are what those
+netlists give at RTL freeze.
 
-The top's utilization counts the top's cells, the macros and the lane
-outlines over the core less the keep-out. With 8 lanes of 37 by 160 um
-(47,360 um²), 16 macros (11,236 um²) and about 3,700 um² of top cells, the
-core must be (47,360 + 11,236 + 3,700)/0.53 + 1,600 = 119,140 um². At 1.4 to 1
-that is 408 by 292 um. A lane of 37 by 160 um at 58% holds 3,434 um² of cells.
+A lane holds 3,760.3 um² of synthesized cells. The scan flops that replace the
+plain ones after the floorplan add 496.4 um², and the taps about 80 um². At 58%
+that needs a core of 7,435 um², which at the lane's 37 to 160 aspect is 41.472
+by 179.280 um (an even number of rows). With a 1.08 um margin the lane is
+43.632 by 181.440 um (7,916.6 um²).
+
+The top's utilization counts the top's cells, the macros and the lane outlines
+over the core less the keep-out. The top's own cells are 6,825.9 um² after the
+scan swap (864.4 um² of it scan), and they grew by a factor of 1.23 from
+synthesis to the placed design in the last layouts, mostly port and repair
+buffers. The macros are 8 lanes (63,332.6 um²) and 16 SRAMs of 16.72 by 42 um
+(11,236.0 um²). Taps take 0.39% of the core. So::
+
+    core = (6,825.9 x 1.23 + 74,568.6 + 0.53 x 1,600) / (0.53 - 0.0039)
+         = 159,310 um²
+
+At 1.4 to 1 that is 472.284 by 337.230 um once snapped to sites and rows. The
+top's own cells are far above the first estimate of 3,700 um², mainly the
+three link readers, the ring writer and the tag file, and the outline grew
+from the first cut's 408 by 292 um accordingly.
 
 =================  ===============================================================================
-Item               First cut
+Item               Frozen outline
 =================  ===============================================================================
-die                408 by 292 um, wide side south, no IO ring
+die                472.284 by 337.230 um, wide side south, no IO ring
 keep-out           40 by 40 um at the south-west corner for the sampling PLL's reference buffer,
                    no cells and no signal routing, M8 and M9 power may cross
 port strip         6 um along the south edge for the converter input buffers
-lanes              one row from x = 48 um, pitch 45 um (37 um lane and 8 um channel), y = 6 to
-                   166 um, so lane 7 ends at x = 400 um
-SRAM array         centred above the lanes, y = 174 to 274 um. Two rows of 4 facing pairs, each
-                   an MY and an R0 macro with pin edges across a 10 um channel, and a 16 um reader
-                   channel between the rows
-north band         y = 274 to 292 um, link output stage and port buffers
-north middle       register block and divider in a 17 by 12 um box just west of the ``clk_core``
-                   pin, so that ``clk_cfg`` reaches the register block within its 420 ps
+lanes              one row from x = 48.048 um at a pitch of 51.6 um (43.632 um lane and an 8 um
+                   channel), y = 5.94 to 187.38 um, so lane 7 ends at x = 453.072 um
+SRAM array         x = 157.572 to 343.420 um, y = 221.136 to 321.216 um. Two rows of 4 facing pairs,
+                   each an MY and an R0 macro with pin edges across a 10 um channel, and a 16 um
+                   reader channel between the rows
+north band         y = 321.216 to 337.230 um, link output stage and port buffers
+north middle       register block and divider just west of the ``clk_core`` pin, so that
+                   ``clk_cfg`` reaches the register block within its 420 ps
 =================  ===============================================================================
 
 The read path decides the array. With the macros packed round the reader
@@ -419,8 +434,11 @@ Run                       Covers
 ``test=coefficients``     bitmap changes against boundaries, pending and swap cases
 ``test=ready_hold``       ready held just under the longest lossless hold and past the ring
 ``test=lanes``            lane map, slot contention, silence, valid gaps and lane restarts
+``test=silence``          a lane's first samples after a silence restart, checked exactly
 ``test=latency``          ready to data and the prefetch buffer
 ``test=axi``              register map, byte enables, concurrent read and write
+``test=start_reset``      links restarted in the past while link 2's reference converter is reset
+                          early in a block (fails, review item D4)
 ========================  ===========================================================================
 
 A short four-state simulation shows that no control output is unknown after
