@@ -21,7 +21,7 @@ def session(arguments, mode, corner):
                        LEVEL_NETLISTS=" ".join(arguments.netlist),
                        LEVEL_SPEFS=" ".join(item.replace("=", " ", 1) for item in arguments.spef),
                        LEVEL_LIBS=" ".join(arguments.lib),
-                       FLAT_SDC=arguments.sdc[mode], FLAT_PATHS=os.path.join(folder, "paths.txt"))
+                       FLAT_SDC=arguments.sdc[mode], FLAT_MODE=mode, FLAT_PATHS=os.path.join(folder, "paths.txt"))
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     log = os.path.join(folder, "sta.log")
     with open(log, "w") as handle:
@@ -48,7 +48,7 @@ def main():
     arguments.sdc = {"func": arguments.func_sdc, "shift": arguments.shift_sdc}
     os.makedirs(arguments.build, exist_ok=True)
     print(f"read: {', '.join(arguments.netlist)}, {', '.join(arguments.spef)}, {arguments.func_sdc}, {arguments.shift_sdc}")
-    print("not read: the TT corner, and the macros' own timing beyond their typical Liberty view")
+    print("not read: the TT corner, paths from and to ports (sign-off times those against the top's own registers), and the macros' own timing beyond their typical Liberty view")
     if arguments.estimated:
         print("note: the level's own wires are placement estimates, so its figures are estimates")
 
