@@ -12,3 +12,9 @@ T3,2026-12-20,94018ac (RTL of f15b218),dfe_top,routed,,71120,9473,53.7,+12.5,0,+
 B2,2026-12-20,bb17733,dfe_top,bench and mutants,12,,,,,,,,,nine runs pass; mutants 24 of 30 (all) and 19 of 20 (control)
 C1,2026-12-20,8865123,dfe_top,coverage,12,,,,,,,,,lines 97.2% branches 96.3%
 T4,2026-12-20,47edb84 (RTL of 1ca3f33),dfe_top,routed,,,,53.6,+14.3 (sign-off +24.6),0,+9.7 FF (shift -57.6 at sign-off),0,0 router markers,clk_cfg 369-394 ps; SRAM pins 105-109 ps early; hold buffers 5.27%; SLVT 13.7%
+T5,2026-12-20,09cff49 (RTL of 329249e),dfe_top,routed,,71649,9548.7,53.7,+31.1 (sign-off +37.5),0,+9.8 FF (sign-off +9.4 all modes),0,0 router markers,clk_cfg_out held low in test mode; axi_awvalid left unbuffered by repair (sign-off electrical)
+W1,2026-12-20,09cff49 (layout of T4),dfe_top,whole sign-off,,,,,,,,,,stopped by the out-of-memory killer after 3 h 22 min in routing and IR; gatesim failed at random start values; slack and mutants open
+T6,2026-12-21,a02ffc6 (RTL of a76c8a4),dfe_top,routed,,70012,9446.3,53.7,+32.9,0,+9.8 FF,0,0 router markers,port buffers restored after repair; clk_cfg 399-407 ps; SRAM pins 78-84 ps early; hold buffers 5.38% (HB cells 9.13%); SLVT 11.9%
+L5,2026-12-21,bed0de4 and a02ffc6 (RTL of a76c8a4),dfe_lane,clean checkout to sign-off,12,,,,,,,,,SIGNOFF PASS 27 checks; routed DEF identical to L4's
+B3,2026-12-21,8b7d6d6,dfe_top,bench,12,,,,,,,,,bench run start_reset fails (review item D4); coverage and mutants cannot run while it fails
+W2,2026-12-21,624172b (layout of T6 from a clean checkout),dfe_top,whole sign-off,,,,,,,,,,see runs/W2_top_signoff.rst
