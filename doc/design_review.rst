@@ -110,7 +110,8 @@ the current RTL.
        with no offset, and their offset is capped at 585 ps less the measured
        base.
      - insertion-delay check on the routed trees of both levels
-     - lane routed and checked; top tree not built yet
+     - met in T6: every clk_core sink within 455 ps at SS, accumulator
+       groups within 17 ps of the base
    * - R11
      - Leaf buffers can only delay, so the early SRAM offset came out late and
        the SRAM input hold needed the whole top hold budget.
@@ -118,7 +119,8 @@ the current RTL.
      - The SRAM clock pins are driven from an early branch of the top trunk and
        then trimmed.
      - routed skew schedule and the top's hold-buffer share
-     - open, the top is placed only (T2)
+     - met in T6: SRAM pins 84 to 90 ps early of the register mean, HB
+       cells 9.13% of the top's cell area against 10%
    * - R12
      - A complex product took about 860 ps derated against 823 ps.
      - serious
@@ -167,7 +169,8 @@ the current RTL.
      - minor
      - The registers on both sides are kept within about 60 ps.
      - hold-buffer share check
-     - open, the top is placed only (T2)
+     - met in T6: ``clk_cfg`` registers at 399 to 407 ps, core registers at
+       403 to 455 ps
    * - S1
      - Resets assert asynchronously, so a gated handshake output could change
        inside the far side's setup window, and the divider clear could cut a
