@@ -1,4 +1,5 @@
-# Checks that the sign-off command does not make, on both levels.
+# Checks that the sign-off command does not make, on both levels, with the
+# floorplan checks (utilization by the specification's rule) of each level.
 # Each reads what the flow has built and builds nothing itself. The top is
 # taken at its routed database once it exists, else at its placed one.
 
@@ -19,7 +20,7 @@ FORCE:
 	check-hold-lane check-hold-top check-vt-lane check-vt-top \
 	check-clock-lane check-clock-top check-flat-lane check-flat-top
 
-checks: checks-lane checks-top check-latency
+checks: checks-lane checks-top check-latency check-lane check-top
 checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
 checks-top: check-scan-top check-reset-top check-hold-top check-vt-top check-clock-top check-flat-top
 
