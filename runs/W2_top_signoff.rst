@@ -24,10 +24,10 @@ T6, DEF for DEF.
 Sign-off of the top
 -------------------
 
-The run had not ended when this record was committed: 19 checks had passed,
-mutants was open on its pending row, and clocks, sdc, constrained, exceptions,
-power, ir, routing, levels, goals, faults, record were still to come. The
-timing audits of the constraints take about an hour a mode here, as in W1.
+The run had not ended when this record was committed: 24 checks had passed,
+mutants was open on its pending row, and ir, routing, levels, goals, faults,
+record were still to come. The timing audits of the constraints take about an
+hour a mode here, as in W1.
 
 ::
 
@@ -54,6 +54,11 @@ timing audits of the constraints take about an hour a mode here, as in W1.
     PASS  corners      11 of 11 items passed, 5413 s
     PASS  placement    4 of 4 items passed, 5430 s
     PASS  macros       11 of 11 items passed, 8029 s
+    PASS  exceptions   3 of 3 items passed, 10377 s
+    PASS  clocks       13 of 13 items passed, 10378 s
+    PASS  constrained  19 of 19 items passed, 10381 s
+    PASS  sdc          29 of 29 items passed, 10382 s
+    PASS  power        11 of 11 items passed, 10767 s
 
 Mutants caught 25 of 30 over all modules (26 needed), one more than W1, from
 the restart in bandwidth_mix. Gate simulation passed all 18 items with the
