@@ -24,8 +24,8 @@ T6, DEF for DEF.
 Sign-off of the top
 -------------------
 
-The run had not ended when this record was committed: 24 checks had passed,
-mutants was open on its pending row, and ir, routing, levels, goals, faults,
+The run had not ended when this record was committed: 25 checks had passed,
+mutants was open on its pending row, and routing, levels, goals, faults,
 record were still to come. The timing audits of the constraints take about an
 hour a mode here, as in W1.
 
@@ -59,6 +59,7 @@ hour a mode here, as in W1.
     PASS  constrained  19 of 19 items passed, 10381 s
     PASS  sdc          29 of 29 items passed, 10382 s
     PASS  power        11 of 11 items passed, 10767 s
+    PASS  ir           2 of 2 items passed, 11828 s
 
 Mutants caught 25 of 30 over all modules (26 needed), one more than W1, from
 the restart in bandwidth_mix. Gate simulation passed all 18 items with the

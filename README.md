@@ -61,7 +61,7 @@ in `doc/plan.rst` under Floorplan.
 | Top mutants over all modules | 26 of 30 | 25 of 30 | W2 | open |
 | Top coverage, lines / branches | 90% | coverage check passes (3 of 3 items) | W2 | met |
 | Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L5 | met |
-| Sign-off of the top | SIGNOFF PASS | no verdict yet: W2 passed 24 checks and had mutants open on its pending row; ir, routing, levels, goals, faults, record were still running at landing | W2 | open |
+| Sign-off of the top | SIGNOFF PASS | no verdict yet: W2 passed 25 checks and had mutants open on its pending row; routing, levels, goals, faults, record were still running at landing | W2 | open |
 
 Open beyond the table, each with its record:
 
