@@ -43,6 +43,7 @@ module dfe_link_reader (
   input  logic             finder_done,
   input  logic             finder_found,
   input  logic             finder_lost,
+  input  logic             finder_hole,
   input  logic [10:0]      finder_shift,
   input  logic [15:0]      finder_offset,
   input  logic             finder_end_valid,
@@ -227,6 +228,13 @@ module dfe_link_reader (
   assign result = finder_done && !flush;
   assign result_anchor = result && anchor_pending_q;
 
+  // An anchor that falls before its lane's restart, or into the gap of a block the lane
+  // closed early, has no sample to take. The link then keeps its target as its time and
+  // its grid, and the reference slot is searched for again at the lane's new tags.
+  logic anchor_hole;
+
+  assign anchor_hole = finder_lost && finder_hole;
+
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       result_moves[slot] = result && (finder_slot_q == 2'(slot))
@@ -310,7 +318,7 @@ module dfe_link_reader (
       anchor_valid <= 1'b0;
     end else begin
       overrun <= lap_seen;
-      anchor_valid <= result_anchor && finder_found;
+      anchor_valid <= result_anchor && (finder_found || anchor_hole);
       if (start_link) begin
         state_q <= LINK_SEARCH;
         anchor_pending_q <= 1'b1;
@@ -322,7 +330,7 @@ module dfe_link_reader (
         state_q <= LINK_SEARCH;
         jump_pending_q <= 1'b0;
       end else if (result_anchor) begin
-        anchor_pending_q <= !finder_found;
+        anchor_pending_q <= !finder_found && !anchor_hole;
       end else if (result && !finder_found && finder_lost && (state_q == LINK_SEARCH)) begin
         jump_pending_q <= 1'b1;
       end else if (search_over && (|active_q)) begin
@@ -355,10 +363,12 @@ module dfe_link_reader (
     overrun_skip = (skip_high > skip_low) ? skip_high : skip_low;
   end
 
-  // a lost anchor search or a link that lost every slot moves on by half a ring
+  // An anchor search that finds its time overwritten, or a link that lost every slot,
+  // moves on by half a ring.
   logic jump_lost;
 
-  assign jump_lost = !flush && ((result_anchor && finder_lost) || (search_over && !(|active_q) && jump_pending_q));
+  assign jump_lost = !flush && ((result_anchor && finder_lost && !finder_hole)
+                                || (search_over && !(|active_q) && jump_pending_q));
 
   always_ff @(posedge clk) begin
     if (lap_seen) begin

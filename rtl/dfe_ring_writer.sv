@@ -3,6 +3,9 @@
 // close a block, and a flush closes an open block early with its word count and moves
 // the pointer to the next block. The block tag is the mean stamp of the block's first
 // 128 converter beats, less the mean nominal offset 63.5 * 425/128, plus the lane delay.
+// A block closed early before those beats are summed takes the last tag plus the span
+// measured between the last two, when the lane has closed two blocks since its restart,
+// and else the stamp of its own first beat plus the lane delay.
 module dfe_ring_writer (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -182,6 +185,7 @@ module dfe_ring_writer (
     logic        sum_ready_q;
     logic        window_beat;
     logic        window_first;
+    logic [16:0] first_stamp_q;
 
     assign tag_offset = 24'(LANE_DELAY_X128[bandwidth] - WINDOW_MEAN_X128);
     assign window_beat = beat && (beat_index_q[10:7] == 4'd0);
@@ -205,6 +209,9 @@ module dfe_ring_writer (
         sum_low_q <= low_sum[11:0];
         carry_q <= low_sum[12];
         first_q <= window_first;
+      end
+      if (window_beat && window_first) begin
+        first_stamp_q <= cycle_count[16:0];
       end
       if (high_due_q) begin
         sum_high_q <= (first_q ? tag_offset[23:12] : sum_high_q) + cycle_high_q + {11'd0, carry_q};
@@ -233,6 +240,7 @@ module dfe_ring_writer (
     // block close
     logic       block_parity_q;
     logic [1:0] closed_q;
+    logic [1:0] windows_ahead_q;
     logic       full_close;
     logic       early_close;
 
@@ -251,9 +259,35 @@ module dfe_ring_writer (
       end
     end
 
+    // Summed windows that no close has taken yet: none while the open block's window is
+    // still being summed, and two at 20 MHz when the next block's window is done before
+    // this block has written its last word.
+    always_ff @(posedge clk) begin
+      if (!reset_n || lane_flush[lane]) begin
+        windows_ahead_q <= '0;
+      end else if (sum_ready_q && !full_close) begin
+        windows_ahead_q <= windows_ahead_q + 2'd1;
+      end else if (full_close && !sum_ready_q) begin
+        windows_ahead_q <= windows_ahead_q - 2'd1;
+      end
+    end
+
+    // Tag of a block closed before its window is summed. The last tag sits in the other
+    // parity and the one before it in this block's own, and twice the last less the one
+    // before is the last plus the span measured between them.
+    logic [23:0] last_tag;
+    logic [23:0] before_tag;
+    logic [23:0] estimated_tag;
+
+    assign last_tag = pending_q[!block_parity_q];
+    assign before_tag = pending_q[block_parity_q];
+    assign estimated_tag = (closed_q == 2'd2) ? {last_tag[22:0], 1'b0} - before_tag
+                                              : {first_stamp_q, 7'd0} + 24'(LANE_DELAY_X128[bandwidth]);
+
     assign close_valid[lane] = full_close || early_close;
     assign close_block[lane] = pointer_q[8:6];
-    assign close_time[lane] = pending_q[block_parity_q];
+    assign close_time[lane] = (early_close && (windows_ahead_q == 2'd0)) ? estimated_tag
+                                                                        : pending_q[block_parity_q];
     assign close_early[lane] = early_close;
     assign close_words[lane] = pointer_q[5:0];
     assign close_lap[lane] = pointer_q[9];

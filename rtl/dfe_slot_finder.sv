@@ -36,6 +36,7 @@ module dfe_slot_finder (
   // result, held until the next search ends
   output logic                  found,
   output logic                  lost,
+  output logic                  hole,
   output logic [10:0]           shift,
   output logic [15:0]           offset,
   output logic                  end_valid,
@@ -143,7 +144,8 @@ module dfe_slot_finder (
 
   // Blocks closed early, and whether one of them lies after the best block in this lap.
   // Every position up to such a block runs into its unwritten tail, which still holds the
-  // previous lap, so the search reports it as lost.
+  // previous lap, so the search reports it as lost, and as a hole: the lane has no sample
+  // there, which is not the same as a time that the ring has overwritten.
   logic [7:0]  early_block_q;
   logic [7:0]  early_lap_q;
   logic [7:0]  early_ahead;
@@ -297,6 +299,7 @@ module dfe_slot_finder (
             end else begin
               found <= 1'b0;
               lost <= 1'b1;
+              hole <= 1'b0;
               period_valid <= 1'b0;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
@@ -342,12 +345,14 @@ module dfe_slot_finder (
             if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
               found <= 1'b0;
               lost <= 1'b0;
+              hole <= 1'b0;
               period_valid <= measured_q;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
             end else if (hole_ahead_q) begin
               found <= 1'b0;
               lost <= 1'b1;
+              hole <= 1'b1;
               period_valid <= measured_q;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
@@ -381,6 +386,7 @@ module dfe_slot_finder (
 
         FIND_POSITION: begin
           lost <= best_early_q && (index_q >= {2'b00, best_words_q, 1'b0});
+          hole <= best_early_q && (index_q >= {2'b00, best_words_q, 1'b0});
           found <= !index_q[8] && !(best_early_q && (index_q >= {2'b00, best_words_q, 1'b0}));
           position_q <= {best_lap_q, best_block_q, 7'd0} + {2'b00, index_q};
           end_valid <= best_early_q;

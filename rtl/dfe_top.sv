@@ -586,6 +586,7 @@ module dfe_top (
   logic [2:0]        finder_done;
   logic              finder_found;
   logic              finder_lost;
+  logic              finder_hole;
   logic [10:0]       finder_shift;
   logic [15:0]       finder_offset;
   logic              finder_end_valid;
@@ -618,6 +619,7 @@ module dfe_top (
     .tag_lap(tag_lap),
     .found(finder_found),
     .lost(finder_lost),
+    .hole(finder_hole),
     .shift(finder_shift),
     .offset(finder_offset),
     .end_valid(finder_end_valid),
@@ -665,6 +667,7 @@ module dfe_top (
     .finder_done(finder_done[0]),
     .finder_found(finder_found),
     .finder_lost(finder_lost),
+    .finder_hole(finder_hole),
     .finder_shift(finder_shift),
     .finder_offset(finder_offset),
     .finder_end_valid(finder_end_valid),
@@ -721,6 +724,7 @@ module dfe_top (
     .finder_done(finder_done[1]),
     .finder_found(finder_found),
     .finder_lost(finder_lost),
+    .finder_hole(finder_hole),
     .finder_shift(finder_shift),
     .finder_offset(finder_offset),
     .finder_end_valid(finder_end_valid),
@@ -777,6 +781,7 @@ module dfe_top (
     .finder_done(finder_done[2]),
     .finder_found(finder_found),
     .finder_lost(finder_lost),
+    .finder_hole(finder_hole),
     .finder_shift(finder_shift),
     .finder_offset(finder_offset),
     .finder_end_valid(finder_end_valid),

@@ -746,11 +746,18 @@ module dfe_tb;
   endtask
 
   // The restart of bandwidth_mix with the reset early in lane 6's block, before the block's
-  // tag is complete. Link 2 must find its slots as in bandwidth_mix.
+  // tag is complete. Link 2 must find its slots as in bandwidth_mix. At beat 64 link 2's
+  // start time lies in the block that the reset closes, and at beat 16 it lies before that
+  // block, in data that the lane wrote before its restart, where link 2 keeps the time of
+  // the first two links and finds lane 6 again in its next block.
   task automatic run_start_reset();
-    int restart_beat = 64;
-    void'($value$plusargs("restart_beat=%d", restart_beat));
-    bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, restart_beat);
+    int restart_beat;
+    if ($value$plusargs("restart_beat=%d", restart_beat)) begin
+      bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, restart_beat);
+    end else begin
+      bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, 64);
+      bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, 16);
+    end
   endtask
 
   // Every lane runs at codes 1 to 3 in turn, then all at code 4, and last a link at code 4
