@@ -4,6 +4,9 @@ BUILD := build
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON ?= python3
+# Extra options for the whole sign-off runs, such as --record to write the
+# run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 -include flow/dfe_top/top.mk
@@ -130,7 +133,7 @@ $(LANE_VIEWS)/dfe_lane_FF.lib: $(LANE_VIEWS)/inputs
 
 # The whole sign-off of the routed lane. It takes long, so it runs alone.
 signoff-lane: $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
-	signoff run signoff/dfe_lane.toml --out $(BUILD)/signoff/lane_full
+	signoff run signoff/dfe_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane_full
 
 # Slack and electrical checks alone, between layouts
 slack-lane: $(LANE_BUILD)/final.def

@@ -155,7 +155,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.gds.inputs
 # The whole sign-off of the routed top, which runs alone, and its slack and
 # electrical checks between layouts
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(LANE_ABSTRACT)/dfe_lane.lef $(LANE_LIBS)
-	signoff run signoff/dfe_top.toml -j $(THREADS) --out $(BUILD)/signoff/top_full
+	signoff run signoff/dfe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full
 
 slack-top: $(TOP_BUILD)/final.def $(LANE_ABSTRACT)/dfe_lane.lef $(LANE_LIBS)
 	signoff run signoff/dfe_top.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/top_slack
