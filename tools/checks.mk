@@ -15,12 +15,12 @@ CHECK_LANES := 0 1 2 3 4 5 6 7
 
 FORCE:
 
-.PHONY: checks checks-lane checks-top checks-faults check-latency \
+.PHONY: checks checks-lane checks-top checks-faults check-latency check-ring-tags check-ring-tags-faults \
 	check-scan-lane check-scan-top check-scan-top-fault check-reset-lane check-reset-top \
 	check-hold-lane check-hold-top check-vt-lane check-vt-top \
 	check-clock-lane check-clock-top check-flat-lane check-flat-top
 
-checks: checks-lane checks-top check-latency check-lane check-top
+checks: checks-lane checks-top check-latency check-lane check-top check-ring-tags
 checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
 checks-top: check-scan-top check-reset-top check-hold-top check-vt-top check-clock-top check-flat-top
 
@@ -122,6 +122,30 @@ check-flat-top: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/dfe_top.
 	$(PYTHON) scripts/check_flat_timing.py $(CHECK_TOP_TIMING) $(if $(filter 3_place,$(CHECK_TOP_STAGE)),--estimated) \
 		--func-sdc constraints/dfe_top.func.sdc --shift-sdc constraints/dfe_top.shift.sdc \
 		--build $(CHECKS)/flat_top --sessions 2 --threads 4
+
+# Block tags of the ring writer in a module-level bench (sim/ring_tags_tb.sv),
+# which reaches every way a block close gets its tag. It must fail on two
+# planted faults of the writer: the close time before review item D4's fix, and
+# the fix without its count of summed windows.
+RING_TAGS_SOURCES := rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv rtl/dfe_ring_tags.sv
+check-ring-tags:
+	tools/unit_bench.sh "ring tags" ring_tags_tb $(CHECKS)/ring_tags $(RING_TAGS_SOURCES) \
+		rtl/dfe_ring_writer.sv sim/ring_tags_tb.sv
+
+check-ring-tags-faults:
+	@mkdir -p $(CHECK_BAD)/ring_tags_old $(CHECK_BAD)/ring_tags_count
+	@sed -e '/assign close_time\[lane\] = /,/;/c\    assign close_time[lane] = pending_q[block_parity_q];' \
+		rtl/dfe_ring_writer.sv > $(CHECK_BAD)/ring_tags_old/dfe_ring_writer.sv
+	@sed -e 's/(early_close && (windows_ahead_q == 2.d0))/early_close/' \
+		rtl/dfe_ring_writer.sv > $(CHECK_BAD)/ring_tags_count/dfe_ring_writer.sv
+	@for name in old count; do \
+		dir=$(CHECK_BAD)/ring_tags_$$name; \
+		if cmp -s rtl/dfe_ring_writer.sv $$dir/dfe_ring_writer.sv; then \
+			echo "ring tags $$name: the fault was not planted"; exit 1; fi; \
+		if tools/unit_bench.sh "ring tags" ring_tags_tb $$dir $(RING_TAGS_SOURCES) $$dir/dfe_ring_writer.sv \
+			sim/ring_tags_tb.sv > $$dir.log 2>&1; then echo "ring tags $$name: the check passed a bad input"; exit 1; fi; \
+		echo "ring tags, fault $$name: $$(grep -c '^FAIL: code' $$dir.log) closes failed, as they must"; \
+	done
 
 # link latency from the testbench's latency run
 CHECK_LATENCY_LOG ?= $(BUILD)/signoff/function_top/bench/run.test=latency.log
