@@ -175,9 +175,9 @@ function-top:
 function-lane:
 	signoff run signoff/dfe_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_lane
 
-# Every landing: sources, bench and coverage, the lane through global placement with its equivalence,
+# Every landing: sources, bench and coverage, the ring writer's tag bench and its planted faults, the lane through global placement with its equivalence,
 # the top's synthesis, and the early constraint checks of both levels
-ci: tools-check model-check function-top check-latency check-reset-top check-reset-lane function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
+ci: tools-check model-check function-top check-latency check-reset-top check-reset-lane check-ring-tags check-ring-tags-faults function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
 
 .PHONY: equiv-lane early-lane early-top-synth check-lane-gpl model-check function-top function-lane ci
 
