@@ -9,7 +9,8 @@ the bench run (``+test=``) or flow run that covers it, and its status. Rows R1
 to R13 and M1 to M5 come from the review of the first plan, and rows S1 to S5
 from a second review of the specification. Rows D1 to D4 are faults that the
 testbench and the first top synthesis found in the design. The fixes of D1 to
-D3 changed the architecture, and D4 is open. Flow runs are named as in the run
+D3 changed the architecture, and the fix of D4 came after RTL freeze, for its
+failing bench run. Flow runs are named as in the run
 table, and a bench status is that of the latest run of all ten bench runs on
 the current RTL.
 
@@ -252,8 +253,23 @@ the current RTL.
        instead of within 4,000, and it starts 6.4 us after links 0 and 1. The
        specification allows that skip only for an overwritten time.
      - serious
-     - Not fixed. The tag of a block closed early must come from the last
-       closed tag and the measured period, as positions in an open block do.
-     - start_reset (fails). bandwidth_mix runs the same restart with the reset
-       three quarters into the block, which passes.
-     - open, listed as a miss
+     - A block closed before its window is summed takes the last tag plus the
+       span measured between the last two (twice the last less the one before)
+       when its lane has closed two blocks since its restart, and otherwise the
+       stamp of its own first beat plus the lane delay, within about a core
+       cycle. A counter of summed windows that no close has taken tells whether
+       the window is done, also at 20 MHz where the next block's window can end
+       first. The finder reports a loss at an early-closed block as a hole, and
+       an anchor search that ends in a hole keeps the link's target as its time
+       and grid instead of skipping 512 samples; the reference slot is found
+       again at its lane's next tag. The first-beat stamp (an early close
+       before two blocks since a restart) and the case of two summed windows at
+       an early close are reached by the ring writer's module-level bench only,
+       not by a run of the top's bench.
+     - start_reset at restart beats 64 (the target inside the early-closed
+       block) and 16 (the target before it, in data written before the lane's
+       restart); each failed on the RTL before the fix. A sweep of restart
+       beats 0 to 504 in steps of 8 passed. ``make check-ring-tags`` checks
+       every kind of close against its first beat's time, and fails on the
+       close time before the fix and on the fix without its window count.
+     - passes (commit 1947589)

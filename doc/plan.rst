@@ -326,7 +326,8 @@ Floorplan
 
 The outline is frozen with the RTL. Both levels are sized by the floorplan
 scripts from the synthesized netlists, so the figures below are what those
-netlists give at RTL freeze.
+netlists give at RTL freeze (commit a76c8a4) for the lane, and after the
+top's one later change (commit 1947589, review item D4) for the top.
 
 A lane holds 3,760.3 um² of synthesized cells. The scan flops that replace the
 plain ones after the floorplan add 496.4 um², and the taps about 80 um². At 58%
@@ -335,16 +336,18 @@ by 179.280 um (an even number of rows). With a 1.08 um margin the lane is
 43.632 by 181.440 um (7,916.6 um²).
 
 The top's utilization counts the top's cells, the macros and the lane outlines
-over the core less the keep-out. The top's own cells are 6,825.9 um² after the
-scan swap (864.4 um² of it scan), and they grew by a factor of 1.23 from
+over the core less the keep-out. The top's own cells are 6,959.7 um² after the
+scan swap (875.5 um² of it scan), and they grew by a factor of 1.23 from
 synthesis to the placed design in the last layouts, mostly port and repair
 buffers. The macros are 8 lanes (63,332.6 um²) and 16 SRAMs of 16.72 by 42 um
 (11,236.0 um²). Taps take 0.39% of the core. So::
 
-    core = (6,825.9 x 1.23 + 74,568.6 + 0.53 x 1,600) / (0.53 - 0.0039)
-         = 159,310 um²
+    core = (6,959.7 x 1.23 + 74,568.6 + 0.53 x 1,600) / (0.53 - 0.0039)
+         = 159,622 um²
 
-At 1.4 to 1 that is 472.284 by 337.230 um once snapped to sites and rows. The
+At 1.4 to 1 that is 472.716 by 337.770 um once snapped to sites and rows. At
+RTL freeze the top's cells were 6,825.9 um² and the outline 472.284 by
+337.230 um; the D4 fix added 153 registers and 0.43 um to the width. The
 top's own cells are far above the first estimate of 3,700 um², mainly the
 three link readers, the ring writer and the tag file, and the outline grew
 from the first cut's 408 by 292 um accordingly.
@@ -352,16 +355,16 @@ from the first cut's 408 by 292 um accordingly.
 =================  ===============================================================================
 Item               Frozen outline
 =================  ===============================================================================
-die                472.284 by 337.230 um, wide side south, no IO ring
+die                472.716 by 337.770 um, wide side south, no IO ring
 keep-out           40 by 40 um at the south-west corner for the sampling PLL's reference buffer,
                    no cells and no signal routing, M8 and M9 power may cross
 port strip         6 um along the south edge for the converter input buffers
 lanes              one row from x = 48.048 um at a pitch of 51.6 um (43.632 um lane and an 8 um
                    channel), y = 5.94 to 187.38 um, so lane 7 ends at x = 453.072 um
-SRAM array         x = 157.572 to 343.420 um, y = 221.136 to 321.216 um. Two rows of 4 facing pairs,
+SRAM array         x = 157.572 to 343.420 um, y = 221.712 to 321.744 um. Two rows of 4 facing pairs,
                    each an MY and an R0 macro with pin edges across a 10 um channel, and a 16 um
                    reader channel between the rows
-north band         y = 321.216 to 337.230 um, link output stage and port buffers
+north band         y = 321.744 to 337.770 um, link output stage and port buffers
 north middle       register block and divider just west of the ``clk_core`` pin, so that
                    ``clk_cfg`` reaches the register block within its 420 ps
 =================  ===============================================================================
@@ -438,8 +441,18 @@ Run                       Covers
 ``test=latency``          ready to data and the prefetch buffer
 ``test=axi``              register map, byte enables, concurrent read and write
 ``test=start_reset``      links restarted in the past while link 2's reference converter is reset
-                          early in a block (fails, review item D4)
+                          early in a block, at beats 64 and 16 of it (review item D4)
 ========================  ===========================================================================
 
 A short four-state simulation shows that no control output is unknown after
 reset.
+
+A module-level bench of the ring writer (``sim/ring_tags_tb.sv``, ``make
+check-ring-tags``) drives one lane with beats at the nominal period and checks
+every block close against the time of the block's first beat plus the lane
+delay, within 0.75 of a core cycle. Its scenarios reach the four ways a close
+gets its tag: a full block, an early close before two blocks since a restart
+(the first beat's stamp), an early close after two (the last two tags), and an
+early close at 20 MHz with the next window already summed. It must fail on two
+planted faults of the writer, the close time before the D4 fix and the fix
+without its count of summed windows.

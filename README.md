@@ -10,66 +10,75 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top placed (run T6)](doc/images/dfe_top_place.png)
+![dfe_top placed (run T8)](doc/images/dfe_top_place.png)
 
-The picture shows the placed top of run T6: the eight lanes along the south
+The picture shows the placed top of run T8: the eight lanes along the south
 edge, the keep-out at the south-west corner, and the SRAM array of facing
 pairs around the reader channel with the top's own cells.
 
 ## Status
 
 The design is **not signed off**. The lane partition is: the sign-off command
-gives SIGNOFF PASS on the routed lane (run L4, and again in run L5, where a
-clean checkout rebuilt the lane from its sources to the same layout). The top
-is routed at 1,062.5 MHz (run T6) and has had a whole sign-off run on its
-previous layout (W1, run T4). The whole run on T6 from a clean checkout (W2)
-passed every check it finished except mutants, which is on the pending list,
-and was still in its last checks when this commit landed
-(`runs/W2_top_signoff.rst`). What is still open is listed below and, one row for
-each miss of the sign-off command, in `signoff/pending`. The figures come from
-the commits and runs named in each row, and `runs/` has the records.
+gives SIGNOFF PASS on the routed lane (run L4; L5 and L7, where a clean
+checkout rebuilt the lane from its sources to the same figures, L7 on commit
+7e38d62). The top is routed at 1,062.5 MHz (run T8, the same checkout) with
+the fix of review item D4, the one RTL change after freeze. Its whole
+sign-off run W5, with `--record`, was still running when this commit was
+made; the last whole runs of the top (W3 on T6 before the D4 fix, and W2)
+are in `runs/`.
+What is still open is listed below and, one row for each miss of the sign-off
+command, in `signoff/pending`. The figures come from the commits and runs named
+in each row, and `runs/` has the records. Commits after 7e38d62 add the ring
+writer's module-level tag bench and documents; the design, flow and top bench
+are those of 7e38d62.
 
-**RTL freeze** is declared at commit a76c8a4. The RTL of every later commit is
-that of a76c8a4, and any later change needs a reason from a report, a review
-or a failing test. The outline that the frozen RTL gives (lane 43.632 by
-181.440 um at 58%, top 472.284 by 337.230 um at 53% and 1.4 to 1) is derived
-in `doc/plan.rst` under Floorplan.
+**RTL freeze** is declared at commit a76c8a4. The lane's RTL is unchanged
+since. The top's RTL changed once after freeze, at commit 1947589, for the
+failing bench run `start_reset` (review item D4, `runs/T8_top_d4.rst`); any
+further change needs a reason from a report, a review or a failing test. The
+outline (lane 43.632 by 181.440 um at 58%, top 472.716 by 337.770 um at 53%
+and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | S1 (88e2d1f) | met |
-| Top's own logic | about 15,000 cells, at most 45,000 synthesized | 41,248 cells | synthesis of a76c8a4 | under the ceiling, far over the estimate |
-| Lane setup / hold, routed, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L4 (8865123), L5 (bed0de4) | met |
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | S1 (88e2d1f), L7 (7e38d62) | met |
+| Top's own logic | about 15,000 cells, at most 45,000 synthesized | 41,976 cells (sign-off's count 41,952) | T8, W5 (7e38d62) | under the ceiling, far over the estimate |
+| Lane setup / hold, routed, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L4 (8865123), L7 (7e38d62) | met |
 | Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.5 to 230.6 ps in the lane / 16.1 ps | L4 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% | own checks on L5's layout | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% | own checks on L7's layout | met |
 | Lane static IR drop | 1% | 0.32% | L4 | met |
-| Top setup / hold, routed, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner (T5: +37.5 ps / +9.4 ps) | W2 (624172b), T5 | met |
-| Top setup / hold, routed, flow's timing | 0 ps | +32.9 ps / +9.8 ps, both modes | T6 (a02ffc6) | met |
-| Top electrical checks, ports buffered | every item | 13 of 13 (axi_awvalid unbuffered in T5, buffer restored in T6) | W2 | met |
-| clk_cfg insertion | at most 420 ps | 399 to 407 ps | T6 | met |
-| SRAM clock offset | early, at most 150 ps | 78 to 84 ps early | T6 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 9.13% of cell area in HB cells (5.38% from hold repair), 11.9% | own checks on T6 | met, narrowly |
-| Lane utilization | 58% | 59.2% placed | own check on L5's layout | met |
-| Top utilization, by the specification's rule | 53% | 53.0% placed | own check on T6 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +49.6 ps (func SS), hold +9.6 ps (func FF), +7.6 ps (shift FF) | own check on T6 | met |
-| clk_core skew across the hierarchy, scheduled endpoints aside | 100 ps | 316.8 ps with the divider's two flops (138 ps), 51.5 ps without | own check on T6 | open |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L5 and T6 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | W2 (624172b) | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W2 | met |
-| Link latency, ready to data | at most 5 cycles | 4 | W2 | met |
-| Testbench runs passing | 10 of 10 | 9 of 10: start_reset fails (review item D4); 41 to 45 s together against a 40 s aim | B3 (8b7d6d6) | open |
-| Top mutants over all modules | 26 of 30 | 25 of 30 | W2 | open |
-| Top coverage, lines / branches | 90% | coverage check passes (3 of 3 items) | W2 | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L5 | met |
-| Sign-off of the top | SIGNOFF PASS | no verdict yet: W2 passed 25 checks and had mutants open on its pending row; routing, levels, goals, faults, record were still running at landing | W2 | open |
+| Top setup / hold, routed, sign-off's timing | 0 ps | W5 running | W5 (7e38d62) | open |
+| Top setup / hold, routed, flow's timing | 0 ps | +16.2 ps / +6.2 ps (FF), both modes | T8 (7e38d62) | met |
+| clk_cfg insertion | at most 420 ps | 389 to 395 ps (own check 381 to 390 ps) | T8 | met |
+| SRAM clock offset | early, at most 150 ps | 102 to 104 ps early (own check 108 to 110 ps) | T8 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 9.67% of cell area in HB cells (4.88% from hold repair), 15.0% | own checks on T8 | met, narrowly |
+| Lane utilization | 58% | 59.2% placed | own check on L7's layout | met |
+| Top utilization, by the specification's rule | 53% | 53.1% placed | own check on T8 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +25.4 ps (func SS), hold +10.0 ps (func FF), +6.8 ps (shift FF) | own check on T8 | met |
+| clk_core skew across the hierarchy, scheduled endpoints aside | 100 ps | 298.2 ps with the divider's two flops (154 ps); 33 ps without them | own check on T8 | open |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L7 and T8 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | W5 | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W5 | met |
+| Link latency, ready to data | at most 5 cycles | 4 | W5, own check | met |
+| Testbench runs passing | 10 of 10 | 10 of 10 (22 of 22 items); 44 s together against a 40 s aim | W5 | met, over the time aim |
+| Top mutants over all modules | 26 of 30 | 25 of 30 | make ci on 7e38d62 | open |
+| Top coverage, lines / branches | 90% | coverage check passes (3 of 3 items) | W5 | met |
+| Ring writer's block tags, every way a close gets its tag | within 0.75 cycle | 12 closes of 4 kinds, within 0.41 cycle; both planted faults caught | `make check-ring-tags` (9618490) | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L7 (7e38d62) | met |
+| Sign-off of the top | SIGNOFF PASS | W5 running | W5 (7e38d62) | open |
 
 Open beyond the table, each with its record:
 
-- Review item D4: a converter reset of a link's reference lane early in a
-  block, while links start with a start time in the past, makes the link skip
-  512 samples. Bench run `start_reset` fails on it and stays in the bench.
-  While it fails, the sign-off command cannot run coverage and mutants, which
-  were measured without it in W2.
+- Two paths of the D4 fix are reached only by the ring writer's module-level
+  bench, not by a run of the top's bench: the tag from a block's first beat (a
+  block closed early before its lane has closed two blocks since a restart)
+  and an early close with two summed windows waiting (20 MHz). The top bench's
+  `start_reset` reaches the estimate from the last two tags.
+- The divider's two flops are clocked early on purpose, since they start
+  `clk_cfg`, which must reach its registers within 420 ps. The own clock check
+  counts them as core registers, and no schedule entry of at most 150 ps can
+  hold them; the specification allows scheduled offsets at SRAM clock pins and
+  accumulators only.
 - Alignment: only reference samples are promised within one output sample.
   The written worst-case budget proves two links, not three (3.49 against
   3.32 cycles), and the model's sweep gives 0.77 of a sample for three.
@@ -77,7 +86,7 @@ Open beyond the table, each with its record:
   latency holds for a buffered beat, which is what the bench measures.
 - Start control waits for every mapped lane, so a lane that never closes two
   blocks holds up the starts of its link.
-- The bench's runs take 41 to 45 s together against the 40 s aim.
+- The bench's runs take 44 s together against the 40 s aim.
 
 ## Layout of the repository
 
@@ -104,7 +113,8 @@ The test command is
 
 It runs the model's self-check and regenerates its files, the sign-off
 command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
-levels, the link latency and four-state reset checks, the lane from
+levels, the link latency and four-state reset checks, the ring writer's
+module-level tag bench with its two planted faults, the lane from
 synthesis through global placement with its equivalence proof against the RTL,
 the floorplan and scan check, the top's synthesis, and the early constraint
 checks of both levels. `make place-lane`, `make route-lane`, `make place-top`
