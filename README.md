@@ -23,9 +23,11 @@ gives SIGNOFF PASS on the routed lane (run L4; L5 and L7, where a clean
 checkout rebuilt the lane from its sources to the same figures, L7 on commit
 7e38d62). The top is routed at 1,062.5 MHz (run T8, the same checkout) with
 the fix of review item D4, the one RTL change after freeze. Its whole
-sign-off run W5, with `--record`, was still running when this commit was
-made; the last whole runs of the top (W3 on T6 before the D4 fix, and W2)
-are in `runs/`.
+sign-off run W5 (`runs/W5_top_signoff.rst`), with `--record`, gives
+SIGNOFF OPEN: 28 checks passed, among them slack in both modes at every
+corner, electrical, DRC, LVS, IR drop, gate simulation and levels, and the
+mutant score is open on its pending row (25 of 30 against 26). W5 wrote the
+top's figures to `runs/signoff.csv`, so later runs are compared with them.
 What is still open is listed below and, one row for each miss of the sign-off
 command, in `signoff/pending`. The figures come from the commits and runs named
 in each row, and `runs/` has the records. Commits after 7e38d62 add the ring
@@ -47,7 +49,8 @@ and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
 | Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.5 to 230.6 ps in the lane / 16.1 ps | L4 | met |
 | Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% | own checks on L7's layout | met |
 | Lane static IR drop | 1% | 0.32% | L4 | met |
-| Top setup / hold, routed, sign-off's timing | 0 ps | W5 running | W5 (7e38d62) | open |
+| Top static IR drop, from the bumps | 2% | 1.87% | W5 | met |
+| Top setup / hold, routed, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +23.4 ps / +5.4 ps | W5 (7e38d62) | met |
 | Top setup / hold, routed, flow's timing | 0 ps | +16.2 ps / +6.2 ps (FF), both modes | T8 (7e38d62) | met |
 | clk_cfg insertion | at most 420 ps | 389 to 395 ps (own check 381 to 390 ps) | T8 | met |
 | SRAM clock offset | early, at most 150 ps | 102 to 104 ps early (own check 108 to 110 ps) | T8 | met |
@@ -61,11 +64,11 @@ and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W5 | met |
 | Link latency, ready to data | at most 5 cycles | 4 | W5, own check | met |
 | Testbench runs passing | 10 of 10 | 10 of 10 (22 of 22 items); 44 s together against a 40 s aim | W5 | met, over the time aim |
-| Top mutants over all modules | 26 of 30 | 25 of 30 | make ci on 7e38d62 | open |
-| Top coverage, lines / branches | 90% | coverage check passes (3 of 3 items) | W5 | met |
+| Top mutants over all modules | 26 of 30 | 25 of 30 | W5 | open |
+| Top coverage, lines / branches | 90% | 97.5% / 96.7% (coverage check, 3 of 3 items) | W5 | met |
 | Ring writer's block tags, every way a close gets its tag | within 0.75 cycle | 12 closes of 4 kinds, within 0.41 cycle; both planted faults caught | `make check-ring-tags` (9618490) | met |
 | Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L7 (7e38d62) | met |
-| Sign-off of the top | SIGNOFF PASS | W5 running | W5 (7e38d62) | open |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, mutants open (pending) | W5 (7e38d62) | open |
 
 Open beyond the table, each with its record:
 
