@@ -30,3 +30,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline frozen with the RTL: 43.632 by 181.440 um, sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7910
+max = 7920

@@ -94,3 +94,9 @@ min = 1.21
 [[goal]]
 figure = "bench_link_cycles_per_beat"
 max = 3.32
+
+# outline frozen with the RTL: 472.716 by 337.770 um, 1.4 to 1, sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 159600
+max = 159700

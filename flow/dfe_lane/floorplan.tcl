@@ -9,35 +9,10 @@ read_verilog $netlist
 link_design $design
 read_constraints $func_sdc
 
-# Core size. The scan twins are larger than the plain flops they replace,
-# so the core is sized for the swapped netlist, taps included.
-set sync_names [synchronizer_names $file_list]
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
-}
-set scan_growth [scan_area_growth $sync_names]
-
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {[micron [$tap_master getWidth]] * [micron [$tap_master getHeight]]}]
-set row_height [micron [$tap_master getHeight]]
-set core_area [expr {($cell_area + $scan_growth) / $utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_height [expr {sqrt($core_area / $core_aspect)}]
-  set core_width [expr {$core_height * $core_aspect}]
-  set taps [expr {round($core_height / $row_height) * (2 + int($core_width / $tap_distance))}]
-  set core_area [expr {($cell_area + $scan_growth + $taps * $tap_area) / $utilization}]
-}
-
-# whole sites across and an even number of rows
-set site_width 0.054
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
-set core_height [expr {2 * round($core_height / (2 * $row_height)) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.3f x %.3f um" $cell_area $scan_growth $core_width $core_height]
+# fixed outline
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -90,6 +65,7 @@ set_io_pin_constraint -region top:* -pin_names $north_pins
 place_pins -hor_layers M4 -ver_layers $pin_layer_ns
 
 # scan flops
+set sync_names [synchronizer_names $file_list]
 swap_scan_flops $sync_names
 global_connect
 report_design_area

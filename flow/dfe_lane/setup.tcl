@@ -7,8 +7,10 @@ set file_list $::env(LANE_FILES)
 set func_sdc constraints/dfe_lane.func.sdc
 
 # floorplan
-set utilization 0.58
-set core_aspect [expr {37.0 / 160.0}]
+# The outline was frozen with the RTL, sized for 58% utilization. A later
+# netlist change moves the utilization, never the outline.
+set die_width 43.632
+set die_height 181.440
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

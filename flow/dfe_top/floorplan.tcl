@@ -28,28 +28,10 @@ lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set row_width [expr {8 * $lane_width + 7 * $lane_channel}]
 
 # die
-# Utilization counts the top's cells, the SRAMs and the lane outlines over the core less
-# the keep-out. The netlist's cell area is scaled by the growth that port buffers and repair
-# gave on the last placement, and taps take a fixed share of the core.
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set sram_width [micron [$sram_master getWidth]]
 set sram_height [micron [$sram_master getHeight]]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
-}
-set sync_names [synchronizer_names $file_list]
-set scan_growth [scan_area_growth $sync_names $plain_flops]
-set cell_area [expr {$cell_area + $scan_growth}]
-set macro_area [expr {16 * $sram_width * $sram_height + 8 * $lane_width * $lane_height}]
-set keepout_area [expr {($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)}]
-set die_area [expr {($cell_area * $cell_growth + $macro_area + $utilization * $keepout_area) / ($utilization - $tap_share)}]
-set die_width [snap [expr {sqrt($die_area * $aspect)}] $site_width]
-set die_height [snap [expr {$die_width / $aspect}] $row_height]
-puts [format "die %.3f x %.3f um from %.1f um2 of cells (%.1f um2 of it scan) and %.1f um2 of macros" \
-    $die_width $die_height $cell_area $scan_growth $macro_area]
+puts [format "die %.3f x %.3f um" $die_width $die_height]
 
 # The lane row starts one channel east of the keep-out and needs at least one more channel
 # of margin at the east edge.
@@ -191,6 +173,7 @@ place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -exclude bottom:*
     -exclude top:[expr {$middle - 1}]-[expr {$middle + 1}]
 
 # scan flops
+set sync_names [synchronizer_names $file_list]
 swap_scan_flops $sync_names $plain_flops
 global_connect
 

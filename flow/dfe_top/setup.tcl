@@ -9,11 +9,10 @@ set file_list $::env(TOP_FILES)
 set func_sdc constraints/dfe_top.func.sdc
 
 # floorplan
-set aspect 1.4
-set utilization 0.53
-# placed over synthesized cell area, and tap area over the core, on the last placement
-set cell_growth 1.23
-set tap_share 0.0039
+# The outline was frozen with the RTL (1.4 to 1, sized for 53% utilization).
+# A later netlist change moves the utilization, never the outline.
+set die_width 472.716
+set die_height 337.770
 set keepout {0 0 40 40}
 set lane_channel 8.0
 set port_strip 6.0
