@@ -90,6 +90,16 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/dfe_top/picture.tcl
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/dfe_top/picture.tcl > $(TOP_BUILD)/3_place.picture.log 2>&1
 	magick $(TOP_BUILD)/3_place.full.png -colors 16 -strip PNG8:$@
 
+# The routed view for the README, at a width that reads on a page
+picture-top: $(TOP_BUILD)/final.png
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/dfe_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$(TOP_BUILD)/final.full.png \
+		FLOW_HOME=$(FLOW_HOME) LANE_LEF=$(LANE_VIEW)/dfe_lane.lef \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/dfe_top/picture.tcl > $(TOP_BUILD)/final.picture.log 2>&1
+	magick $(TOP_BUILD)/final.full.png -resize 900x -colors 32 -strip PNG8:$@
+
+.PHONY: picture-top
+
 # constraints against the locked limits, on the placed design
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/dfe_top.toml -j $(THREADS) --early $(TOP_BUILD)/3_place.def --out $(TOP_BUILD)/early
