@@ -54,12 +54,14 @@ check-scan-top-fault:
 	@grep -q "^scan shift dfe_top: FAIL (20 of 20 chains traced, 1 faults)" $(CHECK_BAD)/scan_top.log \
 		|| { tail -n 3 $(CHECK_BAD)/scan_top.log; echo "scan_top: failed, but not on one chain alone"; exit 1; }
 
-# four-state reset in poppy
+# four-state reset in poppy, on at most four of THREADS
+RESET_SIM_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+
 check-reset-lane:
-	tools/reset_check.sh dfe_lane rtl/files_lane.f $(CHECKS)/reset_lane
+	SIM_THREADS=$(RESET_SIM_THREADS) tools/reset_check.sh dfe_lane rtl/files_lane.f $(CHECKS)/reset_lane
 
 check-reset-top:
-	tools/reset_check.sh dfe_top rtl/files_top.f $(CHECKS)/reset_top tb/fakeram_256x64.v
+	SIM_THREADS=$(RESET_SIM_THREADS) tools/reset_check.sh dfe_top rtl/files_top.f $(CHECKS)/reset_top tb/fakeram_256x64.v
 
 # hold buffers and Vt mix
 check-hold-lane:
@@ -128,8 +130,10 @@ check-flat-top: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/dfe_top.
 # planted faults of the writer: the close time before review item D4's fix, and
 # the fix without its count of summed windows.
 RING_TAGS_SOURCES := rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv rtl/dfe_ring_tags.sv
+RING_TAGS_THREADS := $(if $(filter 1,$(THREADS)),1,2)
+
 check-ring-tags:
-	tools/unit_bench.sh "ring tags" ring_tags_tb $(CHECKS)/ring_tags $(RING_TAGS_SOURCES) \
+	SIM_THREADS=$(RING_TAGS_THREADS) tools/unit_bench.sh "ring tags" ring_tags_tb $(CHECKS)/ring_tags $(RING_TAGS_SOURCES) \
 		rtl/dfe_ring_writer.sv sim/ring_tags_tb.sv
 
 check-ring-tags-faults:
@@ -142,7 +146,7 @@ check-ring-tags-faults:
 		dir=$(CHECK_BAD)/ring_tags_$$name; \
 		if cmp -s rtl/dfe_ring_writer.sv $$dir/dfe_ring_writer.sv; then \
 			echo "ring tags $$name: the fault was not planted"; exit 1; fi; \
-		if tools/unit_bench.sh "ring tags" ring_tags_tb $$dir $(RING_TAGS_SOURCES) $$dir/dfe_ring_writer.sv \
+		if SIM_THREADS=$(RING_TAGS_THREADS) tools/unit_bench.sh "ring tags" ring_tags_tb $$dir $(RING_TAGS_SOURCES) $$dir/dfe_ring_writer.sv \
 			sim/ring_tags_tb.sv > $$dir.log 2>&1; then echo "ring tags $$name: the check passed a bad input"; exit 1; fi; \
 		echo "ring tags, fault $$name: $$(grep -c '^FAIL: code' $$dir.log) closes failed, as they must"; \
 	done

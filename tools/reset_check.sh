@@ -1,6 +1,7 @@
 #!/bin/sh
 # Four-state reset simulation of one level's RTL in poppy.
 # usage: tools/reset_check.sh LEVEL FILELIST BUILD_DIR [MORE_SOURCES...]
+# SIM_THREADS sets the simulator's threads (default 4).
 set -u
 level=$1
 file_list=$2
@@ -18,7 +19,7 @@ python3 sim/liberty_models.py --out "$build_dir/cells.v" --cells "$build_dir/cel
   "$platform"/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* "$platform"/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib* \
   || { echo "reset check $level: FAIL (cell models)"; exit 1; }
 
-poppy sim --timescale 1ns/1ps --threads 4 --seed 1 --top "reset_${level#dfe_}_tb" \
+poppy sim --timescale 1ns/1ps --threads "${SIM_THREADS:-4}" --seed 1 --top "reset_${level#dfe_}_tb" \
   -f "$file_list" "$@" "$build_dir/cells.v" "sim/reset_${level#dfe_}_tb.sv" > "$build_dir/sim.log" 2>&1
 status=$?
 grep -v "^ *$" "$build_dir/sim.log" | grep -E "unknown in [1-9]|^reset check|ERROR|rror:" | head -40

@@ -1,6 +1,7 @@
 #!/bin/sh
 # A module-level bench of the project's own in the simulator, four-state.
 # usage: tools/unit_bench.sh NAME BENCH_TOP BUILD_DIR SOURCES...
+# SIM_THREADS sets the simulator's threads (default 2).
 # It passes when the simulator exits 0 and the log ends with "NAME: PASS".
 set -u
 name=$1
@@ -17,7 +18,7 @@ python3 sim/liberty_models.py --out "$build_dir/cells.v" --cells "$build_dir/cel
   "$platform"/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* "$platform"/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib* \
   || { echo "$name: FAIL (cell models)"; exit 1; }
 
-poppy sim --timescale 1ns/1ps --threads 2 --seed 1 --top "$top" "$@" "$build_dir/cells.v" \
+poppy sim --timescale 1ns/1ps --threads "${SIM_THREADS:-2}" --seed 1 --top "$top" "$@" "$build_dir/cells.v" \
   > "$build_dir/sim.log" 2>&1
 status=$?
 grep -E "^(close|checked|FAIL)|rror" "$build_dir/sim.log" | head -60
