@@ -151,10 +151,10 @@ equiv-lane: $(LANE_BUILD)/2_global_place.odb
 
 # Constraints of each level against the locked limits, before routing
 early-lane: $(LANE_BUILD)/2_global_place.odb
-	signoff run signoff/dfe_lane.toml --early $(LANE_BUILD)/2_global_place.def --out $(BUILD)/signoff/early_lane
+	signoff run signoff/dfe_lane.toml -j $(THREADS) --early $(LANE_BUILD)/2_global_place.def --out $(BUILD)/signoff/early_lane
 
 early-top-synth: $(BUILD)/synth/dfe_top/netlist.v
-	signoff run signoff/dfe_top.toml --early $(BUILD)/synth/dfe_top/netlist.v --out $(BUILD)/signoff/early_top
+	signoff run signoff/dfe_top.toml -j $(THREADS) --early $(BUILD)/synth/dfe_top/netlist.v --out $(BUILD)/signoff/early_top
 
 # Floorplan and scan targets on the lane's globally placed design
 check-lane-gpl: $(LANE_BUILD)/2_global_place.odb
@@ -175,11 +175,56 @@ function-top:
 function-lane:
 	signoff run signoff/dfe_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_lane
 
-# Every landing: sources, bench and coverage, the ring writer's tag bench and its planted faults, the lane through global placement with its equivalence,
-# the top's synthesis, and the early constraint checks of both levels
-ci: tools-check model-check function-top check-latency check-reset-top check-reset-lane check-ring-tags check-ring-tags-faults function-lane gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth
+# Every landing. The function checks of the two levels take most of the
+# time, so they run beside the rest of CI, each with its own share of
+# CI_CORES: half for the top, three eighths for the lane, and what is left
+# (at least one) for the flow part, which runs its steps one after another.
+# Every part runs to its end even when another fails. Each writes its own
+# log under build/ci, which is printed when the part ends.
+CI_CORES ?= 8
+CI_TOP_JOBS := $(shell expr $(CI_CORES) / 2 \| 1)
+CI_LANE_JOBS := $(shell expr $(CI_CORES) \* 3 / 8 \| 1)
+CI_FLOW_THREADS := $(shell expr $(CI_CORES) - $(CI_TOP_JOBS) - $(CI_LANE_JOBS) \| 1)
+CI_LOGS := $(BUILD)/ci
+CI_PARTS := function-top function-lane flow
 
-.PHONY: equiv-lane early-lane early-top-synth check-lane-gpl model-check function-top function-lane ci
+# A part runs its targets in a make of its own, one at a time. It is given
+# no share of the parts' job slots, only the command line's variables.
+# $(call ci_part,NAME,THREADS,TARGETS)
+define ci_part
+	@start=$$(date +%s); \
+	MAKEFLAGS= $(MAKE) --no-print-directory -k $(MAKEOVERRIDES) THREADS=$(2) $(3) > $(CI_LOGS)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
+	echo $$result > $(CI_LOGS)/$(1).result; \
+	echo "ci part $(1), $(2) threads: $$result after $$(( $$(date +%s) - start )) s"; \
+	sed -e 's/^/  /' $(CI_LOGS)/$(1).log; \
+	exit $$status
+endef
+
+ci-function-top:
+	$(call ci_part,function-top,$(CI_TOP_JOBS),function-top check-latency)
+
+ci-function-lane:
+	$(call ci_part,function-lane,$(CI_LANE_JOBS),function-lane)
+
+ci-flow:
+	$(call ci_part,flow,$(CI_FLOW_THREADS),check-reset-top check-reset-lane check-ring-tags check-ring-tags-faults \
+		gpl-lane equiv-lane check-lane-gpl early-lane early-top-synth)
+
+# The model check comes first, because it writes the tables package that
+# the function checks read.
+ci: tools-check model-check
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci on $(CI_CORES) cores: function-top -j $(CI_TOP_JOBS), function-lane -j $(CI_LANE_JOBS), flow $(CI_FLOW_THREADS) threads"
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) --output-sync=target $(addprefix ci-,$(CI_PARTS)); \
+	status=$$?; \
+	passed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c passed); \
+	echo "parts: $$passed passed, $$(( $(words $(CI_PARTS)) - passed )) failed"; \
+	[ $$status -eq 0 ] && [ $$passed -eq $(words $(CI_PARTS)) ]
+
+.PHONY: equiv-lane early-lane early-top-synth check-lane-gpl model-check function-top function-lane ci \
+	$(addprefix ci-,$(CI_PARTS))
 
 # Both levels from the sources to GDS, the sign-off command on each, then the
 # project's own checks. The lane is signed off first, since the top's run
