@@ -116,20 +116,22 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/dfe_lane/merge_gds.py
 
 # Each corner's view is written in a session of its own, and the slow one
 # also writes the abstract.
-lane_view = LANE_VIEW_CORNER=$(1) LANE_VIEWS=$(LANE_VIEWS) $(2) $(LANE_ENV) \
-	$(call layout,flow/dfe_lane/views.tcl,$(LANE_VIEWS)/view_$(1).log)
+# $(call lane_view,CORNER,FOLDER,MORE_SETTINGS)
+lane_view = LANE_VIEW_CORNER=$(1) LANE_VIEWS=$(2) $(3) $(LANE_ENV) \
+	$(call layout,flow/dfe_lane/views.tcl,$(2)/view_$(1).log)
+LANE_VIEW_SOURCES := constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/views.tcl
 
 $(LANE_VIEWS)/inputs: $(LANE_BUILD)/final.odb FORCE
-	$(call stamp,$< constraints/dfe_lane.func.sdc $(LANE_LATE_FLOW) flow/dfe_lane/views.tcl)
+	$(call stamp,$< $(LANE_VIEW_SOURCES))
 
 $(LANE_VIEWS)/dfe_lane_SS.lib $(LANE_VIEWS)/dfe_lane.lef &: $(LANE_VIEWS)/inputs
-	$(call lane_view,SS,LANE_LEF=$(LANE_VIEWS)/dfe_lane.lef)
+	$(call lane_view,SS,$(LANE_VIEWS),LANE_LEF=$(LANE_VIEWS)/dfe_lane.lef)
 
 $(LANE_VIEWS)/dfe_lane_TT.lib: $(LANE_VIEWS)/inputs
-	$(call lane_view,TT)
+	$(call lane_view,TT,$(LANE_VIEWS))
 
 $(LANE_VIEWS)/dfe_lane_FF.lib: $(LANE_VIEWS)/inputs
-	$(call lane_view,FF)
+	$(call lane_view,FF,$(LANE_VIEWS))
 
 # The whole sign-off of the routed lane. It takes long, so it runs alone.
 signoff-lane: $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
@@ -231,9 +233,106 @@ ci: tools-check model-check
 # needs the lane's verdict on the same GDS and RTL. The top is laid out in a
 # make of its own once the routed lane's views exist, because the top picks
 # those views over the placed abstract only when it finds them at start.
+# The hand-off views are written from the routed top before its sign-off
+# run, so that they are the ones that the run judges.
 signoff: signoff-lane
 	$(MAKE) views-lane
+	$(MAKE) gds-top
+	$(MAKE) handoff
 	$(MAKE) signoff-top
 	$(MAKE) -k checks
 
 .PHONY: signoff
+
+# Hand-off views
+# Every view is written from the routed databases and GDS that make gds-lane
+# and make gds-top leave in the build folder. Those are read as plain files,
+# hashed into the stamps, so that the hand-off never starts the layout.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := dfe_lane dfe_top
+HANDOFF_ABSTRACT := $(HANDOFF)/abstract/dfe_lane.lef $(foreach corner,$(LANE_CORNERS),$(HANDOFF)/abstract/dfe_lane_$(corner).lib)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/gds/$(level).gds \
+	$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level).lvs.v \
+	$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef) \
+	$(foreach mode,func shift,$(HANDOFF)/sdc/$(level).$(mode).sdc)) $(HANDOFF_ABSTRACT)
+
+# $(call handoff_stamp,ROUTED_FILE,SOURCES)
+define handoff_stamp
+	@test -f $(1) || { echo "handoff: $(1) is missing; make gds-lane gds-top builds it"; exit 1; }
+	$(call stamp,$(1) $(2))
+endef
+
+.PRECIOUS: $(HANDOFF)/stamps/%.gds.inputs $(HANDOFF)/stamps/%.odb.inputs $(HANDOFF)/stamps/%.def.inputs
+
+$(HANDOFF)/stamps/%.gds.inputs: FORCE
+	$(call handoff_stamp,$(BUILD)/$*/final.gds)
+
+$(HANDOFF)/stamps/%.odb.inputs: FORCE
+	$(call handoff_stamp,$(BUILD)/$*/final.odb,flow/common.tcl flow/handoff_netlists.tcl)
+
+$(HANDOFF)/stamps/%.def.inputs: FORCE
+	$(call handoff_stamp,$(BUILD)/$*/final.def,scripts/write_spef.tcl)
+
+$(HANDOFF)/stamps/dfe_lane.views.inputs: FORCE
+	$(call handoff_stamp,$(LANE_BUILD)/final.odb,$(LANE_VIEW_SOURCES))
+
+# GDS and constraints as they are
+$(HANDOFF)/gds/%.gds: $(HANDOFF)/stamps/%.gds.inputs
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/final.gds $@
+
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# netlists with and without the physical cells
+define handoff_netlists
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_DESIGN=$(1) HANDOFF_DB=$(BUILD)/$(1)/final.odb HANDOFF_NETLISTS=$(HANDOFF)/netlist FLOW_HOME=$(FLOW_HOME) \
+		$(call layout,flow/handoff_netlists.tcl,$(HANDOFF)/logs/netlist_$(1).log)
+endef
+
+$(HANDOFF)/netlist/dfe_lane.v $(HANDOFF)/netlist/dfe_lane.lvs.v &: $(HANDOFF)/stamps/dfe_lane.odb.inputs
+	$(call handoff_netlists,dfe_lane)
+
+$(HANDOFF)/netlist/dfe_top.v $(HANDOFF)/netlist/dfe_top.lvs.v &: $(HANDOFF)/stamps/dfe_top.odb.inputs
+	$(call handoff_netlists,dfe_top)
+
+# the lane's abstract, each corner in a session of its own as for views-lane
+$(HANDOFF)/abstract/dfe_lane_SS.lib $(HANDOFF)/abstract/dfe_lane.lef &: $(HANDOFF)/stamps/dfe_lane.views.inputs
+	@mkdir -p $(HANDOFF)/abstract
+	$(call lane_view,SS,$(HANDOFF)/abstract,LANE_LEF=$(HANDOFF)/abstract/dfe_lane.lef)
+
+$(HANDOFF)/abstract/dfe_lane_%.lib: $(HANDOFF)/stamps/dfe_lane.views.inputs
+	@mkdir -p $(HANDOFF)/abstract
+	$(call lane_view,$*,$(HANDOFF)/abstract)
+
+# Parasitics with the kit's via resistances, extracted from the final DEF.
+# The kit has one set of extraction rules, so the three corners of a level
+# share one extraction and differ only in the name of the file.
+# $(call handoff_spef,LEVEL,LEFS,LIBS)
+define handoff_spef
+	@mkdir -p $(HANDOFF)/spef $(HANDOFF)/logs
+	FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(BUILD)/$(1)/final.def SPEF_OUT=$(HANDOFF)/spef/$(1)_SS.spef SPEF_VIA_RESISTANCE=1 \
+		SPEF_LEFS="$(2)" SPEF_LIBS="$(3)" $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/write_spef.tcl \
+		> $(HANDOFF)/logs/spef_$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/spef_$(1).log; exit 1; }
+	cp $(HANDOFF)/spef/$(1)_SS.spef $(HANDOFF)/spef/$(1)_TT.spef
+	cp $(HANDOFF)/spef/$(1)_SS.spef $(HANDOFF)/spef/$(1)_FF.spef
+endef
+
+$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_lane_$(corner).spef) &: $(HANDOFF)/stamps/dfe_lane.def.inputs
+	$(call handoff_spef,dfe_lane)
+
+HANDOFF_TOP_LEFS := $(ASAP7)/lef/fakeram_256x64.lef $(HANDOFF)/abstract/dfe_lane.lef
+HANDOFF_TOP_LIBS := $(SRAM_LIB) $(HANDOFF)/abstract/dfe_lane_SS.lib
+
+$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_top_$(corner).spef) &: $(HANDOFF)/stamps/dfe_top.def.inputs \
+		$(HANDOFF)/abstract/dfe_lane.lef $(HANDOFF)/abstract/dfe_lane_SS.lib
+	$(call handoff_spef,dfe_top,$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP_LIBS))
+
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES:$(HANDOFF)/%=%) > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF), with their sums in SHA256SUMS:"
+	@cd $(HANDOFF) && ls -l $(HANDOFF_FILES:$(HANDOFF)/%=%) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+.PHONY: handoff

@@ -1,4 +1,4 @@
-# Parasitics of one level's DEF for the clock and flat timing checks
+# Parasitics of one level's DEF for the clock and flat timing checks and the hand-off
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,6 +18,19 @@ foreach lib [split [string trim [expr {[info exists ::env(SPEF_LIBS)] ? $::env(S
 }
 read_def $::env(SPEF_DEF)
 
+# The extraction rules hold no via resistance. With SPEF_VIA_RESISTANCE set,
+# the cut layers take the kit's figures for the timer, which are in kilohms.
+proc set_via_resistance {rc_file} {
+  set tech [ord::get_db_tech]
+  set source [open $rc_file]
+  foreach line [split [read $source] \n] {
+    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+      [$tech findLayer $via] setResistance [expr {1000.0 * $resistance}]
+    }
+  }
+  close $source
+}
+
 # A routed DEF is extracted. A placed one has only estimates, which the
 # checks report as such.
 set routed 0
@@ -28,6 +41,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  if {[info exists ::env(SPEF_VIA_RESISTANCE)]} {
+    set_via_resistance $platform/setRC.tcl
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(SPEF_OUT)
   puts "parasitics: extracted from the routed wires"

@@ -120,11 +120,37 @@ levels, the link latency and four-state reset checks, the ring writer's
 module-level tag bench with its two planted faults, the lane from
 synthesis through global placement with its equivalence proof against the RTL,
 the floorplan and scan check, the top's synthesis, and the early constraint
-checks of both levels. `make place-lane`, `make route-lane`, `make place-top`
+checks of both levels. CI runs it through `.ci/run`, which first installs the
+Debian packages and the Python module that it uses. The function checks of the
+two levels take most of the time, so `make ci` runs them beside the rest, each
+part on its own share of `CI_CORES` (default 8: the top's checks at `-j 4`,
+the lane's at `-j 3`, and the flow part on one core). Every part runs to its
+end, keeps its log in `build/ci/` and prints it when it ends, and a failure of
+any part fails `make ci`. From a clean clone on 6 cores, `.ci/run` took
+38 minutes, against 55 to 65 minutes when the parts ran one after another.
+Other jobs shared the machine, so the figure is an upper bound. On a larger
+machine, `CI_CORES` can be set to its core count.
+`make place-lane`, `make route-lane`, `make place-top`
 and the other stage targets build the layouts, each stage restarting from the
 saved database of the one before. `make signoff` builds both levels from the
 sources to GDS, runs the sign-off command on each and then the project's own
 checks (`make checks`, listed in `tools/checks.mk`).
+
+`make handoff` writes the hand-off views into `build/handoff/`, with their
+SHA-256 sums: the routed GDS of both levels, their netlists for simulation and
+timing (`netlist/LEVEL.v`, without fill and tap cells) and for LVS
+(`netlist/LEVEL.lvs.v`, every cell with its supply pins), the lane's abstract
+(LEF, and Liberty at SS, TT and FF, each corner written in a session of its
+own), SPEF of both levels for each corner, and the SDC of both levels in both
+modes. The SPEF is extracted from each level's final DEF with the kit's via
+resistances. The kit has one set of extraction rules, so the three corners of
+a level share one extraction. On the layouts of runs L7 and T8, the files
+matched those of the sign-off runs on them (L7 and W5) line for line but for
+the date, and the abstract matched the views that the top was laid out with.
+The target reads the routed databases and GDS that `make gds-lane` and
+`make gds-top` leave in the build folder, and never starts the layout itself.
+`make signoff` writes the views right after the top's layout, so the top's
+sign-off run judges the same databases.
 
 The flow needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence programs listed in `tools/README.rst` with the
