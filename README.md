@@ -126,10 +126,11 @@ two levels take most of the time, so `make ci` runs them beside the rest, each
 part on its own share of `CI_CORES` (default 8: the top's checks at `-j 4`,
 the lane's at `-j 3`, and the flow part on one core). Every part runs to its
 end, keeps its log in `build/ci/` and prints it when it ends, and a failure of
-any part fails `make ci`. From a clean clone on 6 cores, `.ci/run` took
-38 minutes, against 55 to 65 minutes when the parts ran one after another.
-Other jobs ran on the machine at the same time, so the figure is an upper
-bound. On a larger machine, `CI_CORES` can be set to its core count.
+any part fails `make ci`. From a clean clone on 6 cores, `.ci/run` took 38
+and 33 minutes in two runs, against 55 to 65 minutes when the parts ran one
+after another. Other jobs ran on the machine at the same time, so these
+figures are upper bounds. On a larger machine, `CI_CORES` can be set to its
+core count.
 `make place-lane`, `make route-lane`, `make place-top`
 and the other stage targets build the layouts, each stage restarting from the
 saved database of the one before. `make signoff` builds both levels from the
