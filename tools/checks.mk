@@ -78,18 +78,19 @@ check-vt-top:
 	$(PYTHON) scripts/check_vt_mix.py --level dfe_top --def $(CHECK_TOP)/$(CHECK_TOP_STAGE).def \
 		--limit 35 $(CHECK_TOP_LEFS)
 
-# Parasitics for the timing checks, extracted from a routed DEF or estimated
-# from a placed one. The DEF is not a prerequisite, so that a check never
+# Parasitics for the timing checks, extracted from a routed DEF with the kit's
+# via resistances, as the hand-off's, or estimated from a placed one. The DEF is not a prerequisite, so that a check never
 # starts the flow; the file is written again whenever the DEF is newer.
 # $(call check_spef,DEF,SPEF,LEFS,LIBS)
 define check_spef
 	@mkdir -p $(dir $(2))
 	@test -f $(1) || { echo "FAIL: no $(1)"; exit 1; }
-	@if [ ! -f $(2) ] || [ $(1) -nt $(2) ] || [ scripts/write_spef.tcl -nt $(2) ]; then \
+	@if [ ! -f $(2) ] || [ $(1) -nt $(2) ] || [ scripts/write_spef.tcl -nt $(2) ] \
+		|| [ "$$(cat $(2).settings 2>/dev/null)" != "via resistance" ]; then \
 		echo "parasitics of $(1)"; \
-		FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(1) SPEF_OUT=$(2).new SPEF_LEFS="$(3)" SPEF_LIBS="$(4)" \
+		FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(1) SPEF_OUT=$(2).new SPEF_LEFS="$(3)" SPEF_LIBS="$(4)" SPEF_VIA_RESISTANCE=1 \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/write_spef.tcl > $(2).log 2>&1 \
-		&& mv -f $(2).new $(2) || { tail -n 20 $(2).log; exit 1; }; \
+		&& mv -f $(2).new $(2) && echo "via resistance" > $(2).settings || { tail -n 20 $(2).log; exit 1; }; \
 	fi
 endef
 
