@@ -1,6 +1,7 @@
 # Synthesis of one level: gatesyn tools/synth.tcl LEVEL FILELIST OUTDIR
 # The environment gives SYNTH_THREADS, SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_DEFINES
-# and SYNTH_BLACKBOXES (hardened blocks that stay instances).
+# SYNTH_BLACKBOXES (hardened blocks that stay instances) and SYNTH_DONT_USE
+# (cells that the level bars besides these).
 
 lassign $argv level file_list out_dir
 if {$level eq "" || $file_list eq "" || $out_dir eq ""} {
@@ -19,7 +20,11 @@ foreach lib [expr {[info exists env(SYNTH_MACRO_LIBS)] ? $env(SYNTH_MACRO_LIBS) 
 
 # DFFHQx4 and DFFLQx4 have no scan twin. Scan flops, lockup latches and
 # the wide clock gates are placed by the flow, never inferred.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DLL* DHL* ICGx*DC_*}
+set dont_use {DFFHQx4_* DFFLQx4_* SDF* DLL* DHL* ICGx*DC_*}
+if {[info exists env(SYNTH_DONT_USE)]} {
+  lappend dont_use {*}$env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # registers as written, so that the netlist pairs with the RTL by name
 set_design_rules -same_polarity
