@@ -401,7 +401,10 @@ bump is modelled as the M9 points under a 16 um pad.
 LVT is the base flavour for logic, flops and clock buffers. SLVT is used only
 where a path needs it, at most 35% of cells. Hold buffers come from the HB
 cells and stay within 8% of the standard-cell area in each lane and 10% at the
-top.
+top. At the top only hold repair may choose HB cells. Synthesis, placement,
+setup repair and slew repair are barred from them, so the share of HB cells is
+the share of hold buffers. The one other use is the delay chain on the scan
+clock of the register block (five HB4 cells, 0.01% of the cell area).
 
 
 Scan

@@ -36,7 +36,7 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_share_limit 10.0
 set slvt_share_limit 35.0
-set dont_use_cells {DFFHQx4_* DFFLQx4_* ICGx*DC_* *x1p*_ASAP7*}
+set dont_use_cells [list DFFHQx4_* DFFLQx4_* ICGx*DC_* *x1p*_ASAP7* $delay_cells]
 
 # routing and finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -207,6 +207,8 @@ proc report_cell_figures {label} {
   set area 0.0
   set hold_count 0
   set hold_area 0.0
+  set delay_count 0
+  set delay_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_logic_cell $inst]} continue
     incr cells
@@ -215,7 +217,10 @@ proc report_cell_figures {label} {
     if {[string match *_SL $master_name]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]] && [string match HB* $master_name]} {
+    if {![string match HB* $master_name]} continue
+    incr delay_count
+    set delay_area [expr {$delay_area + [cell_area $inst]}]
+    if {[string match hold* [$inst getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + [cell_area $inst]}]
     }
@@ -224,6 +229,8 @@ proc report_cell_figures {label} {
   set slvt_share [expr {100.0 * $slvt / $cells}]
   puts [format "%s: cells %d, cell area %.1f um2, utilization %.1f%%" $label $cells $area [top_utilization]]
   puts [format "%s: hold buffers %d, %.1f um2, %.2f%% of cell area (limit %.0f%%)" $label $hold_count $hold_area $hold_share $hold_share_limit]
+  puts [format "%s: HB cells %d, %.1f um2, %.2f%% of cell area" $label $delay_count $delay_area \
+    [expr {100.0 * $delay_area / $area}]]
   puts [format "%s: SLVT cells %d, %.1f%% (limit %.0f%%)" $label $slvt $slvt_share $slvt_share_limit]
 }
 
@@ -266,7 +273,8 @@ proc open_timed_stage {stage} {
 }
 
 # Hold repair takes only the HB delay cells, so that the hold buffers are
-# known by their cells as well as by their names.
+# known by their cells as well as by their names. The HB cells are barred
+# again before the slew repair that follows.
 proc repair_hold {args} {
   global hold_cells hold_margin dont_use_cells
   set plain_buffers [get_lib_cells {BUFx* HB*}]

@@ -13,7 +13,9 @@ set figures [report_clock_figures routed]
 report_sram_offsets routed $figures
 
 # Repair runs only where the routed layout misses. Hold misses alone are
-# mended with HB cells, so plain buffers are barred for that round.
+# mended with HB cells, so plain buffers are barred for that round. When
+# setup or slew also miss, every buffer is offered, HB cells only if hold
+# misses too.
 set setup_missed 0
 set hold_missed 0
 foreach scene [scene_names] {
@@ -30,6 +32,8 @@ if {$setup_missed || $hold_missed || $electrical_missed} {
   set plain_buffers [get_lib_cells {BUFx* HB*}]
   if {!$setup_missed && !$electrical_missed} {
     set_dont_use $plain_buffers
+  }
+  if {$hold_missed} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
   repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \

@@ -10,6 +10,7 @@ read_macro_views 0
 read_db $build_dir/1_floorplan.odb
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells $delay_cells]
 
 # register block
 # clk_cfg has 420 ps from the clk_core port, and the divider stands at that

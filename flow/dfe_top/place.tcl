@@ -9,6 +9,7 @@ read_macro_views 0
 read_db $build_dir/2_global_place.odb
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells $delay_cells]
 
 # A signal port is buffered when its net holds one buffer, hold buffer or
 # inverter and nothing else.

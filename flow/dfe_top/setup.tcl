@@ -64,6 +64,11 @@ set bump_sample 4.0
 set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_L
 
+# HB cells are barred from every step but hold repair. Placement and timing
+# repair otherwise take them as the smallest buffer, and the HB share then no
+# longer tells how much hold repair added.
+set delay_cells HB*
+
 # register block, held west of the clk_core pin under the north edge
 set register_block u_regs.*
 set register_box_depth 12.0

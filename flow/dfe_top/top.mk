@@ -29,10 +29,15 @@ gpl-top: $(TOP_BUILD)/2_global_place.odb
 place-top: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
 
 # synthesis
+# HB cells are kept for hold repair in the layout, so synthesis does
+# without them too.
+TOP_SYNTH_DONT_USE := HB*
+
 $(TOP_SYNTH)/inputs: FORCE
-	$(call stamp,$(TOP_FILES) $(call rtl_sources,$(TOP_FILES)) constraints/dfe_top.func.sdc $(SYNTH_SOURCES),$(SYNTH_VTS) dfe_lane)
+	$(call stamp,$(TOP_FILES) $(call rtl_sources,$(TOP_FILES)) constraints/dfe_top.func.sdc $(SYNTH_SOURCES),$(SYNTH_VTS) dfe_lane $(TOP_SYNTH_DONT_USE))
 
 $(TOP_SYNTH)/netlist.v: export SYNTH_BLACKBOXES = dfe_lane
+$(TOP_SYNTH)/netlist.v: export SYNTH_DONT_USE = $(TOP_SYNTH_DONT_USE)
 $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs
 	$(call synthesize,dfe_top,$(TOP_FILES),$(TOP_SYNTH),$(SRAM_LIB))
 
