@@ -229,18 +229,19 @@ ci: tools-check model-check
 	$(addprefix ci-,$(CI_PARTS))
 
 # Both levels from the sources to GDS, the sign-off command on each, then the
-# project's own checks. The lane is signed off first, since the top's run
-# needs the lane's verdict on the same GDS and RTL. The top is laid out in a
-# make of its own once the routed lane's views exist, because the top picks
-# those views over the placed abstract only when it finds them at start.
-# The hand-off views are written from the routed top before its sign-off
-# run, so that they are the ones that the run judges.
-signoff: signoff-lane
-	$(MAKE) views-lane
-	$(MAKE) gds-top
+# project's own checks. The top is laid out in a make of its own once the
+# routed lane's views exist, because the top picks those views over the placed
+# abstract only when it finds them at start, and that layout runs beside the
+# lane's sign-off. The top's run needs the lane's verdict on the same GDS and
+# RTL, so it starts after the lane's. The hand-off views are written from the
+# routed top before its sign-off run, so that they are the ones that the run
+# judges, and the own checks run beside that run. Every step runs to its end,
+# and the target fails if any of them failed.
+signoff:
+	$(MAKE) gds-lane views-lane
+	$(MAKE) -k -j 2 signoff-lane gds-top
 	$(MAKE) handoff
-	$(MAKE) signoff-top
-	$(MAKE) -k checks
+	$(MAKE) -k -j 2 signoff-top checks
 
 .PHONY: signoff
 
