@@ -30,6 +30,15 @@ RESTART_BEAT = 3000
 # where the empty bitmap would make the filter a pure delay.
 BANDWIDTH_BITMAP = 0x0080
 
+# The overload run drives isolated impulse beats, so that a lane that drops beats still
+# gives the model's response to every beat it keeps, shifted but unchanged. Each impulse
+# beat has four random full-scale samples, and its response is 19 outputs long with no
+# zero inside, which the testbench relies on.
+OVERLOAD_FIRST_BEAT = 32
+OVERLOAD_SPACING = 64
+OVERLOAD_RESPONSE = 19
+OVERLOAD_AMPLITUDE = 1900
+
 # bitmap pairs (A, B) of the coefficient cases, one pair per link
 COEF_PAIRS = [
     (0x0000, 0x0080),
@@ -97,6 +106,34 @@ def lane_signal(lane, beats):
     return [dfe_model.pack_beat(samples[4 * beat : 4 * beat + 4]) for beat in range(beats)]
 
 
+def overload_beats(beats):
+    """Zero beats with an impulse beat every OVERLOAD_SPACING beats."""
+    rng = Xorshift(99)
+    words = []
+    for beat in range(beats):
+        if beat >= OVERLOAD_FIRST_BEAT and (beat - OVERLOAD_FIRST_BEAT) % OVERLOAD_SPACING == 0:
+            samples = []
+            for _ in range(dfe_model.ADC_SAMPLES):
+                angle = rng.uniform(0.0, 2 * math.pi)
+                samples.append((round(OVERLOAD_AMPLITUDE * math.cos(angle)), round(OVERLOAD_AMPLITUDE * math.sin(angle))))
+            words.append(dfe_model.pack_beat(samples))
+        else:
+            words.append(0)
+    return words
+
+
+def check_responses(outputs):
+    """Every response starts at its impulse beat, is nonzero throughout, and is unique."""
+    windows = set()
+    for start in range(OVERLOAD_FIRST_BEAT, len(outputs), OVERLOAD_SPACING):
+        window = tuple(outputs[start : start + OVERLOAD_RESPONSE])
+        assert all(window), f"zero inside the response of beat {start}"
+        assert not any(outputs[start + OVERLOAD_RESPONSE : start + OVERLOAD_SPACING]), f"response of beat {start} too long"
+        windows.add(window)
+    assert not any(outputs[:OVERLOAD_FIRST_BEAT])
+    assert len(windows) == len(range(OVERLOAD_FIRST_BEAT, len(outputs), OVERLOAD_SPACING))
+
+
 def phase_outputs(masked, code):
     """Lane outputs at every decimation phase, indexed by the beat that completes each one.
 
@@ -129,6 +166,15 @@ def main():
     for first, second in COEF_PAIRS:
         pairs += [first, second]
     manifest.append(write_hex("coef_bitmaps.hex", "bitmaps A0 B0 A1 B1 A2 B2 of the coefficient cases", pairs, 4))
+
+    beats = overload_beats(INPUT_BEATS)
+    manifest.append(write_hex("overload_adc.hex", f"impulse beats every {OVERLOAD_SPACING} from beat {OVERLOAD_FIRST_BEAT}, "
+                              "96 bit, sample 0 in the low bits", beats, 24))
+    outputs = [dfe_model.pack_output(sample) for sample in dfe_model.lane(beats, 0, BANDWIDTH_BITMAP)]
+    check_responses(outputs)
+    comment = (f"impulse lane output {{I, Q}}, bandwidth code 0, bitmap {BANDWIDTH_BITMAP:04x}, from beat 0, "
+               f"{OVERLOAD_RESPONSE} nonzero outputs from each impulse beat")
+    manifest.append(write_hex("overload_bw0.hex", comment, outputs, 8))
 
     for lane in range(LANES):
         beats = lane_signal(lane, INPUT_BEATS)
