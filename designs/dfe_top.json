@@ -161,7 +161,8 @@
       "+test=silence",
       "+test=latency",
       "+test=axi",
-      "+test=start_reset"
+      "+test=start_reset",
+      "+test=overload"
     ]
   },
   "spec": "doc/plan.rst",

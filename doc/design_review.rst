@@ -93,7 +93,8 @@ the current RTL.
      - serious
      - The FIFO pops only when the filter chain can take a beat, and stamps are
        taken when a beat becomes visible.
-     - lanes, lane held and released, converter valid gaps
+     - lanes, lane held and released, converter valid gaps, and overload,
+       beats arriving faster than the fold
      - passes
    * - R9
      - The writer's pointer ran ahead of its write pipeline, longer for lanes 0

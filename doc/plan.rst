@@ -445,6 +445,10 @@ Run                       Covers
 ``test=axi``              register map, byte enables, concurrent read and write
 ``test=start_reset``      links restarted in the past while link 2's reference converter is reset
                           early in a block, at beats 64 and 16 of it (review item D4)
+``test=overload``         ``clk_core`` at 1.2 ns, so lanes 3 and 4 overflow, with sticky ``STATUS``
+                          bits, beats lost whole (every kept impulse response of the model
+                          complete), and no overflow left by converter resets shorter than a
+                          clock period
 ========================  ===========================================================================
 
 A short four-state simulation shows that no control output is unknown after

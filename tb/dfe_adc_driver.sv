@@ -13,6 +13,9 @@ module dfe_adc_driver (
   // 0.15 ns hold and 1.25 ns settling, and is captured on the falling edge.
   localparam realtime LAUNCH_DELAY_NS = 0.7;
 
+  // a reset pulse that falls and rises between two clock edges
+  localparam realtime RESET_PULSE_NS = 1.0;
+
   // full-scale beat offered while the port is in reset, which no lane may take
   localparam logic [95:0] RESET_BEAT = {8{12'h7FF}};
 
@@ -75,6 +78,13 @@ module dfe_adc_driver (
     end else begin
       adc_valid = 1'b0;
       adc_data = {3{32'hDEAD_BEEF}};
+    end
+
+    if (adc_reset_pulse[lane]) begin
+      adc_reset_pulse[lane] = 1'b0;
+      adc_rst_n = 1'b0;
+      #(RESET_PULSE_NS);
+      adc_rst_n = !adc_reset[lane];
     end
   end
 

@@ -29,6 +29,16 @@ module dfe_link_monitor (
   int slot_phase [SLOTS];
   realtime slot_air_time [SLOTS];
 
+  // impulse slots of the overload run
+  bit impulse_settled [SLOTS];
+  int impulse_position [SLOTS];
+  int impulse_candidates [SLOTS][$];
+  int impulse_next [SLOTS];
+  int impulse_last [SLOTS];
+  longint impulse_outputs [SLOTS];
+  longint impulse_start_output [SLOTS];
+  longint impulse_last_start [SLOTS];
+
   int seen_lane_restarts [LANES];
   int seen_record_restarts = 0;
   longint aligned_beat = -1;
@@ -47,6 +57,11 @@ module dfe_link_monitor (
       settle_count[s] = 0;
       last_mask[s] = 1'b0;
       slot_phase[s] = -1;
+      impulse_settled[s] = 1'b0;
+      impulse_position[s] = -1;
+      impulse_next[s] = 0;
+      impulse_last[s] = -1;
+      impulse_outputs[s] = 0;
     end
   end
 
@@ -154,6 +169,10 @@ module dfe_link_monitor (
     int index;
     bit second;
     lane = link_slot_lane[link][slot];
+    if (link_impulse_slot[link][slot]) begin
+      check_impulse_slot(slot, mask, sample);
+      return;
+    end
 
     if (mask !== 1'b1) begin
       check(mask === 1'b0, $sformatf("link %0d slot %0d: lane mask unknown", link, slot));
@@ -238,6 +257,97 @@ module dfe_link_monitor (
     fail($sformatf("link %0d slot %0d lane %0d: sample 0x%08h is not in the lane's stream", link, slot, lane, sample));
   endfunction
 
+  // Impulse slot of the overload run. A lane that drops whole beats still gives each kept
+  // impulse's response exactly, with fewer zeros between responses, so the slot must
+  // carry complete responses of ever later impulses and no more outputs between two of
+  // them than the model has. A masked beat or a lane restart breaks the stream, and
+  // checking resumes at the next zero.
+  function automatic void check_impulse_slot(int slot, logic mask, logic [31:0] sample);
+    int lane;
+    int impulse;
+    int kept [$];
+    lane = link_slot_lane[link][slot];
+
+    if (mask !== 1'b1) begin
+      check(mask === 1'b0, $sformatf("link %0d slot %0d: lane mask unknown", link, slot));
+      check(sample === 32'h0, $sformatf("link %0d slot %0d: data 0x%08h with its mask bit clear", link, slot, sample));
+      impulse_settled[slot] = 1'b0;
+      impulse_position[slot] = -1;
+      impulse_last[slot] = -1;
+      return;
+    end
+    if (lane < 0) begin
+      fail($sformatf("link %0d slot %0d: mask set on a slot that no lane feeds", link, slot));
+      return;
+    end
+    impulse_outputs[slot]++;
+    if (!impulse_settled[slot]) begin
+      impulse_settled[slot] = sample === 32'h0;
+      return;
+    end
+
+    // first output of a response: every later impulse that starts with it
+    if (impulse_position[slot] < 0) begin
+      if (sample === 32'h0) begin
+        return;
+      end
+      impulse_candidates[slot].delete();
+      for (int j = impulse_next[slot]; j < IMPULSES; j++) begin
+        if (impulse_expected[IMPULSE_FIRST_BEAT + j * IMPULSE_SPACING] === sample) begin
+          impulse_candidates[slot].push_back(j);
+        end
+      end
+      if (impulse_candidates[slot].size() == 0) begin
+        fail($sformatf("link %0d slot %0d lane %0d: 0x%08h starts no response of impulse %0d or later", link, slot,
+                       lane, sample, impulse_next[slot]));
+        impulse_settled[slot] = 1'b0;
+        return;
+      end
+      impulse_position[slot] = 1;
+      impulse_start_output[slot] = impulse_outputs[slot];
+      return;
+    end
+
+    // later outputs narrow the candidates down to one
+    foreach (impulse_candidates[slot][i]) begin
+      impulse = impulse_candidates[slot][i];
+      if (impulse_expected[IMPULSE_FIRST_BEAT + impulse * IMPULSE_SPACING + impulse_position[slot]] === sample) begin
+        kept.push_back(impulse);
+      end
+    end
+    impulse_candidates[slot] = kept;
+    if (kept.size() == 0) begin
+      fail($sformatf("link %0d slot %0d lane %0d: output %0d of a response is 0x%08h, which no impulse gives", link,
+                     slot, lane, impulse_position[slot], sample));
+      impulse_settled[slot] = 1'b0;
+      impulse_position[slot] = -1;
+      return;
+    end
+    impulse_position[slot]++;
+    if (impulse_position[slot] < IMPULSE_LENGTH) begin
+      return;
+    end
+
+    // a whole response
+    impulse = kept[0];
+    check(kept.size() == 1, $sformatf("link %0d slot %0d lane %0d: response matches %0d impulses", link, slot, lane,
+                                      kept.size()));
+    if (impulse_last[slot] >= 0) begin
+      check(impulse_start_output[slot] - impulse_last_start[slot] <= (impulse - impulse_last[slot]) * IMPULSE_SPACING,
+            $sformatf("link %0d slot %0d lane %0d: %0d outputs between impulses %0d and %0d, more than their beats",
+                      link, slot, lane, impulse_start_output[slot] - impulse_last_start[slot], impulse_last[slot],
+                      impulse));
+      link_impulses_lost[link][slot] += impulse - impulse_last[slot] - 1;
+    end else begin
+      link_lock_count[link][slot]++;
+    end
+    link_impulses_kept[link][slot]++;
+    impulse_next[slot] = impulse + 1;
+    impulse_last[slot] = impulse;
+    impulse_last_start[slot] = impulse_start_output[slot];
+    impulse_position[slot] = -1;
+  endfunction
+
   // after a lane restart its slot is found again, possibly after start-up samples
   function automatic void lane_restarted(int lane);
     for (int s = 0; s < SLOTS; s++) begin
@@ -246,6 +356,9 @@ module dfe_link_monitor (
         slot_phase[s] = -1;
         settling[s] = !lane_exact_start[lane];
         settle_count[s] = 0;
+        impulse_settled[s] = 1'b0;
+        impulse_position[s] = -1;
+        impulse_last[s] = -1;
       end
     end
   endfunction
@@ -354,6 +467,9 @@ module dfe_link_monitor (
       locked[s] = 1'b0;
       last_mask[s] = 1'b0;
       slot_phase[s] = -1;
+      impulse_settled[s] = 1'b0;
+      impulse_position[s] = -1;
+      impulse_last[s] = -1;
     end
   endfunction
 

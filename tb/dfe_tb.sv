@@ -1493,6 +1493,85 @@ module dfe_tb;
     axi.expect_read(REG_LINK_STATE, 32'h0, 32'h0000_0007);
   endtask
 
+  // The core clock runs at a 1.2 ns period, so a converter beat every 3.125 ns meets one
+  // lane pop every three core cycles (3.6 ns) and each lane keeps about 87% of its beats.
+  // At this period the FIFO read side often clears more than one converter period after
+  // a converter reset, and the write side then sees two stale read pointers on its release.
+  task automatic run_overload();
+    int first;
+    int count;
+    int locks [LINKS][SLOTS];
+    int kept;
+    int pulse_spacing [8] = '{12, 13, 14, 15, 28, 29, 30, 31};
+
+    // the impulse stream on lanes 3 and 4
+    load_samples("tests/cases/overload_bw0.hex", first, count);
+    for (int i = 0; i < MAX_SAMPLES; i++) begin
+      impulse_expected[i] = i < count ? sample_buffer[i][31:0] : 32'h0;
+    end
+    $readmemh("tests/cases/overload_adc.hex", beat_buffer);
+    for (int l = 3; l <= 4; l++) begin
+      for (int b = 0; b < MAX_BEATS; b++) begin
+        adc_beats[l][b] = beat_buffer[b][95:0];
+      end
+      adc_beat_count[l] = MAX_BEATS;
+      lane_gapped[l] = 1'b1;
+    end
+
+    power_up(stated_period_ns * 1.275);
+    enable_link(0, 0, LINK_BITMAP);
+    enable_link(1, 0, LINK_BITMAP);
+    map_lane(3, 0, 0);
+    map_lane(4, 1, 0);
+    link_impulse_slot[0][0] = 1'b1;
+    link_impulse_slot[1][0] = 1'b1;
+    wait_cycles(100);
+    start_converters(8'b0001_1000);
+    start_links(2);
+    wait_found(3'b011, 8000, "overload start");
+
+    // both FIFOs overflow, and the flags stay set through a pause that drains them
+    wait_cycles(1500);
+    expect_status(32'h0000_0018, "overload");
+    adc_paused[3] = 1'b1;
+    adc_paused[4] = 1'b1;
+    repeat (20) @(posedge adc_clk[3]);
+    adc_paused[3] = 1'b0;
+    adc_paused[4] = 1'b0;
+    wait_cycles(300);
+    expect_status(32'h0000_0018, "overload after a pause");
+    axi.write(REG_STATUS, 32'h0000_0018);
+    expect_status(32'h0, "overload after the clear");
+
+    // Converter 4 reset by 48 pulses shorter than its clock period. A stale read pointer
+    // of 8 (mod 16) looks full to the cleared write pointer, and the read pointer stands at
+    // about the pulse spacing less 6 when the write side leaves reset, so the spacings put
+    // it around 8 and 24. No pulse may leave an overflow behind, which STATUS shows while
+    // the lane builds its coefficients.
+    locks = link_lock_count;
+    kept = link_impulses_kept[0][0];
+    for (int pulse = 0; pulse < 48; pulse++) begin
+      repeat (pulse_spacing[pulse % 8]) @(posedge adc_clk[4]);
+      adc_reset_pulse[4] = 1'b1;
+    end
+    wait_cycles(60);
+    expect_status(32'h0, "converter 4 reset in overload");
+    lane_restarts[4]++;
+
+    // lane 4 overflows again after its reset, lane 3 carries on
+    wait_cycles(1500);
+    expect_status(32'h0000_0010, "overload after converter 4 restarted");
+    check(link_lock_count[1][0] > locks[1][0], "overload: lane 4 not found again after its resets");
+    check(link_impulses_kept[0][0] >= kept + 8, "overload: lane 3 stopped while converter 4 was reset");
+    for (int n = 0; n < 2; n++) begin
+      $display("overload: lane %0d kept %0d impulses and lost %0d", link_slot_lane[n][0], link_impulses_kept[n][0],
+               link_impulses_lost[n][0]);
+      check(link_impulses_kept[n][0] >= 10 && link_impulses_lost[n][0] >= 1,
+            $sformatf("overload: lane %0d kept %0d impulses and lost %0d", link_slot_lane[n][0],
+                      link_impulses_kept[n][0], link_impulses_lost[n][0]));
+    end
+  endtask
+
   // run selection
   initial begin
     core_period_ns = 0.0;
@@ -1522,6 +1601,7 @@ module dfe_tb;
       "latency": run_latency();
       "axi": run_axi();
       "start_reset": run_start_reset();
+      "overload": run_overload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -101,6 +101,18 @@ package dfe_tb_pkg;
   // filter delay of the lane in output samples, the same at every bandwidth code
   localparam int FILTER_DELAY_SAMPLES = 8;
 
+  // Overload run: the model's impulse stream, whose responses survive dropped beats
+  // unchanged, and the slots that carry it
+  localparam int IMPULSE_FIRST_BEAT = 32;
+  localparam int IMPULSE_SPACING = 64;
+  localparam int IMPULSE_LENGTH = 19;
+  localparam int IMPULSES = (MAX_BEATS - IMPULSE_FIRST_BEAT + IMPULSE_SPACING - 1) / IMPULSE_SPACING;
+  logic [31:0] impulse_expected [MAX_SAMPLES];
+  bit link_impulse_slot [LINKS][SLOTS];
+  int link_impulses_kept [LINKS][SLOTS];
+  int link_impulses_lost [LINKS][SLOTS];
+  bit adc_reset_pulse [LANES];
+
   // run bookkeeping
   realtime core_period_ns;
   longint core_cycle;
