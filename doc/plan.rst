@@ -441,7 +441,8 @@ Run                       Covers
 ``test=ready_hold``       ready held just under the longest lossless hold and past the ring
 ``test=lanes``            lane map, slot contention, silence, valid gaps and lane restarts
 ``test=silence``          a lane's first samples after a silence restart, checked exactly
-``test=latency``          ready to data and the prefetch buffer
+``test=latency``          ready to data and the prefetch buffer, the sample each link picks at a
+                          start with its reference lanes at fixed phases
 ``test=axi``              register map, byte enables, concurrent read and write
 ``test=start_reset``      links restarted in the past while link 2's reference converter is reset
                           early in a block, at beats 64 and 16 of it (review item D4)

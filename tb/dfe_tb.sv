@@ -1314,10 +1314,57 @@ module dfe_tb;
     expect_status(32'h0, "silence");
   endtask
 
+  // Reference lanes of start_320 at fixed phases. Lane 4 runs a quarter of a sample after
+  // lane 0, so link 1, aiming at link 0's sample, picks the one P/4 later. Link 2 aims at
+  // the middle of its window, P/8 after link 0's sample, where lane 6 has one. Each
+  // figure is a sample time less link 0's, and any other pick is a whole sample off.
+  localparam realtime PICK_OFFSET_NS [LINKS] = '{0.0, 0.78125, 0.390625};
+
+  // The drivers start their clocks at the first whole nanosecond after the request, all
+  // at once, so the phases hold between lanes.
+  task automatic start_phases();
+    #(0.5);
+    for (int l = 0; l < LANES; l++) begin
+      adc_phase_ns[l] = 0.13 + 0.37 * l;
+    end
+    adc_phase_ns[4] = 0.13 + PICK_OFFSET_NS[1];
+    adc_phase_ns[6] = 0.13 + PICK_OFFSET_NS[2];
+    for (int l = 0; l < LANES; l++) begin
+      adc_clock_on[l] = 1'b1;
+    end
+    #(2.0);
+  endtask
+
+  // Link 0 picks the sample nearest the start time, within half a sample. Every time is
+  // rounded to a core cycle and carries the tag error, so a pick may be 1.5 cycles off.
+  task automatic check_start_picks();
+    logic [31:0] low;
+    logic [31:0] high;
+    realtime start_ns;
+    realtime difference;
+    realtime tolerance;
+    tolerance = 1.5 * core_period_ns;
+    axi.read(REG_START_TIME_LO, low);
+    axi.read(REG_START_TIME_HI, high);
+    start_ns = real'({high[7:0], low[31:11]}) * 1000.0 + real'(low[10:0]) * core_period_ns;
+    difference = link_first_stated_time[0] - start_ns;
+    check(difference <= ADC_PERIOD_NS / 2.0 + tolerance && -difference <= ADC_PERIOD_NS / 2.0 + tolerance,
+          $sformatf("link 0 starts %0.3f ns from the start time", difference));
+    for (int n = 1; n < LINKS; n++) begin
+      difference = link_first_stated_time[n] - link_first_stated_time[0] - PICK_OFFSET_NS[n];
+      $display("link %0d starts %0.3f ns after link 0, %0.3f ns from its pick", n,
+               link_first_stated_time[n] - link_first_stated_time[0], difference);
+      check(difference <= tolerance && -difference <= tolerance,
+            $sformatf("link %0d starts %0.3f ns from its expected pick", n, difference));
+    end
+  endtask
+
   // ready to data after stalls of several lengths
   task automatic run_latency();
     int stalls [8] = '{1, 2, 3, 5, 9, 40, 200, 1000};
+    start_phases();
     start_320(2);
+    check_start_picks();
     wait_cycles(500);
     link_latency_max[0] = -1;
     foreach (stalls[i]) begin
