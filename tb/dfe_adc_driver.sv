@@ -31,7 +31,8 @@ module dfe_adc_driver (
     adc_rst_n = 1'b0;
   end
 
-  // forwarded clock, edges at exact multiples of the half period
+  // Forwarded clock, edges at exact multiples of the half period. A parked clock stops low
+  // and starts again with a rising edge on the same grid.
   initial begin
     realtime origin;
     longint edge_count;
@@ -42,6 +43,11 @@ module dfe_adc_driver (
     origin = $realtime;
     edge_count = 0;
     forever begin
+      if (adc_clock_parked[lane] && !adc_clk) begin
+        wait (!adc_clock_parked[lane]);
+        edge_count = 2 * longint'($ceil(($realtime - origin) / ADC_PERIOD_NS));
+        #(origin + edge_count * ADC_PERIOD_NS / 2.0 - $realtime);
+      end
       adc_clk = !adc_clk;
       edge_count++;
       #(origin + edge_count * ADC_PERIOD_NS / 2.0 - $realtime);

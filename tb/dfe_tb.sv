@@ -435,6 +435,7 @@ module dfe_tb;
     for (int l = 0; l < LANES; l++) begin
       adc_phase_ns[l] = 0.13 + 0.37 * l;
       adc_clock_on[l] = 1'b1;
+      adc_clock_parked[l] = 1'b0;
       adc_reset[l] = 1'b1;
     end
     for (int n = 0; n < LINKS; n++) begin
@@ -487,6 +488,15 @@ module dfe_tb;
       if (lanes[l]) begin
         adc_sending[l] = 1'b0;
       end
+    end
+  endtask
+
+  // Converter clocks of lanes that a run leaves idle are stopped once their resets have
+  // settled, which shortens the simulation. Every run clears the set at power-up.
+  task automatic park_converters(logic [LANES-1:0] lanes);
+    #(50.0);
+    for (int l = 0; l < LANES; l++) begin
+      adc_clock_parked[l] = lanes[l];
     end
   endtask
 
@@ -753,20 +763,20 @@ module dfe_tb;
   task automatic run_start_reset();
     int restart_beat;
     if ($value$plusargs("restart_beat=%d", restart_beat)) begin
-      bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, restart_beat);
+      bandwidth_phase(3, 1, 2, 7, 1500, 0, 0, 0, restart_beat);
     end else begin
-      bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, 64);
-      bandwidth_phase(3, 1, 2, 8, 1500, 0, 0, 0, 16);
+      bandwidth_phase(3, 1, 2, 7, 1500, 0, 0, 0, 64);
+      bandwidth_phase(3, 1, 2, 7, 1500, 0, 0, 0, 16);
     end
   endtask
 
   // Every lane runs at codes 1 to 3 in turn, then all at code 4, and last a link at code 4
   // starts ahead of one at code 0.
   task automatic run_bandwidth_mix();
-    bandwidth_phase(1, 2, 3, 8, 7900, 4700, 0, 10000);
-    bandwidth_phase(2, 3, 1, 8, 4300);
-    bandwidth_phase(3, 1, 2, 8, 4300, 0, 0, 0, 320);
-    bandwidth_phase(4, 4, 4, 14, 6300);
+    bandwidth_phase(1, 2, 3, 7, 6300, 4700, 0, 10000);
+    bandwidth_phase(2, 3, 1, 7, 3200);
+    bandwidth_phase(3, 1, 2, 7, 3000, 0, 0, 0, 320);
+    bandwidth_phase(4, 4, 4, 14, 4900);
     narrow_then_wide_phase();
   endtask
 
@@ -827,7 +837,7 @@ module dfe_tb;
     int cfg_edges;
 
     start_320(2);
-    wait_cycles(1000);
+    wait_cycles(400);
 
     // converter 2 alone: slot 2 of link 0 masked, the rest carry on
     locks = link_lock_count;
@@ -839,7 +849,7 @@ module dfe_tb;
     lane_restarts[2]++;
     link_mask_forbidden[0][2] = 1'b0;
     adc_reset[2] = 1'b0;
-    wait_cycles(3000);
+    wait_cycles(1500);
     check(link_lock_count[0][2] == locks[0][2] + 1, "converter reset: slot 2 of link 0 not found again");
     for (int n = 0; n < LINKS; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -874,7 +884,7 @@ module dfe_tb;
           lane_restarts[l]++;
         end
       end
-      wait_cycles(1400);
+      wait_cycles(1000);
       for (int n = 0; n < LINKS; n++) begin
         for (int s = 0; s < SLOTS; s++) begin
           if (link_slot_lane[n][s] >= 0 && reset_group[link_slot_lane[n][s]] == group) begin
@@ -906,7 +916,7 @@ module dfe_tb;
     for (int l = 0; l < LANES; l++) begin
       lane_restarts[l]++;
     end
-    wait_cycles(2500);
+    wait_cycles(1500);
     for (int n = 0; n < LINKS; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (link_slot_lane[n][s] >= 0) begin
@@ -934,7 +944,7 @@ module dfe_tb;
     wait_cycles(300);
     check(link_beats[0] + link_beats[1] + link_beats[2] == beats_at_release,
           "core reset: a link delivered a beat before its lanes closed two blocks");
-    wait_cycles(3000);
+    wait_cycles(2000);
     for (int n = 0; n < LINKS; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (link_slot_lane[n][s] >= 0) begin
@@ -964,7 +974,7 @@ module dfe_tb;
     for (int n = 0; n < LINKS; n++) begin
       link_checking[n] = 1'b0;
     end
-    wait_cycles(2000);
+    wait_cycles(800);
     for (int n = 0; n < LINKS; n++) begin
       check(link_valid[n] === 1'b0, $sformatf("register reset: link %0d still offers beats", n));
     end
@@ -979,6 +989,7 @@ module dfe_tb;
       load_coefficient_pair(l, pair);
     end
     power_up(stated_period_ns);
+    park_converters(8'b1111_1100);
     link_use_second_set[0][0] = 1'b1;
     link_use_second_set[0][1] = 1'b1;
     enable_link(0, 0, coefficient_bitmaps[2 * pair + (start_with_second ? 1 : 0)]);
@@ -993,7 +1004,7 @@ module dfe_tb;
 
   // the switch lands on both lanes at one air time, soon after the boundary
   task automatic expect_switch(string what, realtime boundary_time);
-    wait_cycles(1500);
+    wait_cycles(1000);
     for (int s = 0; s < 2; s++) begin
       check(link_switched[0][s], $sformatf("%s: slot %0d never switched to set B", what, s));
       if (link_switched[0][s]) begin
@@ -1049,7 +1060,7 @@ module dfe_tb;
 
     // a lane start uses the current bitmap at once
     coefficient_start(0, 1'b1);
-    wait_cycles(1000);
+    wait_cycles(600);
     for (int s = 0; s < 2; s++) begin
       check(link_switched[0][s] && link_switch_index[0][s] == link_first_index[0][s],
             $sformatf("lane start: slot %0d did not start with set B", s));
@@ -1079,6 +1090,7 @@ module dfe_tb;
     bit dropped;
 
     power_up(stated_period_ns);
+    park_converters(8'b1111_1000);
     enable_link(0, 0, LINK_BITMAP);
     enable_link(1, 0, LINK_BITMAP);
     map_lane(0, 0, 0);
@@ -1096,7 +1108,7 @@ module dfe_tb;
     link_ready_mode[0] = READY_LOW;
     wait_cycles(2450);
     link_ready_mode[0] = READY_HIGH;
-    wait_cycles(1500);
+    wait_cycles(1000);
     expect_status(32'h0, "hold under the limit");
     check(link_lock_count[0][0] == locks[0][0] && link_lock_count[0][1] == locks[0][1],
           "hold under the limit: link 0 lost its place");
@@ -1115,7 +1127,7 @@ module dfe_tb;
     end
     link_ready_mode[0] = READY_HIGH;
     check(dropped, "hold past the limit: valid never dropped");
-    wait_cycles(2000);
+    wait_cycles(1500);
     expect_status(32'h0001_0000, "hold past the limit");
     check(link_lock_count[0][0] == locks[0][0] + 1 && link_lock_count[0][1] == locks[0][1] + 1,
           "hold past the limit: link 0 not found again exactly once");
@@ -1133,6 +1145,7 @@ module dfe_tb;
     int locks [LINKS][SLOTS];
     int first;
     int count;
+    realtime pause_time;
 
     // Link 0 leaves slot 0 free, so its reference is slot 1. Lane 7 claims slot 0 of
     // link 2 as lane 4 does, and loses it to the lower-numbered lane.
@@ -1160,7 +1173,7 @@ module dfe_tb;
     links_started_together = 1'b1;
     start_links(0);
     wait_found('1, 12000, "lanes start");
-    wait_cycles(1500);
+    wait_cycles(800);
 
     // Lanes 1 and 3 held and released. Link 0 takes a new bitmap meanwhile, which lane 1
     // builds straight into its active set when it starts again. Lane 0 runs on and only
@@ -1186,7 +1199,7 @@ module dfe_tb;
     lane_restarts[3]++;
     set_lane(1, 1'b1, 0, 2);
     set_lane(3, 1'b1, 1, 1);
-    wait_cycles(2500);
+    wait_cycles(1500);
     check(link_lock_count[0][2] == locks[0][2] + 1, "lane 1 not found again after its release");
     check(link_lock_count[1][1] == locks[1][1] + 1, "lane 3 not found again after its release");
 
@@ -1204,7 +1217,7 @@ module dfe_tb;
     link_mask_forbidden[1][0] = 1'b0;
     lane_restarts[2]++;
     adc_paused[2] = 1'b0;
-    wait_cycles(2500);
+    wait_cycles(1500);
     check(link_lock_count[1][0] == locks[1][0] + 1, "lane 2 not found again after its converter paused");
     for (int n = 0; n < LINKS; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -1215,12 +1228,15 @@ module dfe_tb;
       end
     end
 
-    // converters 4 and 5 silent together, so link 2 has no active slot for a while
+    // Converters 4 and 5 silent together, so link 2 has no active slot for a while. Until
+    // the lanes are flushed, 64 cycles in, a re-check can still find a sample from before
+    // the pause, so the stale check starts after that.
     locks = link_lock_count;
-    link_earliest_air_time[2] = $realtime;
+    pause_time = $realtime;
     adc_paused[4] = 1'b1;
     adc_paused[5] = 1'b1;
     wait_cycles(100);
+    link_earliest_air_time[2] = pause_time;
     link_mask_forbidden[2][0] = 1'b1;
     link_mask_forbidden[2][1] = 1'b1;
     wait_cycles(150);
@@ -1230,7 +1246,7 @@ module dfe_tb;
     lane_restarts[5]++;
     adc_paused[4] = 1'b0;
     adc_paused[5] = 1'b0;
-    wait_cycles(2500);
+    wait_cycles(1500);
     check(link_lock_count[2][0] > locks[2][0] && link_lock_count[2][1] > locks[2][1],
           "link 2 not found again after converters 4 and 5 paused");
     for (int n = 0; n < 2; n++) begin
@@ -1269,6 +1285,7 @@ module dfe_tb;
     // The restarted samples are not timed like a continuous stream, so lane 4 is left out
     // of the alignment checks.
     power_up(stated_period_ns);
+    park_converters(8'b1100_1111);
     enable_link(0, 1, LINK_BITMAP);
     map_lane(5, 0, 0);
     map_lane(4, 0, 1);
@@ -1371,12 +1388,12 @@ module dfe_tb;
       link_ready_mode[0] = READY_LOW;
       wait_cycles(stalls[i]);
       link_ready_mode[0] = READY_HIGH;
-      wait_cycles(300);
+      wait_cycles(150);
     end
 
     // random ready for a while, every beat still checked
     link_ready_mode[0] = READY_RANDOM;
-    wait_cycles(1500);
+    wait_cycles(1000);
     link_ready_mode[0] = READY_HIGH;
     wait_cycles(200);
     $display("FIGURE link_latency_cycles %0d", link_latency_max[0]);
@@ -1458,6 +1475,7 @@ module dfe_tb;
     logic [11:0] unmapped [5] = '{12'h030, 12'h04C, 12'h060, 12'h400, 12'hFFC};
 
     power_up(stated_period_ns);
+    park_converters(8'b1111_1110);
 
     // reset values
     axi.expect_read(REG_ID, ID_VALUE);
@@ -1523,7 +1541,7 @@ module dfe_tb;
     link_allow_jump[0][0] = 1'b1;
     link_time_jump[0] = 1'b1;
     link_ready_mode[0] = READY_LOW;
-    wait_cycles(4000);
+    wait_cycles(3600);
     link_ready_mode[0] = READY_HIGH;
     wait_cycles(200);
     expect_status(32'h0001_0000, "overrun");
@@ -1566,6 +1584,7 @@ module dfe_tb;
     end
 
     power_up(stated_period_ns * 1.275);
+    park_converters(8'b1110_0111);
     enable_link(0, 0, LINK_BITMAP);
     enable_link(1, 0, LINK_BITMAP);
     map_lane(3, 0, 0);

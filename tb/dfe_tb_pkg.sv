@@ -44,6 +44,7 @@ package dfe_tb_pkg;
   // converter driver controls and counts, per lane
   realtime adc_phase_ns [LANES];
   bit adc_clock_on [LANES];
+  bit adc_clock_parked [LANES];
   bit adc_sending [LANES];
   bit adc_paused [LANES];
   bit adc_junk_in_reset [LANES];
