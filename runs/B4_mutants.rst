@@ -61,6 +61,15 @@ an eighth of a sample after lane 0, and checks the sample that each link
 picks (link 1 at P/4 and link 2 at P/8 after link 0, within 1.5 core cycles).
 It measures 0.941 ns and 0 ns, against 0.781 ns and 0.391 ns.
 
+Each new check was seen to fail on a bad input: the overflow check after the
+pulses on the copy of the RTL with mutant 12 (``STATUS 0x00000010, expected
+0x00000000``), the response check on vectors with one output of impulse 20
+changed (``output 5 of a response is 0xfe3bfee2, which no impulse gives``),
+and the repeat check on a converter stream with 20 extra zero beats after
+impulse 15 (``73 outputs between impulses 15 and 16, more than their
+beats``), and the pick check with link 2 expected at the next sample of lane 6
+(``link 2 starts -3.516 ns from its expected pick``).
+
 Bench time
 ----------
 
@@ -77,19 +86,20 @@ pause.
 The time depends on the machine's load, so the two sets of runs were also
 measured side by side:
 
-=======================================  =========  ==========
+=======================================  =========  ===============
 Measure                                  Before     After
-=======================================  =========  ==========
+=======================================  =========  ===============
 Runs                                     10         11
 Core cycles simulated, all runs          242,600    214,700
 CPU time, runs side by side              38.1 s     29.3 s
-CPU time in the sign-off bench check     46.4 s     24.5 s
-=======================================  =========  ==========
+CPU time in the sign-off bench check     46.4 s     24.5 s, 35.7 s
+=======================================  =========  ===============
 
-The sign-off figures come from two runs an hour apart (``mutants0`` and
-``b3_final``), and the unchanged ``workload`` run took 2.53 s and 1.55 s in
-them, so part of that drop is the machine's load. Scaled from the 43.5 s of
-W5 by the side-by-side ratio, the runs take about 33.5 s.
+The bench check's figure (``rtl_simulation_s``) moves with the machine's load.
+The two checks after the change ran on one commit half an hour apart, and the
+unchanged ``workload`` run took 1.55 s in one and 2.03 s in the other (2.53 s
+before). Scaled from the 43.5 s of W5 by the side-by-side ratio, the runs
+take about 33.5 s, which leaves about 6 s of the 40 s aim for further runs.
 
 Result
 ------
@@ -102,7 +112,10 @@ The function checks on commit d6a480b (``signoff run signoff/dfe_top.toml
     FAIL  mutants      2 of 3 items passed, 1670 s
             fail pending/all: nothing fails under the pending row dfe_top:mutants:all: remove the row
 
-so the pending row was removed. The counts, with the survivors:
+so the pending row was removed. The same checks on commit 0e73d09 then gave
+``PASS mutants 2 of 2 items passed`` with bench and coverage passing, and
+``SIGNOFF PARTIAL`` because only those checks ran. The counts, with the
+survivors:
 
 =========================  ====================  ====================
 Draw                       Before (e6a2a3c)      After

@@ -66,7 +66,7 @@ and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
 | Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | W5 | met |
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W5 | met |
 | Link latency, ready to data | at most 5 cycles | 4 | W5, own check | met |
-| Testbench runs passing | 11 of 11 | 11 of 11 (23 of 23 items); 24.5 s together against a 40 s aim | B4 (d6a480b) | met |
+| Testbench runs passing | 11 of 11 | 11 of 11 (23 of 23 items); 24.5 s and 35.7 s together in two checks of one commit, by the machine's load, against a 40 s aim | B4 (d6a480b) | met |
 | Top mutants over all modules | 26 of 30 | 26 of 30 (19 of 20 in control logic) | B4 (d6a480b) | met |
 | Top coverage, lines / branches | 90% | 98.2% / 97.5% (coverage check, 3 of 3 items) | B4 (d6a480b) | met |
 | Ring writer's block tags, every way a close gets its tag | within 0.75 cycle | 12 closes of 4 kinds, within 0.41 cycle; both planted faults caught | `make check-ring-tags` (9618490) | met |
