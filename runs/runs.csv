@@ -25,4 +25,4 @@ W5,2026-12-21,7e38d62 (layout of T8 from a clean checkout),dfe_top,whole sign-of
 H1,2026-12-21,e6a2a3c,dfe_top,routed,,73114,9769.2,53.7,+16.2,0,+6.2 FF,0,0 router markers,the flow of e6a2a3c at 4 threads; every stage's DEF equal to T8's; HB cells 9.67% of which 4.88 points from hold repair; see runs/H1_top_hold_cells.rst
 H2,2026-12-21,84e8cce,dfe_top,routed,,70155,9631.0,53.7,+12.2 (+17.1 sign-off),0,+3.8 FF (+4.4 sign-off),0,0 router markers,HB cells left to hold repair alone; 42505 synthesized cells; HB cells 4.82% (4.81% from hold repair); SLVT 7.9%; clk_cfg 389-397 ps; SRAM pins 97-100 ps early; sign-off slack and electrical pass; see runs/H1_top_hold_cells.rst
 H3,2026-12-21,84e8cce less the synthesis bar,dfe_top,routed,,70404,9611.7,53.6,+12.3,0,+1.0 FF,0,0 router markers,layout fix on T8's netlist; HB cells 5.47% (5.46% from hold repair); SLVT 9.3%; clk_cfg 408-412 ps; SRAM pins 78-81 ps early; see runs/H1_top_hold_cells.rst
-B4,2026-12-21,d6a480b,dfe_top,bench coverage and mutants,12,,,,,,,,,eleven runs pass with the new overload run; mutants 26 of 30 (all) and 19 of 20 (control); coverage 98.2% lines and 97.5% branches; 24.5 s and 35.7 s of simulation in two bench checks; see runs/B4_mutants.rst
+B6,2026-12-21,d6a480b,dfe_top,bench coverage and mutants,12,,,,,,,,,eleven runs pass with the new overload run; mutants 26 of 30 (all) and 19 of 20 (control); coverage 98.2% lines and 97.5% branches; 24.5 s and 35.7 s of simulation in two bench checks; see runs/B6_mutants.rst

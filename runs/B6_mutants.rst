@@ -1,5 +1,5 @@
-B4: an overload run, and the bench's time
-=========================================
+B6: an overload run, and the bench's time
+==========================================
 
 Before this run the top's mutation check caught 25 of the 30 mutants drawn
 over all modules (26 needed) and 19 of 20 in control logic. The survivors were

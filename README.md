@@ -28,13 +28,13 @@ SIGNOFF OPEN: 28 checks passed, among them slack in both modes at every
 corner, electrical, DRC, LVS, IR drop, gate simulation and levels, and the
 mutant score was open on its pending row (25 of 30 against 26). W5 wrote the
 top's figures to `runs/signoff.csv`, so later runs are compared with them.
-Run B4 (`runs/B4_mutants.rst`) added an overload run to the bench, which
+Run B6 (`runs/B6_mutants.rst`) added an overload run to the bench, which
 raised the score to 26 of 30, and shortened the runs; the whole sign-off has
 not been repeated since.
 What is still open is listed below and, one row for each miss of the sign-off
 command, in `signoff/pending`. The figures come from the commits and runs named
 in each row, and `runs/` has the records. Commits after 7e38d62 add the ring
-writer's module-level tag bench, documents and B4's changes to the top bench;
+writer's module-level tag bench, documents and B6's changes to the top bench;
 the design and flow are those of 7e38d62.
 
 **RTL freeze** is declared at commit a76c8a4. The lane's RTL is unchanged
@@ -66,12 +66,12 @@ and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
 | Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | W5 | met |
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W5 | met |
 | Link latency, ready to data | at most 5 cycles | 4 | W5, own check | met |
-| Testbench runs passing | 11 of 11 | 11 of 11 (23 of 23 items); 24.5 s and 35.7 s together in two checks of one commit, by the machine's load, against a 40 s aim | B4 (d6a480b) | met |
-| Top mutants over all modules | 26 of 30 | 26 of 30 (19 of 20 in control logic) | B4 (d6a480b) | met |
-| Top coverage, lines / branches | 90% | 98.2% / 97.5% (coverage check, 3 of 3 items) | B4 (d6a480b) | met |
+| Testbench runs passing | 11 of 11 | 11 of 11 (23 of 23 items); 24.5 s and 35.7 s together in two checks of one commit, by the machine's load, against a 40 s aim | B6 (d6a480b) | met |
+| Top mutants over all modules | 26 of 30 | 26 of 30 (19 of 20 in control logic) | B6 (d6a480b) | met |
+| Top coverage, lines / branches | 90% | 98.2% / 97.5% (coverage check, 3 of 3 items) | B6 (d6a480b) | met |
 | Ring writer's block tags, every way a close gets its tag | within 0.75 cycle | 12 closes of 4 kinds, within 0.41 cycle; both planted faults caught | `make check-ring-tags` (9618490) | met |
 | Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L7 (7e38d62) | met |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, mutants open (pending), since met in B4 | W5 (7e38d62) | open, not repeated |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, mutants open (pending), since met in B6 | W5 (7e38d62) | open, not repeated |
 
 Open beyond the table, each with its record:
 
