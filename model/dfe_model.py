@@ -244,8 +244,12 @@ class LaneTiming:
     def sample_cycles(self):
         return self.decimation * BEAT_CYCLES
 
+    def close_time(self, block):
+        """Core cycle in which a block closes, the stamp of its last beat."""
+        return self.stamps[(block + 1) * BLOCK_SAMPLES * self.decimation - 1]
+
     def closed_at(self, time):
-        """Blocks closed by core cycle time (a block closes with its last beat's stamp)."""
+        """Blocks closed by core cycle time."""
         ends = self.stamps[BLOCK_SAMPLES * self.decimation - 1 :: BLOCK_SAMPLES * self.decimation]
         return int(np.searchsorted(ends[: len(self.tags)], time, side="right"))
 
@@ -254,29 +258,52 @@ class LaneTiming:
         beats = int(np.searchsorted(self.stamps, time, side="right"))
         return beats // self.decimation - 1
 
-    def period(self, closed_blocks):
-        """Sample period measured between the newest tag and the one period_blocks before it."""
-        last = closed_blocks - 1
+    def base_block(self, time, closed_blocks):
+        """Block the slot finder estimates from, the newest closed one whose tag is at or before time."""
+        newest = int(np.searchsorted(self.tags[:closed_blocks], time, side="right")) - 1
+        return max(newest, self.period_blocks)
+
+    def period(self, block):
+        """Sample period measured between a block's tag and the one period_blocks before it."""
         span = self.period_blocks
-        return (self.tags[last] - self.tags[last - span]) / (span * BLOCK_SAMPLES)
+        return (self.tags[block] - self.tags[block - span]) / (span * BLOCK_SAMPLES)
 
-    def estimate(self, index, closed_blocks):
-        """Sample time from the last closed block's tag and the measured period."""
-        last = closed_blocks - 1
-        return quantize_time(self.tags[last] + (index - last * BLOCK_SAMPLES) * self.period(closed_blocks))
+    def estimate(self, index, block):
+        """Sample time from a block's tag and the measured period."""
+        return quantize_time(self.tags[block] + (index - block * BLOCK_SAMPLES) * self.period(block))
 
-    def nearest(self, time, closed_blocks):
-        last = closed_blocks - 1
-        guess = last * BLOCK_SAMPLES + int(round((time - self.tags[last]) / self.period(closed_blocks)))
+    def nearest(self, time, block):
+        guess = block * BLOCK_SAMPLES + int(round((time - self.tags[block]) / self.period(block)))
         candidates = [guess - 1, guess, guess + 1]
-        return min(candidates, key=lambda index: abs(self.estimate(index, closed_blocks) - time))
+        return min(candidates, key=lambda index: abs(self.estimate(index, block) - time))
+
+    def decide(self, time, after, decision="closed"):
+        """Pick the sample nearest time, no earlier than core cycle after.
+
+        With decision "closed" a pick is taken only when it lies at most one
+        block past the tag it is estimated from, so every pick rests on closed
+        tags. Otherwise the search is repeated at each new tag. With "open" a
+        pick may lie anywhere in the open block, as in the older rule. Returns
+        the index, its estimated time, the cycle of the decision and the block
+        it was estimated from.
+        """
+        limit = BLOCK_SAMPLES if decision == "closed" else 2 * BLOCK_SAMPLES - 1
+        closed = self.closed_at(after)
+        while True:
+            assert closed <= len(self.tags), "the lane closed too few blocks for the decision"
+            block = self.base_block(time, closed)
+            index = self.nearest(time, block)
+            if index - block * BLOCK_SAMPLES <= limit:
+                return index, self.estimate(index, block), after, block
+            after = max(after, self.close_time(closed))
+            closed += 1
 
 
 def link_target(rule, started, sample_cycles):
     """Estimated time that a further link aims at, from the links already started.
 
     started holds (reference time, sample cycles) of every started link in
-    link order. With rule "window" the target is the middle of the window in
+    start order. With rule "window" the target is the middle of the window in
     which the new link lies within one sample of the slower link of each pair
     of every started link. Rule "first" is the older rule, the first link's time.
     """
@@ -285,32 +312,84 @@ def link_target(rule, started, sample_cycles):
     low = max(time - max(cycles, sample_cycles) for time, cycles in started)
     high = min(time + max(cycles, sample_cycles) for time, cycles in started)
     assert low <= high
-    return (low + high) / 2
+    return np.floor((low + high) / 2 * 128) / 128
 
 
-def align_links(lanes, links, start_time, closed, rule="window"):
-    """Sample index picked by every lane of every link.
+def start_order(codes):
+    """Links start fastest first, and in link order at one bandwidth."""
+    return sorted(range(len(codes)), key=lambda link: (min(codes[link], 4), link))
 
-    links is a list of lane lists, one per enabled link, in link order, with
-    the reference slot first. The first link's reference picks the sample
-    nearest the start time, every further reference picks by link_target, and
-    the other slots of a link pick the sample nearest their own reference.
+
+def align_links(lanes, links, start_time, ready, rule="window", decision="closed", order=None):
+    """Sample index picked by every lane of every link, and when each pick was decided.
+
+    links is a list of lane lists, one per enabled link, with the reference
+    slot first. Links are started one at a time in order (default fastest
+    first), and a link is started only once the one before it has decided.
+    The first reference picks the sample nearest the start time, every further
+    reference picks by link_target, and the other slots of a link pick the
+    sample nearest their own reference.
     """
+    if order is None:
+        order = start_order([lanes[lane_list[0]].code for lane_list in links])
     picks = {}
+    decided = {}
     started = []
-    for position, lane_list in enumerate(links):
+    after = ready
+    for position, link in enumerate(order):
+        lane_list = links[link]
         reference = lane_list[0]
         timing = lanes[reference]
         target = start_time if position == 0 else link_target(rule, started, timing.sample_cycles())
-        picks[reference] = timing.nearest(target, closed[reference])
-        reference_time = timing.estimate(picks[reference], closed[reference])
+        index, reference_time, after, block = timing.decide(target, after, decision)
+        picks[reference] = index
+        decided[reference] = (after, block)
         started.append((reference_time, timing.sample_cycles()))
 
         # the older rule aligned every slot to the first link's reference
         slot_target = started[0][0] if rule == "first" else reference_time
         for lane in lane_list[1:]:
-            picks[lane] = lanes[lane].nearest(slot_target, closed[lane])
-    return picks
+            index, _, when, block = lanes[lane].decide(slot_target, after, decision)
+            picks[lane] = index
+            decided[lane] = (when, block)
+    return picks, decided
+
+
+# Written error budget of one lane's estimated sample time, in core cycles. A tag
+# is off by at most 0.06 from late stamps and 0.04 from rounding and jitter, and
+# the period between two tags by twice that over one block.
+TAG_ERROR = 0.10
+ROUNDING = 2 / 128
+
+
+def pick_error(samples_past_tag):
+    return TAG_ERROR + samples_past_tag / BLOCK_SAMPLES * 2 * TAG_ERROR
+
+
+def worst_case(codes, error):
+    """Arithmetic worst case of every pair of references, for links started in the order given.
+
+    Returns {(first, second): (bound, allowed)} in core cycles, with positions
+    in the start order. Each pick lies within half a sample of its target in
+    estimated time, and each estimate within error of the true time. The third
+    link aims at the middle of its window, which is at least half its width
+    inside the window of each started link. The second link lies up to half a
+    sample from the first, which narrows that window.
+    """
+    periods = [(1 << min(code, 4)) * BEAT_CYCLES for code in codes]
+
+    def allowed(first, second):
+        return max(periods[first], periods[second])
+
+    bounds = {(0, 1): (periods[1] / 2 + 2 * error + ROUNDING, allowed(0, 1))}
+    if len(codes) > 2:
+        first_window = allowed(0, 2)
+        second_window = allowed(1, 2)
+        half_width = min(first_window, second_window, (first_window + second_window - periods[1] / 2 - ROUNDING) / 2)
+        reach = periods[2] / 2 + 2 * error + ROUNDING
+        bounds[(0, 2)] = (first_window - half_width + reach, first_window)
+        bounds[(1, 2)] = (second_window - half_width + reach, second_window)
+    return bounds
 
 
 def corner_phases(rng, link_cycles, lanes_of_link):
@@ -336,13 +415,13 @@ def corner_phases(rng, link_cycles, lanes_of_link):
     return phases
 
 
-def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", period_blocks=1, seed=1, corner=False):
+def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", period_blocks=1, seed=1, corner=False, decision="closed"):
     """Air-time differences of the picked samples, in core cycles, over random converter phases.
 
-    Every lane closes 1 + period_blocks blocks before the links start. The
-    start time lies up to one block of the fastest link behind the newest
-    written sample, or up to 9 samples ahead of it (a stale start time
-    replaced by the current time).
+    Every lane closes 1 + period_blocks blocks before the start. The start
+    time lies up to one block of the fastest link behind the newest written
+    sample, or up to 9 samples ahead of it (a stale start time replaced by the
+    current time).
     """
     rng = np.random.default_rng(seed)
     layout = [[0, 1, 2], [3, 4, 5], [6, 7]][: len(codes)]
@@ -359,14 +438,16 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
     estimate_errors = {"tag": [], "in block": [], "open block": [], "picked": []}
     farthest = 0
     refinds = 0
+    start_delay = 0.0
+    ring_blocks = 0
     for _ in range(trials):
         if corner:
             phases = corner_phases(rng, link_cycles, layout)
         else:
             phases = rng.uniform(0.0, 1000.0, 8)
 
-        # enough blocks to start and then re-check 8 tags of the slowest lane
-        span = (period_blocks + 10) * BLOCK_SAMPLES * slowest + 2000.0
+        # enough blocks to start, decide and then re-check 8 tags of the slowest lane
+        span = (period_blocks + 12) * BLOCK_SAMPLES * slowest + 2000.0
         lanes = {}
         for lane, code in lane_code.items():
             cycles = (1 << min(code, 4)) * BEAT_CYCLES
@@ -375,27 +456,31 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
 
         # start once every lane has closed enough blocks
         ready = max(lane.stamps[(period_blocks + 1) * BLOCK_SAMPLES * lane.decimation - 1] for lane in lanes.values())
-        closed = {number: lane.closed_at(ready) for number, lane in lanes.items()}
         newest = max(true_sample_time(lane.phase, lane.newest_sample(ready), lane.code) for lane in lanes.values())
         start = newest + rng.uniform(-BLOCK_SAMPLES, 9) * fastest
-        picks = align_links(lanes, layout, start, closed, rule)
+        picks, decided = align_links(lanes, layout, start, ready, rule, decision)
         times = {lane: true_sample_time(lanes[lane].phase, index, lane_code[lane]) for lane, index in picks.items()}
 
-        # estimate errors
+        # estimate errors, the cost of waiting for closed blocks, and the ring depth left
         for number, lane in lanes.items():
-            last = closed[number] - 1
+            when, block = decided[number]
+            closed = lane.closed_at(ready)
+            last = closed - 1
             base = last * BLOCK_SAMPLES
             in_block = base + BLOCK_SAMPLES - 1
             open_block = base + 2 * BLOCK_SAMPLES - 1
             errors = {
                 "tag": lane.tags[last] - true_sample_time(lane.phase, base, lane.code),
-                "in block": lane.estimate(in_block, closed[number]) - true_sample_time(lane.phase, in_block, lane.code),
-                "open block": lane.estimate(open_block, closed[number]) - true_sample_time(lane.phase, open_block, lane.code),
-                "picked": lane.estimate(picks[number], closed[number]) - times[number],
+                "in block": lane.estimate(in_block, last) - true_sample_time(lane.phase, in_block, lane.code),
+                "open block": lane.estimate(open_block, last) - true_sample_time(lane.phase, open_block, lane.code),
+                "picked": lane.estimate(picks[number], block) - times[number],
             }
             for name, error in errors.items():
                 estimate_errors[name].append(error)
-            farthest = max(farthest, picks[number] - base)
+            farthest = max(farthest, picks[number] - block * BLOCK_SAMPLES)
+            start_delay = max(start_delay, when - ready)
+            # the writer's open block against the pick's block, at the decision
+            ring_blocks = max(ring_blocks, lane.closed_at(when) - picks[number] // BLOCK_SAMPLES)
 
         # reference pairs, judged against one sample of the slower link
         for first in range(len(layout)):
@@ -406,26 +491,27 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
                 allowed = max(link_cycles[first], link_cycles[second])
                 difference = abs(times[reference] - times[layout[second][0]])
                 key = (min(codes[first], codes[second]), max(codes[first], codes[second]))
-                worst_pair[key] = max(worst_pair.get(key, 0.0), difference)
+                worst_pair[key] = max(worst_pair.get(key, 0.0), difference / allowed)
                 for lane_a in layout[first]:
                     for lane_b in layout[second]:
                         worst_slot_pair = max(worst_slot_pair, abs(times[lane_a] - times[lane_b]) / allowed)
 
         # every new tag re-checks the position, which must not move at one frequency
         for number, lane in lanes.items():
+            when, block = decided[number]
             step = BLOCK_SAMPLES * lane.decimation * BEAT_CYCLES
-            expected_base = lane.estimate(picks[number], closed[number])
-            for closed_now in range(closed[number] + 1, len(lane.tags) + 1):
-                offset = closed_now - closed[number]
+            expected_base = lane.estimate(picks[number], block)
+            for closed_now in range(block + 2, len(lane.tags) + 1):
+                offset = closed_now - 1 - block
                 moved = picks[number] + offset * BLOCK_SAMPLES
                 expected = expected_base + offset * step
-                if abs(lane.estimate(moved, closed_now) - expected) > lane.decimation * BEAT_CYCLES / 2:
+                if abs(lane.estimate(moved, closed_now - 1) - expected) > lane.decimation * BEAT_CYCLES / 2:
                     refinds += 1
 
     pairs = {}
-    for key, difference in worst_pair.items():
+    for key, share in worst_pair.items():
         allowed = max((1 << min(code, 4)) * BEAT_CYCLES for code in key)
-        pairs[key] = {"worst": difference, "sample_cycles": allowed, "share": difference / allowed}
+        pairs[key] = {"worst": share * allowed, "sample_cycles": allowed, "share": share}
     return {
         "pairs": pairs,
         "worst_share": max(pair["share"] for pair in pairs.values()),
@@ -435,6 +521,8 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
         "estimate_errors": {name: float(np.max(np.abs(np.array(values) - np.mean(values)))) for name, values in estimate_errors.items()},
         "farthest_from_tag": farthest,
         "refinds": refinds,
+        "start_delay": start_delay,
+        "ring_blocks": ring_blocks,
     }
 
 
@@ -454,7 +542,13 @@ def link_beat(slot_samples):
 
 BANDWIDTH_MHZ = {0: 320, 1: 160, 2: 80, 3: 40, 4: 20}
 
-SWEEPS = [(0, 0, 0), (1, 1, 1), (4, 4, 4), (4, 0), (4, 0, 0), (0, 4, 0)]
+SWEEPS = [(0, 0, 0), (1, 1, 1), (2, 2, 2), (3, 3, 3), (4, 4, 4), (4, 0), (4, 0, 0), (0, 4, 0), (0, 0, 4), (3, 1, 0), (2, 4, 4)]
+
+
+def every_mix():
+    """Every mix of bandwidth codes for two and three links, in link order."""
+    codes = range(5)
+    return [(a, b) for a in codes for b in codes] + [(a, b, c) for a in codes for b in codes for c in codes]
 
 
 def main(argv=None):
@@ -462,9 +556,23 @@ def main(argv=None):
     parser.add_argument("--trials", type=int, default=1000)
     parser.add_argument("--aperture", type=float, default=0.1)
     parser.add_argument("--rule", choices=("window", "first"), default="window")
+    parser.add_argument("--decision", choices=("closed", "open"), default="closed")
     parser.add_argument("--period-blocks", type=int, choices=(1, 2), default=1)
     parser.add_argument("--corner", action="store_true", help="place the references at the edges of their windows")
     args = parser.parse_args(argv)
+
+    # the arithmetic bound comes first, the sweep only checks it
+    error = pick_error(BLOCK_SAMPLES if args.decision == "closed" else 2 * BLOCK_SAMPLES - 1)
+    tightest = min(
+        (allowed - bound, codes)
+        for codes in every_mix()
+        for bound, allowed in worst_case([codes[link] for link in start_order(codes)], error).values()
+    )
+    print(f"decision on {args.decision} blocks: {error:.2f} cycles per pick, least margin {tightest[0]:.3f} cycles at codes {tightest[1]}")
+    for codes in ((0, 0), (0, 0, 0), (4, 0, 0)):
+        order = [codes[link] for link in start_order(codes)]
+        for (first, second), (bound, allowed) in sorted(worst_case(order, error).items()):
+            print(f"  codes {order}, positions {first} and {second}: {bound:.3f} of {allowed:.3f} cycles")
 
     print(f"rule {args.rule}, period over {args.period_blocks} block(s), aperture {args.aperture}, {args.trials} trials")
     for codes in SWEEPS:
@@ -477,6 +585,7 @@ def main(argv=None):
             rule=args.rule,
             period_blocks=args.period_blocks,
             corner=args.corner,
+            decision=args.decision,
         )
         links = "/".join(str(BANDWIDTH_MHZ[code]) for code in codes)
         errors = budget["estimate_errors"]
@@ -484,6 +593,10 @@ def main(argv=None):
             f"links {links} MHz: tag {errors['tag']:.3f}, in block {errors['in block']:.3f}, "
             f"open block {errors['open block']:.3f}, picked {errors['picked']:.3f} cycles, "
             f"farthest {budget['farthest_from_tag']} samples past the tag, re-finds {budget['refinds']}"
+        )
+        print(
+            f"  start delay {budget['start_delay']:.0f} cycles ({budget['start_delay'] / 1062.5:.2f} us), "
+            f"writer at most {budget['ring_blocks']} blocks past a pick when decided"
         )
         for key, pair in sorted(budget["pairs"].items()):
             names = "/".join(str(BANDWIDTH_MHZ[code]) for code in key)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-check of the reference model, the generated tables and the vectors."""
 
+import itertools
 import pathlib
 import random
 import sys
@@ -145,18 +146,51 @@ def check_beats(rng):
 def check_budget():
     budget = dfe_model.alignment_budget(trials=40)
     assert budget["refinds"] == 0
-    assert budget["worst_to_reference"] < dfe_model.BEAT_CYCLES / 2 + 0.6
-    assert budget["estimate_errors"]["tag"] < 0.1
-    assert budget["estimate_errors"]["open block"] < 0.5
+    assert budget["worst_to_reference"] < dfe_model.BEAT_CYCLES / 2 + 2 * dfe_model.pick_error(128)
+    assert budget["estimate_errors"]["tag"] < dfe_model.TAG_ERROR
+    assert budget["estimate_errors"]["picked"] < dfe_model.pick_error(128)
+    assert budget["estimate_errors"]["open block"] < dfe_model.pick_error(255)
+
+    # every pick rests on closed tags, which the older open-block decision breaks
+    assert budget["farthest_from_tag"] <= dfe_model.BLOCK_SAMPLES
+    older = dfe_model.alignment_budget(trials=40, decision="open")
+    assert older["farthest_from_tag"] > dfe_model.BLOCK_SAMPLES, "the closed-block check never saw an open-block pick"
+
+
+def check_worst_case():
+    # the written bound for every mix of codes and every start order
+    error = dfe_model.pick_error(dfe_model.BLOCK_SAMPLES)
+    assert abs(error - 0.30) < 1e-9
+    for codes in dfe_model.every_mix():
+        for order in itertools.permutations(codes):
+            for pair, (bound, allowed) in dfe_model.worst_case(order, error).items():
+                assert bound <= allowed, f"codes {order}, pair {pair}: {bound:.3f} of {allowed:.3f} cycles"
+    bound, allowed = dfe_model.worst_case((0, 0, 0), error)[(0, 2)]
+    assert abs(bound - 3.114) < 0.001 and allowed - bound > 0.2
+
+    # a pick in the open block breaks it at three links of one rate
+    bound, allowed = dfe_model.worst_case((0, 0, 0), dfe_model.pick_error(255))[(0, 2)]
+    assert bound > allowed, "the bound check passed the open-block error"
 
 
 def check_link_pairs():
     # random phases at one rate and mixed, then references placed at the edges of their windows
-    sweeps = [((0, 0, 0), False, 100), ((4, 0, 0), False, 20), ((0, 0, 0), True, 100)]
+    error = dfe_model.pick_error(dfe_model.BLOCK_SAMPLES)
+    sweeps = [((0, 0, 0), False, 60), ((4, 0, 0), False, 12), ((0, 4, 2), False, 12), ((0, 0, 0), True, 60)]
     for codes, corner, trials in sweeps:
         budget = dfe_model.alignment_budget(trials=trials, codes=codes, corner=corner, seed=3)
+        order = [codes[link] for link in dfe_model.start_order(codes)]
+        limits = {}
+        for (first, second), (bound, allowed) in dfe_model.worst_case(order, error).items():
+            key = (min(order[first], order[second]), max(order[first], order[second]))
+            limits[key] = max(limits.get(key, 0.0), bound / allowed)
         for key, pair in budget["pairs"].items():
-            assert pair["share"] <= 1.0, f"links {codes}, pair {key}: {pair['worst']:.3f} of {pair['sample_cycles']:.3f} cycles"
+            assert pair["share"] <= limits[key], f"links {codes}, pair {key}: {pair['worst']:.3f} of {pair['sample_cycles']:.3f} cycles"
+
+        # a pick is decided within one block of the slowest link, while the ring still holds it
+        slowest = max(1 << min(code, 4) for code in codes) * dfe_model.BEAT_CYCLES
+        assert budget["start_delay"] <= (dfe_model.BLOCK_SAMPLES + 1) * slowest, f"links {codes}: start delay"
+        assert budget["ring_blocks"] <= 2, f"links {codes}: writer {budget['ring_blocks']} blocks past a pick"
 
 
 def check_cases():
@@ -181,6 +215,7 @@ def main():
         ("output alignment", check_alignment),
         ("beat format", lambda: check_beats(rng)),
         ("alignment budget", check_budget),
+        ("worst case of three links", check_worst_case),
         ("link pairs within one sample", check_link_pairs),
         ("vectors", check_cases),
     ]
