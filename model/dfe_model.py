@@ -439,7 +439,7 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
     farthest = 0
     refinds = 0
     start_delay = 0.0
-    ring_blocks = 0
+    reader_lag = 0
     for _ in range(trials):
         if corner:
             phases = corner_phases(rng, link_cycles, layout)
@@ -479,8 +479,8 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
                 estimate_errors[name].append(error)
             farthest = max(farthest, picks[number] - block * BLOCK_SAMPLES)
             start_delay = max(start_delay, when - ready)
-            # the writer's open block against the pick's block, at the decision
-            ring_blocks = max(ring_blocks, lane.closed_at(when) - picks[number] // BLOCK_SAMPLES)
+            # how far the pick trails its writer when decided, which the ready hold must allow for
+            reader_lag = max(reader_lag, lane.newest_sample(when) - picks[number])
 
         # reference pairs, judged against one sample of the slower link
         for first in range(len(layout)):
@@ -522,7 +522,7 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
         "farthest_from_tag": farthest,
         "refinds": refinds,
         "start_delay": start_delay,
-        "ring_blocks": ring_blocks,
+        "reader_lag": reader_lag,
     }
 
 
@@ -596,7 +596,7 @@ def main(argv=None):
         )
         print(
             f"  start delay {budget['start_delay']:.0f} cycles ({budget['start_delay'] / 1062.5:.2f} us), "
-            f"writer at most {budget['ring_blocks']} blocks past a pick when decided"
+            f"a pick at most {budget['reader_lag']} samples behind its writer when decided"
         )
         for key, pair in sorted(budget["pairs"].items()):
             names = "/".join(str(BANDWIDTH_MHZ[code]) for code in key)

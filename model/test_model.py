@@ -187,10 +187,13 @@ def check_link_pairs():
         for key, pair in budget["pairs"].items():
             assert pair["share"] <= limits[key], f"links {codes}, pair {key}: {pair['worst']:.3f} of {pair['sample_cycles']:.3f} cycles"
 
-        # a pick is decided within one block of the slowest link, while the ring still holds it
-        slowest = max(1 << min(code, 4) for code in codes) * dfe_model.BEAT_CYCLES
-        assert budget["start_delay"] <= (dfe_model.BLOCK_SAMPLES + 1) * slowest, f"links {codes}: start delay"
-        assert budget["ring_blocks"] <= 2, f"links {codes}: writer {budget['ring_blocks']} blocks past a pick"
+        # A pick is decided within one block of the slowest link after a start time that lies
+        # up to 9 samples of the fastest ahead, and about one block behind its writer. A link
+        # aiming at another lane's sample can trail by half a sample more.
+        periods = [(1 << min(code, 4)) * dfe_model.BEAT_CYCLES for code in codes]
+        delay = (dfe_model.BLOCK_SAMPLES + 1) * max(periods) + 9 * min(periods)
+        assert budget["start_delay"] <= delay, f"links {codes}: start delay {budget['start_delay']:.0f} cycles"
+        assert budget["reader_lag"] <= dfe_model.BLOCK_SAMPLES + 1, f"links {codes}: pick {budget['reader_lag']} samples behind"
 
 
 def check_cases():
