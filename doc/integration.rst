@@ -81,9 +81,13 @@ At power-up we suggest this order:
 #. Program ``LANE_CFG`` and ``LINK_CFG``, write ``START_TIME`` and set
    ``CONTROL`` bit 0.
 
-A start waits until every lane mapped to an enabled link has closed two
-blocks, so each of those converters must be out of reset and delivering beats.
-A converter that never does holds up the start of every link.
+A start goes ahead as soon as one enabled link has a lane that has closed two
+blocks since its restart, and it does not wait for the others. A converter
+still in reset or silent at the start leaves its slot masked until its lane is
+found at its later tags, and a link with no such lane yet joins the running
+links by itself. Every slot is found at the start itself only if its converter
+has been delivering beats for two blocks (0.8 us at 320 MS/s, 12.8 us at
+20 MS/s) before ``CONTROL`` is written.
 Any reset can later be applied alone, in mid-traffic, with the effects given
 in *Interface*. A converter may also stop its clock or drop ``adcN_valid``
 without a reset, and its lane is then flushed after 64 core cycles and

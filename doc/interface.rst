@@ -174,11 +174,13 @@ Each beat carries one output sample per slot. The four lanes of a link run at
 the link's bandwidth, and beat k+1 follows beat k by exactly one output sample
 in every unmasked slot. Every link keeps its own time grid, and
 ``linkN_time`` is the time of the beat's reference sample, the sample of the
-link's reference slot (the lowest-numbered slot with an enabled lane mapped to
-it). The grid is set when the reference slot is found at a start, and moves by
-the measured sample period with every beat. Every other unmasked slot holds
-its lane's sample nearest to ``linkN_time``. If the reference slot is masked,
-``linkN_time`` stays on the grid.
+link's reference slot. The reference slot is chosen when the link starts or
+joins (the lowest-numbered slot with a ready lane, see `Start rules`_), and
+the grid is set by its sample. The grid then moves by the measured sample
+period with every beat. Every other unmasked slot holds its lane's sample
+nearest to ``linkN_time``. If the reference slot is masked later,
+``linkN_time`` stays on the grid, the reference slot is not replaced, and its
+lane is found again at its next tags like any other slot.
 
 A slot is unmasked only while its lane is enabled and mapped to it, running and
 found. Its ``linkN_lane_mask`` bit is cleared, and its data is zero, while any
@@ -197,8 +199,10 @@ The mask bit is cleared, and the slot's data is zero, from the first beat
 assembled after ``out_flush`` of its lane rises. The other slots carry on
 through all of these. A slot that lost its lane is searched for again at each
 new block tag of the lane, by the same search as at a start (see `Start
-rules`_), so it is normally found at the first block that the lane closes
-after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at 20 MS/s).
+rules`_), so it is normally found at the first or second block that the lane
+closes after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at
+20 MS/s, each). It takes the second when the link's time still lies in the
+open block at the first, because a pick waits for closed tags.
 
 At every new tag of a slot's lane the slot is re-checked. The slot is moved
 only if its offset from ``linkN_time`` has changed by more than half an output
@@ -276,7 +280,7 @@ the other links is kept because the grid is kept, and ``linkN_time`` jumps
 forward by a whole number of output sample periods.
 
 A fixed skip of 512 samples is used in two cases only. One is a search for
-the reference slot at a start that finds no tag at or before the link's time,
+the reference slot at a common start that finds no tag at or before the link's time,
 because that time has been overwritten. The other is a round of searches after
 a start or an overrun that ends with such a loss.
 
@@ -414,8 +418,8 @@ Offset   Name            Access  Reset        Contents
 CONTROL
   Writing 1 to bit 0 starts every enabled link at ``START_TIME`` (see
   `Start rules`_), including links that are already running, which restart.
-  The bit reads 1 until the start control has started every enabled link, or
-  until a stop. Writing 1 to bit 1 clears the enable bit of every
+  The bit reads 1 until every link of the start has decided its reference
+  sample or has been deferred for want of a ready lane, or until a stop. Writing 1 to bit 1 clears the enable bit of every
   ``LINK_CFG``, which stops every link and cancels a start. Bit 1 reads 0.
   Writing 0 to either bit does nothing.
 
@@ -429,9 +433,10 @@ LANE_CFG
   is searched for at the lane's next block tag if that link is running.
 
 LINK_CFG
-  Bit 0 requests the link. A link enabled while other links run does not
-  join them on its own. It waits, with ``linkN_valid`` low, for the next
-  start through ``CONTROL``, which restarts every enabled link. The bitmap is passed to every lane of the
+  Bit 0 requests the link. A link enabled while other links run joins them
+  by itself, against their time and without disturbing them (see `Joining
+  running links`_). While no link runs, it waits with ``linkN_valid`` low for
+  the next start through ``CONTROL``. The bitmap is passed to every lane of the
   link. Bit s = 1 means 20 MHz subchannel s is punctured.
 
 STATUS
@@ -482,6 +487,8 @@ Searches of several slots or links at once            one slot finder serves eve
                                                       within one, one search of about 30 core
                                                       cycles at a time, so a search can wait about
                                                       60 cycles for the other readers
+Starts, joins, enables, disables and resets           see `Where start requests meet`_
+meeting at the start control
 ====================================================  ==============================================
 
 The order of a boundary and a bitmap change a few cycles apart decides which
@@ -522,70 +529,183 @@ time. That is well inside the 16 us inter-frame gap.
 Start rules
 -----------
 
-A link is started by ``CONTROL`` bit 0 with its ``LINK_CFG`` enable set. The
-start waits until every lane mapped to an enabled link has closed two blocks
-since its own last restart. At 320 MS/s two blocks take 0.8 us and at 20 MS/s
-12.8 us. The start time is then converted to internal time, and the links
-start one at a time in link order. Each reader searches for the sample of its
-reference slot nearest its target and reports that sample's estimated time,
-which becomes the link's time. Its other slots then pick their samples nearest
-that time.
+Starting a link means choosing its reference sample. A link's air time is the
+time of its reference sample, which is the ``linkN_time`` of its first beat,
+and the link's grid runs on from there. Every other unmasked slot carries its
+lane's sample nearest ``linkN_time``, within half an output sample plus that
+lane's estimate error (see `Alignment budget`_), because the lanes sample at
+different phases.
+
+Only ready lanes take part in a start. A lane is ready while it is enabled and
+mapped to a slot that it has not lost, its ``out_flush`` is low, and it has
+closed two full blocks (not closed early) since its last restart. At 320 MS/s
+two blocks take 0.8 us and at 20 MS/s 12.8 us. A lane that is not ready never
+holds up a start. Its slot stays masked and is searched for at each new tag of
+the lane, exactly as a slot whose converter was reset.
+
+Closed-block picks
+~~~~~~~~~~~~~~~~~~
+
+A search that places a slot estimates its target from the newest block whose
+tag is at or before the target, and the period measured between that tag and
+the one before it. It picks the sample nearest the target, but takes it only
+when that sample lies at most 128 samples past the tag, that is, inside the
+closed block or at the first sample of the next. Otherwise the search gives no
+result and is repeated at the lane's next tag. Every placement follows this
+rule: a reference at a start or a join, the other slots of a starting link,
+and a slot found again after its lane restarted or became ready late. A pick
+therefore never rests on a position extrapolated into the open block.
+
+The re-check of a running slot at a new tag is not a placement. It may still
+estimate into the open block, because it moves the slot only when its offset
+has changed by more than half a sample (see `Link port`_). A move made that way
+can carry the open-block error of 0.50 cycles. With every converter clock at
+one frequency no slot is moved in normal operation, so the budget below counts
+no moves.
+
+Common start
+~~~~~~~~~~~~
+
+Writing 1 to ``CONTROL`` bit 0 starts every enabled link at ``START_TIME``.
+The start control takes the set of enabled links in the cycle the write
+reaches it, and then works as follows.
+
+#. The start waits until at least one enabled link has a ready lane. It does
+   not wait for any other lane.
+#. The start time is converted to internal time. A start time more than one
+   block of the fastest link with a ready lane behind the newest written sample
+   is stale and is replaced by the current internal time. The newest written
+   sample is taken as the current time plus ``LANE_DELAY_X128`` of that link's
+   code. A start time in the future is waited for with ``linkN_valid`` low.
+#. The links with a ready lane are started one at a time, fastest first (lowest
+   bandwidth code), and in link order at one code. A link is started once the
+   link before it has decided its reference sample or has been deferred.
+#. A starting link's reference slot is its lowest-numbered slot with a ready
+   lane when its search is launched. If that lane stops being ready before its
+   pick is decided (a reset, a flush or a silence), the next ready slot of the
+   link becomes the reference and searches for the same target. A link left
+   without a ready slot is deferred.
+#. The link's other ready slots are searched for from its reference time. The
+   link runs, and ``linkN_valid`` can rise, as soon as its reference is
+   decided. Slots whose lanes are not ready are masked until found.
+#. A link with no ready lane, including one with no lane mapped to it, is
+   deferred. Its ``linkN_valid`` stays low and it joins the running links when
+   one of its lanes becomes ready (see `Joining running links`_).
+
+``CONTROL`` bit 0 reads 1 until every link of the start has decided its
+reference or has been deferred.
 
 Let W\ :sub:`XY` be one output sample of the slower of links X and Y,
-(425/128 cycles) << max(code\ :sub:`X`, code\ :sub:`Y`).
+(425/128 cycles) << max(code\ :sub:`X`, code\ :sub:`Y`). Counted in start
+order:
 
 #. The first link aims at the start time.
-#. The second link aims at the first link's sample.
+#. The second link aims at the first link's reference time.
 #. The third link aims at the middle of the window in which it lies within
    W\ :sub:`XY` of both started links. The window's edges are taken relative
-   to the first link's sample in 1/128 cycles, and the middle is rounded down
-   to a 1/128 cycle.
+   to the first link's reference time in 1/128 cycles, and the middle is rounded
+   down to a 1/128 cycle.
 
 For three links at one rate the third aims at the midpoint of the first two.
 Aiming it at the first link alone is not enough, because the second and third
 could then sit half a sample on either side of the first, a whole sample
 apart.
 
-A start time more than one block of the fastest enabled link behind the
-newest written sample is stale and is replaced by the current internal time.
-The newest written sample is taken as the current time plus
-``LANE_DELAY_X128`` of that link's code. A start time in the future is waited
-for with ``linkN_valid`` low. The search is repeated at every new tag of the
-reference lane until the time lies within two blocks of the newest tag.
-
-A link that is disabled while it searches is left out, and the next link
-starts. An enabled link with no lane mapped to it is started last, and stays
-without a valid beat. A link enabled while others run waits for the next
-``CONTROL`` start, which restarts every enabled link.
+The fastest-first order keeps every target inside its ring. A pick waits for
+its block to close, which at 20 MS/s takes up to 6.4 us, while a 320 MS/s ring
+holds only 3.2 us. Were a 20 MS/s link started first, a 320 MS/s link would
+then aim at a time already overwritten. Started fastest first, no link waits
+for a slower link's decision, so each target is at most about one block of
+its own link old when its pick is decided.
 
 After ``rst_core_n`` alone the stored start time is ignored, because the
 internal time and ``tsf_us`` restarted from zero and the stored time may lie
-minutes ahead. Every link whose enable bit is set restarts from the current
-internal time at the moment every mapped lane has closed two blocks.
+minutes ahead. Every link whose enable bit is set is started as by a
+``CONTROL`` start from the current internal time, as soon as one of them has a
+ready lane, and the others join as their lanes become ready.
 
-Links at different bandwidths start the same way. A 20 MS/s lane closes a block
-only every 6.4 us, while a 320 MS/s ring holds only 3.2 us, so the position of
-a start time inside a lane's open block is extrapolated from its last closed
-tag and the measured period.
+Joining running links
+~~~~~~~~~~~~~~~~~~~~~
 
-The start has two limitations. A mapped lane that never closes two blocks (its
-converter held in reset or silent) holds up the start of every link. A link
-whose reference lane never produces a sample holds up the links after it in
-link order, because the start control waits for that link's reported time.
+A link joins by itself when it is enabled, has a ready lane, is neither running
+nor part of a start in progress, and at least one other link runs. A link runs
+from the decision of its reference until it is disabled, stopped or reset. With
+no link running, an enabled link waits for the next ``CONTROL`` start. A join
+never touches the running links: their beats, masks and ``linkN_time`` carry
+on without a gap or a jump.
+
+The start control keeps an offset for every running link, its reference time
+less the reference time of the first link of the start it came from (0 for
+that first link). The join works as follows.
+
+#. The join reference R is the running link with the slowest bandwidth, the
+   lowest-numbered at one code. The time T of the next beat that R will
+   assemble is taken when the join begins.
+#. Every other running link M gets the point T plus its offset less R's
+   offset, moved by whole nominal samples of M until it lies within half a
+   sample of M from T.
+#. The joining link aims at T if R runs alone. With two running links it aims
+   at the middle of the window in which it lies within W\ :sub:`XY` of T and of
+   the other link's point, computed as for a third link at a start. Its
+   reference slot is chosen as at a start, and its pick is decided on closed
+   blocks.
+#. If the joining link's reference lane no longer holds the target (no tag at
+   or before it), T is moved on by 128 samples of R and the search repeats. A
+   step of 128 samples of R is a whole number of samples of every running link,
+   because R is the slowest. A target that has not been written yet is waited
+   for.
+#. Once decided, the link runs, and its offset is R's offset plus its
+   reference time less T.
+
+Two links that can join at once join one at a time in start order, and the
+second counts the first as running once its reference is decided. A joined
+link starts at about R's lag behind the writers, or nearer if T had to be moved
+on, so its ready hold without loss (see `Ready hold and overrun`_) is 896
+samples less the distance from its first sample to its lane's newest written
+sample at the decision.
+
+Where start requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================================  ==============================================
+Case                                                 Outcome
+===================================================  ==============================================
+``CONTROL`` start while a start is in progress       the write has no further effect, and the start
+                                                     in progress completes
+``CONTROL`` start while a link joins                 the join is dropped, and every enabled link,
+                                                     the joining one included, restarts with the
+                                                     new start
+Link enabled during a start                          it joins once the start has completed
+Link disabled while it starts or joins               it is left out with ``linkN_valid`` low, and
+                                                     the start goes on with the next link
+Join reference R disabled during a join              the join goes on with the T and the offsets
+                                                     already taken
+Lane becomes ready while its link starts             it can be the reference if the link's search
+                                                     has not been launched, and is otherwise found
+                                                     at its next tags
+Reference lane reset or flushed before its pick      the next ready slot becomes the reference with
+                                                     the same target, or the link is deferred
+``CONTROL`` stop during a start or join              every link stops, and the start or join is
+                                                     cancelled
+``rst_cfg_n`` during a start or join                 every link is disabled, which cancels both
+``rst_core_n`` during a start or join                every link stops, and the enabled links start
+                                                     again after the release as described above
+===================================================  ==============================================
+
 
 Alignment budget
 ~~~~~~~~~~~~~~~~
 
-Links are promised the same air time within one output sample of the slower
-link of each pair for their reference samples, whose times are the links'
-``linkN_time``. Inside one link, every unmasked slot lies within half an
-output sample of the reference plus the two lanes' estimate errors, because
-the lanes sample at different phases. A slot other than the reference can
-therefore lie further from another link's slots, up to 1.72 samples in the
-reference model.
+Links are promised that the reference samples of every pair of links lie
+within W\ :sub:`XY` of each other in true time, for all three links together,
+after a common start and after a join. Inside one link, every unmasked slot's
+sample lies within half an output sample of ``linkN_time`` plus that lane's
+estimate error, so within half a sample plus two lanes' errors of the true time
+of the reference sample. A slot other than the reference can therefore lie
+further than W\ :sub:`XY` from another link's slots.
 
-The sample a link picks lies within half an output sample of its target in
-estimated time. Estimated and true times differ by the tag error:
+A pick lies within half an output sample of its target in estimated time.
+Estimated and true times differ by the errors below.
 
 ==================================================  ===========
 Error of one lane's estimated sample time            Core cycles
@@ -594,25 +714,63 @@ beats stamped one cycle late, at most 8 of the 128   0.06
 in a block (those within 50 ps of a core edge)
 fraction rounding and clock jitter                   0.04
 tag error, the sum of the two rows above             0.10
-sample inside a block, the tag plus up to 127/128    0.30
-of the period error from two tags
+sample at most 128 samples past its tag, the tag     0.30
+plus up to 128/128 of the period error from two
+tags (every pick, see `Closed-block picks`_)
 sample in the open block, up to 255/128 of it        0.50
+(re-checks only)
 ==================================================  ===========
 
-A picked sample can lie in the open block, so the worst case uses 0.50. At
-320 MS/s (3.32 cycles per sample) the first two links differ by at most
-1.66 + 2 × 0.50 = 2.66 cycles. A third link lies within 0.75 × 3.32 = 2.49
-cycles of both in estimated time, so at most 2.49 + 2 × 0.50 = 3.49 cycles in
-true time. That exceeds one sample (3.32), so the worst-case sum is not a
-proof for three links.
+Let e = 0.30 cycles be the pick error, r = 2/128 cycle the rounding of a
+target and of the measured period, and P\ :sub:`1`, P\ :sub:`2` the sample
+periods of the second and third links in start order. Then:
 
-The measured margin comes from the reference model's timing model of the tags
-and the start rule (see *Lane data path arithmetic*, section Link alignment
-budget). Over 1,000 random converter phases and the cases that put each
-reference at the edge of its window, the worst pair of reference samples is
-0.77 of an output sample at 320, 160 and 20 MS/s, and less for mixed
-bandwidths. The testbench checks every pair of links at every block, with the
+* The second link lies within P\ :sub:`1`/2 of the first in estimated time,
+  so within P\ :sub:`1`/2 + 2e + r in true time.
+* The third link's window has half-width h = min(W\ :sub:`02`, W\ :sub:`12`,
+  (W\ :sub:`02` + W\ :sub:`12` − P\ :sub:`1`/2 − r)/2), and its middle lies at
+  least h inside the window of each started link. The third link therefore lies
+  within W − h + P\ :sub:`2`/2 + 2e + r of each of them, for its own W.
+
+At 320 MS/s (W = P = 425/128 = 3.32 cycles) the first two links differ by at
+most 1.66 + 0.60 + 0.02 = 2.28 cycles. The window has h = 2.48, so the third
+link lies within 3.32 − 2.48 + 1.66 + 0.62 = 3.11 cycles of both, against 3.32.
+The margin is P\ :sub:`1`/4 − 2e − r, which is smallest with the second link at
+320 MS/s, and the bound holds for every mix of codes and every start order:
+
+=================  ==================  ==================  ==================
+Codes in start     first and second    first and third     second and third
+order              (cycles)            (cycles)            (cycles)
+=================  ==================  ==================  ==================
+0, 0, 0            2.28 of 3.32        3.11 of 3.32        3.11 of 3.32
+1, 1, 1            3.94 of 6.64        5.60 of 6.64        5.60 of 6.64
+4, 4, 4            27.18 of 53.13      40.47 of 53.13      40.47 of 53.13
+0, 0, 4            2.28 of 3.32        28.02 of 53.13      28.02 of 53.13
+0, 1, 2            3.94 of 6.64        8.92 of 13.28       8.92 of 13.28
+=================  ==================  ==================  ==================
+
+A join is bounded the same way. The joining link aims at T alone like a
+second link, or at a window around T and the other running link's point, which
+lie within half a sample of that link, like a third link. Were a pick allowed
+in the open block (e = 0.50), the third link would reach 3.51 cycles at
+320 MS/s, more than one sample.
+
+The reference model checks this bound, but does not prove it (see *Lane data
+path arithmetic*, section Link alignment budget). Its self-test recomputes the
+bound for every mix and order, and a sweep over random converter phases and
+over phases that put each reference at the edge of its window must stay within
+it. The testbench checks every pair of links at every block, with the
 converter clocks at different phases.
+
+Closed-block picks cost start delay and no ring depth. A pick waits at most
+until its block closes, one block of its lane after its target plus the lane's
+pipeline delay and the search (about 30 core cycles, and up to about 90 while
+other readers search). A common start therefore decides its last link within
+about one block of the slowest started link after the start time, 0.4 us at
+320 MS/s and 6.4 us at 20 MS/s. When a pick is decided it lies about one
+block behind its lane's newest written sample (at most 129 samples in the
+model, half a sample more for a link whose target came from another lane), so
+7 of the ring's 8 blocks are still ahead of it.
 
 Positions are recomputed from the newest tag at every block, so the errors do
 not accumulate. Alignment holds only while every converter clock has the same

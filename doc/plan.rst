@@ -59,7 +59,7 @@ ring banks          dfe_ring_bank         the 16 macros, a write port per lane, 
 slot finder         dfe_slot_finder       one position search at a time for all three readers
 link readers        dfe_link_reader (3)   slot positions, reads, beat assembly, prefetch buffer
                                           (``dfe_prefetch_buffer``), valid/ready
-start control       dfe_link_start        start condition, start time conversion and link order
+start control       dfe_link_start        ready lanes, start time conversion, start order and joins
 registers           dfe_regs              AXI4-Lite slave on clk_cfg
 time base           dfe_time              tsf_tick, linear time and TSF time
 time conversion     dfe_time_convert      linear to TSF format, one per reader
@@ -309,16 +309,24 @@ FIFO
   the next power of two for the Gray code.
 
 The derivations of the longest ready hold (768 samples) and of the alignment
-budget between links are in *Interface*. The worst-case sum of the estimate
-errors bounds two links at 320 MS/s to 2.66 core cycles against 3.32, but
-gives 3.49 for three links, which is more than one sample. For three links we
-rely on the reference model, whose worst pair of reference samples over random
-converter phases and the window-edge cases is 0.77 of an output sample. The
-alignment rests on three choices. The rounding to a sample
+budget between links are in *Interface*. A pick is taken only from closed
+blocks, at most 128 samples past its tag, so each lane's estimate is within
+0.30 core cycles and the worst case of three links at 320 MS/s is 3.11 cycles
+against one sample of 3.32. We allowed a pick in the open block before, with
+0.50 cycles, which summed to 3.49 and left three links resting on the model's
+sweep. Waiting for the block to close delays a start by up to one block of the
+slowest link (6.4 us at 20 MS/s), and links start fastest first so that no
+target falls out of a faster link's 3.2 us ring. The
+alignment rests on four choices. The rounding to a sample
 happens once per link, against the links already started. Tags average the
 stamps of a whole block, and because 1,062.5/320 is exactly 425/128 a block
 covers every phase of the two clocks. Positions in a block use the period
-measured between tags, never the nominal one.
+measured between tags, never the nominal one. A pick waits for closed tags.
+
+No lane holds up a start. The start goes ahead with the lanes that are ready,
+and the others are found at their next tags by the same search that finds a
+lane again after its converter is reset. A link with no ready lane, or one
+enabled later, joins the running links by itself against their time.
 
 
 Floorplan
