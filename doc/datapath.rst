@@ -216,50 +216,123 @@ The basis filter of subchannel s is the least-squares fit, over the whole band, 
 Link alignment budget
 ---------------------
 
-The model also holds a timing model of the ring's block tags and of the start rule, which we use to put a figure on how far apart the links deliver the same air time. Eight converter clocks run at one frequency with random phases. A beat's stamp is the first core edge after its pointer change plus the synchronizer, and a change that lands within 0.1 cycle before an edge is caught by that edge or the next one at random. A tag averages the stamps over its block and is kept to 7 fraction bits. Positions in the open block are extrapolated from the last closed tag with the period measured between the last two tags. The start falls once every lane has closed two blocks, at a start time between one block of the fastest link behind the newest written sample and a few samples ahead of it. Links 0, 1 and 2 carry lanes 0 to 2, 3 to 5 and 6 and 7 (two links carry four lanes each), and the first lane of each link is its reference. The links start in order by the window rule of *Interface*, and every later tag re-checks every position.
+The alignment of the links is bounded by arithmetic in *Interface*, section
+Alignment budget, and the model holds both that bound and a timing model of
+the ring's block tags and the start rule, which checks it. The bound is in
+``worst_case``: each pick lies within half a sample of its target in estimated
+time and within 0.30 cycles of it in true time, because it is taken only at
+most 128 samples past its tag. ``python3 model/test_model.py`` recomputes it
+for every mix of bandwidth codes and every start order, and also checks that
+an open-block error of 0.50 cycles breaks it (3.51 cycles against 3.32 at
+320 MS/s).
 
-``python3 model/dfe_model.py`` runs 1,000 starts for each mix of bandwidths and prints the worst cases. ``--corner`` instead places each reference at the edge of its window, and runs the single-bandwidth mixes only. Shares are of one output sample of the slower link of each pair.
+In the timing model eight converter clocks run at one frequency with random
+phases. A beat's stamp is the first core edge after its pointer change plus
+the synchronizer, and a change that lands within 0.1 cycle before an edge is
+caught by that edge or the next one at random. A tag averages the stamps over
+its block and is kept to 7 fraction bits. Links 0, 1 and 2 carry lanes 0 to 2,
+3 to 5 and 6 and 7 (two links carry four lanes each), and the first lane of
+each link is its reference. The start falls once every lane has closed two
+blocks, at a start time between one block of the fastest link behind the
+newest written sample and a few samples ahead of it. The links start fastest
+first by the window rule. Each pick is estimated from the newest tag at or
+before its target, and is taken at the first tag at which it lies at most 128
+samples past that tag, so a link may wait for its block to close. Every later
+tag re-checks every position.
+
+``python3 model/dfe_model.py`` prints the bound and then runs 1,000 starts for
+each mix of bandwidths. ``--corner`` instead places each reference at the edge
+of its window, and runs the single-bandwidth mixes only. ``--decision open``
+allows picks in the open block, as the older rule did. Shares are of one
+output sample of the slower link of each pair, and the start delay runs from
+the moment every lane has closed two blocks to the last decision.
 
 .. list-table::
    :header-rows: 1
 
    * - links (MHz)
+     - written bound
      - worst pair of references, random phases
      - worst pair of references, window edges
+     - start delay, random phases (us)
      - any two slots of different links, random phases
-     - any two slots of different links, window edges
    * - 320/320/320
-     - 0.744
-     - 0.765
-     - 1.573
-     - 1.692
+     - 0.938
+     - 0.733
+     - 0.763
+     - 0.41
+     - 1.558
    * - 160/160/160
-     - 0.729
+     - 0.844
+     - 0.722
      - 0.756
-     - 1.521
-     - 1.720
+     - 0.84
+     - 1.558
+   * - 80/80/80
+     - 0.797
+     - 0.732
+     - 0.751
+     - 1.60
+     - 1.630
+   * - 40/40/40
+     - 0.773
+     - 0.745
+     - 0.751
+     - 3.20
+     - 1.682
    * - 20/20/20
-     - 0.746
+     - 0.762
+     - 0.735
      - 0.750
-     - 1.581
-     - 1.704
+     - 6.40
+     - 1.587
    * - 20/320
-     - 0.032
+     - 0.512
+     - 0.499
      -
-     - 0.548
-     -
+     - 6.40
+     - 0.994
    * - 20/320/320
-     - 0.542
+     - 0.685
+     - 0.526
      -
-     - 1.432
-     -
+     - 6.40
+     - 1.386
    * - 320/20/320
-     - 0.531
+     - 0.685
+     - 0.514
      -
-     - 1.387
+     - 6.40
+     - 1.328
+   * - 320/320/20
+     - 0.685
+     - 0.514
      -
+     - 6.40
+     - 1.481
+   * - 40/160/320
+     - 0.593
+     - 0.554
+     -
+     - 3.20
+     - 1.197
+   * - 80/20/20
+     - 0.762
+     - 0.744
+     -
+     - 6.40
+     - 1.469
 
-No position is re-found in any run. The estimate errors of one lane, less their common mean, stay within 0.06 cycle for a tag, 0.14 inside a block and 0.23 in the open block, well inside the written budget of *Interface* (0.10, 0.30 and 0.50). The references therefore meet one output sample with about a quarter of a sample to spare. The other slots of a link do not, because each picks its own sample nearest its link's reference and can sit half a sample to either side of it.
+No position is re-found in any run, and no pick lies more than 128 samples
+past its tag. Less their common mean, the estimate errors of one lane stay
+within 0.06 cycle for a tag, 0.14 inside a block, 0.21 in the open block and
+0.12 for a pick, inside the written budget (0.10, 0.30 and 0.50). The sweep
+therefore stays well inside the bound, whose margin comes from the written
+errors and not from these measured ones. A pick is decided at most 129
+samples behind its writer. The start delay is one block of the slowest link,
+which is the price of deciding on closed tags. The slots other than the
+references are not held to one sample, because each picks its own sample
+nearest its link's reference and can sit half a sample to either side of it.
 
 Reference model and vectors
 ---------------------------

@@ -30,12 +30,14 @@ the current RTL.
        Offsets from the nominal period added 2.5 cycles more.
      - serious
      - Rounding happens once per link against the links already started, tags
-       average a whole block, and positions use the measured period. The
-       written budget bounds two links (2.66 cycles against 3.32) but not three
-       (3.49). The model's worst pair of reference samples is 0.77 of a sample.
+       average a whole block, and positions use the measured period. A pick is
+       taken only at most 128 samples past its tag (0.30 cycles), which bounds
+       three links at 320 MS/s to 3.11 cycles against 3.32. A pick in the open
+       block (0.50) gave 3.49 and left three links resting on the model.
      - bandwidth_mix, workload, every pair of links at different converter
-       phases
-     - passes; three links rest on the model
+       phases; the model's self-test recomputes the bound for every code mix
+     - passes with open-block picks; closed-block picks specified, RTL to
+       follow
    * - R2
      - Converter clocks 0.6% apart drifted one sample apart after 169 beats.
      - serious
@@ -185,12 +187,14 @@ the current RTL.
      - A 20 MHz link and a 320 MHz link could not start at one air time. A 20
        MS/s block closes every 6.4 us, while the 320 MS/s ring holds 3.2 us.
      - serious
-     - Positions in an open block are extrapolated from the last closed tag and
-       the measured period, and a start is accepted only after every mapped
-       lane has closed two blocks.
+     - Links start fastest first, and each pick waits for the block that holds
+       it to close, so no target is older than about one block of its own
+       link. Before, positions in an open block were extrapolated from the
+       last closed tag, and a start waited for every mapped lane.
      - bandwidth_mix, a 20 MHz link started first and a 320 MHz link aligned
        to it with the start inside an open block (4.1 ns against 50 ns)
-     - fixed in the RTL, passes
+     - passes with the earlier fix; the new start order specified, RTL to
+       follow
    * - S3
      - A converter that paused without a reset stalled every lane of its link
        until the others overran.

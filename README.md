@@ -83,12 +83,14 @@ Open beyond the table, each with its record:
   hold them; the specification allows scheduled offsets at SRAM clock pins and
   accumulators only.
 - Alignment: only reference samples are promised within one output sample.
-  The written worst-case budget proves two links, not three (3.49 against
-  3.32 cycles), and the model's sweep gives 0.77 of a sample for three.
+  The specification now takes every pick from closed blocks, which bounds
+  three links at 3.11 of 3.32 cycles. The RTL still picks in the open block,
+  whose written budget (3.49) proves two links only, until it follows.
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- Start control waits for every mapped lane, so a lane that never closes two
-  blocks holds up the starts of its link.
+- The RTL's start control waits for every mapped lane, so a lane that never
+  closes two blocks holds up the starts of its link. The specification's start
+  rules no longer wait for any lane, and the RTL is still to follow them.
 - The bench's runs take 44 s together against the 40 s aim.
 
 ## Layout of the repository
