@@ -751,7 +751,11 @@ order              (cycles)            (cycles)            (cycles)
 
 A join is bounded the same way. The joining link aims at T alone like a
 second link, or at a window around T and the other running link's point, which
-lie within half a sample of that link, like a third link. Were a pick allowed
+lie within half a sample of that link, like a third link. This assumes that
+the time of every running link is still within 0.30 cycles of its reference
+sample's true time, as at its start. The grid follows the period measured at
+each tag, but its drift over a long run is not derived here, and the model
+sweeps common starts only. Were a pick allowed
 in the open block (e = 0.50), the third link would reach 3.51 cycles at
 320 MS/s, more than one sample.
 
