@@ -7,10 +7,12 @@ reviewed against the requirements before design work began. Each finding below
 gives the failing case, its severity, the fix now in *Plan* and *Interface*,
 the bench run (``+test=``) or flow run that covers it, and its status. Rows R1
 to R13 and M1 to M5 come from the review of the first plan, and rows S1 to S5
-from a second review of the specification. Rows D1 to D4 are faults that the
-testbench and the first top synthesis found in the design. The fixes of D1 to
-D3 changed the architecture, and the fix of D4 came after RTL freeze, for its
-failing bench run. Flow runs are named as in the run
+from a second review of the specification. Rows N and C come from a review of
+the changed start control and of the ``clk_cfg`` divider. Rows D1 to D5 are
+faults that the testbench and the first top synthesis found in the design. The
+fixes of D1 to D3 changed the architecture, the fix of D4 came after RTL
+freeze, for its failing bench run, and D5 was found by the bench on the RTL of
+the changed start control. Flow runs are named as in the run
 table, and a bench status is that of the latest run of all ten bench runs on
 the current RTL.
 
@@ -220,6 +222,92 @@ the current RTL.
        map holds a bitmap three cycles behind a boundary.
      - coefficients, a bitmap written at the boundary
      - fixed in the RTL, passes
+   * - N1
+     - Two links at 320 MS/s. The first decides at position 0 of its block
+       when that block closes, 127 samples behind its writer. Its time falls at
+       position 122 of an already closed block of the second, which decides at
+       once. At the second's first beat its writer is 249 samples and the
+       searches (about 40 samples) past the base of its block, so a hold of 768
+       samples (2,550 cycles) from that beat overruns after 735.
+     - serious
+     - The lossless hold is 1,024 samples less D, the newest written sample
+       less the base of the reader's block at the first beat, and D is at most
+       2 × 128 samples plus the samples written during 400 cycles of queued
+       searches (377 at 320 MS/s, a hold of 2,148 cycles). The model reports D
+       for every pick of its sweep (366 at most).
+     - model self-test (D against its bound, which fails on a bound of 256);
+       ready_hold, its hold under the limit shortened to 2,100 cycles
+     - specified, model checks it
+   * - N2
+     - A 20 MS/s link has a ready lane when the start begins and a 320 MS/s
+       link becomes ready 0.1 us later. Were the faster link taken into the
+       start, it would aim at a time at least one 20 MS/s block (6.4 us) old,
+       already out of its 3.2 us ring, and skip 512 samples.
+     - serious
+     - The links of a start and their order are fixed when the start time is
+       converted. A link with no ready lane then is deferred and joins after
+       the start.
+     - bench run with a converter held in reset through a start (a link
+       without a ready lane deferred, then joining)
+     - specified, RTL to follow
+   * - N3
+     - A 20 MS/s converter that starts 12.8 us before the start is not ready
+       at it, because its second block closes the lane's pipeline delay later.
+     - minor
+     - A lane is ready two blocks plus its pipeline delay for its code and the
+       FIFO crossing after its converter starts.
+     - text only
+     - specified
+   * - N4
+     - The error budget counts 8 of 128 beats stamped late (50 ps), but the
+       model swept with an aperture of 0.1 cycle (13 of 128), which gives a
+       pick error of 0.42 and a third link at 3.36 cycles against 3.32.
+     - minor
+     - The window is stated with its reason and used in the budget (0.0625,
+       e = 0.3075, three links at 3.13 of 3.32 cycles), and the model sweeps at
+       that aperture.
+     - model self-test and sweep at aperture 0.0625
+     - specified, model checks it
+   * - N5
+     - The promise of one sample between links did not say which beats pair.
+       Paired by nearest time, any two grids meet it.
+     - minor
+     - Beats pair by count from the common start, scaled by rate, and after a
+       join from the beat of R that carries T.
+     - alignment corner and start control bench runs check pairs this way
+     - specified
+   * - N6
+     - A join whose target was overwritten, repeated only at the joining lane's
+       next tag, never catches up when R lags by a ring: T gains 128 samples
+       per 128 written.
+     - minor
+     - The join is launched again at once with T moved on by 128 samples of R,
+       and a join waits while R is overrun, searching or has its reference
+       masked.
+     - bench run of a 320 MS/s link joining two 20 MS/s links with ready held
+       low
+     - specified, RTL to follow
+   * - N7
+     - With the first link of a start deferred after its search was launched,
+       neither the next link's target nor the base of the join offsets was
+       defined.
+     - minor
+     - Only links that decide their reference count. The next link aims at the
+       start time as the first, and offsets count from the first link that
+       decided.
+     - bench run with link 0's reference lane dead at the start
+     - specified, RTL to follow
+   * - N8
+     - The reader took its grid period from the search of any slot, so the
+       periods summed over the beats did not telescope to one lane's tags and
+       the grid could drift by up to 0.2 cycles a block under irregular ready.
+       The join bound assumed no drift.
+     - minor
+     - The grid takes its period only from searches of the reference slot's
+       lane. Its drift over a long run is still not derived, so joins are left
+       out of the alignment promise.
+     - text; join bench runs check pairs at the join
+     - specified (joins not promised), RTL to follow
    * - D1
      - With one word read at a time per slot, the two-cycle read left the link
        short of one beat per 3.32 cycles at 320 MS/s.
@@ -277,3 +365,15 @@ the current RTL.
        every kind of close against its first beat's time, and fails on the
        close time before the fix and on the fix without its window count.
      - passes (commit 1947589)
+   * - D5
+     - Converter 2 reset for 260 cycles in a running link at 320 MS/s. A reader
+       that has caught up with its writers reads about 156 samples past a tag
+       when that tag's search runs, so under closed-block picks the restarted
+       lane's slot was never found again (7 tags in a row at 156 past).
+     - serious
+     - Closed-block picks apply while a link starts or joins. A slot found
+       again in a running link may lie in the open block, as a re-check may,
+       because neither sets the link's time.
+     - resets (converter reset, short and staggered resets), which failed on
+       the RTL with closed-block picks for every search
+     - specified, RTL to follow

@@ -176,9 +176,10 @@ in every unmasked slot. Every link keeps its own time grid, and
 ``linkN_time`` is the time of the beat's reference sample, the sample of the
 link's reference slot. The reference slot is chosen when the link starts or
 joins (the lowest-numbered slot with a ready lane, see `Start rules`_), and
-the grid is set by its sample. The grid then moves by the measured sample
-period with every beat. Every other unmasked slot holds its lane's sample
-nearest to ``linkN_time``. If the reference slot is masked later,
+the grid is set by its sample. The grid then moves with every beat by the
+sample period measured between the last two tags of the reference slot's
+lane, so that it follows that one lane. Every other unmasked slot holds its
+lane's sample nearest to ``linkN_time``. If the reference slot is masked later,
 ``linkN_time`` stays on the grid, the reference slot is not replaced, and its
 lane is found again at its next tags like any other slot.
 
@@ -199,10 +200,9 @@ The mask bit is cleared, and the slot's data is zero, from the first beat
 assembled after ``out_flush`` of its lane rises. The other slots carry on
 through all of these. A slot that lost its lane is searched for again at each
 new block tag of the lane, by the same search as at a start (see `Start
-rules`_), so it is normally found at the first or second block that the lane
-closes after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at
-20 MS/s, each). It takes the second when the link's time still lies in the
-open block at the first, because a pick waits for closed tags.
+rules`_), so it is normally found at the first block that the lane closes
+after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at 20 MS/s).
+Its sample may lie in the lane's open block (see `Closed-block picks`_).
 
 At every new tag of a slot's lane the slot is re-checked. The slot is moved
 only if its offset from ``linkN_time`` has changed by more than half an output
@@ -242,22 +242,36 @@ written is taken as the one just completed. A distance of 14 or 15 blocks
 means that the slot is ahead of its writer, waiting for data. The link
 overruns when any active slot has.
 
-While the writer is at most 7 blocks ahead, the slot's block is intact, so a
-slot can trail its writer by 1,024 samples less the position of its current
-sample in its block, which is at least 896 samples. At a start the reader
-begins at most one block (128 samples) behind the newest written sample (see
-`Start rules`_). The longest hold that loses nothing is therefore
-896 − 128 = 768 samples:
+While the writer is at most 7 blocks ahead, the slot's block is intact. A
+hold that begins when the writer's newest sample lies D samples past the base
+of the slot's current block therefore loses nothing if it lasts at most
+1,024 − D samples. D is largest at a link's first beat after a start or a
+join, before the reader has caught up with the writers:
 
-=========  ================  ==========  ===============
-Bandwidth  Sample period     Hold        Core cycles
-=========  ================  ==========  ===============
-320 MHz    3.125 ns          2.4 us      2,550
-160 MHz    6.25 ns           4.8 us      5,100
-80 MHz     12.5 ns           9.6 us      10,200
-40 MHz     25 ns             19.2 us     20,400
-20 MHz     50 ns             38.4 us     40,800
-=========  ================  ==========  ===============
+* When a pick is decided, it lies at most one block (128 samples) behind its
+  lane's newest sample. A start time older than that is stale (see `Common
+  start`_), and a pick that waits for its block is decided when the block
+  closes. A later link aims within a sample of an earlier one.
+* The pick lies at most 127 samples past the base of its own block.
+* Until the first beat, the writer goes on while the searches of the start
+  run. Each reference search takes up to 120 core cycles (its own 30 and up
+  to three others ahead of it), and the first read and assembly about 40. The
+  third link of a start waits for three such searches, 400 cycles in all.
+
+So D is at most 2 × 128 + ⌈400 / P⌉ samples, for a sample period of P core
+cycles, and the longest hold that loses nothing is 1,024 less that. The
+reference model reports D for every pick of its sweep (366 samples at most at
+320 MS/s against the bound of 377):
+
+=========  ================  ==========  ==========  ===============
+Bandwidth  Sample period     D           Hold        Core cycles
+=========  ================  ==========  ==========  ===============
+320 MHz    3.125 ns          377         2.02 us     2,148
+160 MHz    6.25 ns           317         4.42 us     4,695
+80 MHz     12.5 ns           287         9.21 us     9,788
+40 MHz     25 ns             272         18.80 us    19,975
+20 MHz     50 ns             264         38.00 us    40,375
+=========  ================  ==========  ==========  ===============
 
 A hold of up to these figures never loses or repeats a sample, and the beats
 that follow carry on at the next sample. After ``linkN_ready`` falls the
@@ -538,9 +552,13 @@ different phases.
 
 Only ready lanes take part in a start. A lane is ready while it is enabled and
 mapped to a slot that it has not lost, its ``out_flush`` is low, and it has
-closed two full blocks (not closed early) since its last restart. At 320 MS/s
-two blocks take 0.8 us and at 20 MS/s 12.8 us. A lane that is not ready never
-holds up a start. Its slot stays masked and is searched for at each new tag of
+closed two full blocks (not closed early) since its last restart. A block
+closes when its last sample is written, which is the lane's pipeline delay
+(``LANE_DELAY_X128`` of ``dfe_pkg`` for its code) and the FIFO crossing after
+the converter sent that sample's beat. A converter must therefore have sent
+two blocks of beats (0.8 us at 320 MS/s, 12.8 us at 20 MS/s), plus that
+delay and a few core cycles, before a start for its lane to be ready. A lane
+that is not ready never holds up a start. Its slot stays masked and is searched for at each new tag of
 the lane, exactly as a slot whose converter was reset.
 
 Closed-block picks
@@ -551,17 +569,21 @@ tag is at or before the target, and the period measured between that tag and
 the one before it. It picks the sample nearest the target, but takes it only
 when that sample lies at most 128 samples past the tag, that is, inside the
 closed block or at the first sample of the next. Otherwise the search gives no
-result and is repeated at the lane's next tag. Every placement follows this
-rule: a reference at a start or a join, the other slots of a starting link,
-and a slot found again after its lane restarted or became ready late. A pick
-therefore never rests on a position extrapolated into the open block.
+result and is repeated at the lane's next tag. Every placement of a link that
+starts or joins follows this rule, from its launch until it runs: the
+reference and the other slots searched with it. A reference therefore never
+rests on a position extrapolated into the open block.
 
-The re-check of a running slot at a new tag is not a placement. It may still
-estimate into the open block, because it moves the slot only when its offset
-has changed by more than half a sample (see `Link port`_). A move made that way
-can carry the open-block error of 0.50 cycles. With every converter clock at
-one frequency no slot is moved in normal operation, so the budget below counts
-no moves.
+A running link that has caught up with its writers reads about 20 to 30
+samples past the newest tag when that tag's search runs, so a slot found
+again there (after its lane restarted, or a lane that became ready late)
+could never meet the rule. Such a search, and the re-check of a running slot
+at a new tag, may estimate into the open block. A re-check moves the slot only
+when its offset has changed by more than half a sample (see `Link port`_).
+Neither sets ``linkN_time``, so the open-block error of 0.50 cycles reaches
+only the slot's own sample, within its link. With every converter clock at one
+frequency no slot is moved in normal operation, so the budget below counts no
+moves.
 
 Common start
 ~~~~~~~~~~~~
@@ -577,27 +599,33 @@ reaches it, and then works as follows.
    is stale and is replaced by the current internal time. The newest written
    sample is taken as the current time plus ``LANE_DELAY_X128`` of that link's
    code. A start time in the future is waited for with ``linkN_valid`` low.
-#. The links with a ready lane are started one at a time, fastest first (lowest
-   bandwidth code), and in link order at one code. A link is started once the
-   link before it has decided its reference sample or has been deferred.
+#. When the conversion is done, the links of the start and their order are
+   fixed: the enabled links that have a ready lane at that moment, fastest
+   first (lowest bandwidth code), and in link order at one code. Every other
+   enabled link is deferred, also when one of its lanes becomes ready during
+   the start, because its target could by then have left a faster ring. A
+   link is started once the link before it has decided its reference sample
+   or has been deferred.
 #. A starting link's reference slot is its lowest-numbered slot with a ready
    lane when its search is launched. If that lane stops being ready before its
    pick is decided (a reset, a flush or a silence), the next ready slot of the
    link becomes the reference and searches for the same target. A link left
    without a ready slot is deferred.
-#. The link's other ready slots are searched for from its reference time. The
-   link runs, and ``linkN_valid`` can rise, as soon as its reference is
-   decided. Slots whose lanes are not ready are masked until found.
-#. A link with no ready lane, including one with no lane mapped to it, is
-   deferred. Its ``linkN_valid`` stays low and it joins the running links when
-   one of its lanes becomes ready (see `Joining running links`_).
+#. The link's other slots are searched for from its reference time. The link
+   runs, and ``linkN_valid`` can rise, as soon as its reference is decided.
+   Slots whose lanes are not ready are masked until found.
+#. A deferred link, including one with no lane mapped to it, has
+   ``linkN_valid`` low, and a running one stops. It joins the running links
+   when one of its lanes is ready (see `Joining running links`_).
 
 ``CONTROL`` bit 0 reads 1 until every link of the start has decided its
 reference or has been deferred.
 
 Let W\ :sub:`XY` be one output sample of the slower of links X and Y,
-(425/128 cycles) << max(code\ :sub:`X`, code\ :sub:`Y`). Counted in start
-order:
+(425/128 cycles) << max(code\ :sub:`X`, code\ :sub:`Y`). Links are counted
+in start order, and only those that decide their reference count. A link
+deferred after its search was launched does not, so the next one aims as it
+would have:
 
 #. The first link aims at the start time.
 #. The second link aims at the first link's reference time.
@@ -635,12 +663,14 @@ never touches the running links: their beats, masks and ``linkN_time`` carry
 on without a gap or a jump.
 
 The start control keeps an offset for every running link, its reference time
-less the reference time of the first link of the start it came from (0 for
-that first link). The join works as follows.
+less the reference time of the first link of the start it came from that
+decided its reference (0 for that link). The join works as follows.
 
 #. The join reference R is the running link with the slowest bandwidth, the
-   lowest-numbered at one code. The time T of the next beat that R will
-   assemble is taken when the join begins.
+   lowest-numbered at one code. The join waits while R is overrun, searching
+   after an overrun, or running with its reference slot masked, and R is
+   picked again if it stops meanwhile. The time T of the next beat that R will
+   assemble is then taken.
 #. Every other running link M gets the point T plus its offset less R's
    offset, moved by whole nominal samples of M until it lies within half a
    sample of M from T.
@@ -650,19 +680,20 @@ that first link). The join works as follows.
    reference slot is chosen as at a start, and its pick is decided on closed
    blocks.
 #. If the joining link's reference lane no longer holds the target (no tag at
-   or before it), T is moved on by 128 samples of R and the search repeats. A
-   step of 128 samples of R is a whole number of samples of every running link,
-   because R is the slowest. A target that has not been written yet is waited
-   for.
+   or before it), T is moved on by 128 samples of R and the joining link is
+   launched again at once, after the same wait for R as in the first step. A
+   step of 128 samples of R is a whole number of samples of every running
+   link, because R is the slowest. A target that has not been written yet is
+   waited for.
 #. Once decided, the link runs, and its offset is R's offset plus its
    reference time less T.
 
 Two links that can join at once join one at a time in start order, and the
 second counts the first as running once its reference is decided. A joined
 link starts at about R's lag behind the writers, or nearer if T had to be moved
-on, so its ready hold without loss (see `Ready hold and overrun`_) is 896
-samples less the distance from its first sample to its lane's newest written
-sample at the decision.
+on. Its pick waits for its block to close, so its first beat has D within the
+bound of `Ready hold and overrun`_ when R has caught up with its writers, and
+its ready hold without loss is 1,024 − D samples in any case.
 
 Where start requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,7 +713,9 @@ Join reference R disabled during a join              the join goes on with the T
                                                      already taken
 Lane becomes ready while its link starts             it can be the reference if the link's search
                                                      has not been launched, and is otherwise found
-                                                     at its next tags
+                                                     at its next tags. A link that had no ready
+                                                     lane when the start's links were fixed stays
+                                                     deferred and joins after the start
 Reference lane reset or flushed before its pick      the next ready slot becomes the reference with
                                                      the same target, or the link is deferred
 ``CONTROL`` stop during a start or join              every link stops, and the start or join is
@@ -698,7 +731,12 @@ Alignment budget
 
 Links are promised that the reference samples of every pair of links lie
 within W\ :sub:`XY` of each other in true time, for all three links together,
-after a common start and after a join. Inside one link, every unmasked slot's
+after a common start. Beats are paired by count from the start, scaled by
+rate: beat k of link X pairs with the beat of link Y that carries the sample
+k · P\ :sub:`X` / P\ :sub:`Y` samples after Y's first, where P is each link's
+sample period. At equal rates beat k pairs with beat k. For example, beat 16
+of a 320 MS/s link pairs with beat 1 of a 20 MS/s link, and no other beat of
+the faster link has a partner. Inside one link, every unmasked slot's
 sample lies within half an output sample of ``linkN_time`` plus that lane's
 estimate error, so within half a sample plus two lanes' errors of the true time
 of the reference sample. A slot other than the reference can therefore lie
@@ -710,18 +748,26 @@ Estimated and true times differ by the errors below.
 ==================================================  ===========
 Error of one lane's estimated sample time            Core cycles
 ==================================================  ===========
-beats stamped one cycle late, at most 8 of the 128   0.06
+beats stamped one cycle late, at most 8 of the 128   0.0625
 in a block (those within 50 ps of a core edge)
 fraction rounding and clock jitter                   0.04
-tag error, the sum of the two rows above             0.10
-sample at most 128 samples past its tag, the tag     0.30
+tag error, the sum of the two rows above             0.1025
+sample at most 128 samples past its tag, the tag     0.3075
 plus up to 128/128 of the period error from two
-tags (every pick, see `Closed-block picks`_)
-sample in the open block, up to 255/128 of it        0.50
-(re-checks only)
+tags (every reference, see `Closed-block picks`_)
+sample in the open block, up to 255/128 of it        0.51
+(re-checks, and slots found again in a running
+link)
 ==================================================  ===========
 
-Let e = 0.30 cycles be the pick error, r = 2/128 cycle the rounding of a
+A beat's stamp can slip by one cycle only when its pointer change reaches the
+synchronizer within 50 ps of a core edge. That window is the first flop's
+setup and hold time at SS together with the skew between the paths of the
+pointer bits, and the layout must keep the two within 50 ps. A beat lands every
+425/128 cycles, so at most 8 of a block's 128 beats fall in the window, and
+the reference model sweeps with that aperture (0.0625 cycle).
+
+Let e = 0.3075 cycles be the pick error, r = 2/128 cycle the rounding of a
 target and of the measured period, and P\ :sub:`1`, P\ :sub:`2` the sample
 periods of the second and third links in start order. Then:
 
@@ -733,8 +779,8 @@ periods of the second and third links in start order. Then:
   within W − h + P\ :sub:`2`/2 + 2e + r of each of them, for its own W.
 
 At 320 MS/s (W = P = 425/128 = 3.32 cycles) the first two links differ by at
-most 1.66 + 0.60 + 0.02 = 2.28 cycles. The window has h = 2.48, so the third
-link lies within 3.32 − 2.48 + 1.66 + 0.62 = 3.11 cycles of both, against 3.32.
+most 1.66 + 0.615 + 0.016 = 2.29 cycles. The window has h = 2.48, so the third
+link lies within 3.32 − 2.48 + 1.66 + 0.63 = 3.13 cycles of both, against 3.32.
 The margin is P\ :sub:`1`/4 − 2e − r, which is smallest with the second link at
 320 MS/s, and the bound holds for every mix of codes and every start order:
 
@@ -742,22 +788,25 @@ The margin is P\ :sub:`1`/4 − 2e − r, which is smallest with the second link
 Codes in start     first and second    first and third     second and third
 order              (cycles)            (cycles)            (cycles)
 =================  ==================  ==================  ==================
-0, 0, 0            2.28 of 3.32        3.11 of 3.32        3.11 of 3.32
-1, 1, 1            3.94 of 6.64        5.60 of 6.64        5.60 of 6.64
-4, 4, 4            27.18 of 53.13      40.47 of 53.13      40.47 of 53.13
-0, 0, 4            2.28 of 3.32        28.02 of 53.13      28.02 of 53.13
-0, 1, 2            3.94 of 6.64        8.92 of 13.28       8.92 of 13.28
+0, 0, 0            2.29 of 3.32        3.13 of 3.32        3.13 of 3.32
+1, 1, 1            3.95 of 6.64        5.62 of 6.64        5.62 of 6.64
+4, 4, 4            27.19 of 53.13      40.48 of 53.13      40.48 of 53.13
+0, 0, 4            2.29 of 3.32        28.03 of 53.13      28.03 of 53.13
+0, 1, 2            3.95 of 6.64        8.94 of 13.28       8.94 of 13.28
 =================  ==================  ==================  ==================
 
-A join is bounded the same way. The joining link aims at T alone like a
-second link, or at a window around T and the other running link's point, which
-lie within half a sample of that link, like a third link. This assumes that
-the time of every running link is still within 0.30 cycles of its reference
-sample's true time, as at its start. The grid follows the period measured at
-each tag, but its drift over a long run is not derived here, and the model
-sweeps common starts only. Were a pick allowed
-in the open block (e = 0.50), the third link would reach 3.51 cycles at
-320 MS/s, more than one sample.
+Were a reference allowed in the open block (e = 0.51), the third link would
+reach 3.54 cycles at 320 MS/s, more than one sample.
+
+Joins are not covered by this promise. After a join, the joining link's first
+beat pairs with the beat of R that carries T, and later beats pair by count
+from there as above. The joining link picks its reference as a second or
+third link does, so it lies within the bound above of where R's and M's grids
+say they are. But a running grid moves by the reference lane's measured
+period at every beat, and how far it drifts from its reference samples' true
+times over a long run, with the port's ready pattern, is not derived here. A
+join therefore keeps every running link as it is and aims at their grids,
+and the reference model sweeps common starts only.
 
 The reference model checks this bound, but does not prove it (see *Lane data
 path arithmetic*, section Link alignment budget). Its self-test recomputes the
@@ -766,19 +815,19 @@ over phases that put each reference at the edge of its window must stay within
 it. The testbench checks every pair of links at every block, with the
 converter clocks at different phases.
 
-Closed-block picks cost start delay and no ring depth. A pick waits at most
+Closed-block picks cost start delay and ring depth. A pick waits at most
 until its block closes, one block of its lane after its target plus the lane's
 pipeline delay and the search (about 30 core cycles, and up to about 90 while
 other readers search). A common start therefore decides its last link within
 about one block of the slowest started link after the start time, 0.4 us at
 320 MS/s and 6.4 us at 20 MS/s. When a pick is decided it lies about one
 block behind its lane's newest written sample (at most 129 samples in the
-model, half a sample more for a link whose target came from another lane), so
-7 of the ring's 8 blocks are still ahead of it.
+model, half a sample more for a link whose target came from another lane),
+which `Ready hold and overrun`_ takes from the lossless hold.
 
-Positions are recomputed from the newest tag at every block, so the errors do
-not accumulate. Alignment holds only while every converter clock has the same
-frequency.
+Slot positions are recomputed from the newest tag at every block, so their
+errors do not accumulate. Alignment holds only while every converter clock has
+the same frequency.
 
 
 Converter silence

@@ -190,7 +190,13 @@ def output_ready_beat(index, code):
 
 # ring, block tags and link alignment (timing only, in core cycles)
 
-def beat_stamps(phase, count, rng, aperture=0.1, sync_cycles=3):
+# A pointer change within 50 ps of a core edge (the first synchronizer flop's setup and
+# hold at SS and the skew of the pointer bits) can be caught by that edge or the next, so
+# at most 8 of a block's 128 beats slip a cycle.
+STAMP_APERTURE = 0.0625
+
+
+def beat_stamps(phase, count, rng, aperture=STAMP_APERTURE, sync_cycles=3):
     """Core cycle in which each beat first shows in the synchronized write pointer.
 
     A pointer change that lands inside the aperture before a core edge may be
@@ -233,7 +239,7 @@ def true_sample_time(phase, index, code):
 class LaneTiming:
     """One lane's block tags and its estimate of any sample's time."""
 
-    def __init__(self, phase, code, blocks, rng, aperture=0.1, period_blocks=1):
+    def __init__(self, phase, code, blocks, rng, aperture=STAMP_APERTURE, period_blocks=1):
         self.decimation = 1 << min(code, 4)
         self.phase = phase
         self.code = code
@@ -356,10 +362,30 @@ def align_links(lanes, links, start_time, ready, rule="window", decision="closed
 
 
 # Written error budget of one lane's estimated sample time, in core cycles. A tag
-# is off by at most 0.06 from late stamps and 0.04 from rounding and jitter, and
+# is off by at most 0.0625 from late stamps and 0.04 from rounding and jitter, and
 # the period between two tags by twice that over one block.
-TAG_ERROR = 0.10
+TAG_ERROR = STAMP_APERTURE + 0.04
 ROUNDING = 2 / 128
+
+# Cycles from one reference decision to the next link's first beat: its own search,
+# waiting behind up to three others (30 cycles each), and then the first read and
+# assembly. The third link of a start waits for two such decisions after the first.
+SEARCH_CYCLES = 120
+FIRST_READ_CYCLES = 40
+
+
+def hold_depth_bound(codes):
+    """Newest written sample less the base of a reader's current block at its first beat.
+
+    A pick lies at most one block behind its lane's newest sample when decided,
+    because a start time older than that is stale and a pick waiting for its
+    block is decided when the block closes, and at most 127 samples past the
+    base of its own block. One sample more covers a later link's target, and
+    the samples written while the searches of the start run come on top.
+    """
+    fastest = min((1 << min(code, 4)) * BEAT_CYCLES for code in codes)
+    queue = SEARCH_CYCLES * len(codes) + FIRST_READ_CYCLES
+    return 2 * BLOCK_SAMPLES + int(np.ceil(queue / fastest))
 
 
 def pick_error(samples_past_tag):
@@ -415,7 +441,7 @@ def corner_phases(rng, link_cycles, lanes_of_link):
     return phases
 
 
-def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", period_blocks=1, seed=1, corner=False, decision="closed"):
+def alignment_budget(trials=400, codes=(0, 0, 0), aperture=STAMP_APERTURE, rule="window", period_blocks=1, seed=1, corner=False, decision="closed"):
     """Air-time differences of the picked samples, in core cycles, over random converter phases.
 
     Every lane closes 1 + period_blocks blocks before the start. The start
@@ -440,6 +466,9 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
     refinds = 0
     start_delay = 0.0
     reader_lag = 0
+    hold_depth = 0
+    position = {link: place for place, link in enumerate(start_order(list(codes)))}
+    lane_position = {lane: position[link] for link, lane_list in enumerate(layout) for lane in lane_list}
     for _ in range(trials):
         if corner:
             phases = corner_phases(rng, link_cycles, layout)
@@ -481,6 +510,10 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
             start_delay = max(start_delay, when - ready)
             # how far the pick trails its writer when decided, which the ready hold must allow for
             reader_lag = max(reader_lag, lane.newest_sample(when) - picks[number])
+            # the ready hold that loses nothing is the ring less this, from the first beat
+            first_beat = when + SEARCH_CYCLES * (lane_position[number] + 1) + FIRST_READ_CYCLES
+            base_of_block = picks[number] // BLOCK_SAMPLES * BLOCK_SAMPLES
+            hold_depth = max(hold_depth, lane.newest_sample(first_beat) - base_of_block)
 
         # reference pairs, judged against one sample of the slower link
         for first in range(len(layout)):
@@ -523,6 +556,7 @@ def alignment_budget(trials=400, codes=(0, 0, 0), aperture=0.1, rule="window", p
         "refinds": refinds,
         "start_delay": start_delay,
         "reader_lag": reader_lag,
+        "hold_depth": hold_depth,
     }
 
 
@@ -554,7 +588,7 @@ def every_mix():
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Link alignment from the timing model.")
     parser.add_argument("--trials", type=int, default=1000)
-    parser.add_argument("--aperture", type=float, default=0.1)
+    parser.add_argument("--aperture", type=float, default=STAMP_APERTURE)
     parser.add_argument("--rule", choices=("window", "first"), default="window")
     parser.add_argument("--decision", choices=("closed", "open"), default="closed")
     parser.add_argument("--period-blocks", type=int, choices=(1, 2), default=1)
@@ -596,7 +630,9 @@ def main(argv=None):
         )
         print(
             f"  start delay {budget['start_delay']:.0f} cycles ({budget['start_delay'] / 1062.5:.2f} us), "
-            f"a pick at most {budget['reader_lag']} samples behind its writer when decided"
+            f"a pick at most {budget['reader_lag']} samples behind its writer when decided, "
+            f"{budget['hold_depth']} samples from its block's base to the newest at the first beat "
+            f"(bound {hold_depth_bound(codes)})"
         )
         for key, pair in sorted(budget["pairs"].items()):
             names = "/".join(str(BANDWIDTH_MHZ[code]) for code in key)

@@ -160,13 +160,13 @@ def check_budget():
 def check_worst_case():
     # the written bound for every mix of codes and every start order
     error = dfe_model.pick_error(dfe_model.BLOCK_SAMPLES)
-    assert abs(error - 0.30) < 1e-9
+    assert abs(error - 0.3075) < 1e-9
     for codes in dfe_model.every_mix():
         for order in itertools.permutations(codes):
             for pair, (bound, allowed) in dfe_model.worst_case(order, error).items():
                 assert bound <= allowed, f"codes {order}, pair {pair}: {bound:.3f} of {allowed:.3f} cycles"
     bound, allowed = dfe_model.worst_case((0, 0, 0), error)[(0, 2)]
-    assert abs(bound - 3.114) < 0.001 and allowed - bound > 0.2
+    assert abs(bound - 3.129) < 0.001 and allowed - bound > 0.19
 
     # a pick in the open block breaks it at three links of one rate
     bound, allowed = dfe_model.worst_case((0, 0, 0), dfe_model.pick_error(255))[(0, 2)]
@@ -194,6 +194,8 @@ def check_link_pairs():
         delay = (dfe_model.BLOCK_SAMPLES + 1) * max(periods) + 9 * min(periods)
         assert budget["start_delay"] <= delay, f"links {codes}: start delay {budget['start_delay']:.0f} cycles"
         assert budget["reader_lag"] <= dfe_model.BLOCK_SAMPLES + 1, f"links {codes}: pick {budget['reader_lag']} samples behind"
+        depth = dfe_model.hold_depth_bound(codes)
+        assert budget["hold_depth"] <= depth, f"links {codes}: {budget['hold_depth']} samples from block base to writer, bound {depth}"
 
 
 def check_cases():
