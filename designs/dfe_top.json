@@ -143,6 +143,7 @@
       "tb/dfe_axi_master.sv",
       "tb/dfe_adc_driver.sv",
       "tb/dfe_link_monitor.sv",
+      "tb/dfe_align_checker.sv",
       "tb/dfe_tb.sv"
     ],
     "inc": [],
@@ -161,7 +162,8 @@
       "+test=silence",
       "+test=latency",
       "+test=axi",
-      "+test=start_reset"
+      "+test=start_reset",
+      "+test=align_corners"
     ]
   },
   "spec": "doc/plan.rst",

@@ -174,6 +174,21 @@ module dfe_tb;
     );
   end
 
+  // alignment by reference sample, on in the runs that ask for it
+  logic [2:0] link_taken;
+
+  for (genvar n = 0; n < LINKS; n++) begin : gen_taken
+    assign link_taken[n] = link_valid[n] === 1'b1 && link_ready[n] === 1'b1;
+  end
+
+  dfe_align_checker u_align (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .tsf_tick(tsf_tick),
+    .link_taken(link_taken),
+    .link_time_stamp(link_time)
+  );
+
   // run selection and timing
   string test_name;
   realtime stated_period_ns;
@@ -181,6 +196,7 @@ module dfe_tb;
   logic [32:0] sample_buffer [MAX_SAMPLES];
   logic [96:0] beat_buffer [MAX_BEATS];
   bit links_started_together = 1'b0;
+  bit converter_phases_set = 1'b0;
   bit pair_checked [LINKS][LINKS];
   realtime pair_worst_ns = 0.0;
   realtime cfg_reset_fall = -1.0;
@@ -433,7 +449,9 @@ module dfe_tb;
     end
     core_period_ns = period;
     for (int l = 0; l < LANES; l++) begin
-      adc_phase_ns[l] = 0.13 + 0.37 * l;
+      if (!converter_phases_set) begin
+        adc_phase_ns[l] = 0.13 + 0.37 * l;
+      end
       adc_clock_on[l] = 1'b1;
       adc_reset[l] = 1'b1;
     end
@@ -1493,6 +1511,271 @@ module dfe_tb;
     axi.expect_read(REG_LINK_STATE, 32'h0, 32'h0000_0007);
   endtask
 
+  // wait until the given slots have been found, bit 4N + s for slot s of link N
+  task automatic wait_slots(logic [LINKS*SLOTS-1:0] slots, int timeout_cycles, string what);
+    bit done;
+    int cycles;
+    cycles = 0;
+    do begin
+      wait_cycles(16);
+      cycles += 16;
+      done = 1'b1;
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slots[SLOTS * n + s] && !slot_found(n, s)) begin
+            done = 1'b0;
+          end
+        end
+      end
+    end while (!done && cycles < timeout_cycles);
+    check(done, $sformatf("%s: slots not found within %0d cycles", what, timeout_cycles));
+    if (done) begin
+      $display("%s: slots found after %0d cycles", what, cycles);
+    end
+  endtask
+
+  // slots of the given links that have a lane, in the bit order of wait_slots
+  function automatic logic [LINKS*SLOTS-1:0] mapped_slots(logic [LINKS-1:0] links);
+    logic [LINKS*SLOTS-1:0] slots;
+    slots = '0;
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slots[SLOTS * n + s] = links[n] && link_slot_lane[n][s] >= 0;
+      end
+    end
+    return slots;
+  endfunction
+
+  // Slots of the given links that were found before and kept their place, but the one left out
+  task automatic expect_places(int locks [LINKS][SLOTS], logic [LINKS-1:0] links, int skip_link, int skip_slot,
+                               string what);
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (links[n] && locks[n][s] > 0 && !(n == skip_link && s == skip_slot)) begin
+          check(link_lock_count[n][s] == locks[n][s],
+                $sformatf("%s: link %0d slot %0d lost its place", what, n, s));
+        end
+      end
+    end
+  endtask
+
+  // Three links at 320 MS/s. Lanes 0 to 3 feed link 0, 4 and 5 link 1, 6 and 7 link 2.
+  task automatic start_control_setup(logic [LINKS-1:0] links);
+    power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      if (links[n]) begin
+        enable_link(n, 0, LINK_BITMAP);
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      map_lane(l, 0, l);
+    end
+    map_lane(4, 1, 0);
+    map_lane(5, 1, 1);
+    map_lane(6, 2, 0);
+    map_lane(7, 2, 1);
+    u_align.enabled = 1'b1;
+    u_align.late_start = '{LINKS{1'b0}};
+    wait_cycles(100);
+  endtask
+
+  // Converter 2 is held in reset through the start and released later. Link 0 starts
+  // without it, and lane 2 joins at its first block.
+  task automatic start_in_held_reset();
+    int locks [LINKS][SLOTS];
+    logic [LINKS*SLOTS-1:0] others;
+
+    start_control_setup('1);
+    adc_reset[2] = 1'b1;
+    link_mask_forbidden[0][2] = 1'b1;
+    start_converters('1);
+    links_started_together = 1'b1;
+    wait_cycles(1000);
+    start_links(0);
+    others = mapped_slots('1);
+    others[2] = 1'b0;
+    wait_slots(others, 3000, "start with converter 2 in reset");
+    wait_cycles(500);
+
+    locks = link_lock_count;
+    link_mask_forbidden[0][2] = 1'b0;
+    lane_restarts[2]++;
+    adc_reset[2] = 1'b0;
+    wait_slots(mapped_slots('1), 3000, "converter 2 released");
+    wait_cycles(400);
+    expect_places(locks, '1, 0, 2, "converter 2 released");
+    expect_status(32'h0, "start in a held converter reset");
+    reset_everything();
+  endtask
+
+  // Converter 5 falls silent before the start and sends again after it
+  task automatic start_in_silence();
+    int locks [LINKS][SLOTS];
+    logic [LINKS*SLOTS-1:0] others;
+
+    start_control_setup('1);
+    start_converters('1);
+    links_started_together = 1'b1;
+    wait_cycles(1500);
+    adc_paused[5] = 1'b1;
+    wait_cycles(100);
+    link_mask_forbidden[1][1] = 1'b1;
+    start_links(0);
+    others = mapped_slots('1);
+    others[SLOTS + 1] = 1'b0;
+    wait_slots(others, 3000, "start with converter 5 silent");
+    wait_cycles(500);
+
+    locks = link_lock_count;
+    link_mask_forbidden[1][1] = 1'b0;
+    lane_restarts[5]++;
+    adc_paused[5] = 1'b0;
+    wait_slots(mapped_slots('1), 3000, "converter 5 back");
+    wait_cycles(400);
+    expect_places(locks, '1, 1, 1, "converter 5 back");
+    expect_status(32'h0, "start in converter silence");
+    reset_everything();
+  endtask
+
+  // Converter 0, link 0's reference, sends nothing until links 1 and 2 have started
+  task automatic start_without_reference();
+    int locks [LINKS][SLOTS];
+
+    start_control_setup('1);
+    u_align.late_start[0] = 1'b1;
+    link_mask_forbidden[0][0] = 1'b1;
+    start_converters(8'b1111_1110);
+    links_started_together = 1'b1;
+    wait_cycles(1000);
+    start_links(0);
+    wait_slots(mapped_slots(3'b110), 3000, "start without link 0's reference");
+    wait_cycles(500);
+
+    locks = link_lock_count;
+    link_mask_forbidden[0][0] = 1'b0;
+    start_converters(8'b0000_0001);
+    wait_slots(mapped_slots('1), 4000, "link 0's reference converter sends");
+    wait_cycles(400);
+    expect_places(locks, 3'b110, -1, -1, "link 0's reference converter sends");
+    expect_status(32'h0, "start without a reference");
+    reset_everything();
+  endtask
+
+  // Link 2 is enabled after links 0 and 1 have run ten blocks, with no new start
+  task automatic start_late_link();
+    int locks [LINKS][SLOTS];
+
+    start_control_setup(3'b011);
+    start_converters('1);
+    links_started_together = 1'b0;
+    wait_cycles(1000);
+    start_links(0);
+    wait_slots(mapped_slots(3'b011), 3000, "links 0 and 1 start");
+    wait (link_beats[0] >= 10 * 128 && link_beats[1] >= 10 * 128);
+
+    locks = link_lock_count;
+    u_align.late_start[2] = 1'b1;
+    enable_link(2, 0, LINK_BITMAP);
+    wait_slots(mapped_slots(3'b100), 3000, "link 2 enabled alone");
+    wait_cycles(500);
+    expect_places(locks, 3'b011, -1, -1, "link 2 enabled alone");
+    expect_status(32'h0, "link enabled alone");
+    reset_everything();
+  endtask
+
+  // Start control with a lane or link missing. Every case runs unless +case= picks one.
+  task automatic run_start_control();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "all";
+    end
+    if (name == "all" || name == "held_reset") begin
+      start_in_held_reset();
+    end
+    if (name == "all" || name == "silence") begin
+      start_in_silence();
+    end
+    if (name == "all" || name == "dead_reference") begin
+      start_without_reference();
+    end
+    if (name == "all" || name == "late_link") begin
+      start_late_link();
+    end
+    $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
+             u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
+  endtask
+
+  // Three links at 320 MS/s with each reference at the edge of its window. Relative to
+  // lane 0, link 0's reference, lanes 1 and 2 sit half a sample away less and more a
+  // twentieth of a core cycle, and lanes 3 and 4 three quarters of a sample away less
+  // and more the same. Lanes 5 to 7 fill the other slots at phases of their own. At
+  // 320 MS/s a whole sample is one converter beat, so half a sample late is also half a
+  // sample early.
+  task automatic run_align_corners();
+    int references [4][2] = '{'{1, 2}, '{2, 1}, '{1, 3}, '{2, 4}};
+    int link_lanes [LINKS][SLOTS];
+    int spare;
+    real margin;
+    real sample;
+
+    margin = 0.05 * stated_period_ns;
+    sample = ADC_PERIOD_NS;
+    adc_phase_ns = '{0.13, 0.13 + sample / 2 - margin, 0.13 + sample / 2 + margin, 0.13 + 0.75 * sample - margin,
+                     0.13 + 0.75 * sample + margin, 0.13 + 0.25 * sample, 0.13 + sample / 2, 0.13 + 0.9 * sample};
+    converter_phases_set = 1'b1;
+    power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
+    u_align.enabled = 1'b1;
+    wait_cycles(100);
+    start_converters('1);
+    wait_cycles(1000);
+
+    foreach (references[c]) begin
+      // references first, then the other lanes, each once
+      link_lanes = '{'{0, 5, -1, -1}, '{references[c][0], -1, -1, -1}, '{references[c][1], -1, -1, -1}};
+      spare = 1;
+      for (int l = 1; l <= 4; l++) begin
+        if (l != references[c][0] && l != references[c][1]) begin
+          link_lanes[spare][1] = l;
+          spare++;
+        end
+      end
+      link_lanes[1][2] = 6;
+      link_lanes[2][2] = 7;
+
+      stop_links();
+      wait_cycles(50);
+      restart_monitors();
+      clear_lock_counts();
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          link_slot_lane[n][s] = -1;
+        end
+      end
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (link_lanes[n][s] >= 0) begin
+            map_lane(link_lanes[n][s], n, s);
+          end
+        end
+        enable_link(n, 0, LINK_BITMAP);
+      end
+      links_started_together = 1'b1;
+      start_links(0);
+      wait_found('1, 3000, $sformatf("corner %0d", c));
+      wait_cycles(700);
+      $display("corner %0d: references on lanes 0, %0d and %0d, %0d pair checks, worst pair %0.3f sample", c,
+               references[c][0], references[c][1], u_align.pair_checks, u_align.worst_pair_share);
+    end
+    $display("FIGURE align_corner_pair_share %0.3f", u_align.worst_pair_share);
+    $display("alignment corners: worst slot %0.3f cycles from its reference, %0d slot checks, times %0.3f cycles apart",
+             u_align.worst_slot_cycles, u_align.slot_checks, u_align.worst_time_cycles);
+    check(u_align.pair_checks >= 4 * LINKS * (LINKS - 1), "alignment corners: a link was never held against the others");
+    expect_status(32'h0, "alignment corners");
+  endtask
+
   // run selection
   initial begin
     core_period_ns = 0.0;
@@ -1522,6 +1805,15 @@ module dfe_tb;
       "latency": run_latency();
       "axi": run_axi();
       "start_reset": run_start_reset();
+      "align_corners": begin
+        run_align_corners();
+        // +start_control adds the start control cases to this run, for a bench list that is full
+        if ($test$plusargs("start_control")) begin
+          reset_everything();
+          run_start_control();
+        end
+      end
+      "start_control": run_start_control();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
