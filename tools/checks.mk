@@ -175,3 +175,38 @@ checks-faults: $(CHECKS)/parasitics/dfe_lane.spef
 		--shift-sdc constraints/dfe_lane.shift.sdc --build $(CHECK_BAD)/flat --sessions 4 --threads 2,flat)
 	@$(call expect_failure,$(PYTHON) scripts/check_link_latency.py --log $(CHECK_BAD)/latency.log --limit 5,latency)
 	@echo "checks-faults: every check rejected its bad input"
+
+# Runs of the top-level testbench that wait for the start control to go ahead without a
+# missing lane or link. They stay out of the bench list until they pass, because a failing
+# run stops CI. Each case of start_control runs alone, so that every miss shows.
+START_RUNS := "+test=start_control +case=held_reset" "+test=start_control +case=silence" \
+	"+test=start_control +case=dead_reference" "+test=start_control +case=late_link"
+.PHONY: start-runs check-align-faults
+start-runs:
+	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/start_runs $(START_RUNS)
+
+# The alignment corners run must fail on three planted faults: the third link aiming
+# one sample past the middle of its window, link 1's time two cycles late, and every
+# slot but slot 0 placed one sample late.
+ALIGN_FAULT_DIR := $(CHECK_BAD)/align
+check-align-faults:
+	@mkdir -p $(ALIGN_FAULT_DIR)/window $(ALIGN_FAULT_DIR)/time $(ALIGN_FAULT_DIR)/slot
+	@sed -e 's/middle_q <= middle\[24:1\];/middle_q <= middle[24:1] + 24'"'"'d425;/' \
+		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/window/dfe_link_start.sv
+	@sed -e 's/assign link1_time = link_time\[1\];/assign link1_time = link_time[1] + 40'"'"'d2;/' \
+		rtl/dfe_top.sv > $(ALIGN_FAULT_DIR)/time/dfe_top.sv
+	@sed -e 's/position_q\[slot\] + 11.(assemble) + finder_shift;/position_q[slot] + 11'"'"'(assemble) + finder_shift + 11'"'"'(slot != 0);/' \
+		rtl/dfe_link_reader.sv > $(ALIGN_FAULT_DIR)/slot/dfe_link_reader.sv
+	@for fault in window:dfe_link_start:"reference samples .* apart, one sample" \
+		time:dfe_top:"reference samples .* apart at equal link time" \
+		slot:dfe_link_reader:"from the reference slot"; do \
+		name=$${fault%%:*}; rest=$${fault#*:}; file=$${rest%%:*}; message=$${rest#*:}; \
+		dir=$(ALIGN_FAULT_DIR)/$$name; \
+		if cmp -s rtl/$$file.sv $$dir/$$file.sv; then echo "align $$name: the fault was not planted"; exit 1; fi; \
+		if REPLACE_DIR=$$dir THREADS=$(THREADS) tools/top_bench.sh $$dir/build "+test=align_corners" \
+			> $$dir.log 2>&1; then echo "align $$name: the run passed a bad input"; exit 1; fi; \
+		grep -q "$$message" "$$dir/build/test=align_corners.log" \
+			|| { echo "align $$name: the run failed, but not on its check"; exit 1; }; \
+		echo "align $$name: $$(grep -c 'BENCH FAIL [0-9]' $$dir/build/test=align_corners.log) failures, first:"; \
+		grep -m 1 "$$message" "$$dir/build/test=align_corners.log"; \
+	done
