@@ -450,7 +450,16 @@ Run                       Covers
 ``test=axi``              register map, byte enables, concurrent read and write
 ``test=start_reset``      links restarted in the past while link 2's reference converter is reset
                           early in a block, at beats 64 and 16 of it (review item D4)
+``test=align_corners``    three links at 320 MS/s with each reference at the edge of its window, every
+                          pair at the start and at every block, every slot against its reference
 ========================  ===========================================================================
+
+A further run, ``test=start_control``, starts links with a converter held in
+reset, a silent converter, a dead reference lane, and a link enabled while the
+others run. The design as it stands waits for every mapped lane and for the
+next ``CONTROL`` start, so the run fails and is kept out of the list until the
+start control goes ahead without them. ``make start-runs`` runs its four cases
+one by one (run record B4).
 
 A short four-state simulation shows that no control output is unknown after
 reset.

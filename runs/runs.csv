@@ -22,3 +22,4 @@ W3,2026-12-21,db029ec (layout of T6),dfe_top,whole sign-off,,,9446.3,,+45.5 (sig
 L7,2026-12-21,7e38d62 (clean checkout),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks on the commit with the top's D4 fix; figures equal to L4's; layout and views in 6 minutes at 8 threads; sign-off 33 minutes
 T8,2026-12-21,7e38d62 (RTL of 1947589; clean checkout),dfe_top,routed,,73114,9769.2,53.7,+16.2,0,+6.2 FF,0,0 router markers,D4 fix; outline 472.716 x 337.770 um from the new netlist; clk_cfg 389-395 ps; SRAM pins 102-104 ps early; hold buffers 4.88% (HB cells 9.67%); SLVT 15.0%; see runs/T8_top_d4.rst
 W5,2026-12-21,7e38d62 (layout of T8 from a clean checkout),dfe_top,whole sign-off,,41952,9769.2,53.2 (sign-off),+23.4 (sign-off),0,+5.4 (sign-off),,0 (sign-off drc),SIGNOFF OPEN: 28 checks passed and mutants open at 25 of 30 (pending); run with --record which wrote the top's rows in runs/signoff.csv; IR 1.87%; 189.1 mW; 3 h 42 min; see runs/W5_top_signoff.rst
+B4,2026-12-21,e6a2a3c (bench of bench-align),dfe_top,bench,12,,,,,,,,,align_corners passes (worst pair 0.735 sample); start_control fails in all four cases since the start waits for every mapped lane and a link enabled alone waits for CONTROL; kept out of the bench list (make start-runs); see runs/B4_start_bench.rst
