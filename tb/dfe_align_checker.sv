@@ -119,6 +119,10 @@ module dfe_align_checker (
   // puts its origin nearest the middle of their window.
   bit late_start [LINKS];
 
+  // The reference is the lowest-numbered slot with a lane, unless the run names the
+  // slot that the link starts on.
+  int reference_slot [LINKS];
+
   function automatic void clear_link(int link);
     offset_sum[link] = 0.0;
     offset_count[link] = 0;
@@ -135,6 +139,7 @@ module dfe_align_checker (
     for (int n = 0; n < LINKS; n++) begin
       clear_link(n);
       late_start[n] = 1'b0;
+      reference_slot[n] = -1;
       seen_beats[n] = 0;
       seen_restarts[n] = 0;
     end
@@ -149,8 +154,8 @@ module dfe_align_checker (
     realtime distance;
     realtime shift;
 
-    reference = -1;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
+    reference = reference_slot[link];
+    for (int s = SLOTS - 1; s >= 0 && reference_slot[link] < 0; s--) begin
       if (link_slot_lane[link][s] >= 0) begin
         reference = s;
       end

@@ -1560,11 +1560,15 @@ module dfe_tb;
   endtask
 
   // Three links at 320 MS/s. Lanes 0 to 3 feed link 0, 4 and 5 link 1, 6 and 7 link 2.
+  // A link left disabled gets its bitmap all the same, because its lanes filter with it
+  // from their start and a later bitmap would wait for a boundary.
   task automatic start_control_setup(logic [LINKS-1:0] links);
     power_up(stated_period_ns);
     for (int n = 0; n < LINKS; n++) begin
       if (links[n]) begin
         enable_link(n, 0, LINK_BITMAP);
+      end else begin
+        set_link(n, 1'b0, 0, LINK_BITMAP);
       end
     end
     for (int l = 0; l < 4; l++) begin
@@ -1576,6 +1580,7 @@ module dfe_tb;
     map_lane(7, 2, 1);
     u_align.enabled = 1'b1;
     u_align.late_start = '{LINKS{1'b0}};
+    u_align.reference_slot = '{LINKS{-1}};
     wait_cycles(100);
   endtask
 
@@ -1637,33 +1642,41 @@ module dfe_tb;
     reset_everything();
   endtask
 
-  // Converter 0, link 0's reference, sends nothing until links 1 and 2 have started
+  // Converter 0, on link 0's first slot, sends nothing until the links have started.
+  // Link 0 starts on slot 1, its lowest slot with a ready lane, and keeps that reference
+  // when lane 0 joins.
   task automatic start_without_reference();
     int locks [LINKS][SLOTS];
+    logic [LINKS*SLOTS-1:0] others;
 
     start_control_setup('1);
-    u_align.late_start[0] = 1'b1;
+    u_align.reference_slot[0] = 1;
     link_mask_forbidden[0][0] = 1'b1;
     start_converters(8'b1111_1110);
     links_started_together = 1'b1;
     wait_cycles(1000);
     start_links(0);
-    wait_slots(mapped_slots(3'b110), 3000, "start without link 0's reference");
+    others = mapped_slots('1);
+    others[0] = 1'b0;
+    wait_slots(others, 3000, "start without converter 0");
     wait_cycles(500);
 
     locks = link_lock_count;
     link_mask_forbidden[0][0] = 1'b0;
     start_converters(8'b0000_0001);
-    wait_slots(mapped_slots('1), 4000, "link 0's reference converter sends");
+    wait_slots(mapped_slots('1), 4000, "converter 0 sends");
     wait_cycles(400);
-    expect_places(locks, 3'b110, -1, -1, "link 0's reference converter sends");
+    expect_places(locks, '1, 0, 0, "converter 0 sends");
     expect_status(32'h0, "start without a reference");
     reset_everything();
   endtask
 
   // Link 2 is enabled after links 0 and 1 have run ten blocks, with no new start
   task automatic start_late_link();
+    localparam int JOIN_CYCLES = 40;
     int locks [LINKS][SLOTS];
+    realtime join_low;
+    realtime join_high;
 
     start_control_setup(3'b011);
     start_converters('1);
@@ -1676,7 +1689,23 @@ module dfe_tb;
     locks = link_lock_count;
     u_align.late_start[2] = 1'b1;
     enable_link(2, 0, LINK_BITMAP);
+    join_low = link_stated_time[0] - sample_period(0);
+    fork
+      begin
+        wait_cycles(JOIN_CYCLES);
+        join_high = link_stated_time[0] + sample_period(0);
+      end
+    join_none
     wait_slots(mapped_slots(3'b100), 3000, "link 2 enabled alone");
+
+    // Link 2 aims at the time of the beat that link 0 assembles as the join begins,
+    // which link 0 delivers within its four buffered beats of the enable.
+    if (slot_found(2, 0)) begin
+      check(link_first_stated_time[2] >= join_low - core_period_ns
+            && link_first_stated_time[2] <= join_high + core_period_ns,
+            $sformatf("link 2 enabled alone: first time %0.3f ns, link 0 was at %0.3f to %0.3f ns",
+                      link_first_stated_time[2], join_low + sample_period(0), join_high - sample_period(0)));
+    end
     wait_cycles(500);
     expect_places(locks, 3'b011, -1, -1, "link 2 enabled alone");
     expect_status(32'h0, "link enabled alone");
