@@ -33,6 +33,9 @@ link pair               air time of each link's reference at its first      one 
 link time               reference air time less ``linkN_time``, averaged    2 x 0.31 cycles
                         over 32 beats at the start and over every block,
                         against every other link
+join time               ``linkN_time`` of a joining link's first beat       one sample either side, and one
+                        against link 0's beats from the enable to 40        core cycle for the conversion
+                        cycles after it
 ======================  ==================================================  ==================================
 
 The 0.31 cycles are the error of one lane's estimate of a sample at most one
@@ -44,7 +47,11 @@ is seen, not with a nominal 1,000 ns microsecond, because the tick is seen
 at alternating phases of the core clock and that error would not cancel between
 links. A link started on its own (``late_start``) is paired with the running
 links at the beat that puts its first reference nearest the middle of their
-window, and the pair check then holds it there at every block.
+window, and the pair check then holds it there at every block. At one rate
+some beat always puts it inside that window, so the join itself is checked by
+its first time instead. It must lie near the beat that link 0, the slowest
+running link, assembles as the join begins, which link 0 delivers within its
+four buffered beats of the enable.
 
 In ``align_corners`` the converter phases follow the model's corner cases.
 Relative to lane 0, link 0's reference, lanes 1 and 2 sit half a sample away
@@ -63,8 +70,9 @@ held_reset          converter 2 (link 0, slot 2) held in reset through the start
                     500 cycles after the other slots are found
 silence             converter 5 (link 1, slot 1) silent from 100 cycles before the start until
                     500 cycles after the other slots are found
-dead_reference      converter 0, link 0's reference, sends nothing until links 1 and 2 have
-                    run 500 cycles
+dead_reference      converter 0 (link 0, slot 0) sends nothing until the links have run 500
+                    cycles, so link 0 starts on slot 1, its lowest slot with a ready lane, and
+                    keeps it as its reference when lane 0 joins
 late_link           link 2 enabled through ``LINK_CFG2`` alone after links 0 and 1 have run
                     ten blocks
 ==================  ===========================================================================
@@ -77,7 +85,7 @@ found before keeps its place. The checker's rules above hold throughout.
 Results on the design
 ---------------------
 
-The runs were made at e6a2a3c, the RTL unchanged.
+The runs were made on the RTL of e6a2a3c.
 
 =======================  =======  ==========================  ==============================================
 Run                      Result   Simulated, wall (sign-off)  First failing check
@@ -86,8 +94,8 @@ align_corners            pass     7 us, 1.6 s
 start_control            fail     28 us, 5.3 s                held_reset, at 4.03 us
   held_reset             fail                                 start with converter 2 in reset, at 4.03 us
   silence                fail                                 start with converter 5 silent, at 4.59 us
-  dead_reference         fail                                 start without link 0's reference, at 4.03 us
-  late_link              fail                                 link 2 enabled alone, at 8.10 us
+  dead_reference         fail                                 start without converter 0, at 4.03 us
+  late_link              fail                                 link 2 enabled alone, at 8.07 us
 =======================  =======  ==========================  ==============================================
 
 ::
@@ -96,25 +104,28 @@ start_control            fail     28 us, 5.3 s                held_reset, at 4.0
     alignment corners: worst slot 1.379 cycles from its reference, 6155 slot checks, times 0.054 cycles apart
     BENCH FAIL 4025980: start with converter 2 in reset: slots not found within 3000 cycles
     BENCH FAIL 4590686: start with converter 5 silent: slots not found within 3000 cycles
-    BENCH FAIL 4025980: start without link 0's reference: slots not found within 3000 cycles
-    BENCH FAIL 8099390: link 2 enabled alone: slots not found within 3000 cycles
+    BENCH FAIL 4025980: start without converter 0: slots not found within 3000 cycles
+    BENCH FAIL 8067390: link 2 enabled alone: slots not found within 3000 cycles
 
 The corners pass with the worst pair at 0.735 of a sample, against 0.76 in the
 model's corner sweep. The worst slot lies 1.379 cycles from its reference
 (limit 2.28), and the links' times agree to 0.054 cycle (limit 0.62).
 
-Every start control case fails at its first check, for the reason the
-specification's current start rules give. The start waits until every lane
-mapped to an enabled link has closed two blocks, so a converter held in reset,
-a silent converter or a dead reference holds up every link. Once the lane
-runs, its two blocks close and the start goes ahead, and every later check of
-those cases passes. A link enabled alone waits for the next ``CONTROL``
-start, so in late_link link 2 never starts, while links 0 and 1 run on
-undisturbed.
+Every start control case fails at its first check. The design's start waits
+until every lane mapped to an enabled link has closed two blocks, so a
+converter held in reset, a silent converter or a dead first lane holds up
+every link. Once the lane runs, its two blocks close and the start goes ahead,
+and every later check of those cases passes. A link enabled alone waits for
+the next ``CONTROL`` start, so in late_link link 2 never starts, while links 0
+and 1 run on undisturbed. In dead_reference the design takes lane 0 as link
+0's reference once it runs, where the revised rules keep slot 1, so the link
+time check there compares lane 1 with a grid set by lane 0 (0.446 cycle,
+within its 0.62).
 
 Each case also runs alone under ``make start-runs``. The run time above is
-taken on the failing design, in which four waits of 3,000 cycles time out. Where every start goes ahead the run should take
-about 18 us, or 3.5 s, and both runs together about 5 s of the bench's 40.
+taken on the failing design, in which four waits of 3,000 cycles time out.
+Where every start goes ahead the run should take about 18 us, or 3.5 s, and
+both runs together about 5 s of the bench's 40.
 
 Enabling the start runs
 -----------------------
@@ -144,13 +155,24 @@ every slot but slot 0 placed one sample late             link 0 slot 1: 3.906 ns
 (``dfe_link_reader``)                                    2.142 ns
 =======================================================  ================================================================
 
+The join time check cannot be reached on the design, because link 2 never
+joins. It was seen to fail once on a copy of late_link in which the links were
+stopped after the enable and started again through ``CONTROL`` 2 us ahead::
+
+    BENCH FAIL 7382214: link 2 enabled alone: first time 6999.529 ns, link 0 was at 4856.470 to 4860.235 ns
+
+That copy also showed a fault of the bench, since fixed. A link left disabled
+had no bitmap, so its lanes filtered with bitmap 0 from their start, and the
+bitmap written with the enable waited for a boundary. Link 2 then delivered
+samples that are in no expected stream. The set-up now writes the bitmap of a
+disabled link too.
+
 Not checked
 -----------
 
 The runs are at 320 MS/s only, so the start order by bandwidth and the windows
-of mixed codes are left to ``bandwidth_mix``. The corners were not run with
-gate-level netlists or in the mutant and coverage checks, which cannot run
-while a bench run fails. No limit is set on the time between beats of a
+of mixed codes are left to ``bandwidth_mix``. Gate-level simulation, coverage
+and mutants were not run with the new runs. No limit is set on the time between beats of a
 running link while another link joins: data and time continuity are checked
 beat by beat, but the spacing is not. In late_link, link 0 delivered 128 beats
 in one stretch of 400 cycles where its lanes gave 120, a catch-up that the
