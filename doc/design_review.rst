@@ -71,8 +71,9 @@ the current RTL.
      - serious
      - A lap test per block, and on overrun the reader drops valid, sets a
        sticky flag, skips to the block being written and re-finds. The longest
-       lossless hold is 768 samples (2,550 cycles at 320 MS/s).
-     - ready_hold, 2,450 and 3,600 cycles
+       lossless hold from a link's first beat is 647 samples (2,148 cycles at
+       320 MS/s, row N1).
+     - ready_hold, 2,100 and 3,600 cycles
      - passes
    * - R6
      - The divider held by the ``clk_cfg`` reset synchronizer stopped the clock

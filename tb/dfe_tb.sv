@@ -1109,10 +1109,10 @@ module dfe_tb;
     wait_found(3'b011, 12000, "ready hold start");
     wait_cycles(500);
 
-    // 2,450 cycles: nothing lost, nothing flagged
+    // 2,100 cycles, under the lossless hold from a first beat: nothing lost, nothing flagged
     locks = link_lock_count;
     link_ready_mode[0] = READY_LOW;
-    wait_cycles(2450);
+    wait_cycles(2100);
     link_ready_mode[0] = READY_HIGH;
     wait_cycles(1500);
     expect_status(32'h0, "hold under the limit");
