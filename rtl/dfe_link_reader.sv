@@ -1,10 +1,10 @@
 // Link reader. Each of the four slots reads its lane's ring from a position found from the
-// block tags, so that every slot carries the sample nearest the beat time. A start picks the
-// reference slot's sample nearest the start target first and takes its time as the beat
-// time. A start, an overrun or a lane that stops sends slots back to the search in the shared
-// slot finder, which is repeated at every new tag of the slot's lane to follow the lanes'
-// clocks. Beats are assembled when every active slot holds its word and go through a short
-// buffer with their TSF time to the link port.
+// block tags, so that every slot carries the sample nearest the beat time. A start takes the
+// lowest slot with a ready lane as the reference, picks its sample nearest the start target
+// first and takes that sample's time as the beat time, handing the search to the next ready
+// slot if the reference lane drops out first, or reporting the link deferred if none is left.
+// A start, an overrun or a lane that stops sends slots back to the search in the shared slot
+// finder, which is repeated at every new tag of the slot's lane to follow the lanes' clocks.
 module dfe_link_reader (
   input  logic             clk,
   input  logic             reset_n,
@@ -18,11 +18,17 @@ module dfe_link_reader (
 
   // start control, times are linear and bit 39 is not used
   input  logic             start,
+  input  logic             start_join,
+  input  logic             defer,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]      start_target,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]       slot_ready,
   output logic             anchor_valid,
   output logic [39:0]      anchor_time,
+  output logic             anchor_lost,
+  output logic             deferred,
+  output logic [38:0]      beat_time,
 
   // time base
   input  logic [7:0][31:0] us_start_cycle,
@@ -36,6 +42,7 @@ module dfe_link_reader (
   output logic [2:0]       find_bandwidth,
   output logic [19:0]      find_period,
   output logic             find_active,
+  output logic             find_closed,
   output logic [10:0]      find_position,
   output logic [15:0]      find_offset,
   output logic             find_abort,
@@ -76,7 +83,8 @@ module dfe_link_reader (
   // status
   output logic             overrun,
   output logic             running,
-  output logic             searching
+  output logic             searching,
+  output logic             reference_active
 );
 
   // grant to read data, through the bank's select register
@@ -134,14 +142,21 @@ module dfe_link_reader (
   logic              anchor_pending_q;
   logic              jump_pending_q;
 
-  // reference slot, the lowest used one
-  logic [1:0] reference_slot;
+  // Reference slot, chosen at the start among the slots whose lanes are ready. It is kept
+  // while the link runs, so that a masked reference leaves the grid where it was.
+  logic [1:0] reference_q;
+  logic [1:0] ready_slot;
+  logic       join_q;
+
+  // Searches of a link that is starting or joining take only closed-block picks. Once it
+  // runs, a slot found again may lie in the open block, because it does not set the time.
+  logic       placing_q;
 
   always_comb begin
-    reference_slot = 2'd0;
+    ready_slot = 2'd0;
     for (int slot = 3; slot >= 0; slot--) begin
-      if (slot_used[slot]) begin
-        reference_slot = 2'(slot);
+      if (slot_ready[slot]) begin
+        ready_slot = 2'(slot);
       end
     end
   end
@@ -173,11 +188,18 @@ module dfe_link_reader (
   logic search_over;
 
   assign start_link = start && link_enable;
-  assign stop_link = !link_enable && (state_q != LINK_IDLE);
+  assign stop_link = (!link_enable || defer) && (state_q != LINK_IDLE);
   assign search_over = (state_q == LINK_SEARCH) && !anchor_pending_q && !(|(pending_q & slot_used))
                        && !finder_busy && !finder_done;
   assign flush = start_link || stop_link || lap_seen;
-  assign find_abort = flush;
+
+  // A reference lane that stops being ready before the pick aborts its search. A result in
+  // the same cycle is taken first.
+  logic reference_gone;
+
+  assign reference_gone = (state_q == LINK_SEARCH) && anchor_pending_q && !slot_ready[reference_q]
+                          && !flush && !finder_done;
+  assign find_abort = flush || reference_gone;
 
   // search launch
   logic [3:0] search_ready;
@@ -188,7 +210,7 @@ module dfe_link_reader (
 
   always_comb begin
     if (anchor_pending_q) begin
-      search_ready = pending_q & slot_used & (4'd1 << reference_slot);
+      search_ready = pending_q & slot_used & (4'd1 << reference_q);
     end else begin
       search_ready = pending_q & slot_used;
     end
@@ -204,13 +226,14 @@ module dfe_link_reader (
   // result's shift and the next result would apply the shift a second time. None starts
   // during a jump either, since the beat time is still moving.
   assign find_request = (state_q != LINK_IDLE) && !finder_busy && !finder_done && (|search_ready) && !flush
-                        && !jumping && !overrun_jump_q;
+                        && !reference_gone && !jumping && !overrun_jump_q;
   assign search_launch = find_request && find_grant;
   assign find_lane = slot_lane[search_slot];
   assign find_time = beat_time_q[45:7];
   assign find_bandwidth = bandwidth;
   assign find_period = period_q;
   assign find_active = active_q[search_slot];
+  assign find_closed = placing_q;
   assign find_position = position_q[search_slot];
   assign find_offset = offset_q[search_slot];
 
@@ -309,6 +332,8 @@ module dfe_link_reader (
   end
 
   // link state
+  // A link with no ready slot at its start, or none left before its pick, is deferred.
+  // A join whose target has been overwritten waits in the search for a new target.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q <= LINK_IDLE;
@@ -316,16 +341,32 @@ module dfe_link_reader (
       jump_pending_q <= 1'b0;
       overrun <= 1'b0;
       anchor_valid <= 1'b0;
+      anchor_lost <= 1'b0;
+      deferred <= 1'b0;
+      reference_q <= 2'd0;
+      join_q <= 1'b0;
+      placing_q <= 1'b0;
     end else begin
       overrun <= lap_seen;
       anchor_valid <= result_anchor && (finder_found || anchor_hole);
+      anchor_lost <= result_anchor && join_q && finder_lost && !finder_hole;
+      deferred <= (start_link || reference_gone) && !(|slot_ready);
       if (start_link) begin
-        state_q <= LINK_SEARCH;
-        anchor_pending_q <= 1'b1;
+        state_q <= (|slot_ready) ? LINK_SEARCH : LINK_IDLE;
+        anchor_pending_q <= |slot_ready;
         jump_pending_q <= 1'b0;
+        reference_q <= ready_slot;
+        join_q <= start_join;
+        placing_q <= |slot_ready;
       end else if (stop_link) begin
         state_q <= LINK_IDLE;
         anchor_pending_q <= 1'b0;
+        placing_q <= 1'b0;
+      end else if (reference_gone) begin
+        state_q <= (|slot_ready) ? LINK_SEARCH : LINK_IDLE;
+        anchor_pending_q <= |slot_ready;
+        reference_q <= ready_slot;
+        placing_q <= |slot_ready;
       end else if (lap_seen) begin
         state_q <= LINK_SEARCH;
         jump_pending_q <= 1'b0;
@@ -335,6 +376,7 @@ module dfe_link_reader (
         jump_pending_q <= 1'b1;
       end else if (search_over && (|active_q)) begin
         state_q <= LINK_RUN;
+        placing_q <= 1'b0;
       end else if (search_over && jump_pending_q) begin
         jump_pending_q <= 1'b0;
       end
@@ -367,7 +409,7 @@ module dfe_link_reader (
   // moves on by half a ring.
   logic jump_lost;
 
-  assign jump_lost = !flush && ((result_anchor && finder_lost && !finder_hole)
+  assign jump_lost = !flush && ((result_anchor && finder_lost && !finder_hole && !join_q)
                                 || (search_over && !(|active_q) && jump_pending_q));
 
   always_ff @(posedge clk) begin
@@ -416,13 +458,14 @@ module dfe_link_reader (
       end else if (assemble) begin
         beat_time_q <= beat_step;
       end
-      if (result && finder_period_valid) begin
+      if (result && finder_period_valid && (finder_slot_q == reference_q)) begin
         period_q <= finder_period;
       end
     end
   end
 
   assign anchor_time = {1'b0, beat_time_q[45:7]};
+  assign beat_time = beat_time_q[45:7];
 
   // slots
   logic [3:0] lane_tagged;
@@ -463,7 +506,9 @@ module dfe_link_reader (
             pending_q[slot] <= 1'b1;
           end else if (search_launch && (search_slot == 2'(slot))) begin
             pending_q[slot] <= 1'b0;
-          end else if (result_anchor && finder_lost && (finder_slot_q == 2'(slot))) begin
+          end else if (result_anchor && finder_lost && !join_q && (finder_slot_q == 2'(slot))) begin
+            pending_q[slot] <= 1'b1;
+          end else if (reference_gone && (ready_slot == 2'(slot))) begin
             pending_q[slot] <= 1'b1;
           end else if (search_over && !(|active_q) && jump_pending_q) begin
             pending_q[slot] <= 1'b1;
@@ -728,6 +773,7 @@ module dfe_link_reader (
 
   // status
   assign running = (state_q == LINK_RUN);
+  assign reference_active = (state_q == LINK_RUN) && active_q[reference_q];
   assign searching = (state_q == LINK_SEARCH) || ((state_q == LINK_RUN) && (|(slot_used & ~active_q)));
 
 endmodule

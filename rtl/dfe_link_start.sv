@@ -1,10 +1,10 @@
-// Link start control. A start waits until every lane mapped to an enabled link has closed
-// two blocks and converts the start time from TSF to linear time. The links are then started
-// one at a time in link order, and each reader returns the time of the sample it picked. The
-// first link aims at the start time, the second at the first link's sample, and the third at
-// the middle of the window in which it lies within one sample of the slower link of each pair
-// of both. A start time more than one block behind the newest written sample is replaced by
-// the current time, and after a core reset the enabled links start at the current time.
+// Link start control. A start waits until one enabled link has a ready lane, converts the
+// start time from TSF to linear time, and then starts the links that have a ready lane one at
+// a time, fastest first, each aiming at the start time, at the first link's sample, or at the
+// middle of the window in which it lies within one sample of the slower link of each pair.
+// Enabled links without a ready lane are deferred, and so is a link whose reader finds none
+// left. While links run, a deferred or newly enabled link joins them by the same window, taken
+// around the next beat of the slowest running link, without touching the running links.
 module dfe_link_start (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -14,12 +14,14 @@ module dfe_link_start (
   input  logic [39:0]          start_time,
   output logic                 start_done,
 
-  // configuration
+  // configuration and lanes
   input  logic [2:0]           link_enable,
   input  logic [2:0][2:0]      link_bandwidth,
   input  logic [2:0][3:0]      slot_used,
   input  logic [2:0][3:0][2:0] slot_lane,
   input  logic [7:0][1:0]      lane_blocks_closed,
+  input  logic [7:0]           lane_flush,
+  output logic [2:0][3:0]      slot_ready,
 
   // time base
   input  logic [31:0]          cycle_count,
@@ -28,16 +30,22 @@ module dfe_link_start (
 
   // readers, times are linear and bit 39 is not used
   output logic [2:0]           link_start,
+  output logic                 link_join,
+  output logic [2:0]           link_defer,
   output logic [39:0]          link_target,
   input  logic [2:0]           anchor_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [2:0][39:0]     anchor_time
+  input  logic [2:0][39:0]     anchor_time,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [2:0]           anchor_lost,
+  input  logic [2:0]           deferred,
+  input  logic [2:0][38:0]     beat_time,
+  input  logic [2:0]           reference_active
 );
 
   import dfe_pkg::*;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     START_IDLE,
     START_LANES,
     START_HISTORY,
@@ -50,7 +58,11 @@ module dfe_link_start (
     START_TARGET,
     START_LAUNCH,
     START_WAIT,
-    START_DONE
+    START_DONE,
+    JOIN_PICK,
+    JOIN_TAKE,
+    JOIN_REDUCE,
+    JOIN_RELOAD
   } start_state_t;
 
   start_state_t state_q;
@@ -66,34 +78,44 @@ module dfe_link_start (
   logic [38:0]  floor_q;
   logic [38:0]  coarse_q;
 
-  // every mapped lane of every enabled link has closed two blocks
-  logic lanes_ready;
-  logic lanes_ready_q;
+  // A lane is ready once it has closed two full blocks since its restart. The count is
+  // cleared a cycle after the flush rises, so the flush is taken as well.
+  logic [7:0]      lane_ready;
+  logic [2:0][3:0] slot_ready_q;
+  logic [2:0]      link_ready;
 
   always_comb begin
-    lanes_ready = 1'b1;
-    for (int link = 0; link < 3; link++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (link_enable[link] && slot_used[link][slot] && !lane_blocks_closed[slot_lane[link][slot]][1]) begin
-          lanes_ready = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_ready[lane] = lane_blocks_closed[lane][1] && !lane_flush[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_ready_q <= '0;
+    end else begin
+      for (int link = 0; link < 3; link++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          slot_ready_q[link][slot] <= slot_used[link][slot] && lane_ready[slot_lane[link][slot]];
         end
       end
     end
   end
 
+  assign slot_ready = slot_ready_q;
+
   // links that can start, and the fastest of them
-  logic [2:0]      link_has_lane;
   logic [2:0][2:0] code;
   logic [2:0]      fastest;
 
   always_comb begin
     for (int link = 0; link < 3; link++) begin
-      link_has_lane[link] = link_enable[link] && (|slot_used[link]);
+      link_ready[link] = link_enable[link] && (|slot_ready_q[link]);
       code[link] = (link_bandwidth[link] > BW_20) ? BW_20 : link_bandwidth[link];
     end
     fastest = BW_20;
     for (int link = 2; link >= 0; link--) begin
-      if (link_has_lane[link] && (code[link] < fastest)) begin
+      if (link_ready[link] && (code[link] < fastest)) begin
         fastest = code[link];
       end
     end
@@ -102,19 +124,23 @@ module dfe_link_start (
   // Links started so far. Once the first link has picked its sample, target_q holds that
   // sample's time, and the second link's sample is kept as its distance from it.
   logic [2:0]  waiting_q;
-  logic [2:0]  laneless_q;
   logic [1:0]  current_q;
   logic [1:0]  started_q;
   logic [2:0]  first_code_q;
   logic [2:0]  second_code_q;
   logic [23:0] difference_q;
-  logic [1:0]  next;
+
+  // start order, the lowest code first and the lowest link at one code
+  logic [1:0] next;
+  logic [2:0] next_code;
 
   always_comb begin
     next = 2'd0;
-    for (int link = 2; link >= 0; link--) begin
-      if (waiting_q[link]) begin
+    next_code = 3'd7;
+    for (int link = 0; link < 3; link++) begin
+      if (waiting_q[link] && (code[link] < next_code)) begin
         next = 2'(link);
+        next_code = code[link];
       end
     end
   end
@@ -152,6 +178,58 @@ module dfe_link_start (
   assign middle = low_q + high_q;
   assign middle_wide = {{15{middle_q[23]}}, middle_q};
   assign target_low = {1'b0, target_q[19:0]} + {1'b0, middle_wide[19:0]};
+
+  // Running links and their offsets, each link's reference time less that of the first link
+  // of its start, in 1/128 cycles. A decided link's offset is its reference time less base_q.
+  logic [2:0]       running_q;
+  logic [2:0][23:0] offset_q;
+  logic [23:0]      base_q;
+  logic [23:0]      anchor_offset;
+
+  assign anchor_offset = anchor_time[current_q][23:0] - base_q;
+
+  // Join. R is the running link with the slowest rate, the lowest link at one code, and M
+  // the other running link if there is one. T is the time of R's next beat.
+  logic [2:0]  join_ready;
+  logic [1:0]  slowest;
+  logic [2:0]  slowest_code;
+  logic [2:0]  others;
+  logic [1:0]  other;
+  logic        joining_q;
+  logic [1:0]  join_reference_q;
+  logic [1:0]  join_other_q;
+  logic        join_pair_q;
+  logic [38:0] join_time_q;
+  logic [38:0] join_step;
+
+  assign join_ready = link_ready & ~running_q;
+  assign join_step = {19'd0, 20'd54400 << first_code_q};
+
+  always_comb begin
+    slowest = 2'd0;
+    slowest_code = 3'd0;
+    for (int link = 2; link >= 0; link--) begin
+      if (running_q[link] && (code[link] >= slowest_code)) begin
+        slowest = 2'(link);
+        slowest_code = code[link];
+      end
+    end
+    others = running_q & ~(3'd1 << slowest);
+    other = others[2] ? 2'd2 : (others[1] ? 2'd1 : 2'd0);
+  end
+
+  // The other link's point, T plus its offset less R's, is brought to within half a sample
+  // of that link from T by whole nominal samples, 2^k samples at a time for k = 7 down to 0.
+  // Offsets within 128 samples of each other are all that a start or a join can leave.
+  logic [19:0] reduce_step_q;
+  logic [2:0]  reduce_count_q;
+  logic [23:0] reduce_half;
+  logic        reduce_down;
+  logic        reduce_up;
+
+  assign reduce_half = {5'd0, reduce_step_q[19:1]};
+  assign reduce_down = ($signed(difference_q) > $signed(reduce_half));
+  assign reduce_up = ($signed(difference_q) < -$signed(reduce_half));
 
   // Stale limit behind the current time, in 1/128 cycles. The newest written sample lies the
   // lane delay before the current time, and one block of the fastest link goes further back.
@@ -209,8 +287,10 @@ module dfe_link_start (
   end
 
   logic late;
+  logic new_request;
 
   assign late = ($signed(target_q - floor_q) < 39'sd0);
+  assign new_request = start_request && !release_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -219,151 +299,238 @@ module dfe_link_start (
       settle_q <= '0;
       requested_q <= 1'b0;
       release_q <= 1'b0;
-      lanes_ready_q <= 1'b0;
+      waiting_q <= '0;
+      running_q <= '0;
+      offset_q <= '0;
+      base_q <= '0;
+      joining_q <= 1'b0;
+      join_reference_q <= 2'd0;
+      join_other_q <= 2'd0;
+      join_pair_q <= 1'b0;
+      join_time_q <= '0;
+      reduce_step_q <= '0;
+      reduce_count_q <= '0;
       link_start <= '0;
+      link_join <= 1'b0;
+      link_defer <= '0;
       start_done <= 1'b0;
     end else begin
-      lanes_ready_q <= lanes_ready;
       settle_q <= {settle_q[0], 1'b1};
+      running_q <= running_q & link_enable;
       link_start <= '0;
+      link_defer <= '0;
       start_done <= 1'b0;
       if (!start_request) begin
         release_q <= 1'b0;
       end
 
-      case (state_q)
-        // The link enables come out of reset a cycle after the core, so a restart waits
-        // for them before it decides that no link is enabled.
-        START_IDLE: begin
-          if (settle_q[1] && restart_q && !(|link_enable)) begin
-            restart_q <= 1'b0;
-          end else if (settle_q[1] && (restart_q || (start_request && !release_q))) begin
-            requested_q <= !restart_q;
-            state_q <= START_LANES;
+      // A start request drops a join, and the start then takes the joining link along.
+      if (joining_q && new_request) begin
+        joining_q <= 1'b0;
+        waiting_q <= '0;
+        state_q <= START_IDLE;
+      end else begin
+        case (state_q)
+          // The link enables come out of reset a cycle after the core, so a restart waits
+          // for them before it decides that no link is enabled.
+          START_IDLE: begin
+            if (settle_q[1] && restart_q && !(|link_enable)) begin
+              restart_q <= 1'b0;
+            end else if (settle_q[1] && (restart_q || new_request)) begin
+              requested_q <= !restart_q;
+              state_q <= START_LANES;
+            end else if (settle_q[1] && (|running_q) && (|join_ready)) begin
+              waiting_q <= join_ready;
+              joining_q <= 1'b1;
+              state_q <= JOIN_PICK;
+            end
           end
-        end
 
-        START_LANES: begin
-          if (restart_q && !(|link_enable)) begin
-            restart_q <= 1'b0;
-            state_q <= START_IDLE;
-          end else if (!restart_q && !start_request) begin
-            state_q <= START_IDLE;
-          end else if (lanes_ready_q) begin
-            us_delta_q <= start_time[39:11] - us_start_tsf;
-            us_parity_q <= us_start_tsf[0];
-            state_q <= requested_q ? START_HISTORY : START_FLOOR;
+          START_LANES: begin
+            if (restart_q && !(|link_enable)) begin
+              restart_q <= 1'b0;
+              state_q <= START_IDLE;
+            end else if (!restart_q && !start_request) begin
+              state_q <= START_IDLE;
+            end else if ((|link_ready) || !(|link_enable)) begin
+              us_delta_q <= start_time[39:11] - us_start_tsf;
+              us_parity_q <= us_start_tsf[0];
+              state_q <= requested_q ? START_HISTORY : START_FLOOR;
+            end
           end
-        end
 
-        // A microsecond that begins between the two steps shifts the history, so we go back.
-        START_HISTORY: begin
-          if (us_parity_q != us_start_tsf[0]) begin
-            state_q <= START_LANES;
-          end else begin
-            target_q <= {history_cycle, 7'd0};
-            coarse_q <= coarse;
-            step_q <= 3'd0;
-            state_q <= START_CONVERT;
+          // A microsecond that begins between the two steps shifts the history, so we go back.
+          START_HISTORY: begin
+            if (us_parity_q != us_start_tsf[0]) begin
+              state_q <= START_LANES;
+            end else begin
+              target_q <= {history_cycle, 7'd0};
+              coarse_q <= coarse;
+              step_q <= 3'd0;
+              state_q <= START_CONVERT;
+            end
           end
-        end
 
-        START_CONVERT: begin
-          target_q <= target_q + coarse_term;
-          step_q <= step_q + 3'd1;
-          if (step_q == 3'd4) begin
-            state_q <= START_FLOOR;
+          START_CONVERT: begin
+            target_q <= target_q + coarse_term;
+            step_q <= step_q + 3'd1;
+            if (step_q == 3'd4) begin
+              state_q <= START_FLOOR;
+            end
           end
-        end
 
-        START_FLOOR: begin
-          now_q <= {cycle_count, 7'd0};
-          floor_q <= {cycle_count, 7'd0} - {19'd0, stale_x128};
-          state_q <= START_CLAMP;
-        end
-
-        START_CLAMP: begin
-          if (!requested_q || late) begin
-            target_q <= now_q;
+          START_FLOOR: begin
+            now_q <= {cycle_count, 7'd0};
+            floor_q <= {cycle_count, 7'd0} - {19'd0, stale_x128};
+            state_q <= START_CLAMP;
           end
-          waiting_q <= link_has_lane;
-          laneless_q <= link_enable & ~link_has_lane;
-          started_q <= 2'd0;
-          state_q <= START_NEXT;
-        end
 
-        // next link in link order
-        START_NEXT: begin
-          current_q <= next;
-          waiting_q[next] <= 1'b0;
-          width_first_q <= width_first;
-          width_second_q <= width_second;
-          if (waiting_q == 3'd0) begin
-            state_q <= START_DONE;
-          end else if (started_q == 2'd2) begin
-            state_q <= START_EDGES;
-          end else begin
+          // The links of the start are fixed here. One whose lane becomes ready later joins
+          // after the start, since its target could by then have left a faster ring.
+          START_CLAMP: begin
+            if (!requested_q || late) begin
+              target_q <= now_q;
+            end
+            waiting_q <= link_ready;
+            link_defer <= link_enable & ~link_ready;
+            running_q <= '0;
+            started_q <= 2'd0;
+            state_q <= START_NEXT;
+          end
+
+          START_NEXT: begin
+            current_q <= next;
+            waiting_q[next] <= 1'b0;
+            width_first_q <= width_first;
+            width_second_q <= width_second;
+            if (waiting_q == 3'd0) begin
+              state_q <= START_DONE;
+            end else if (started_q == 2'd2) begin
+              state_q <= START_EDGES;
+            end else begin
+              state_q <= START_LAUNCH;
+            end
+          end
+
+          START_EDGES: begin
+            low_q <= ($signed(low_second) > $signed(low_first)) ? low_second : low_first;
+            high_q <= ($signed(high_second) < $signed(high_first)) ? high_second : high_first;
+            state_q <= START_MIDDLE;
+          end
+
+          START_MIDDLE: begin
+            middle_q <= middle[24:1];
+            state_q <= START_TARGET;
+          end
+
+          // the first link's time plus the middle, low half first
+          START_TARGET: begin
+            target_q[19:0] <= target_low[19:0];
+            target_carry_q <= target_low[20];
             state_q <= START_LAUNCH;
           end
-        end
 
-        START_EDGES: begin
-          low_q <= ($signed(low_second) > $signed(low_first)) ? low_second : low_first;
-          high_q <= ($signed(high_second) < $signed(high_first)) ? high_second : high_first;
-          state_q <= START_MIDDLE;
-        end
-
-        START_MIDDLE: begin
-          middle_q <= middle[24:1];
-          state_q <= START_TARGET;
-        end
-
-        // the first link's time plus the middle, low half first
-        START_TARGET: begin
-          target_q[19:0] <= target_low[19:0];
-          target_carry_q <= target_low[20];
-          state_q <= START_LAUNCH;
-        end
-
-        START_LAUNCH: begin
-          if (started_q == 2'd2) begin
-            target_q[38:20] <= target_q[38:20] + middle_wide[38:20] + {18'd0, target_carry_q};
-          end
-          link_start[current_q] <= 1'b1;
-          state_q <= START_WAIT;
-        end
-
-        // A link that is disabled while it searches is left out.
-        START_WAIT: begin
-          if (!link_enable[current_q]) begin
-            state_q <= START_NEXT;
-          end else if (anchor_valid[current_q]) begin
-            if (started_q == 2'd0) begin
-              target_q <= anchor_time[current_q][38:0];
-              first_code_q <= code[current_q];
-            end else begin
-              difference_q <= anchor_time[current_q][23:0] - target_q[23:0];
-              second_code_q <= code[current_q];
+          START_LAUNCH: begin
+            if (started_q == 2'd2) begin
+              target_q[38:20] <= target_q[38:20] + middle_wide[38:20] + {18'd0, target_carry_q};
             end
-            started_q <= started_q + 2'd1;
-            state_q <= START_NEXT;
+            link_start[current_q] <= 1'b1;
+            link_join <= joining_q;
+            state_q <= START_WAIT;
           end
-        end
 
-        START_DONE: begin
-          link_start <= laneless_q & link_enable;
-          restart_q <= 1'b0;
-          if (start_request && !release_q) begin
-            start_done <= 1'b1;
-            release_q <= 1'b1;
+          // A link that is disabled while it searches, or deferred, is left out. A join whose
+          // target has been overwritten moves T on by 128 samples of R, a whole number of
+          // samples of every running link, and launches again.
+          START_WAIT: begin
+            if (!link_enable[current_q] || deferred[current_q]) begin
+              state_q <= START_NEXT;
+            end else if (anchor_valid[current_q]) begin
+              running_q[current_q] <= 1'b1;
+              if (!joining_q && (started_q == 2'd0)) begin
+                target_q <= anchor_time[current_q][38:0];
+                base_q <= anchor_time[current_q][23:0];
+                offset_q[current_q] <= '0;
+                first_code_q <= code[current_q];
+              end else begin
+                offset_q[current_q] <= anchor_offset;
+                difference_q <= anchor_offset;
+                second_code_q <= code[current_q];
+              end
+              started_q <= started_q + 2'd1;
+              state_q <= START_NEXT;
+            end else if (joining_q && anchor_lost[current_q]) begin
+              join_time_q <= join_time_q + join_step;
+              waiting_q[current_q] <= 1'b1;
+              state_q <= JOIN_RELOAD;
+            end
           end
-          state_q <= START_IDLE;
-        end
 
-        default: begin
-          state_q <= START_IDLE;
-        end
-      endcase
+          START_DONE: begin
+            restart_q <= 1'b0;
+            joining_q <= 1'b0;
+            if (!joining_q && new_request) begin
+              start_done <= 1'b1;
+              release_q <= 1'b1;
+            end
+            state_q <= START_IDLE;
+          end
+
+          // one joining link at a time, in start order
+          JOIN_PICK: begin
+            waiting_q <= 3'd1 << next;
+            join_reference_q <= slowest;
+            join_other_q <= other;
+            join_pair_q <= |others;
+            first_code_q <= slowest_code;
+            second_code_q <= code[other];
+            reduce_step_q <= 20'd54400 << code[other];
+            reduce_count_q <= 3'd0;
+            state_q <= JOIN_TAKE;
+          end
+
+          // T is taken once R runs on its reference, not overrun or searching. An R that
+          // stops before then is picked again.
+          JOIN_TAKE: begin
+            join_time_q <= beat_time[join_reference_q];
+            difference_q <= offset_q[join_other_q] - offset_q[join_reference_q];
+            if (!running_q[join_reference_q]) begin
+              joining_q <= 1'b0;
+              waiting_q <= '0;
+              state_q <= START_IDLE;
+            end else if (reference_active[join_reference_q]) begin
+              state_q <= join_pair_q ? JOIN_REDUCE : JOIN_RELOAD;
+            end
+          end
+
+          JOIN_REDUCE: begin
+            if (reduce_down) begin
+              difference_q <= difference_q - {4'd0, reduce_step_q};
+            end else if (reduce_up) begin
+              difference_q <= difference_q + {4'd0, reduce_step_q};
+            end
+            reduce_step_q <= {1'b0, reduce_step_q[19:1]};
+            reduce_count_q <= reduce_count_q + 3'd1;
+            if (reduce_count_q == 3'd7) begin
+              state_q <= JOIN_RELOAD;
+            end
+          end
+
+          // R alone is taken as a first link and the pair as the first two links of a start.
+          JOIN_RELOAD: begin
+            target_q <= join_time_q;
+            base_q <= join_time_q[23:0] - offset_q[join_reference_q];
+            started_q <= join_pair_q ? 2'd2 : 2'd1;
+            if (reference_active[join_reference_q] || !running_q[join_reference_q]) begin
+              state_q <= START_NEXT;
+            end
+          end
+
+          default: begin
+            state_q <= START_IDLE;
+          end
+        endcase
+      end
     end
   end
 

@@ -2,10 +2,11 @@
 // the finder takes the requests in round-robin order, one search at a time. We read the eight
 // tags of the slot's lane and take the newest block whose tag is at or before the wanted time,
 // then divide the distance by the sample period measured between that block's tag and its
-// predecessor's, rounding to the nearest sample. A position past the newest block is
-// extrapolated into the open block, and the result also gives the exact time of the chosen
-// sample. A re-check of a running slot keeps its sample unless that sample's offset from the
-// wanted time has moved by more than half a sample since the last check.
+// predecessor's, rounding to the nearest sample. A search that places a slot of a starting
+// link takes the sample only when it lies at most 128 samples past that tag, and otherwise
+// gives no result, so that the reader asks again at the lane's next tag. Other searches may
+// extrapolate into the open block, and a re-check keeps its sample unless that sample's offset
+// from the wanted time has moved by more than half a sample since the last check.
 module dfe_slot_finder (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -18,6 +19,7 @@ module dfe_slot_finder (
   input  logic [2:0][2:0]       find_bandwidth,
   input  logic [2:0][19:0]      find_period,
   input  logic [2:0]            find_active,
+  input  logic [2:0]            find_closed,
   input  logic [2:0][10:0]      find_position,
   input  logic [2:0][15:0]      find_offset,
   output logic [2:0]            find_grant,
@@ -67,6 +69,7 @@ module dfe_slot_finder (
   find_state_t state_q;
   logic [1:0]  owner_q;
   logic        active_q;
+  logic        closed_q;
   logic [10:0] snapshot_q;
   logic [15:0] offset_old_q;
   logic [2:0]  lane_q;
@@ -195,6 +198,13 @@ module dfe_slot_finder (
   logic [15:0] half_period;
   logic        keep;
 
+  // picks that run into an early close, and placements inside the closed block
+  logic in_hole;
+  logic closed_pick;
+
+  assign in_hole = best_early_q && (index_q >= {2'b00, best_words_q, 1'b0});
+  assign closed_pick = (index_q <= 9'd128);
+
   assign position_shift = position_q - snapshot_q;
   assign residual = -16'($signed(correction_q) >>> 7);
   assign period_x128 = {3'd0, divisor_q[19:7]};
@@ -266,6 +276,7 @@ module dfe_slot_finder (
             bandwidth_q <= find_bandwidth[pick];
             period_in_q <= find_period[pick];
             active_q <= find_active[pick];
+            closed_q <= find_closed[pick];
             snapshot_q <= find_position[pick];
             offset_old_q <= find_offset[pick];
             block_q <= 3'd0;
@@ -384,10 +395,11 @@ module dfe_slot_finder (
           state_q <= FIND_POSITION;
         end
 
+        // A placement past the first sample of the next block would rest on the open block.
         FIND_POSITION: begin
-          lost <= best_early_q && (index_q >= {2'b00, best_words_q, 1'b0});
-          hole <= best_early_q && (index_q >= {2'b00, best_words_q, 1'b0});
-          found <= !index_q[8] && !(best_early_q && (index_q >= {2'b00, best_words_q, 1'b0}));
+          lost <= in_hole;
+          hole <= in_hole;
+          found <= !index_q[8] && !in_hole && (active_q || !closed_q || closed_pick);
           position_q <= {best_lap_q, best_block_q, 7'd0} + {2'b00, index_q};
           end_valid <= best_early_q;
           end_word <= {best_lap_q, best_block_q, best_words_q};

@@ -547,9 +547,16 @@ module dfe_top (
 
   // link start
   logic [2:0]       link_start;
+  logic             link_join;
+  logic [2:0]       link_defer;
+  logic [2:0]       reference_active;
   logic [39:0]      link_target;
   logic [2:0]       anchor_valid;
   logic [2:0][39:0] anchor_time;
+  logic [2:0]       anchor_lost;
+  logic [2:0]       link_deferred;
+  logic [2:0][38:0] link_beat_time;
+  logic [2:0][3:0]  slot_ready;
 
   dfe_link_start u_link_start (
     .clk(core_clock),
@@ -562,13 +569,21 @@ module dfe_top (
     .slot_used(slot_used),
     .slot_lane(slot_lane),
     .lane_blocks_closed(lane_blocks_closed),
+    .lane_flush(lane_flush),
+    .slot_ready(slot_ready),
     .cycle_count(cycle_count),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
     .link_start(link_start),
+    .link_join(link_join),
+    .link_defer(link_defer),
     .link_target(link_target),
     .anchor_valid(anchor_valid),
-    .anchor_time(anchor_time)
+    .anchor_time(anchor_time),
+    .anchor_lost(anchor_lost),
+    .deferred(link_deferred),
+    .beat_time(link_beat_time),
+    .reference_active(reference_active)
   );
 
   // slot finder, shared by the readers
@@ -579,6 +594,7 @@ module dfe_top (
   logic [2:0][2:0]   find_bandwidth;
   logic [2:0][19:0]  find_period;
   logic [2:0]        find_active;
+  logic [2:0]        find_closed;
   logic [2:0][10:0]  find_position;
   logic [2:0][15:0]  find_offset;
   logic [2:0]        find_abort;
@@ -605,6 +621,7 @@ module dfe_top (
     .find_bandwidth(find_bandwidth),
     .find_period(find_period),
     .find_active(find_active),
+    .find_closed(find_closed),
     .find_position(find_position),
     .find_offset(find_offset),
     .find_grant(find_grant),
@@ -648,9 +665,15 @@ module dfe_top (
     .slot_lane(slot_lane[0]),
     .slot_used(slot_used[0]),
     .start(link_start[0]),
+    .start_join(link_join),
+    .defer(link_defer[0]),
     .start_target(link_target),
+    .slot_ready(slot_ready[0]),
     .anchor_valid(anchor_valid[0]),
     .anchor_time(anchor_time[0]),
+    .anchor_lost(anchor_lost[0]),
+    .deferred(link_deferred[0]),
+    .beat_time(link_beat_time[0]),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
     .find_request(find_request[0]),
@@ -660,6 +683,7 @@ module dfe_top (
     .find_bandwidth(find_bandwidth[0]),
     .find_period(find_period[0]),
     .find_active(find_active[0]),
+    .find_closed(find_closed[0]),
     .find_position(find_position[0]),
     .find_offset(find_offset[0]),
     .find_abort(find_abort[0]),
@@ -692,7 +716,8 @@ module dfe_top (
     .link_ready(link_ready[0]),
     .overrun(link_overrun[0]),
     .running(link_running[0]),
-    .searching(link_searching[0])
+    .searching(link_searching[0]),
+    .reference_active(reference_active[0])
   );
 
 
@@ -705,9 +730,15 @@ module dfe_top (
     .slot_lane(slot_lane[1]),
     .slot_used(slot_used[1]),
     .start(link_start[1]),
+    .start_join(link_join),
+    .defer(link_defer[1]),
     .start_target(link_target),
+    .slot_ready(slot_ready[1]),
     .anchor_valid(anchor_valid[1]),
     .anchor_time(anchor_time[1]),
+    .anchor_lost(anchor_lost[1]),
+    .deferred(link_deferred[1]),
+    .beat_time(link_beat_time[1]),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
     .find_request(find_request[1]),
@@ -717,6 +748,7 @@ module dfe_top (
     .find_bandwidth(find_bandwidth[1]),
     .find_period(find_period[1]),
     .find_active(find_active[1]),
+    .find_closed(find_closed[1]),
     .find_position(find_position[1]),
     .find_offset(find_offset[1]),
     .find_abort(find_abort[1]),
@@ -749,7 +781,8 @@ module dfe_top (
     .link_ready(link_ready[1]),
     .overrun(link_overrun[1]),
     .running(link_running[1]),
-    .searching(link_searching[1])
+    .searching(link_searching[1]),
+    .reference_active(reference_active[1])
   );
 
 
@@ -762,9 +795,15 @@ module dfe_top (
     .slot_lane(slot_lane[2]),
     .slot_used(slot_used[2]),
     .start(link_start[2]),
+    .start_join(link_join),
+    .defer(link_defer[2]),
     .start_target(link_target),
+    .slot_ready(slot_ready[2]),
     .anchor_valid(anchor_valid[2]),
     .anchor_time(anchor_time[2]),
+    .anchor_lost(anchor_lost[2]),
+    .deferred(link_deferred[2]),
+    .beat_time(link_beat_time[2]),
     .us_start_cycle(us_start_cycle),
     .us_start_tsf(us_start_tsf),
     .find_request(find_request[2]),
@@ -774,6 +813,7 @@ module dfe_top (
     .find_bandwidth(find_bandwidth[2]),
     .find_period(find_period[2]),
     .find_active(find_active[2]),
+    .find_closed(find_closed[2]),
     .find_position(find_position[2]),
     .find_offset(find_offset[2]),
     .find_abort(find_abort[2]),
@@ -806,7 +846,8 @@ module dfe_top (
     .link_ready(link_ready[2]),
     .overrun(link_overrun[2]),
     .running(link_running[2]),
-    .searching(link_searching[2])
+    .searching(link_searching[2]),
+    .reference_active(reference_active[2])
   );
 
 
