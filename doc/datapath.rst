@@ -220,16 +220,17 @@ The alignment of the links is bounded by arithmetic in *Interface*, section
 Alignment budget, and the model holds both that bound and a timing model of
 the ring's block tags and the start rule, which checks it. The bound is in
 ``worst_case``: each pick lies within half a sample of its target in estimated
-time and within 0.30 cycles of it in true time, because it is taken only at
+time and within 0.3075 cycles of it in true time, because it is taken only at
 most 128 samples past its tag. ``python3 model/test_model.py`` recomputes it
 for every mix of bandwidth codes and every start order, and also checks that
-an open-block error of 0.50 cycles breaks it (3.51 cycles against 3.32 at
+an open-block error of 0.51 cycles breaks it (3.54 cycles against 3.32 at
 320 MS/s).
 
 In the timing model eight converter clocks run at one frequency with random
 phases. A beat's stamp is the first core edge after its pointer change plus
-the synchronizer, and a change that lands within 0.1 cycle before an edge is
-caught by that edge or the next one at random. A tag averages the stamps over
+the synchronizer, and a change that lands within 0.0625 cycle (50 ps) before
+an edge is caught by that edge or the next one at random, the window that
+*Interface* states for the stamps. A tag averages the stamps over
 its block and is kept to 7 fraction bits. Links 0, 1 and 2 carry lanes 0 to 2,
 3 to 5 and 6 and 7 (two links carry four lanes each), and the first lane of
 each link is its reference. The start falls once every lane has closed two
@@ -257,27 +258,27 @@ the moment every lane has closed two blocks to the last decision.
      - start delay, random phases (us)
      - any two slots of different links, random phases
    * - 320/320/320
-     - 0.938
-     - 0.733
-     - 0.763
+     - 0.942
+     - 0.742
+     - 0.762
      - 0.41
      - 1.558
    * - 160/160/160
-     - 0.844
+     - 0.846
      - 0.722
-     - 0.756
+     - 0.754
      - 0.84
      - 1.558
    * - 80/80/80
-     - 0.797
+     - 0.798
      - 0.732
      - 0.751
      - 1.60
      - 1.630
    * - 40/40/40
-     - 0.773
+     - 0.774
      - 0.745
-     - 0.751
+     - 0.752
      - 3.20
      - 1.682
    * - 20/20/20
@@ -293,25 +294,25 @@ the moment every lane has closed two blocks to the last decision.
      - 6.40
      - 0.994
    * - 20/320/320
-     - 0.685
-     - 0.526
+     - 0.690
+     - 0.512
      -
      - 6.40
-     - 1.386
+     - 1.448
    * - 320/20/320
-     - 0.685
-     - 0.514
+     - 0.690
+     - 0.513
      -
      - 6.40
      - 1.328
    * - 320/320/20
-     - 0.685
+     - 0.690
      - 0.514
      -
      - 6.40
-     - 1.481
+     - 1.453
    * - 40/160/320
-     - 0.593
+     - 0.595
      - 0.554
      -
      - 3.20
@@ -325,11 +326,13 @@ the moment every lane has closed two blocks to the last decision.
 
 No position is re-found in any run, and no pick lies more than 128 samples
 past its tag. Less their common mean, the estimate errors of one lane stay
-within 0.06 cycle for a tag, 0.14 inside a block, 0.21 in the open block and
-0.12 for a pick, inside the written budget (0.10, 0.30 and 0.50). The sweep
+within 0.04 cycle for a tag, 0.10 inside a block, 0.16 in the open block and
+0.08 for a pick, inside the written budget (0.1025, 0.3075 and 0.51). The sweep
 therefore stays well inside the bound, whose margin comes from the written
 errors and not from these measured ones. A pick is decided at most 129
-samples behind its writer. The start delay is one block of the slowest link,
+samples behind its writer, and at a link's first beat its writer is at most
+375 samples past the base of the reader's block at 320 MS/s (the bound is
+377, see *Interface*, section Ready hold and overrun). The start delay is one block of the slowest link,
 which is the price of deciding on closed tags. The slots other than the
 references are not held to one sample, because each picks its own sample
 nearest its link's reference and can sit half a sample to either side of it.

@@ -235,7 +235,7 @@ the current RTL.
        less the base of the reader's block at the first beat, and D is at most
        2 × 128 samples plus the samples written during 400 cycles of queued
        searches (377 at 320 MS/s, a hold of 2,148 cycles). The model reports D
-       for every pick of its sweep (366 at most).
+       for every pick of its sweep (375 at most).
      - model self-test (D against its bound, which fails on a bound of 256);
        ready_hold, its hold under the limit shortened to 2,100 cycles
      - specified, model checks it

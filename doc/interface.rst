@@ -260,7 +260,7 @@ join, before the reader has caught up with the writers:
 
 So D is at most 2 × 128 + ⌈400 / P⌉ samples, for a sample period of P core
 cycles, and the longest hold that loses nothing is 1,024 less that. The
-reference model reports D for every pick of its sweep (366 samples at most at
+reference model reports D for every pick of its sweep (375 samples at most at
 320 MS/s against the bound of 377):
 
 =========  ================  ==========  ==========  ===============
