@@ -30,18 +30,32 @@ module dfe_align_checker (
   int pair_checks = 0;
   int slot_checks = 0;
 
-  // the core edge at which each tick is seen, after the core reset
+  // The core edge at which each tick is seen, after the core reset. A first tick seen at
+  // cycle 531 or later of the microsecond that the release began starts microsecond 1, and
+  // an earlier one moves the start of microsecond 0.
   realtime tick_seen [MAX_TICKS];
   int ticks_seen = 0;
+  int cycles_since_release = 0;
+  int first_microsecond = 0;
+  realtime release_time = 0.0;
   logic [2:0] tick_sync = '0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ticks_seen = 0;
+      cycles_since_release = 0;
+      first_microsecond = 0;
       tick_sync = '0;
     end else begin
+      if (cycles_since_release == 0) begin
+        release_time = $realtime;
+      end
+      cycles_since_release++;
       tick_sync = {tick_sync[1:0], tsf_tick};
       if (tick_sync[1] && !tick_sync[2] && ticks_seen < MAX_TICKS) begin
+        if (ticks_seen == 0) begin
+          first_microsecond = (cycles_since_release >= 531) ? 1 : 0;
+        end
         tick_seen[ticks_seen] = $realtime;
         ticks_seen++;
       end
@@ -83,12 +97,14 @@ module dfe_align_checker (
   endfunction
 
   // Bench time of a linkN_time value, counted from the tick that began its microsecond.
-  // The microsecond after the release is moved to the first tick, which comes before
-  // its cycle 531, so microsecond u begins at tick u. The edge at which the design sees a
-  // tick is a fixed number of cycles from the one found here, which cancels between links.
+  // The edge at which the design sees a tick is a fixed number of cycles from the one
+  // found here, which cancels between links.
   function automatic realtime stated_time(logic [39:0] value);
     int microsecond;
-    microsecond = int'(value[39:11]);
+    microsecond = int'(value[39:11]) - first_microsecond;
+    if (microsecond < 0) begin
+      return release_time + real'(value[10:0]) * core_period_ns;
+    end
     if (microsecond >= ticks_seen) begin
       fail($sformatf("link time 0x%010h lies in a microsecond whose tick was not seen", value));
       return 0.0;

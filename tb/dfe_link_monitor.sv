@@ -27,6 +27,8 @@ module dfe_link_monitor (
   int settle_count [SLOTS];
   bit last_mask [SLOTS];
   int slot_phase [SLOTS];
+  bit phase_open [SLOTS];
+  int locked_run [SLOTS];
   realtime slot_air_time [SLOTS];
 
   int seen_lane_restarts [LANES];
@@ -47,6 +49,8 @@ module dfe_link_monitor (
       settle_count[s] = 0;
       last_mask[s] = 1'b0;
       slot_phase[s] = -1;
+      phase_open[s] = 1'b0;
+      locked_run[s] = 0;
     end
   end
 
@@ -160,6 +164,10 @@ module dfe_link_monitor (
       check(sample === 32'h0, $sformatf("link %0d slot %0d: data 0x%08h with its mask bit clear", link, slot, sample));
       locked[slot] = 1'b0;
       last_mask[slot] = 1'b0;
+      locked_run[slot] = 0;
+      if (phase_open[slot]) begin
+        slot_phase[slot] = -1;
+      end
       return;
     end
     last_mask[slot] = 1'b1;
@@ -182,6 +190,10 @@ module dfe_link_monitor (
       if (is_expected(slot, index, sample, second)) begin
         next_index[slot] = index + sample_step();
         slot_air_time[slot] = sample_air_time(lane, index);
+        locked_run[slot]++;
+        if (locked_run[slot] >= 2 * 128) begin
+          phase_open[slot] = 1'b0;
+        end
         return;
       end
 
@@ -244,6 +256,8 @@ module dfe_link_monitor (
       if (link_slot_lane[link][s] == lane) begin
         locked[s] = 1'b0;
         slot_phase[s] = -1;
+        phase_open[s] = 1'b1;
+        locked_run[s] = 0;
         settling[s] = !lane_exact_start[lane];
         settle_count[s] = 0;
       end

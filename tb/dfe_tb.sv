@@ -610,6 +610,10 @@ module dfe_tb;
     map_lane(7, 2, 0);
     wait_cycles(100);
     start_converters('1);
+
+    // A start takes only the links whose lanes are ready, so every lane closes its two
+    // blocks before the start is written.
+    wait_cycles(1500);
     links_started_together = 1'b1;
     start_links(2);
     wait_found('1, 12000, "workload start");
@@ -671,6 +675,8 @@ module dfe_tb;
                                  int hold0 = 0, int hold1 = 0, int hold2 = 0, int restart_beat = -1);
     int bandwidths [LINKS];
     int holds [LINKS];
+    int slowest;
+    int ready_cycles;
     bandwidths = '{bandwidth0, bandwidth1, bandwidth2};
     holds = '{hold0, hold1, hold2};
     power_up(stated_period_ns);
@@ -682,8 +688,20 @@ module dfe_tb;
     end
     wait_cycles(100);
     start_converters('1);
+
+    // A start takes only the links whose lanes are ready, so it is written once the
+    // slowest link's lanes have closed two blocks, at about the same start time as before.
+    slowest = bandwidth0;
+    if (bandwidth1 > slowest) begin
+      slowest = bandwidth1;
+    end
+    if (bandwidth2 > slowest) begin
+      slowest = bandwidth2;
+    end
+    ready_cycles = (256 << slowest) * 425 / 128 + 1500;
+    wait_cycles(ready_cycles);
     links_started_together = 1'b1;
-    start_links(lead_us);
+    start_links(lead_us > ready_cycles / 1062 + 1 ? lead_us - ready_cycles / 1062 : 1);
     wait_found('1, lead_us * 1100 + 8000, "bandwidth mix start");
 
     for (int n = 0; n < LINKS; n++) begin
@@ -829,6 +847,7 @@ module dfe_tb;
     map_lane(7, 2, 1);
     wait_cycles(100);
     start_converters('1);
+    wait_cycles(1500);
     links_started_together = 1'b1;
     start_links(lead_us);
     wait_found('1, 12000, "start");
@@ -1790,6 +1809,10 @@ module dfe_tb;
           end
         end
         enable_link(n, 0, LINK_BITMAP);
+      end
+      // the first mapping enables the lanes, which must close two blocks to take part
+      if (c == 0) begin
+        wait_cycles(1500);
       end
       links_started_together = 1'b1;
       start_links(0);
