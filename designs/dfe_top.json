@@ -163,7 +163,8 @@
       "+test=latency",
       "+test=axi",
       "+test=start_reset",
-      "+test=align_corners"
+      "+test=align_corners",
+      "+test=start_control"
     ]
   },
   "spec": "doc/plan.rst",
