@@ -32,14 +32,15 @@ the current RTL.
        Offsets from the nominal period added 2.5 cycles more.
      - serious
      - Rounding happens once per link against the links already started, tags
-       average a whole block, and positions use the measured period. A pick is
-       taken only at most 128 samples past its tag (0.30 cycles), which bounds
-       three links at 320 MS/s to 3.11 cycles against 3.32. A pick in the open
-       block (0.50) gave 3.49 and left three links resting on the model.
+       average a whole block, and positions use the measured period. A
+       reference is taken only at most 128 samples past its tag (0.3075
+       cycles), which bounds three links at 320 MS/s to 3.13 cycles against
+       3.32. A pick in the open block (0.51) gives 3.54 and left three links
+       resting on the model.
      - bandwidth_mix, workload, every pair of links at different converter
        phases; the model's self-test recomputes the bound for every code mix
-     - passes with open-block picks; closed-block picks specified, RTL to
-       follow
+     - passes with closed-block references (run B5): align_corners worst
+       pair 0.735 of a sample, start_control 0.710
    * - R2
      - Converter clocks 0.6% apart drifted one sample apart after 169 beats.
      - serious
@@ -196,8 +197,7 @@ the current RTL.
        last closed tag, and a start waited for every mapped lane.
      - bandwidth_mix, a 20 MHz link started first and a 320 MHz link aligned
        to it with the start inside an open block (4.1 ns against 50 ns)
-     - passes with the earlier fix; the new start order specified, RTL to
-       follow
+     - fixed in the RTL, passes (run B5)
    * - S3
      - A converter that paused without a reset stalled every lane of its link
        until the others overran.
@@ -238,7 +238,7 @@ the current RTL.
        for every pick of its sweep (375 at most).
      - model self-test (D against its bound, which fails on a bound of 256);
        ready_hold, its hold under the limit shortened to 2,100 cycles
-     - specified, model checks it
+     - specified, the model checks it, ready_hold passes (run B5)
    * - N2
      - A 20 MS/s link has a ready lane when the start begins and a 320 MS/s
        link becomes ready 0.1 us later. Were the faster link taken into the
@@ -248,9 +248,9 @@ the current RTL.
      - The links of a start and their order are fixed when the start time is
        converted. A link with no ready lane then is deferred and joins after
        the start.
-     - bench run with a converter held in reset through a start (a link
-       without a ready lane deferred, then joining)
-     - specified, RTL to follow
+     - start_control (a converter held in reset, a silent converter and a
+       dead reference lane at the start, and a link enabled alone)
+     - fixed in the RTL, passes (run B5)
    * - N3
      - A 20 MS/s converter that starts 12.8 us before the start is not ready
        at it, because its second block closes the lane's pipeline delay later.
@@ -285,9 +285,9 @@ the current RTL.
      - The join is launched again at once with T moved on by 128 samples of R,
        and a join waits while R is overrun, searching or has its reference
        masked.
-     - bench run of a 320 MS/s link joining two 20 MS/s links with ready held
-       low
-     - specified, RTL to follow
+     - no bench run, since the bench's converter data (25.6 us) ends before a
+       20 MS/s link held behind by more than a 320 MS/s ring can be joined
+     - fixed in the RTL, no bench run
    * - N7
      - With the first link of a start deferred after its search was launched,
        neither the next link's target nor the base of the join offsets was
@@ -296,8 +296,8 @@ the current RTL.
      - Only links that decide their reference count. The next link aims at the
        start time as the first, and offsets count from the first link that
        decided.
-     - bench run with link 0's reference lane dead at the start
-     - specified, RTL to follow
+     - no bench run defers a first link after its launch
+     - fixed in the RTL, no bench run
    * - N8
      - The reader took its grid period from the search of any slot, so the
        periods summed over the beats did not telescope to one lane's tags and
@@ -308,7 +308,7 @@ the current RTL.
        lane. Its drift over a long run is still not derived, so joins are left
        out of the alignment promise.
      - text; join bench runs check pairs at the join
-     - specified (joins not promised), RTL to follow
+     - fixed in the RTL, joins not promised
    * - D1
      - With one word read at a time per slot, the two-cycle read left the link
        short of one beat per 3.32 cycles at 320 MS/s.
@@ -377,4 +377,4 @@ the current RTL.
        because neither sets the link's time.
      - resets (converter reset, short and staggered resets), which failed on
        the RTL with closed-block picks for every search
-     - specified, RTL to follow
+     - fixed in the RTL, passes (run B5)

@@ -85,9 +85,12 @@ A start goes ahead as soon as one enabled link has a lane that has closed two
 blocks since its restart, and it does not wait for the others. A converter
 still in reset or silent at the start leaves its slot masked until its lane is
 found at its later tags, and a link with no such lane yet joins the running
-links by itself. Every slot is found at the start itself only if its converter
-has been delivering beats for two blocks (0.8 us at 320 MS/s, 12.8 us at
-20 MS/s) before ``CONTROL`` is written.
+links by itself. Every slot is found at the start itself only if its lane is
+ready when the start's links are fixed, a few cycles after ``CONTROL`` is
+written. Its converter must by then have delivered beats for two blocks
+(0.8 us at 320 MS/s, 12.8 us at 20 MS/s), plus the lane's pipeline delay for
+its code (``LANE_DELAY_X128``, about 0.4 us at 20 MS/s) and the FIFO crossing.
+A link whose lanes are not ready then joins after the start.
 Any reset can later be applied alone, in mid-traffic, with the effects given
 in *Interface*. A converter may also stop its clock or drop ``adcN_valid``
 without a reset, and its lane is then flushed after 64 core cycles and

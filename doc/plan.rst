@@ -56,10 +56,12 @@ ring writer         dfe_ring_writer       packs two samples per word, keeps the 
 tag file            dfe_ring_tags         8 tags per lane, one read port
 ring banks          dfe_ring_bank         the 16 macros, a write port per lane, a read port and read
                                           register per reader, the published write pointers
-slot finder         dfe_slot_finder       one position search at a time for all three readers
-link readers        dfe_link_reader (3)   slot positions, reads, beat assembly, prefetch buffer
-                                          (``dfe_prefetch_buffer``), valid/ready
-start control       dfe_link_start        ready lanes, start time conversion, start order and joins
+slot finder         dfe_slot_finder       one position search at a time for all three readers,
+                                          closed-block picks for a starting or joining link
+link readers        dfe_link_reader (3)   reference slot, slot positions, reads, beat assembly,
+                                          prefetch buffer (``dfe_prefetch_buffer``), valid/ready
+start control       dfe_link_start        ready lanes, start time conversion, start order, offsets
+                                          of the running links and joins
 registers           dfe_regs              AXI4-Lite slave on clk_cfg
 time base           dfe_time              tsf_tick, linear time and TSF time
 time conversion     dfe_time_convert      linear to TSF format, one per reader
@@ -308,13 +310,13 @@ FIFO
   the write side can see up to 2 + 4.3 = 6.3. Eight entries cover that and are
   the next power of two for the Gray code.
 
-The derivations of the longest ready hold (768 samples) and of the alignment
-budget between links are in *Interface*. A pick is taken only from closed
-blocks, at most 128 samples past its tag, so each lane's estimate is within
-0.30 core cycles and the worst case of three links at 320 MS/s is 3.11 cycles
-against one sample of 3.32. We allowed a pick in the open block before, with
-0.50 cycles, which summed to 3.49 and left three links resting on the model's
-sweep. Waiting for the block to close delays a start by up to one block of the
+The derivations of the longest ready hold (647 samples from a link's first
+beat at 320 MS/s) and of the alignment budget between links are in
+*Interface*. A reference is taken only from closed blocks, at most 128 samples
+past its tag, so each lane's estimate is within 0.3075 core cycles and the
+worst case of three links at 320 MS/s is 3.13 cycles against one sample of
+3.32. We allowed a pick in the open block before, with 0.51 cycles, which
+summed to 3.54 and left three links resting on the model's sweep. Waiting for the block to close delays a start by up to one block of the
 slowest link (6.4 us at 20 MS/s), and links start fastest first so that no
 target falls out of a faster link's 3.2 us ring. The
 alignment rests on four choices. The rounding to a sample
@@ -327,6 +329,28 @@ No lane holds up a start. The start goes ahead with the lanes that are ready,
 and the others are found at their next tags by the same search that finds a
 lane again after its converter is reset. A link with no ready lane, or one
 enabled later, joins the running links by itself against their time.
+
+The start control (``dfe_link_start``) registers a ready bit per slot, a
+lane that has closed two full blocks and is not flushed, and hands it to the
+readers. Once a start's time is converted, it fixes the links that have a
+ready slot, stops the other enabled ones, and launches the fixed ones one at
+a time, lowest bandwidth code first. Each reader takes its lowest ready slot
+as its reference when it is launched. While that search is pending, a
+reference whose lane stops being ready aborts its search and hands the same
+target to the next ready slot, and a reader left with none reports its link
+deferred. Every reference is decided on closed blocks, and so is every other
+slot searched before the link runs. A running link may find a slot again in
+the open block, because a caught-up reader is always past the newest tag, and
+its grid takes its period only from the reference lane's searches.
+
+For a join the start control keeps a 24-bit offset of every running link (in
+1/128 cycle) against the first link of its start that decided. It takes T
+from the next beat of the slowest running link once that link runs on its
+reference, brings the other running link's point to within half a sample of
+T in eight conditional steps of 2\ :sup:`k` samples, and then uses the
+window arithmetic of a start. A join whose target was overwritten relaunches
+with T moved on by 128 samples of R. The wide adds are one per state, the
+largest the 39-bit step of T.
 
 
 Floorplan
@@ -452,14 +476,12 @@ Run                       Covers
                           early in a block, at beats 64 and 16 of it (review item D4)
 ``test=align_corners``    three links at 320 MS/s with each reference at the edge of its window, every
                           pair at the start and at every block, every slot against its reference
+``test=start_control``    a start with a lane in reset, silent or dead, and a link joining running links
 ========================  ===========================================================================
 
-A further run, ``test=start_control``, starts links with a converter held in
-reset, a silent converter, a dead reference lane, and a link enabled while the
-others run. The design as it stands waits for every mapped lane and for the
-next ``CONTROL`` start, so the run fails and is kept out of the list until the
-start control goes ahead without them. ``make start-runs`` runs its four cases
-one by one (run record B4).
+``test=start_control`` starts links with a converter held in reset, a silent
+converter and a dead reference lane, and enables a link while the others run
+(run record B5). ``make start-runs`` runs its four cases one by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.

@@ -23,3 +23,4 @@ L7,2026-12-21,7e38d62 (clean checkout),dfe_lane,clean checkout to sign-off,12,25
 T8,2026-12-21,7e38d62 (RTL of 1947589; clean checkout),dfe_top,routed,,73114,9769.2,53.7,+16.2,0,+6.2 FF,0,0 router markers,D4 fix; outline 472.716 x 337.770 um from the new netlist; clk_cfg 389-395 ps; SRAM pins 102-104 ps early; hold buffers 4.88% (HB cells 9.67%); SLVT 15.0%; see runs/T8_top_d4.rst
 W5,2026-12-21,7e38d62 (layout of T8 from a clean checkout),dfe_top,whole sign-off,,41952,9769.2,53.2 (sign-off),+23.4 (sign-off),0,+5.4 (sign-off),,0 (sign-off drc),SIGNOFF OPEN: 28 checks passed and mutants open at 25 of 30 (pending); run with --record which wrote the top's rows in runs/signoff.csv; IR 1.87%; 189.1 mW; 3 h 42 min; see runs/W5_top_signoff.rst
 B4,2026-12-21,e6a2a3c (bench of bench-align),dfe_top,bench,12,,,,,,,,,align_corners passes (worst pair 0.735 sample); start_control fails in all four cases since the start waits for every mapped lane and a link enabled alone waits for CONTROL; kept out of the bench list (make start-runs); see runs/B4_start_bench.rst
+B5,2026-12-21,3d0ee05,dfe_top,bench and synthesis,12,43933 (synthesis),,,,,,,,new start control: bench 24 of 24 (start_control and align_corners included; worst pairs 0.710 and 0.735 sample); synthesis estimate +5 ps; not laid out; see runs/B5_start_rtl.rst

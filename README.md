@@ -82,15 +82,15 @@ Open beyond the table, each with its record:
   counts them as core registers, and no schedule entry of at most 150 ps can
   hold them; the specification allows scheduled offsets at SRAM clock pins and
   accumulators only.
-- Alignment: only reference samples are promised within one output sample.
-  The specification now takes every pick from closed blocks, which bounds
-  three links at 3.11 of 3.32 cycles. The RTL still picks in the open block,
-  whose written budget (3.49) proves two links only, until it follows.
+- Alignment: only reference samples are promised within one output sample,
+  after a common start. References are taken from closed blocks, which bounds
+  three links at 3.13 of 3.32 cycles. Joins are not promised, because the
+  drift of a running grid over a long run is not derived.
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- The RTL's start control waits for every mapped lane, so a lane that never
-  closes two blocks holds up the starts of its link. The specification's start
-  rules no longer wait for any lane, and the RTL is still to follow them.
+- The top's RTL with the new start rules (no lane wait, fastest first, joins)
+  is not laid out yet. Its synthesis gives 43,933 cells against 41,976 and
+  17,284 against 17,092 um² (run B5).
 - The bench's runs take 44 s together against the 40 s aim.
 
 ## Layout of the repository
