@@ -331,9 +331,8 @@ module dfe_link_reader (
     end
   end
 
-  // link state
-  // A link with no ready slot at its start, or none left before its pick, is deferred.
-  // A join whose target has been overwritten waits in the search for a new target.
+  // Link state. A link with no ready slot at its start, or none left before its pick, is
+  // deferred. A join whose target has been overwritten waits in the search for a new one.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q <= LINK_IDLE;

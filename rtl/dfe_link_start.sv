@@ -1,10 +1,9 @@
 // Link start control. A start waits until one enabled link has a ready lane, converts the
-// start time from TSF to linear time, and then starts the links that have a ready lane one at
-// a time, fastest first, each aiming at the start time, at the first link's sample, or at the
-// middle of the window in which it lies within one sample of the slower link of each pair.
-// Enabled links without a ready lane are deferred, and so is a link whose reader finds none
-// left. While links run, a deferred or newly enabled link joins them by the same window, taken
-// around the next beat of the slowest running link, without touching the running links.
+// start time from TSF to linear time, and defers the enabled links that have no ready lane.
+// The others start one at a time, fastest first, each aiming at the start time, at the first
+// link's sample, or at the middle of the window in which it lies within one sample of the
+// slower link of each pair. While links run, a deferred or newly enabled link joins them by
+// the same window around the next beat of the slowest running link, leaving them untouched.
 module dfe_link_start (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -220,7 +219,8 @@ module dfe_link_start (
 
   // The other link's point, T plus its offset less R's, is brought to within half a sample
   // of that link from T by whole nominal samples, 2^k samples at a time for k = 7 down to 0.
-  // Offsets within 128 samples of each other are all that a start or a join can leave.
+  // A start or a join moves an offset by about one and a half samples of the slowest link
+  // at most, far inside the 128 samples that the steps cover.
   logic [19:0] reduce_step_q;
   logic [2:0]  reduce_count_q;
   logic [23:0] reduce_half;
