@@ -76,8 +76,9 @@ others                  pass                             pass
 
 The start delays of ``bandwidth_mix`` are counted from the write, which now
 comes once the lanes are ready, so they are not comparable. ``make
-check-ring-tags``, ``make check-reset-top`` and ``python3 model/test_model.py``
-pass on the same tree.
+check-ring-tags``, ``make check-reset-top``, ``make model-check`` and ``make
+check-align-faults`` pass on the same tree, the last with each planted fault
+failing ``align_corners`` (28, 30 and 30 failures).
 
 Synthesis of the top (``make synth-top``) gives 43,933 cells against 41,976
 (12,229 registers against 12,030, 17,284 against 17,092 um\ :sup:`2`), and its
