@@ -143,6 +143,7 @@
       "tb/dfe_axi_master.sv",
       "tb/dfe_adc_driver.sv",
       "tb/dfe_link_monitor.sv",
+      "tb/dfe_align_checker.sv",
       "tb/dfe_tb.sv"
     ],
     "inc": [],
@@ -162,7 +163,8 @@
       "+test=latency",
       "+test=axi",
       "+test=start_reset",
-      "+test=overload"
+      "+test=overload",
+      "+test=align_corners +start_control"
     ]
   },
   "spec": "doc/plan.rst",

@@ -174,6 +174,21 @@ module dfe_tb;
     );
   end
 
+  // alignment by reference sample, on in the runs that ask for it
+  logic [2:0] link_taken;
+
+  for (genvar n = 0; n < LINKS; n++) begin : gen_taken
+    assign link_taken[n] = link_valid[n] === 1'b1 && link_ready[n] === 1'b1;
+  end
+
+  dfe_align_checker u_align (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .tsf_tick(tsf_tick),
+    .link_taken(link_taken),
+    .link_time_stamp(link_time)
+  );
+
   // run selection and timing
   string test_name;
   realtime stated_period_ns;
@@ -181,6 +196,7 @@ module dfe_tb;
   logic [32:0] sample_buffer [MAX_SAMPLES];
   logic [96:0] beat_buffer [MAX_BEATS];
   bit links_started_together = 1'b0;
+  bit converter_phases_set = 1'b0;
   bit pair_checked [LINKS][LINKS];
   realtime pair_worst_ns = 0.0;
   realtime cfg_reset_fall = -1.0;
@@ -433,7 +449,9 @@ module dfe_tb;
     end
     core_period_ns = period;
     for (int l = 0; l < LANES; l++) begin
-      adc_phase_ns[l] = 0.13 + 0.37 * l;
+      if (!converter_phases_set) begin
+        adc_phase_ns[l] = 0.13 + 0.37 * l;
+      end
       adc_clock_on[l] = 1'b1;
       adc_clock_parked[l] = 1'b0;
       adc_reset[l] = 1'b1;
@@ -602,6 +620,10 @@ module dfe_tb;
     map_lane(7, 2, 0);
     wait_cycles(100);
     start_converters('1);
+
+    // A start takes only the links whose lanes are ready, so every lane closes its two
+    // blocks before the start is written.
+    wait_cycles(1500);
     links_started_together = 1'b1;
     start_links(2);
     wait_found('1, 12000, "workload start");
@@ -663,6 +685,8 @@ module dfe_tb;
                                  int hold0 = 0, int hold1 = 0, int hold2 = 0, int restart_beat = -1);
     int bandwidths [LINKS];
     int holds [LINKS];
+    int slowest;
+    int ready_cycles;
     bandwidths = '{bandwidth0, bandwidth1, bandwidth2};
     holds = '{hold0, hold1, hold2};
     power_up(stated_period_ns);
@@ -674,8 +698,20 @@ module dfe_tb;
     end
     wait_cycles(100);
     start_converters('1);
+
+    // A start takes only the links whose lanes are ready, so it is written once the
+    // slowest link's lanes have closed two blocks, at about the same start time as before.
+    slowest = bandwidth0;
+    if (bandwidth1 > slowest) begin
+      slowest = bandwidth1;
+    end
+    if (bandwidth2 > slowest) begin
+      slowest = bandwidth2;
+    end
+    ready_cycles = (256 << slowest) * 425 / 128 + 1500;
+    wait_cycles(ready_cycles);
     links_started_together = 1'b1;
-    start_links(lead_us);
+    start_links(lead_us > ready_cycles / 1062 + 1 ? lead_us - ready_cycles / 1062 : 1);
     wait_found('1, lead_us * 1100 + 8000, "bandwidth mix start");
 
     for (int n = 0; n < LINKS; n++) begin
@@ -821,6 +857,7 @@ module dfe_tb;
     map_lane(7, 2, 1);
     wait_cycles(100);
     start_converters('1);
+    wait_cycles(1500);
     links_started_together = 1'b1;
     start_links(lead_us);
     wait_found('1, 12000, "start");
@@ -1103,10 +1140,10 @@ module dfe_tb;
     wait_found(3'b011, 12000, "ready hold start");
     wait_cycles(500);
 
-    // 2,450 cycles: nothing lost, nothing flagged
+    // 2,100 cycles, under the lossless hold from a first beat: nothing lost, nothing flagged
     locks = link_lock_count;
     link_ready_mode[0] = READY_LOW;
-    wait_cycles(2450);
+    wait_cycles(2100);
     link_ready_mode[0] = READY_HIGH;
     wait_cycles(1000);
     expect_status(32'h0, "hold under the limit");
@@ -1638,6 +1675,304 @@ module dfe_tb;
     end
   endtask
 
+  // wait until the given slots have been found, bit 4N + s for slot s of link N
+  task automatic wait_slots(logic [LINKS*SLOTS-1:0] slots, int timeout_cycles, string what);
+    bit done;
+    int cycles;
+    cycles = 0;
+    do begin
+      wait_cycles(16);
+      cycles += 16;
+      done = 1'b1;
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slots[SLOTS * n + s] && !slot_found(n, s)) begin
+            done = 1'b0;
+          end
+        end
+      end
+    end while (!done && cycles < timeout_cycles);
+    check(done, $sformatf("%s: slots not found within %0d cycles", what, timeout_cycles));
+    if (done) begin
+      $display("%s: slots found after %0d cycles", what, cycles);
+    end
+  endtask
+
+  // slots of the given links that have a lane, in the bit order of wait_slots
+  function automatic logic [LINKS*SLOTS-1:0] mapped_slots(logic [LINKS-1:0] links);
+    logic [LINKS*SLOTS-1:0] slots;
+    slots = '0;
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slots[SLOTS * n + s] = links[n] && link_slot_lane[n][s] >= 0;
+      end
+    end
+    return slots;
+  endfunction
+
+  // Slots of the given links that were found before and kept their place, but the one left out
+  task automatic expect_places(int locks [LINKS][SLOTS], logic [LINKS-1:0] links, int skip_link, int skip_slot,
+                               string what);
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (links[n] && locks[n][s] > 0 && !(n == skip_link && s == skip_slot)) begin
+          check(link_lock_count[n][s] == locks[n][s],
+                $sformatf("%s: link %0d slot %0d lost its place", what, n, s));
+        end
+      end
+    end
+  endtask
+
+  // Three links at 320 MS/s. Lanes 0 to 3 feed link 0, 4 and 5 link 1, 6 and 7 link 2.
+  // A link left disabled gets its bitmap all the same, because its lanes filter with it
+  // from their start and a later bitmap would wait for a boundary.
+  task automatic start_control_setup(logic [LINKS-1:0] links);
+    power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      if (links[n]) begin
+        enable_link(n, 0, LINK_BITMAP);
+      end else begin
+        set_link(n, 1'b0, 0, LINK_BITMAP);
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      map_lane(l, 0, l);
+    end
+    map_lane(4, 1, 0);
+    map_lane(5, 1, 1);
+    map_lane(6, 2, 0);
+    map_lane(7, 2, 1);
+    u_align.enabled = 1'b1;
+    u_align.late_start = '{LINKS{1'b0}};
+    u_align.reference_slot = '{LINKS{-1}};
+    wait_cycles(100);
+  endtask
+
+  // Converter 2 is held in reset through the start and released later. Link 0 starts
+  // without it, and lane 2 joins at its first block.
+  task automatic start_in_held_reset();
+    int locks [LINKS][SLOTS];
+    logic [LINKS*SLOTS-1:0] others;
+
+    start_control_setup('1);
+    adc_reset[2] = 1'b1;
+    link_mask_forbidden[0][2] = 1'b1;
+    start_converters('1);
+    links_started_together = 1'b1;
+    wait_cycles(1000);
+    start_links(0);
+    others = mapped_slots('1);
+    others[2] = 1'b0;
+    wait_slots(others, 3000, "start with converter 2 in reset");
+    wait_cycles(500);
+
+    locks = link_lock_count;
+    link_mask_forbidden[0][2] = 1'b0;
+    lane_restarts[2]++;
+    adc_reset[2] = 1'b0;
+    wait_slots(mapped_slots('1), 3000, "converter 2 released");
+    wait_cycles(400);
+    expect_places(locks, '1, 0, 2, "converter 2 released");
+    expect_status(32'h0, "start in a held converter reset");
+    reset_everything();
+  endtask
+
+  // Converter 5 falls silent before the start and sends again after it
+  task automatic start_in_silence();
+    int locks [LINKS][SLOTS];
+    logic [LINKS*SLOTS-1:0] others;
+
+    start_control_setup('1);
+    start_converters('1);
+    links_started_together = 1'b1;
+    wait_cycles(1500);
+    adc_paused[5] = 1'b1;
+    wait_cycles(100);
+    link_mask_forbidden[1][1] = 1'b1;
+    start_links(0);
+    others = mapped_slots('1);
+    others[SLOTS + 1] = 1'b0;
+    wait_slots(others, 3000, "start with converter 5 silent");
+    wait_cycles(500);
+
+    locks = link_lock_count;
+    link_mask_forbidden[1][1] = 1'b0;
+    lane_restarts[5]++;
+    adc_paused[5] = 1'b0;
+    wait_slots(mapped_slots('1), 3000, "converter 5 back");
+    wait_cycles(400);
+    expect_places(locks, '1, 1, 1, "converter 5 back");
+    expect_status(32'h0, "start in converter silence");
+    reset_everything();
+  endtask
+
+  // Converter 0, on link 0's first slot, sends nothing until the links have started.
+  // Link 0 starts on slot 1, its lowest slot with a ready lane, and keeps that reference
+  // when lane 0 joins.
+  task automatic start_without_reference();
+    int locks [LINKS][SLOTS];
+    logic [LINKS*SLOTS-1:0] others;
+
+    start_control_setup('1);
+    u_align.reference_slot[0] = 1;
+    link_mask_forbidden[0][0] = 1'b1;
+    start_converters(8'b1111_1110);
+    links_started_together = 1'b1;
+    wait_cycles(1000);
+    start_links(0);
+    others = mapped_slots('1);
+    others[0] = 1'b0;
+    wait_slots(others, 3000, "start without converter 0");
+    wait_cycles(500);
+
+    locks = link_lock_count;
+    link_mask_forbidden[0][0] = 1'b0;
+    start_converters(8'b0000_0001);
+    wait_slots(mapped_slots('1), 4000, "converter 0 sends");
+    wait_cycles(400);
+    expect_places(locks, '1, 0, 0, "converter 0 sends");
+    expect_status(32'h0, "start without a reference");
+    reset_everything();
+  endtask
+
+  // Link 2 is enabled after links 0 and 1 have run ten blocks, with no new start
+  task automatic start_late_link();
+    localparam int JOIN_CYCLES = 40;
+    int locks [LINKS][SLOTS];
+    realtime join_low;
+    realtime join_high;
+
+    start_control_setup(3'b011);
+    start_converters('1);
+    links_started_together = 1'b0;
+    wait_cycles(1000);
+    start_links(0);
+    wait_slots(mapped_slots(3'b011), 3000, "links 0 and 1 start");
+    wait (link_beats[0] >= 10 * 128 && link_beats[1] >= 10 * 128);
+
+    locks = link_lock_count;
+    u_align.late_start[2] = 1'b1;
+    enable_link(2, 0, LINK_BITMAP);
+    join_low = link_stated_time[0] - sample_period(0);
+    fork
+      begin
+        wait_cycles(JOIN_CYCLES);
+        join_high = link_stated_time[0] + sample_period(0);
+      end
+    join_none
+    wait_slots(mapped_slots(3'b100), 3000, "link 2 enabled alone");
+
+    // Link 2 aims at the time of the beat that link 0 assembles as the join begins,
+    // which link 0 delivers within its four buffered beats of the enable.
+    if (slot_found(2, 0)) begin
+      check(link_first_stated_time[2] >= join_low - core_period_ns
+            && link_first_stated_time[2] <= join_high + core_period_ns,
+            $sformatf("link 2 enabled alone: first time %0.3f ns, link 0 was at %0.3f to %0.3f ns",
+                      link_first_stated_time[2], join_low + sample_period(0), join_high - sample_period(0)));
+    end
+    wait_cycles(500);
+    expect_places(locks, 3'b011, -1, -1, "link 2 enabled alone");
+    expect_status(32'h0, "link enabled alone");
+    reset_everything();
+  endtask
+
+  // Start control with a lane or link missing. Every case runs unless +case= picks one.
+  task automatic run_start_control();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "all";
+    end
+    if (name == "all" || name == "held_reset") begin
+      start_in_held_reset();
+    end
+    if (name == "all" || name == "silence") begin
+      start_in_silence();
+    end
+    if (name == "all" || name == "dead_reference") begin
+      start_without_reference();
+    end
+    if (name == "all" || name == "late_link") begin
+      start_late_link();
+    end
+    $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
+             u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
+  endtask
+
+  // Three links at 320 MS/s with each reference at the edge of its window. Relative to
+  // lane 0, link 0's reference, lanes 1 and 2 sit half a sample away less and more a
+  // twentieth of a core cycle, and lanes 3 and 4 three quarters of a sample away less
+  // and more the same. Lanes 5 to 7 fill the other slots at phases of their own. At
+  // 320 MS/s a whole sample is one converter beat, so half a sample late is also half a
+  // sample early.
+  task automatic run_align_corners();
+    int references [4][2] = '{'{1, 2}, '{2, 1}, '{1, 3}, '{2, 4}};
+    int link_lanes [LINKS][SLOTS];
+    int spare;
+    real margin;
+    real sample;
+
+    margin = 0.05 * stated_period_ns;
+    sample = ADC_PERIOD_NS;
+    adc_phase_ns = '{0.13, 0.13 + sample / 2 - margin, 0.13 + sample / 2 + margin, 0.13 + 0.75 * sample - margin,
+                     0.13 + 0.75 * sample + margin, 0.13 + 0.25 * sample, 0.13 + sample / 2, 0.13 + 0.9 * sample};
+    converter_phases_set = 1'b1;
+    power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
+    u_align.enabled = 1'b1;
+    wait_cycles(100);
+    start_converters('1);
+    wait_cycles(1000);
+
+    foreach (references[c]) begin
+      // references first, then the other lanes, each once
+      link_lanes = '{'{0, 5, -1, -1}, '{references[c][0], -1, -1, -1}, '{references[c][1], -1, -1, -1}};
+      spare = 1;
+      for (int l = 1; l <= 4; l++) begin
+        if (l != references[c][0] && l != references[c][1]) begin
+          link_lanes[spare][1] = l;
+          spare++;
+        end
+      end
+      link_lanes[1][2] = 6;
+      link_lanes[2][2] = 7;
+
+      stop_links();
+      wait_cycles(50);
+      restart_monitors();
+      clear_lock_counts();
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          link_slot_lane[n][s] = -1;
+        end
+      end
+      for (int n = 0; n < LINKS; n++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (link_lanes[n][s] >= 0) begin
+            map_lane(link_lanes[n][s], n, s);
+          end
+        end
+        enable_link(n, 0, LINK_BITMAP);
+      end
+      // the first mapping enables the lanes, which must close two blocks to take part
+      if (c == 0) begin
+        wait_cycles(1500);
+      end
+      links_started_together = 1'b1;
+      start_links(0);
+      wait_found('1, 3000, $sformatf("corner %0d", c));
+      wait_cycles(700);
+      $display("corner %0d: references on lanes 0, %0d and %0d, %0d pair checks, worst pair %0.3f sample", c,
+               references[c][0], references[c][1], u_align.pair_checks, u_align.worst_pair_share);
+    end
+    $display("FIGURE align_corner_pair_share %0.3f", u_align.worst_pair_share);
+    $display("alignment corners: worst slot %0.3f cycles from its reference, %0d slot checks, times %0.3f cycles apart",
+             u_align.worst_slot_cycles, u_align.slot_checks, u_align.worst_time_cycles);
+    check(u_align.pair_checks >= 4 * LINKS * (LINKS - 1), "alignment corners: a link was never held against the others");
+    expect_status(32'h0, "alignment corners");
+  endtask
+
   // run selection
   initial begin
     core_period_ns = 0.0;
@@ -1668,6 +2003,15 @@ module dfe_tb;
       "axi": run_axi();
       "start_reset": run_start_reset();
       "overload": run_overload();
+      "align_corners": begin
+        run_align_corners();
+        // +start_control adds the start control cases to this run, for a bench list that is full
+        if ($test$plusargs("start_control")) begin
+          reset_everything();
+          run_start_control();
+        end
+      end
+      "start_control": run_start_control();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -85,13 +85,15 @@ Open beyond the table, each with its record:
   counts them as core registers, and no schedule entry of at most 150 ps can
   hold them; the specification allows scheduled offsets at SRAM clock pins and
   accumulators only.
-- Alignment: only reference samples are promised within one output sample.
-  The written worst-case budget proves two links, not three (3.49 against
-  3.32 cycles), and the model's sweep gives 0.77 of a sample for three.
+- Alignment: only reference samples are promised within one output sample,
+  after a common start. References are taken from closed blocks, which bounds
+  three links at 3.13 of 3.32 cycles. Joins are not promised, because the
+  drift of a running grid over a long run is not derived.
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- Start control waits for every mapped lane, so a lane that never closes two
-  blocks holds up the starts of its link.
+- The top's RTL with the new start rules (no lane wait, fastest first, joins)
+  is not laid out yet. Its synthesis gives 43,933 cells against 41,976 and
+  17,284 against 17,092 um² (run B5).
 
 ## Layout of the repository
 
