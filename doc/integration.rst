@@ -28,15 +28,16 @@ at different frequencies, their lanes would drift apart by one sample in a few
 hundred beats (0.6% apart gives a sample in 169 beats), and links using them
 would lose their common air time. Their phases may differ freely.
 
-``clk_cfg`` is ``clk_core`` divided by 2 inside the block, and
-``clk_cfg_out`` is the same divider's output forwarded to a port, balanced
+``clk_cfg`` is ``clk_core`` divided by 2 inside the block by a clock gate
+that passes every second pulse, so it is high for 0.47 ns in every 1.88 ns.
+``clk_cfg_out`` is the same gate's output forwarded to a port, balanced
 against the register block. The AXI master must be clocked by
 ``clk_cfg_out``, or by a clock with its phase, and the AXI input and output
 delays of 0.94 ns are counted from ``clk_cfg_out`` at the block's pin.
 ``clk_cfg_out`` runs whenever ``clk_core`` runs, including during
-``rst_cfg_n``, and is held low while ``test_mode`` is 1. The first core cycle of that reset and the first after it can
-each stretch one low phase by one core cycle (to 1.88 ns), and never shorten
-one.
+``rst_cfg_n``, and is held low while ``test_mode`` is 1. The first core
+cycle of that reset and the first after it can each stretch one low phase by
+one core cycle (from 1.41 to 2.35 ns), and never shorten a phase.
 
 
 Port timing

@@ -36,7 +36,7 @@ linkN_ready             in   1       clk_core    beat taken
 linkN_lane_mask         out  4       clk_core    slot s carries data when bit s is 1
 linkN_time              out  40      clk_core    sample time of the beat, TSF format
 linkN_boundary          in   1       clk_core    packet boundary, one cycle per boundary
-clk_cfg_out             out  1                   register clock, clk_core divided by 2, low in test mode
+clk_cfg_out             out  1                   register clock, every second clk_core pulse, low in test mode
 rst_cfg_n               in   1       async       register block reset, active low
 axi_awaddr              in   12      clk_cfg     write address
 axi_awvalid             in   1       clk_cfg
@@ -65,7 +65,14 @@ scan_out                out  20      scan_clk    chain outputs
 
 Chains 2N and 2N+1 of ``scan_in`` and ``scan_out`` run through lane N and
 chains 16 to 19 through the top's own logic. The AXI ports are timed against
-``clk_cfg_out``.
+the rising edges of ``clk_cfg_out``.
+
+``clk_cfg_out`` is the register block's clock ``clk_cfg``, which is
+``clk_core`` with every other pulse removed by a clock gate. It rises with
+every second rising edge of ``clk_core``, is high for one high phase of
+``clk_core`` (0.47 ns) and then low for 1.41 ns, so its period is 1.882 ns.
+It runs through ``rst_cfg_n`` (see `Resets`_) and is held low while
+``test_mode`` is 1.
 
 
 Ports of dfe_lane
@@ -653,10 +660,12 @@ Reset              Effect alone
                    as under `Start rules`_.
 ``rst_cfg_n``      Registers return to their reset values, so every lane and link is
                    disabled and the links stop. The AXI ready and valid outputs are low.
-                   ``clk_cfg`` keeps running. The divider is cleared in the first core cycle
-                   of the reset and in the first after it. Each clear can stretch one low
-                   phase of ``clk_cfg`` and ``clk_cfg_out`` by one core cycle, and never
-                   shortens one. The core logic and time base run on.
+                   ``clk_cfg`` keeps running. The divider's toggle register is cleared in
+                   the first core cycle of the reset and in the first after it, which
+                   closes the gate for that cycle. Each clear can stretch one low phase of
+                   ``clk_cfg`` and ``clk_cfg_out`` by one core cycle (from 1.41 to
+                   2.35 ns), and never shortens a phase or cuts a pulse. The core logic and
+                   time base run on.
 ``adcN_rst_n``     Lane N's capture and FIFO write side clear. A copy synchronized on
                    ``clk_core`` clears the FIFO read side and flushes the lane's core side.
                    The ring writer closes lane N's block early and its next block gets a fresh

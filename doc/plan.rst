@@ -131,7 +131,8 @@ Clock            Source                                     Period        Clocks
 ===============  =========================================  ============  ===========================
 clk_core         port, chip PLL                             0.941176 ns   everything but capture
                                                                           and AXI
-clk_cfg          ``u_clk_div``, clk_core divided by 2       1.882353 ns   register block
+clk_cfg          ``u_clk_div``, clk_core gated every        1.882353 ns   register block
+                 other cycle
 clk_cfg_out      clk_cfg forwarded to a port                1.882353 ns   the AXI master outside
 adc_clk0 to 7    ports, forwarded by the converters         3.125 ns      capture and FIFO write side
 scan_clk         port                                       10 ns         every register, shift only
@@ -163,12 +164,47 @@ retimed copy. Each lane carries it into its adc domain with another
 synchronizer, so both FIFO pointers clear together. ``adc_rst_n`` is
 synchronized in the lane on ``adc_clk`` and on ``clk_core``. ``rst_cfg_n`` is
 synchronized on ``clk_cfg`` for the register block and on ``clk_core``
-(``u_cfg_core_reset_sync``) for the divider. The divider is never held. It is
-cleared in the first core cycle of that reset and in the first core cycle
-after it, and otherwise toggles, so ``clk_cfg`` keeps running and the register
-block's synchronous resets get their edges. The clear at the release also
-gives the divider a known state after power-up, when its state before the
-reset is unknown. What each reset does alone is given in *Interface*.
+(``u_cfg_core_reset_sync``) for the divider. The divider is never held. Its
+toggle register is cleared in the first core cycle of that reset and in the
+first core cycle after it, and otherwise toggles, so ``clk_cfg`` keeps running
+and the register block's synchronous resets get their edges. A clear can only
+close the gate for one more cycle, so it stretches a low phase of ``clk_cfg``
+by one core cycle and never shortens a phase or cuts a pulse. The clear at the
+release also gives the toggle register a known state after power-up, when its
+state before the reset is unknown. What each reset does alone is given in
+*Interface*.
+
+Divider
+~~~~~~~
+
+``u_clk_div`` is a clock gate on ``clk_core`` (a ``dfe_clock_gate``) whose
+enable comes from a toggle register, so the gate passes every second
+``clk_core`` pulse. ``clk_cfg`` is therefore high for one high phase of
+``clk_core`` in every two periods. It rises with every second rising edge of
+``clk_core`` and falls 0.47 ns later with the falling edge that follows, and
+stays low for the next 1.41 ns. ``clk_cfg_out`` carries the same waveform.
+Only rising edges of ``clk_cfg`` are used, so paths between ``clk_cfg`` and
+``clk_core`` are ordinary single-cycle paths on the rising edges the two
+clocks share.
+
+=================  ===============  ==================================================
+Cycle of clk_core  Toggle register  clk_cfg in that cycle
+=================  ===============  ==================================================
+n                  1                low (the gate's latch takes the 1 while clk_core
+                                    is low)
+n + 1              0                one pulse, the high phase of clk_core
+n + 2              1                low
+n + 3              0                one pulse
+=================  ===============  ==================================================
+
+The toggle register is an ordinary ``clk_core`` register on the balanced tree
+and a scan flop. It feeds only the gate's enable, which has most of a period
+of slack, so its scan mux is not in the ``clk_cfg`` source path. Only the
+gate sits at an early tap of the ``clk_core`` tree (see *Insertion delay*).
+An earlier divider was a divide-by-2 register clocked from that tap. It was a
+``clk_core`` register 300 ps off the balanced tree, and the routed top at RTL
+freeze gave 298 ps of ``clk_core`` skew across the hierarchy against the 100
+ps limit.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -185,15 +221,18 @@ is at its ceiling. The full 150 ps is allowed only where the measured base is
 is margin and is set on the routed tree to the smaller of 150 ps and
 585 ps less the base, keeping 10 ps to the limit.
 
-``clk_cfg`` is counted from the ``clk_core`` port (420 ps limit). The divider
-sits next to the ``clk_core`` pin. The core registers that exchange data with
-the register block are placed near it and held within about 60 ps of the
-``clk_cfg`` registers, so those paths need few hold buffers. ``clk_cfg_out``
-leaves from the same divider and is balanced by hand against the register
-block, and the AXI budgets are counted from it at its pin. It passes an AND
-gate that holds it low in test mode, because in shift the divider runs on
-``scan_clk`` and a toggling ``clk_cfg_out`` would be timed as data leaving
-ahead of the scan registers. Each ``adc_clk``
+``clk_cfg`` is counted from the ``clk_core`` port (420 ps limit). The
+divider's clock gate sits next to the ``clk_core`` pin and takes its clock
+from a net of the ``clk_core`` tree early enough for ``clk_cfg`` to reach the
+register block within the limit. Every ``clk_core`` register, the toggle
+register included, stays on the balanced tree. The core registers that
+exchange data with the register block are placed near it and held within
+about 60 ps of the ``clk_cfg`` registers, so those paths need few hold
+buffers. ``clk_cfg_out`` leaves from the same gate and is balanced by hand
+against the register block, and the AXI budgets are counted from it at its
+pin. It passes an AND gate that holds it low in test mode, because in shift
+the divider runs on ``scan_clk`` and a toggling ``clk_cfg_out`` would be timed
+as data leaving ahead of the scan registers. Each ``adc_clk``
 builds a small tree from its lane's south pin (595 ps limit, about 150 ps
 expected).
 
@@ -365,7 +404,7 @@ SRAM array         x = 157.572 to 343.420 um, y = 221.712 to 321.744 um. Two row
                    each an MY and an R0 macro with pin edges across a 10 um channel, and a 16 um
                    reader channel between the rows
 north band         y = 321.744 to 337.770 um, link output stage and port buffers
-north middle       register block and divider just west of the ``clk_core`` pin, so that
+north middle       register block and divider gate just west of the ``clk_core`` pin, so that
                    ``clk_cfg`` reaches the register block within its 420 ps
 =================  ===============================================================================
 
@@ -407,8 +446,9 @@ top.
 Scan
 ----
 
-Every register except synchronizer stages, the reset synchronizers' reset
-flops and the clock divider is a scan flop with a synchronous reset. Each lane
+Every register except synchronizer stages and the reset synchronizers'
+reset flops is a scan flop with a synchronous reset. The divider's toggle
+register is scanned like any other ``clk_core`` register. Each lane
 has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has 20: chains
 2N and 2N+1 are lane N's, and chains 16 to 19 are the top's own. A lockup latch
 is placed wherever a chain passes from one clock tree to another, which in a
