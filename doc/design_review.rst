@@ -10,7 +10,8 @@ to R13 and M1 to M5 come from the review of the first plan, and rows S1 to S5
 from a second review of the specification. Rows D1 to D4 are faults that the
 testbench and the first top synthesis found in the design. The fixes of D1 to
 D3 changed the architecture, and the fix of D4 came after RTL freeze, for its
-failing bench run. Flow runs are named as in the run
+failing bench run. Rows N and C come from a review of the changed start
+control and divider. Flow runs are named as in the run
 table, and a bench status is that of the latest run of all ten bench runs on
 the current RTL.
 
@@ -273,3 +274,34 @@ the current RTL.
        every kind of close against its first beat's time, and fails on the
        close time before the fix and on the fix without its window count.
      - passes (commit 1947589)
+   * - C1
+     - The clock gate divider removes the buffer on which the constraints
+       defined ``clk_cfg``, so that definition matches nothing, and a division
+       by 2 gives a 0.94 ns high phase that the gate never produces.
+     - minor
+     - ``clk_cfg`` is defined on the gate's output pin with edges 1, 2 and 5
+       of ``clk_core``, and ``clk_cfg_out`` from it.
+     - early constraint checks on the synthesized top, the flow through
+       placement
+     - fixed in the plan
+   * - C2
+     - The toggle register near 480 ps launches into the gate's enable, clocked
+       near 150 ps. If the skew target counted every timed ``clk_core`` pair,
+       this pair alone would break the 100 ps limit, as the old divider did.
+     - serious if counted
+     - The gate is an element of the ``clk_core`` tree and no register
+       endpoint, so the skew target does not count it. Its enable path is a
+       clock-gating check with about 436 ps of setup slack, timed by the timer
+       and sign-off at both corners.
+     - own clock check and the gating check's slack on the routed top
+     - fixed in the plan
+   * - C3
+     - The connection of the gate's test enable was not given. With the mux
+       ahead of the gate, ``clk_cfg`` would follow the chain data in the
+       toggle register during shift.
+     - question
+     - The register block's clock mux comes after the gate, so ``scan_clk``
+       clocks the block in shift and capture, and the test enable is tied low.
+       ``clk_cfg_out`` stays low while ``test_mode`` is 1.
+     - scan shift through every chain, four-state reset simulation
+     - fixed in the plan

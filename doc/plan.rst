@@ -197,10 +197,27 @@ n + 2              1                low
 n + 3              0                one pulse
 =================  ===============  ==================================================
 
+The constraints define ``clk_cfg`` on the gate's output pin as a clock
+generated from the ``clk_core`` port with edges 1, 2 and 5, and
+``clk_cfg_out`` as a copy of it at its port. A definition with a division by
+2 would give a high phase of 0.94 ns, which the gate never produces.
+
 The toggle register is an ordinary ``clk_core`` register on the balanced tree
-and a scan flop. It feeds only the gate's enable, which has most of a period
-of slack, so its scan mux is not in the ``clk_cfg`` source path. Only the
-gate sits at an early tap of the ``clk_core`` tree (see *Insertion delay*).
+and a scan flop. It feeds only the gate's enable, so its scan mux is not in
+the ``clk_cfg`` source path. Only the gate sits at an early tap of the
+``clk_core`` tree (see *Insertion delay*). The gate is an element of the
+tree, not a register endpoint, so the skew target, which is taken over
+register clock pins, does not count it. Its enable is timed as a clock-gating
+check against the gate's early clock. With the toggle register near 480 ps
+and the gate's clock near 150 ps, the check is captured about 330 ps ahead of
+the launch and keeps about 436 ps of setup slack at SS, which the timer and
+sign-off check at both corners.
+
+The register block's clock mux (``u_cfg_clock_mux``) comes after the gate,
+and the gate's test enable is tied low. In shift and capture the mux takes
+``scan_clk``, so the gate's output clocks no register in test mode whatever
+the toggle register holds, and a tie to ``test_mode`` would only add a load on
+that net.
 An earlier divider was a divide-by-2 register clocked from that tap. It was a
 ``clk_core`` register 300 ps off the balanced tree, and the routed top at RTL
 freeze gave 298 ps of ``clk_core`` skew across the hierarchy against the 100
