@@ -1,11 +1,9 @@
-// Divide-by-2 clock for the register block. The divider is never held: it is loaded with 0
-// in the first core cycle of a register-block reset and in the first core cycle after it,
-// and toggles otherwise, so clk_cfg keeps running through that reset. A load of 0 can only
-// stretch a low phase by one core cycle, never shorten one. The load at the release also
-// gives the divider a known state after power-up, when its state before the reset is unknown.
-// The forwarded copy for the AXI master outside is held low while test_mode is 1: in scan the
-// divider runs on scan_clk, and a toggling output would leave the block as data with no
-// hold margin against the scan registers.
+// Divide-by-2 clock for the register block. A clock gate on the core clock passes every
+// second pulse, opened by a toggle register that is an ordinary core register, so only the
+// gate needs an early clock and clk_cfg is high for one core high phase in every two periods.
+// The divider is never held: the toggle register is cleared in the first core cycle of a
+// register-block reset and in the first core cycle after it, and toggles otherwise. A clear
+// keeps the gate shut for one more cycle, which stretches a low phase and never cuts a pulse.
 module dfe_clk_div (
   input  logic clk_in,
   input  logic cfg_reset_n,
@@ -14,8 +12,9 @@ module dfe_clk_div (
   output logic clk_forward
 );
 
+  // toggle register and its clear
   logic reset_seen_q;
-  logic divide_q;
+  logic toggle_q;
 
   always_ff @(posedge clk_in) begin
     reset_seen_q <= !cfg_reset_n;
@@ -23,20 +22,25 @@ module dfe_clk_div (
 
   always_ff @(posedge clk_in) begin
     if (!cfg_reset_n != reset_seen_q) begin
-      divide_q <= 1'b0;
+      toggle_q <= 1'b0;
     end else begin
-      divide_q <= !divide_q;
+      toggle_q <= !toggle_q;
     end
   end
 
-  // the generated clock is defined on this buffer's output, not on the register
-  BUFx4_ASAP7_75t_L u_clock_buffer (
-    .A(divide_q),
-    .Y(clk_out)
+  // The test enable is tied low. In shift and capture the register block's clock mux after
+  // this gate takes scan_clk, so the gate's output clocks no register in test mode.
+  dfe_clock_gate u_clock_gate (
+    .clk_in(clk_in),
+    .enable(toggle_q),
+    .test_enable(1'b0),
+    .clk_out(clk_out)
   );
 
-  // forwarded copy, held low in test mode; built from fixed cells so that the constant
-  // select blocks the clock and the timer sees no gating check on it
+  // Forwarded copy, held low in test mode. In scan the gate runs on scan_clk, and a toggling
+  // output would leave the block as data with no hold margin against the scan registers.
+  // Built from fixed cells so that the constant select blocks the clock and the timer sees
+  // no gating check on it.
   logic forward_enable;
 
   INVx2_ASAP7_75t_L u_forward_inverter (

@@ -28,7 +28,7 @@ LEVELS = {
         "clocks": [f"adc_clk{n}" for n in range(8)] + ["clk_core"],
         "keepouts": [(0.0, 0.0, 40.0, 40.0)],
         "macro_orients": ["N", "FN"],
-        "plain": ["u_clk_div.*"],
+        "plain": [],
     },
 }
 

@@ -39,9 +39,10 @@ set west_north_ports {axi_* clk_cfg_out rst_core_n rst_cfg_n tsf_tick}
 set scan_ports {scan_* test_mode}
 
 # scan
-# The divider stays plain, because a scan mux on its loop would sit in the
-# clk_cfg source path.
-set plain_flops {u_clk_div.*}
+# The divider's toggle register is scanned like the other flops. It drives
+# only the clock gate's enable, so its scan mux stays out of the clk_cfg
+# source path.
+set plain_flops {}
 set first_own_chain 16
 set own_chains 4
 set lockup_cell DLLx1_ASAP7_75t_L
