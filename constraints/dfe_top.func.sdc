@@ -10,12 +10,12 @@ set_clock_uncertainty -setup 28.235 [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
 
 # clk_cfg and its forwarded copy
-# The divided clock is defined on the buffer behind the divider register, because a
-# generated clock on the register output stops the tree builder.
-create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 \
-    [get_pins u_clk_div.u_clock_buffer/Y]
-create_generated_clock -name clk_cfg_out -source [get_pins u_clk_div.u_clock_buffer/Y] \
-    -divide_by 1 [get_ports clk_cfg_out]
+# The divider's clock gate passes every second clk_core pulse, so clk_cfg rises with
+# clk_core edge 1, falls with edge 2 and rises again with edge 5. Only its rising edges
+# clock registers, and paths to and from clk_core are ordinary single-cycle paths.
+set cfg_gate_output [get_pins u_clk_div.u_clock_gate.u_icg/GCLK]
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $cfg_gate_output
+create_generated_clock -name clk_cfg_out -source $cfg_gate_output -edges {1 2 3} [get_ports clk_cfg_out]
 set_clock_uncertainty -setup 56.471 [get_clocks {clk_cfg clk_cfg_out}]
 set_clock_uncertainty -hold 8.0 [get_clocks {clk_cfg clk_cfg_out}]
 
