@@ -4,7 +4,7 @@
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 50
-set divider_flops {u_clk_div.divide_q* u_clk_div.reset_seen_q*}
+set divider_gate {u_clk_div.u_clock_gate.u_icg}
 
 # The SRAM clocks run early of the mean of the top's registers by about
 # sram_offset_goal, never by more than sram_offset_limit.
@@ -86,13 +86,13 @@ proc clock_arrival {clock pin scene} {
 # Clock pins of a clock by kind: the top's registers, the SRAMs and the lanes.
 proc clock_sinks {clock} {
   global sram_master
-  global divider_flops
+  global divider_gate
   set sinks {register {} sram {} lane {} divider {}}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     set divider 0
-    foreach pattern $divider_flops {
+    foreach pattern $divider_gate {
       if {[string match $pattern [string map {\\ ""} [get_full_name $cell]]]} {
         set divider 1
       }

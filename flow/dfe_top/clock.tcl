@@ -1,4 +1,4 @@
-# dfe_top clock trees, SRAM and divider taps, clk_cfg_out and timing repair
+# dfe_top clock trees, SRAM and divider gate taps, clk_cfg_out and timing repair
 
 source flow/common.tcl
 source flow/dfe_top/setup.tcl
@@ -28,11 +28,14 @@ foreach inst [$block getInsts] {
 set divider_pins {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  foreach pattern $divider_flops {
+  foreach pattern $divider_gate {
     if {[string match $pattern $name]} {
       lappend divider_pins [$inst findITerm CLK]
     }
   }
+}
+if {[llength $divider_pins] != 1} {
+  error "[llength $divider_pins] cells match the divider gate $divider_gate"
 }
 puts "clock: [llength $sram_pins] SRAM clock pins held off the tree"
 
@@ -81,7 +84,9 @@ insert_buffer -buffer_cell $scan_clock_buffer \
 # clock roots at the pin
 # Placement pulls the core clock mux to the middle of its loads. It goes back
 # beside the clk_core pin with the divider and the register block's mux, so
-# that the trunk starts at the north edge and clk_cfg taps it early.
+# that the trunk starts at the north edge and the divider gate taps it early.
+# The toggle register goes with them and is still clocked from a leaf of the
+# balanced tree, like any other clk_core register.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set anchor [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - [um 3]}]]
 set moved 0
@@ -93,9 +98,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The divider's toggle inverter and the gates of its clear carry no name of
-# the divider, so they are found by connection and go with it. Left where
-# placement put them, they drew a repair buffer into the clk_cfg source path.
+# The toggle inverter and the gates of its clear carry no name of the
+# divider, so they are found through the gate's enable net and go with it.
 foreach iterm $divider_pins {
   foreach pin [[$iterm getInst] getITerms] {
     set net [$pin getNet]
@@ -130,53 +134,33 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 
 # clk_cfg source path
-# The tree builder puts a buffer on the divider's output and another on the
-# clk_cfg root, and placement repair may have left one between the divider
-# and its clock buffer. Each of these nets is a few microns long at the
-# anchor, so the buffers only add delay, and they come out.
-set divider_buffer [$block findInst u_clk_div.u_clock_buffer]
-set queue {}
-foreach iterm $divider_pins {
-  foreach pin [[$iterm getInst] getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      lappend queue [list [$pin getNet] 1]
-    }
-  }
-}
-lappend queue [list [[$divider_buffer findITerm Y] getNet] 0]
+# The tree builder and placement repair may leave buffers on the gate's
+# output, which runs a few microns to the register block's mux and the AND
+# gate of clk_cfg_out at the anchor. They only add delay, and they come out.
+set gate_net [[[lindex $divider_pins 0] getInst] findITerm GCLK]
+set gate_net [$gate_net getNet]
 set unbuffered 0
-while {[llength $queue]} {
-  set queue [lassign $queue entry]
-  lassign $entry net before_buffer
+set rescan 1
+while {$rescan} {
   set rescan 0
-  foreach iterm [$net getITerms] {
+  foreach iterm [$gate_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$inst eq $divider_buffer} continue
-    if {[string match BUF* $master] && [regexp {^(clkbuf_|max_length|rebuffer)} [$inst getName]]
-        && ($before_buffer || [string match clkbuf_* [$inst getName]])} {
-      set output_net [[$inst findITerm Y] getNet]
-      foreach load [$output_net getITerms] {
-        if {[$load getInst] eq $inst} continue
-        $load disconnect
-        $load connect $net
-      }
-      foreach port [$output_net getBTerms] {
-        $port connect $net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
-      incr unbuffered
-      set rescan 1
-      break
+    if {![string match BUF* [[$inst getMaster] getName]] || ![regexp {^(clkbuf_|max_length|rebuffer)} [$inst getName]]} continue
+    set output_net [[$inst findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $gate_net
     }
-    if {$before_buffer && [string match INV* $master]} {
-      lappend queue [list [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet] 1]
+    foreach port [$output_net getBTerms] {
+      $port connect $gate_net
     }
-  }
-  if {$rescan} {
-    lappend queue $entry
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr unbuffered
+    set rescan 1
+    break
   }
 }
 puts "clock: $unbuffered buffers taken out of the clk_cfg source path"
@@ -306,11 +290,12 @@ proc core_mean {scene} {
 # base tree
 set base [report_clock_figures tree [list $scene]]
 
-# divider tap
-# The tree balances clk_cfg through the divider against the core registers,
-# which puts the register block over its limit. The divider's clock pins
-# move to the latest tree net driven from beside them that leaves clk_cfg
-# under the goal, and leaf buffers make up the rest.
+# divider gate tap
+# The tree balances clk_cfg through the gate against the core registers,
+# which puts the register block over its limit. The gate's clock pin moves
+# to the latest tree net driven from beside it that leaves clk_cfg under the
+# goal, and leaf buffers make up the rest. The toggle register stays where
+# the tree put it.
 set cfg_pins [dict get [clock_sinks clk_cfg] register]
 set divider_names [lmap iterm $divider_pins { get_full_name [get_pins "[[$iterm getInst] getName]/CLK"] }]
 set divider_arrival [tcl::mathfunc::min {*}[dict values [arrivals clk_core $divider_names $scene]]]
@@ -348,7 +333,7 @@ for {set round 0} {$round < 12} {incr round} {
   if {$cfg_high >= $cfg_insertion_goal - $cfg_trim_step} break
   incr trims [trim_pins $divider_names $clock_trim_cell divider_clock_trim]
 }
-puts [format "clock: divider on a tap at %s ps behind %d trim buffers, clk_cfg registers %.1f to %.1f ps" \
+puts [format "clock: divider gate on a tap at %s ps behind %d trim buffers, clk_cfg registers %.1f to %.1f ps" \
   [expr {$chosen eq "" ? $divider_arrival : [lindex $chosen 1]}] $trims [tcl::mathfunc::min {*}$cfg_arrivals] $cfg_high]
 if {$cfg_high > $cfg_insertion_limit} {
   puts [format "clock: clk_cfg reaches its registers at %.1f ps, over the %.0f ps limit" $cfg_high $cfg_insertion_limit]
@@ -396,7 +381,7 @@ set trims [expr {[llength $early] ? [trim_pins $early $clock_trim_cell sram_cloc
 puts "clock: $trims SRAM trim buffers"
 
 # clk_cfg_out
-# The forwarded clock leaves from the divider's buffer and is delayed at the
+# The forwarded clock leaves from the divider gate and is delayed at the
 # port's buffer until it reaches the pin with the mean of the register block.
 set cfg_mean [mean [dict values [arrivals clk_cfg $cfg_pins $scene]]]
 set port_driver [lindex [get_pins -of_objects [get_nets -of_objects [get_ports clk_cfg_out]] -filter "direction == output"] 0]
