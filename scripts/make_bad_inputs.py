@@ -20,6 +20,20 @@ def cut_partition_chain(netlist, out):
     return 0
 
 
+def early_toggle(netlist, out):
+    """The top's routed netlist with the divider's toggle register clocked beside its gate, at the early tap."""
+    text = open(netlist).read()
+    gate = re.search(r"\\u_clk_div\.u_clock_gate\.u_icg\s*\((?:(?!\);).)*?\.CLK\(([^)]*)\)", text, re.S)
+    toggle = re.search(r"\\u_clk_div\.toggle_q\S*\s*\((?:(?!\);).)*?\.CLK\(([^)]*)\)", text, re.S)
+    if not gate or not toggle:
+        print("FAIL: no clock pin of the divider's gate or toggle register found")
+        return 1
+    with open(os.path.join(out, "early_toggle.v"), "w") as handle:
+        handle.write(text[:toggle.start(1)] + gate.group(1) + text[toggle.end(1):])
+    print(f"early_toggle.v: the toggle register's clock {toggle.group(1).strip()} replaced by the gate's {gate.group(1).strip()}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("dfe_lane", "dfe_top"), default="dfe_lane")
@@ -31,7 +45,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     if arguments.level == "dfe_top":
-        return cut_partition_chain(arguments.netlist, arguments.out)
+        return cut_partition_chain(arguments.netlist, arguments.out) or early_toggle(arguments.netlist, arguments.out)
     missing = [name for name in ("def_file", "files", "spef") if getattr(arguments, name) is None]
     if missing:
         parser.error(f"dfe_lane needs {', '.join('--' + name.replace('_file', '') for name in missing)}")

@@ -167,3 +167,12 @@ bumps-top: $(TOP_BUILD)/1_floorplan.odb
 		> signoff/dfe_top.bumps.toml
 
 .PHONY: bumps-top
+
+# The routed skew schedule in doc/, from the figures of the top's own clock
+# check, which must have run on the routed top named by RUN.
+skew-schedule:
+	@test -n "$(RUN)" || { echo "skew-schedule: give the run, RUN=Tn"; exit 1; }
+	$(PYTHON) scripts/skew_schedule.py --figures $(BUILD)/checks/clock_top/figures.json --run $(RUN) \
+		--out doc/skew_schedule.rst
+
+.PHONY: skew-schedule
