@@ -115,8 +115,29 @@ foreach inst $anchored {
   $inst setLocation {*}$anchor
   incr moved
 }
+
+# Placement leaves the register block's reset synchronizer beside its
+# rst_cfg_n pin, 90 um west of the block, where its clock leaf came 16 ps
+# behind the block's and set the top of the clk_cfg range. It joins the
+# block. Its input is bounded by a whole period, so the longer wire there
+# costs little.
+set block_x 0
+set block_y 0
+set members 0
+foreach inst [$block getInsts] {
+  if {![string match $register_block [string map {\\ ""} [$inst getName]]]} continue
+  lassign [$inst getLocation] x y
+  incr block_x $x
+  incr block_y $y
+  incr members
+}
+foreach inst [$block getInsts] {
+  if {![string match u_cfg_reset_sync.* [string map {\\ ""} [$inst getName]]]} continue
+  $inst setLocation [expr {$block_x / $members}] [expr {$block_y / $members}]
+  incr moved
+}
 detailed_placement
-puts "clock: $moved clock mux and divider cells moved beside the clk_core pin"
+puts "clock: $moved clock mux, divider and register block reset cells moved"
 
 # The tree builder moves the cells of a clock network to the middle of
 # their loads, so these are fixed where they stand.
