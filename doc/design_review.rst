@@ -112,8 +112,8 @@ the current RTL.
        with no offset, and their offset is capped at 585 ps less the measured
        base.
      - insertion-delay check on the routed trees of both levels
-     - met in T6: every clk_core sink within 455 ps at SS, accumulator
-       groups within 17 ps of the base
+     - met in T10: every clk_core sink within 445 ps at SS, accumulator
+       groups -12 to +20 ps from the base
    * - R11
      - Leaf buffers can only delay, so the early SRAM offset came out late and
        the SRAM input hold needed the whole top hold budget.
@@ -121,8 +121,9 @@ the current RTL.
      - The SRAM clock pins are driven from an early branch of the top trunk and
        then trimmed.
      - routed skew schedule and the top's hold-buffer share
-     - met in T6: SRAM pins 84 to 90 ps early of the register mean, HB
-       cells 9.13% of the top's cell area against 10%
+     - met in T10: SRAM pins 116 to 120 ps early of the register mean in
+       the routed skew schedule, HB cells 8.48% of the top's cell area
+       against 10%
    * - R12
      - A complex product took about 860 ps derated against 823 ps.
      - serious
@@ -170,9 +171,10 @@ the current RTL.
        a skew gap on every crossing.
      - minor
      - The registers on both sides are kept within about 60 ps.
-     - hold-buffer share check
-     - met in T6: ``clk_cfg`` registers at 399 to 407 ps, core registers at
-       403 to 455 ps
+     - hold-buffer share check, and the own clock check on every pair of a
+       ``clk_cfg`` and a ``clk_core`` register with a path between them
+     - met in T10: the 3,174 pairs are -6.8 to +10.7 ps apart (T9 failed at
+       +70.3 ps, with the block's reset synchronizer off the block)
    * - S1
      - Resets assert asynchronously, so a gated handshake output could change
        inside the far side's setup window, and the divider clear could cut a
@@ -283,7 +285,7 @@ the current RTL.
        of ``clk_core``, and ``clk_cfg_out`` from it.
      - early constraint checks on the synthesized top, the flow through
        placement
-     - fixed in the plan
+     - passes (early checks: sdc 29 of 29, constrained 19 of 19)
    * - C2
      - The toggle register near 480 ps launches into the gate's enable, clocked
        near 150 ps. If the skew target counted every timed ``clk_core`` pair,
@@ -294,7 +296,8 @@ the current RTL.
        clock-gating check with about 436 ps of setup slack, timed by the timer
        and sign-off at both corners.
      - own clock check and the gating check's slack on the routed top
-     - fixed in the plan
+     - met in T10: skew across the hierarchy 52.1 ps, enable setup slack
+       +609 ps and hold +178 ps at SS
    * - C3
      - The connection of the gate's test enable was not given. With the mux
        ahead of the gate, ``clk_cfg`` would follow the chain data in the
@@ -304,4 +307,4 @@ the current RTL.
        clocks the block in shift and capture, and the test enable is tied low.
        ``clk_cfg_out`` stays low while ``test_mode`` is 1.
      - scan shift through every chain, four-state reset simulation
-     - fixed in the plan
+     - passes (20 of 20 chains on T10)

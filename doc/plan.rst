@@ -210,8 +210,9 @@ tree, not a register endpoint, so the skew target, which is taken over
 register clock pins, does not count it. Its enable is timed as a clock-gating
 check against the gate's early clock. With the toggle register near 480 ps
 and the gate's clock near 150 ps, the check is captured about 330 ps ahead of
-the launch and keeps about 436 ps of setup slack at SS, which the timer and
-sign-off check at both corners.
+the launch, which leaves about 436 ps of setup slack at SS. The timer and
+sign-off check it at both corners. On the routed top (run T10) it has 609 ps
+of setup slack and 178 ps of hold slack at SS.
 
 The register block's clock mux (``u_cfg_clock_mux``) comes after the gate,
 and the gate's test enable is tied low. In shift and capture the mux takes
