@@ -18,7 +18,7 @@ FORCE:
 .PHONY: checks checks-lane checks-top checks-faults check-latency check-ring-tags check-ring-tags-faults \
 	check-scan-lane check-scan-top check-scan-top-fault check-reset-lane check-reset-top \
 	check-hold-lane check-hold-top check-vt-lane check-vt-top \
-	check-clock-lane check-clock-top check-flat-lane check-flat-top
+	check-clock-lane check-clock-top check-clock-top-fault check-flat-lane check-flat-top
 
 checks: checks-lane checks-top check-latency check-lane check-top check-ring-tags
 checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
@@ -112,6 +112,20 @@ check-clock-lane: $(CHECKS)/parasitics/dfe_lane.spef
 check-clock-top: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/dfe_top.spef
 	$(PYTHON) scripts/check_clock_tree.py $(CHECK_TOP_TIMING) --sdc constraints/dfe_top.func.sdc \
 		--build $(CHECKS)/clock_top
+
+# The top's clock check must fail on the skew across the hierarchy alone when
+# the divider's toggle register is clocked from its gate's early tap in a
+# copy of the routed netlist, which is how the old divider failed.
+check-clock-top-fault: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/dfe_top.spef
+	$(PYTHON) scripts/make_bad_inputs.py --level dfe_top --netlist $(CHECK_TOP)/$(CHECK_TOP_STAGE).v \
+		--out $(CHECK_BAD)/top
+	@if $(PYTHON) scripts/check_clock_tree.py $(subst $(CHECK_TOP)/$(CHECK_TOP_STAGE).v,$(CHECK_BAD)/top/early_toggle.v,$(CHECK_TOP_TIMING)) \
+		--sdc constraints/dfe_top.func.sdc --build $(CHECK_BAD)/clock_top > $(CHECK_BAD)/clock_top.log 2>&1; then \
+		echo "clock_top: the check passed a bad input"; exit 1; fi
+	@grep "^FAIL:" $(CHECK_BAD)/clock_top.log
+	@grep -q "^FAIL: clk_core skew .* across the hierarchy" $(CHECK_BAD)/clock_top.log \
+		&& grep -q "^clock tree dfe_top: FAIL (1 faults)" $(CHECK_BAD)/clock_top.log \
+		|| { tail -n 3 $(CHECK_BAD)/clock_top.log; echo "clock_top: failed, but not on the skew alone"; exit 1; }
 
 # flat timing, both modes
 check-flat-lane: $(CHECKS)/parasitics/dfe_lane.spef
