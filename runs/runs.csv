@@ -22,3 +22,5 @@ W3,2026-12-21,db029ec (layout of T6),dfe_top,whole sign-off,,,9446.3,,+45.5 (sig
 L7,2026-12-21,7e38d62 (clean checkout),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks on the commit with the top's D4 fix; figures equal to L4's; layout and views in 6 minutes at 8 threads; sign-off 33 minutes
 T8,2026-12-21,7e38d62 (RTL of 1947589; clean checkout),dfe_top,routed,,73114,9769.2,53.7,+16.2,0,+6.2 FF,0,0 router markers,D4 fix; outline 472.716 x 337.770 um from the new netlist; clk_cfg 389-395 ps; SRAM pins 102-104 ps early; hold buffers 4.88% (HB cells 9.67%); SLVT 15.0%; see runs/T8_top_d4.rst
 W5,2026-12-21,7e38d62 (layout of T8 from a clean checkout),dfe_top,whole sign-off,,41952,9769.2,53.2 (sign-off),+23.4 (sign-off),0,+5.4 (sign-off),,0 (sign-off drc),SIGNOFF OPEN: 28 checks passed and mutants open at 25 of 30 (pending); run with --record which wrote the top's rows in runs/signoff.csv; IR 1.87%; 189.1 mW; 3 h 42 min; see runs/W5_top_signoff.rst
+T9,2026-12-21,15a93d1 (RTL of 8a1aa12),dfe_top,routed,,70952,9666.0,53.7,+12.7,0,+7.0 FF,0,0 router markers,divider as a clock gate; own clock check: skew across the hierarchy 41.2 ps (298.2 in T8) but clk_cfg 44 to 70 ps from its neighbours (FAIL over 60); clk_cfg 382-399 ps; SRAM pins 79-82 ps early; hold buffers 5.13% (HB cells 8.92%); SLVT 9.0%; see runs/T9_top_divider_gate.rst
+T10,2026-12-21,0706ec3 (RTL of 8a1aa12),dfe_top,routed,,70349,9581.2,53.6,+19.0,0,+9.5 FF,0,0 router markers,register block reset synchronizer in the block and clk_cfg goal 410 ps; own clock check PASS: skew across the hierarchy 52.1 ps; clk_cfg 401.0-404.3 ps and -6.8 to +10.7 ps from its neighbours; SRAM pins 116-120 ps early; gate enable setup +609 ps; hold buffers 4.47% (HB cells 8.48%); SLVT 8.6%; see runs/T10_top_register_block.rst
