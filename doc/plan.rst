@@ -243,7 +243,10 @@ is margin and is set on the routed tree to the smaller of 150 ps and
 divider's clock gate sits next to the ``clk_core`` pin and takes its clock
 from a net of the ``clk_core`` tree early enough for ``clk_cfg`` to reach the
 register block within the limit. Every ``clk_core`` register, the toggle
-register included, stays on the balanced tree. The core registers that
+register included, stays on the balanced tree. The register block's reset
+synchronizer is placed in the block, not at its ``rst_cfg_n`` pin 90 um to
+the west, so that it shares the block's clock leaves. Its input has a whole
+period for that wire. The core registers that
 exchange data with the register block are placed near it and held within
 about 60 ps of the ``clk_cfg`` registers, so those paths need few hold
 buffers. ``clk_cfg_out`` leaves from the same gate and is balanced by hand

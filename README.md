@@ -32,7 +32,11 @@ What is still open is listed below and, one row for each miss of the sign-off
 command, in `signoff/pending`. The figures come from the commits and runs named
 in each row, and `runs/` has the records. Commits after 7e38d62 add the ring
 writer's module-level tag bench and documents; the design, flow and top bench
-are those of 7e38d62.
+are those of 7e38d62, except that the `clk_cfg` divider is now a clock gate
+(commit 8a1aa12). Run T10 is the top routed with it
+(`runs/T10_top_register_block.rst`), and the rows that name T10 come from that
+layout. On T10 sign-off's slack and electrical checks pass (45 of 45 and 13 of
+13); the whole sign-off has not been run on it.
 
 **RTL freeze** is declared at commit a76c8a4. The lane's RTL is unchanged
 since. The top's RTL changed once after freeze, at commit 1947589, for the
@@ -51,15 +55,16 @@ and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
 | Lane static IR drop | 1% | 0.32% | L4 | met |
 | Top static IR drop, from the bumps | 2% | 1.87% | W5 | met |
 | Top setup / hold, routed, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +23.4 ps / +5.4 ps | W5 (7e38d62) | met |
-| Top setup / hold, routed, flow's timing | 0 ps | +16.2 ps / +6.2 ps (FF), both modes | T8 (7e38d62) | met |
-| clk_cfg insertion | at most 420 ps | 389 to 395 ps (own check 381 to 390 ps) | T8 | met |
-| SRAM clock offset | early, at most 150 ps | 102 to 104 ps early (own check 108 to 110 ps) | T8 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 9.67% of cell area in HB cells (4.88% from hold repair), 15.0% | own checks on T8 | met, narrowly |
+| Top setup / hold, routed, flow's timing | 0 ps | +19.0 ps / +9.5 ps (FF), both modes | T10 (0706ec3) | met |
+| clk_cfg insertion | at most 420 ps | 407.6 to 412.8 ps (own check 401.0 to 404.3 ps) | T10 | met |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | -6.8 to +10.7 ps over 3,174 register pairs | own check on T10 | met |
+| SRAM clock offset | early, at most 150 ps | 108.7 to 111.9 ps early (own check 116.2 to 119.6 ps, in `doc/skew_schedule.rst`) | T10 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 8.48% of cell area in HB cells (4.47% from hold repair), 8.6% | own checks on T10 | met |
 | Lane utilization | 58% | 59.2% placed | own check on L7's layout | met |
-| Top utilization, by the specification's rule | 53% | 53.1% placed | own check on T8 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +25.4 ps (func SS), hold +10.0 ps (func FF), +6.8 ps (shift FF) | own check on T8 | met |
-| clk_core skew across the hierarchy, scheduled endpoints aside | 100 ps | 298.2 ps with the divider's two flops (154 ps); 33 ps without them | own check on T8 | open |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L7 and T8 | met |
+| Top utilization, by the specification's rule | 53% | 53.1% placed, 53.6% routed | own check on T10 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +30.0 ps (func SS), hold +11.6 ps (func FF), +9.6 ps (shift FF) | own check on T10 | met |
+| clk_core skew across the hierarchy, scheduled endpoints aside | 100 ps | 52.1 ps, every clk_core register counted (298.2 ps on T8 with the old divider) | own check on T10 | met |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L7 and T10 | met |
 | Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | W5 | met |
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W5 | met |
 | Link latency, ready to data | at most 5 cycles | 4 | W5, own check | met |
@@ -77,11 +82,6 @@ Open beyond the table, each with its record:
   block closed early before its lane has closed two blocks since a restart)
   and an early close with two summed windows waiting (20 MHz). The top bench's
   `start_reset` reaches the estimate from the last two tags.
-- The divider's two flops are clocked early on purpose, since they start
-  `clk_cfg`, which must reach its registers within 420 ps. The own clock check
-  counts them as core registers, and no schedule entry of at most 150 ps can
-  hold them; the specification allows scheduled offsets at SRAM clock pins and
-  accumulators only.
 - Alignment: only reference samples are promised within one output sample.
   The written worst-case budget proves two links, not three (3.49 against
   3.32 cycles), and the model's sweep gives 0.77 of a sample for three.
