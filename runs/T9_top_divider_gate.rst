@@ -18,10 +18,10 @@ on the balanced tree, and ``clk_cfg`` is generated on the gate's output with
 that RTL and flow with ``make gds-top THREADS=6``, on the lane's routed views
 of L7, in 8 minutes.
 
-The tree builder now takes the gate as an element of the tree and reports it
-as such::
+The tree builder now takes the gate as an element of the tree, 168 ps ahead
+of the last register, and the clock script moves its clock pin to the early
+tap::
 
-    [WARNING CTS-0927] clk_core reaches a clock gate or divider 168.3 ps before its last register.
     clock: divider gate on a tap at 76.871 ps behind 8 trim buffers, clk_cfg registers 378.0 to 391.5 ps
 
 The own clock check (``make check-clock-top``) on T9 passes the skew and
