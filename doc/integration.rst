@@ -1,145 +1,436 @@
 Integration
 ===========
 
-hanksite-dfe sits between the eight receive converters and the three baseband
-receivers of the chip. It is delivered as a routed top level with eight placed
-copies of one hardened lane partition. Port functions are given in
-*Interface* and the floorplan in *Plan*.
+hanksite-dfe is the receive front end between the chip's eight converters and
+its three baseband receivers. It is delivered as one routed top level
+(``dfe_top``, 472.716 by 337.770 um, wide side south) that holds eight placed
+copies of one hardened lane partition (``dfe_lane``, 43.632 by 181.440 um), 16
+SRAM macros and the top's own logic. Converters enter on the south edge, the
+links, AXI, resets and ``clk_core`` leave or enter on the north edge, and the
+scan ports sit on the west edge. Signals are routed on M1 to M7, and M8 and M9
+carry only power.
+
+These notes give what the chip needs from the block and what it can expect at
+the block's pins. Port functions and registers are specified in *Interface*
+and the floorplan and clocking in *Plan*. Whether the current release is
+signed off is stated in the README. Figures below are named with the run that
+measured them, as in the run table.
 
 
 Clocks
 ------
 
-=============  ===================  =============================================================
-Clock          Frequency            Requirement
-=============  ===================  =============================================================
-clk_core       1,062.5 MHz          from the chip PLL, balanced with the baseband's registers at
-                                    the link ports
-adc_clk0 to 7  320 MHz              forwarded by each converter, all eight from the one sampling
-                                    PLL, any phase
-clk_cfg_out    531.25 MHz           produced by the block, clocks the AXI master
-scan_clk       100 MHz              shift mode only
-=============  ===================  =============================================================
+=============  ============  ============  ========================================================
+Clock          Period        Uncertainty   Source and use
+                             (setup)
+=============  ============  ============  ========================================================
+clk_core       0.941176 ns   28.2 ps       chip PLL, 1,062.5 MHz. Clocks everything but capture
+                                           and AXI.
+adc_clk0 to 7  3.125 ns      93.8 ps       forwarded by each converter, 320 MHz. Clocks capture and
+                                           the FIFO write side of lane N.
+clk_cfg        1.882353 ns   56.5 ps       internal, ``clk_core`` with every other pulse removed.
+                                           Clocks the register block.
+clk_cfg_out    1.882353 ns   56.5 ps       ``clk_cfg`` forwarded to its port. Clocks the AXI master.
+scan_clk       10 ns         300 ps        shift mode only, 100 MHz
+=============  ============  ============  ========================================================
 
-The eight converter clocks must share exactly one frequency, which means they
-must all come from the one sampling PLL. The links are aligned once at the
-start and then kept aligned by re-checking every block. If two converters ran
-at different frequencies, their lanes would drift apart by one sample in a few
-hundred beats (0.6% apart gives a sample in 169 beats), and links using them
-would lose their common air time. Their phases may differ freely.
+Hold uncertainty is 8 ps on every clock, and OCV is 5% on every path (10% on
+the SRAM macros' own arcs, see `Figures and estimates`_).
 
-``clk_cfg`` is ``clk_core`` divided by 2 inside the block, and
-``clk_cfg_out`` is the same divider's output forwarded to a port, balanced
-against the register block. The AXI master must be clocked by
-``clk_cfg_out``, or by a clock with its phase, and the AXI input and output
-delays of 0.94 ns are counted from ``clk_cfg_out`` at the block's pin.
-``clk_cfg_out`` runs whenever ``clk_core`` runs, including during
-``rst_cfg_n``, and is held low while ``test_mode`` is 1. The first core cycle of that reset and the first after it can
-each stretch one low phase by one core cycle (to 1.88 ns), and never shorten
-one.
+Converter clocks
+~~~~~~~~~~~~~~~~
+
+All eight converter clocks must come from the one sampling PLL. Their phases
+may differ freely, but their frequencies must be exactly equal, because the
+link alignment relies on it. A link's slots are aligned once at the start and
+then re-checked at every block, and positions inside a block use the period
+measured between block tags. If two converters ran at different frequencies,
+their lanes would drift apart (0.6% apart gives one sample in 169 beats), and
+the links using them would lose their common air time. Each ``adc_clkN`` is
+otherwise asynchronous to ``clk_core`` and crosses into it only through the
+lane's dual-clock FIFO and synchronizers.
+
+clk_cfg and clk_cfg_out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_cfg`` is made inside the block by a clock gate on ``clk_core`` that a
+toggle register opens every other cycle. It rises with every second rising
+edge of ``clk_core``, stays high for one high phase of ``clk_core`` (0.47 ns)
+and is then low for 1.41 ns. Its period is 1.882 ns and its duty cycle 25%.
+``clk_cfg_out`` is the same gate's output forwarded to the port, so it has the
+same waveform, and it is balanced by hand against the register block. Only
+the rising edges of ``clk_cfg`` are used.
+
+The AXI master must be clocked by ``clk_cfg_out``, or by a clock with its
+phase, on its rising edges. The AXI budgets in `Ports and budgets`_ are counted
+from ``clk_cfg_out`` at the block's pin. Any delay of the clock between that
+pin and the master's registers makes the master launch later, so it comes out
+of the 0.94 ns that the block's AXI inputs allow.
+
+``clk_cfg_out`` runs whenever ``clk_core`` runs, including through
+``rst_cfg_n``. The toggle register is cleared in the first core cycle of that
+reset and in the first core cycle after it. Each clear can stretch one low
+phase by one core cycle (from 1.41 to 2.35 ns), and it never shortens a phase
+or cuts a pulse. ``clk_cfg_out`` is held low while ``test_mode`` is 1, because
+in shift the gate runs on ``scan_clk``.
+
+The routed top of runs T8 and W5 was built with the earlier divider, a
+divide-by-2 register clocked from an early tap of the ``clk_core`` tree, which
+gave a 50% duty cycle. Its two flops sit 154 ps early and give 298.2 ps of
+``clk_core`` skew across the hierarchy against the specification's 100 ps
+(T8, the project's clock check), which is why the gate replaces it. The AXI and
+``clk_cfg`` figures below come from that layout. For the gate they will come
+from the clock check and sign-off's slack check of the first routed top built
+with it.
 
 
-Port timing
------------
+Ports and budgets
+-----------------
 
-==========================  =====================================================================
-Interface                   Budget at the block's pins
-==========================  =====================================================================
-converter data and valid    settle by 1,250 ps after the launching ``adc_clkN`` edge and hold
-                            until 150 ps after the next edge
-link outputs                0.425 ns output delay against ``clk_core``
-link ready and boundary     0.375 ns input delay against ``clk_core``
-AXI4-Lite                   0.94 ns input and output delay against ``clk_cfg_out``
-``tsf_tick``                asynchronous, see below
-==========================  =====================================================================
+Every budget is given at the block's pins. An input delay is the time after
+the reference edge by which the chip's signal settles (max) and the earliest
+time at which it may change (min). An output delay is the time that the chip
+needs between the block's pin and its own capture edge (max) and the hold
+that it needs (min, 0 on every port). Every input is characterized as
+driven by a ``BUFx4_ASAP7_75t_L`` and every output as loaded with 10 fF, in
+both modes.
 
-The link port delivers the next beat at most 5 core cycles after
-``linkN_ready`` rises, given that the beat's samples are in the ring and no
-write contends for the bank. The baseband's skid buffer is sized on that
-figure. A beat whose last sample is still being written follows about 8 core
-cycles after that write.
+The reference edge differs by interface. Converter data is counted from the
+``adc_clkN`` edge at its pin and AXI from the ``clk_cfg_out`` edge at its pin.
+Link and scan ports are counted from the mean arrival of their clock at the
+block's port registers, so the chip's registers at the other end should see
+the same insertion delay as the block's port registers.
 
-``tsf_tick`` is synchronized inside the block and may arrive at any phase. Each
-pulse must be high for at least 3 ns and low for at least 3 ns. The block
-counts microseconds from the tick's rising edge, and it tolerates a missed,
-early or late tick as *Interface* describes.
+South edge
+~~~~~~~~~~
+
+Each converter's ports sit directly below its lane, with ``adc_clkN`` at the
+lane's centre (x = 21.80 um in the lane).
+
+========================  ===  ==========  ========================================  ==================
+Ports                     Dir  Clock       func                                      shift
+========================  ===  ==========  ========================================  ==================
+adc_clkN                  in               clock, 3.125 ns                           plain input, 4 ns
+adcN_valid,               in   adc_clkN    settles by 1,250 ps after the launching   4 ns in
+adcN_data[95:0]                            edge, holds until 150 ps after the next
+adcN_rst_n                in   async       941 ps from the pin to the synchronizer,  4 ns in
+                                           no hold check
+========================  ===  ==========  ========================================  ==================
+
+The converter data gives a valid window of 2,025 ps in each 3,125 ps period,
+and the lane captures it on the falling edge of ``adc_clkN``. The budget holds
+at the block's pins, so any skew that the chip's routing adds between a
+converter's clock and its data must be taken from the converter's own
+margins.
+
+North edge
+~~~~~~~~~~
+
+Link ports run along the north edge above the SRAM array, link 0 to the west.
+AXI, ``clk_cfg_out``, the resets and ``tsf_tick`` sit on the north edge west
+of the links, and ``clk_core`` at its middle.
+
+========================================  ===  ===========  ===================================  =================
+Ports                                     Dir  Clock        func                                 shift
+========================================  ===  ===========  ===================================  =================
+clk_core                                  in                clock, 0.941176 ns                   plain input, 4 ns
+linkN_data[127:0], linkN_valid,           out  clk_core     output delay 425 ps, min 0           4 ns out
+linkN_lane_mask[3:0], linkN_time[39:0]
+linkN_ready, linkN_boundary               in   clk_core     input delay 375 ps, min 0            4 ns in
+axi_awaddr, axi_awvalid, axi_wdata,       in   clk_cfg_out  input delay 940 ps, min 0            4 ns in
+axi_wstrb, axi_wvalid, axi_bready,
+axi_araddr, axi_arvalid, axi_rready
+axi_awready, axi_wready, axi_bresp,       out  clk_cfg_out  output delay 940 ps, min 0           4 ns out
+axi_bvalid, axi_arready, axi_rdata,
+axi_rresp, axi_rvalid
+clk_cfg_out                               out               forwarded clock, 1.882 ns            held low
+rst_core_n, rst_cfg_n, tsf_tick           in   async        941 ps from the pin to the           4 ns in
+                                                            synchronizer, no hold check
+========================================  ===  ===========  ===================================  =================
+
+``tsf_tick`` is synchronized by three flops and may arrive at any phase. Its
+pulse widths and what a missed, early or late tick does are given in
+*Interface*, section TSF format.
+
+West edge
+~~~~~~~~~
+
+Scan ports sit on the west edge above the keep-out.
+
+================  ===  ==========  ==================================  ==================
+Ports             Dir  Clock       func                                shift
+================  ===  ==========  ==================================  ==================
+scan_clk          in               held low                            clock, 10 ns
+test_mode         in   static      held at 0                           held at 1
+scan_en           in   scan_clk    held at 0                           held at 1
+scan_in[19:0]     in   scan_clk    376 ps (40%) against ``clk_core``   4 ns in
+scan_out[19:0]    out  scan_clk    376 ps (40%) against ``clk_core``   4 ns out
+================  ===  ==========  ==================================  ==================
+
+In shift mode every port is timed against ``scan_clk`` with 40% of its period
+(4 ns) each way and a minimum of 0, and the functional clock pins are plain
+inputs. In func mode the scan ports carry no test data. They are timed against
+``clk_core`` only so that no path is left without a bound.
 
 
 Resets
 ------
 
-The three kinds of reset are independent, asserted asynchronously and
-released synchronously inside the block. Each should be held low for at least
-10 ns with its clock running, which covers three cycles of the slowest clock,
-``adc_clkN``. ``clk_core`` must run before ``rst_cfg_n`` is released, because
-``clk_cfg`` is derived from it.
+Each clock domain has its own active-low reset input. A reset is asserted
+asynchronously and released through a synchronizer in its own domain, which
+ends in two plain flops. The handshake outputs of that domain fall by the
+second edge of its clock after the reset input falls, and rise no earlier than
+the fifth edge after it rises. A transfer at an edge before they fall is
+complete, and no port accepts a transfer while the logic behind it is in
+reset. The clock of the domain must run while its reset is applied and
+released, and ``clk_core`` must run before ``rst_cfg_n`` is released, because
+``clk_cfg`` is made from it. The bench applies each reset alone in
+mid-traffic and makes an access in the first cycle after each release.
 
-At power-up we suggest this order:
+=================  ===========================================  ===============================================
+Reset              Applied alone                                First cycles after the release
+=================  ===========================================  ===============================================
+``rst_core_n``     Lanes, ring writer, link readers and time    Internal time and the TSF time restart from 0.
+                   base clear, and the capture side of every    ``linkN_ready`` may be high from the first
+                   lane clears with them. ``linkN_valid`` is    cycle, and no beat is offered until the links
+                   low and ``linkN_ready`` and                  restart. Every enabled link restarts by itself
+                   ``linkN_boundary`` are ignored. The          from the current time, and the stored start
+                   registers keep their values.                 time is ignored.
+``rst_cfg_n``      Registers return to their reset values, so   An AXI request presented in the first cycle
+                   every lane and link is disabled and the      waits, with its valid held, until the ready
+                   links stop. AXI ready and valid outputs are  output rises (no earlier than the fifth
+                   low. ``clk_cfg_out`` keeps running, and the  ``clk_cfg`` edge), and is then handled normally.
+                   core logic and time base run on.
+``adcN_rst_n``     Lane N's capture and FIFO clear and its      The lane builds its coefficient set (about 200
+                   core side is flushed. The ring writer        core cycles at 12 taps) and drops beats until
+                   closes lane N's block early, and lane N's    then, without an overflow. Its slot is normally
+                   slot is masked (its ``linkN_lane_mask`` bit  found again at the first block the lane closes,
+                   clear, its data zero). Other lanes and       128 output samples later (0.4 us at 320 MS/s,
+                   links carry on.                              6.4 us at 20 MS/s).
+=================  ===========================================  ===============================================
 
-#. Hold every reset low and start ``clk_core`` and the converter clocks.
-#. Release ``rst_cfg_n``, ``rst_core_n`` and the ``adcN_rst_n`` in any order.
-#. Program ``LANE_CFG`` and ``LINK_CFG``, write ``START_TIME`` and set
-   ``CONTROL`` bit 0.
+Converter beats that arrive while a lane's capture side is held by either
+reset are dropped without an overflow. The full effect of each reset is given
+in *Interface*, section Resets.
 
-A start waits until every lane mapped to an enabled link has closed two
-blocks, so each of those converters must be out of reset and delivering beats.
-A converter that never does holds up the start of every link.
-Any reset can later be applied alone, in mid-traffic, with the effects given
-in *Interface*. A converter may also stop its clock or drop ``adcN_valid``
-without a reset, and its lane is then flushed after 64 core cycles and
-restarts when beats return.
+At power-up we hold every reset low, start ``clk_core`` and the converter
+clocks, and then release the converter resets, ``rst_cfg_n`` and
+``rst_core_n``, in any order. Software then programs ``LANE_CFG`` and
+``LINK_CFG``, writes ``START_TIME`` and sets ``CONTROL`` bit 0.
+
+
+Starting and aligning the links
+-------------------------------
+
+Links start only through ``CONTROL`` bit 0, at the time in ``START_TIME``
+(TSF format, which ``linkN_time`` uses too). A link's ``linkN_valid`` stays
+low until it has started. A start time in the future is waited for, and one
+that lies more than a block behind the newest written sample is replaced by
+the current time. Once started, ``linkN_time`` carries the air time of the
+link's reference sample, the sample of its lowest-numbered slot with an
+enabled lane.
+
+For the chip, the start rules come down to the following. A lane can join a
+start only while its converter is out of reset and delivering beats, since a
+start is placed against the lane's block tags. A lane that is in reset or
+silent is masked in its slot and is found again at its next tags. The links
+promise a common air time for their reference samples, within one output
+sample of the slower link of each pair. The other slots of a link lie within
+half an output sample of its reference plus the lanes' tag errors, because
+the lanes sample at different phases. Both promises hold only while every
+converter clock has the one frequency.
+
+The exact rules are given in *Interface*, section Start rules, and the
+derivation of the alignment and what is measured for three links in
+*Interface*, section Alignment budget. The baseband's side of the link port
+(valid, ready, latency and the longest ready hold that loses nothing) is given
+in *Interface*, section Link port.
+
+
+Lane partition and its abstract
+-------------------------------
+
+The lane is hardened once and placed eight times at the top, as ``u_lane0``
+to ``u_lane7``, all in R0. Every copy therefore sees the same pins and the
+same clock latency, and one set of views serves all eight. Its RTL stays in
+the top's file list and is instantiated without parameter overrides.
+
+The lane's abstract is written from its routed database:
+
+* A LEF of the 43.632 by 181.440 um outline. Its converter pins are on the
+  south edge and every other pin on the north edge, all on M5, with
+  ``adc_clk`` and ``clk_core`` at the middle of their edges. Its supply pins
+  are its M6 straps, and it is obstructed on M1 to M6.
+* Liberty timing views at SS (0.63 V, 100 C), TT and FF, from the lane's
+  functional constraints with extracted parasitics. Each corner is written in
+  a session of its own, because a view written with several corners loaded
+  takes the slow clock-to-output into its fast arcs too.
+
+The Liberty views model func mode only. The scan inputs' checks are cut in
+them, since no scan flop captures its scan input while ``scan_en`` is 0. Shift
+timing across the lane boundary is covered by the flat timing check on both
+levels' routed netlists and parasitics instead.
+
+At the top the lanes stand in one row along the south edge, from x = 48.048
+um at a pitch of 51.6 um (an 8 um channel), on a 6 um strip for the converter
+input buffers. The top's tree brings ``clk_core`` to the middle of each lane's
+north edge, and the lane builds its own trees from there and from its
+``adc_clk`` pin. The top's signals cross the lanes on M7 only, and its M7
+power straps land on the lanes' M6 supply pins.
+
+=========================================  ==================  ============
+Clock figure                               Measured            Run
+=========================================  ==================  ============
+``clk_core`` at the lane pins, top's tree  227 to 230 ps       T8
+``clk_core`` inside the lane               214.5 to 230.6 ps   L4
+``clk_core`` at the top's own registers    425 to 460 ps       T8
+``clk_core`` skew inside the lane          16.1 ps             L4
+``adc_clk`` inside the lane                160.7 to 180.0 ps   L4
+SRAM clock pins, scheduled early           102 to 104 ps       T8
+``clk_cfg`` at its registers               389 to 395 ps       T8
+``clk_cfg_out`` at its pin                 465 ps              T8
+=========================================  ==================  ============
+
+These are the flow's figures at SS, and the limits are 595 ps of insertion for
+``clk_core`` and each ``adc_clk`` and 420 ps for ``clk_cfg``, and at most
+150 ps for a scheduled offset. The clock check counts the SRAM offset as 108 to
+110 ps against the mean register arrival, and the accumulator group of the
+skew schedule needed no offset (0.5 to 5.3 ps late in T8).
+At sign-off the mean ``clk_core`` arrival at the top's port registers is 410,
+306 and 247 ps at SS, TT and FF, and at the ``clk_cfg`` port registers 358,
+255 and 198 ps (W5).
+
+
+Floorplan and keep-out
+----------------------
+
+The SRAM array is centred above the lanes and the north band holds the link
+output stage and port buffers. The register block and the ``clk_cfg`` gate sit
+just west of the ``clk_core`` pin.
+
+A 40 by 40 um keep-out at the south-west corner (0 to 40 um in both x and y) is
+left for the sampling PLL's reference buffer. It holds no cells and no signal
+routing. The top's rows are cut back to its east edge, so no tap lands in it,
+and M1 to M7 are obstructed over it. The M8 and M9 power mesh crosses it, and
+a VDD bump lies over it. The chip may place the PLL's reference buffer there,
+with its own routing on M1 to M7.
 
 
 Power
 -----
 
-The block is fed through an M8 and M9 mesh from VDD and VSS bumps on a
-staggered pitch of about 40 um. The 40 by 40 um keep-out at the south-west
-corner is left free of cells and signal routing for the sampling PLL's
-reference buffer, and only the M8 and M9 mesh crosses it. Static IR drop is
-held within 3% per rail from the bumps, shared as 2% at the top and 1% inside
-each lane. Each SRAM macro is counted at 2.0 mW.
+The block has one supply pair, VDD and VSS. It is fed from bumps through an
+M8 and M9 mesh of 1.6 um straps on a 10 um pitch. The bumps in our model stand
+on a 40 um grid of 12 by 9, VDD and VSS alternating, so each supply sits on a
+staggered pitch of about 40 um (54 bumps of each). Each bump is modelled as
+the M9 points of its own net under a 16 um pad. Below the mesh, M7 straps land
+on the lanes' M6 supply pins and on the top's own M5 and M6 straps, and the
+M5 straps drop onto the SRAM macros' M4 supply pins. Each lane has its own M1
+and M2 rails with M5 and M6 straps.
+
+The specification's 3% static IR drop is shared out between the levels,
+because a lane's drop adds to the top's drop at its supply pins. The top takes
+the larger share, since its mesh carries every lane's current and the macros,
+each counted at 2.0 mW.
+
+==============================  =====  ======================  ==========
+Level                           Share  Measured (worst rail)   Run
+==============================  =====  ======================  ==========
+lane, from its M6 supply pins   1%     0.32% (2.2 mV, VSS)     L4, L7
+top, from the bumps             2%     1.87% (13.1 mV, VDD)    W5
+==============================  =====  ======================  ==========
+
+The top's figure holds for this bump model. With the chip's own bump map it
+has to be checked again by sign-off's IR check.
+
+The workload run gives 189.1 mW for the top (170.8 mW of it the SRAMs' stated
+power) and 11.4 mW for each lane, at TT (W5 and L7). Activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 
 Scan
 ----
 
-=============  ====  =============================================================================
-Port           Dir   Use
-=============  ====  =============================================================================
-test_mode      in    1 in shift mode, static. Selects ``scan_clk`` at every clock root, holds
-                     every reset synchronizer output inactive and ``clk_cfg_out`` low. 0 in
-                     functional mode.
-scan_en        in    1 while shifting
-scan_clk       in    100 MHz shift clock
-scan_in        in    20 chain inputs
-scan_out       out   20 chain outputs
-=============  ====  =============================================================================
+================  ===  ============================================================================
+Port              Dir  Use
+================  ===  ============================================================================
+test_mode         in   1 in shift mode, static. Selects ``scan_clk`` at every clock root, holds every
+                       reset synchronizer output inactive and ``clk_cfg_out`` low. 0 in func mode.
+scan_en           in   1 while shifting, 0 in func mode
+scan_clk          in   shift clock, 100 MHz, held low in func mode
+scan_in[19:0]     in   chain inputs
+scan_out[19:0]    out  chain outputs
+================  ===  ============================================================================
 
-Chains 2N and 2N+1 run through lane N and chains 16 to 19 through the top's
-own logic. Lockup latches are placed wherever a chain crosses from one clock
-tree to another. Synchronizer stages, the reset synchronizers and the clock
-divider are not scanned. Only shift is timed. Capture is a ``scan_clk`` pulse
-with ``scan_en`` low at the shift rate, and no at-speed capture is provided.
-``test_mode`` and ``scan_en`` must be held at 0 in functional mode.
+Every register except synchronizer stages and the reset synchronizers' reset
+flops is a scan flop. Each lane has two chains, and chains 2N and 2N+1 of the
+top run through lane N. Chains 16 to 19 are the top's own. A lockup latch is
+placed wherever a chain passes from one clock tree to another, which is from
+``adc_clk`` to ``clk_core`` in a lane and from ``clk_cfg`` to ``clk_core`` at
+the top. No chain ends on a synchronizer's first stage.
+
+In T8 and L7 each lane chain holds 3,404 or 3,406 flops and the top's own
+chains 3,002 to 3,004, so one load takes about 3,400 ``scan_clk`` cycles
+(34 us at 100 MHz). The scan shift check passed through every chain, 2 of 2
+in the lane and 20 of 20 at the top (L7 and T8). Only shift is timed. Capture
+is a ``scan_clk`` pulse with ``scan_en`` low at the shift rate, and no
+at-speed capture is provided.
 
 
 Hand-off
 --------
 
-=================  =========================================================================
-View               Contents
-=================  =========================================================================
-GDS                the routed top with the lane merged in, and the lane alone
-LEF                the lane abstract and the top's abstract
-Liberty            timing views of the lane at the slow and fast corners
-netlist            routed Verilog of both levels, with the scan chains stitched
-SPEF               extracted parasitics of both levels
-SDC                constraints of both levels in the ``func`` and ``shift`` modes
-skew schedule      the routed offset of every scheduled endpoint, SRAM clock pins and
-                   accumulator registers, with its group and reason
-=================  =========================================================================
+``make handoff`` writes the views below from the routed databases of both
+levels.
 
-Every view is built by make from a clean checkout. Figures that rest on the
-SRAM macros' typical-only model are estimates, and the README states whether
-the release is signed off.
+==================  ==========================================================================
+View                Contents
+==================  ==========================================================================
+GDS                 the routed top with the lane's routed layout placed in its eight copies,
+                    and the lane alone
+netlists            Verilog of both levels as routed, with the physical cells (taps, fill)
+                    for LVS, and without them for simulation and equivalence
+lane LEF            the lane's abstract as described in `Lane partition and its abstract`_
+lane Liberty        the lane's timing views at SS, TT and FF
+SPEF                extracted parasitics of both levels, one file per corner
+SDC                 the constraints of both levels, one file per mode (func, shift)
+==================  ==========================================================================
+
+The routed skew schedule, with every SRAM clock pin and accumulator group, its
+measured offset and its reason, is written by the project's clock check
+(``make checks``).
+
+The ASAP7 kit has no layout for the SRAM macros, so in the GDS they stay as
+their LEF's pins and obstructions, and the chip must merge the macros' own
+layout. The kit's simulation model of the macro ORs a write into the old
+word. Chip simulations must use the project's model of the macro, which
+writes plainly and returns the old word on a write cycle, as the testbench
+does.
+
+
+Figures and estimates
+---------------------
+
+The SRAM macros have only a typical Liberty view, so their own arcs are
+derated by 10% in both modes, and every timing figure of the top rests on
+that view. Sign-off times the top against the lane's Liberty views, and counts
+each lane's power from the lane's own run. Figures that rest on either are
+estimates and are marked so below. The lane's figures rest on neither.
+
+===============================================  ===================  ======  =========
+Figure                                           Result               Run     Basis
+===============================================  ===================  ======  =========
+lane setup, func SS                              +34.8 ps             L4, L7  measured
+lane hold, func FF                               +8.3 ps              L4, L7  measured
+lane static IR drop                              0.32%                L4, L7  measured
+top setup, worst of both modes and all corners   +23.4 ps (func SS)   W5      estimate
+top hold, worst of both modes and all corners    +5.4 ps (FF)         W5      estimate
+flat timing, setup func SS                       +25.4 ps             T8      estimate
+flat timing, hold func FF / shift FF             +10.0 / +6.8 ps      T8      estimate
+SRAM clock offset                                102 to 104 ps early  T8      measured
+top static IR drop                               1.87%                W5      estimate
+top power, workload at TT                        189.1 mW             W5      estimate
+===============================================  ===================  ======  =========
+
+The flat timing check reads both levels' routed netlists and parasitics, so
+it does not rest on the lane's abstract, but it uses the same SRAM view.
