@@ -204,9 +204,9 @@ Reset              Applied alone                                First cycles aft
 ``adcN_rst_n``     Lane N's capture and FIFO clear and its      The lane builds its coefficient set (about 200
                    core side is flushed. The ring writer        core cycles at 12 taps) and drops beats until
                    closes lane N's block early, and lane N's    then, without an overflow. Its slot is normally
-                   slot is masked (its ``linkN_lane_mask`` bit  found again at the first block the lane closes,
-                   clear, its data zero). Other lanes and       128 output samples later (0.4 us at 320 MS/s,
-                   links carry on.                              6.4 us at 20 MS/s).
+                   slot is masked (its ``linkN_lane_mask`` bit  found again at the first or second block the
+                   clear, its data zero). Other lanes and       lane closes, each of 128 output samples (0.4 us
+                   links carry on.                              at 320 MS/s, 6.4 us at 20 MS/s).
 =================  ===========================================  ===============================================
 
 Converter beats that arrive while a lane's capture side is held by either
@@ -222,29 +222,40 @@ clocks, and then release the converter resets, ``rst_cfg_n`` and
 Starting and aligning the links
 -------------------------------
 
-Links start only through ``CONTROL`` bit 0, at the time in ``START_TIME``
-(TSF format, which ``linkN_time`` uses too). A link's ``linkN_valid`` stays
-low until it has started. A start time in the future is waited for, and one
-that lies more than a block behind the newest written sample is replaced by
-the current time. Once started, ``linkN_time`` carries the air time of the
-link's reference sample, the sample of its lowest-numbered slot with an
-enabled lane.
+Links start through ``CONTROL`` bit 0 at the time in ``START_TIME``, which
+uses the TSF format of ``linkN_time``. Starting a link means choosing its
+reference sample, and ``linkN_time`` then carries the air time of that sample
+and moves on by the measured sample period with every beat. A link's
+``linkN_valid`` stays low until its reference is decided. A start time in the
+future is waited for, and a stale one is replaced by the current time.
 
-For the chip, the start rules come down to the following. A lane can join a
-start only while its converter is out of reset and delivering beats, since a
-start is placed against the lane's block tags. A lane that is in reset or
-silent is masked in its slot and is found again at its next tags. The links
-promise a common air time for their reference samples, within one output
-sample of the slower link of each pair. The other slots of a link lie within
-half an output sample of its reference plus the lanes' tag errors, because
-the lanes sample at different phases. Both promises hold only while every
-converter clock has the one frequency.
+Only ready lanes take part in a start. A lane is ready once it is enabled,
+mapped to its slot and not flushed, and has closed two full blocks since its
+last restart (0.8 us at 320 MS/s, 12.8 us at 20 MS/s). No lane holds up a
+start. A lane that is not ready leaves its slot masked until it is found at
+its later tags, and a link with no ready lane, or one enabled later, joins the
+running links by itself without disturbing them. For every slot to be found at
+the start itself, each converter should therefore have delivered beats for two
+blocks before ``CONTROL`` is written. A pick waits for its block to close, so
+a start decides its last link within about one block of the slowest link after
+the start time (0.4 us at 320 MS/s, 6.4 us at 20 MS/s).
 
-The exact rules are given in *Interface*, section Start rules, and the
-derivation of the alignment and what is measured for three links in
-*Interface*, section Alignment budget. The baseband's side of the link port
-(valid, ready, latency and the longest ready hold that loses nothing) is given
-in *Interface*, section Link port.
+The reference samples of every pair of links lie within one output sample of
+the slower link of the pair, for all three links together, after a common
+start and after a join. The other slots of a link lie within half an output
+sample of its reference plus the lanes' estimate errors, because the lanes
+sample at different phases. Both promises hold only while every converter
+clock has the one frequency.
+
+The rules are given in *Interface*, section Start rules, and the bound for
+three links with its start delay in *Interface*, section Alignment budget. The
+baseband's side of the link port (valid, ready, latency and the longest ready
+hold that loses nothing) is given in *Interface*, section Link port.
+
+The RTL of the routed top in runs T8 and W5 still follows the earlier rules,
+under which a start waited until every mapped lane had closed two blocks, a
+pick could rest on the open block, and a link enabled while others ran waited
+for the next ``CONTROL`` start. Its bench runs pass under those rules.
 
 
 Lane partition and its abstract
