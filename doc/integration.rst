@@ -5,7 +5,7 @@ hanksite-dfe is the receive front end between the chip's eight converters and
 its three baseband receivers. It is delivered as one routed top level
 (``dfe_top``, 472.716 by 337.770 um, wide side south) that holds eight placed
 copies of one hardened lane partition (``dfe_lane``, 43.632 by 181.440 um), 16
-SRAM macros and the top's own logic. Converters enter on the south edge, the
+SRAM macros and the top's logic. Converters enter on the south edge, the
 links, AXI, resets and ``clk_core`` leave or enter on the north edge, and the
 scan ports sit on the west edge. Signals are routed on M1 to M7, and M8 and M9
 carry only power.
@@ -35,13 +35,13 @@ scan_clk       10 ns         300 ps        shift mode only, 100 MHz
 =============  ============  ============  ========================================================
 
 Hold uncertainty is 8 ps on every clock, and OCV is 5% on every path (10% on
-the SRAM macros' own arcs, see `Figures and estimates`_).
+the SRAM macros' arcs, see `Figures and estimates`_).
 
 Converter clocks
 ~~~~~~~~~~~~~~~~
 
 All eight converter clocks must come from the one sampling PLL. Their phases
-may differ freely, but their frequencies must be exactly equal, because the
+may differ freely, but their frequencies must be equal, because the
 link alignment relies on it. A link's slots are aligned once at the start and
 then re-checked at every block, and positions inside a block use the period
 measured between block tags. If two converters ran at different frequencies,
@@ -57,14 +57,14 @@ clk_cfg and clk_cfg_out
 toggle register opens every other cycle. It rises with every second rising
 edge of ``clk_core``, stays high for one high phase of ``clk_core`` (0.47 ns)
 and is then low for 1.41 ns. Its period is 1.882 ns and its duty cycle 25%.
-``clk_cfg_out`` is the same gate's output forwarded to the port, so it has the
+``clk_cfg_out`` is the same gate's output forwarded to the port. It has the
 same waveform, and it is balanced by hand against the register block. Only
 the rising edges of ``clk_cfg`` are used.
 
 The AXI master must be clocked by ``clk_cfg_out``, or by a clock with its
 phase, on its rising edges. The AXI budgets in `Ports and budgets`_ are counted
 from ``clk_cfg_out`` at the block's pin. Any delay of the clock between that
-pin and the master's registers makes the master launch later, so it comes out
+pin and the master's registers makes the master launch later and comes out
 of the 0.94 ns that the block's AXI inputs allow.
 
 ``clk_cfg_out`` runs whenever ``clk_core`` runs, including through
@@ -90,7 +90,7 @@ Ports and budgets
 Every budget is given at the block's pins. An input delay is the time after
 the reference edge by which the chip's signal settles (max) and the earliest
 time at which it may change (min). An output delay is the time that the chip
-needs between the block's pin and its own capture edge (max) and the hold
+needs between the block's pin and its capture edge (max) and the hold
 that it needs (min, 0 on every port). Every input is characterized as
 driven by a ``BUFx4_ASAP7_75t_L`` and every output as loaded with 10 fF, in
 both modes.
@@ -98,7 +98,7 @@ both modes.
 The reference edge differs by interface. Converter data is counted from the
 ``adc_clkN`` edge at its pin and AXI from the ``clk_cfg_out`` edge at its pin.
 Link and scan ports are counted from the mean arrival of their clock at the
-block's port registers, so the chip's registers at the other end should see
+block's port registers. The chip's registers at the other end should see
 the same insertion delay as the block's port registers.
 
 South edge
@@ -120,7 +120,7 @@ adcN_rst_n                in   async       941 ps from the pin to the synchroniz
 The converter data gives a valid window of 2,025 ps in each 3,125 ps period,
 and the lane captures it on the falling edge of ``adc_clkN``. The budget holds
 at the block's pins, so any skew that the chip's routing adds between a
-converter's clock and its data must be taken from the converter's own
+converter's clock and its data must be taken from the converter's
 margins.
 
 North edge
@@ -176,7 +176,7 @@ inputs. In func mode the scan ports carry no test data. They are timed against
 Resets
 ------
 
-Each clock domain has its own active-low reset input. A reset is asserted
+Each clock domain has a separate active-low reset input. A reset is asserted
 asynchronously and released through a synchronizer in its own domain, which
 ends in two plain flops. The handshake outputs of that domain fall by the
 second edge of its clock after the reset input falls, and rise no earlier than
@@ -274,7 +274,7 @@ The lane's abstract is written from its routed database:
   are its M6 straps, and it is obstructed on M1 to M6.
 * Liberty timing views at SS (0.63 V, 100 C), TT and FF, from the lane's
   functional constraints with extracted parasitics. Each corner is written in
-  a session of its own, because a view written with several corners loaded
+  a separate session, because a view written with several corners loaded
   takes the slow clock-to-output into its fast arcs too.
 
 The Liberty views model func mode only. The scan inputs' checks are cut in
@@ -285,7 +285,7 @@ levels' routed netlists and parasitics instead.
 At the top the lanes stand in one row along the south edge, from x = 48.048
 um at a pitch of 51.6 um (an 8 um channel), on a 6 um strip for the converter
 input buffers. The top's tree brings ``clk_core`` to the middle of each lane's
-north edge, and the lane builds its own trees from there and from its
+north edge, and the lane builds its trees from there and from its
 ``adc_clk`` pin. The top's signals cross the lanes on M7 only, and its M7
 power straps land on the lanes' M6 supply pins.
 
@@ -294,7 +294,7 @@ Clock figure                               Measured            Run
 =========================================  ==================  ============
 ``clk_core`` at the lane pins, top's tree  227 to 230 ps       T8
 ``clk_core`` inside the lane               214.5 to 230.6 ps   L4
-``clk_core`` at the top's own registers    425 to 460 ps       T8
+``clk_core`` at the top's registers        425 to 460 ps       T8
 ``clk_core`` skew inside the lane          16.1 ps             L4
 ``adc_clk`` inside the lane                160.7 to 180.0 ps   L4
 SRAM clock pins, scheduled early           102 to 104 ps       T8
@@ -321,10 +321,10 @@ just west of the ``clk_core`` pin.
 
 A 40 by 40 um keep-out at the south-west corner (0 to 40 um in both x and y) is
 left for the sampling PLL's reference buffer. It holds no cells and no signal
-routing. The top's rows are cut back to its east edge, so no tap lands in it,
+routing. The top's rows are cut back to its east edge, which keeps taps out,
 and M1 to M7 are obstructed over it. The M8 and M9 power mesh crosses it, and
 a VDD bump lies over it. The chip may place the PLL's reference buffer there,
-with its own routing on M1 to M7.
+with its routing on M1 to M7.
 
 
 Power
@@ -334,9 +334,9 @@ The block has one supply pair, VDD and VSS. It is fed from bumps through an
 M8 and M9 mesh of 1.6 um straps on a 10 um pitch. The bumps in our model stand
 on a 40 um grid of 12 by 9, VDD and VSS alternating, so each supply sits on a
 staggered pitch of about 40 um (54 bumps of each). Each bump is modelled as
-the M9 points of its own net under a 16 um pad. Below the mesh, M7 straps land
-on the lanes' M6 supply pins and on the top's own M5 and M6 straps, and the
-M5 straps drop onto the SRAM macros' M4 supply pins. Each lane has its own M1
+the M9 points of its net under a 16 um pad. Below the mesh, M7 straps land
+on the lanes' M6 supply pins and on the top's M5 and M6 straps, and the
+M5 straps drop onto the SRAM macros' M4 supply pins. Each lane has M1
 and M2 rails with M5 and M6 straps.
 
 The specification's 3% static IR drop is shared out between the levels,
@@ -351,7 +351,7 @@ lane, from its M6 supply pins   1%     0.32% (2.2 mV, VSS)     L4, L7
 top, from the bumps             2%     1.87% (13.1 mV, VDD)    W5
 ==============================  =====  ======================  ==========
 
-The top's figure holds for this bump model. With the chip's own bump map it
+The top's figure holds for this bump model. With the chip's bump map it
 has to be checked again by sign-off's IR check.
 
 The workload run gives 189.1 mW for the top (170.8 mW of it the SRAMs' stated
@@ -380,8 +380,8 @@ placed wherever a chain passes from one clock tree to another, which is from
 ``adc_clk`` to ``clk_core`` in a lane and from ``clk_cfg`` to ``clk_core`` at
 the top. No chain ends on a synchronizer's first stage.
 
-In T8 and L7 each lane chain holds 3,404 or 3,406 flops and the top's own
-chains 3,002 to 3,004, so one load takes about 3,400 ``scan_clk`` cycles
+In T8 and L7 each lane chain holds 3,404 or 3,406 flops and the top's
+chains 3,002 to 3,004. One load takes about 3,400 ``scan_clk`` cycles
 (34 us at 100 MHz). The scan shift check passed through every chain, 2 of 2
 in the lane and 20 of 20 at the top (L7 and T8). Only shift is timed. Capture
 is a ``scan_clk`` pulse with ``scan_en`` low at the shift rate, and no
@@ -411,8 +411,8 @@ The routed skew schedule, with every SRAM clock pin and accumulator group, its
 measured offset and its reason, is written by the project's clock check
 (``make checks``).
 
-The ASAP7 kit has no layout for the SRAM macros, so in the GDS they stay as
-their LEF's pins and obstructions, and the chip must merge the macros' own
+The ASAP7 kit has no layout for the SRAM macros. In the GDS they stay as
+their LEF's pins and obstructions, and the chip must merge the macros'
 layout. The kit's simulation model of the macro ORs a write into the old
 word. Chip simulations must use the project's model of the macro, which
 writes plainly and returns the old word on a write cycle, as the testbench
@@ -422,10 +422,10 @@ does.
 Figures and estimates
 ---------------------
 
-The SRAM macros have only a typical Liberty view, so their own arcs are
+The SRAM macros have only a typical Liberty view, so their arcs are
 derated by 10% in both modes, and every timing figure of the top rests on
 that view. Sign-off times the top against the lane's Liberty views, and counts
-each lane's power from the lane's own run. Figures that rest on either are
+each lane's power from the lane's run. Figures that rest on either are
 estimates and are marked so below. The lane's figures rest on neither.
 
 ===============================================  ===================  ======  =========
