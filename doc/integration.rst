@@ -61,6 +61,12 @@ and is then low for 1.41 ns. Its period is 1.882 ns and its duty cycle 25%.
 same waveform, and it is balanced by hand against the register block. Only
 the rising edges of ``clk_cfg`` are used.
 
+The constraints define ``clk_cfg`` at the gate's output as a clock generated
+from the ``clk_core`` port with its edges 1, 2 and 5, and ``clk_cfg_out`` as a
+copy of it at the port. A chip-level timing run should define them the same
+way, because a division by 2 would give a high phase of 0.94 ns, which the
+gate never produces.
+
 The AXI master must be clocked by ``clk_cfg_out``, or by a clock with its
 phase, on its rising edges. The AXI budgets in `Ports and budgets`_ are counted
 from ``clk_cfg_out`` at the block's pin. Any delay of the clock between that
