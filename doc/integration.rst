@@ -397,19 +397,22 @@ at-speed capture is provided.
 Hand-off
 --------
 
-``make handoff`` writes the views below from the routed databases of both
-levels.
+``make handoff`` writes the views below from the routed databases and GDS of
+both levels, which ``make gds-lane gds-top`` builds, and lists every file with
+its SHA-256 sum.
 
 ==================  ==========================================================================
 View                Contents
 ==================  ==========================================================================
-GDS                 the routed top with the lane's routed layout placed in its eight copies,
-                    and the lane alone
-netlists            Verilog of both levels as routed, with the physical cells (taps, fill)
-                    for LVS, and without them for simulation and equivalence
+GDS                 the routed top with the lane's routed layout in its eight copies, and the
+                    lane alone
+netlists            Verilog of both levels as routed, one without the fill and tap cells for
+                    simulation and timing, and one with every placed cell and its supply pins
+                    for LVS
 lane LEF            the lane's abstract as described in `Lane partition and its abstract`_
 lane Liberty        the lane's timing views at SS, TT and FF
-SPEF                extracted parasitics of both levels, one file per corner
+SPEF                extracted parasitics of both levels, one file per corner. The kit has one
+                    set of extraction rules, so the three files hold the same extraction.
 SDC                 the constraints of both levels, one file per mode (func, shift)
 ==================  ==========================================================================
 
