@@ -115,7 +115,7 @@ proc swap_scan_flops {sync_names {plain_patterns {}}} {
 
 # Clock ports that reach a register's clock pin, back through buffers,
 # inverters, muxes and the clock input of clock gates.
-proc clock_ports {inst} {
+proc clock_ports {inst {sources {}}} {
   set ports {}
   set seen {}
   set queue [list [[$inst findITerm CLK] getNet]]
@@ -131,6 +131,7 @@ proc clock_ports {inst} {
       set driver [$iterm getInst]
       set master_name [[$driver getMaster] getName]
       if {[regexp {^(DFF|SDF|DLL|DHL|ASYNC)} $master_name]} continue
+      if {[lsearch -exact $sources [string map {\\ ""} [$driver getName]]] >= 0} continue
       foreach input [$driver getITerms] {
         if {![$input isInputSignal]} continue
         if {[string match ICG* $master_name] && [[$input getMTerm] getName] ne "CLK"} continue
@@ -294,10 +295,12 @@ proc remove_if_unread {net} {
 }
 
 # Stitches a level's own chains, numbered from first, by placed location.
-# Flops that core_port does not reach sit behind a divided clock. Each chain
-# takes a share of those, a lockup latch on their clock, and a share of the
-# core flops from north to south, so it passes between the two trees once.
-proc stitch_own_chains {first chains core_port lockup_cell band_um} {
+# Flops that core_port does not reach sit behind a divided clock. The divider
+# is a clock gate on core_port, so the trace stops at the cells named in
+# divided_sources. Each chain takes a share of the divided flops, a lockup
+# latch on their clock, and a share of the core flops from north to south, so
+# it passes between the two trees once.
+proc stitch_own_chains {first chains core_port lockup_cell band_um {divided_sources {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set band [expr {int($band_um * [$block getDbUnitsPerMicron])}]
@@ -306,7 +309,7 @@ proc stitch_own_chains {first chains core_port lockup_cell band_um} {
   set core {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set ports [clock_ports $inst]
+    set ports [clock_ports $inst $divided_sources]
     if {$core_port in $ports} {
       lappend core $inst
     } elseif {"scan_clk" in $ports} {

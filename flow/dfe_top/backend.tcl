@@ -4,7 +4,6 @@
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 50
-set divider_gate {u_clk_div.u_clock_gate.u_icg}
 
 # The SRAM clocks run early of the mean of the top's registers by about
 # sram_offset_goal, never by more than sram_offset_limit.

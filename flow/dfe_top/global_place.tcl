@@ -58,7 +58,7 @@ foreach inst $registers {
 
 # Chains follow the placement. The lockup latches and chain output buffers
 # sit beside the flops that drive them until legalization.
-stitch_own_chains $first_own_chain $own_chains clk_core $lockup_cell $scan_band
+stitch_own_chains $first_own_chain $own_chains clk_core $lockup_cell $scan_band $divider_gate
 global_connect
 
 # Port buffers go in once the chains have joined their scan ports.

@@ -48,6 +48,9 @@ set own_chains 4
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_band 5.0
 
+# the clk_cfg divider, a clock gate on clk_core
+set divider_gate {u_clk_div.u_clock_gate.u_icg}
+
 # power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
