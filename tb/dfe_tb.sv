@@ -628,6 +628,11 @@ module dfe_tb;
     start_links(2);
     wait_found('1, 12000, "workload start");
 
+    // A start picks from closed blocks, so each reader begins a block or more behind its
+    // writers and delivers faster than they write until it has caught up. The window
+    // opens after that, so that it measures the sustained rate.
+    wait_cycles(2000);
+
     // measurement window of 20 blocks per lane
     start_cycle = core_cycle;
     for (int l = 0; l < LANES; l++) begin
