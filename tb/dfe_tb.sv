@@ -1125,11 +1125,14 @@ module dfe_tb;
     expect_switch("bitmap after a boundary", boundary_time);
   endtask
 
-  // ready held low just under the longest safe hold, then past the overrun figure
+  // ready held low just under the longest safe hold, then past the overrun figure, and an
+  // early close in the first lap
   task automatic run_ready_hold();
+    localparam int REFIND_CYCLES = 1100;
     int locks [LINKS][SLOTS];
     logic [31:0] value;
     bit dropped;
+    longint release_cycle;
 
     power_up(stated_period_ns);
     park_converters(8'b1111_1000);
@@ -1180,6 +1183,38 @@ module dfe_tb;
     expect_status(32'h0001_0000, "STATUS after a write of 0");
     axi.write(REG_STATUS, 32'h0001_0000);
     expect_status(32'h0, "STATUS after a write of 1");
+
+    // Early close in the first lap. Lane 3 joins running link 1, and its converter starts
+    // only after the lane's coefficient build, so that no beat is dropped and the lane's
+    // blocks begin near multiples of 128 beats. A reset 64 beats into the third block closes
+    // block 2 of lap 0 early. The slot must be found again at the next block that the lane
+    // closes, which lies past the early one. The limit is the build of about 200 cycles and
+    // two blocks of 425. A finder that takes the early block as lying ahead reports a hole
+    // at every search until that block is written again a lap later.
+    adc_clock_parked[3] = 1'b0;
+    map_lane(3, 1, 1);
+    wait_cycles(300);
+    start_converters(8'b0000_1000);
+    wait (adc_next_beat[3] == 2 * 128 + 64);
+    locks = link_lock_count;
+    adc_reset[3] = 1'b1;
+    @(posedge adc_clk[3]);
+    #(1.0);
+    adc_reset[3] = 1'b0;
+    release_cycle = core_cycle;
+    wait_cycles(100);
+    lane_restarts[3]++;
+    while (link_lock_count[1][1] == locks[1][1] && core_cycle < release_cycle + REFIND_CYCLES) begin
+      @(posedge clk_core);
+    end
+    if (link_lock_count[1][1] > locks[1][1]) begin
+      $display("early close in block 2: lane 3 found again %0d cycles after its converter reset",
+               core_cycle - release_cycle);
+    end
+    check(link_lock_count[1][1] == locks[1][1] + 1,
+          $sformatf("early close in block 2: lane 3 not found again within %0d cycles", REFIND_CYCLES));
+    check(link_lock_count[1][0] == locks[1][0], "early close in block 2: lane 2 lost its place");
+    expect_status(32'h0, "early close in block 2");
   endtask
 
   // valid gaps, lanes held and released, silent converters, a reader at the writer
