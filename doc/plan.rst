@@ -531,7 +531,9 @@ Run                       Covers
 ``test=resets``           each reset alone in mid-traffic, an access in the first cycle after each
                           release, core reset restart
 ``test=coefficients``     bitmap changes against boundaries, pending and swap cases
-``test=ready_hold``       ready held just under the longest lossless hold and past the ring
+``test=ready_hold``       ready held just under the longest lossless hold and past the ring, then a
+                          converter reset that closes block 2 of the first lap early, with the
+                          slot found again at the lane's next block
 ``test=lanes``            lane map, slot contention, silence, valid gaps and lane restarts
 ``test=silence``          a lane's first samples after a silence restart, checked exactly
 ``test=latency``          ready to data and the prefetch buffer, the sample each link picks at a
