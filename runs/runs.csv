@@ -31,3 +31,4 @@ B5,2026-12-21,3d0ee05,dfe_top,bench and synthesis,12,43933 (synthesis),,,,,,,,ne
 T9,2026-12-21,15a93d1 (RTL of 8a1aa12),dfe_top,routed,,70952,9666.0,53.7,+12.7,0,+7.0 FF,0,0 router markers,divider as a clock gate; own clock check: skew across the hierarchy 41.2 ps (298.2 in T8) but clk_cfg 44 to 70 ps from its neighbours (FAIL over 60); clk_cfg 382-399 ps; SRAM pins 79-82 ps early; hold buffers 5.13% (HB cells 8.92%); SLVT 9.0%; see runs/T9_top_divider_gate.rst
 T10,2026-12-21,0706ec3 (RTL of 8a1aa12),dfe_top,routed,,70349,9581.2,53.6,+19.0,0,+9.5 FF,0,0 router markers,register block reset synchronizer in the block and clk_cfg goal 410 ps; own clock check PASS: skew across the hierarchy 52.1 ps; clk_cfg 401.0-404.3 ps and -6.8 to +10.7 ps from its neighbours; SRAM pins 116-120 ps early; gate enable setup +609 ps; hold buffers 4.47% (HB cells 8.48%); SLVT 8.6%; see runs/T10_top_register_block.rst
 T11,2026-12-21,e81d3aa (clean checkout),dfe_top,routed,,70870,9800.2,53.8,+19.8,0,+7.8 FF,0,0 router markers,first layout with the new start control and the divider gate and HB cells for hold alone; 43469 synthesized cells; HB cells 4.00%; SLVT 8.8%; SRAM pins 74-76 ps early; sign-off structure check found the register block's flops stitched without a lockup latch; see runs/T11_top_merged.rst
+T12,2026-12-21,260fc4c (clean checkout of e81d3aa and the scan fix),dfe_top,routed,,71685,9713.6,53.7,+6.1,0,+8.3 FF,0,0 router markers,register block chains behind one lockup latch each again; own checks all pass: skew across the hierarchy 44.2 ps; clk_cfg 409.1-412.9 ps; SRAM pins 110-112 ps early; flat timing +12.4/+10.7/+9.2 ps; HB cells 4.47%; SLVT 9.1%; utilization 53.1% placed; see runs/T12_top_lockup.rst
