@@ -77,17 +77,17 @@ of the 0.94 ns that the block's AXI inputs allow.
 ``rst_cfg_n``. The toggle register is cleared in the first core cycle of that
 reset and in the first core cycle after it. Each clear can stretch one low
 phase by one core cycle (from 1.41 to 2.35 ns), and it never shortens a phase
-or cuts a pulse. ``clk_cfg_out`` is held low while ``test_mode`` is 1, because
-in shift the gate runs on ``scan_clk``.
+or cuts a pulse. ``clk_cfg_out`` is held low while ``test_mode`` is 1,
+because the register block then runs on ``scan_clk`` through its clock mux,
+and a toggling output would leave the block as data with no hold margin
+against the scan registers.
 
-The routed top of runs T8 and W5 was built with the earlier divider, a
-divide-by-2 register clocked from an early tap of the ``clk_core`` tree, which
-gave a 50% duty cycle. Its two flops sit 154 ps early and give 298.2 ps of
-``clk_core`` skew across the hierarchy against the specification's 100 ps
-(T8, the project's clock check), which is why the gate replaces it. The AXI and
-``clk_cfg`` figures below come from that layout. For the gate they will come
-from the clock check and sign-off's slack check of the first routed top built
-with it.
+Until run T8 the divider was a divide-by-2 register clocked from an early
+tap of the ``clk_core`` tree. Its two flops sat 154 ps early and gave 298.2 ps
+of ``clk_core`` skew across the hierarchy against the specification's 100 ps,
+which is why the gate replaced it. The figures below come from run T12, the
+first routed top with the gate and the scan chains behind their lockup
+latches.
 
 
 Ports and budgets
@@ -296,21 +296,24 @@ power straps land on the lanes' M6 supply pins.
 =========================================  ==================  ============
 Clock figure                               Measured            Run
 =========================================  ==================  ============
-``clk_core`` at the lane pins, top's tree  227 to 230 ps       T8
-``clk_core`` inside the lane               214.5 to 230.6 ps   L4
-``clk_core`` at the top's registers        425 to 460 ps       T8
-``clk_core`` skew inside the lane          16.1 ps             L4
-``adc_clk`` inside the lane                160.7 to 180.0 ps   L4
-SRAM clock pins, scheduled early           102 to 104 ps       T8
-``clk_cfg`` at its registers               389 to 395 ps       T8
-``clk_cfg_out`` at its pin                 465 ps              T8
+``clk_core`` at the lane pins, top's tree  207.5 to 233.3 ps   T12
+``clk_core`` inside the lane               214.5 to 230.6 ps   L4, L8
+``clk_core`` at the top's registers        414.6 to 456.7 ps   T12
+``clk_core`` skew inside the lane          16.1 ps             L4, L8
+``adc_clk`` inside the lane                160.7 to 180.0 ps   L4, L8
+SRAM clock pins, scheduled early           105.8 to 107.7 ps   T12
+``clk_cfg`` at its registers               406.9 to 410.4 ps   T12
+``clk_cfg_out`` at its pin                 519.4 ps            T12
 =========================================  ==================  ============
 
 These are the flow's figures at SS, and the limits are 595 ps of insertion for
 ``clk_core`` and each ``adc_clk`` and 420 ps for ``clk_cfg``, and at most
-150 ps for a scheduled offset. The clock check counts the SRAM offset as 108 to
-110 ps against the mean register arrival, and the accumulator group of the
-skew schedule needed no offset (0.5 to 5.3 ps late in T8).
+150 ps for a scheduled offset. The project's clock check, on the routed
+netlists and parasitics of both levels, counts the SRAM offset as 110.3 to
+111.7 ps early of the mean register arrival, ``clk_cfg`` at 409.1 to 412.9 ps
+and the skew across the hierarchy as 44.2 ps, and the accumulator groups
+needed no offset (-11.5 to +16.6 ps). *Routed skew schedule* lists every
+group (T12).
 At sign-off the mean ``clk_core`` arrival at the top's port registers is 410,
 306 and 247 ps at SS, TT and FF, and at the ``clk_cfg`` port registers 358,
 255 and 198 ps (W5).
@@ -352,7 +355,7 @@ each counted at 2.0 mW.
 Level                           Share  Measured (worst rail)   Run
 ==============================  =====  ======================  ==========
 lane, from its M6 supply pins   1%     0.32% (2.2 mV, VSS)     L4, L7
-top, from the bumps             2%     1.87% (13.1 mV, VDD)    W5
+top, from the bumps             2%     1.75% (12.3 mV, VDD)    W6
 ==============================  =====  ======================  ==========
 
 The top's figure holds for this bump model. With the chip's bump map it
@@ -384,10 +387,11 @@ placed wherever a chain passes from one clock tree to another, which is from
 ``adc_clk`` to ``clk_core`` in a lane and from ``clk_cfg`` to ``clk_core`` at
 the top. No chain ends on a synchronizer's first stage.
 
-In T8 and L7 each lane chain holds 3,404 or 3,406 flops and the top's
-chains 3,002 to 3,004. One load takes about 3,400 ``scan_clk`` cycles
+In T12 and L8 each lane chain holds 3,404 or 3,406 flops and the top's
+chains 3,052 to 3,054, each with one lockup latch after its register block
+flops. One load takes about 3,400 ``scan_clk`` cycles
 (34 us at 100 MHz). The scan shift check passed through every chain, 2 of 2
-in the lane and 20 of 20 at the top (L7 and T8). Only shift is timed. Capture
+in the lane and 20 of 20 at the top (L8 and T12). Only shift is timed. Capture
 is a ``scan_clk`` pulse with ``scan_en`` low at the shift rate, and no
 at-speed capture is provided.
 
@@ -441,12 +445,12 @@ Figure                                           Result               Run     Ba
 lane setup, func SS                              +34.8 ps             L4, L7  measured
 lane hold, func FF                               +8.3 ps              L4, L7  measured
 lane static IR drop                              0.32%                L4, L7  measured
-top setup, worst of both modes and all corners   +23.4 ps (func SS)   W5      estimate
-top hold, worst of both modes and all corners    +5.4 ps (FF)         W5      estimate
-flat timing, setup func SS                       +25.4 ps             T8      estimate
-flat timing, hold func FF / shift FF             +10.0 / +6.8 ps      T8      estimate
-SRAM clock offset                                102 to 104 ps early  T8      measured
-top static IR drop                               1.87%                W5      estimate
+top setup, worst of both modes and all corners   +12.4 ps (func SS)   W6      estimate
+top hold, worst of both modes and all corners    +7.6 ps (FF)         W6      estimate
+flat timing, setup func SS                       +12.4 ps             T12     estimate
+flat timing, hold func FF / shift FF             +10.7 / +9.2 ps      T12     estimate
+SRAM clock offset                                110 to 112 ps early  T12     measured
+top static IR drop                               1.75%                W6      estimate
 top power, workload at TT                        189.1 mW             W5      estimate
 ===============================================  ===================  ======  =========
 

@@ -32,3 +32,5 @@ T9,2026-12-21,15a93d1 (RTL of 8a1aa12),dfe_top,routed,,70952,9666.0,53.7,+12.7,0
 T10,2026-12-21,0706ec3 (RTL of 8a1aa12),dfe_top,routed,,70349,9581.2,53.6,+19.0,0,+9.5 FF,0,0 router markers,register block reset synchronizer in the block and clk_cfg goal 410 ps; own clock check PASS: skew across the hierarchy 52.1 ps; clk_cfg 401.0-404.3 ps and -6.8 to +10.7 ps from its neighbours; SRAM pins 116-120 ps early; gate enable setup +609 ps; hold buffers 4.47% (HB cells 8.48%); SLVT 8.6%; see runs/T10_top_register_block.rst
 T11,2026-12-21,e81d3aa (clean checkout),dfe_top,routed,,70870,9800.2,53.8,+19.8,0,+7.8 FF,0,0 router markers,first layout with the new start control and the divider gate and HB cells for hold alone; 43469 synthesized cells; HB cells 4.00%; SLVT 8.8%; SRAM pins 74-76 ps early; sign-off structure check found the register block's flops stitched without a lockup latch; see runs/T11_top_merged.rst
 T12,2026-12-21,260fc4c (clean checkout of e81d3aa and the scan fix),dfe_top,routed,,71685,9713.6,53.7,+6.1,0,+8.3 FF,0,0 router markers,register block chains behind one lockup latch each again; own checks all pass: skew across the hierarchy 44.2 ps; clk_cfg 409.1-412.9 ps; SRAM pins 110-112 ps early; flat timing +12.4/+10.7/+9.2 ps; HB cells 4.47%; SLVT 9.1%; utilization 53.1% placed; see runs/T12_top_lockup.rst
+L8,2026-12-21,aee0deb (clean checkout; lane layout of e81d3aa),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 28 checks with record passing; layout byte for byte that of L7 under the fixed outline; an earlier run on e81d3aa failed record alone on the bench's link figure (3.16 against 3.30) before the workload window waited for the readers to catch up; 11.44 mW; IR 0.32%
+W6,2026-12-21,260fc4c (layout of T12; function group at 4b5bd0c),dfe_top,sign-off checks in groups,,43469,9713.6,,+12.4 (sign-off),0,+7.6 (sign-off),,,21 checks passed and none failed: bench mutants (26 of 30) coverage equiv rtl structure crossings gatesim slack electrical lvs placement macros grid power ir (1.75%); clocks sdc constrained exceptions routing drc not finished when the work landed; no verdict; see runs/W6_top_signoff.rst

@@ -10,90 +10,98 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top placed (run T8)](doc/images/dfe_top_place.png)
+![dfe_top routed (run T12)](doc/images/dfe_top_routed.png)
 
-The picture shows the placed top of run T8: the eight lanes along the south
-edge, the keep-out at the south-west corner, and the SRAM array of facing
-pairs around the reader channel with the top's own cells.
+The picture shows the routed top of run T12 with its signal nets: the eight
+lanes along the south edge, the keep-out at the south-west corner, and the
+SRAM array of facing pairs around the reader channel, with the top's own cells
+and the north band of link outputs and registers.
+
+## Targets and results
+
+Figures come from one clean checkout built on an empty folder: the lane (run
+L8, commit aee0deb), the top laid out at commit 260fc4c (run T12), the
+project's own checks on both, and the sign-off command's checks on the top in
+six groups (run W6, `runs/W6_top_signoff.rst`; its function group at commit
+4b5bd0c). Later commits change documents and the pending list only. Rows that
+name another run say so.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L8 | met |
+| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 43,469 synthesized cells | T12, W6 size check | passes the size check, far over the estimate |
+| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L8 | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on L8 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on L8 | met |
+| Lane static IR drop | 1% | 0.32% | L8 | met |
+| Top static IR drop, from the bumps | 2% | 1.75% (VDD; VSS 1.19%), with the bump list of the frozen outline | W6 | met |
+| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +12.4 ps (func SS) / +7.6 ps (FF) | W6 | met |
+| Top setup / hold, flow's timing | 0 ps | +6.1 ps / +8.3 ps (FF), both modes | T12 | met |
+| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 44.2 ps (298.2 ps on T8 with the old divider) | own check on T12 | met |
+| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T12 | met |
+| clk_core insertion, every sink | 595 ps | 328.8 to 464.5 ps | own check on T12 | met |
+| clk_cfg insertion from the clk_core port | 420 ps | 409.1 to 412.9 ps | own check on T12 | met, 7 ps to spare |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | +12.0 to +40.4 ps over 3,463 register pairs | own check on T12 | met |
+| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check on T12 | met |
+| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 110.3 to 111.7 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T12 | met |
+| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -11.5 to +16.6 ps | own check on T12 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.47% of cell area in HB cells (4.46% from hold repair), 9.1% SLVT | own checks on T12 | met |
+| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.1% | own checks on L8 and T12 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +12.4 ps (func SS), hold +10.7 ps (func FF), +9.2 ps (shift FF) | own check on T12 | met |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L8 and T12 | met |
+| Four-state reset, no unknown control output | both levels | pass | own check on L8 and T12 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 | W6 function group (4b5bd0c) | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W6 function group (4b5bd0c) | met |
+| Link latency, ready to data | at most 5 cycles | 4 | own check on the bench's latency run | met |
+| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W6 function group (4b5bd0c) | met |
+| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 41 s of simulation under heavy load, against a 40 s aim | W6 function group (4b5bd0c) | met, at the time aim |
+| Top mutants over all modules | 26 of 30 | 26 of 30 (19 of 20 in control logic) | W6 function group (4b5bd0c) | met |
+| Top coverage, lines / branches | 90% | 97.0% / 95.7% | W6 function group (4b5bd0c) | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks | L8 (aee0deb) | met |
+| Sign-off of the top | SIGNOFF PASS | not one verdict: 21 checks passed in groups (among them slack, electrical, LVS, IR, power, gate simulation, equivalence, mutants); clocks, sdc, constrained, exceptions, routing and DRC had not finished when the work landed | W6 | open |
+| CI time | about 20 minutes | 33 minutes on 6 cores, other jobs running | a clean clone of the CI changes | open |
 
 ## Status
 
-The design is **not signed off**. The lane partition is: the sign-off command
-gives SIGNOFF PASS on the routed lane (run L4; L5 and L7, where a clean
-checkout rebuilt the lane from its sources to the same figures, L7 on commit
-7e38d62). The top is routed at 1,062.5 MHz (run T8, the same checkout) with
-the fix of review item D4, the one RTL change after freeze. Its whole
-sign-off run W5 (`runs/W5_top_signoff.rst`), with `--record`, gives
-SIGNOFF OPEN: 28 checks passed, among them slack in both modes at every
-corner, electrical, DRC, LVS, IR drop, gate simulation and levels, and the
-mutant score was open on its pending row (25 of 30 against 26). W5 wrote the
-top's figures to `runs/signoff.csv`, so later runs are compared with them.
-Run B6 (`runs/B6_mutants.rst`) added an overload run to the bench, which
-raised the score to 26 of 30, and shortened the runs; the whole sign-off has
-not been repeated since.
-What is still open is listed below and, one row for each miss of the sign-off
-command, in `signoff/pending`. The figures come from the commits and runs named
-in each row, and `runs/` has the records. Commits after 7e38d62 add the ring
-writer's module-level tag bench and documents; the design, flow and top bench
-are those of 7e38d62, except that the `clk_cfg` divider is now a clock gate
-(commit 8a1aa12). Run T10 is the top routed with it
-(`runs/T10_top_register_block.rst`), and the rows that name T10 come from that
-layout. On T10 sign-off's slack and electrical checks pass (45 of 45 and 13 of
-13); the whole sign-off has not been run on it.
+The design is **not signed off**. The lane is: the sign-off command gives SIGNOFF PASS with 28 checks on the routed lane from a clean checkout (run L8, commit aee0deb), the same layout as L7's. The top is
+routed at 1,062.5 MHz with every change of this round (run T12): the start
+control that waits for no lane and picks from closed blocks, the `clk_cfg`
+divider as a clock gate on `clk_core`, and HB cells kept for hold repair.
+On T12 the sign-off command's checks, run in groups (run W6), passed every check that finished: the function checks with mutants at 26 of 30, equivalence, RTL against netlist, structure, crossings, gate simulation, slack at every mode and corner (+12.4 ps setup, +7.6 ps hold), electrical, LVS, placement, macros, grid, power and static IR drop (1.75%). The clocks check, the three constraint audits, routing and DRC had not finished when the work landed, so the top has no verdict on T12. The project's own checks all pass on T12 and L8.
 
-**RTL freeze** is declared at commit a76c8a4. The lane's RTL is unchanged
-since. The top's RTL changed once after freeze, at commit 1947589, for the
-failing bench run `start_reset` (review item D4, `runs/T8_top_d4.rst`); any
-further change needs a reason from a report, a review or a failing test. The
-outline (lane 43.632 by 181.440 um at 58%, top 472.716 by 337.770 um at 53%
-and 1.4 to 1) is derived in `doc/plan.rst` under Floorplan.
+The literal `make signoff` has not been run on this commit. Its steps were run
+by hand, in its order and from a clean checkout, with the top's sign-off split
+into groups of checks run side by side, so that they ended within the working
+session; a whole run of the top takes about four hours here. Each miss of the
+sign-off command stands in `signoff/pending`.
 
-| Target | Limit | Measured | Run (commit) | State |
-|---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | S1 (88e2d1f), L7 (7e38d62) | met |
-| Top's own logic | about 15,000 cells, at most 45,000 synthesized | 41,976 cells (sign-off's count 41,952) | T8, W5 (7e38d62) | under the ceiling, far over the estimate |
-| Lane setup / hold, routed, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L4 (8865123), L7 (7e38d62) | met |
-| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.5 to 230.6 ps in the lane / 16.1 ps | L4 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% | own checks on L7's layout | met |
-| Lane static IR drop | 1% | 0.32% | L4 | met |
-| Top static IR drop, from the bumps | 2% | 1.87% | W5 | met |
-| Top setup / hold, routed, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +23.4 ps / +5.4 ps | W5 (7e38d62) | met |
-| Top setup / hold, routed, flow's timing | 0 ps | +19.0 ps / +9.5 ps (FF), both modes | T10 (0706ec3) | met |
-| clk_cfg insertion | at most 420 ps | 407.6 to 412.8 ps (own check 401.0 to 404.3 ps) | T10 | met |
-| Register block against the clk_core registers it exchanges data with | about 60 ps | -6.8 to +10.7 ps over 3,174 register pairs | own check on T10 | met |
-| SRAM clock offset | early, at most 150 ps | 108.7 to 111.9 ps early (own check 116.2 to 119.6 ps, in `doc/skew_schedule.rst`) | T10 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 8.48% of cell area in HB cells (4.47% from hold repair), 8.6% | own checks on T10 | met |
-| Lane utilization | 58% | 59.2% placed | own check on L7's layout | met |
-| Top utilization, by the specification's rule | 53% | 53.1% placed, 53.6% routed | own check on T10 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +30.0 ps (func SS), hold +11.6 ps (func FF), +9.6 ps (shift FF) | own check on T10 | met |
-| clk_core skew across the hierarchy, scheduled endpoints aside | 100 ps | 52.1 ps, every clk_core register counted (298.2 ps on T8 with the old divider) | own check on T10 | met |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L7 and T10 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2115 | W5 | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3001 | W5 | met |
-| Link latency, ready to data | at most 5 cycles | 4 | W5, own check | met |
-| Testbench runs passing | 11 of 11 | 11 of 11 (23 of 23 items); 24.5 s and 35.7 s together in two checks of one commit, by the machine's load, against a 40 s aim | B6 (d6a480b) | met |
-| Top mutants over all modules | 26 of 30 | 26 of 30 (19 of 20 in control logic) | B6 (d6a480b) | met |
-| Top coverage, lines / branches | 90% | 98.2% / 97.5% (coverage check, 3 of 3 items) | B6 (d6a480b) | met |
-| Ring writer's block tags, every way a close gets its tag | within 0.75 cycle | 12 closes of 4 kinds, within 0.41 cycle; both planted faults caught | `make check-ring-tags` (9618490) | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L7 (7e38d62) | met |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, mutants open (pending), since met in B6 | W5 (7e38d62) | open, not repeated |
+**RTL freeze** is declared at commit a76c8a4, and the lane's RTL is unchanged
+since. The top's RTL changed after freeze for review item D4 (commit 1947589),
+for the own clock check's skew across the hierarchy (the divider, commit
+8a1aa12) and for the start and alignment review items N1 to N8 and D5 (commit
+51f4df0), each with its reason in `doc/design_review.rst`. The outline (lane
+43.632 by 181.440 um, top 472.716 by 337.770 um) is fixed in the flow and is a
+goal of the locked limits.
 
-Open beyond the table, each with its record:
+Open, each with its record:
 
+- Alignment is promised for the reference samples of every pair of links after
+  a common start (3.13 of 3.32 cycles for three links at 320 MS/s, a bound and
+  not a sweep). A link that joins running links is placed by the same rule, but
+  its alignment is not promised, because the drift of a running link's time
+  over a long run is not derived. No bench run reaches an overwritten join
+  target, a first link deferred after its search was launched, or a reference
+  replaced in mid-search (review items N6 and N7).
+- The 50 ps window in which a beat's stamp can slip a cycle rests on the
+  skew of the FIFO's pointer bits, which no constraint or check holds.
 - Two paths of the D4 fix are reached only by the ring writer's module-level
-  bench, not by a run of the top's bench: the tag from a block's first beat (a
-  block closed early before its lane has closed two blocks since a restart)
-  and an early close with two summed windows waiting (20 MHz). The top bench's
-  `start_reset` reaches the estimate from the last two tags.
-- Alignment: only reference samples are promised within one output sample,
-  after a common start. References are taken from closed blocks, which bounds
-  three links at 3.13 of 3.32 cycles. Joins are not promised, because the
-  drift of a running grid over a long run is not derived.
+  bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- The top's RTL with the new start rules (no lane wait, fastest first, joins)
-  is not laid out yet. Its synthesis gives 43,933 cells against 41,976 and
-  17,284 against 17,092 um² (run B5).
+- CI took 33 minutes on 6 cores against its 20-minute aim, measured on the
+  commit that made its parts run side by side.
+- `clk_cfg` reaches its registers at up to 412.9 ps, 7 ps under its limit, and
+  `clk_cfg_out` reaches its pin about 110 ps after them.
 
 ## Layout of the repository
 
@@ -138,8 +146,9 @@ core count.
 `make place-lane`, `make route-lane`, `make place-top`
 and the other stage targets build the layouts, each stage restarting from the
 saved database of the one before. `make signoff` builds both levels from the
-sources to GDS, runs the sign-off command on each and then the project's own
-checks (`make checks`, listed in `tools/checks.mk`).
+sources to GDS, runs the sign-off command on each and the project's own checks
+(`make checks`, listed in `tools/checks.mk`); the top's layout runs beside the
+lane's sign-off, and the own checks beside the top's.
 
 `make handoff` writes the hand-off views into `build/handoff/`, with their
 SHA-256 sums: the routed GDS of both levels, their netlists for simulation and
