@@ -135,7 +135,7 @@ $(LANE_VIEWS)/dfe_lane_FF.lib: $(LANE_VIEWS)/inputs
 
 # The whole sign-off of the routed lane. It takes long, so it runs alone.
 signoff-lane: $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
-	signoff run signoff/dfe_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane_full
+	signoff run signoff/dfe_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane_full
 
 # Slack and electrical checks alone, between layouts
 slack-lane: $(LANE_BUILD)/final.def
