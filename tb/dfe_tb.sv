@@ -1916,6 +1916,91 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Link 0 is first in the start order with lane 0 as its only ready lane, since
+  // converters 1 to 3 never send. Converter 0 is put in reset once link 0's search is
+  // launched, so link 0 is deferred after its launch. Links 1 and 2 then start against
+  // the start time, and link 0 joins them when lane 0 is ready again.
+  task automatic start_deferred_first();
+    int locks [LINKS][SLOTS];
+    logic [31:0] state;
+    logic [31:0] low;
+    logic [31:0] high;
+    realtime start_ns;
+    realtime difference;
+    realtime tolerance;
+    realtime join_low;
+    realtime join_high;
+    int polls;
+
+    start_control_setup('1);
+    u_align.late_start[0] = 1'b1;
+    start_converters(8'b1111_0001);
+    links_started_together = 1'b1;
+
+    // Link 0 starts after the others, so only links 1 and 2 share a first time.
+    for (int n = 1; n < LINKS; n++) begin
+      pair_checked[0][n] = 1'b1;
+      pair_checked[n][0] = 1'b1;
+    end
+    wait_cycles(1000);
+
+    // A start 1 us ahead keeps link 0's pick waiting for its target to be written,
+    // which leaves time to take its lane away after the launch.
+    start_links(1);
+    polls = 0;
+    do begin
+      axi.read(REG_LINK_STATE, state);
+      polls++;
+    end while (!state[8] && polls < 50);
+    check(state[8] && !state[0], "deferred first link: link 0 never searched");
+    link_mask_forbidden[0][0] = 1'b1;
+    adc_reset[0] = 1'b1;
+
+    // links 1 and 2 start without link 0
+    wait_slots(mapped_slots(3'b110), 3000, "link 0 deferred after its launch");
+    wait_cycles(500);
+    axi.read(REG_LINK_STATE, state);
+    check(state[2:0] == 3'b110 && !state[8], $sformatf("deferred first link: LINK_STATE 0x%08h", state));
+    axi.read(REG_CONTROL, state);
+    check(!state[0], "deferred first link: the start has not completed");
+    check(link_beats[0] == 0, "deferred first link: link 0 delivered a beat while deferred");
+
+    // Link 1 is the first link that decided, so it picks the sample nearest the start
+    // time, within half a sample and 1.5 cycles for the rounding and tag error.
+    tolerance = 1.5 * core_period_ns;
+    axi.read(REG_START_TIME_LO, low);
+    axi.read(REG_START_TIME_HI, high);
+    start_ns = real'({high[7:0], low[31:11]}) * 1000.0 + real'(low[10:0]) * core_period_ns;
+    difference = link_first_stated_time[1] - start_ns;
+    $display("deferred first link: link 1 starts %0.3f ns from the start time, link 2 %0.3f ns after link 1",
+             difference, link_first_stated_time[2] - link_first_stated_time[1]);
+    check(difference <= sample_period(1) / 2.0 + tolerance && -difference <= sample_period(1) / 2.0 + tolerance,
+          $sformatf("deferred first link: link 1 starts %0.3f ns from the start time", difference));
+
+    // converter 0 back, link 0 joins
+    locks = link_lock_count;
+    link_earliest_air_time[0] = $realtime;
+    join_low = link_stated_time[1] - sample_period(1);
+    link_mask_forbidden[0][0] = 1'b0;
+    lane_restarts[0]++;
+    adc_reset[0] = 1'b0;
+    wait_slots(12'h001, 4000, "converter 0 back");
+
+    // Link 0 aims at the next beat that link 1 assembles once lane 0 is ready. That beat
+    // lies between link 1's beat at the release and its fourth buffered beat after link
+    // 0's first one.
+    join_high = link_stated_time[1] + 5.0 * sample_period(1);
+    check(link_first_stated_time[0] >= join_low - tolerance && link_first_stated_time[0] <= join_high + tolerance,
+          $sformatf("deferred first link: link 0 joins at %0.3f ns, link 1 was at %0.3f to %0.3f ns",
+                    link_first_stated_time[0], join_low + sample_period(1), join_high - 5.0 * sample_period(1)));
+
+    // ten blocks of all three links
+    wait (link_beats[0] >= 10 * 128);
+    expect_places(locks, 3'b110, -1, -1, "deferred first link");
+    expect_status(32'h0, "deferred first link");
+    reset_everything();
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -1933,6 +2018,10 @@ module dfe_tb;
     end
     if (name == "all" || name == "late_link") begin
       start_late_link();
+    end
+    // not in the full set, whose run time the bench list has no room for
+    if (name == "deferred_first") begin
+      start_deferred_first();
     end
     $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
              u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
