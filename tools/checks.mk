@@ -199,33 +199,39 @@ checks-faults: $(CHECKS)/parasitics/dfe_lane.spef
 # missing lane or link. They stay out of the bench list until they pass, because a failing
 # run stops CI. Each case of start_control runs alone, so that every miss shows.
 START_RUNS := "+test=start_control +case=held_reset" "+test=start_control +case=silence" \
-	"+test=start_control +case=dead_reference" "+test=start_control +case=late_link"
+	"+test=start_control +case=dead_reference" "+test=start_control +case=late_link" \
+	"+test=start_control +case=deferred_first"
 .PHONY: start-runs check-align-faults
 start-runs:
 	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/start_runs $(START_RUNS)
 
 # The alignment corners run must fail on three planted faults: the third link aiming
 # one sample past the middle of its window, link 1's time two cycles late, and every
-# slot but slot 0 placed one sample late.
+# slot but slot 0 placed one sample late. The deferred_first case of start_control must
+# fail on a fourth, a link deferred after its launch counted as one that decided. The
+# next link's offset then counts from a base that no decision set, and the third link
+# aims at a window built on that offset.
 ALIGN_FAULT_DIR := $(CHECK_BAD)/align
 check-align-faults:
-	@mkdir -p $(ALIGN_FAULT_DIR)/window $(ALIGN_FAULT_DIR)/time $(ALIGN_FAULT_DIR)/slot
+	@mkdir -p $(ALIGN_FAULT_DIR)/window $(ALIGN_FAULT_DIR)/time $(ALIGN_FAULT_DIR)/slot $(ALIGN_FAULT_DIR)/deferred
 	@sed -e 's/middle_q <= middle\[24:1\];/middle_q <= middle[24:1] + 24'"'"'d425;/' \
 		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/window/dfe_link_start.sv
 	@sed -e 's/assign link1_time = link_time\[1\];/assign link1_time = link_time[1] + 40'"'"'d2;/' \
 		rtl/dfe_top.sv > $(ALIGN_FAULT_DIR)/time/dfe_top.sv
 	@sed -e 's/position_q\[slot\] + 11.(assemble) + finder_shift;/position_q[slot] + 11'"'"'(assemble) + finder_shift + 11'"'"'(slot != 0);/' \
 		rtl/dfe_link_reader.sv > $(ALIGN_FAULT_DIR)/slot/dfe_link_reader.sv
-	@for fault in window:dfe_link_start:"reference samples .* apart, one sample" \
-		time:dfe_top:"reference samples .* apart at equal link time" \
-		slot:dfe_link_reader:"from the reference slot"; do \
-		name=$${fault%%:*}; rest=$${fault#*:}; file=$${rest%%:*}; message=$${rest#*:}; \
-		dir=$(ALIGN_FAULT_DIR)/$$name; \
+	@sed -e '/if (!link_enable\[current_q\] || deferred\[current_q\]) begin/a\              started_q <= started_q + {1'"'"'b0, deferred[current_q]};' \
+		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/deferred/dfe_link_start.sv
+	@for fault in window:dfe_link_start:test=align_corners:"reference samples .* apart, one sample" \
+		time:dfe_top:test=align_corners:"reference samples .* apart at equal link time" \
+		slot:dfe_link_reader:test=align_corners:"from the reference slot" \
+		deferred:dfe_link_start:test=start_control,case=deferred_first:"reference samples .* apart, one sample"; do \
+		name=$${fault%%:*}; rest=$${fault#*:}; file=$${rest%%:*}; rest=$${rest#*:}; run=$${rest%%:*}; \
+		message=$${rest#*:}; dir=$(ALIGN_FAULT_DIR)/$$name; log=$$dir/build/$$run.log; \
 		if cmp -s rtl/$$file.sv $$dir/$$file.sv; then echo "align $$name: the fault was not planted"; exit 1; fi; \
-		if REPLACE_DIR=$$dir THREADS=$(THREADS) tools/top_bench.sh $$dir/build "+test=align_corners" \
+		if REPLACE_DIR=$$dir THREADS=$(THREADS) tools/top_bench.sh $$dir/build "+$$(echo $$run | sed -e 's/,/ +/g')" \
 			> $$dir.log 2>&1; then echo "align $$name: the run passed a bad input"; exit 1; fi; \
-		grep -q "$$message" "$$dir/build/test=align_corners.log" \
-			|| { echo "align $$name: the run failed, but not on its check"; exit 1; }; \
-		echo "align $$name: $$(grep -c 'BENCH FAIL [0-9]' $$dir/build/test=align_corners.log) failures, first:"; \
-		grep -m 1 "$$message" "$$dir/build/test=align_corners.log"; \
+		grep -q "$$message" "$$log" || { echo "align $$name: the run failed, but not on its check"; exit 1; }; \
+		echo "align $$name: $$(grep -c 'BENCH FAIL [0-9]' $$log) failures, first:"; \
+		grep -m 1 "$$message" "$$log"; \
 	done
