@@ -299,8 +299,10 @@ the current RTL.
      - Only links that decide their reference count. The next link aims at the
        start time as the first, and offsets count from the first link that
        decided.
-     - no bench run defers a first link after its launch
-     - fixed in the RTL, no bench run
+     - start_control case deferred_first (the first link's only ready lane
+       reset after its launch), outside the bench list. A planted fault in
+       check-align-faults, the deferred link counted as decided, fails it.
+     - fixed in the RTL, passes (run B7)
    * - N8
      - The reader took its grid period from the search of any slot, so the
        periods summed over the beats did not telescope to one lane's tags and

@@ -553,7 +553,11 @@ Run                       Covers
 
 ``test=start_control`` starts links with a converter held in reset, a silent
 converter and a dead reference lane, and enables a link while the others run
-(run record B5). ``make start-runs`` runs its four cases one by one.
+(run record B5). A fifth case, ``+case=deferred_first``, resets the only
+ready lane of the first link once that link's search has been launched, so the
+link is deferred after its launch and joins the other two later (run record
+B7). It runs only when named, because the bench list's run that takes the
+other four is at its time aim. ``make start-runs`` runs all five one by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.
