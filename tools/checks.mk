@@ -15,12 +15,15 @@ CHECK_LANES := 0 1 2 3 4 5 6 7
 
 FORCE:
 
-.PHONY: checks checks-lane checks-top checks-faults check-latency check-ring-tags check-ring-tags-faults \
+.PHONY: checks checks-layout checks-lane checks-top checks-faults check-latency check-ring-tags check-ring-tags-faults \
 	check-scan-lane check-scan-top check-scan-top-fault check-reset-lane check-reset-top \
 	check-hold-lane check-hold-top check-vt-lane check-vt-top \
 	check-clock-lane check-clock-top check-clock-top-fault check-flat-lane check-flat-top
 
-checks: checks-lane checks-top check-latency check-lane check-top check-ring-tags
+# check-latency reads a bench log of the sign-off command, so a whole run takes
+# it after that command and the layout checks beside it.
+checks: checks-layout check-latency
+checks-layout: checks-lane checks-top check-lane check-top check-ring-tags
 checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
 checks-top: check-scan-top check-reset-top check-hold-top check-vt-top check-clock-top check-flat-top
 
