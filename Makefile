@@ -235,13 +235,17 @@ ci: tools-check model-check
 # lane's sign-off. The top's run needs the lane's verdict on the same GDS and
 # RTL, so it starts after the lane's. The hand-off views are written from the
 # routed top before its sign-off run, so that they are the ones that the run
-# judges, and the own checks run beside that run. Every step runs to its end,
-# and the target fails if any of them failed.
+# judges, and the own checks run beside that run. The latency check reads the
+# latency run of that sign-off's bench, so it comes last. Every step runs to
+# its end, and the target fails if any of them failed.
 signoff:
 	$(MAKE) gds-lane views-lane
 	$(MAKE) -k -j 2 signoff-lane gds-top
 	$(MAKE) handoff
-	$(MAKE) -k -j 2 signoff-top checks
+	status=0; \
+	$(MAKE) -k -j 2 signoff-top checks-layout || status=1; \
+	$(MAKE) check-latency CHECK_LATENCY_LOG='$(BUILD)/signoff/top_full/bench/run.test=latency.log' || status=1; \
+	exit $$status
 
 .PHONY: signoff
 
