@@ -354,6 +354,7 @@ module dfe_link_monitor (
       link_lock_count[link][slot]++;
     end
     link_impulses_kept[link][slot]++;
+    link_impulse_output[link][slot][impulse] = impulse_start_output[slot];
     impulse_next[slot] = impulse + 1;
     impulse_last[slot] = impulse;
     impulse_last_start[slot] = impulse_start_output[slot];

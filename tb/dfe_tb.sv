@@ -1635,6 +1635,41 @@ module dfe_tb;
     axi.expect_read(REG_LINK_STATE, 32'h0, 32'h0000_0007);
   endtask
 
+  // Lanes 3 and 4 receive one stream at one converter phase and are built before their
+  // first beat, so their FIFOs fill, drop and drain alike. A FIFO whose pointer crossing is
+  // shorter or longer than its 3 flops keeps a beat or two more or less each time it fills,
+  // which shows at the pause. Every impulse up to here must be kept by both lanes or by
+  // neither, and each kept response must start the same number of outputs after the first.
+  task automatic check_equal_drops();
+    longint first [2];
+    int shared;
+    first = '{-1, -1};
+    shared = 0;
+    for (int j = 0; j < IMPULSES; j++) begin
+      longint output_index [2];
+      output_index = '{link_impulse_output[0][0][j], link_impulse_output[1][0][j]};
+      if (output_index[0] < 0 && output_index[1] < 0) begin
+        continue;
+      end
+      if (first[0] < 0 && output_index[0] >= 0 && output_index[1] >= 0) begin
+        first = output_index;
+      end
+      if (first[0] < 0) begin
+        continue;
+      end
+      check(output_index[0] >= 0 && output_index[1] >= 0,
+            $sformatf("overload: impulse %0d kept by lane %0d alone", j, output_index[0] >= 0 ? 3 : 4));
+      if (output_index[0] >= 0 && output_index[1] >= 0) begin
+        shared++;
+        check(output_index[0] - first[0] == output_index[1] - first[1],
+              $sformatf("overload: impulse %0d starts %0d outputs after the first on lane 3 and %0d on lane 4", j,
+                        output_index[0] - first[0], output_index[1] - first[1]));
+      end
+    end
+    $display("overload: %0d impulses compared between lanes 3 and 4", shared);
+    check(shared >= 8, $sformatf("overload: only %0d impulses kept by both lanes", shared));
+  endtask
+
   // The core clock runs at a 1.2 ns period, so a converter beat every 3.125 ns meets one
   // lane pop every three core cycles (3.6 ns) and each lane keeps about 87% of its beats.
   // At this period the FIFO read side often clears more than one converter period after
@@ -1660,6 +1695,15 @@ module dfe_tb;
       lane_gapped[l] = 1'b1;
     end
 
+    for (int l = 0; l < LANES; l++) begin
+      adc_phase_ns[l] = 0.13 + 0.37 * l;
+    end
+    adc_phase_ns[3] = adc_phase_ns[4];
+    converter_phases_set = 1'b1;
+    foreach (link_impulse_output[n, s, j]) begin
+      link_impulse_output[n][s][j] = -1;
+    end
+
     power_up(stated_period_ns * 1.275);
     park_converters(8'b1110_0111);
     enable_link(0, 0, LINK_BITMAP);
@@ -1668,7 +1712,7 @@ module dfe_tb;
     map_lane(4, 1, 0);
     link_impulse_slot[0][0] = 1'b1;
     link_impulse_slot[1][0] = 1'b1;
-    wait_cycles(100);
+    wait_cycles(300);
     start_converters(8'b0001_1000);
     start_links(2);
     wait_found(3'b011, 8000, "overload start");
@@ -1685,6 +1729,7 @@ module dfe_tb;
     expect_status(32'h0000_0018, "overload after a pause");
     axi.write(REG_STATUS, 32'h0000_0018);
     expect_status(32'h0, "overload after the clear");
+    check_equal_drops();
 
     // Converter 4 reset by 48 pulses shorter than its clock period. A stale read pointer
     // of 8 (mod 16) looks full to the cleared write pointer, and the read pointer stands at

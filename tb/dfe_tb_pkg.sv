@@ -112,6 +112,8 @@ package dfe_tb_pkg;
   bit link_impulse_slot [LINKS][SLOTS];
   int link_impulses_kept [LINKS][SLOTS];
   int link_impulses_lost [LINKS][SLOTS];
+  // output count of a slot at the start of each kept response, -1 where none was seen
+  longint link_impulse_output [LINKS][SLOTS][IMPULSES];
   bit adc_reset_pulse [LANES];
 
   // run bookkeeping
