@@ -243,6 +243,7 @@ module dfe_link_monitor (
       locked[slot] = 1'b1;
       if (link_lock_count[link][slot] == 0) begin
         link_first_index[link][slot] = index;
+        link_first_air_time[link][slot] = sample_air_time(lane, index) - (link_beats[link] - 1) * output_period();
       end
       link_lock_count[link][slot]++;
       link_lock_index[link][slot] = index;

@@ -687,7 +687,8 @@ module dfe_tb;
   // by up to the given number of cycles, so its times pass through every microsecond of
   // the conversion history and past its oldest one.
   task automatic bandwidth_phase(int bandwidth0, int bandwidth1, int bandwidth2, int lead_us, int run_beats,
-                                 int hold0 = 0, int hold1 = 0, int hold2 = 0, int restart_beat = -1);
+                                 int hold0 = 0, int hold1 = 0, int hold2 = 0, int restart_beat = -1,
+                                 bit window_edge = 1'b0);
     int bandwidths [LINKS];
     int holds [LINKS];
     int slowest;
@@ -702,7 +703,11 @@ module dfe_tb;
       map_lane(l, l / 3, l % 3);
     end
     wait_cycles(100);
-    start_converters('1);
+    if (window_edge) begin
+      start_window_edge();
+    end else begin
+      start_converters('1);
+    end
 
     // A start takes only the links whose lanes are ready, so it is written once the
     // slowest link's lanes have closed two blocks, at about the same start time as before.
@@ -718,6 +723,9 @@ module dfe_tb;
     links_started_together = 1'b1;
     start_links(lead_us > ready_cycles / 1062 + 1 ? lead_us - ready_cycles / 1062 : 1);
     wait_found('1, lead_us * 1100 + 8000, "bandwidth mix start");
+    if (window_edge) begin
+      check_window_pick();
+    end
 
     for (int n = 0; n < LINKS; n++) begin
       if (holds[n] > 0) begin
@@ -811,13 +819,65 @@ module dfe_tb;
     end
   endtask
 
+  // Reference lanes of the code 4 phase. Lane 3 starts 3 beats after lane 0 and lane 6
+  // starts 9 beats after it, at a converter phase that puts the middle of link 2's window
+  // (halfway between the samples of links 0 and 1) 1/32 core cycle past the midpoint of two
+  // lane 6 samples. With the lanes' own decimation phases the first samples of links 1 and
+  // 2 lie 16.735 ns and 33.338 ns after link 0's, which keeps that relation. Link 2 must
+  // pick the later sample. A window edge one step of 2^code/128 cycle short moves the
+  // middle by 1/16 cycle at code 4, and the pick by a whole sample.
+  localparam int WINDOW_EDGE_BEATS [2] = '{3, 9};
+
+  function automatic realtime window_edge_phase(realtime core_period);
+    realtime second;
+    second = WINDOW_EDGE_BEATS[0] * ADC_PERIOD_NS + 0.37 * 3;
+    return 0.13 + second / 2 + 8 * ADC_PERIOD_NS - core_period / 32 - WINDOW_EDGE_BEATS[1] * ADC_PERIOD_NS;
+  endfunction
+
+  task automatic start_window_edge();
+    start_converters(8'b1011_0111);
+    wait (adc_next_beat[0] == WINDOW_EDGE_BEATS[0] + 1);
+    start_converters(8'b0000_1000);
+    wait (adc_next_beat[0] == WINDOW_EDGE_BEATS[1] + 1);
+    start_converters(8'b0100_0000);
+  endtask
+
+  // Link 2 must take the lane 6 sample nearest the middle of the first samples of links 0
+  // and 1, in true time. With ideal clocks the tags carry only their rounding of 1/128
+  // cycle, far less than the 1/32 cycle by which the middle passes the midpoint. The
+  // decimation phase of each lane is its own, so the case is also checked to sit within
+  // 1/16 cycle of the midpoint, which it must for the pick to test the window edges.
+  task automatic check_window_pick();
+    realtime period;
+    realtime middle;
+    realtime distance;
+    realtime corner;
+    period = sample_period(2);
+    middle = (link_first_air_time[0][0] + link_first_air_time[1][0]) / 2;
+    distance = link_first_air_time[2][0] - middle;
+    corner = (period / 2 - (distance < 0.0 ? -distance : distance)) / core_period_ns;
+    $display("window edge: links 1 and 2 start %0.3f and %0.3f ns after link 0, the middle %0.4f cycles inside",
+             link_first_air_time[1][0] - link_first_air_time[0][0], link_first_air_time[2][0] - link_first_air_time[0][0],
+             corner);
+    check(corner > -1.0 / 16 && corner < 1.0 / 16,
+          $sformatf("window edge: the middle lies %0.4f cycles from the midpoint of two lane 6 samples", corner));
+    check(corner > 0.0,
+          $sformatf("window edge: link 2 starts %0.3f ns from the middle of its window, more than half a sample",
+                    distance));
+  endtask
+
   // Every lane runs at codes 1 to 3 in turn, then all at code 4, and last a link at code 4
   // starts ahead of one at code 0.
   task automatic run_bandwidth_mix();
+    for (int l = 0; l < LANES; l++) begin
+      adc_phase_ns[l] = 0.13 + 0.37 * l;
+    end
+    adc_phase_ns[6] = window_edge_phase(stated_period_ns);
+    converter_phases_set = 1'b1;
     bandwidth_phase(1, 2, 3, 7, 6300, 4700, 0, 10000);
     bandwidth_phase(2, 3, 1, 7, 3200);
     bandwidth_phase(3, 1, 2, 7, 3000, 0, 0, 0, 320);
-    bandwidth_phase(4, 4, 4, 14, 4900);
+    bandwidth_phase(4, 4, 4, 14, 4900, 0, 0, 0, -1, 1'b1);
     narrow_then_wide_phase();
   endtask
 

@@ -78,6 +78,8 @@ package dfe_tb_pkg;
   realtime link_air_time [LINKS];
   realtime link_stated_time [LINKS];
   realtime link_first_stated_time [LINKS];
+  // air time of each slot's sample in the link's first beat, from the slot's first lock
+  realtime link_first_air_time [LINKS][SLOTS];
   bit link_aligned [LINKS];
   bit link_block_event [LINKS];
   realtime link_earliest_air_time [LINKS];
