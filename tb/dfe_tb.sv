@@ -702,10 +702,11 @@ module dfe_tb;
     for (int l = 0; l < LANES; l++) begin
       map_lane(l, l / 3, l % 3);
     end
-    wait_cycles(100);
     if (window_edge) begin
+      wait_cycles(300);
       start_window_edge();
     end else begin
+      wait_cycles(100);
       start_converters('1);
     end
 
@@ -822,10 +823,10 @@ module dfe_tb;
   // Reference lanes of the code 4 phase. Lane 3 starts 3 beats after lane 0 and lane 6
   // starts 9 beats after it, at a converter phase that puts the middle of link 2's window
   // (halfway between the samples of links 0 and 1) 1/32 core cycle past the midpoint of two
-  // lane 6 samples. With the lanes' own decimation phases the first samples of links 1 and
-  // 2 lie 16.735 ns and 33.338 ns after link 0's, which keeps that relation. Link 2 must
-  // pick the later sample. A window edge one step of 2^code/128 cycle short moves the
-  // middle by 1/16 cycle at code 4, and the pick by a whole sample.
+  // lane 6 samples. Every lane is built before its first beat, so its samples start at
+  // its beat 0, and the samples of links 1 and 2 lie 10.485 ns and 30.213 ns after link 0's.
+  // Link 2 must pick the later sample. A window edge one step of 2^code/128 cycle short
+  // moves the middle by 1/16 cycle at code 4, and the pick by a whole sample.
   localparam int WINDOW_EDGE_BEATS [2] = '{3, 9};
 
   function automatic realtime window_edge_phase(realtime core_period);
@@ -844,9 +845,9 @@ module dfe_tb;
 
   // Link 2 must take the lane 6 sample nearest the middle of the first samples of links 0
   // and 1, in true time. With ideal clocks the tags carry only their rounding of 1/128
-  // cycle, far less than the 1/32 cycle by which the middle passes the midpoint. The
-  // decimation phase of each lane is its own, so the case is also checked to sit within
-  // 1/16 cycle of the midpoint, which it must for the pick to test the window edges.
+  // cycle, far less than the 1/32 cycle by which the middle passes the midpoint. The case
+  // is also checked to sit within 1/16 cycle of the midpoint, since a lane that dropped its
+  // first beats would move its samples by whole beats and the pick would test nothing.
   task automatic check_window_pick();
     realtime period;
     realtime middle;
