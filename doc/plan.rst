@@ -527,7 +527,9 @@ Run                       Covers
 ``test=workload``         sustained traffic on every lane and link, prints ``FIGURE
                           lane_samples_per_cycle`` (at least 1.21) and ``FIGURE
                           link_cycles_per_beat`` (at most 3.32), activity for power
-``test=bandwidth_mix``    links at different bandwidths, start and alignment of every pair
+``test=bandwidth_mix``    links at different bandwidths, start and alignment of every pair, and at
+                          code 4 a third link whose window middle lies 1/32 cycle past the
+                          midpoint of two samples of its reference lane
 ``test=resets``           each reset alone in mid-traffic, an access in the first cycle after each
                           release, core reset restart
 ``test=coefficients``     bitmap changes against boundaries, pending and swap cases
@@ -543,8 +545,9 @@ Run                       Covers
                           early in a block, at beats 64 and 16 of it (review item D4)
 ``test=overload``         ``clk_core`` at 1.2 ns, so lanes 3 and 4 overflow, with sticky ``STATUS``
                           bits, beats lost whole (every kept impulse response of the model
-                          complete), and no overflow left by converter resets shorter than a
-                          clock period
+                          complete), lanes 3 and 4 at one converter phase dropping the same
+                          beats, and no overflow left by converter resets shorter than a clock
+                          period
 ``test=align_corners``    three links at 320 MS/s with each reference at the edge of its window, every
                           pair at the start and at every block, every slot against its reference;
                           with ``+start_control`` the start control cases follow: a lane in reset,
