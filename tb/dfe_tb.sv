@@ -1700,7 +1700,9 @@ module dfe_tb;
   // first beat, so their FIFOs fill, drop and drain alike. A FIFO whose pointer crossing is
   // shorter or longer than its 3 flops keeps a beat or two more or less each time it fills,
   // which shows at the pause. Every impulse up to here must be kept by both lanes or by
-  // neither, and each kept response must start the same number of outputs after the first.
+  // neither. The lanes are enabled one register write apart, and at some start times a
+  // response then comes one output later on one of them, so each kept response must start
+  // within one output of the same distance from the first response that both kept.
   task automatic check_equal_drops();
     longint first [2];
     int shared;
@@ -1722,7 +1724,8 @@ module dfe_tb;
             $sformatf("overload: impulse %0d kept by lane %0d alone", j, output_index[0] >= 0 ? 3 : 4));
       if (output_index[0] >= 0 && output_index[1] >= 0) begin
         shared++;
-        check(output_index[0] - first[0] == output_index[1] - first[1],
+        check(output_index[0] - first[0] - output_index[1] + first[1] <= 1
+              && output_index[1] - first[1] - output_index[0] + first[0] <= 1,
               $sformatf("overload: impulse %0d starts %0d outputs after the first on lane 3 and %0d on lane 4", j,
                         output_index[0] - first[0], output_index[1] - first[1]));
       end
@@ -1773,7 +1776,9 @@ module dfe_tb;
     map_lane(4, 1, 0);
     link_impulse_slot[0][0] = 1'b1;
     link_impulse_slot[1][0] = 1'b1;
-    wait_cycles(300);
+    // Both lanes are built within this wait. The converter 4 resets below depend on it to
+    // meet stale read pointers that look full, as they do at 350 cycles.
+    wait_cycles(350);
     start_converters(8'b0001_1000);
     start_links(2);
     wait_found(3'b011, 8000, "overload start");
