@@ -88,8 +88,9 @@ in 61 s. ``+test=align_corners +start_control`` still passes (9.2 s).
 Not checked
 -----------
 
-* The case runs in the bench's compiled poppy build only. It is not in the
-  bench list, so sign-off's bench, coverage and mutants do not run it.
+* The case runs only in the simulator's compiled build of the bench (``make
+  start-runs``). It is not in the bench list, so sign-off's bench, coverage
+  and mutants do not run it.
 * Link 0 is deferred by a converter reset. A deferral by a flush after
   converter silence takes the same path in the reader but was not run.
 * Link 0 carries one slot after its join, so the slot checks inside link 0

@@ -41,7 +41,7 @@ response of lane 4 one output after lane 3's at 225 and 425 cycles, since
 the lanes are enabled one register write apart. One output of difference is
 now allowed. The same sweep showed that at 300 cycles the resets of
 converter 4 no longer met a stale read pointer that looks full, so mutant 12
-survived the mutation check on c22630a (it had been caught since B6). At 350
+survived the mutation check on 5d8fb12 (it had been caught since B6). At 350
 cycles it is caught again.
 
 =======================  =========  ====================  ====================
@@ -122,11 +122,11 @@ Results
 -------
 
 The function checks ran as ``signoff run signoff/dfe_top.toml --only
-lock,design,bench`` on f6908e8 and with ``coverage,mutants`` added on c22630a
-and db83500, each with ``-j 3``:
+lock,design,bench`` on 74ea863 and with ``coverage,mutants`` added on 5d8fb12
+and 44bfd56, each with ``-j 3``:
 
 ==================================  =================  =================  =================  =================
-Measure                             W6 (4b5bd0c)       f6908e8            c22630a            db83500
+Measure                             W6 (4b5bd0c)       74ea863            5d8fb12            44bfd56
 ==================================  =================  =================  =================  =================
 Bench                               24 of 24           24 of 24           24 of 24           24 of 24
 Core cycles simulated, all runs     262,154            262,312            262,464            262,512
@@ -137,7 +137,7 @@ Control (14 needed)                 19 of 20                              19 of 
 Survivors                           0, 5, 19, 24, 111                     5, 12, 19, 111     5, 19, 111
 ==================================  =================  =================  =================  =================
 
-On c22630a the sign-off's own mutant runs failed as the copies did::
+On 5d8fb12 the sign-off's own mutant runs failed as the copies did::
 
     0:  BENCH FAIL 63562892: window edge: link 2 starts -25.029 ns from the middle of its window, more than half a sample
     24: BENCH FAIL 5834297: overload: impulse 14 kept by lane 3 alone
@@ -145,10 +145,10 @@ On c22630a the sign-off's own mutant runs failed as the copies did::
 The new checks add 202 core cycles to ``overload`` (the longer wait before
 the converters start, at 1.2 ns) and 156 to ``bandwidth_mix``, about 0.15% of
 the bench. The time figure moves with the machine's load by more than that.
-The unchanged ``align_corners`` run took 4.69 s in W6, 4.97 s on f6908e8 and
-3.52 s on c22630a.
+The unchanged ``align_corners`` run took 4.69 s in W6, 4.97 s on 74ea863 and
+3.52 s on 5d8fb12.
 
-On db83500 the mutation check caught 28 of 30 over all modules and 19 of 20
+On 44bfd56 the mutation check caught 28 of 30 over all modules and 19 of 20
 in control logic, with ``PASS mutants 2 of 2 items passed``. Its mutant runs
 failed on 0, 12 and 24 as the copies did (``impulse 13 kept by lane 4
 alone`` for 24, ``STATUS 0x00000010`` for 12). The survivors are 5, 19 and

@@ -54,8 +54,8 @@ name another run say so.
 | Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W6 function group (4b5bd0c) | met |
 | Link latency, ready to data | at most 5 cycles | 4 | own check on the bench's latency run | met |
 | Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W6 function group (4b5bd0c) | met |
-| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 39.6 s of simulation, against a 40 s aim | B8 function checks (db83500) | met |
-| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic) | B8 function checks (db83500) | met |
+| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 39.6 s of simulation, against a 40 s aim | B8 function checks (44bfd56) | met |
+| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic) | B8 function checks (44bfd56) | met |
 | Top coverage, lines / branches | 90% | 97.0% / 95.7% | W6 function group (4b5bd0c) | met |
 | Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks | L8 (aee0deb) | met |
 | Sign-off of the top | SIGNOFF PASS | not one verdict: 21 checks passed in groups (among them slack, electrical, LVS, IR, power, gate simulation, equivalence, mutants); clocks, sdc, constrained, exceptions, routing and DRC had not finished when the work landed | W6 | open |
