@@ -157,3 +157,24 @@ alone`` for 24, ``STATUS 0x00000010`` for 12). The survivors are 5, 19 and
 The lock check of every run gave N/A, because no lock folder lies beside the
 work tree. The limits files were compared with the locked ones by hand and are
 identical. Gate-level runs of the changed runs were not repeated.
+
+On the main line
+----------------
+
+The same checks ran again on commit aac8214, which carries these bench changes
+beside the ``deferred_first`` case of the start control (run B9,
+``signoff run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants
+-j 6`` from a clean checkout, while the top's whole sign-off of W7 ran)::
+
+    PASS  bench        24 of 24 items passed, 1044 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 1058 s
+    PASS  mutants      2 of 2 items passed, 2542 s
+
+The mutation check caught 28 of 30 over all modules (survivors 5 and 19) and
+19 of 20 in control logic (survivor 111). The bench took 41.9 s under that
+load. The lane's function checks (bench, coverage, mutants) and the gate
+simulation of both levels on the routed netlists of W7 ran on this bench
+without the ``deferred_first`` case, which no run of the list selects. They
+passed: 13 of 13 bench items at the lane, and 24 of 24 gate simulation items
+at the top and 16 of 16 at the lane.

@@ -36,3 +36,4 @@ L8,2026-12-21,aee0deb (clean checkout; lane layout of e81d3aa),dfe_lane,clean ch
 W6,2026-12-21,260fc4c (layout of T12; function group at 4b5bd0c),dfe_top,sign-off checks in groups,,43469,9713.6,,+12.4 (sign-off),0,+7.6 (sign-off),,,21 checks passed and none failed: bench mutants (26 of 30) coverage equiv rtl structure crossings gatesim slack electrical lvs placement macros grid power ir (1.75%); clocks sdc constrained exceptions routing drc not finished when the work landed; no verdict; see runs/W6_top_signoff.rst
 B7,2026-12-21,752459d (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case deferred_first (link 0 deferred after its launch) passes: worst pair 0.526 sample and link 1 0.941 ns from the start time; its planted fault (the deferred link counted as decided) fails it with links 1 and 2 1057 ns apart; outside the bench list (make start-runs); see runs/B7_deferred_first.rst
 B8,2026-12-22,44bfd56,dfe_top,bench coverage and mutants,12,,,,,,,,,twelve runs pass; mutants 28 of 30 (all) and 19 of 20 (control) with new checks in overload (lanes 3 and 4 drop the same beats) and bandwidth_mix (link 2's window middle 1/32 cycle past a midpoint); survivors 5 (equivalent) 19 and 111; coverage 96.97% lines and 95.65% branches; 39.6 s of simulation; see runs/B8_mutants.rst
+B9,2026-12-22,aac8214 (clean checkout),dfe_top,bench coverage and mutants,12,,,,,,,,,the bench of B8 with the deferred_first case beside it: 24 of 24 bench items; mutants 28 of 30 (all) and 19 of 20 (control); coverage 96.97% / 95.65%; 41.9 s of simulation under load; link latency 4 cycles; see runs/B8_mutants.rst
