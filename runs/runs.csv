@@ -37,3 +37,6 @@ W6,2026-12-21,260fc4c (layout of T12; function group at 4b5bd0c),dfe_top,sign-of
 B7,2026-12-21,752459d (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case deferred_first (link 0 deferred after its launch) passes: worst pair 0.526 sample and link 1 0.941 ns from the start time; its planted fault (the deferred link counted as decided) fails it with links 1 and 2 1057 ns apart; outside the bench list (make start-runs); see runs/B7_deferred_first.rst
 B8,2026-12-22,44bfd56,dfe_top,bench coverage and mutants,12,,,,,,,,,twelve runs pass; mutants 28 of 30 (all) and 19 of 20 (control) with new checks in overload (lanes 3 and 4 drop the same beats) and bandwidth_mix (link 2's window middle 1/32 cycle past a midpoint); survivors 5 (equivalent) 19 and 111; coverage 96.97% lines and 95.65% branches; 39.6 s of simulation; see runs/B8_mutants.rst
 B9,2026-12-22,aac8214 (clean checkout),dfe_top,bench coverage and mutants,12,,,,,,,,,the bench of B8 with the deferred_first case beside it: 24 of 24 bench items; mutants 28 of 30 (all) and 19 of 20 (control); coverage 96.97% / 95.65%; 41.9 s of simulation under load; link latency 4 cycles; see runs/B8_mutants.rst
+L9,2026-12-22,cb8a223 (clean checkout; make signoff),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record; layout byte for byte that of L8; 11.44 mW; IR 0.32%; see runs/W7_make_signoff.rst
+W7,2026-12-22,cb8a223 (clean checkout; make signoff),dfe_top,clean checkout to sign-off,,43445,9713.6,53.1,+12.4 (sign-off),0,+7.6 (sign-off),0,0 (sign-off drc),SIGNOFF PASS 29 checks with --record; layout byte for byte that of T12; own checks pass but link latency which looked for the CI run's log and passed on this run's log by hand; 5 h 3 min; IR 1.75%; 189.3 mW; see runs/W7_make_signoff.rst
+L10,2026-12-22,b70e264 (lane files of W7),dfe_lane,release probe,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),signoff --release: SIGNOFF PASS 28 checks with the record compared; see runs/W7_make_signoff.rst

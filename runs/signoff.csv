@@ -1,6 +1,6 @@
 name,figure,value
-dfe_lane,bench_lane_samples_per_cycle,1.2115
-dfe_lane,bench_link_cycles_per_beat,3.3001
+dfe_lane,bench_lane_samples_per_cycle,1.212
+dfe_lane,bench_link_cycles_per_beat,3.3
 dfe_lane,bench_link_latency_cycles,4
 dfe_lane,cell_area_um2,4617.3
 dfe_lane,core_area_um2,7435.1
@@ -10,24 +10,25 @@ dfe_lane,exceptions,10
 dfe_lane,hold_slack_ns,0.008332
 dfe_lane,max_delays_ns,0.941176
 dfe_lane,period_ns,0.941176
-dfe_lane,power_mw,11.3845
+dfe_lane,power_mw,11.4378
 dfe_lane,setup_slack_ns,0.0348
 dfe_lane,synth_cells,25346
 dfe_lane,timed_endpoints,27505
 dfe_lane,wire_length_um,117656
-dfe_top,bench_lane_samples_per_cycle,1.2115
-dfe_top,bench_link_cycles_per_beat,3.3001
+dfe_top,bench_align_corner_pair_share,0.735
+dfe_top,bench_lane_samples_per_cycle,1.212
+dfe_top,bench_link_cycles_per_beat,3.3
 dfe_top,bench_link_latency_cycles,4
-dfe_top,cell_area_um2,9769.2
+dfe_top,cell_area_um2,9713.6
 dfe_top,core_area_um2,159669
 dfe_top,die_area_um2,159669
 dfe_top,excepted_endpoints,52
 dfe_top,exceptions,9
-dfe_top,hold_slack_ns,0.005361
+dfe_top,hold_slack_ns,0.007644
 dfe_top,max_delays_ns,0.941176
 dfe_top,period_ns,0.941176
-dfe_top,power_mw,189.118
-dfe_top,setup_slack_ns,0.023366
-dfe_top,synth_cells,41952
-dfe_top,timed_endpoints,52969
-dfe_top,wire_length_um,538259
+dfe_top,power_mw,189.265
+dfe_top,setup_slack_ns,0.012365
+dfe_top,synth_cells,43445
+dfe_top,timed_endpoints,53771
+dfe_top,wire_length_um,523808
