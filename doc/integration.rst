@@ -14,7 +14,9 @@ These notes give what the chip needs from the block and what it can expect at
 the block's pins. Port functions and registers are specified in *Interface*
 and the floorplan and clocking in *Plan*. Whether the current release is
 signed off is stated in the README. Figures below are named with the run that
-measured them, as in the run table.
+measured them, as in the run table. The whole sign-off run W7 rebuilt the
+layouts of T12 and L8 byte for byte and passed at both levels, so the figures
+of those runs are also W7's.
 
 
 Clocks
@@ -361,8 +363,8 @@ top, from the bumps             2%     1.75% (12.3 mV, VDD)    W6
 The top's figure holds for this bump model. With the chip's bump map it
 has to be checked again by sign-off's IR check.
 
-The workload run gives 189.1 mW for the top (170.8 mW of it the SRAMs' stated
-power) and 11.4 mW for each lane, at TT (W5 and L7). Activity comes from a
+The workload run gives 189.3 mW for the top (W7; 189.1 mW in W5, with 170.8
+mW of it the SRAMs' stated power) and 11.4 mW for each lane, at TT (L7, L9). Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 
@@ -445,13 +447,13 @@ Figure                                           Result               Run     Ba
 lane setup, func SS                              +34.8 ps             L4, L7  measured
 lane hold, func FF                               +8.3 ps              L4, L7  measured
 lane static IR drop                              0.32%                L4, L7  measured
-top setup, worst of both modes and all corners   +12.4 ps (func SS)   W6      estimate
-top hold, worst of both modes and all corners    +7.6 ps (FF)         W6      estimate
+top setup, worst of both modes and all corners   +12.4 ps (func SS)   W7      estimate
+top hold, worst of both modes and all corners    +7.6 ps (FF)         W7      estimate
 flat timing, setup func SS                       +12.4 ps             T12     estimate
 flat timing, hold func FF / shift FF             +10.7 / +9.2 ps      T12     estimate
 SRAM clock offset                                110 to 112 ps early  T12     measured
-top static IR drop                               1.75%                W6      estimate
-top power, workload at TT                        189.1 mW             W5      estimate
+top static IR drop                               1.75%                W7      estimate
+top power, workload at TT                        189.3 mW             W7      estimate
 ===============================================  ===================  ======  =========
 
 The flat timing check reads both levels' routed netlists and parasitics, so

@@ -10,78 +10,89 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top routed (run T12)](doc/images/dfe_top_routed.png)
+![dfe_top routed (run T12, the layout of W7)](doc/images/dfe_top_routed.png)
 
-The picture shows the routed top of run T12 with its signal nets: the eight
-lanes along the south edge, the keep-out at the south-west corner, and the
+The picture shows the routed top of run T12, which W7 rebuilt byte for byte,
+with its signal nets: the eight lanes along the south edge, the keep-out at the south-west corner, and the
 SRAM array of facing pairs around the reader channel, with the top's own cells
 and the north band of link outputs and registers.
 
 ## Targets and results
 
-Figures come from one clean checkout built on an empty folder: the lane (run
-L8, commit aee0deb), the top laid out at commit 260fc4c (run T12), the
-project's own checks on both, and the sign-off command's checks on the top in
-six groups (run W6, `runs/W6_top_signoff.rst`; its function group at commit
-4b5bd0c). Later commits change documents and the pending list only. Rows that
-name another run say so.
+Figures come from run W7 (`runs/W7_make_signoff.rst`): one literal
+`make signoff` on a clean checkout of commit cb8a223 with an empty build
+folder, which gave SIGNOFF PASS at the lane (L9) and the top, with the
+project's own checks beside it. Its layouts are byte for byte those of L8 and
+T12. The bench and mutant rows come from run B9 on commit aac8214, whose bench
+has the checks of B8 (`runs/B8_mutants.rst`). Later commits change records and
+documents only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L8 | met |
-| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 43,469 synthesized cells | T12, W6 size check | passes the size check, far over the estimate |
-| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L8 | met |
-| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on L8 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on L8 | met |
-| Lane static IR drop | 1% | 0.32% | L8 | met |
-| Top static IR drop, from the bumps | 2% | 1.75% (VDD; VSS 1.19%), with the bump list of the frozen outline | W6 | met |
-| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +12.4 ps (func SS) / +7.6 ps (FF) | W6 | met |
-| Top setup / hold, flow's timing | 0 ps | +6.1 ps / +8.3 ps (FF), both modes | T12 | met |
-| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 44.2 ps (298.2 ps on T8 with the old divider) | own check on T12 | met |
-| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T12 | met |
-| clk_core insertion, every sink | 595 ps | 328.8 to 464.5 ps | own check on T12 | met |
-| clk_cfg insertion from the clk_core port | 420 ps | 409.1 to 412.9 ps | own check on T12 | met, 7 ps to spare |
-| Register block against the clk_core registers it exchanges data with | about 60 ps | +12.0 to +40.4 ps over 3,463 register pairs | own check on T12 | met |
-| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check on T12 | met |
-| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 110.3 to 111.7 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T12 | met |
-| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -11.5 to +16.6 ps | own check on T12 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.47% of cell area in HB cells (4.46% from hold repair), 9.1% SLVT | own checks on T12 | met |
-| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.1% | own checks on L8 and T12 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +12.4 ps (func SS), hold +10.7 ps (func FF), +9.2 ps (shift FF) | own check on T12 | met |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on L8 and T12 | met |
-| Four-state reset, no unknown control output | both levels | pass | own check on L8 and T12 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 | W6 function group (4b5bd0c) | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W6 function group (4b5bd0c) | met |
-| Link latency, ready to data | at most 5 cycles | 4 | own check on the bench's latency run | met |
-| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W6 function group (4b5bd0c) | met |
-| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 39.6 s of simulation, against a 40 s aim | B8 function checks (44bfd56) | met |
-| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic) | B8 function checks (44bfd56) | met |
-| Top coverage, lines / branches | 90% | 97.0% / 95.7% | W6 function group (4b5bd0c) | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks | L8 (aee0deb) | met |
-| Sign-off of the top | SIGNOFF PASS | not one verdict: 21 checks passed in groups (among them slack, electrical, LVS, IR, power, gate simulation, equivalence, mutants); clocks, sdc, constrained, exceptions, routing and DRC had not finished when the work landed | W6 | open |
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L9 | met |
+| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 43,445 synthesized cells | W7 size check | passes the size check, far over the estimate |
+| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L9 | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check in W7 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks in W7 | met |
+| Lane static IR drop | 1% | 0.32% | L9 | met |
+| Top static IR drop, from the bumps | 2% | 1.75% (VDD) | W7 | met |
+| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +12.4 ps (func SS) / +7.6 ps (FF) | W7 | met |
+| Top setup / hold, flow's timing | 0 ps | +6.1 ps / +8.3 ps (FF), both modes | W7 (as T12) | met |
+| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 44.2 ps (298.2 ps on T8 with the old divider) | own check in W7 | met |
+| clk_core skew within a lane | 80 ps | 16.1 ps | own check in W7 | met |
+| clk_core insertion, every sink | 595 ps | 328.8 to 464.5 ps | own check in W7 | met |
+| clk_cfg insertion from the clk_core port | 420 ps | 409.1 to 412.9 ps | own check in W7 | met, 7 ps to spare |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | +12.0 to +40.4 ps over 3,463 register pairs | own check in W7 | met |
+| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check in W7 | met |
+| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 110.3 to 111.7 ps early in four groups of four (`doc/skew_schedule.rst`) | own check in W7 | met |
+| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -11.5 to +16.6 ps | own check in W7 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.47% of cell area in HB cells (4.46% from hold repair), 9.1% SLVT | own checks in W7 | met |
+| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.1% | own checks in W7 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +12.4 ps (func SS), hold +10.7 ps (func FF), +9.2 ps (shift FF) | own check in W7 | met |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check in W7 | met |
+| Four-state reset, no unknown control output | both levels | pass | own check in W7 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 | W7 | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W7 | met |
+| Link latency, ready to data | at most 5 cycles | 4 | own check on W7's latency run (by hand, see Status) | met |
+| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W7 | met |
+| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 41.9 s of simulation under load (44 s in W7), against a 40 s aim | B9 (aac8214) | runs met; over the time aim under load |
+| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic); 26 of 30 in W7 before the checks of B8 | B9 (aac8214) | met |
+| Top coverage, lines / branches | 90% | 97.0% / 95.7% | W7, B9 | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with the record compared at the release bars, L10) | L9 in W7 (cb8a223) | met |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | W7 (cb8a223) | met |
 | CI time | about 20 minutes | 33 minutes on 6 cores, other jobs running | a clean clone of the CI changes | open |
 
 ## Status
 
-The design is **not signed off**. The lane is: the sign-off command gives SIGNOFF PASS with 28 checks on the routed lane from a clean checkout (run L8, commit aee0deb), the same layout as L7's. The top is
-routed at 1,062.5 MHz with every change of this round (run T12): the start
-control that waits for no lane and picks from closed blocks, the `clk_cfg`
-divider as a clock gate on `clk_core`, and HB cells kept for hold repair.
-On T12 the sign-off command's checks, run in groups (run W6), passed every check that finished: the function checks with mutants at 26 of 30, equivalence, RTL against netlist, structure, crossings, gate simulation, slack at every mode and corner (+12.4 ps setup, +7.6 ps hold), electrical, LVS, placement, macros, grid, power and static IR drop (1.75%). The clocks check, the three constraint audits, routing and DRC had not finished when the work landed, so the top has no verdict on T12. The project's own checks all pass on T12 and L8.
+Both levels are **signed off** on commit cb8a223. One literal `make signoff`
+on a clean checkout with an empty build folder (run W7, 5 h 3 min) gave
+SIGNOFF PASS at the lane (27 checks) and at the top (29 checks), at 1,062.5 MHz
+with the start control that waits for no lane and picks from closed blocks,
+the `clk_cfg` divider as a clock gate on `clk_core`, and HB cells kept for hold
+repair. Its figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
 
-The literal `make signoff` has not been run on this commit. Its steps were run
-by hand, in its order and from a clean checkout, with the top's sign-off split
-into groups of checks run side by side, so that they ended within the working
-session; a whole run of the top takes about four hours here. Each miss of the
-sign-off command stands in `signoff/pending`.
+Every own check of that run passed but one. The link latency check looked
+for the log of CI's separate function run, which a whole run never writes, so
+the check failed and `make signoff` ended with an error. Run by hand on the
+latency run of W7's own bench, the same check passed (4 cycles). Commit
+b70e264 makes the target take that check last on that log, and the changed
+target has not yet run end to end.
+
+**Release 1.0 is not made.** A release run (`make signoff
+SIGNOFF_FLAGS=--release` on the release commit, the record compared) takes as
+long as W7. At the lane, the release bars passed on commit b70e264 (run L10,
+28 checks), and the top's release run has not been made. No tag marks a
+release yet.
 
 **RTL freeze** is declared at commit a76c8a4, and the lane's RTL is unchanged
 since. The top's RTL changed after freeze for review item D4 (commit 1947589),
 for the own clock check's skew across the hierarchy (the divider, commit
 8a1aa12) and for the start and alignment review items N1 to N8 and D5 (commit
-51f4df0), each with its reason in `doc/design_review.rst`. The outline (lane
-43.632 by 181.440 um, top 472.716 by 337.770 um) is fixed in the flow and is a
-goal of the locked limits.
+51f4df0), each with its reason in `doc/design_review.rst`. After cb8a223 the
+bench gained checks that catch two more mutants (B8) and a start case for a
+first link deferred after its launch (B7). The outline (lane 43.632 by 181.440
+um, top 472.716 by 337.770 um) is fixed in the flow and is a goal of the
+locked limits.
 
 Open, each with its record:
 
@@ -90,14 +101,19 @@ Open, each with its record:
   not a sweep). A link that joins running links is placed by the same rule, but
   its alignment is not promised, because the drift of a running link's time
   over a long run is not derived. No bench run reaches an overwritten join
-  target, a first link deferred after its search was launched, or a reference
-  replaced in mid-search (review items N6 and N7).
+  target or a reference replaced in mid-search (review item N6). A first link
+  deferred after its launch is covered by `make start-runs` (B7), outside the
+  bench list.
 - The 50 ps window in which a beat's stamp can slip a cycle rests on the
   skew of the FIFO's pointer bits, which no constraint or check holds.
 - Two paths of the D4 fix are reached only by the ring writer's module-level
   bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
+- Mutant survivors 5 (an equivalent change), 19 (a tag entry written half a
+  cycle early) and 111 (the TIME high word, which stays at its reset value for
+  2.1 s) have no test (B8).
+- The bench's twelve runs took 42 to 44 s under load, against a 40 s aim.
 - CI took 33 minutes on 6 cores against its 20-minute aim, measured on the
   commit that made its parts run side by side.
 - `clk_cfg` reaches its registers at up to 412.9 ps, 7 ps under its limit, and
