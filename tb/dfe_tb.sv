@@ -2112,6 +2112,119 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Link 0 runs alone at 20 MS/s with its port held, so that its next beat falls more than a
+  // 320 MS/s ring behind the writers. Link 1 at 320 MS/s is then enabled and joins it. Lane
+  // 4 no longer holds the target, so the join is launched again with the target moved on by
+  // 128 samples of link 0, and link 1 starts that far ahead of link 0's held beat.
+  task automatic start_join_overwritten();
+    // A lane's oldest tag lies at most nine blocks behind its newest sample, and lane 4's
+    // pipeline delay adds about 11 samples.
+    localparam int LOST_SAMPLES = 9 * 128 + 16;
+    localparam int HELD_BEATS = 4;
+    logic [31:0] state;
+    int polls;
+    int newest_beat;
+    realtime newest_air;
+    realtime held_air;
+    realtime lag;
+    realtime offset;
+    realtime residual;
+    realtime tolerance;
+    int samples;
+    int retries;
+
+    power_up(stated_period_ns);
+    park_converters(8'b1100_1100);
+    enable_link(0, 4, LINK_BITMAP);
+    set_link(1, 1'b0, 0, LINK_BITMAP);
+    set_link(2, 1'b0, 0, LINK_BITMAP);
+    link_bandwidth[1] = 0;
+    map_lane(0, 0, 0);
+    map_lane(1, 0, 1);
+    map_lane(4, 1, 0);
+    map_lane(5, 1, 1);
+    u_align.enabled = 1'b1;
+    u_align.late_start = '{1'b0, 1'b1, 1'b0};
+    u_align.reference_slot = '{LINKS{-1}};
+    links_started_together = 1'b0;
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(300);
+    start_converters(8'b0011_0011);
+
+    // Lane 0 is ready after two 20 MS/s blocks (12.8 us) and its pipeline delay. Link 0's
+    // pick then waits for its block to close, up to 6.4 us later.
+    #(13_500.0);
+    start_links(0);
+    polls = 0;
+    do begin
+      wait_cycles(64);
+      axi.read(REG_LINK_STATE, state);
+      polls++;
+    end while (!state[0] && polls < 200);
+    check(state[0], $sformatf("join behind an overwritten target: link 0 not running, LINK_STATE 0x%08h", state));
+
+    // The join takes T as link 0's next beat, which stays put while the port is held.
+    // Link 1's port is held as well until link 0 has delivered, so that the alignment
+    // checker has link 0's grid when it places link 1's first beat.
+    newest_beat = adc_next_beat[4] - 1;
+    newest_air = beat_time[4][newest_beat];
+    link_ready_mode[1] = READY_LOW;
+    enable_link(1, 0, LINK_BITMAP);
+    polls = 0;
+    do begin
+      wait_cycles(64);
+      axi.read(REG_LINK_STATE, state);
+      polls++;
+    end while (!state[1] && polls < 60);
+    check(state[1], $sformatf("join behind an overwritten target: link 1 not running, LINK_STATE 0x%08h", state));
+    if (!state[1]) begin
+      reset_everything();
+      return;
+    end
+    $display("join behind an overwritten target: link 1 runs after %0d polls of LINK_STATE", polls);
+    link_ready_mode[0] = READY_HIGH;
+    wait_slots(mapped_slots(3'b001), 2000, "link 0 released");
+    link_ready_mode[1] = READY_HIGH;
+    wait_slots(mapped_slots(3'b010), 2000, "link 1 released");
+
+    // T is link 0's first beat plus the beats that its reader held, four at most. It must
+    // lie further behind lane 4's newest sample than any tag of lane 4.
+    held_air = link_first_air_time[0][0] + HELD_BEATS * sample_period(0);
+    lag = newest_air - held_air;
+    $display("join behind an overwritten target: T at %0.3f ns or earlier, lane 4 at %0.3f ns at the enable, %0.3f us on",
+             held_air, newest_air, lag / 1000.0);
+    check(lag > LOST_SAMPLES * sample_period(1),
+          $sformatf("join behind an overwritten target: T only %0.3f us behind lane 4, inside its ring",
+                    lag / 1000.0));
+
+    // Link 1 aims at T moved on by whole steps of 128 samples of link 0, and picks within
+    // half a sample of that, with 1.5 cycles for the rounding and tag error.
+    tolerance = 1.5 * core_period_ns;
+    offset = link_first_stated_time[1] - link_first_stated_time[0];
+    samples = int'($floor(offset / sample_period(0) + 0.5));
+    residual = offset - samples * sample_period(0);
+    retries = samples / 128;
+    $display("join behind an overwritten target: link 1 starts %0d samples of link 0 and %0.3f ns after its first beat",
+             samples, residual);
+    check(retries >= 1 && samples % 128 <= HELD_BEATS,
+          $sformatf("join behind an overwritten target: link 1 starts %0d samples of link 0 after its first beat",
+                    samples));
+    check(residual <= sample_period(1) / 2.0 + tolerance && -residual <= sample_period(1) / 2.0 + tolerance,
+          $sformatf("join behind an overwritten target: link 1 starts %0.3f ns off link 0's grid", residual));
+
+    // ten blocks of link 1, with both links on the slots they were first found at
+    wait (link_beats[1] >= 10 * 128);
+    for (int n = 0; n < 2; n++) begin
+      for (int s = 0; s < 2; s++) begin
+        check(link_lock_count[n][s] == 1,
+              $sformatf("join behind an overwritten target: link %0d slot %0d found %0d times", n, s,
+                        link_lock_count[n][s]));
+      end
+    end
+    expect_status(32'h0, "join behind an overwritten target");
+    reset_everything();
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2133,6 +2246,9 @@ module dfe_tb;
     // not in the full set, whose run time the bench list has no room for
     if (name == "deferred_first") begin
       start_deferred_first();
+    end
+    if (name == "join_overwritten") begin
+      start_join_overwritten();
     end
     $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
              u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
