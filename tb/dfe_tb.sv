@@ -2132,6 +2132,7 @@ module dfe_tb;
     realtime tolerance;
     int samples;
     int retries;
+    longint delivered;
 
     power_up(stated_period_ns);
     park_converters(8'b1100_1100);
@@ -2168,6 +2169,7 @@ module dfe_tb;
     // checker has link 0's grid when it places link 1's first beat.
     newest_beat = adc_next_beat[4] - 1;
     newest_air = beat_time[4][newest_beat];
+    delivered = link_beats[0];
     link_ready_mode[1] = READY_LOW;
     enable_link(1, 0, LINK_BITMAP);
     polls = 0;
@@ -2187,9 +2189,10 @@ module dfe_tb;
     link_ready_mode[1] = READY_HIGH;
     wait_slots(mapped_slots(3'b010), 2000, "link 1 released");
 
-    // T is link 0's first beat plus the beats that its reader held, four at most. It must
-    // lie further behind lane 4's newest sample than any tag of lane 4.
-    held_air = link_first_air_time[0][0] + HELD_BEATS * sample_period(0);
+    // T is link 0's first beat plus the beats it delivered before the enable and those that
+    // its reader held, four at most. It must lie further behind lane 4's newest sample than
+    // any tag of lane 4.
+    held_air = link_first_air_time[0][0] + (delivered + HELD_BEATS) * sample_period(0);
     lag = newest_air - held_air;
     $display("join behind an overwritten target: T at %0.3f ns or earlier, lane 4 at %0.3f ns at the enable, %0.3f us on",
              held_air, newest_air, lag / 1000.0);
@@ -2203,10 +2206,10 @@ module dfe_tb;
     offset = link_first_stated_time[1] - link_first_stated_time[0];
     samples = int'($floor(offset / sample_period(0) + 0.5));
     residual = offset - samples * sample_period(0);
-    retries = samples / 128;
+    retries = (samples - int'(delivered)) / 128;
     $display("join behind an overwritten target: link 1 starts %0d samples of link 0 and %0.3f ns after its first beat",
              samples, residual);
-    check(retries >= 1 && samples % 128 <= HELD_BEATS,
+    check(retries >= 1 && (samples - int'(delivered)) % 128 <= HELD_BEATS,
           $sformatf("join behind an overwritten target: link 1 starts %0d samples of link 0 after its first beat",
                     samples));
     check(residual <= sample_period(1) / 2.0 + tolerance && -residual <= sample_period(1) / 2.0 + tolerance,
