@@ -288,9 +288,12 @@ the current RTL.
      - The join is launched again at once with T moved on by 128 samples of R,
        and a join waits while R is overrun, searching or has its reference
        masked.
-     - no bench run, since the bench's converter data (25.6 us) ends before a
-       20 MS/s link held behind by more than a 320 MS/s ring can be joined
-     - fixed in the RTL, no bench run
+     - start_control case join_overwritten (a 320 MS/s link joins a 20 MS/s
+       link whose next beat is 5.6 us behind the joining lane), outside the
+       bench list. A planted fault in check-align-faults, T not moved on, fails
+       it. No run makes a join wait for an R that is overrun, searching or
+       masked.
+     - fixed in the RTL, the overwritten target passes (run B10)
    * - N7
      - With the first link of a start deferred after its search was launched,
        neither the next link's target nor the base of the join offsets was

@@ -559,8 +559,13 @@ converter and a dead reference lane, and enables a link while the others run
 (run record B5). A fifth case, ``+case=deferred_first``, resets the only
 ready lane of the first link once that link's search has been launched, so the
 link is deferred after its launch and joins the other two later (run record
-B7). It runs only when named, because the bench list's run that takes the
-other four is at its time aim. ``make start-runs`` runs all five one by one.
+B7). A sixth, ``+case=join_overwritten``, holds the port of a 20 MS/s link
+until its next beat lies further back than a 320 MS/s lane's ring and then
+enables a 320 MS/s link, whose join target is therefore overwritten and which
+is launched again 128 samples of the slower link later (run record B10). The
+fifth and sixth cases run only when named, because the bench list's run that
+takes the other four is at its time aim. ``make start-runs`` runs all six one
+by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.
