@@ -2123,7 +2123,6 @@ module dfe_tb;
     localparam int HELD_BEATS = 4;
     logic [31:0] state;
     int polls;
-    int newest_beat;
     realtime newest_air;
     realtime held_air;
     realtime lag;
@@ -2167,8 +2166,7 @@ module dfe_tb;
     // The join takes T as link 0's next beat, which stays put while the port is held.
     // Link 1's port is held as well until link 0 has delivered, so that the alignment
     // checker has link 0's grid when it places link 1's first beat.
-    newest_beat = adc_next_beat[4] - 1;
-    newest_air = beat_time[4][newest_beat];
+    newest_air = beat_time[4][adc_next_beat[4] - 1];
     delivered = link_beats[0];
     link_ready_mode[1] = READY_LOW;
     enable_link(1, 0, LINK_BITMAP);
