@@ -60,10 +60,10 @@ with T moved on by 870,400/128 cycles (6.4 us, 128 samples at 20 MS/s)::
 Results
 -------
 
-Every run was made with ``THREADS=2`` on commit a15c817, whose RTL is that of
+Every run was made with ``THREADS=2`` on commit 3c410ed, whose RTL is that of
 cb8a223 unchanged. The case passes on the RTL as it stands::
 
-    PASS  test=start_control,case=join_overwritten 6.534 s
+    PASS  test=start_control,case=join_overwritten 5.759 s
     join behind an overwritten target: T at 14141.755 ns or earlier, lane 4 at 19765.110 ns at the enable, 5.623 us on
     join behind an overwritten target: link 1 starts 132 samples of link 0 and 1.883 ns after its first beat
     start control: worst pair 0.030 sample, worst slot 0.393 cycles from its reference, times 0.049 cycles apart
@@ -88,12 +88,12 @@ failures                                0 of 48,316 checks      1 of 30,188 chec
 link 1                                  runs after 18 polls     still searching after 60
 link 1 after link 0's first beat        132 samples, 1.883 ns   none
 simulated time                          24.66 us                23.77 us
-simulation                              6.534 s                 6.041 s
+simulation                              5.759 s                 4.926 s
 ======================================  ======================  ======================
 
-``make start-runs`` passed all six cases in 26.2 s, build included, and
+``make start-runs`` passed all six cases in 25.0 s, build included, and
 ``make check-align-faults`` saw each of its five faults fail on its own check
-in 63.3 s. ``+test=align_corners +start_control`` still passes (7.9 s).
+in 60.2 s. ``+test=align_corners +start_control`` still passes (7.1 s).
 
 Two more copies were run by hand and not kept. With the step of T taken as
 128 samples of the joining link, link 1 started 114 samples of link 0 after

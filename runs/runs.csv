@@ -40,4 +40,4 @@ B9,2026-12-22,aac8214 (clean checkout),dfe_top,bench coverage and mutants,12,,,,
 L9,2026-12-22,cb8a223 (clean checkout; make signoff),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record; layout byte for byte that of L8; 11.44 mW; IR 0.32%; see runs/W7_make_signoff.rst
 W7,2026-12-22,cb8a223 (clean checkout; make signoff),dfe_top,clean checkout to sign-off,,43445,9713.6,53.1,+12.4 (sign-off),0,+7.6 (sign-off),0,0 (sign-off drc),SIGNOFF PASS 29 checks with --record; layout byte for byte that of T12; own checks pass but link latency which looked for the CI run's log and passed on this run's log by hand; 5 h 3 min; IR 1.75%; 189.3 mW; see runs/W7_make_signoff.rst
 L10,2026-12-22,b70e264 (lane files of W7),dfe_lane,release probe,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),signoff --release: SIGNOFF PASS 28 checks with the record compared; see runs/W7_make_signoff.rst
-B10,2026-12-22,a15c817 (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case join_overwritten (320 MS/s link 1 joins 20 MS/s link 0 held 5.6 us behind lane 4) passes: target past lane 4's ring; one relaunch; link 1 starts 132 samples of link 0 after its first beat and 1.883 ns off its grid; its planted fault (T not moved on) fails it with link 1 never running; outside the bench list (make start-runs); see runs/B10_join_overwritten.rst
+B10,2026-12-22,3c410ed (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case join_overwritten (320 MS/s link 1 joins 20 MS/s link 0 held 5.6 us behind lane 4) passes: target past lane 4's ring; one relaunch; link 1 starts 132 samples of link 0 after its first beat and 1.883 ns off its grid; its planted fault (T not moved on) fails it with link 1 never running; outside the bench list (make start-runs); see runs/B10_join_overwritten.rst
