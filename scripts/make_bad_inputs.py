@@ -34,6 +34,35 @@ def early_toggle(netlist, out):
     return 0
 
 
+def heavy_pointer_bit(spef, out, bit=2, extra=0.005):
+    """The lane's parasitics with 5 fF more on the wire of write pointer bit 2 into its first synchronizer flop."""
+    text = open(spef).read()
+    name = f"u_fifo.u_write_pointer_sync.stage_q[0][{bit}]$_DFF_P_"
+    spef_name = re.sub(r"([.$\[\]])", r"\\\1", name)
+    index = re.search(rf"^(\*\d+) {re.escape(spef_name)}$", text, re.M)
+    if not index:
+        print(f"FAIL: no name map entry for {name} in {spef}")
+        return 1
+    pin = f"*I {index.group(1)}:D I "
+    starts = [match.start() for match in re.finditer(r"^\*D_NET ", text, re.M)] + [len(text)]
+    found = [(first, last) for first, last in zip(starts, starts[1:]) if pin in text[first:last]]
+    if len(found) != 1:
+        print(f"FAIL: {len(found)} nets into {name}/D in {spef}")
+        return 1
+    first, last = found[0]
+    lines = text[first:last].split("\n")
+    head = lines[0].split()
+    total = float(head[2]) + extra
+    lines[0] = f"*D_NET {head[1]} {total:g}"
+    resistors = lines.index("*RES")
+    count = resistors - lines.index("*CAP") - 1
+    lines.insert(resistors, f"{count + 1} {index.group(1)}:D {extra:g}")
+    with open(os.path.join(out, "heavy_pointer_bit.spef"), "w") as handle:
+        handle.write(text[:first] + "\n".join(lines) + text[last:])
+    print(f"heavy_pointer_bit.spef: net {head[1]} into {name}/D, {head[2]} pF made {total:g} pF")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("dfe_lane", "dfe_top"), default="dfe_lane")
@@ -42,8 +71,13 @@ def main():
     parser.add_argument("--files", help="the level's RTL file list")
     parser.add_argument("--spef")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stamp", action="store_true", help="only the parasitics for the stamp window check")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    if arguments.stamp:
+        if arguments.spef is None:
+            parser.error("--stamp needs --spef")
+        return heavy_pointer_bit(arguments.spef, arguments.out)
     if arguments.level == "dfe_top":
         return cut_partition_chain(arguments.netlist, arguments.out) or early_toggle(arguments.netlist, arguments.out)
     missing = [name for name in ("def_file", "files", "spef") if getattr(arguments, name) is None]
