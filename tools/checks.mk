@@ -18,13 +18,15 @@ FORCE:
 .PHONY: checks checks-layout checks-lane checks-top checks-faults check-latency check-ring-tags check-ring-tags-faults \
 	check-scan-lane check-scan-top check-scan-top-fault check-reset-lane check-reset-top \
 	check-hold-lane check-hold-top check-vt-lane check-vt-top \
-	check-clock-lane check-clock-top check-clock-top-fault check-flat-lane check-flat-top
+	check-clock-lane check-clock-top check-clock-top-fault check-flat-lane check-flat-top \
+	check-stamp-lane check-stamp-lane-fault
 
 # check-latency reads a bench log of the sign-off command, so a whole run takes
 # it after that command and the layout checks beside it.
 checks: checks-layout check-latency
 checks-layout: checks-lane checks-top check-lane check-top check-ring-tags
-checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-flat-lane
+checks-lane: check-scan-lane check-reset-lane check-hold-lane check-vt-lane check-clock-lane check-stamp-lane \
+	check-flat-lane
 checks-top: check-scan-top check-reset-top check-hold-top check-vt-top check-clock-top check-flat-top
 
 # Scan shift through every chain, in poppy's compiled two-state mode with
@@ -132,6 +134,28 @@ check-clock-top-fault: $(CHECKS)/parasitics/dfe_lane.spef $(CHECKS)/parasitics/d
 	@grep -q "^FAIL: clk_core skew .* across the hierarchy" $(CHECK_BAD)/clock_top.log \
 		&& grep -q "^clock tree dfe_top: FAIL (1 faults)" $(CHECK_BAD)/clock_top.log \
 		|| { tail -n 3 $(CHECK_BAD)/clock_top.log; echo "clock_top: failed, but not on the skew alone"; exit 1; }
+
+# The FIFO pointers' window around a capturing edge, at SS on the routed lane
+STAMP_THREADS := $(if $(filter 1,$(THREADS)),1,2)
+
+check-stamp-lane: $(CHECKS)/parasitics/dfe_lane.spef
+	$(PYTHON) scripts/check_stamp_window.py $(CHECK_LANE_TIMING) --sdc constraints/dfe_lane.func.sdc \
+		--threads $(STAMP_THREADS) --build $(CHECKS)/stamp_lane
+
+# The stamp check must fail on the write pointer's window when bit 2's wire
+# into its first synchronizer flop carries 5 fF more in a copy of the lane's
+# parasitics. A window fault of the read pointer may stand beside it.
+check-stamp-lane-fault: $(CHECKS)/parasitics/dfe_lane.spef
+	$(PYTHON) scripts/make_bad_inputs.py --stamp --netlist $(CHECK_LANE)/final.v \
+		--spef $(CHECKS)/parasitics/dfe_lane.spef --out $(CHECK_BAD)/stamp
+	@if $(PYTHON) scripts/check_stamp_window.py \
+		$(subst $(CHECKS)/parasitics/dfe_lane.spef,$(CHECK_BAD)/stamp/heavy_pointer_bit.spef,$(CHECK_LANE_TIMING)) \
+		--sdc constraints/dfe_lane.func.sdc --threads $(STAMP_THREADS) --build $(CHECK_BAD)/stamp_lane \
+		> $(CHECK_BAD)/stamp_lane.log 2>&1; then echo "stamp_lane: the check passed a bad input"; exit 1; fi
+	@grep "^FAIL:" $(CHECK_BAD)/stamp_lane.log
+	@grep -q "^FAIL: write pointer window" $(CHECK_BAD)/stamp_lane.log \
+		&& ! grep "^FAIL:" $(CHECK_BAD)/stamp_lane.log | grep -qv "^FAIL: \(write\|read\) pointer window" \
+		|| { tail -n 3 $(CHECK_BAD)/stamp_lane.log; echo "stamp_lane: failed, but not on the write pointer's window"; exit 1; }
 
 # flat timing, both modes
 check-flat-lane: $(CHECKS)/parasitics/dfe_lane.spef
