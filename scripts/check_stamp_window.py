@@ -12,6 +12,10 @@ import sys
 # name, synchronizer, Gray register, launching clock, capturing clock
 POINTERS = [("write", "u_fifo.u_write_pointer_sync", "u_fifo.write_gray_q", "adc_clk", "clk_core"),
             ("read", "u_fifo.u_read_pointer_sync", "u_fifo.read_gray_q", "clk_core", "adc_clk")]
+
+# Only the write pointer sets a beat's stamp. The read pointer's window is
+# printed, but a slip there only frees an entry one write cycle later.
+LIMITED = {"write"}
 CROSSING_HOLD = re.compile(r"^set_false_path -hold -from \[get_clocks (adc_clk|clk_core)\] "
                            r"-to \[get_clocks (adc_clk|clk_core)\]\s*$", re.M)
 CHECKS = [("setup", "rise"), ("setup", "fall"), ("hold", "rise"), ("hold", "fall")]
@@ -163,7 +167,9 @@ def main():
                                      "bits": {str(bit): {key: row[key] for key in ("cell", "launch", "rise", "fall",
                                                                                    "clock", "seen", "setup", "hold")}
                                               for bit, row in bits.items()}}
-        if window > arguments.limit:
+        if name not in LIMITED:
+            print(f"{name} pointer: sets no stamp, so its window is not held to the limit")
+        elif window > arguments.limit:
             faults.append(f"{name} pointer window {window:.1f} ps, over {arguments.limit:.0f} "
                           f"(skew {skew:.1f}, setup {setup:.1f}, hold {hold:.1f})")
 
