@@ -144,7 +144,7 @@ check-stamp-lane: $(CHECKS)/parasitics/dfe_lane.spef
 
 # The stamp check must fail on the write pointer's window when bit 2's wire
 # into its first synchronizer flop carries 5 fF more in a copy of the lane's
-# parasitics. A window fault of the read pointer may stand beside it.
+# parasitics, and on nothing else.
 check-stamp-lane-fault: $(CHECKS)/parasitics/dfe_lane.spef
 	$(PYTHON) scripts/make_bad_inputs.py --stamp --netlist $(CHECK_LANE)/final.v \
 		--spef $(CHECKS)/parasitics/dfe_lane.spef --out $(CHECK_BAD)/stamp
@@ -154,7 +154,7 @@ check-stamp-lane-fault: $(CHECKS)/parasitics/dfe_lane.spef
 		> $(CHECK_BAD)/stamp_lane.log 2>&1; then echo "stamp_lane: the check passed a bad input"; exit 1; fi
 	@grep "^FAIL:" $(CHECK_BAD)/stamp_lane.log
 	@grep -q "^FAIL: write pointer window" $(CHECK_BAD)/stamp_lane.log \
-		&& ! grep "^FAIL:" $(CHECK_BAD)/stamp_lane.log | grep -qv "^FAIL: \(write\|read\) pointer window" \
+		&& grep -q "^stamp window dfe_lane: FAIL (1 faults)" $(CHECK_BAD)/stamp_lane.log \
 		|| { tail -n 3 $(CHECK_BAD)/stamp_lane.log; echo "stamp_lane: failed, but not on the write pointer's window"; exit 1; }
 
 # flat timing, both modes
