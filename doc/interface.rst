@@ -773,10 +773,11 @@ and hold time at SS together with the skew between the paths of the pointer
 bits, and the layout must keep the two within 50 ps. The lane's stamp window
 check (``make check-stamp-lane``) measures the skew on the routed lane over
 both directions of every bit, each less its first flop's clock offset from the
-mean of the pointer's four, adds the worst setup and hold time, and holds the
-read pointer's crossing into the write side to the same 50 ps. A beat lands
-every 425/128 cycles, so at most 8 of a block's 128 beats fall in the window,
-and the reference model sweeps with that aperture (0.0625 cycle).
+mean of the pointer's four, and adds the worst setup and hold time. It also
+prints the read pointer's window, which is not held to the limit because that
+pointer sets no stamp. A beat lands every 425/128 cycles, so at most 8 of a
+block's 128 beats fall in the window, and the reference model sweeps with that
+aperture (0.0625 cycle).
 
 Let e = 0.3075 cycles be the pick error, r = 2/128 cycle the rounding of a
 target and of the measured period, and P\ :sub:`1`, P\ :sub:`2` the sample

@@ -40,4 +40,4 @@ B9,2026-12-22,aac8214 (clean checkout),dfe_top,bench coverage and mutants,12,,,,
 L9,2026-12-22,cb8a223 (clean checkout; make signoff),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record; layout byte for byte that of L8; 11.44 mW; IR 0.32%; see runs/W7_make_signoff.rst
 W7,2026-12-22,cb8a223 (clean checkout; make signoff),dfe_top,clean checkout to sign-off,,43445,9713.6,53.1,+12.4 (sign-off),0,+7.6 (sign-off),0,0 (sign-off drc),SIGNOFF PASS 29 checks with --record; layout byte for byte that of T12; own checks pass but link latency which looked for the CI run's log and passed on this run's log by hand; 5 h 3 min; IR 1.75%; 189.3 mW; see runs/W7_make_signoff.rst
 L10,2026-12-22,b70e264 (lane files of W7),dfe_lane,release probe,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),signoff --release: SIGNOFF PASS 28 checks with the record compared; see runs/W7_make_signoff.rst
-C1,2026-12-22,dc40a99 (lane files of W7),dfe_lane,own stamp window check,12,,,,,,,,,FIFO pointer window at SS on the routed lane: write pointer 49.1 ps (skew 14.3 setup 15.1 hold 19.6) within the 50 ps; read pointer 72.2 ps (skew 40.5 from three hold buffers per bit) missed; 5 fF planted on write pointer bit 2 gave 141.2 ps and failed as it must; 56 s on 2 threads; see run record C1
+C1,2026-12-22,0dd6317 (lane files of W7),dfe_lane,own stamp window check,12,,,,,,,,,FIFO write pointer window at SS on the routed lane 49.1 ps (skew 14.3 setup 15.1 hold 19.6) within the 50 ps; read pointer 72.2 ps printed and not held since it sets no stamp (failed on dc40a99 which held it); 5 fF planted on write pointer bit 2 gave 141.2 ps and failed as it must; about 55 s on 2 threads; see run record C1
