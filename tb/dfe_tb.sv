@@ -2226,6 +2226,156 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Link 0 runs alone at 20 MS/s with its port held, and is let go for as many beats as
+  // bring its next beat, the join target T, to six blocks behind lane 4's writer. Link 1
+  // at 320 MS/s is enabled once that writer is one lap past T's block and +tail_writer=N
+  // samples into its own block, so that T lies in the oldest block of lane 4's ring,
+  // the one being written over, while the join decides. That block still has its tag, so
+  // the join is not launched again, and link 1 must start at T without an overrun. A
+  // negative N enables link 1 while the writer is still N samples short of that block.
+  task automatic start_join_tail();
+    localparam int HELD_BEATS = 4;
+    localparam int BLOCK = 128;
+    localparam int T_POSITION = 80;
+    // beats of lane 4 between a sample's completion and its write into the ring
+    localparam int WRITE_BEATS = 3;
+    // a sample's air time is that of the converter beat eight before the one completing it
+    localparam int AIR_BEATS = 8;
+    logic [31:0] state;
+    int polls;
+    int writer_position;
+    int newest;
+    int wanted;
+    int target_index;
+    int writer_block;
+    int enable_index;
+    int lap_blocks;
+    realtime target_air;
+    realtime offset;
+    realtime residual;
+    realtime tolerance;
+    int samples;
+    longint delivered;
+    longint release_beats;
+
+    if (!$value$plusargs("tail_writer=%d", writer_position)) begin
+      writer_position = 16;
+    end
+
+    power_up(stated_period_ns);
+    park_converters(8'b1100_1100);
+    enable_link(0, 4, LINK_BITMAP);
+    set_link(1, 1'b0, 0, LINK_BITMAP);
+    set_link(2, 1'b0, 0, LINK_BITMAP);
+    link_bandwidth[1] = 0;
+    map_lane(0, 0, 0);
+    map_lane(1, 0, 1);
+    map_lane(4, 1, 0);
+    map_lane(5, 1, 1);
+    u_align.enabled = 1'b1;
+    u_align.late_start = '{1'b0, 1'b1, 1'b0};
+    u_align.reference_slot = '{LINKS{-1}};
+    links_started_together = 1'b0;
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(300);
+    start_converters(8'b0011_0011);
+
+    #(13_500.0);
+    start_links(0);
+    polls = 0;
+    do begin
+      wait_cycles(64);
+      axi.read(REG_LINK_STATE, state);
+      polls++;
+    end while (!state[0] && polls < 200);
+    check(state[0], $sformatf("join in the ring's tail: link 0 not running, LINK_STATE 0x%08h", state));
+    if (!state[0]) begin
+      reset_everything();
+      return;
+    end
+    wait_cycles(100);
+
+    // Let link 0 go until T reaches its place six blocks behind lane 4's writer, which
+    // leaves time for the release before the writer is a block further on. Link 0's first
+    // beat with slot 0 found gives its grid.
+    link_ready_mode[0] = READY_HIGH;
+    wait (slot_found(0, 0));
+    link_ready_mode[0] = READY_LOW;
+    newest = adc_next_beat[4] - 1 - WRITE_BEATS;
+    writer_block = newest / BLOCK;
+    wanted = (writer_block - 6) * BLOCK + T_POSITION;
+    target_air = beat_time[4][0] + (wanted - AIR_BEATS) * ADC_PERIOD_NS;
+    release_beats = longint'($ceil((target_air - link_first_air_time[0][0]) / sample_period(0))) - HELD_BEATS;
+    check(release_beats >= link_beats[0],
+          $sformatf("join in the ring's tail: T already past lane 4 sample %0d", wanted));
+    link_ready_mode[0] = READY_HIGH;
+    wait (link_beats[0] >= release_beats);
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(16);
+    delivered = link_beats[0];
+    target_air = link_first_air_time[0][0] + (delivered + HELD_BEATS) * sample_period(0);
+    target_index = int'($floor((target_air - beat_time[4][0]) / ADC_PERIOD_NS + 0.5)) + AIR_BEATS;
+
+    // The enable waits for lane 4's writer to enter T's block one lap on
+    lap_blocks = (writer_position < 0) ? 7 : 8;
+    enable_index = (target_index / BLOCK + 8) * BLOCK + writer_position;
+    wait (adc_next_beat[4] - 1 - WRITE_BEATS >= enable_index);
+    newest = adc_next_beat[4] - 1 - WRITE_BEATS;
+    $display("join in the ring's tail: T at lane 4 sample %0d (block %0d, position %0d), writer at %0d (block %0d, position %0d), %0d samples on",
+             target_index, target_index / BLOCK, target_index % BLOCK, newest, newest / BLOCK, newest % BLOCK,
+             newest - target_index);
+    check(newest / BLOCK == target_index / BLOCK + lap_blocks,
+          $sformatf("join in the ring's tail: writer at lane 4 sample %0d, not %0d blocks past T's block", newest,
+                    lap_blocks));
+
+    // T is taken within a few cycles of the enable, so link 0 can go on soon after it and
+    // deliver its grid to the alignment checker before link 1's first beat.
+    link_ready_mode[1] = READY_HIGH;
+    enable_link(1, 0, LINK_BITMAP);
+    wait_cycles(24);
+    link_ready_mode[0] = READY_HIGH;
+    polls = 0;
+    do begin
+      wait_cycles(16);
+      axi.read(REG_LINK_STATE, state);
+      polls++;
+    end while (!state[1] && polls < 100);
+    check(state[1], $sformatf("join in the ring's tail: link 1 not running, LINK_STATE 0x%08h", state));
+    $display("join in the ring's tail: link 1 runs after %0d polls of LINK_STATE, lane 4 at sample %0d",
+             polls, adc_next_beat[4] - 1 - WRITE_BEATS);
+    wait_slots(mapped_slots(3'b011), 2000, "join in the ring's tail");
+
+    // T has a tag, so link 1 starts at T, within half a sample and 1.5 cycles
+    tolerance = 1.5 * core_period_ns;
+    offset = link_first_stated_time[1] - link_first_stated_time[0];
+    samples = int'($floor(offset / sample_period(0) + 0.5));
+    residual = offset - samples * sample_period(0);
+    $display("join in the ring's tail: link 1 starts %0d samples of link 0 and %0.3f ns after its first beat, at lane 4 sample %0d",
+             samples, residual, link_first_index[1][0]);
+    check(samples - int'(delivered) >= 0 && samples - int'(delivered) <= HELD_BEATS,
+          $sformatf("join in the ring's tail: link 1 starts %0d samples of link 0 after its first beat, T is %0d to %0d",
+                    samples, delivered, delivered + HELD_BEATS));
+    check(residual <= sample_period(1) / 2.0 + tolerance && -residual <= sample_period(1) / 2.0 + tolerance,
+          $sformatf("join in the ring's tail: link 1 starts %0.3f ns off link 0's grid", residual));
+
+    // eight blocks of link 1 on the slots it was first found at
+    polls = 0;
+    while (link_beats[1] < 8 * BLOCK && polls < 4000) begin
+      wait_cycles(4);
+      polls++;
+    end
+    check(link_beats[1] >= 8 * BLOCK,
+          $sformatf("join in the ring's tail: link 1 delivered %0d beats", link_beats[1]));
+    for (int n = 0; n < 2; n++) begin
+      for (int s = 0; s < 2; s++) begin
+        check(link_lock_count[n][s] == 1,
+              $sformatf("join in the ring's tail: link %0d slot %0d found %0d times", n, s, link_lock_count[n][s]));
+      end
+    end
+    expect_status(32'h0, "join in the ring's tail");
+    reset_everything();
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2250,6 +2400,9 @@ module dfe_tb;
     end
     if (name == "join_overwritten") begin
       start_join_overwritten();
+    end
+    if (name == "join_tail") begin
+      start_join_tail();
     end
     $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
              u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
