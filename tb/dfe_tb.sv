@@ -2376,6 +2376,93 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Link 0 runs alone at 320 MS/s. Converter 0, that of its reference lane, is put in
+  // reset, so that link 0 runs on with its reference slot masked, and link 1 is enabled
+  // then. The join must wait for the reference, so link 1 stays off until lane 0 has been
+  // found again after its release, and then starts on link 0's grid at a beat that link 0
+  // assembles after the release.
+  task automatic start_join_wait();
+    localparam int HOLD_CYCLES = 1500;
+    int locks [LINKS][SLOTS];
+    logic [31:0] state;
+    logic [31:0] seen;
+    realtime join_low;
+    realtime join_high;
+    realtime offset;
+    realtime residual;
+    realtime tolerance;
+    int samples;
+    int polls;
+
+    start_control_setup(3'b001);
+    u_align.late_start[1] = 1'b1;
+    start_converters('1);
+    links_started_together = 1'b0;
+    wait_cycles(1000);
+    start_links(0);
+    wait_slots(mapped_slots(3'b001), 3000, "join behind a masked reference: link 0 starts");
+    wait (link_beats[0] >= 2 * 128);
+
+    // link 0's reference masked, then link 1 enabled
+    // beats already assembled when the reset arrives still carry lane 0
+    locks = link_lock_count;
+    adc_reset[0] = 1'b1;
+    wait_cycles(100);
+    link_mask_forbidden[0][0] = 1'b1;
+    wait_cycles(100);
+    enable_link(1, 0, LINK_BITMAP);
+
+    // Link 1 neither runs nor searches while the reference is masked
+    seen = '0;
+    polls = 0;
+    do begin
+      wait_cycles(32);
+      axi.read(REG_LINK_STATE, state);
+      seen |= state;
+      polls++;
+    end while (polls * 32 < HOLD_CYCLES);
+    check(!seen[1] && !seen[9] && link_beats[1] == 0,
+          $sformatf("join behind a masked reference: link 1 went ahead, LINK_STATE bits 0x%08h, %0d beats", seen,
+                    link_beats[1]));
+
+    // converter 0 back, and the join goes ahead once lane 0 is found again
+    join_low = link_stated_time[0];
+    link_mask_forbidden[0][0] = 1'b0;
+    lane_restarts[0]++;
+    adc_reset[0] = 1'b0;
+    polls = 0;
+    while (link_beats[1] == 0 && polls < 1000) begin
+      wait_cycles(4);
+      polls++;
+    end
+    check(link_beats[1] > 0, "join behind a masked reference: link 1 never delivered after the release");
+    join_high = link_stated_time[0] + 5.0 * sample_period(0);
+    wait_slots(mapped_slots(3'b011), 3000, "join behind a masked reference");
+
+    // T is a beat of link 0 after the release, and link 1 lies on link 0's grid
+    tolerance = 1.5 * core_period_ns;
+    offset = link_first_stated_time[1] - link_first_stated_time[0];
+    samples = int'($floor(offset / sample_period(0) + 0.5));
+    residual = offset - samples * sample_period(0);
+    $display("join behind a masked reference: link 1 starts %0.3f ns after link 0's time at the release, %0.3f ns off link 0's grid",
+             link_first_stated_time[1] - join_low, residual);
+    check(link_first_stated_time[1] > join_low && link_first_stated_time[1] <= join_high + tolerance,
+          $sformatf("join behind a masked reference: link 1 starts at %0.3f ns, link 0 was at %0.3f to %0.3f ns",
+                    link_first_stated_time[1], join_low, join_high - 5.0 * sample_period(0)));
+    check(residual <= sample_period(1) / 2.0 + tolerance && -residual <= sample_period(1) / 2.0 + tolerance,
+          $sformatf("join behind a masked reference: link 1 starts %0.3f ns off link 0's grid", residual));
+
+    // four blocks of link 1, with link 0's other slots where they were
+    wait (link_beats[1] >= 4 * 128);
+    expect_places(locks, 3'b001, 0, 0, "join behind a masked reference");
+    for (int s = 0; s < 2; s++) begin
+      check(link_lock_count[1][s] == 1,
+            $sformatf("join behind a masked reference: link 1 slot %0d found %0d times", s, link_lock_count[1][s]));
+    end
+    expect_status(32'h0, "join behind a masked reference");
+    reset_everything();
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2403,6 +2490,9 @@ module dfe_tb;
     end
     if (name == "join_tail") begin
       start_join_tail();
+    end
+    if (name == "join_wait") begin
+      start_join_wait();
     end
     $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
              u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
