@@ -224,10 +224,12 @@ checks-faults: $(CHECKS)/parasitics/dfe_lane.spef
 
 # Runs of the top-level testbench that wait for the start control to go ahead without a
 # missing lane or link. They stay out of the bench list until they pass, because a failing
-# run stops CI. Each case of start_control runs alone, so that every miss shows.
+# run stops CI. Each case of start_control runs alone, so that every miss shows. join_tail
+# fails on the RTL as it stands (review row N9) and stays here as a listed miss.
 START_RUNS := "+test=start_control +case=held_reset" "+test=start_control +case=silence" \
 	"+test=start_control +case=dead_reference" "+test=start_control +case=late_link" \
-	"+test=start_control +case=deferred_first" "+test=start_control +case=join_overwritten"
+	"+test=start_control +case=deferred_first" "+test=start_control +case=join_overwritten" \
+	"+test=start_control +case=join_tail" "+test=start_control +case=join_wait"
 .PHONY: start-runs check-align-faults
 start-runs:
 	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/start_runs $(START_RUNS)
@@ -239,11 +241,13 @@ start-runs:
 # next link's offset then counts from a base that no decision set, and the third link
 # aims at a window built on that offset. The join_overwritten case must fail on a fifth, a
 # join whose target was overwritten launched again without moving T on, which then finds
-# the same overwritten target at every launch and never runs.
+# the same overwritten target at every launch and never runs. The join_wait case must fail
+# on a sixth, a join that takes T without waiting for R's masked reference, so that the
+# joining link aims at a beat of R from before the reference lane's release.
 ALIGN_FAULT_DIR := $(CHECK_BAD)/align
 check-align-faults:
 	@mkdir -p $(ALIGN_FAULT_DIR)/window $(ALIGN_FAULT_DIR)/time $(ALIGN_FAULT_DIR)/slot $(ALIGN_FAULT_DIR)/deferred \
-		$(ALIGN_FAULT_DIR)/overwritten
+		$(ALIGN_FAULT_DIR)/overwritten $(ALIGN_FAULT_DIR)/masked
 	@sed -e 's/middle_q <= middle\[24:1\];/middle_q <= middle[24:1] + 24'"'"'d425;/' \
 		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/window/dfe_link_start.sv
 	@sed -e 's/assign link1_time = link_time\[1\];/assign link1_time = link_time[1] + 40'"'"'d2;/' \
@@ -254,11 +258,14 @@ check-align-faults:
 		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/deferred/dfe_link_start.sv
 	@sed -e 's/join_time_q <= join_time_q + join_step;/join_time_q <= join_time_q;/' \
 		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/overwritten/dfe_link_start.sv
+	@sed -e 's/end else if (reference_active\[join_reference_q\]) begin/end else begin/' \
+		rtl/dfe_link_start.sv > $(ALIGN_FAULT_DIR)/masked/dfe_link_start.sv
 	@for fault in window:dfe_link_start:test=align_corners:"reference samples .* apart, one sample" \
 		time:dfe_top:test=align_corners:"reference samples .* apart at equal link time" \
 		slot:dfe_link_reader:test=align_corners:"from the reference slot" \
 		deferred:dfe_link_start:test=start_control,case=deferred_first:"reference samples .* apart, one sample" \
-		overwritten:dfe_link_start:test=start_control,case=join_overwritten:"link 1 not running"; do \
+		overwritten:dfe_link_start:test=start_control,case=join_overwritten:"link 1 not running" \
+		masked:dfe_link_start:test=start_control,case=join_wait:"join behind a masked reference: link 1 starts at"; do \
 		name=$${fault%%:*}; rest=$${fault#*:}; file=$${rest%%:*}; rest=$${rest#*:}; run=$${rest%%:*}; \
 		message=$${rest#*:}; dir=$(ALIGN_FAULT_DIR)/$$name; log=$$dir/build/$$run.log; \
 		if cmp -s rtl/$$file.sv $$dir/$$file.sv; then echo "align $$name: the fault was not planted"; exit 1; fi; \
