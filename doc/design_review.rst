@@ -12,7 +12,8 @@ the changed start control and of the ``clk_cfg`` divider. Rows D1 to D5 are
 faults that the testbench and the first top synthesis found in the design. The
 fixes of D1 to D3 changed the architecture, the fix of D4 came after RTL
 freeze, for its failing bench run, and D5 was found by the bench on the RTL of
-the changed start control. Flow runs are named as in the run
+the changed start control. Row N9 was found by a start control case on the
+RTL of the N6 fix. Flow runs are named as in the run
 table, and a bench status is that of the latest run of all ten bench runs on
 the current RTL.
 
@@ -288,12 +289,15 @@ the current RTL.
      - The join is launched again at once with T moved on by 128 samples of R,
        and a join waits while R is overrun, searching or has its reference
        masked.
-     - start_control case join_overwritten (a 320 MS/s link joins a 20 MS/s
-       link whose next beat is 5.6 us behind the joining lane), outside the
-       bench list. A planted fault in check-align-faults, T not moved on, fails
-       it. No run makes a join wait for an R that is overrun, searching or
-       masked.
-     - fixed in the RTL, the overwritten target passes (run B10)
+     - start_control cases join_overwritten (a 320 MS/s link joins a 20 MS/s
+       link whose next beat is 5.6 us behind the joining lane) and join_wait
+       (a link enabled while the reference lane of the running link is in
+       reset), outside the bench list. Planted faults in check-align-faults,
+       T not moved on and T taken without waiting for R's reference, fail
+       them. No run makes a join wait for an R that is overrun or searching
+       after an overrun. A target in the ring's oldest block is row N9.
+     - fixed in the RTL, the overwritten target passes (run B10) and the wait
+       for a masked reference passes (run B11)
    * - N7
      - With the first link of a start deferred after its search was launched,
        neither the next link's target nor the base of the join offsets was
@@ -317,6 +321,25 @@ the current RTL.
        out of the alignment promise.
      - text; join bench runs check pairs at the join
      - fixed in the RTL, joins not promised
+   * - N9
+     - A 320 MS/s link joins a 20 MS/s R whose next beat T lies 952 samples
+       behind the joining lane's writer, in the oldest block of its ring,
+       which the writer is overwriting. That block's tag from the last lap is
+       still valid and at or before T, so the join is not launched again and
+       decides there. In its first running cycle the reader sees its writer 8
+       blocks ahead and overruns (``STATUS`` 0x00020000), skips 936 samples
+       and starts 23.3 ns off R's grid. T already overwritten, with the
+       block's old tag still valid, is decided the same way.
+     - minor
+     - A pick of a starting or joining link counts as overwritten when its
+       block is 7 or more blocks behind the block its lane is writing, so that
+       a join moves T on by 128 samples of R. The finder needs the lanes'
+       write pointers for this test, and the join rule of *Interface* must
+       name it.
+     - start_control case join_tail (T in the oldest block at the decision),
+       outside the bench list and failing there. With T one block further in
+       it passes.
+     - open, no RTL fix (run B11)
    * - D1
      - With one word read at a time per slot, the two-cycle read left the link
        short of one beat per 3.32 cycles at 320 MS/s.

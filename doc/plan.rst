@@ -562,10 +562,15 @@ link is deferred after its launch and joins the other two later (run record
 B7). A sixth, ``+case=join_overwritten``, holds the port of a 20 MS/s link
 until its next beat lies further back than a 320 MS/s lane's ring and then
 enables a 320 MS/s link, whose join target is therefore overwritten and which
-is launched again 128 samples of the slower link later (run record B10). The
-fifth and sixth cases run only when named, because the bench list's run that
-takes the other four is at its time aim. ``make start-runs`` runs all six one
-by one.
+is launched again 128 samples of the slower link later (run record B10). A
+seventh, ``+case=join_tail``, lets the 20 MS/s link go until its next beat
+lies in the oldest block of the 320 MS/s lane's ring when that link joins,
+and fails on the RTL, which decides the join there and overruns (review item
+N9). An eighth, ``+case=join_wait``, enables a link while the reference lane
+of the running link is in reset, and checks that the join waits until that
+lane is found again (both in run record B11). The fifth to eighth cases run
+only when named, because the bench list's run that takes the other four is at
+its time aim. ``make start-runs`` runs all eight one by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.

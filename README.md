@@ -100,10 +100,15 @@ Open, each with its record:
   a common start (3.13 of 3.32 cycles for three links at 320 MS/s, a bound and
   not a sweep). A link that joins running links is placed by the same rule, but
   its alignment is not promised, because the drift of a running link's time
-  over a long run is not derived. No bench run makes a join wait for its
-  reference or replaces that reference in mid-search (review item N6). A join
-  whose target was overwritten (B10) and a first link deferred after its
-  launch (B7) are covered by `make start-runs`, outside the bench list.
+  over a long run is not derived. No bench run makes a join wait for an
+  overrun or searching reference link, or replaces the reference in
+  mid-search (review item N6). A join whose target was overwritten (B10), a
+  join that waits for a masked reference (B11) and a first link deferred after
+  its launch (B7) are covered by `make start-runs`, outside the bench list.
+- A join whose target lies in the oldest block of the joining lane's ring,
+  the one being written over, is decided there, and the joined link overruns
+  in its first running cycle (review item N9, run B11). The case join_tail of
+  `make start-runs` fails for it, and the RTL has no fix yet.
 - The 50 ps window in which a beat's stamp can slip a cycle rests on the
   skew of the FIFO's pointer bits, which no constraint or check holds.
 - Two paths of the D4 fix are reached only by the ring writer's module-level
