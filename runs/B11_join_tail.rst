@@ -132,7 +132,9 @@ The three failing join_tail runs fail on the same three checks::
 
 ``make start-runs`` ran the eight cases in 38.4 s, build included. Seven
 passed and join_tail failed, as listed. ``make check-align-faults`` saw each
-of its six faults fail on its own check in 76.2 s.
+of its six faults fail on its own check in 76.2 s. The bench list's run
+``+test=align_corners +start_control``, whose case set is unchanged, still
+passes (8.3 s).
 
 Not checked
 -----------
