@@ -109,8 +109,10 @@ Open, each with its record:
   the one being written over, is decided there, and the joined link overruns
   in its first running cycle (review item N9, run B11). The case join_tail of
   `make start-runs` fails for it, and the RTL has no fix yet.
-- The 50 ps window in which a beat's stamp can slip a cycle rests on the
-  skew of the FIFO's pointer bits, which no constraint or check holds.
+- The 50 ps window in which a beat's stamp can slip a cycle is held by an own
+  check on the routed lane, not by a constraint. On the lane of W7 the write
+  pointer's window is 49.1 ps, 0.9 ps inside it (run C1, `make
+  check-stamp-lane`).
 - Two paths of the D4 fix are reached only by the ring writer's module-level
   bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
