@@ -158,14 +158,17 @@ the floorplan and scan check, the top's synthesis, and the early constraint
 checks of both levels. CI runs it through `.ci/run`, which first installs the
 Debian packages and the Python module that it uses. The function checks of the
 two levels take most of the time, so `make ci` runs them beside the rest, each
-part on its own share of `CI_CORES` (default 8: the top's checks at `-j 4`,
-the lane's at `-j 3`, and the flow part on one core). Every part runs to its
-end, keeps its log in `build/ci/` and prints it when it ends, and a failure of
-any part fails `make ci`. From a clean clone on 6 cores, `.ci/run` took 38
-and 33 minutes in two runs, against 55 to 65 minutes when the parts ran one
-after another. Other jobs ran on the machine at the same time, so these
-figures are upper bounds. On a larger machine, `CI_CORES` can be set to its
-core count.
+part on its own share of `CI_CORES`: half for the top's checks, three
+eighths for the lane's, and the rest for the flow part. `make ci` alone takes
+8 cores, and `.ci/run` gives it every core of the machine. Every part runs to
+its end, keeps its log in `build/ci/` and prints it when it ends, and a
+failure of any part fails `make ci`. From a clean clone on 6 cores, `.ci/run`
+took 38 and 33 minutes in two runs, against 55 to 65 minutes when the parts
+ran one after another. Other jobs ran on the machine at the same time, so
+these figures are upper bounds. CI took 66 minutes (3,952 s) at the landing
+of commit c3903f9, with `CI_CORES` at 8. The flow part passed alone
+on 3 threads in 11 minutes, as it now runs on 15 cores.
+
 `make place-lane`, `make route-lane`, `make place-top`
 and the other stage targets build the layouts, each stage restarting from the
 saved database of the one before. `make signoff` builds both levels from the
