@@ -2299,7 +2299,7 @@ module dfe_tb;
     // leaves time for the release before the writer is a block further on. Link 0's first
     // beat with slot 0 found gives its grid.
     link_ready_mode[0] = READY_HIGH;
-    wait (slot_found(0, 0));
+    wait (link_lock_count[0][0] > 0);
     link_ready_mode[0] = READY_LOW;
     newest = adc_next_beat[4] - 1 - WRITE_BEATS;
     writer_block = newest / BLOCK;
