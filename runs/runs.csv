@@ -43,3 +43,5 @@ L10,2026-12-22,b70e264 (lane files of W7),dfe_lane,release probe,12,25346,4617.3
 B10,2026-12-22,3c410ed (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case join_overwritten (320 MS/s link 1 joins 20 MS/s link 0 held 5.6 us behind lane 4) passes: target past lane 4's ring; one relaunch; link 1 starts 132 samples of link 0 after its first beat and 1.883 ns off its grid; its planted fault (T not moved on) fails it with link 1 never running; outside the bench list (make start-runs); see runs/B10_join_overwritten.rst
 C1,2026-12-22,0dd6317 (lane files of W7),dfe_lane,own stamp window check,12,,,,,,,,,FIFO write pointer window at SS on the routed lane 49.1 ps (skew 14.3 setup 15.1 hold 19.6) within the 50 ps; read pointer 72.2 ps printed and not held since it sets no stamp (failed on dc40a99 which held it); 5 fF planted on write pointer bit 2 gave 141.2 ps and failed as it must; about 55 s on 2 threads; see run record C1
 B11,2026-12-22,b03ffca (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case join_tail (320 MS/s link 1 joins 20 MS/s link 0 whose next beat lies 952 samples behind lane 4 in the oldest block of its ring) fails on the RTL: decided on that block's last-lap tag without a relaunch; overrun in link 1's first running cycle (STATUS 0x00020000); link 1 starts 130 samples of link 0 after its first beat and 23.294 ns off its grid; with T one block further in it passes; case join_wait (link 0's reference lane in reset at the enable) passes with link 1 off for 1500 cycles and fails on its planted fault; make start-runs 38.4 s with join_tail the one miss; see run record B11
+L11,2026-12-22,51dec8f (clean checkout; make signoff --release),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),release 1.0: SIGNOFF PASS 27 checks with the record compared (18 of 18); lock not applicable in the run and passed alone afterwards; 11.44 mW; IR 0.32%; see runs/W8_release.rst
+W8,2026-12-22,51dec8f (clean checkout; make signoff --release),dfe_top,clean checkout to sign-off,,43445,9713.6,53.1,+12.4 (sign-off),0,+7.6 (sign-off),0,0 (sign-off drc),release 1.0 (tag v1.0): SIGNOFF PASS 29 checks with the record compared (19 of 19); lock not applicable in the run and passed alone afterwards; every own check passed with link latency 4 cycles; figures those of W7; 3 h 6 min; IR 1.75%; 189.3 mW; see runs/W8_release.rst
