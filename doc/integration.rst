@@ -14,9 +14,9 @@ These notes give what the chip needs from the block and what it can expect at
 the block's pins. Port functions and registers are specified in *Interface*
 and the floorplan and clocking in *Plan*. Whether the current release is
 signed off is stated in the README. Figures below are named with the run that
-measured them, as in the run table. The whole sign-off run W7 rebuilt the
-layouts of T12 and L8 byte for byte and passed at both levels, so the figures
-of those runs are also W7's.
+measured them, as in the run table. Release 1.0 is commit 51dec8f (tag v1.0).
+Its release run W8 passed at both levels, and every figure that it prints
+equals that of the whole run W7, whose layouts were those of T12 and L8.
 
 
 Clocks

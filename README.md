@@ -10,92 +10,92 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top routed (run T12, the layout of W7)](doc/images/dfe_top_routed.png)
+![dfe_top routed (release run W8)](doc/images/dfe_top_routed.png)
 
-The picture shows the routed top of run T12, which W7 rebuilt byte for byte,
-with its signal nets: the eight lanes along the south edge, the keep-out at the south-west corner, and the
-SRAM array of facing pairs around the reader channel, with the top's own cells
-and the north band of link outputs and registers.
+The picture shows the routed top of the release run W8 with its signal nets:
+the eight lanes along the south edge, the keep-out at the south-west corner,
+and the SRAM array of facing pairs around the reader channel, with the top's
+own cells and the north band of link outputs and registers.
 
 ## Targets and results
 
-Figures come from run W7 (`runs/W7_make_signoff.rst`): one literal
-`make signoff` on a clean checkout of commit cb8a223 with an empty build
-folder, which gave SIGNOFF PASS at the lane (L9) and the top, with the
-project's own checks beside it. Its layouts are byte for byte those of L8 and
-T12. The bench and mutant rows come from run B9 on commit aac8214, whose bench
-has the checks of B8 (`runs/B8_mutants.rst`). Later commits change records and
-documents only.
+Figures come from the release run W8 (`runs/W8_release.rst`): one literal
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 51dec8f
+(release 1.0, tag v1.0) with an empty build folder. It gave SIGNOFF PASS at
+the lane (L11) and the top with the record compared, and every own check
+passed. Its figures equal those of W7 on commit cb8a223. Later commits change
+records, documents and the start control cases outside the bench list only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L9 | met |
-| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 43,445 synthesized cells | W7 size check | passes the size check, far over the estimate |
-| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L9 | met |
-| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check in W7 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks in W7 | met |
-| Lane static IR drop | 1% | 0.32% | L9 | met |
-| Top static IR drop, from the bumps | 2% | 1.75% (VDD) | W7 | met |
-| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +12.4 ps (func SS) / +7.6 ps (FF) | W7 | met |
-| Top setup / hold, flow's timing | 0 ps | +6.1 ps / +8.3 ps (FF), both modes | W7 (as T12) | met |
-| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 44.2 ps (298.2 ps on T8 with the old divider) | own check in W7 | met |
-| clk_core skew within a lane | 80 ps | 16.1 ps | own check in W7 | met |
-| clk_core insertion, every sink | 595 ps | 328.8 to 464.5 ps | own check in W7 | met |
-| clk_cfg insertion from the clk_core port | 420 ps | 409.1 to 412.9 ps | own check in W7 | met, 7 ps to spare |
-| Register block against the clk_core registers it exchanges data with | about 60 ps | +12.0 to +40.4 ps over 3,463 register pairs | own check in W7 | met |
-| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check in W7 | met |
-| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 110.3 to 111.7 ps early in four groups of four (`doc/skew_schedule.rst`) | own check in W7 | met |
-| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -11.5 to +16.6 ps | own check in W7 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.47% of cell area in HB cells (4.46% from hold repair), 9.1% SLVT | own checks in W7 | met |
-| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.1% | own checks in W7 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +12.4 ps (func SS), hold +10.7 ps (func FF), +9.2 ps (shift FF) | own check in W7 | met |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check in W7 | met |
-| Four-state reset, no unknown control output | both levels | pass | own check in W7 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 | W7 | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W7 | met |
-| Link latency, ready to data | at most 5 cycles | 4 | own check on W7's latency run (by hand, see Status) | met |
-| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W7 | met |
-| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 41.9 s of simulation under load (44 s in W7), against a 40 s aim | B9 (aac8214) | runs met; over the time aim under load |
-| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic); 26 of 30 in W7 before the checks of B8 | B9 (aac8214) | met |
-| Top coverage, lines / branches | 90% | 97.0% / 95.7% | W7, B9 | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 with the record compared at the release bars, L10) | L9 in W7 (cb8a223) | met |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | W7 (cb8a223) | met |
-| CI time | about 20 minutes | 33 minutes on 6 cores, other jobs running | a clean clone of the CI changes | open |
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L11 | met |
+| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 43,445 synthesized cells | W8 size check | passes the size check, far over the estimate |
+| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L11 | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check in W8 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks in W8 | met |
+| Lane static IR drop | 1% | 0.32% | L11 | met |
+| Top static IR drop, from the bumps | 2% | 1.75% (VDD) | W8 | met |
+| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +12.4 ps (func SS) / +7.6 ps (FF) | W8 | met |
+| Top setup / hold, flow's timing | 0 ps | +6.1 ps / +8.3 ps (FF), both modes | T12 (layout figures equal in W8) | met |
+| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 44.2 ps (298.2 ps on T8 with the old divider) | own check in W8 | met |
+| clk_core skew within a lane | 80 ps | 16.1 ps | own check in W8 | met |
+| clk_core insertion, every sink | 595 ps | 328.8 to 464.5 ps | own check in W8 | met |
+| clk_cfg insertion from the clk_core port | 420 ps | 409.1 to 412.9 ps | own check in W8 | met, 7 ps to spare |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | +12.0 to +40.4 ps over 3,463 register pairs | own check in W8 | met |
+| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check in W8 | met |
+| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 110.3 to 111.7 ps early in four groups of four (`doc/skew_schedule.rst`) | own check in W8 | met |
+| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check in W8 (C1) | met, 0.9 ps to spare |
+| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -11.5 to +16.6 ps | own check in W8 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.47% of cell area in HB cells (4.46% from hold repair), 9.1% SLVT | own checks in W8 | met |
+| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.1% | own checks in W8 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +12.4 ps (func SS), hold +10.7 ps (func FF), +9.2 ps (shift FF) | own check in W8 | met |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check in W8 | met |
+| Four-state reset, no unknown control output | both levels | pass | own check in W8 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 | W8 | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W8 | met |
+| Link latency, ready to data | at most 5 cycles | 4 | own check on W8's latency run | met |
+| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W8 | met |
+| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 18.5 s of simulation (42 to 44 s in earlier runs on a more loaded machine), against a 40 s aim | W8 | met |
+| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic); lane 28 of 30 (18 of 20) | W8 | met |
+| Top coverage, lines / branches | 90% | 97.0% / 95.7% (lane 99.6% / 98.7%) | W8 | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the record compared (18 of 18) | L11 in W8 (51dec8f) | met |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record compared (19 of 19) | W8 (51dec8f) | met |
+| CI time | about 20 minutes | 66 minutes (3,952 s) with `CI_CORES` at 8, at the landing of c3903f9 | CI | open |
 
 ## Status
 
-Both levels are **signed off** on commit cb8a223. One literal `make signoff`
-on a clean checkout with an empty build folder (run W7, 5 h 3 min) gave
-SIGNOFF PASS at the lane (27 checks) and at the top (29 checks), at 1,062.5 MHz
-with the start control that waits for no lane and picks from closed blocks,
-the `clk_cfg` divider as a clock gate on `clk_core`, and HB cells kept for hold
-repair. Its figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
+**Release 1.0 is commit 51dec8f, tagged v1.0, and both levels are signed off
+on it.** The release run W8 (`make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout with an empty build folder, 3 h 6 min) gave SIGNOFF PASS at the
+lane (27 checks) and at the top (29 checks), each with its figures compared to
+the record in `runs/signoff.csv`, at 1,062.5 MHz. Every own check passed,
+the link latency check included. The sign-off command's lock check found no
+locked limits beside the clean checkout and was not applicable in that run.
+Run alone afterwards on the same checkout with the limits in place, it passed
+at both levels. `signoff/pending` is empty.
 
-Every own check of that run passed but one. The link latency check looked
-for the log of CI's separate function run, which a whole run never writes, so
-the check failed and `make signoff` ended with an error. Run by hand on the
-latency run of W7's own bench, the same check passed (4 cycles). Commit
-b70e264 makes the target take that check last on that log, and the changed
-target has not yet run end to end.
-
-**Release 1.0 is not made.** A release run (`make signoff
-SIGNOFF_FLAGS=--release` on the release commit, the record compared) takes as
-long as W7. At the lane, the release bars passed on commit b70e264 (run L10,
-28 checks), and the top's release run has not been made. No tag marks a
-release yet.
+`make handoff` in that run wrote every hand-off view from the routed
+databases that the top's sign-off then judged. The routed skew schedule is in
+`doc/skew_schedule.rst`, generated from W8, and the integration notes are in
+`doc/integration.rst`.
 
 **RTL freeze** is declared at commit a76c8a4, and the lane's RTL is unchanged
 since. The top's RTL changed after freeze for review item D4 (commit 1947589),
 for the own clock check's skew across the hierarchy (the divider, commit
 8a1aa12) and for the start and alignment review items N1 to N8 and D5 (commit
-51f4df0), each with its reason in `doc/design_review.rst`. After cb8a223 the
-bench gained checks that catch two more mutants (B8) and a start case for a
-first link deferred after its launch (B7). The outline (lane 43.632 by 181.440
-um, top 472.716 by 337.770 um) is fixed in the flow and is a goal of the
-locked limits.
+51f4df0), each with its reason in `doc/design_review.rst`. The outline (lane
+43.632 by 181.440 um, top 472.716 by 337.770 um) is fixed in the flow and is
+a goal of the locked limits. After the release, commits on main add start
+control cases outside the bench list (B10, B11), the stamp window check (C1)
+and CI's use of every core. None of them changes the RTL or the layout.
 
 Open, each with its record:
 
+- A join whose target lies in the oldest block of the joining lane's ring,
+  the one being written over, is decided there, and the joined link overruns
+  in its first running cycle (review item N9, run B11). The case join_tail of
+  `make start-runs` fails for it. Release 1.0 has this fault, and
+  `doc/integration.rst` says how to avoid it. The RTL has no fix on main.
 - Alignment is promised for the reference samples of every pair of links after
   a common start (3.13 of 3.32 cycles for three links at 320 MS/s, a bound and
   not a sweep). A link that joins running links is placed by the same rule, but
@@ -105,24 +105,19 @@ Open, each with its record:
   mid-search (review item N6). A join whose target was overwritten (B10), a
   join that waits for a masked reference (B11) and a first link deferred after
   its launch (B7) are covered by `make start-runs`, outside the bench list.
-- A join whose target lies in the oldest block of the joining lane's ring,
-  the one being written over, is decided there, and the joined link overruns
-  in its first running cycle (review item N9, run B11). The case join_tail of
-  `make start-runs` fails for it, and the RTL has no fix yet.
 - The 50 ps window in which a beat's stamp can slip a cycle is held by an own
-  check on the routed lane, not by a constraint. On the lane of W7 the write
-  pointer's window is 49.1 ps, 0.9 ps inside it (run C1, `make
-  check-stamp-lane`).
+  check on the routed lane, not by a constraint. The write pointer's window is
+  49.1 ps, 0.9 ps inside it (C1, again in W8, `make check-stamp-lane`).
 - Two paths of the D4 fix are reached only by the ring writer's module-level
   bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
 - Mutant survivors 5 (an equivalent change), 19 (a tag entry written half a
   cycle early) and 111 (the TIME high word, which stays at its reset value for
-  2.1 s) have no test (B8).
-- The bench's twelve runs took 42 to 44 s under load, against a 40 s aim.
-- CI took 33 minutes on 6 cores against its 20-minute aim, measured on the
-  commit that made its parts run side by side.
+  2.1 s) have no test (B8, again in W8).
+- CI took 66 minutes at the landing of c3903f9 with `CI_CORES` at 8, against
+  its 20-minute aim. `.ci/run` now gives it every core of its machine, and
+  that change has not yet been timed in CI.
 - `clk_cfg` reaches its registers at up to 412.9 ps, 7 ps under its limit, and
   `clk_cfg_out` reaches its pin about 110 ps after them.
 
