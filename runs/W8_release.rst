@@ -57,22 +57,22 @@ the top), and both passed with 2 of 2 items. The limits of 51dec8f are
 therefore those that are locked, but the release runs themselves did not
 compare them.
 
-==========================  =============  ===============
+==========================  ==============  ===============
 Figure                      dfe_lane (L11)  dfe_top (W8)
-==========================  =============  ===============
-Setup, worst (func SS)      +34.8 ps       +12.4 ps
-Hold, worst (FF)            +8.3 ps        +7.6 ps
-Static IR drop              0.32%          1.75% (VDD)
-Power                       11.44 mW       189.3 mW
-Synthesized cells           25,346         43,445
-Wire length                 117,656 um     523,808 um
-Bench items                 13 of 13       24 of 24
-Bench simulation time       13.4 s         18.5 s
-Mutants, all modules        28 of 30       28 of 30
-Mutants, control logic      18 of 20       19 of 20
-Coverage, lines / branches  99.6% / 98.7%  97.0% / 95.7%
-DRC markers judged          0              0
-==========================  =============  ===============
+==========================  ==============  ===============
+Setup, worst (func SS)      +34.8 ps        +12.4 ps
+Hold, worst (FF)            +8.3 ps         +7.6 ps
+Static IR drop              0.32%           1.75% (VDD)
+Power                       11.44 mW        189.3 mW
+Synthesized cells           25,346          43,445
+Wire length                 117,656 um      523,808 um
+Bench items                 13 of 13        24 of 24
+Bench simulation time       13.4 s          18.5 s
+Mutants, all modules        28 of 30        28 of 30
+Mutants, control logic      18 of 20        19 of 20
+Coverage, lines / branches  99.6% / 98.7%   97.0% / 95.7%
+DRC markers judged          0               0
+==========================  ==============  ===============
 
 The top's mutant survivors are 5, 19 and 111, as in B8.
 
