@@ -201,7 +201,7 @@ The halfbands are designed as a least-squares fit refined towards equal ripple b
    * - HB2
      - 128 MHz (0.2 of 640 MS/s)
      - 192 MHz
-     - 25.2 dB
+     - 25.1 dB
      - 0.47 dB
    * - engine
      - 0.2 of its input rate

@@ -209,9 +209,10 @@ Reset              Applied alone                                First cycles aft
                    links stop. AXI ready and valid outputs are  output rises (no earlier than the fifth
                    low. ``clk_cfg_out`` keeps running, and the  ``clk_cfg`` edge), and is then handled normally.
                    core logic and time base run on.
-``adcN_rst_n``     Lane N's capture and FIFO clear and its      The lane builds its coefficient set (about 200
-                   core side is flushed. The ring writer        core cycles at 12 taps) and drops beats until
-                   closes lane N's block early, and lane N's    then, without an overflow. Its slot is normally
+``adcN_rst_n``     Lane N's capture and FIFO clear and its      The lane builds its coefficient set and drops
+                   core side is flushed. The ring writer        beats, without an overflow, until the first
+                   closes lane N's block early, and lane N's    kept beat 218 to 224 core cycles after the
+                                                                release at 12 taps. Its slot is normally
                    slot is masked (its ``linkN_lane_mask`` bit  found again at the first or second block the
                    clear, its data zero). Other lanes and       lane closes, each of 128 output samples (0.4 us
                    links carry on.                              at 320 MS/s, 6.4 us at 20 MS/s).

@@ -121,13 +121,26 @@ the lane builds its first coefficient set and waits for its first beat, and
 while the converter is silent (see `Converter silence`_).
 
 When ``lane_enable`` rises or a reset ends, the lane builds the coefficient
-set of the current bitmap (16 × ``MASK_TAPS`` cycles plus a few, about 200
-core cycles at 12 taps) and then keeps the next beat that arrives. Beats that
-arrive while the lane is held or building are dropped without ``out_beat``
-and without an overflow. A change of ``lane_bandwidth`` while the lane is
-enabled restarts it in the same way, including the build. A restart after
-silence keeps the active set and does not rebuild it. When a lane is flushed,
-up to about 5 beats that were already stamped produce no output sample.
+set of the current bitmap in 16 × ``MASK_TAPS`` cycles and then keeps the next
+beat that arrives. Beats that arrive while the lane is held or building are
+dropped without ``out_beat`` and without an overflow. A change of
+``lane_bandwidth`` while the lane is enabled restarts it in the same way,
+including the build. Codes 4 to 7 all run as 4, so a change among them is no
+change and does not restart the lane. A restart after silence keeps the active
+set and does not rebuild it. With the bitmap steady, the ``out_beat`` of the
+first kept beat comes at these times after the event (a new bitmap during the
+build starts the build again):
+
+==========================================  ===============================  ==========
+Event at the lane's pins                    Core cycles                      At 12 taps
+==========================================  ===============================  ==========
+``lane_enable`` rises                       16 × ``MASK_TAPS`` + 5 to 8      197 to 200
+``lane_bandwidth`` changes                  16 × ``MASK_TAPS`` + 6 to 9      198 to 201
+``rst_core_n`` or ``adc_rst_n`` rises       16 × ``MASK_TAPS`` + 26 to 32    218 to 224
+==========================================  ===============================  ==========
+
+When a lane is flushed, the outputs completed by beats that became visible up
+to 36 core cycles before ``out_flush`` rises can be lost, at every code.
 
 The bandwidth codes are:
 
@@ -175,7 +188,8 @@ Link port
 A link beat is transferred at a rising edge of ``clk_core`` at which both
 ``linkN_valid`` and ``linkN_ready`` are high. Once ``linkN_valid`` is high it
 stays high, with data, mask and time unchanged, until the beat is taken, except
-in a reset or an overrun. ``linkN_valid`` never waits for ``linkN_ready``.
+in a reset, an overrun, a disable through ``LINK_CFG`` or a stop through
+``CONTROL``. ``linkN_valid`` never waits for ``linkN_ready``.
 
 Each beat carries one output sample per slot. The four lanes of a link run at
 the link's bandwidth, and beat k+1 follows beat k by exactly one output sample
@@ -402,9 +416,10 @@ tick therefore loses nothing, a late tick moves the phase without counting a
 microsecond twice, and an early tick moves the phase without skipping one.
 
 ``linkN_time`` is converted from internal time with the start cycles of the
-last 8 microseconds, rounding to the nearest core cycle. A tick seen with c <
-531 moves the start of the current microsecond, so a time just before that
-tick can show ``tsf_cycle`` above 1,062. A time older than the oldest of the 8 is counted back from it in
+current microsecond and the 7 before it, rounding to the nearest core cycle. A
+tick seen with c < 531 moves the start of the current microsecond, so a time
+just before that tick can show ``tsf_cycle`` above 1,062. A time older than
+the oldest of the 8 is counted back from it in
 microseconds of 1,062.5 cycles, which can be off by one microsecond only if a
 tick in that span was missed, early or late. A start time in the future is
 converted forward from the current microsecond in the same way.
@@ -432,6 +447,7 @@ Offset   Name            Access  Reset        Contents
 0x050    STATUS          W1C     0            [7:0] FIFO overflow per lane, [18:16] reader
                                               overrun per link
 0x054    LINK_STATE      RO      0            [2:0] link running, [10:8] link searching
+                                              (see below)
 0x058    TIME_LO         RO                   current time [31:0]
 0x05C    TIME_HI         RO                   [7:0] current time [39:32]
 =======  ==============  ======  ===========  ================================================
@@ -459,6 +475,11 @@ LINK_CFG
   running links`_). While no link runs, it waits with ``linkN_valid`` low for
   the next start through ``CONTROL``. The bitmap is passed to every lane of the
   link. Bit s = 1 means 20 MHz subchannel s is punctured.
+
+LINK_STATE
+  A searching bit is 1 while its link starts or joins, and while it runs with
+  any slot that has a lane mapped but is not found (after an overrun, a
+  converter reset, a silence or a lane that became ready late).
 
 STATUS
   An overflow bit is set when lane L's ``out_overflow`` rises. The lane's own
@@ -492,8 +513,8 @@ Two enabled lanes mapped to one slot of one link      the lower-numbered lane is
                                                       other fills its ring but is not read
 Packet boundary during a coefficient build            no swap, and the new set waits for the next
                                                       boundary after its build completes
-Boundary with a set pending                           a swap is requested and done at the next fold
-                                                      start, and a second boundary does nothing
+Boundary with a set pending                           a swap is requested and done between folds,
+                                                      and a second boundary does nothing
 New bitmap while a set is pending                     the pending set is dropped and a new build starts
 New bitmap while a build runs                         the build restarts from the new bitmap
 New bitmap while a swap is requested                  the swap completes first, then the new build
@@ -529,8 +550,10 @@ Coefficient sets
 Each lane holds an active and a shadow coefficient set. A new bitmap starts a
 build of the shadow set, which takes 16 × ``MASK_TAPS`` core cycles (192 at 12
 taps). When the build completes the set is pending. A boundary with the set
-pending requests a swap, and the swap is done at the next start of a fold, so
-every masking filter output is computed wholly with one set. The first output
+pending requests a swap, and the swap is done between folds, so every masking
+filter output is computed wholly with one set. While no fold runs (the
+converter is silent) the swap is done at once. A bitmap written with the
+boundary starts its build once that swap is done. The first output
 with the new set is that of the first sample to enter the masking filter 4 or
 more core cycles after a cycle in which ``linkN_boundary`` is high (2 or more
 after ``lane_boundary``, see *Lane data path arithmetic*). At reduced
@@ -613,6 +636,10 @@ reaches it, and then works as follows.
    the start, because its target could by then have left a faster ring. A
    link is started once the link before it has decided its reference sample
    or has been deferred.
+#. A link that runs when the start is written goes on with its old run until
+   the start launches it, in start order. It then drops ``linkN_valid`` until
+   its new reference is decided, and its first beat after that is the new
+   run's, known by its ``linkN_time``.
 #. A starting link's reference slot is its lowest-numbered slot with a ready
    lane when its search is launched. If that lane stops being ready before its
    pick is decided (a reset, a flush or a silence), the next ready slot of the
@@ -884,6 +911,10 @@ Reset              Effect alone
                    time base run on.
 ``adcN_rst_n``     Lane N's capture and FIFO write side clear. A copy synchronized on
                    ``clk_core`` clears the FIFO read side and flushes the lane's core side.
+                   ``out_flush`` rises 9 to 13 core cycles after ``adcN_rst_n`` falls (two
+                   or three converter periods through the converter-side synchronizer,
+                   then the core-side one). A beat written before the capture side saw
+                   the reset may still be stamped, as part of the old start.
                    The ring writer closes lane N's block early and its next block gets a fresh
                    tag. Lane N's slot is masked until re-found. Other lanes carry on.
 =================  =========================================================================
