@@ -107,7 +107,7 @@ At a lane start every delay line (HB1, HB2, the masking filter and every engine 
 Latency and alignment
 ---------------------
 
-Following the centre tap back through every stage gives the input sample that an output represents. With the 11-tap halfbands, MASK_TAPS = 12 (centre tap 5) and the 19-tap engine, output n at any bandwidth code is centred on input sample 4D(n - 8), which is sample 0 of beat D(n - 8). The filters therefore delay the signal by 8 output samples at every bandwidth.
+Following the centre tap back through every stage gives the input sample that an output represents. The halfbands have 11 taps and the engine 19. The masking filter's centre tap C is (MASK_TAPS - 1) / 2 rounded down (``MASK_CENTRE_TAP`` in ``dfe_pkg``), and every accepted size has its own basis centred there. Output n at any bandwidth code is then centred on input sample 4(D(n - 8) + 5 - C), which is sample 0 of beat D(n - 8) + 5 - C. At the delivered MASK_TAPS = 12, C is 5 and the filters delay the signal by 8 output samples at every bandwidth, as the two tables show.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ Following the centre tap back through every stage gives the input sample that an
      - 5
      - 5
      - 7.813
-   * - masking filter
+   * - masking filter, 12 taps
      - 320
      - 5
      - 5
@@ -178,7 +178,61 @@ Following the centre tap back through every stage gives the input sample that an
      - 16n + 15
      - 425
 
-The filter delay is 8D beats of 425/128 core cycles, and every value is exact in 7 fraction bits. ``LANE_DELAY_X128`` in ``dfe_pkg`` adds to it the 1,298/128 = 10.14 core cycles from a beat's launching ``adc_clk`` edge to its stamp, giving -(3,400 x 2^code + 1,298) in 1/128 core cycle, the air time of a block's first sample against the stamp of the beat that starts its span. The pipeline from the stamp to ``out_valid`` does not enter, because tags are computed from stamps. When MASK_TAPS changes, the masking filter's centre tap moves to (MASK_TAPS - 1) / 2 rounded down, and the model gives the new figures.
+The filter delay is 8D + C - 5 beats of 425/128 core cycles, and every value is exact in 7 fraction bits. ``LANE_DELAY_X128`` in ``dfe_pkg`` adds to it the 1,298/128 = 10.14 core cycles from a beat's launching ``adc_clk`` edge to its stamp, giving -(425 (8 x 2^code + C - 5) + 1,298) in 1/128 core cycle, the air time of a block's first sample against the stamp of the beat that starts its span. The pipeline from the stamp to ``out_valid`` does not enter, because tags are computed from stamps. ``dfe_pkg`` derives C and ``LANE_DELAY_X128`` from MASK_TAPS, which gives these values for the accepted sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MASK_TAPS
+     - C
+     - filter delay (beats)
+     - code 0
+     - code 1
+     - code 2
+     - code 3
+     - code 4
+   * - 8
+     - 3
+     - 8D - 2
+     - -3,848
+     - -7,248
+     - -14,048
+     - -27,648
+     - -54,848
+   * - 9, 10
+     - 4
+     - 8D - 1
+     - -4,273
+     - -7,673
+     - -14,473
+     - -28,073
+     - -55,273
+   * - 11, 12
+     - 5
+     - 8D
+     - -4,698
+     - -8,098
+     - -14,898
+     - -28,498
+     - -55,698
+   * - 13, 14
+     - 6
+     - 8D + 1
+     - -5,123
+     - -8,523
+     - -15,323
+     - -28,923
+     - -56,123
+   * - 15, 16
+     - 7
+     - 8D + 2
+     - -5,548
+     - -8,948
+     - -15,748
+     - -29,348
+     - -56,548
+
+For example, at 16 taps an impulse on sample 0 of beat b meets only the centre taps of both halfbands and reaches the masking filter as one sample three beats later. The code 0 outputs b + 3 to b + 18 are then the 16 taps times the impulse, rounded by the filter's shift of 9, and output b + 10, on tap 7, carries the impulse's air time.
 
 Coefficient design
 ------------------

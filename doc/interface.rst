@@ -352,12 +352,13 @@ samples spans 128 × 2\ :sup:`code` converter beats. The tag is the mean, over
 the first 128 beats of the span, of each stamp less that beat's nominal offset
 (j × 425/128 cycles for beat j), plus ``LANE_DELAY_X128`` of ``dfe_pkg``. That
 constant is the air time of the block's first sample against the stamp of the
-beat that starts its span, −(3,400 × 2\ :sup:`code` + 1,298) in 1/128 core
-cycle: 8 × 2\ :sup:`code` beats of filter delay and the 10.14-cycle stamp
-offset. Because 1,062.5/320 is exactly 425/128, 128 beats cover every phase of
-the two clocks and the one-cycle spread of the stamps averages out. Positions
-inside a block, and in the open block after the last closed one, use the
-sample period measured between the last two tags.
+beat that starts its span. It takes off the lane's filter delay and the
+10.14-cycle stamp offset, and *Lane data path arithmetic*, section Latency and
+alignment, gives it for every MASK_TAPS. Because 1,062.5/320 is exactly
+425/128, 128 beats cover every phase of the two clocks and the one-cycle spread
+of the stamps averages out. Positions inside a block, and in the open block
+after the last closed one, use the sample period measured between the last two
+tags.
 
 TSF format
 ~~~~~~~~~~

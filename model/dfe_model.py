@@ -20,8 +20,12 @@ HB2_SHIFT = 13
 MASK_SHIFT = 9
 ENGINE_SHIFT = 13
 
-BEAT_CYCLES = 425 / 128
+BEAT_PERIOD_X128 = 425
+BEAT_CYCLES = BEAT_PERIOD_X128 / 128
 BLOCK_SAMPLES = 128
+
+# core cycles, in 1/128, from a beat's launching converter edge to its stamp
+STAMP_DELAY_X128 = 1298
 
 _TABLES = {}
 
@@ -180,6 +184,15 @@ def output_centre(index, code, mask_taps=None):
     index = index - mask_centre
     index = 2 * index + 1 - hb2_centre
     return 2 * index + 1 - hb1_centre
+
+
+def lane_delay_x128(code, mask_taps=None):
+    """LANE_DELAY_X128 of dfe_pkg, the air time of a block's first sample against the stamp of its span's first beat.
+
+    Output n starts its span at beat D n and is centred on sample 0 of beat output_centre(n) / 4.
+    """
+    delay_beats = -output_centre(0, code, mask_taps) // 4
+    return -(BEAT_PERIOD_X128 * delay_beats + STAMP_DELAY_X128)
 
 
 def output_ready_beat(index, code):

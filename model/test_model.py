@@ -113,6 +113,20 @@ def check_mask_coefficients(rng):
         assert [c[1] for c in coef] == list(direct_imag[:taps]), f"builder imaginary {bitmap:04x}"
 
 
+def check_sizes():
+    # every size has its own basis, and one passing subchannel is non-zero on every tap and largest at the centre
+    for taps in gen_tables.MASK_TAPS_ACCEPTED:
+        table = dfe_model.tables(taps)
+        centre = gen_tables.mask_centre(taps)
+        assert not table["basis_real"][:, taps:].any() and not table["basis_imag"][:, taps:].any(), f"{taps} taps"
+        present = dfe_model.mask_coefficients(0x0000, taps)
+        assert present == [(gen_tables.MASK_UNIT if tap == centre else 0, 0) for tap in range(taps)], f"{taps} taps: delay"
+        for subchannel in range(gen_tables.SUBCHANNELS):
+            power = [real**2 + imag**2 for real, imag in dfe_model.mask_coefficients(0xFFFF ^ (1 << subchannel), taps)]
+            assert all(power), f"{taps} taps, subchannel {subchannel}: a zero tap"
+            assert power.index(max(power)) == centre and power.count(max(power)) == 1, f"{taps} taps, subchannel {subchannel}: peak"
+
+
 def check_swap(rng):
     samples = random_samples(rng, 300, dfe_model.FILTER_BITS)
     first = dfe_model.mask_coefficients(0x0000)
@@ -123,17 +137,22 @@ def check_swap(rng):
 
 
 def check_alignment():
-    # an impulse at the input must peak at the output whose centre it is
-    for code in range(5):
-        decimation = 1 << code
-        assert dfe_model.output_centre(20, code) == 4 * decimation * (20 - 8), f"centre rule, code {code}"
-        stream = [(0, 0)] * (4 * decimation * 40)
-        stream[dfe_model.output_centre(20, code)] = (2047, 0)
-        beats = [dfe_model.pack_beat(stream[4 * b : 4 * b + 4]) for b in range(len(stream) // 4)]
-        outputs = dfe_model.lane(beats, code, 0x0000)
-        peak = max(range(len(outputs)), key=lambda index: abs(outputs[index][0]))
-        assert peak == 20, f"impulse peak at {peak}, code {code}"
-        assert dfe_model.output_ready_beat(0, code) == decimation - 1
+    # an impulse at the input must peak at the output whose centre it is, at every size
+    for taps in gen_tables.MASK_TAPS_ACCEPTED:
+        centre = gen_tables.mask_centre(taps)
+        for code in range(5):
+            decimation = 1 << code
+            assert dfe_model.output_centre(20, code, taps) == 4 * (decimation * (20 - 8) + 5 - centre), f"centre rule, {taps} taps, code {code}"
+            delay = -(dfe_model.BEAT_PERIOD_X128 * (8 * decimation + centre - 5) + dfe_model.STAMP_DELAY_X128)
+            assert dfe_model.lane_delay_x128(code, taps) == delay, f"lane delay, {taps} taps, code {code}"
+            stream = [(0, 0)] * (4 * decimation * 40)
+            stream[dfe_model.output_centre(20, code, taps)] = (2047, 0)
+            beats = [dfe_model.pack_beat(stream[4 * b : 4 * b + 4]) for b in range(len(stream) // 4)]
+            outputs = dfe_model.lane(beats, code, 0x0000, mask_taps=taps)
+            peak = max(range(len(outputs)), key=lambda index: abs(outputs[index][0]))
+            assert peak == 20, f"impulse peak at {peak}, {taps} taps, code {code}"
+            assert dfe_model.output_ready_beat(0, code) == decimation - 1
+    assert [dfe_model.lane_delay_x128(code, 12) for code in range(5)] == [-4698, -8098, -14898, -28498, -55698]
 
 
 def check_beats(rng):
@@ -216,6 +235,7 @@ def main():
         ("halfband coefficients", check_halfbands),
         ("filters against convolution", lambda: check_filters(rng)),
         ("coefficient builder", lambda: check_mask_coefficients(rng)),
+        ("basis of every size", check_sizes),
         ("bank swap", lambda: check_swap(rng)),
         ("output alignment", check_alignment),
         ("beat format", lambda: check_beats(rng)),

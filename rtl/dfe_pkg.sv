@@ -7,6 +7,7 @@ package dfe_pkg;
 `else
   localparam int MASK_TAPS = 12;
 `endif
+  localparam int MASK_CENTRE_TAP = (MASK_TAPS - 1) / 2;
   localparam int MASK_FOLD = 3;
   localparam int MASK_TAPS_PER_CYCLE = (MASK_TAPS + MASK_FOLD - 1) / MASK_FOLD;
 
@@ -52,9 +53,17 @@ package dfe_pkg;
   localparam int BEAT_PERIOD_X128 = 425;
 
   // Air time of a block's first sample against the stamp of the beat that starts its span, in
-  // core cycles with 7 fraction bits. The filters centre output n on beat D(n-8), D = 2^code,
-  // and a beat is stamped about 10.14 cycles after its launching converter edge (two converter
-  // periods through capture and the synchronizers, plus 3.5 core cycles).
-  localparam int LANE_DELAY_X128 [5] = '{-4698, -8098, -14898, -28498, -55698};
+  // core cycles with 7 fraction bits. The filters centre output n on beat
+  // D(n-8) + 5 - MASK_CENTRE_TAP, D = 2^code, and a beat is stamped about 10.14 cycles after its
+  // launching converter edge (two converter periods through capture and the synchronizers,
+  // plus 3.5 core cycles).
+  localparam int STAMP_DELAY_X128 = 1298;
+  localparam int LANE_DELAY_X128 [5] = '{
+    -(BEAT_PERIOD_X128 * (8 + MASK_CENTRE_TAP - 5) + STAMP_DELAY_X128),
+    -(BEAT_PERIOD_X128 * (16 + MASK_CENTRE_TAP - 5) + STAMP_DELAY_X128),
+    -(BEAT_PERIOD_X128 * (32 + MASK_CENTRE_TAP - 5) + STAMP_DELAY_X128),
+    -(BEAT_PERIOD_X128 * (64 + MASK_CENTRE_TAP - 5) + STAMP_DELAY_X128),
+    -(BEAT_PERIOD_X128 * (128 + MASK_CENTRE_TAP - 5) + STAMP_DELAY_X128)
+  };
 
 endpackage
