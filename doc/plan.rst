@@ -572,6 +572,18 @@ lane is found again (both in run record B11). The fifth to eighth cases run
 only when named, because the bench list's run that takes the other four is at
 its time aim. ``make start-runs`` runs all eight one by one.
 
+``test=mask_taps`` runs at the masking filter size of its build, because the
+bench takes ``DFE_MASK_TAPS`` as the lanes do, so it stays outside the bench
+list, which runs at the delivered 12 taps. Lane 0 gets an impulse on I every
+64 beats, with a bitmap that passes subchannel 7 alone, and link 0 carries it
+at 320 MS/s. Each response is then the coefficient set times the impulse
+(*Lane data path arithmetic*, section Latency and alignment). The run checks
+every sample against the model's vector for that size, that each response has
+``MASK_TAPS`` non-zero samples with its largest on the centre tap, and that the
+air time of the samples lies 1 to 3 cycles after their time on the link. The
+design starts a microsecond two cycles after the bench sees the tick, and a
+cycle each way covers the stamp offset and the tag error.
+
 A short four-state simulation shows that no control output is unknown after
 reset.
 

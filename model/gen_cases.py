@@ -6,6 +6,7 @@ import pathlib
 import sys
 
 import dfe_model
+import gen_tables
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -45,6 +46,17 @@ COEF_PAIRS = [
     (0x8001, 0x0FF0),
     (0x0F00, 0x5555),
 ]
+
+# The masking filter case drives an impulse on I in sample 0 of a beat, which meets only
+# the centre taps of both halfbands. The masking filter then sees one sample, and at code 0
+# each response is the coefficient set times the impulse, MASK_TAPS outputs from three beats
+# after the impulse. The bitmap passes subchannel 7 alone, and the amplitudes differ so
+# that no two responses are equal.
+MASK_CASE_BITMAP = 0xFF7F
+MASK_CASE_BEATS = 2048
+MASK_CASE_FIRST_BEAT = 32
+MASK_CASE_SPACING = 64
+MASK_CASE_LEAD = 3
 
 HEADER = "// written by model/gen_cases.py"
 
@@ -134,6 +146,29 @@ def check_responses(outputs):
     assert len(windows) == len(range(OVERLOAD_FIRST_BEAT, len(outputs), OVERLOAD_SPACING))
 
 
+def mask_case_beats():
+    words = []
+    for beat in range(MASK_CASE_BEATS):
+        offset = beat - MASK_CASE_FIRST_BEAT
+        if offset >= 0 and offset % MASK_CASE_SPACING == 0:
+            amplitude = 2047 - 31 * (offset // MASK_CASE_SPACING)
+            words.append(dfe_model.pack_beat([(amplitude, 0)] + [(0, 0)] * (dfe_model.ADC_SAMPLES - 1)))
+        else:
+            words.append(0)
+    return words
+
+
+def check_mask_responses(outputs, mask_taps):
+    """Each response has MASK_TAPS nonzero outputs and its largest alone at the centre tap."""
+    centre = gen_tables.mask_centre(mask_taps)
+    for start in range(MASK_CASE_FIRST_BEAT + MASK_CASE_LEAD, len(outputs), MASK_CASE_SPACING):
+        window = outputs[start : start + MASK_CASE_SPACING]
+        power = [dfe_model.to_signed(word >> 16, 16) ** 2 + dfe_model.to_signed(word, 16) ** 2 for word in window]
+        assert all(power[:mask_taps]) and not any(power[mask_taps:]), f"response at output {start}, {mask_taps} taps"
+        assert power.index(max(power)) == centre and power.count(max(power)) == 1, f"peak of the response at output {start}"
+    assert not any(outputs[: MASK_CASE_FIRST_BEAT + MASK_CASE_LEAD])
+
+
 def phase_outputs(masked, code):
     """Lane outputs at every decimation phase, indexed by the beat that completes each one.
 
@@ -175,6 +210,16 @@ def main():
     comment = (f"impulse lane output {{I, Q}}, bandwidth code 0, bitmap {BANDWIDTH_BITMAP:04x}, from beat 0, "
                f"{OVERLOAD_RESPONSE} nonzero outputs from each impulse beat")
     manifest.append(write_hex("overload_bw0.hex", comment, outputs, 8))
+
+    beats = mask_case_beats()
+    manifest.append(write_hex("mask_impulse_adc.hex", f"impulses on I every {MASK_CASE_SPACING} beats from beat "
+                              f"{MASK_CASE_FIRST_BEAT}, 96 bit, sample 0 in the low bits", beats, 24))
+    for taps in gen_tables.MASK_TAPS_ACCEPTED:
+        outputs = [dfe_model.pack_output(sample) for sample in dfe_model.lane(beats, 0, MASK_CASE_BITMAP, mask_taps=taps)]
+        check_mask_responses(outputs, taps)
+        comment = (f"impulse lane output {{I, Q}} at MASK_TAPS {taps}, bandwidth code 0, bitmap {MASK_CASE_BITMAP:04x}, "
+                   f"from beat 0, {taps} nonzero outputs from {MASK_CASE_LEAD} beats after each impulse")
+        manifest.append(write_hex(f"mask_taps{taps}_bw0.hex", comment, outputs, 8))
 
     for lane in range(LANES):
         beats = lane_signal(lane, INPUT_BEATS)

@@ -79,10 +79,11 @@ module dfe_link_monitor (
   endfunction
 
   // Converter time of an output sample of a lane, given by the beat that completes it. The
-  // sample completed at beat b is centred on sample 0 of beat b + 1 - 9D at every code.
+  // sample completed at beat b is centred on sample 0 of beat b + 1 - D less the filter delay,
+  // beat b + 1 - 9D at every code with 12 taps.
   function automatic realtime sample_air_time(int lane, int index);
     int beat;
-    beat = index + 1 - sample_step() * (FILTER_DELAY_SAMPLES + 1);
+    beat = index + 1 - sample_step() - filter_delay_beats(sample_step());
     if (beat < 0) begin
       return beat_time[lane][0] + beat * ADC_PERIOD_NS;
     end

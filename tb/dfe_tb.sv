@@ -326,9 +326,10 @@ module dfe_tb;
   endfunction
 
   // vectors
-  task automatic load_beats(int lane);
-    string path;
-    path = $sformatf("tests/cases/lane%0d_adc.hex", lane);
+  task automatic load_beats(int lane, string path = "");
+    if (path == "") begin
+      path = $sformatf("tests/cases/lane%0d_adc.hex", lane);
+    end
     foreach (beat_buffer[i]) begin
       beat_buffer[i] = {1'b1, 96'h0};
     end
@@ -1186,6 +1187,105 @@ module dfe_tb;
     expect_switch("bitmap after a boundary", boundary_time);
   endtask
 
+  // Masking filter of the build's MASK_TAPS. An impulse on I in sample 0 of a beat meets
+  // only the centre taps of both halfbands, so at code 0 every response on the link is the
+  // coefficient set times the impulse. The bitmap passes subchannel 7 alone, as in the
+  // model's vectors, and each response then has MASK_TAPS non-zero samples with its
+  // largest at the centre tap.
+  localparam logic [15:0] MASK_CASE_BITMAP = 16'hFF7F;
+
+  bit mask_recording = 1'b0;
+  logic [31:0] mask_samples [$];
+
+  always @(posedge clk_core) begin
+    if (mask_recording && link_valid[0] === 1'b1 && link_ready[0] === 1'b1) begin
+      mask_samples.push_back(link_data[0][31:0]);
+    end
+  end
+
+  function automatic longint sample_power(logic [31:0] sample);
+    longint real_part;
+    longint imag_part;
+    real_part = longint'($signed(sample[31:16]));
+    imag_part = longint'($signed(sample[15:0]));
+    return real_part * real_part + imag_part * imag_part;
+  endfunction
+
+  // Every whole response between two zero samples, with its length and the place of its peak
+  function automatic int check_mask_responses();
+    int responses;
+    int length;
+    int peak;
+    longint peak_power;
+    responses = 0;
+    length = -1;
+    peak = 0;
+    peak_power = 0;
+    foreach (mask_samples[i]) begin
+      if (mask_samples[i] == 32'h0) begin
+        if (length > 0) begin
+          responses++;
+          check(length == MASK_TAPS && peak == MASK_CENTRE_TAP,
+                $sformatf("mask taps: a response of %0d non-zero samples with its peak on tap %0d, expected %0d and %0d",
+                          length, peak, MASK_TAPS, MASK_CENTRE_TAP));
+        end
+        length = 0;
+      end else if (length >= 0) begin
+        if (length == 0 || sample_power(mask_samples[i]) > peak_power) begin
+          peak_power = sample_power(mask_samples[i]);
+          peak = length;
+        end
+        length++;
+      end
+    end
+    return responses;
+  endfunction
+
+  task automatic run_mask_taps();
+    int first;
+    int count;
+    int responses;
+    real offset_cycles;
+
+    load_beats(0, "tests/cases/mask_impulse_adc.hex");
+    load_samples($sformatf("tests/cases/mask_taps%0d_bw0.hex", MASK_TAPS), first, count);
+    for (int i = first; i < count; i++) begin
+      expected[0][0][i] = sample_buffer[i][31:0];
+    end
+    expected_first[0][0] = first;
+    expected_count[0][0] = count;
+    $display("mask taps: MASK_TAPS %0d, centre tap %0d", MASK_TAPS, MASK_CENTRE_TAP);
+
+    power_up(stated_period_ns);
+    park_converters(8'b1111_1110);
+    enable_link(0, 0, MASK_CASE_BITMAP);
+    map_lane(0, 0, 0);
+    u_align.enabled = 1'b1;
+    wait_cycles(16 * MASK_TAPS + 100);
+    start_converters(8'b0000_0001);
+    start_links(1);
+    wait_found(3'b001, 5000, "mask taps");
+
+    // responses and the mean offset over four blocks of beats
+    mask_recording = 1'b1;
+    wait (link_beats[0] >= 4 * 128);
+    mask_recording = 1'b0;
+    responses = check_mask_responses();
+    $display("mask taps: %0d responses in %0d samples", responses, mask_samples.size());
+    check(responses >= 6, $sformatf("mask taps: %0d whole responses on the link", responses));
+
+    // The design starts a microsecond two edges after the edge at which this bench sees the
+    // tick, so the bench's stated time of a sample lies two cycles before its air time. A
+    // cycle each way covers the stamp offset and the tag error.
+    check(u_align.mean_valid[0], "mask taps: link 0 never gave a mean time offset");
+    offset_cycles = u_align.offset_mean[0] / core_period_ns;
+    $display("mask taps: air time %0.3f cycles after the stated time", offset_cycles);
+    check(offset_cycles >= 1.0 && offset_cycles <= 3.0,
+          $sformatf("mask taps: air time %0.3f cycles after the stated time, expected 1 to 3", offset_cycles));
+    check(link_lock_count[0][0] == 1, $sformatf("mask taps: slot 0 found %0d times", link_lock_count[0][0]));
+    expect_status(32'h0, "mask taps");
+  endtask
+
   // ready held low just under the longest safe hold, then past the overrun figure, and an
   // early close in the first lap
   task automatic run_ready_hold();
@@ -1447,11 +1547,11 @@ module dfe_tb;
     lane_restarts[4]++;
     adc_paused[4] = 1'b0;
 
-    // The first sample of the new block lies 8 output samples before the beat that starts
-    // it. Ready falls one sample ahead of that time, so the next beats the reader assembles
+    // The first sample of the new block lies a filter delay before the beat that starts it.
+    // Ready falls one sample ahead of that time, so the next beats the reader assembles
     // fall in the first few samples of the block.
     wait (beat_time[4][restart_beat] != 0.0);
-    first_sample_time = beat_time[4][restart_beat] - 16 * ADC_PERIOD_NS;
+    first_sample_time = beat_time[4][restart_beat] - filter_delay_beats(2) * ADC_PERIOD_NS;
     while (link_air_time[0] < first_sample_time - 2 * ADC_PERIOD_NS) begin
       @(posedge clk_core);
     end
@@ -2596,6 +2696,7 @@ module dfe_tb;
       "bandwidth_mix": run_bandwidth_mix();
       "resets": run_resets();
       "coefficients": run_coefficients();
+      "mask_taps": run_mask_taps();
       "ready_hold": run_ready_hold();
       "lanes": run_lanes();
       "silence": run_silence();

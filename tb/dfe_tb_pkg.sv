@@ -101,8 +101,19 @@ package dfe_tb_pkg;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
 
-  // filter delay of the lane in output samples, the same at every bandwidth code
-  localparam int FILTER_DELAY_SAMPLES = 8;
+  // Masking filter size of the build, which the lane takes from the same define, and its
+  // centre tap. The lane's filter delay is 8 output samples at every code with 12 taps, and
+  // one converter beat more for each tap that the centre moves past 5.
+`ifdef DFE_MASK_TAPS
+  localparam int MASK_TAPS = `DFE_MASK_TAPS;
+`else
+  localparam int MASK_TAPS = 12;
+`endif
+  localparam int MASK_CENTRE_TAP = (MASK_TAPS - 1) / 2;
+
+  function automatic int filter_delay_beats(int decimation);
+    return 8 * decimation + MASK_CENTRE_TAP - 5;
+  endfunction
 
   // Overload run: the model's impulse stream, whose responses survive dropped beats
   // unchanged, and the slots that carry it
