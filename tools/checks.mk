@@ -234,6 +234,14 @@ START_RUNS := "+test=start_control +case=held_reset" "+test=start_control +case=
 start-runs:
 	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/start_runs $(START_RUNS)
 
+# The masking filter case of the top-level testbench, built at a size other than the
+# delivered 12 (MASK_TAPS=N, 16 by default) as synthesis builds that size. The bench and
+# the lanes take the size from the same define.
+.PHONY: check-mask-taps
+check-mask-taps:
+	BENCH_DEFINES=DFE_MASK_TAPS=$(or $(MASK_TAPS),16) THREADS=$(THREADS) \
+		tools/top_bench.sh $(CHECKS)/mask_taps$(or $(MASK_TAPS),16) "+test=mask_taps"
+
 # The alignment corners run must fail on three planted faults: the third link aiming
 # one sample past the middle of its window, link 1's time two cycles late, and every
 # slot but slot 0 placed one sample late. The deferred_first case of start_control must

@@ -2,6 +2,7 @@
 # Runs of the top-level testbench outside the sign-off list, compiled two-state in poppy.
 # usage: tools/top_bench.sh BUILD_DIR "PLUSARGS OF RUN 1" ["PLUSARGS OF RUN 2" ...]
 # With REPLACE_DIR set, an RTL file of the same name in that folder is read instead.
+# BENCH_DEFINES gives macros for the build, such as DFE_MASK_TAPS=16.
 # A run passes when it prints BENCH PASS, no BENCH FAIL, and exits 0. The script fails if
 # any run fails.
 set -u
@@ -27,9 +28,14 @@ python3 sim/liberty_models.py --out "$build_dir/cells.v" --cells "$build_dir/cel
   "$platform"/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* "$platform"/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib* \
   || { echo "top bench: FAIL (cell models)"; exit 1; }
 
+defines=""
+for define in ${BENCH_DEFINES:-}; do
+  defines="$defines -D$define"
+done
+
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/dfe_top.json"))["bench"]["files"]))')
 poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --build-jobs "$threads" --Mdir "$build_dir/obj" -o bench \
+  --x-initial unique --x-assign unique --build-jobs "$threads" --Mdir "$build_dir/obj" -o bench $defines \
   --top-module dfe_tb "$build_dir/cells.v" tb/fakeram_256x64.v $sources $bench_files \
   > "$build_dir/build.log" 2>&1 \
   || { tail -n 20 "$build_dir/build.log"; echo "top bench: FAIL (build, see $build_dir/build.log)"; exit 1; }
