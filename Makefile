@@ -208,7 +208,7 @@ ci-function-top:
 	$(call ci_part,function-top,$(CI_TOP_JOBS),function-top check-latency)
 
 ci-function-lane:
-	$(call ci_part,function-lane,$(CI_LANE_JOBS),function-lane)
+	$(call ci_part,function-lane,$(CI_LANE_JOBS),function-lane check-mask-taps)
 
 ci-flow:
 	$(call ci_part,flow,$(CI_FLOW_THREADS),check-reset-top check-reset-lane check-ring-tags check-ring-tags-faults \

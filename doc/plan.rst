@@ -582,7 +582,9 @@ every sample against the model's vector for that size, that each response has
 ``MASK_TAPS`` non-zero samples with its largest on the centre tap, and that the
 air time of the samples lies 1 to 3 cycles after their time on the link. The
 design starts a microsecond two cycles after the bench sees the tick, and a
-cycle each way covers the stamp offset and the tag error.
+cycle each way covers the stamp offset and the tag error. ``make
+check-mask-taps MASK_TAPS=N`` builds and runs it at any accepted size, 16 by
+default, and CI runs it at 16.
 
 A short four-state simulation shows that no control output is unknown after
 reset.

@@ -146,7 +146,8 @@ The test command is
 
 It runs the model's self-check and regenerates its files, the sign-off
 command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
-levels, the link latency and four-state reset checks, the ring writer's
+levels, the masking filter case of the testbench at 16 taps, the link latency
+and four-state reset checks, the ring writer's
 module-level tag bench with its two planted faults, the lane from
 synthesis through global placement with its equivalence proof against the RTL,
 the floorplan and scan check, the top's synthesis, and the early constraint
