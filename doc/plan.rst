@@ -568,9 +568,12 @@ lies in the oldest block of the 320 MS/s lane's ring when that link joins,
 and fails on the RTL, which decides the join there and overruns (review item
 N9). An eighth, ``+case=join_wait``, enables a link while the reference lane
 of the running link is in reset, and checks that the join waits until that
-lane is found again (both in run record B11). The fifth to eighth cases run
-only when named, because the bench list's run that takes the other four is at
-its time aim. ``make start-runs`` runs all eight one by one.
+lane is found again (both in run record B11). A ninth, ``+case=start_in_join``,
+writes a start while a link's join search runs, and checks that the joining
+link starts with the new start and delivers no beat of the dropped join. The
+fifth to ninth cases run only when named, because the bench list's run that
+takes the other four is at its time aim. ``make start-runs`` runs all nine one
+by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.

@@ -324,10 +324,13 @@ module dfe_link_start (
         release_q <= 1'b0;
       end
 
-      // A start request drops a join, and the start then takes the joining link along.
+      // A start request drops a join, and the start then takes the joining link along. Its
+      // reader may already search for the join's target, so every link that does not run
+      // is stopped here.
       if (joining_q && new_request) begin
         joining_q <= 1'b0;
         waiting_q <= '0;
+        link_defer <= link_enable & ~running_q;
         state_q <= START_IDLE;
       end else begin
         case (state_q)

@@ -2463,6 +2463,86 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Links 0 and 2 run and link 1 is enabled, so that it joins them. A start with a stale
+  // time is written while link 1's join search runs. The join is dropped, and link 1 must
+  // start with the new start, next to link 0's new reference, and give no beat of the join.
+  task automatic start_in_join();
+    logic [31:0] state;
+    realtime offset;
+    realtime tolerance;
+    int polls;
+
+    start_control_setup(3'b101);
+    start_converters('1);
+    links_started_together = 1'b0;
+    wait_cycles(1000);
+    start_links(0);
+    wait_slots(mapped_slots(3'b101), 3000, "start during a join: links 0 and 2 start");
+    wait (link_beats[0] >= 2 * 128);
+    axi.write(REG_START_TIME_LO, 32'h0);
+    axi.write(REG_START_TIME_HI, 32'h0);
+
+    // link 1 enabled, and the start written while it searches
+    enable_link(1, 0, LINK_BITMAP);
+    polls = 0;
+    do begin
+      axi.read(REG_LINK_STATE, state);
+      polls++;
+    end while (!state[9] && polls < 20);
+    check(state == 32'h205, $sformatf("start during a join: LINK_STATE 0x%08h, link 1 not searching", state));
+
+    // Links 0 and 2 are held and recorded afresh, so that their monitors see only beats
+    // of the new start. A start flushes their buffered beats.
+    link_ready_mode[0] = READY_LOW;
+    link_ready_mode[2] = READY_LOW;
+    wait_cycles(2);
+    for (int n = 0; n < LINKS; n += 2) begin
+      link_record_restarts[n]++;
+      link_beats[n] = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        link_lock_count[n][s] = 0;
+      end
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      for (int x = 0; x < LINKS; x++) begin
+        pair_checked[n][x] = 1'b0;
+      end
+    end
+    links_started_together = 1'b1;
+    axi.write(REG_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      wait_cycles(32);
+      axi.read(REG_CONTROL, state);
+      polls++;
+    end while (state[0] && polls < 100);
+    check(!state[0], "start during a join: the start has not completed");
+    link_ready_mode[0] = READY_HIGH;
+    link_ready_mode[2] = READY_HIGH;
+    wait_slots(mapped_slots('1), 3000, "start during a join");
+
+    // Link 1 follows link 0 in the start order, so it aims at link 0's reference time
+    tolerance = 1.5 * core_period_ns;
+    offset = link_first_stated_time[1] - link_first_stated_time[0];
+    $display("start during a join: link 1 starts %0.3f ns from link 0, link 2 %0.3f ns", offset,
+             link_first_stated_time[2] - link_first_stated_time[0]);
+    check(offset <= sample_period(1) / 2.0 + tolerance && -offset <= sample_period(1) / 2.0 + tolerance,
+          $sformatf("start during a join: link 1 starts %0.3f ns from link 0's new reference", offset));
+
+    // four blocks of every link, each slot found once
+    wait (link_beats[1] >= 4 * 128 && link_beats[0] >= 4 * 128);
+    for (int n = 0; n < LINKS; n++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (link_slot_lane[n][s] >= 0) begin
+          check(link_lock_count[n][s] == 1,
+                $sformatf("start during a join: link %0d slot %0d found %0d times", n, s, link_lock_count[n][s]));
+        end
+      end
+    end
+    expect_status(32'h0, "start during a join");
+    reset_everything();
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2493,6 +2573,9 @@ module dfe_tb;
     end
     if (name == "join_wait") begin
       start_join_wait();
+    end
+    if (name == "start_in_join") begin
+      start_in_join();
     end
     $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
              u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
