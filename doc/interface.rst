@@ -175,7 +175,8 @@ Link port
 A link beat is transferred at a rising edge of ``clk_core`` at which both
 ``linkN_valid`` and ``linkN_ready`` are high. Once ``linkN_valid`` is high it
 stays high, with data, mask and time unchanged, until the beat is taken, except
-in a reset or an overrun. ``linkN_valid`` never waits for ``linkN_ready``.
+in a reset, an overrun, or a stop or restart of the link. ``linkN_valid`` never
+waits for ``linkN_ready``.
 
 Each beat carries one output sample per slot. The four lanes of a link run at
 the link's bandwidth, and beat k+1 follows beat k by exactly one output sample
@@ -457,8 +458,13 @@ LINK_CFG
   Bit 0 requests the link. A link enabled while other links run joins them
   by itself, against their time and without disturbing them (see `Joining
   running links`_). While no link runs, it waits with ``linkN_valid`` low for
-  the next start through ``CONTROL``. The bitmap is passed to every lane of the
-  link. Bit s = 1 means 20 MHz subchannel s is punctured.
+  the next start through ``CONTROL``. A write that changes the bandwidth of an
+  enabled link acts as a disable and an enable. The link stops and is left out
+  of a start or join in progress. Once its lanes have restarted at the new
+  bandwidth and are ready, it joins the running links, or waits for the next
+  start if none runs. Codes 4 to 7 count as one bandwidth here, since all of
+  them run as code 4. The bitmap is passed to every lane of the link. Bit s = 1
+  means 20 MHz subchannel s is punctured.
 
 STATUS
   An overflow bit is set when lane L's ``out_overflow`` rises. The lane's own
@@ -664,10 +670,10 @@ Joining running links
 
 A link joins by itself when it is enabled, has a ready lane, is neither running
 nor part of a start in progress, and at least one other link runs. A link runs
-from the decision of its reference until it is disabled, stopped or reset. With
-no link running, an enabled link waits for the next ``CONTROL`` start. A join
-never touches the running links: their beats, masks and ``linkN_time`` carry
-on without a gap or a jump.
+from the decision of its reference until it is disabled, stopped, reset or
+given a new bandwidth. With no link running, an enabled link waits for the
+next ``CONTROL`` start. A join never touches the running links: their beats,
+masks and ``linkN_time`` carry on without a gap or a jump.
 
 The start control keeps an offset for every running link, its reference time
 less the reference time of the first link of the start it came from that

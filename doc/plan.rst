@@ -570,10 +570,12 @@ N9). An eighth, ``+case=join_wait``, enables a link while the reference lane
 of the running link is in reset, and checks that the join waits until that
 lane is found again (both in run record B11). A ninth, ``+case=start_in_join``,
 writes a start while a link's join search runs, and checks that the joining
-link starts with the new start and delivers no beat of the dropped join. The
-fifth to ninth cases run only when named, because the bench list's run that
-takes the other four is at its time aim. ``make start-runs`` runs all nine one
-by one.
+link starts with the new start and delivers no beat of the dropped join. A
+tenth, ``+case=bandwidth_change``, writes a new bandwidth code to a running
+link of three, and checks that the link stops, stays off while its lanes
+restart, and then joins the other two at its new rate. The fifth to tenth
+cases run only when named, because the bench list's run that takes the other
+four is at its time aim. ``make start-runs`` runs all ten one by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.

@@ -2,8 +2,9 @@
 // start time from TSF to linear time, and defers the enabled links that have no ready lane.
 // The others start one at a time, fastest first, each aiming at the start time, at the first
 // link's sample, or at the middle of the window in which it lies within one sample of the
-// slower link of each pair. While links run, a deferred or newly enabled link joins them by
-// the same window around the next beat of the slowest running link, leaving them untouched.
+// slower link of each pair. While links run, a deferred or newly enabled link, or one whose
+// bandwidth changed, joins them by the same window around the next beat of the slowest
+// running link, leaving them untouched.
 module dfe_link_start (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -103,14 +104,43 @@ module dfe_link_start (
 
   assign slot_ready = slot_ready_q;
 
-  // links that can start, and the fastest of them
+  // Bandwidth changes. A new code restarts the link's lanes, but their flush reaches
+  // slot_ready_q three cycles later, so the link is kept out of starts and joins for four
+  // more cycles. It would otherwise be launched on blocks of the old rate.
   logic [2:0][2:0] code;
-  logic [2:0]      fastest;
+  logic [2:0][2:0] code_q;
+  logic [2:0]      code_change;
+  logic [2:0][3:0] change_hold_q;
+  logic [2:0]      rate_held;
+  logic [2:0]      rate_stop;
 
   always_comb begin
     for (int link = 0; link < 3; link++) begin
-      link_ready[link] = link_enable[link] && (|slot_ready_q[link]);
       code[link] = (link_bandwidth[link] > BW_20) ? BW_20 : link_bandwidth[link];
+      code_change[link] = (code[link] != code_q[link]);
+      rate_held[link] = code_change[link] || (|change_hold_q[link]);
+      rate_stop[link] = code_change[link] && link_enable[link];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      code_q <= '0;
+      change_hold_q <= '0;
+    end else begin
+      code_q <= code;
+      for (int link = 0; link < 3; link++) begin
+        change_hold_q[link] <= {change_hold_q[link][2:0], code_change[link]};
+      end
+    end
+  end
+
+  // links that can start, and the fastest of them
+  logic [2:0] fastest;
+
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      link_ready[link] = link_enable[link] && (|slot_ready_q[link]) && !rate_held[link];
     end
     fastest = BW_20;
     for (int link = 2; link >= 0; link--) begin
@@ -442,11 +472,16 @@ module dfe_link_start (
             state_q <= START_WAIT;
           end
 
-          // A link that is disabled while it searches, or deferred, is left out. A join whose
-          // target has been overwritten moves T on by 128 samples of R, a whole number of
-          // samples of every running link, and launches again.
+          // A link that is disabled while it searches, deferred, or given a new bandwidth is
+          // left out. A launch in or just after the cycle of a bandwidth change reaches the
+          // reader after its stop, so the reader is stopped again. A join whose target has
+          // been overwritten moves T on by 128 samples of R, a whole number of samples of
+          // every running link, and launches again.
           START_WAIT: begin
-            if (!link_enable[current_q] || deferred[current_q]) begin
+            if (rate_held[current_q]) begin
+              link_defer[current_q] <= 1'b1;
+              state_q <= START_NEXT;
+            end else if (!link_enable[current_q] || deferred[current_q]) begin
               state_q <= START_NEXT;
             end else if (anchor_valid[current_q]) begin
               running_q[current_q] <= 1'b1;
@@ -533,6 +568,16 @@ module dfe_link_start (
             state_q <= START_IDLE;
           end
         endcase
+      end
+
+      // A bandwidth change of an enabled link acts as a disable and an enable. The link
+      // stops, leaves a start or join in progress, and joins again at its new rate.
+      for (int link = 0; link < 3; link++) begin
+        if (rate_stop[link]) begin
+          running_q[link] <= 1'b0;
+          waiting_q[link] <= 1'b0;
+          link_defer[link] <= 1'b1;
+        end
       end
     end
   end

@@ -2543,6 +2543,72 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Three links run at 320 MS/s, and LINK_CFG0 is written with code 1 and its enable kept.
+  // Link 0 must stop at once and stay off while its lanes restart at 160 MS/s, then join
+  // links 1 and 2 at its new rate and on their time, leaving them untouched.
+  task automatic start_bandwidth_change();
+    localparam int OFF_CYCLES = 1000;
+    int locks [LINKS][SLOTS];
+    logic [31:0] state;
+    logic [31:0] seen;
+    int polls;
+
+    start_control_setup('1);
+    start_converters('1);
+    links_started_together = 1'b1;
+    wait_cycles(1000);
+    start_links(0);
+    wait_slots(mapped_slots('1), 3000, "bandwidth change: links start");
+
+    // The model's streams of every decimation phase begin at converter beat 2048, which
+    // link 0's first samples at the new rate must lie beyond.
+    wait (adc_next_beat[0] >= 1800);
+
+    // Link 0 is held across the write, so that no beat of the old rate is taken after it,
+    // and recorded afresh at the new rate.
+    locks = link_lock_count;
+    link_ready_mode[0] = READY_LOW;
+    wait_cycles(2);
+    set_link(0, 1'b1, 1, LINK_BITMAP);
+    link_bandwidth[0] = 1;
+    link_record_restarts[0]++;
+    link_beats[0] = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      link_lock_count[0][s] = 0;
+      lane_restarts[link_slot_lane[0][s]]++;
+    end
+    for (int n = 1; n < LINKS; n++) begin
+      pair_checked[0][n] = 1'b1;
+      pair_checked[n][0] = 1'b1;
+    end
+    u_align.late_start[0] = 1'b1;
+    wait_cycles(16);
+    link_ready_mode[0] = READY_HIGH;
+
+    // link 0 neither runs nor searches while its lanes restart
+    seen = '0;
+    polls = 0;
+    do begin
+      wait_cycles(32);
+      axi.read(REG_LINK_STATE, state);
+      seen |= state;
+      polls++;
+    end while (polls * 32 < OFF_CYCLES);
+    check(!seen[0] && !seen[8] && link_beats[0] == 0,
+          $sformatf("bandwidth change: link 0 went on, LINK_STATE bits 0x%08h, %0d beats", seen, link_beats[0]));
+
+    // link 0 joins at 160 MS/s, and the checkers hold it to the other links' time
+    wait_slots(mapped_slots(3'b001), 4000, "bandwidth change: link 0 joins");
+    wait (link_beats[0] >= 4 * 128);
+    expect_places(locks, 3'b110, -1, -1, "bandwidth change");
+    for (int s = 0; s < SLOTS; s++) begin
+      check(link_lock_count[0][s] == 1,
+            $sformatf("bandwidth change: link 0 slot %0d found %0d times", s, link_lock_count[0][s]));
+    end
+    expect_status(32'h0, "bandwidth change");
+    reset_everything();
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2576,6 +2642,9 @@ module dfe_tb;
     end
     if (name == "start_in_join") begin
       start_in_join();
+    end
+    if (name == "bandwidth_change") begin
+      start_bandwidth_change();
     end
     $display("start control: worst pair %0.3f sample, worst slot %0.3f cycles from its reference, times %0.3f cycles apart",
              u_align.worst_pair_share, u_align.worst_slot_cycles, u_align.worst_time_cycles);
