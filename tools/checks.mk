@@ -230,7 +230,7 @@ START_RUNS := "+test=start_control +case=held_reset" "+test=start_control +case=
 	"+test=start_control +case=dead_reference" "+test=start_control +case=late_link" \
 	"+test=start_control +case=deferred_first" "+test=start_control +case=join_overwritten" \
 	"+test=start_control +case=join_tail" "+test=start_control +case=join_wait" \
-	"+test=start_control +case=start_in_join"
+	"+test=start_control +case=start_in_join" "+test=start_control +case=bandwidth_change"
 .PHONY: start-runs check-align-faults
 start-runs:
 	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/start_runs $(START_RUNS)
