@@ -24,7 +24,8 @@ Figures come from the release run W8 (`runs/W8_release.rst`): one literal
 (release 1.0, tag v1.0) with an empty build folder. It gave SIGNOFF PASS at
 the lane (L11) and the top with the record compared, and every own check
 passed. Its figures equal those of W7 on commit cb8a223. Later commits change
-records, documents and the start control cases outside the bench list only.
+records, documents, the start control cases outside the bench list and the
+start control's RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -87,7 +88,12 @@ for the own clock check's skew across the hierarchy (the divider, commit
 43.632 by 181.440 um, top 472.716 by 337.770 um) is fixed in the flow and is
 a goal of the locked limits. After the release, commits on main add start
 control cases outside the bench list (B10, B11), the stamp window check (C1)
-and CI's use of every core. None of them changes the RTL or the layout.
+and CI's use of every core, none of which changes the RTL or the layout.
+Two later fixes change the start control's RTL. A start written while a link
+joins stops that link's join search, so the link starts with the new start, and
+a bandwidth change of an enabled link stops the link, which joins again at its
+new rate. The cases start_in_join and bandwidth_change of `make start-runs`
+check them.
 
 Open, each with its record:
 
