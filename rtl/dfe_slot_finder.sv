@@ -225,7 +225,8 @@ module dfe_slot_finder (
   // best tag less the previous one, both taken from the wanted time
   assign block_span = span_q - {1'b0, best_distance_q};
   assign trial = remainder_q - {2'b00, divisor_q};
-  assign index = (quotient_q + 9'd1) >> 1;
+  // The sum takes a tenth bit, so that a quotient of 511 rounds to 256 and is not found.
+  assign index = 9'((10'(quotient_q) + 10'd1) >> 1);
 
   // accepted measured period, nominal 54400 << bandwidth within one eighth
   assign span_low = 20'd47600 << bandwidth_q;

@@ -2463,6 +2463,127 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // A TSF value for a bench time, counted from the ticks the alignment checker saw and past
+  // the last of them in microseconds of 1,000 ns
+  function automatic logic [39:0] tsf_at(realtime when);
+    int microsecond;
+    realtime start;
+    microsecond = u_align.ticks_seen - 1;
+    start = u_align.tick_seen[microsecond];
+    while (when < start && microsecond > 0) begin
+      microsecond--;
+      start = u_align.tick_seen[microsecond];
+    end
+    while (when >= start + 1000.0) begin
+      microsecond++;
+      start += 1000.0;
+    end
+    return {29'(microsecond + u_align.first_microsecond), 11'(int'($floor((when - start) / core_period_ns + 0.5)))};
+  endfunction
+
+  task automatic write_start_time(logic [39:0] value);
+    axi.write(REG_START_TIME_LO, value[31:0]);
+    axi.write(REG_START_TIME_HI, {24'h0, value[39:32]});
+  endtask
+
+  // Links 0 to 2 at 320 MS/s on lanes 0 to 2, 3 to 5, and 6 and 7, each lane in the slot of
+  // its place on the link, started together once every lane has closed two blocks. The
+  // converters start once the lanes are built, so that lane sample i sits at ring sample i,
+  // and those of late_lanes start late_beats later.
+  task automatic repair_setup(string what, logic [LANES-1:0] late_lanes = '0, int late_beats = 0);
+    power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      map_lane(l, l / 3, l % 3);
+    end
+    u_align.enabled = 1'b1;
+    u_align.late_start = '{LINKS{1'b0}};
+    u_align.reference_slot = '{LINKS{-1}};
+    wait_cycles(300);
+    start_converters(~late_lanes);
+    if (late_lanes != '0) begin
+      repeat (late_beats) @(posedge adc_clk[0]);
+      start_converters(late_lanes);
+    end
+    wait_cycles(1500);
+    links_started_together = 1'b1;
+    start_links(0);
+    wait_found('1, 3000, what);
+  endtask
+
+  // Starts two blocks ahead, each within a few cycles of the air time of the first sample of
+  // one of lane 0's blocks. Those just before it lie under two blocks past the tag of the
+  // block two before, within the half sample that rounds up to the second block's first
+  // sample. The first beat of link 0 must not come before its own time, and must carry the
+  // samples nearest the start time.
+  task automatic repair_late_pick();
+    localparam int BLOCK = 128;
+    localparam int WRITE_BEATS = 3;
+    int offsets [$] = '{-5, -4, -3, -2, -1, 0};
+    int offset;
+    int block;
+    realtime first_air;
+    realtime wanted;
+    realtime first_beat;
+    realtime stated;
+    realtime difference;
+    logic [39:0] start;
+
+    if ($value$plusargs("pick_offset=%d", offset)) begin
+      offsets = '{offset};
+    end
+    repair_setup("late pick");
+    foreach (offsets[i]) begin
+      stop_links();
+      wait_cycles(50);
+      restart_monitors();
+      clear_lock_counts();
+      for (int n = 0; n < LINKS; n++) begin
+        enable_link(n, 0, LINK_BITMAP);
+      end
+
+      // the block that begins two blocks past lane 0's newest written sample
+      block = (adc_next_beat[0] - 1 - WRITE_BEATS) / BLOCK + 3;
+      first_air = beat_time[0][0] + (block * BLOCK - FILTER_DELAY_SAMPLES) * ADC_PERIOD_NS;
+      wanted = first_air + offsets[i] * core_period_ns;
+      start = tsf_at(wanted);
+      write_start_time(start);
+      links_started_together = 1'b1;
+      axi.write(REG_CONTROL, 32'h1);
+      do begin
+        @(posedge clk_core);
+      end while (link_valid[0] !== 1'b1 || link_ready[0] !== 1'b1);
+      first_beat = $realtime;
+      stated = u_align.stated_time(link_time[0]);
+      difference = u_align.stated_time(start) - stated;
+      $display("late pick %0d cycles from lane 0's block %0d: first beat at %0.3f ns, its time %0.3f ns, %0.3f ns from the start time",
+               offsets[i], block, first_beat, stated, difference);
+      check(first_beat > stated, $sformatf("late pick, %0d cycles: first beat %0.3f ns before its time", offsets[i],
+                                           stated - first_beat));
+      check(difference <= sample_period(0) / 2.0 + 1.5 * core_period_ns
+            && -difference <= sample_period(0) / 2.0 + 1.5 * core_period_ns,
+            $sformatf("late pick, %0d cycles: first time %0.3f ns from the start time", offsets[i], -difference));
+      wait_found('1, 3000, $sformatf("late pick, %0d cycles", offsets[i]));
+      wait_cycles(300);
+    end
+    expect_status(32'h0, "late pick");
+    reset_everything();
+  endtask
+
+  // Repairs of the link reader, the slot finder and the tag file. Every case runs unless
+  // +case= picks one.
+  task automatic run_link_repairs();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "all";
+    end
+    if (name == "all" || name == "late_pick") begin
+      repair_late_pick();
+    end
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2612,6 +2733,7 @@ module dfe_tb;
         end
       end
       "start_control": run_start_control();
+      "link_repairs": run_link_repairs();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
