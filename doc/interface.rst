@@ -306,13 +306,13 @@ because that time has been overwritten. The other is a round of searches after
 a start or an overrun that ends with such a loss.
 
 A running link that loses every slot (all its lanes restart or fall silent
-together) stays running. It delivers beats at its sample rate with every
-``linkN_lane_mask`` bit clear and zero data, and ``linkN_time`` keeps moving
-by one output sample a beat, with the lag behind the newest written sample
-that it had when the last slot was lost. Each slot is searched for again at
-every new tag of its lane. A slot is found only in data written after its
-lane's restart, never past a block that its lane closed early, so a word of the
-previous lap is never delivered.
+together, or are taken off the link) stays running. It delivers beats at its
+sample rate with every ``linkN_lane_mask`` bit clear and zero data, and
+``linkN_time`` keeps moving by one output sample a beat, with the lag behind
+the newest written sample that it had when the last slot was lost. Each slot
+is searched for again at every new tag of its lane. A slot is found only in
+data written after its lane's restart, never past a block that its lane closed
+early, so a word of the previous lap is never delivered.
 
 Boundary input
 ~~~~~~~~~~~~~~

@@ -282,8 +282,9 @@ module dfe_link_reader (
     end
   end
 
-  // A running link whose every slot is lost goes on with masked beats, paced so that its
-  // time keeps the lag behind the core cycle count that it had with its last active slot.
+  // A running link whose every slot is lost, or that has no lane left, goes on with masked
+  // beats, paced so that its time keeps the lag behind the core cycle count that it had with
+  // its last active slot.
   // The grid then runs on at the sample rate, and each slot is found again at a new tag of
   // its lane once the link time has passed the lane's restart. Twenty bits cover a port
   // hold of several laps at 20 MS/s.
@@ -307,7 +308,7 @@ module dfe_link_reader (
         lag_q <= lag_now;
       end
       // The flag lags the beat time by a cycle, so it is held low after every beat.
-      masked_ready_q <= (|slot_used) && lag_reached && !assemble;
+      masked_ready_q <= lag_reached && !assemble;
     end
   end
 

@@ -2513,6 +2513,63 @@ module dfe_tb;
     wait_found('1, 3000, what);
   endtask
 
+  // The monitor forgets a slot's lane only after the beats assembled before the change
+  task automatic unmap_later(int link, int slot);
+    fork
+      begin
+        wait_cycles(100);
+        link_slot_lane[link][slot] = -1;
+      end
+    join_none
+  endtask
+
+  // Both lanes of link 2 are taken off it, lane 6 disabled and lane 7 moved to link field 3.
+  // Link 2 runs on with masked beats at its sample rate, and lane 6 mapped again is found at
+  // its next tags on a time that kept moving.
+  task automatic repair_link_emptied();
+    localparam int WINDOW_CYCLES = 1900;
+    int locks [LINKS][SLOTS];
+    logic [31:0] state;
+    longint beats;
+    int expected_beats;
+    realtime lag;
+
+    repair_setup("link 2 emptied");
+    wait_cycles(500);
+    locks = link_lock_count;
+    set_lane(6, 1'b0, 2, 0);
+    set_lane(7, 1'b1, 3, 1);
+    unmap_later(2, 0);
+    unmap_later(2, 1);
+    wait_cycles(150);
+
+    beats = link_beats[2];
+    wait_cycles(WINDOW_CYCLES);
+    beats = link_beats[2] - beats;
+    expected_beats = int'(WINDOW_CYCLES / 3.3203125);
+    $display("link 2 emptied: %0d beats in %0d cycles, %0d at the sample rate", beats, WINDOW_CYCLES, expected_beats);
+    check(beats >= expected_beats - 2 && beats <= expected_beats + 2,
+          $sformatf("link 2 emptied: %0d beats in %0d cycles, expected %0d", beats, WINDOW_CYCLES, expected_beats));
+    axi.read(REG_LINK_STATE, state);
+    check(state[2:0] == 3'b111, $sformatf("link 2 emptied: LINK_STATE 0x%08h", state));
+
+    // lane 6 back on slot 0, restarted by its enable
+    link_earliest_air_time[2] = $realtime;
+    map_lane(6, 2, 0);
+    lane_restarts[6]++;
+    for (int cycle = 0; cycle < 3000 && link_lock_count[2][0] == locks[2][0]; cycle++) begin
+      @(posedge clk_core);
+    end
+    check(link_lock_count[2][0] > locks[2][0], "link 2 emptied: lane 6 not found again within 3000 cycles");
+    lag = link_stated_time[0] - link_stated_time[2];
+    $display("link 2 emptied: link 2's time %0.3f ns behind link 0's once lane 6 is found", lag);
+    check(lag <= 500.0 && -lag <= 500.0, $sformatf("link 2 emptied: link 2's time %0.3f ns behind link 0's", lag));
+    wait_cycles(500);
+    expect_places(locks, 3'b011, -1, -1, "link 2 emptied");
+    expect_status(32'h0, "link 2 emptied");
+    reset_everything();
+  endtask
+
   // Starts two blocks ahead, each within a few cycles of the air time of the first sample of
   // one of lane 0's blocks. Those just before it lie under two blocks past the tag of the
   // block two before, within the half sample that rounds up to the second block's first
@@ -2578,6 +2635,9 @@ module dfe_tb;
     string name;
     if (!$value$plusargs("case=%s", name)) begin
       name = "all";
+    end
+    if (name == "all" || name == "link_emptied") begin
+      repair_link_emptied();
     end
     if (name == "all" || name == "late_pick") begin
       repair_late_pick();
