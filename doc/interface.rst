@@ -202,14 +202,19 @@ of the following holds:
 * The lane is silent (see `Converter silence`_).
 * The slot is re-finding its position.
 * The slot was moved by a re-check, for the next beat only.
+* Another lane has taken the slot over and has not been found yet.
 
 The mask bit is cleared, and the slot's data is zero, from the first beat
-assembled after ``out_flush`` of its lane rises. The other slots carry on
-through all of these. A slot that lost its lane is searched for again at each
-new block tag of the lane, by the same search as at a start (see `Start
-rules`_), so it is normally found at the first block that the lane closes
-after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at 20 MS/s).
-Its sample may lie in the lane's open block (see `Closed-block picks`_).
+assembled after ``out_flush`` of its lane rises, or after a new lane for the
+slot reaches the reader. The other slots carry on through all of these. A
+slot that lost its lane is searched for again at each new block tag of the
+lane, by the same search as at a start (see `Start rules`_), so it is normally
+found at the first block that the lane closes after its restart (128 samples,
+0.4 us at 320 MS/s and 6.4 us at 20 MS/s). Its sample may lie in the lane's
+open block (see `Closed-block picks`_). A slot that another lane takes over,
+by a new mapping or because the lane that held it leaves, is searched for at
+the new lane's next block tag in the same way, and a search whose slot
+changes lanes before its result is dropped.
 
 At every new tag of a slot's lane the slot is re-checked. The slot is moved
 only if its offset from ``linkN_time`` has changed by more than half an output

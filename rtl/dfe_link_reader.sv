@@ -243,12 +243,30 @@ module dfe_link_reader (
     end
   end
 
+  // A search is spoiled when its slot loses the lane it was launched for before the result,
+  // because the result rests on that lane's tags. Its result is dropped, and the slot is
+  // searched for at its new lane's next tag.
+  logic [2:0] search_lane_q;
+  logic       spoiled_q;
+  logic       spoiled;
+
+  assign spoiled = !slot_used[finder_slot_q] || (slot_lane[finder_slot_q] != search_lane_q);
+
+  always_ff @(posedge clk) begin
+    if (search_launch) begin
+      search_lane_q <= find_lane;
+      spoiled_q <= 1'b0;
+    end else if (spoiled) begin
+      spoiled_q <= 1'b1;
+    end
+  end
+
   // search results
   logic        result;
   logic        result_anchor;
   logic [3:0]  result_moves;
 
-  assign result = finder_done && !flush;
+  assign result = finder_done && !flush && !spoiled_q && !spoiled;
   assign result_anchor = result && anchor_pending_q;
 
   // An anchor that falls before its lane's restart, or into the gap of a block the lane
@@ -467,13 +485,21 @@ module dfe_link_reader (
   assign anchor_time = {1'b0, beat_time_q[45:7]};
   assign beat_time = beat_time_q[45:7];
 
-  // slots
-  logic [3:0] lane_tagged;
-  logic [3:0] lane_restarted;
-  logic [3:0] lane_held;
+  // Slots. A slot that another lane takes over is cleared as if its lane had restarted,
+  // and waits for the new lane's next tag.
+  logic [3:0][2:0] slot_lane_q;
+  logic [3:0]      lane_changed;
+  logic [3:0]      lane_tagged;
+  logic [3:0]      lane_restarted;
+  logic [3:0]      lane_held;
+
+  always_ff @(posedge clk) begin
+    slot_lane_q <= slot_lane;
+  end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
+      lane_changed[slot] = (slot_lane[slot] != slot_lane_q[slot]);
       lane_tagged[slot] = tag_event && (tag_event_lane == slot_lane[slot]);
       lane_restarted[slot] = lane_restart[slot_lane[slot]];
       lane_held[slot] = lane_flush[slot_lane[slot]];
@@ -499,11 +525,13 @@ module dfe_link_reader (
             end_valid_q[slot] <= finder_found && finder_end_valid;
             end_word_q[slot] <= finder_end_word;
             offset_q[slot] <= finder_offset;
-          end else if (lane_restarted[slot] || lane_held[slot] || at_end[slot]) begin
+          end else if (lane_changed[slot] || lane_restarted[slot] || lane_held[slot] || at_end[slot]) begin
             active_q[slot] <= 1'b0;
           end
           if (lane_tagged[slot]) begin
             pending_q[slot] <= 1'b1;
+          end else if (lane_changed[slot]) begin
+            pending_q[slot] <= 1'b0;
           end else if (search_launch && (search_slot == 2'(slot))) begin
             pending_q[slot] <= 1'b0;
           end else if (result_anchor && finder_lost && !join_q && (finder_slot_q == 2'(slot))) begin

@@ -2463,6 +2463,32 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Index of a lane's sample in the model's stream at a code, -1 when it is absent and -2
+  // when it is not unique
+  function automatic int stream_index(int lane, int bandwidth, logic [31:0] sample);
+    int found;
+    int hits;
+    found = -1;
+    hits = 0;
+    for (int i = expected_first[lane][bandwidth]; i < expected_count[lane][bandwidth]; i++) begin
+      if (expected[lane][bandwidth][i] === sample) begin
+        found = i;
+        hits++;
+      end
+    end
+    return (hits > 1) ? -2 : found;
+  endfunction
+
+  // air time of a lane's output sample, as the monitors take it, or -1 before its beat was sent
+  function automatic realtime lane_air_ns(int lane, int bandwidth, int index);
+    int beat;
+    beat = index + 1 - (1 << bandwidth) * (FILTER_DELAY_SAMPLES + 1);
+    if (beat < 0 || beat >= adc_beat_count[lane] || beat_time[lane][beat] == 0.0) begin
+      return -1.0;
+    end
+    return beat_time[lane][beat];
+  endfunction
+
   // A TSF value for a bench time, counted from the ticks the alignment checker saw and past
   // the last of them in microseconds of 1,000 ns
   function automatic logic [39:0] tsf_at(realtime when);
@@ -2521,6 +2547,126 @@ module dfe_tb;
         link_slot_lane[link][slot] = -1;
       end
     join_none
+  endtask
+
+  // Slot s of link n has just been given from one lane to another. It may carry the old
+  // lane's samples while the beats assembled before the change drain, and must then be
+  // masked, with zero data, until the new lane is found. The new lane's first sample must
+  // lie within half a sample and 1.5 cycles of the reference slot's, in air time.
+  task automatic watch_takeover(int link, int slot, int old_lane, int new_lane, string what);
+    localparam int DRAIN_BEATS = 8;
+    localparam int TIMEOUT_CYCLES = 3000;
+    int old_beats;
+    int masked_beats;
+    int index;
+    int reference_index;
+    int reference_lane;
+    realtime offset;
+    logic [31:0] sample;
+    bit found;
+
+    reference_lane = link_slot_lane[link][0];
+    old_beats = 0;
+    masked_beats = 0;
+    found = 1'b0;
+    for (int cycle = 0; cycle < TIMEOUT_CYCLES && !found; cycle++) begin
+      @(posedge clk_core);
+      if (link_valid[link] === 1'b1 && link_ready[link] === 1'b1) begin
+        sample = link_data[link][32 * slot +: 32];
+        if (link_lane_mask[link][slot] === 1'b0) begin
+          check(sample === 32'h0, $sformatf("%s: data 0x%08h in a masked slot", what, sample));
+          masked_beats++;
+        end else if (stream_index(new_lane, link_bandwidth[link], sample) >= 0) begin
+          found = 1'b1;
+          index = stream_index(new_lane, link_bandwidth[link], sample);
+          reference_index = stream_index(reference_lane, link_bandwidth[link], link_data[link][31:0]);
+          offset = lane_air_ns(new_lane, link_bandwidth[link], index)
+                   - lane_air_ns(reference_lane, link_bandwidth[link], reference_index);
+          $display("%s: lane %0d found after %0d cycles and %0d masked beats, sample %0d, %0.3f ns from slot 0",
+                   what, new_lane, cycle, masked_beats, index, offset);
+          check(masked_beats > 0, $sformatf("%s: lane %0d appears with no masked beat before it", what, new_lane));
+          check(offset <= sample_period(link) / 2.0 + 1.5 * core_period_ns
+                && -offset <= sample_period(link) / 2.0 + 1.5 * core_period_ns,
+                $sformatf("%s: lane %0d sample %0d lies %0.3f ns from slot 0's", what, new_lane, index, offset));
+        end else if (masked_beats == 0 && stream_index(old_lane, link_bandwidth[link], sample) >= 0) begin
+          old_beats++;
+          check(old_beats <= DRAIN_BEATS, $sformatf("%s: lane %0d still read after %0d beats", what, old_lane,
+                                                    old_beats));
+        end else begin
+          fail($sformatf("%s: sample 0x%08h is neither lane %0d's nor lane %0d's", what, sample, old_lane, new_lane));
+        end
+      end
+    end
+    check(found, $sformatf("%s: lane %0d not found within %0d cycles", what, new_lane, TIMEOUT_CYCLES));
+  endtask
+
+  // Lane 4 moves to slot 2 of link 1, lane 5's, and takes it as the lower-numbered lane.
+  // Lane 4 keeps its bandwidth, so it does not restart. Converter 5 starts 3 beats late, so
+  // that the same ring position holds samples of different air times in the two lanes. The
+  // move is made at several delays after lane 5 begins a block, some of which fall into
+  // the re-check of slot 2 at lane 5's tag, and lane 4 goes back to slot 1 after each.
+  task automatic repair_take_over();
+    localparam int BLOCK = 128;
+    realtime delays [$] = '{224.0, 240.0, 248.0, 256.0, 264.0, 272.0};
+    int locks [LINKS][SLOTS];
+    int cycles;
+    string what;
+
+    what = "lane 4 moves to slot 2 of link 1";
+    repair_setup(what, 8'b0010_0000, 3);
+    wait_cycles(1000);
+    foreach (delays[i]) begin
+      locks = link_lock_count;
+      wait (adc_next_beat[5] % BLOCK == 0);
+      #(delays[i]);
+      set_lane(4, 1'b1, 1, 2);
+      link_slot_lane[1][2] = 4;
+      lane_restarts[4]++;
+      unmap_later(1, 1);
+      watch_takeover(1, 2, 5, 4, $sformatf("%s %0.1f ns into a block of lane 5", what, delays[i]));
+
+      // lane 4 back to slot 1, which gives slot 2 back to lane 5
+      wait_cycles(300);
+      locks = link_lock_count;
+      set_lane(4, 1'b1, 1, 1);
+      link_slot_lane[1][1] = 4;
+      link_slot_lane[1][2] = 5;
+      lane_restarts[4]++;
+      lane_restarts[5]++;
+      cycles = 0;
+      while ((link_lock_count[1][1] == locks[1][1] || link_lock_count[1][2] == locks[1][2]) && cycles < 2000) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(cycles < 2000, $sformatf("%s: lanes 4 and 5 not found again in slots 1 and 2", what));
+      locks[1][1] = 0;
+      locks[1][2] = 0;
+      expect_places(locks, '1, -1, -1, what);
+    end
+    expect_status(32'h0, what);
+    reset_everything();
+  endtask
+
+  // Lane 7 is mapped to slot 2 of link 1 from the start and loses it to lane 5. Lane 5 is
+  // then disabled, and lane 7 takes the slot over. Converter 5 starts 8 beats late.
+  task automatic repair_take_over_loser();
+    int locks [LINKS][SLOTS];
+    string what;
+
+    what = "lane 7 takes over slot 2 of link 1";
+    repair_setup(what, 8'b0010_0000, 8);
+    set_lane(7, 1'b1, 1, 2);
+    unmap_later(2, 1);
+    wait_cycles(2000);
+    locks = link_lock_count;
+    set_lane(5, 1'b0, 1, 2);
+    link_slot_lane[1][2] = 7;
+    lane_restarts[7]++;
+    watch_takeover(1, 2, 5, 7, what);
+    wait_cycles(1000);
+    expect_places(locks, '1, 1, 2, what);
+    expect_status(32'h0, what);
+    reset_everything();
   endtask
 
   // Both lanes of link 2 are taken off it, lane 6 disabled and lane 7 moved to link field 3.
@@ -2635,6 +2781,12 @@ module dfe_tb;
     string name;
     if (!$value$plusargs("case=%s", name)) begin
       name = "all";
+    end
+    if (name == "all" || name == "take_over") begin
+      repair_take_over();
+    end
+    if (name == "all" || name == "take_over_loser") begin
+      repair_take_over_loser();
     end
     if (name == "all" || name == "link_emptied") begin
       repair_link_emptied();
