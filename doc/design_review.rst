@@ -12,8 +12,8 @@ the changed start control and of the ``clk_cfg`` divider. Rows D1 to D5 are
 faults that the testbench and the first top synthesis found in the design. The
 fixes of D1 to D3 changed the architecture, the fix of D4 came after RTL
 freeze, for its failing bench run, and D5 was found by the bench on the RTL of
-the changed start control. Row N9 was found by a start control case on the
-RTL of the N6 fix. Flow runs are named as in the run
+the changed start control. Row N9 was found by a start control case on the RTL
+of the N6 fix, and row D6 on release 1.0. Flow runs are named as in the run
 table, and a bench status is that of the latest run of all ten bench runs on
 the current RTL.
 
@@ -409,6 +409,23 @@ the current RTL.
      - resets (converter reset, short and staggered resets), which failed on
        the RTL with closed-block picks for every search
      - fixed in the RTL, passes (run B5)
+   * - D6
+     - Lane 0 disabled and enabled again 2\ :sup:`17` cycles less 1,442 later.
+       Its tags from before the disable looked recent, and a start from a
+       stale time skipped 512 samples or placed slot 0 on data 131,072 cycles
+       old. A link held while its lane restarted was placed on the lane's data
+       from before the reset, and a search that spanned a short silence was
+       applied after the restart and read the previous lap.
+     - serious
+     - Tag entries carry a fresh bit, cleared while their lane is flushed, and
+       the finder takes only fresh tags. A target older than every fresh tag,
+       with older entries left, is a hole, not an overwritten time. A search
+       whose lane is flushed or restarts, or whose slot changes lanes, before
+       its result is dropped.
+     - link_repairs cases tag_wrap, overrun_restart, overrun_flush and
+       short_silence (``make link-repairs``), each of which failed on release
+       1.0
+     - fixed in the RTL, passes
    * - C1
      - The clock gate divider removes the buffer on which the constraints
        defined ``clk_cfg``, so that definition matches nothing, and a division

@@ -213,8 +213,9 @@ found at the first block that the lane closes after its restart (128 samples,
 0.4 us at 320 MS/s and 6.4 us at 20 MS/s). Its sample may lie in the lane's
 open block (see `Closed-block picks`_). A slot that another lane takes over,
 by a new mapping or because the lane that held it leaves, is searched for at
-the new lane's next block tag in the same way, and a search whose slot
-changes lanes before its result is dropped.
+the new lane's next block tag in the same way. A search whose lane is flushed
+or restarts, or whose slot changes lanes, before its result is dropped, and
+the slot waits for the lane's next tag.
 
 At every new tag of a slot's lane the slot is re-checked. The slot is moved
 only if its offset from ``linkN_time`` has changed by more than half an output
@@ -340,7 +341,12 @@ since ``rst_core_n`` was released, modulo 2\ :sup:`32` (4.04 s), with 7
 fraction bits. Differences are taken modulo 2\ :sup:`32` and are only used
 over spans far shorter than 2\ :sup:`31` cycles. Block tags are stored modulo
 2\ :sup:`17` cycles, twice the span of the slowest ring (54,400 cycles at
-20 MS/s).
+20 MS/s). A search takes only tags written since the lane's last restart, and
+a lane that is disabled or silent restarts before it writes again, so a tag
+that has wrapped is never taken for a recent one. A lane can spread its eight
+blocks over more than 2\ :sup:`17` cycles only at codes 2 to 4, with
+``adcN_valid`` low on more than half of its converter edges and never for
+64 cycles, and such blocks have gaps, for which alignment is not promised.
 
 The time of a converter sample is the time of its beat's launching
 ``adc_clkN`` edge plus k · 425/512 core cycles for sample k of the beat. A
@@ -585,6 +591,12 @@ result and is repeated at the lane's next tag. Every placement of a link that
 starts or joins follows this rule, from its launch until it runs: the
 reference and the other slots searched with it. A reference therefore never
 rests on a position extrapolated into the open block.
+
+Every search takes only the blocks that its lane has written since its last
+restart. A target older than all of them, while the ring still holds blocks
+from before the restart, lies where the lane has no sample. That does not
+count as overwritten. The search gives no result, and a reference keeps the
+target as the link's time and is searched for again at the lane's next tags.
 
 A running link that has caught up with its writers reads about 20 to 30
 samples past the newest tag when that tag's search runs, so a slot found

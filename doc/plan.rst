@@ -353,13 +353,15 @@ Tags
   The tag file holds 8 blocks for each of the 8 lanes. An entry is 24 bits of
   time (the cycle count modulo 2\ :sup:`17` and 7 fraction bits), a lap bit,
   an early-close flag and a 6-bit count of the words written before an early
-  close, 32 bits, with a valid bit beside it, so the file stores 2,048 bits and
-  64 flags. 2\ :sup:`17` cycles is more than twice the 54,400 cycles that the
-  ring holds at 20 MS/s, so a tag's distance from any time a reader looks for
-  is never ambiguous. The block size is a compromise. A shorter block would
-  average fewer beats, so its tag would be less exact, and it would need more
-  entries. A longer one would lengthen the wait for two closed blocks at
-  20 MS/s beyond the 12.8 us it is now.
+  close, 32 bits, with a valid and a fresh bit beside it, so the file stores
+  2,048 bits and 128 flags. The fresh bit is cleared while the lane is
+  flushed, and the slot finder takes only fresh entries, so a tag from before
+  a lane's restart is never used. 2\ :sup:`17` cycles is more than twice the
+  54,400 cycles that the ring holds at 20 MS/s, so a fresh tag's distance from
+  any time a reader looks for is never ambiguous. The block size is a
+  compromise. A shorter block would average fewer beats, so its tag would be
+  less exact, and it would need more entries. A longer one would lengthen the
+  wait for two closed blocks at 20 MS/s beyond the 12.8 us it is now.
 
 FIFO
   A beat written at an adc edge is visible to the read side after the Gray

@@ -243,19 +243,20 @@ module dfe_link_reader (
     end
   end
 
-  // A search is spoiled when its slot loses the lane it was launched for before the result,
-  // because the result rests on that lane's tags. Its result is dropped, and the slot is
-  // searched for at its new lane's next tag.
+  // A search is spoiled when its slot loses the lane it was launched for, or that lane is
+  // flushed or restarts before the result, because the result rests on the lane's tags from
+  // before. Its result is dropped, and the slot is searched for at the lane's next tag.
   logic [2:0] search_lane_q;
   logic       spoiled_q;
   logic       spoiled;
 
-  assign spoiled = !slot_used[finder_slot_q] || (slot_lane[finder_slot_q] != search_lane_q);
+  assign spoiled = lane_flush[search_lane_q] || lane_restart[search_lane_q] || !slot_used[finder_slot_q]
+                   || (slot_lane[finder_slot_q] != search_lane_q);
 
   always_ff @(posedge clk) begin
     if (search_launch) begin
       search_lane_q <= find_lane;
-      spoiled_q <= 1'b0;
+      spoiled_q <= lane_flush[find_lane] || lane_restart[find_lane];
     end else if (spoiled) begin
       spoiled_q <= 1'b1;
     end

@@ -1,7 +1,9 @@
 // Block tag file, 8 lanes by 8 blocks, read by the slot finder. The address is registered
 // before the 64:1 read, so data follows an address by two cycles. An entry keeps its tag
-// modulo 2^17 cycles, and the finder works with distances of that width. A closed block is
-// announced on the tag event, one lane per cycle, after its tag is readable.
+// modulo 2^17 cycles, and the finder works with distances of that width. An entry is fresh
+// from its write until its lane is next flushed, so the finder can tell the blocks of the
+// lane's current run from older ones. A closed block is announced on the tag event, one
+// lane per cycle, after its tag is readable.
 module dfe_ring_tags (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -14,12 +16,14 @@ module dfe_ring_tags (
   input  logic [7:0]           close_early,
   input  logic [7:0][5:0]      close_words,
   input  logic [7:0]           close_lap,
+  input  logic [7:0]           lane_flush,
 
   // read port of the slot finder
   input  logic [2:0]           tag_lane,
   input  logic [2:0]           tag_block,
   output logic [23:0]          tag_time,
   output logic                 tag_valid,
+  output logic                 tag_fresh,
   output logic                 tag_early,
   output logic [5:0]           tag_words,
   output logic                 tag_lap,
@@ -29,21 +33,27 @@ module dfe_ring_tags (
   output logic [2:0]           tag_event_lane
 );
 
-  // entry valid flags
+  // Entry flags. The early close that a flush makes is written while the flush is high,
+  // so that entry is never fresh, but it stays valid for the finder's hole test.
   logic [63:0] entry_write;
+  logic [63:0] entry_held;
   logic [63:0] entry_valid_q;
+  logic [63:0] entry_fresh_q;
 
   always_comb begin
     for (int entry = 0; entry < 64; entry++) begin
       entry_write[entry] = close_valid[entry / 8] && (close_block[entry / 8] == 3'(entry % 8));
+      entry_held[entry] = lane_flush[entry / 8];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid_q <= '0;
+      entry_fresh_q <= '0;
     end else begin
       entry_valid_q <= entry_valid_q | entry_write;
+      entry_fresh_q <= (entry_fresh_q | entry_write) & ~entry_held;
     end
   end
 
@@ -91,6 +101,7 @@ module dfe_ring_tags (
   // read register
   logic [23:0] read_time_q;
   logic        read_valid_q;
+  logic        read_fresh_q;
   logic        read_early_q;
   logic [5:0]  read_words_q;
   logic        read_lap_q;
@@ -98,6 +109,7 @@ module dfe_ring_tags (
   always_ff @(posedge clk) begin
     read_time_q <= entry_time[read_entry_q];
     read_valid_q <= entry_valid_q[read_entry_q];
+    read_fresh_q <= entry_fresh_q[read_entry_q];
     read_early_q <= entry_early[read_entry_q];
     read_words_q <= entry_words[read_entry_q];
     read_lap_q <= entry_lap[read_entry_q];
@@ -105,6 +117,7 @@ module dfe_ring_tags (
 
   assign tag_time = read_time_q;
   assign tag_valid = read_valid_q;
+  assign tag_fresh = read_fresh_q;
   assign tag_early = read_early_q;
   assign tag_words = read_words_q;
   assign tag_lap = read_lap_q;

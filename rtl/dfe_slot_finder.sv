@@ -1,12 +1,13 @@
 // Slot position search, shared by the three link readers. A reader asks for a search, and
 // the finder takes the requests in round-robin order, one search at a time. We read the eight
-// tags of the slot's lane and take the newest block whose tag is at or before the wanted time,
-// then divide the distance by the sample period measured between that block's tag and its
-// predecessor's, rounding to the nearest sample. A search that places a slot of a starting
-// link takes the sample only when it lies at most 128 samples past that tag, and otherwise
-// gives no result, so that the reader asks again at the lane's next tag. Other searches may
-// extrapolate into the open block, and a re-check keeps its sample unless that sample's offset
-// from the wanted time has moved by more than half a sample since the last check.
+// tags of the slot's lane and take the newest block written since the lane's last flush whose
+// tag is at or before the wanted time, then divide the distance by the sample period measured
+// between that block's tag and its predecessor's, rounding to the nearest sample. A search
+// that places a slot of a starting link takes the sample only when it lies at most 128
+// samples past that tag, and otherwise gives no result, so that the reader asks again at the
+// lane's next tag. Other searches may extrapolate into the open block, and a re-check keeps
+// its sample unless that sample's offset from the wanted time has moved by more than half a
+// sample since the last check.
 module dfe_slot_finder (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -31,6 +32,7 @@ module dfe_slot_finder (
   output logic [2:0]            tag_block,
   input  logic [23:0]           tag_time,
   input  logic                  tag_valid,
+  input  logic                  tag_fresh,
   input  logic                  tag_early,
   input  logic [5:0]            tag_words,
   input  logic                  tag_lap,
@@ -119,9 +121,10 @@ module dfe_slot_finder (
 
   assign abort = (state_q != FIND_IDLE) && find_abort[owner_q];
 
-  // Block scan pipeline, two cycles from address to tag. Distances are taken modulo 2^24,
-  // the width of a stored tag, which is safe because a live tag lies within 65,536 cycles of
-  // any time a reader looks for, and only a distance below 2^22 can give a position.
+  // Block scan pipeline, two cycles from address to tag. Only fresh tags, written since the
+  // lane was last flushed, can be taken. Distances are taken modulo 2^24, the width of a
+  // stored tag, which is safe because a fresh tag lies within 65,536 cycles of any time a
+  // reader looks for, and only a distance below 2^22 can give a position.
   logic        issue_q;
   logic        fetch_q;
   logic [2:0]  fetch_block_q;
@@ -136,6 +139,7 @@ module dfe_slot_finder (
   logic [5:0]  candidate_words_q;
   logic        candidate_lap_q;
   logic        candidate_closed_early_q;
+  logic        candidate_old_q;
 
   // best block so far
   logic        best_q;
@@ -153,6 +157,11 @@ module dfe_slot_finder (
   logic [7:0]  early_lap_q;
   logic [7:0]  early_ahead;
   logic        hole_ahead_q;
+
+  // A tag from before the lane's last flush means that the lane has been flushed since. A
+  // wanted time older than every fresh tag then lies before the restart, where the lane
+  // has no sample, which is a hole and not an overwritten time.
+  logic        old_seen_q;
 
   // period and division
   logic [23:0] block_span;
@@ -260,13 +269,14 @@ module dfe_slot_finder (
       response_q <= fetch_q;
       response_block_q <= fetch_block_q;
       candidate_pending_q <= response_q;
-      candidate_q <= response_q && tag_valid && !distance[23];
+      candidate_q <= response_q && tag_valid && tag_fresh && !distance[23];
       candidate_distance_q <= distance[22:0];
       candidate_block_q <= response_block_q;
       candidate_early_q <= tag_early;
       candidate_words_q <= tag_words;
       candidate_lap_q <= tag_lap;
       candidate_closed_early_q <= response_q && tag_valid && tag_early;
+      candidate_old_q <= response_q && tag_valid && !tag_fresh;
 
       case (state_q)
         FIND_IDLE: begin
@@ -283,6 +293,7 @@ module dfe_slot_finder (
             block_q <= 3'd0;
             issue_q <= 1'b1;
             best_q <= 1'b0;
+            old_seen_q <= 1'b0;
             state_q <= FIND_SCAN;
           end
         end
@@ -295,6 +306,9 @@ module dfe_slot_finder (
           if (candidate_pending_q) begin
             early_block_q[candidate_block_q] <= candidate_closed_early_q;
             early_lap_q[candidate_block_q] <= candidate_lap_q;
+          end
+          if (candidate_old_q) begin
+            old_seen_q <= 1'b1;
           end
           if (candidate_q && (!best_q || (candidate_distance_q < best_distance_q))) begin
             best_q <= 1'b1;
@@ -311,7 +325,7 @@ module dfe_slot_finder (
             end else begin
               found <= 1'b0;
               lost <= 1'b1;
-              hole <= 1'b0;
+              hole <= old_seen_q;
               period_valid <= 1'b0;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
@@ -330,7 +344,7 @@ module dfe_slot_finder (
 
         FIND_MEASURE: begin
           span_q <= distance;
-          previous_ok_q <= tag_valid && !tag_early;
+          previous_ok_q <= tag_valid && tag_fresh && !tag_early;
           state_q <= FIND_SPAN;
         end
 

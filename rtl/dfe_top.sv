@@ -489,6 +489,7 @@ module dfe_top (
   logic [2:0]       tag_block;
   logic [23:0]      tag_time;
   logic             tag_valid;
+  logic             tag_fresh;
   logic             tag_early;
   logic [5:0]       tag_words;
   logic             tag_lap;
@@ -515,6 +516,7 @@ module dfe_top (
     .tag_block(tag_block),
     .tag_time(tag_time),
     .tag_valid(tag_valid),
+    .tag_fresh(tag_fresh),
     .tag_early(tag_early),
     .tag_words(tag_words),
     .tag_lap(tag_lap),
@@ -631,6 +633,7 @@ module dfe_top (
     .tag_block(tag_block),
     .tag_time(tag_time),
     .tag_valid(tag_valid),
+    .tag_fresh(tag_fresh),
     .tag_early(tag_early),
     .tag_words(tag_words),
     .tag_lap(tag_lap),

@@ -40,6 +40,7 @@ module ring_tags_tb;
   logic [7:0][63:0] wr_data;
   logic [23:0] tag_time;
   logic tag_valid;
+  logic tag_fresh;
   logic tag_early;
   logic [5:0] tag_words;
   logic tag_lap;
@@ -67,6 +68,7 @@ module ring_tags_tb;
     .tag_block(3'd0),
     .tag_time(tag_time),
     .tag_valid(tag_valid),
+    .tag_fresh(tag_fresh),
     .tag_early(tag_early),
     .tag_words(tag_words),
     .tag_lap(tag_lap),

@@ -2512,6 +2512,50 @@ module dfe_tb;
     axi.write(REG_START_TIME_HI, {24'h0, value[39:32]});
   endtask
 
+  // A start from a time two microseconds behind the current time, which the start control
+  // takes as stale
+  task automatic start_stale();
+    logic [39:0] now;
+    read_time(now);
+    write_start_time({now[39:11] - 29'd2, now[10:0]});
+    axi.write(REG_CONTROL, 32'h1);
+  endtask
+
+  // A start on running links leaves each link on its old run until its turn in the start
+  // order empties its buffer. A link's records start afresh once its valid has been low for
+  // 20 cycles, which a running link never shows.
+  task automatic restart_when_emptied(logic [LINKS-1:0] links);
+    for (int n = 0; n < LINKS; n++) begin
+      if (links[n]) begin
+        fork
+          automatic int link = n;
+          begin
+            int low;
+            int cycles;
+            low = 0;
+            cycles = 0;
+            while (low < 20 && cycles < 5000) begin
+              @(posedge clk_core);
+              low = (link_valid[link] === 1'b1) ? 0 : low + 1;
+              cycles++;
+            end
+            check(low >= 20, $sformatf("link %0d never restarted", link));
+            link_record_restarts[link]++;
+            link_beats[link] = 0;
+            for (int x = 0; x < LINKS; x++) begin
+              pair_checked[link][x] = 1'b0;
+              pair_checked[x][link] = 1'b0;
+            end
+            for (int s = 0; s < SLOTS; s++) begin
+              link_lock_count[link][s] = 0;
+            end
+          end
+        join_none
+      end
+    end
+    wait fork;
+  endtask
+
   // Links 0 to 2 at 320 MS/s on lanes 0 to 2, 3 to 5, and 6 and 7, each lane in the slot of
   // its place on the link, started together once every lane has closed two blocks. The
   // converters start once the lanes are built, so that lane sample i sits at ring sample i,
@@ -2775,10 +2819,253 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Lane 0 is disabled and enabled again 2^17 cycles less 1,442 later, so that its tags from
+  // before the disable look recent, and link 0 starts from a stale time once the lane has
+  // closed two blocks. The start takes the current time, so link 0's first beat must carry a
+  // time within a block of the start. The converter sends again from beat 4096 on, so that
+  // every sample of the new run has a higher index than any it wrote before. The other
+  // converters stop meanwhile, which shortens the simulation.
+  task automatic repair_tag_wrap();
+    localparam int OFF_CYCLES = 129_630;
+    localparam int NEW_BEAT = 4096;
+    realtime start_ns;
+    realtime stated;
+
+    repair_setup("tag wrap");
+    wait_cycles(2000);
+    u_align.enabled = 1'b0;
+    set_lane(0, 1'b0, 0, 0);
+    stop_converters('1);
+    park_converters('1);
+    wait_cycles(OFF_CYCLES);
+
+    set_lane(0, 1'b1, 0, 0);
+    for (int b = 0; b < MAX_BEATS; b++) begin
+      beat_time[0][b] = 0.0;
+    end
+    adc_next_beat[0] = NEW_BEAT;
+    adc_clock_parked[0] = 1'b0;
+    adc_sending[0] = 1'b1;
+    lane_restarts[0]++;
+    link_earliest_air_time[0] = $realtime;
+    wait_cycles(1400);
+
+    stop_links();
+    wait_cycles(50);
+    restart_monitors();
+    clear_lock_counts();
+    enable_link(0, 0, LINK_BITMAP);
+    enable_link(1, 0, LINK_BITMAP);
+    enable_link(2, 0, LINK_BITMAP);
+    links_started_together = 1'b0;
+    u_align.enabled = 1'b1;
+    start_stale();
+    start_ns = $realtime;
+    do begin
+      @(posedge clk_core);
+    end while (link_valid[0] !== 1'b1 || link_ready[0] !== 1'b1);
+    stated = u_align.stated_time(link_time[0]);
+    $display("tag wrap: link 0's first beat carries %0.3f ns, %0.3f ns from the start", stated, stated - start_ns);
+    check(stated - start_ns <= 400.0 && start_ns - stated <= 400.0,
+          $sformatf("tag wrap: link 0's first beat carries a time %0.3f ns from the start", stated - start_ns));
+    wait_slots(12'h001, 3000, "tag wrap");
+    wait_cycles(500);
+    $display("tag wrap: lane 0 found at sample %0d", link_first_index[0][0]);
+    check(link_first_index[0][0] >= NEW_BEAT,
+          $sformatf("tag wrap: lane 0 found at sample %0d, written before its disable", link_first_index[0][0]));
+    expect_status(32'h0, "tag wrap");
+    reset_everything();
+  endtask
+
+  // Ready is held low until the link overruns, which drops its valid once the beats that it
+  // buffered wait for ready
+  task automatic hold_until_overrun(int link, string what);
+    int cycles;
+    link_ready_mode[link] = READY_LOW;
+    wait_cycles(50);
+    cycles = 0;
+    while (link_valid[link] === 1'b1 && cycles < 6000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    check(link_valid[link] === 1'b0, $sformatf("%s: link %0d never overran", what, link));
+  endtask
+
+  // A converter reset of at least the given core cycles, and of one converter edge, so that
+  // the converter sees it
+  task automatic pulse_converter_reset(int lane, int cycles);
+    adc_reset[lane] = 1'b1;
+    wait_cycles(cycles);
+    @(posedge adc_clk[lane]);
+    #(1.0);
+    adc_reset[lane] = 1'b0;
+  endtask
+
+  // Every unmasked sample of a lane in a slot must come from beats sent after a time, but
+  // for the four beats that the reader may have assembled before.
+  task automatic watch_fresh(int link, int slot, int lane, realtime after, int cycles, string what);
+    localparam int HELD_BEATS = 4;
+    logic [31:0] sample;
+    int index;
+    int stale_samples;
+    stale_samples = 0;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (link_valid[link] === 1'b1 && link_ready[link] === 1'b1 && link_lane_mask[link][slot] === 1'b1) begin
+        sample = link_data[link][32 * slot +: 32];
+        index = stream_index(lane, link_bandwidth[link], sample);
+        if (index >= 0 && lane_air_ns(lane, link_bandwidth[link], index) < after) begin
+          stale_samples++;
+          if (stale_samples > HELD_BEATS && stale_samples <= HELD_BEATS + 3) begin
+            fail($sformatf("%s: lane %0d sample %0d from %0.3f ns, before %0.3f ns", what, lane, index,
+                           lane_air_ns(lane, link_bandwidth[link], index), after));
+          end
+        end
+      end
+    end
+    if (stale_samples > 0) begin
+      $display("%s: %0d samples of lane %0d from before %0.3f ns", what, stale_samples, lane, after);
+    end
+  endtask
+
+  // Link 1 is held until it overruns, and lane 5 gets a converter reset of the given length
+  // that many cycles after the overrun. CONTROL then starts the running links again from a
+  // stale time as the hold ends. Lane 5 must deliver nothing from before its reset but the
+  // beats that link 1 had assembled before it.
+  task automatic repair_overrun_restart(int reset_delay, int reset_cycles, int control_delay);
+    localparam int LANE = 5;
+    string what;
+    realtime reset_time;
+
+    what = $sformatf("overrun and restart, reset %0d cycles after the overrun for %0d, start %0d later", reset_delay,
+                     reset_cycles, control_delay);
+    repair_setup(what);
+    wait_cycles(500);
+    u_align.enabled = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[1][s] = 1'b1;
+    end
+    link_time_jump[1] = 1'b1;
+    hold_until_overrun(1, what);
+
+    wait_cycles(reset_delay);
+    pulse_converter_reset(LANE, reset_cycles);
+    reset_time = $realtime;
+    fork
+      begin
+        wait_cycles(100);
+        lane_restarts[LANE]++;
+      end
+    join_none
+    wait_cycles(control_delay);
+
+    links_started_together = 1'b1;
+    start_stale();
+    link_ready_mode[1] = READY_HIGH;
+    fork
+      begin
+        restart_when_emptied('1);
+        u_align.enabled = 1'b1;
+      end
+    join_none
+    watch_fresh(1, 2, LANE, reset_time, 3000, what);
+    wait_found('1, 3000, what);
+    expect_status(32'h0002_0000, what);
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[1][s] = 1'b0;
+    end
+    link_time_jump[1] = 1'b0;
+    reset_everything();
+  endtask
+
+  // Link 2 is held until it overruns, and converter 7 is reset for 9 cycles 100 cycles
+  // later, once link 2's slots have been found again, which closes lane 7's block early a
+  // few dozen samples past link 2's time. Lane 7 restarts about 200 cycles after the reset.
+  // The hold ends once lane 7 has closed its first block since, so that link 2's time still
+  // lies before the restart at that block's tag. Slot 1 must deliver nothing of lane 7 from
+  // before the reset but the beats held in the reader, and must find the lane again.
+  task automatic repair_overrun_flush();
+    localparam int LANE = 7;
+    string what;
+    realtime reset_time;
+    int locks [LINKS][SLOTS];
+
+    what = "overrun with a converter reset";
+    repair_setup(what);
+    wait_cycles(500);
+    u_align.enabled = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[2][s] = 1'b1;
+    end
+    link_time_jump[2] = 1'b1;
+    hold_until_overrun(2, what);
+    locks = link_lock_count;
+
+    wait_cycles(100);
+    pulse_converter_reset(LANE, 9);
+    reset_time = $realtime;
+    fork
+      begin
+        wait_cycles(100);
+        lane_restarts[LANE]++;
+      end
+      begin
+        wait_cycles(900);
+        link_ready_mode[2] = READY_HIGH;
+      end
+    join_none
+    watch_fresh(2, 1, LANE, reset_time, 4000, what);
+    check(link_lock_count[2][1] > locks[2][1], $sformatf("%s: lane 7 not found again", what));
+    expect_status(32'h0004_0000, what);
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[2][s] = 1'b0;
+    end
+    link_time_jump[2] = 1'b0;
+    reset_everything();
+  endtask
+
+  // Converter 5 pauses for 68 ns, just over the 64-cycle silence timeout, at one of several
+  // delays after lane 5 begins a block, each in a run of its own. In some of them lane 5 is
+  // flushed and restarts while the re-check of slot 2 at its tag is in flight. The slot
+  // must stay masked until lane 5 is found again at a tag after its restart.
+  task automatic repair_short_silence();
+    localparam int BLOCK = 128;
+    realtime delays [$] = '{190.0, 194.0, 198.0, 202.0, 206.0, 210.0};
+    int locks [LINKS][SLOTS];
+    int cycles;
+    string what;
+
+    what = "short silence of converter 5";
+    foreach (delays[i]) begin
+      repair_setup(what, 8'b0010_0000, 3);
+      wait_cycles(1000);
+      locks = link_lock_count;
+      wait (adc_next_beat[5] % BLOCK == 0);
+      #(delays[i]);
+      adc_paused[5] = 1'b1;
+      #(68.0);
+      lane_restarts[5]++;
+      adc_paused[5] = 1'b0;
+      cycles = 0;
+      while (link_lock_count[1][2] == locks[1][2] && cycles < 2000) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(cycles < 2000, $sformatf("%s, %0.1f ns into a block: lane 5 not found again", what, delays[i]));
+      wait_cycles(300);
+      expect_places(locks, '1, 1, 2, what);
+      expect_status(32'h0, what);
+      reset_everything();
+    end
+  endtask
+
   // Repairs of the link reader, the slot finder and the tag file. Every case runs unless
   // +case= picks one.
   task automatic run_link_repairs();
     string name;
+    int reset_delay;
+    int reset_cycles;
+    int control_delay;
     if (!$value$plusargs("case=%s", name)) begin
       name = "all";
     end
@@ -2793,6 +3080,27 @@ module dfe_tb;
     end
     if (name == "all" || name == "late_pick") begin
       repair_late_pick();
+    end
+    if (name == "all" || name == "tag_wrap") begin
+      repair_tag_wrap();
+    end
+    if (name == "all" || name == "overrun_restart") begin
+      if (!$value$plusargs("reset_delay=%d", reset_delay)) begin
+        reset_delay = 200;
+      end
+      if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+        reset_cycles = 9;
+      end
+      if (!$value$plusargs("control_delay=%d", control_delay)) begin
+        control_delay = 1500;
+      end
+      repair_overrun_restart(reset_delay, reset_cycles, control_delay);
+    end
+    if (name == "all" || name == "overrun_flush") begin
+      repair_overrun_flush();
+    end
+    if (name == "all" || name == "short_silence") begin
+      repair_short_silence();
     end
   endtask
 
@@ -2958,9 +3266,10 @@ module dfe_tb;
     $finish;
   end
 
-  // watchdog
+  // Watchdog. The tag wrap case of link_repairs alone waits 2^17 cycles.
   initial begin
-    #(120_000.0);
+    watchdog_ns = $test$plusargs("test=link_repairs") ? 400_000.0 : 120_000.0;
+    #(watchdog_ns);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;
