@@ -331,15 +331,15 @@ the current RTL.
        and starts 23.3 ns off R's grid. T already overwritten, with the
        block's old tag still valid, is decided the same way.
      - minor
-     - A pick of a starting or joining link counts as overwritten when its
-       block is 7 or more blocks behind the block its lane is writing, so that
-       a join moves T on by 128 samples of R. The finder needs the lanes'
-       write pointers for this test, and the join rule of *Interface* must
-       name it.
-     - start_control case join_tail (T in the oldest block at the decision),
-       outside the bench list and failing there. With T one block further in
-       it passes.
-     - open, no RTL fix (run B11)
+     - A pick counts as overwritten when its block is 7 or more blocks
+       behind the block its lane is writing, so that a join moves T on by 128
+       samples of R. The finder takes the lanes' write pointers for this test,
+       which holds for every placement, and *Interface* names it in the join
+       rule.
+     - start_control case join_tail with T's block 8, 7 and 6 blocks behind the
+       writer at the enable (``make start-runs``). The first two move T on and
+       the third takes it, so a limit one block off either way fails one run.
+     - fixed in the RTL, passes
    * - D1
      - With one word read at a time per slot, the two-cycle read left the link
        short of one beat per 3.32 cycles at 320 MS/s.

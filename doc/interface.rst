@@ -306,10 +306,11 @@ cycles. Every slot is then searched for again from the new time. Alignment with
 the other links is kept because the grid is kept, and ``linkN_time`` jumps
 forward by a whole number of output sample periods.
 
-A fixed skip of 512 samples is used in two cases only. One is a search for
-the reference slot at a common start that finds no tag at or before the link's time,
-because that time has been overwritten. The other is a round of searches after
-a start or an overrun that ends with such a loss.
+A fixed skip of 512 samples is used in two cases only. One is a search for the
+reference slot at a common start that finds the link's time overwritten (no
+tag at or before it, or only one in a block that counts as overwritten, see
+`Closed-block picks`_). The other is a round of searches after a start or an
+overrun that ends with such a loss.
 
 A running link that loses every slot (all its lanes restart or fall silent
 together, or are taken off the link) stays running. It delivers beats at its
@@ -598,6 +599,14 @@ from before the restart, lies where the lane has no sample. That does not
 count as overwritten. The search gives no result, and a reference keeps the
 target as the link's time and is searched for again at the lane's next tags.
 
+A search that places a slot, for a start, a join or a slot found again in a
+running link, counts a block 7 or more blocks behind the block that holds its
+lane's newest written word as overwritten, even though the block still has
+its tag. The writer is already writing over the oldest block of the ring and
+goes on into the next while a start or join completes, so a slot placed there
+would overrun at its first read. A re-check of a slot that is already placed
+is held only to the overrun test (see `Ready hold and overrun`_).
+
 A running link that has caught up with its writers reads about 20 to 30
 samples past the newest tag when that tag's search runs, so a slot found
 again there (after its lane restarted, or a lane that became ready late)
@@ -704,11 +713,12 @@ decided its reference (0 for that link). The join works as follows.
    reference slot is chosen as at a start, and its pick is decided on closed
    blocks.
 #. If the joining link's reference lane no longer holds the target (no tag at
-   or before it), T is moved on by 128 samples of R and the joining link is
-   launched again at once, after the same wait for R as in the first step. A
-   step of 128 samples of R is a whole number of samples of every running
-   link, because R is the slowest. A target that has not been written yet is
-   waited for.
+   or before it, or only one in a block that counts as overwritten, see
+   `Closed-block picks`_), T is moved on by 128 samples of R and the joining
+   link is launched again at once, after the same wait for R as in the first
+   step. A step of 128 samples of R is a whole number of samples of every
+   running link, because R is the slowest. A target that has not been written
+   yet is waited for.
 #. Once decided, the link runs, and its offset is R's offset plus its
    reference time less T.
 

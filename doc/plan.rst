@@ -406,13 +406,15 @@ the open block, because a caught-up reader is always past the newest tag, and
 its grid takes its period only from the reference lane's searches.
 
 For a join the start control keeps a 24-bit offset of every running link (in
-1/128 cycle) against the first link of its start that decided. It takes T
-from the next beat of the slowest running link once that link runs on its
-reference, brings the other running link's point to within half a sample of
-T in eight conditional steps of 2\ :sup:`k` samples, and then uses the
-window arithmetic of a start. A join whose target was overwritten relaunches
-with T moved on by 128 samples of R. The wide adds are one per state, the
-largest the 39-bit step of T.
+1/128 cycle) against the first link of its start that decided. It takes T from
+the next beat of the slowest running link once that link runs on its
+reference, brings the other running link's point to within half a sample of T
+in eight conditional steps of 2\ :sup:`k` samples, and then uses the window
+arithmetic of a start. A join whose target was overwritten relaunches with T
+moved on by 128 samples of R. A target in a block 7 or more blocks behind the
+joining lane's writer counts as overwritten, which the slot finder tells from
+the lanes' write pointers. The wide adds are one per state, the largest the
+39-bit step of T.
 
 
 Floorplan
@@ -558,21 +560,23 @@ Run                       Covers
 
 ``test=start_control`` starts links with a converter held in reset, a silent
 converter and a dead reference lane, and enables a link while the others run
-(run record B5). A fifth case, ``+case=deferred_first``, resets the only
-ready lane of the first link once that link's search has been launched, so the
-link is deferred after its launch and joins the other two later (run record
-B7). A sixth, ``+case=join_overwritten``, holds the port of a 20 MS/s link
-until its next beat lies further back than a 320 MS/s lane's ring and then
-enables a 320 MS/s link, whose join target is therefore overwritten and which
-is launched again 128 samples of the slower link later (run record B10). A
+(run record B5). A fifth case, ``+case=deferred_first``, resets the only ready
+lane of the first link once that link's search has been launched, so the link
+is deferred after its launch and joins the other two later (run record B7). A
+sixth, ``+case=join_overwritten``, holds the port of a 20 MS/s link until its
+next beat lies further back than a 320 MS/s lane's ring and then enables a
+320 MS/s link, whose join target is therefore overwritten and which is
+launched again 128 samples of the slower link later (run record B10). A
 seventh, ``+case=join_tail``, lets the 20 MS/s link go until its next beat
-lies in the oldest block of the 320 MS/s lane's ring when that link joins,
-and fails on the RTL, which decides the join there and overruns (review item
-N9). An eighth, ``+case=join_wait``, enables a link while the reference lane
-of the running link is in reset, and checks that the join waits until that
-lane is found again (both in run record B11). The fifth to eighth cases run
-only when named, because the bench list's run that takes the other four is at
-its time aim. ``make start-runs`` runs all eight one by one.
+lies in the oldest block of the 320 MS/s lane's ring when that link joins, so
+that the join moves its target on by 128 samples of the slower link (review
+item N9). With ``+tail_writer=-100`` the target's block is 7 blocks behind the
+writer and is moved on as well, and with ``+tail_writer=-228`` it is 6 behind
+and taken. An eighth, ``+case=join_wait``, enables a link while the reference
+lane of the running link is in reset, and checks that the join waits until
+that lane is found again (both in run record B11). The fifth to eighth cases
+run only when named, because the bench list's run that takes the other four is
+at its time aim. ``make start-runs`` runs all eight one by one.
 
 A short four-state simulation shows that no control output is unknown after
 reset.

@@ -37,6 +37,9 @@ module dfe_slot_finder (
   input  logic [5:0]            tag_words,
   input  logic                  tag_lap,
 
+  // write pointers, {lap, word}
+  input  logic [7:0][9:0]       wr_pointer,
+
   // result, held until the next search ends
   output logic                  found,
   output logic                  lost,
@@ -163,6 +166,15 @@ module dfe_slot_finder (
   // has no sample, which is a hole and not an overwritten time.
   logic        old_seen_q;
 
+  // A placement in a block 7 or more blocks behind the block that holds its writer's last
+  // word would rest on words that are being overwritten, or will be before the slot's first
+  // read. It is reported as lost, like a time that has been overwritten. A re-check of an
+  // active slot is left to the reader's overrun test.
+  logic [9:0]  writer_pointer;
+  logic [3:0]  writer_block;
+  logic [3:0]  blocks_behind;
+  logic        overwritten_q;
+
   // period and division
   logic [23:0] block_span;
   logic [23:0] span_q;
@@ -222,6 +234,10 @@ module dfe_slot_finder (
                 && ($signed(change_q) >= -$signed(half_period));
 
   assign distance = time_q[23:0] - tag_time;
+
+  assign writer_pointer = wr_pointer[lane_q];
+  assign writer_block = writer_pointer[9:6] - 4'(writer_pointer[5:0] == 6'd0);
+  assign blocks_behind = writer_block - {best_lap_q, best_block_q};
 
   always_comb begin
     for (int block = 0; block < 8; block++) begin
@@ -335,6 +351,7 @@ module dfe_slot_finder (
 
         FIND_PREVIOUS: begin
           hole_ahead_q <= |early_ahead;
+          overwritten_q <= !active_q && (blocks_behind >= 4'd7);
           state_q <= FIND_FETCH;
         end
 
@@ -365,10 +382,18 @@ module dfe_slot_finder (
         end
 
         FIND_DIVIDE: begin
-          // a time two blocks or more past the tag is not in the ring yet
+          // An overwritten placement is lost. A time two blocks or more past the tag is not
+          // in the ring yet.
           if (step_q == 4'd0) begin
             remainder_q <= {1'b0, best_distance_q[20:0]};
-            if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
+            if (overwritten_q) begin
+              found <= 1'b0;
+              lost <= 1'b1;
+              hole <= 1'b0;
+              period_valid <= measured_q;
+              find_done[owner_q] <= 1'b1;
+              state_q <= FIND_IDLE;
+            end else if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
               found <= 1'b0;
               lost <= 1'b0;
               hole <= 1'b0;

@@ -637,6 +637,7 @@ module dfe_top (
     .tag_early(tag_early),
     .tag_words(tag_words),
     .tag_lap(tag_lap),
+    .wr_pointer(wr_pointer),
     .found(finder_found),
     .lost(finder_lost),
     .hole(finder_hole),

@@ -2230,9 +2230,11 @@ module dfe_tb;
   // bring its next beat, the join target T, to six blocks behind lane 4's writer. Link 1
   // at 320 MS/s is enabled once that writer is one lap past T's block and +tail_writer=N
   // samples into its own block, so that T lies in the oldest block of lane 4's ring,
-  // the one being written over, while the join decides. That block still has its tag, so
-  // the join is not launched again, and link 1 must start at T without an overrun. A
-  // negative N enables link 1 while the writer is still N samples short of that block.
+  // the one being written over, while the join decides. A negative N enables link 1 while
+  // the writer is still -N samples short of that block, one block nearer T for every 128.
+  // A pick 7 or more blocks behind the writer's block counts as overwritten, so with T's
+  // block 7 or 8 behind the join is launched again with T moved on by 128 samples of link
+  // 0, and with 6 behind link 1 starts at T. Either way it must start without an overrun.
   task automatic start_join_tail();
     localparam int HELD_BEATS = 4;
     localparam int BLOCK = 128;
@@ -2250,6 +2252,7 @@ module dfe_tb;
     int writer_block;
     int enable_index;
     int lap_blocks;
+    int moves;
     realtime target_air;
     realtime offset;
     realtime residual;
@@ -2295,15 +2298,17 @@ module dfe_tb;
     end
     wait_cycles(100);
 
-    // Let link 0 go until T reaches its place six blocks behind lane 4's writer, which
-    // leaves time for the release before the writer is a block further on. Link 0's first
-    // beat with slot 0 found gives its grid.
+    // Let link 0 go until T reaches its place six blocks behind lane 4's writer, or five
+    // when the enable comes six blocks past T's, which leaves time for the release before
+    // the writer reaches the enable. Link 0's first beat with slot 0 found gives its grid.
+    lap_blocks = (8 * BLOCK + writer_position) / BLOCK;
+    moves = (lap_blocks >= 7) ? 1 : 0;
     link_ready_mode[0] = READY_HIGH;
     wait (link_lock_count[0][0] > 0);
     link_ready_mode[0] = READY_LOW;
     newest = adc_next_beat[4] - 1 - WRITE_BEATS;
     writer_block = newest / BLOCK;
-    wanted = (writer_block - 6) * BLOCK + T_POSITION;
+    wanted = (writer_block - ((lap_blocks > 6) ? 6 : lap_blocks - 1)) * BLOCK + T_POSITION;
     target_air = beat_time[4][0] + (wanted - AIR_BEATS) * ADC_PERIOD_NS;
     release_beats = longint'($ceil((target_air - link_first_air_time[0][0]) / sample_period(0))) - HELD_BEATS;
     check(release_beats >= link_beats[0],
@@ -2317,7 +2322,6 @@ module dfe_tb;
     target_index = int'($floor((target_air - beat_time[4][0]) / ADC_PERIOD_NS + 0.5)) + AIR_BEATS;
 
     // The enable waits for lane 4's writer to enter T's block one lap on
-    lap_blocks = (writer_position < 0) ? 7 : 8;
     enable_index = (target_index / BLOCK + 8) * BLOCK + writer_position;
     wait (adc_next_beat[4] - 1 - WRITE_BEATS >= enable_index);
     newest = adc_next_beat[4] - 1 - WRITE_BEATS;
@@ -2339,22 +2343,23 @@ module dfe_tb;
       wait_cycles(16);
       axi.read(REG_LINK_STATE, state);
       polls++;
-    end while (!state[1] && polls < 100);
+    end while (!state[1] && polls < 400);
     check(state[1], $sformatf("join in the ring's tail: link 1 not running, LINK_STATE 0x%08h", state));
     $display("join in the ring's tail: link 1 runs after %0d polls of LINK_STATE, lane 4 at sample %0d",
              polls, adc_next_beat[4] - 1 - WRITE_BEATS);
     wait_slots(mapped_slots(3'b011), 2000, "join in the ring's tail");
 
-    // T has a tag, so link 1 starts at T, within half a sample and 1.5 cycles
+    // Link 1 starts at T, or at T moved on by 128 samples of link 0, within half a sample
+    // and 1.5 cycles
     tolerance = 1.5 * core_period_ns;
     offset = link_first_stated_time[1] - link_first_stated_time[0];
     samples = int'($floor(offset / sample_period(0) + 0.5));
     residual = offset - samples * sample_period(0);
     $display("join in the ring's tail: link 1 starts %0d samples of link 0 and %0.3f ns after its first beat, at lane 4 sample %0d",
              samples, residual, link_first_index[1][0]);
-    check(samples - int'(delivered) >= 0 && samples - int'(delivered) <= HELD_BEATS,
-          $sformatf("join in the ring's tail: link 1 starts %0d samples of link 0 after its first beat, T is %0d to %0d",
-                    samples, delivered, delivered + HELD_BEATS));
+    check(samples - int'(delivered) >= moves * BLOCK && samples - int'(delivered) <= moves * BLOCK + HELD_BEATS,
+          $sformatf("join in the ring's tail: link 1 starts %0d samples of link 0 after its first beat, T is %0d to %0d, moved on %0d times",
+                    samples, delivered, delivered + HELD_BEATS, moves));
     check(residual <= sample_period(1) / 2.0 + tolerance && -residual <= sample_period(1) / 2.0 + tolerance,
           $sformatf("join in the ring's tail: link 1 starts %0.3f ns off link 0's grid", residual));
 
