@@ -225,14 +225,24 @@ checks-faults: $(CHECKS)/parasitics/dfe_lane.spef
 # Runs of the top-level testbench that wait for the start control to go ahead without a
 # missing lane or link. They stay out of the bench list until they pass, because a failing
 # run stops CI. Each case of start_control runs alone, so that every miss shows. join_tail
-# fails on the RTL as it stands (review row N9) and stays here as a listed miss.
+# runs with T's block 8, 7 and 6 blocks behind lane 4's writer at the enable, so that an
+# overwrite limit one block off either way fails one of them.
 START_RUNS := "+test=start_control +case=held_reset" "+test=start_control +case=silence" \
 	"+test=start_control +case=dead_reference" "+test=start_control +case=late_link" \
 	"+test=start_control +case=deferred_first" "+test=start_control +case=join_overwritten" \
-	"+test=start_control +case=join_tail" "+test=start_control +case=join_wait"
-.PHONY: start-runs check-align-faults
+	"+test=start_control +case=join_tail" "+test=start_control +case=join_tail +tail_writer=-100" \
+	"+test=start_control +case=join_tail +tail_writer=-228" "+test=start_control +case=join_wait"
+.PHONY: start-runs link-repairs check-align-faults
 start-runs:
 	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/start_runs $(START_RUNS)
+
+# The link reader, slot finder and tag file cases, each run alone
+LINK_REPAIR_RUNS := "+test=link_repairs +case=take_over" "+test=link_repairs +case=take_over_loser" \
+	"+test=link_repairs +case=link_emptied" "+test=link_repairs +case=late_pick" \
+	"+test=link_repairs +case=tag_wrap" "+test=link_repairs +case=overrun_restart" \
+	"+test=link_repairs +case=overrun_flush" "+test=link_repairs +case=short_silence"
+link-repairs:
+	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/link_repairs $(LINK_REPAIR_RUNS)
 
 # The alignment corners run must fail on three planted faults: the third link aiming
 # one sample past the middle of its window, link 1's time two cycles late, and every
