@@ -205,7 +205,7 @@ define ci_part
 endef
 
 ci-function-top:
-	$(call ci_part,function-top,$(CI_TOP_JOBS),function-top check-latency)
+	$(call ci_part,function-top,$(CI_TOP_JOBS),function-top check-latency link-repairs)
 
 ci-function-lane:
 	$(call ci_part,function-lane,$(CI_LANE_JOBS),function-lane)

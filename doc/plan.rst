@@ -576,7 +576,17 @@ and taken. An eighth, ``+case=join_wait``, enables a link while the reference
 lane of the running link is in reset, and checks that the join waits until
 that lane is found again (both in run record B11). The fifth to eighth cases
 run only when named, because the bench list's run that takes the other four is
-at its time aim. ``make start-runs`` runs all eight one by one.
+at its time aim. ``make start-runs`` runs all eight one by one, join_tail at
+all three places.
+
+``test=link_repairs`` covers the link readers, the slot finder and the tag
+file. Its cases move a lane into another lane's slot at several points of a
+re-check, let a lane that lost its slot take it over, take every lane off a
+running link, start links within a few cycles of a block's first sample, and
+enable a lane again 2\ :sup:`17` cycles less 1,442 after its disable. Three
+more reset or pause a converter while its link is held, overrun or re-checking
+the lane's slot. ``make link-repairs`` runs each case alone, and CI runs it
+with the top's function checks.
 
 A short four-state simulation shows that no control output is unknown after
 reset.
