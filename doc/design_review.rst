@@ -12,8 +12,8 @@ the changed start control and of the ``clk_cfg`` divider. Rows D1 to D5 are
 faults that the testbench and the first top synthesis found in the design. The
 fixes of D1 to D3 changed the architecture, the fix of D4 came after RTL
 freeze, for its failing bench run, and D5 was found by the bench on the RTL of
-the changed start control. Row N9 was found by a start control case on the
-RTL of the N6 fix. Flow runs are named as in the run
+the changed start control. Row N9 was found by a start control case on the RTL
+of the N6 fix, and row D6 on release 1.0. Flow runs are named as in the run
 table, and a bench status is that of the latest run of all ten bench runs on
 the current RTL.
 
@@ -331,15 +331,15 @@ the current RTL.
        and starts 23.3 ns off R's grid. T already overwritten, with the
        block's old tag still valid, is decided the same way.
      - minor
-     - A pick of a starting or joining link counts as overwritten when its
-       block is 7 or more blocks behind the block its lane is writing, so that
-       a join moves T on by 128 samples of R. The finder needs the lanes'
-       write pointers for this test, and the join rule of *Interface* must
-       name it.
-     - start_control case join_tail (T in the oldest block at the decision),
-       outside the bench list and failing there. With T one block further in
-       it passes.
-     - open, no RTL fix (run B11)
+     - A pick counts as overwritten when its block is 7 or more blocks
+       behind the block its lane is writing, so that a join moves T on by 128
+       samples of R. The finder takes the lanes' write pointers for this test,
+       which holds for every placement, and *Interface* names it in the join
+       rule.
+     - start_control case join_tail with T's block 8, 7 and 6 blocks behind the
+       writer at the enable (``make start-runs``). The first two move T on and
+       the third takes it, so a limit one block off either way fails one run.
+     - fixed in the RTL, passes
    * - D1
      - With one word read at a time per slot, the two-cycle read left the link
        short of one beat per 3.32 cycles at 320 MS/s.
@@ -409,6 +409,23 @@ the current RTL.
      - resets (converter reset, short and staggered resets), which failed on
        the RTL with closed-block picks for every search
      - fixed in the RTL, passes (run B5)
+   * - D6
+     - Lane 0 disabled and enabled again 2\ :sup:`17` cycles less 1,442 later.
+       Its tags from before the disable looked recent, and a start from a
+       stale time skipped 512 samples or placed slot 0 on data 131,072 cycles
+       old. A link held while its lane restarted was placed on the lane's data
+       from before the reset, and a search that spanned a short silence was
+       applied after the restart and read the previous lap.
+     - serious
+     - Tag entries carry a fresh bit, cleared while their lane is flushed, and
+       the finder takes only fresh tags. A target older than every fresh tag,
+       with older entries left, is a hole, not an overwritten time. A search
+       whose lane is flushed or restarts, or whose slot changes lanes, before
+       its result is dropped.
+     - link_repairs cases tag_wrap, overrun_restart, overrun_flush and
+       short_silence (``make link-repairs``), each of which failed on release
+       1.0
+     - fixed in the RTL, passes
    * - C1
      - The clock gate divider removes the buffer on which the constraints
        defined ``clk_cfg``, so that definition matches nothing, and a division

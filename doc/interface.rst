@@ -217,14 +217,20 @@ of the following holds:
 * The lane is silent (see `Converter silence`_).
 * The slot is re-finding its position.
 * The slot was moved by a re-check, for the next beat only.
+* Another lane has taken the slot over and has not been found yet.
 
 The mask bit is cleared, and the slot's data is zero, from the first beat
-assembled after ``out_flush`` of its lane rises. The other slots carry on
-through all of these. A slot that lost its lane is searched for again at each
-new block tag of the lane, by the same search as at a start (see `Start
-rules`_), so it is normally found at the first block that the lane closes
-after its restart (128 samples, 0.4 us at 320 MS/s and 6.4 us at 20 MS/s).
-Its sample may lie in the lane's open block (see `Closed-block picks`_).
+assembled after ``out_flush`` of its lane rises, or after a new lane for the
+slot reaches the reader. The other slots carry on through all of these. A
+slot that lost its lane is searched for again at each new block tag of the
+lane, by the same search as at a start (see `Start rules`_), so it is normally
+found at the first block that the lane closes after its restart (128 samples,
+0.4 us at 320 MS/s and 6.4 us at 20 MS/s). Its sample may lie in the lane's
+open block (see `Closed-block picks`_). A slot that another lane takes over,
+by a new mapping or because the lane that held it leaves, is searched for at
+the new lane's next block tag in the same way. A search whose lane is flushed
+or restarts, or whose slot changes lanes, before its result is dropped, and
+the slot waits for the lane's next tag.
 
 At every new tag of a slot's lane the slot is re-checked. The slot is moved
 only if its offset from ``linkN_time`` has changed by more than half an output
@@ -315,19 +321,20 @@ cycles. Every slot is then searched for again from the new time. Alignment with
 the other links is kept because the grid is kept, and ``linkN_time`` jumps
 forward by a whole number of output sample periods.
 
-A fixed skip of 512 samples is used in two cases only. One is a search for
-the reference slot at a common start that finds no tag at or before the link's time,
-because that time has been overwritten. The other is a round of searches after
-a start or an overrun that ends with such a loss.
+A fixed skip of 512 samples is used in two cases only. One is a search for the
+reference slot at a common start that finds the link's time overwritten (no
+tag at or before it, or only one in a block that counts as overwritten, see
+`Closed-block picks`_). The other is a round of searches after a start or an
+overrun that ends with such a loss.
 
 A running link that loses every slot (all its lanes restart or fall silent
-together) stays running. It delivers beats at its sample rate with every
-``linkN_lane_mask`` bit clear and zero data, and ``linkN_time`` keeps moving
-by one output sample a beat, with the lag behind the newest written sample
-that it had when the last slot was lost. Each slot is searched for again at
-every new tag of its lane. A slot is found only in data written after its
-lane's restart, never past a block that its lane closed early, so a word of the
-previous lap is never delivered.
+together, or are taken off the link) stays running. It delivers beats at its
+sample rate with every ``linkN_lane_mask`` bit clear and zero data, and
+``linkN_time`` keeps moving by one output sample a beat, with the lag behind
+the newest written sample that it had when the last slot was lost. Each slot
+is searched for again at every new tag of its lane. A slot is found only in
+data written after its lane's restart, never past a block that its lane closed
+early, so a word of the previous lap is never delivered.
 
 Boundary input
 ~~~~~~~~~~~~~~
@@ -350,7 +357,12 @@ since ``rst_core_n`` was released, modulo 2\ :sup:`32` (4.04 s), with 7
 fraction bits. Differences are taken modulo 2\ :sup:`32` and are only used
 over spans far shorter than 2\ :sup:`31` cycles. Block tags are stored modulo
 2\ :sup:`17` cycles, twice the span of the slowest ring (54,400 cycles at
-20 MS/s).
+20 MS/s). A search takes only tags written since the lane's last restart, and
+a lane that is disabled or silent restarts before it writes again, so a tag
+that has wrapped is never taken for a recent one. A lane can spread its eight
+blocks over more than 2\ :sup:`17` cycles only at codes 2 to 4, with
+``adcN_valid`` low on more than half of its converter edges and never for
+64 cycles, and such blocks have gaps, for which alignment is not promised.
 
 The time of a converter sample is the time of its beat's launching
 ``adc_clkN`` edge plus k · 425/512 core cycles for sample k of the beat. A
@@ -611,6 +623,20 @@ starts or joins follows this rule, from its launch until it runs: the
 reference and the other slots searched with it. A reference therefore never
 rests on a position extrapolated into the open block.
 
+Every search takes only the blocks that its lane has written since its last
+restart. A target older than all of them, while the ring still holds blocks
+from before the restart, lies where the lane has no sample. That does not
+count as overwritten. The search gives no result, and a reference keeps the
+target as the link's time and is searched for again at the lane's next tags.
+
+A search that places a slot, for a start, a join or a slot found again in a
+running link, counts a block 7 or more blocks behind the block that holds its
+lane's newest written word as overwritten, even though the block still has
+its tag. The writer is already writing over the oldest block of the ring and
+goes on into the next while a start or join completes, so a slot placed there
+would overrun at its first read. A re-check of a slot that is already placed
+is held only to the overrun test (see `Ready hold and overrun`_).
+
 A running link that has caught up with its writers reads about 20 to 30
 samples past the newest tag when that tag's search runs, so a slot found
 again there (after its lane restarted, or a lane that became ready late)
@@ -721,11 +747,12 @@ decided its reference (0 for that link). The join works as follows.
    reference slot is chosen as at a start, and its pick is decided on closed
    blocks.
 #. If the joining link's reference lane no longer holds the target (no tag at
-   or before it), T is moved on by 128 samples of R and the joining link is
-   launched again at once, after the same wait for R as in the first step. A
-   step of 128 samples of R is a whole number of samples of every running
-   link, because R is the slowest. A target that has not been written yet is
-   waited for.
+   or before it, or only one in a block that counts as overwritten, see
+   `Closed-block picks`_), T is moved on by 128 samples of R and the joining
+   link is launched again at once, after the same wait for R as in the first
+   step. A step of 128 samples of R is a whole number of samples of every
+   running link, because R is the slowest. A target that has not been written
+   yet is waited for.
 #. Once decided, the link runs, and its offset is R's offset plus its
    reference time less T.
 

@@ -353,13 +353,15 @@ Tags
   The tag file holds 8 blocks for each of the 8 lanes. An entry is 24 bits of
   time (the cycle count modulo 2\ :sup:`17` and 7 fraction bits), a lap bit,
   an early-close flag and a 6-bit count of the words written before an early
-  close, 32 bits, with a valid bit beside it, so the file stores 2,048 bits and
-  64 flags. 2\ :sup:`17` cycles is more than twice the 54,400 cycles that the
-  ring holds at 20 MS/s, so a tag's distance from any time a reader looks for
-  is never ambiguous. The block size is a compromise. A shorter block would
-  average fewer beats, so its tag would be less exact, and it would need more
-  entries. A longer one would lengthen the wait for two closed blocks at
-  20 MS/s beyond the 12.8 us it is now.
+  close, 32 bits, with a valid and a fresh bit beside it, so the file stores
+  2,048 bits and 128 flags. The fresh bit is cleared while the lane is
+  flushed, and the slot finder takes only fresh entries, so a tag from before
+  a lane's restart is never used. 2\ :sup:`17` cycles is more than twice the
+  54,400 cycles that the ring holds at 20 MS/s, so a fresh tag's distance from
+  any time a reader looks for is never ambiguous. The block size is a
+  compromise. A shorter block would average fewer beats, so its tag would be
+  less exact, and it would need more entries. A longer one would lengthen the
+  wait for two closed blocks at 20 MS/s beyond the 12.8 us it is now.
 
 FIFO
   A beat written at an adc edge is visible to the read side after the Gray
@@ -404,13 +406,15 @@ the open block, because a caught-up reader is always past the newest tag, and
 its grid takes its period only from the reference lane's searches.
 
 For a join the start control keeps a 24-bit offset of every running link (in
-1/128 cycle) against the first link of its start that decided. It takes T
-from the next beat of the slowest running link once that link runs on its
-reference, brings the other running link's point to within half a sample of
-T in eight conditional steps of 2\ :sup:`k` samples, and then uses the
-window arithmetic of a start. A join whose target was overwritten relaunches
-with T moved on by 128 samples of R. The wide adds are one per state, the
-largest the 39-bit step of T.
+1/128 cycle) against the first link of its start that decided. It takes T from
+the next beat of the slowest running link once that link runs on its
+reference, brings the other running link's point to within half a sample of T
+in eight conditional steps of 2\ :sup:`k` samples, and then uses the window
+arithmetic of a start. A join whose target was overwritten relaunches with T
+moved on by 128 samples of R. A target in a block 7 or more blocks behind the
+joining lane's writer counts as overwritten, which the slot finder tells from
+the lanes' write pointers. The wide adds are one per state, the largest the
+39-bit step of T.
 
 
 Floorplan
@@ -556,26 +560,38 @@ Run                       Covers
 
 ``test=start_control`` starts links with a converter held in reset, a silent
 converter and a dead reference lane, and enables a link while the others run
-(run record B5). A fifth case, ``+case=deferred_first``, resets the only
-ready lane of the first link once that link's search has been launched, so the
-link is deferred after its launch and joins the other two later (run record
-B7). A sixth, ``+case=join_overwritten``, holds the port of a 20 MS/s link
-until its next beat lies further back than a 320 MS/s lane's ring and then
-enables a 320 MS/s link, whose join target is therefore overwritten and which
-is launched again 128 samples of the slower link later (run record B10). A
+(run record B5). A fifth case, ``+case=deferred_first``, resets the only ready
+lane of the first link once that link's search has been launched, so the link
+is deferred after its launch and joins the other two later (run record B7). A
+sixth, ``+case=join_overwritten``, holds the port of a 20 MS/s link until its
+next beat lies further back than a 320 MS/s lane's ring and then enables a
+320 MS/s link, whose join target is therefore overwritten and which is
+launched again 128 samples of the slower link later (run record B10). A
 seventh, ``+case=join_tail``, lets the 20 MS/s link go until its next beat
-lies in the oldest block of the 320 MS/s lane's ring when that link joins,
-and fails on the RTL, which decides the join there and overruns (review item
-N9). An eighth, ``+case=join_wait``, enables a link while the reference lane
-of the running link is in reset, and checks that the join waits until that
-lane is found again (both in run record B11). A ninth, ``+case=start_in_join``,
+lies in the oldest block of the 320 MS/s lane's ring when that link joins, so
+that the join moves its target on by 128 samples of the slower link (review
+item N9). With ``+tail_writer=-100`` the target's block is 7 blocks behind the
+writer and is moved on as well, and with ``+tail_writer=-228`` it is 6 behind
+and taken. An eighth, ``+case=join_wait``, enables a link while the reference
+lane of the running link is in reset, and checks that the join waits until
+that lane is found again (both in run record B11). A ninth, ``+case=start_in_join``,
 writes a start while a link's join search runs, and checks that the joining
 link starts with the new start and delivers no beat of the dropped join. A
 tenth, ``+case=bandwidth_change``, writes a new bandwidth code to a running
 link of three, and checks that the link stops, stays off while its lanes
 restart, and then joins the other two at its new rate. The fifth to tenth
 cases run only when named, because the bench list's run that takes the other
-four is at its time aim. ``make start-runs`` runs all ten one by one.
+four is at its time aim. ``make start-runs`` runs all ten one by one, join_tail
+at all three places.
+
+``test=link_repairs`` covers the link readers, the slot finder and the tag
+file. Its cases move a lane into another lane's slot at several points of a
+re-check, let a lane that lost its slot take it over, take every lane off a
+running link, start links within a few cycles of a block's first sample, and
+enable a lane again 2\ :sup:`17` cycles less 1,442 after its disable. Three
+more reset or pause a converter while its link is held, overrun or re-checking
+the lane's slot. ``make link-repairs`` runs each case alone, and CI runs it
+with the top's function checks.
 
 ``test=mask_taps`` runs at the masking filter size of its build, because the
 bench takes ``DFE_MASK_TAPS`` as the lanes do, so it stays outside the bench

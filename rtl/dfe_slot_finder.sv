@@ -1,12 +1,13 @@
 // Slot position search, shared by the three link readers. A reader asks for a search, and
 // the finder takes the requests in round-robin order, one search at a time. We read the eight
-// tags of the slot's lane and take the newest block whose tag is at or before the wanted time,
-// then divide the distance by the sample period measured between that block's tag and its
-// predecessor's, rounding to the nearest sample. A search that places a slot of a starting
-// link takes the sample only when it lies at most 128 samples past that tag, and otherwise
-// gives no result, so that the reader asks again at the lane's next tag. Other searches may
-// extrapolate into the open block, and a re-check keeps its sample unless that sample's offset
-// from the wanted time has moved by more than half a sample since the last check.
+// tags of the slot's lane and take the newest block written since the lane's last flush whose
+// tag is at or before the wanted time, then divide the distance by the sample period measured
+// between that block's tag and its predecessor's, rounding to the nearest sample. A search
+// that places a slot of a starting link takes the sample only when it lies at most 128
+// samples past that tag, and otherwise gives no result, so that the reader asks again at the
+// lane's next tag. Other searches may extrapolate into the open block, and a re-check keeps
+// its sample unless that sample's offset from the wanted time has moved by more than half a
+// sample since the last check.
 module dfe_slot_finder (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -31,9 +32,13 @@ module dfe_slot_finder (
   output logic [2:0]            tag_block,
   input  logic [23:0]           tag_time,
   input  logic                  tag_valid,
+  input  logic                  tag_fresh,
   input  logic                  tag_early,
   input  logic [5:0]            tag_words,
   input  logic                  tag_lap,
+
+  // write pointers, {lap, word}
+  input  logic [7:0][9:0]       wr_pointer,
 
   // result, held until the next search ends
   output logic                  found,
@@ -119,9 +124,10 @@ module dfe_slot_finder (
 
   assign abort = (state_q != FIND_IDLE) && find_abort[owner_q];
 
-  // Block scan pipeline, two cycles from address to tag. Distances are taken modulo 2^24,
-  // the width of a stored tag, which is safe because a live tag lies within 65,536 cycles of
-  // any time a reader looks for, and only a distance below 2^22 can give a position.
+  // Block scan pipeline, two cycles from address to tag. Only fresh tags, written since the
+  // lane was last flushed, can be taken. Distances are taken modulo 2^24, the width of a
+  // stored tag, which is safe because a fresh tag lies within 65,536 cycles of any time a
+  // reader looks for, and only a distance below 2^22 can give a position.
   logic        issue_q;
   logic        fetch_q;
   logic [2:0]  fetch_block_q;
@@ -136,6 +142,7 @@ module dfe_slot_finder (
   logic [5:0]  candidate_words_q;
   logic        candidate_lap_q;
   logic        candidate_closed_early_q;
+  logic        candidate_old_q;
 
   // best block so far
   logic        best_q;
@@ -153,6 +160,20 @@ module dfe_slot_finder (
   logic [7:0]  early_lap_q;
   logic [7:0]  early_ahead;
   logic        hole_ahead_q;
+
+  // A tag from before the lane's last flush means that the lane has been flushed since. A
+  // wanted time older than every fresh tag then lies before the restart, where the lane
+  // has no sample, which is a hole and not an overwritten time.
+  logic        old_seen_q;
+
+  // A placement in a block 7 or more blocks behind the block that holds its writer's last
+  // word would rest on words that are being overwritten, or will be before the slot's first
+  // read. It is reported as lost, like a time that has been overwritten. A re-check of an
+  // active slot is left to the reader's overrun test.
+  logic [9:0]  writer_pointer;
+  logic [3:0]  writer_block;
+  logic [3:0]  blocks_behind;
+  logic        overwritten_q;
 
   // period and division
   logic [23:0] block_span;
@@ -214,6 +235,10 @@ module dfe_slot_finder (
 
   assign distance = time_q[23:0] - tag_time;
 
+  assign writer_pointer = wr_pointer[lane_q];
+  assign writer_block = writer_pointer[9:6] - 4'(writer_pointer[5:0] == 6'd0);
+  assign blocks_behind = writer_block - {best_lap_q, best_block_q};
+
   always_comb begin
     for (int block = 0; block < 8; block++) begin
       logic [3:0] blocks_ahead;
@@ -225,7 +250,8 @@ module dfe_slot_finder (
   // best tag less the previous one, both taken from the wanted time
   assign block_span = span_q - {1'b0, best_distance_q};
   assign trial = remainder_q - {2'b00, divisor_q};
-  assign index = (quotient_q + 9'd1) >> 1;
+  // The sum takes a tenth bit, so that a quotient of 511 rounds to 256 and is not found.
+  assign index = 9'((10'(quotient_q) + 10'd1) >> 1);
 
   // accepted measured period, nominal 54400 << bandwidth within one eighth
   assign span_low = 20'd47600 << bandwidth_q;
@@ -259,13 +285,14 @@ module dfe_slot_finder (
       response_q <= fetch_q;
       response_block_q <= fetch_block_q;
       candidate_pending_q <= response_q;
-      candidate_q <= response_q && tag_valid && !distance[23];
+      candidate_q <= response_q && tag_valid && tag_fresh && !distance[23];
       candidate_distance_q <= distance[22:0];
       candidate_block_q <= response_block_q;
       candidate_early_q <= tag_early;
       candidate_words_q <= tag_words;
       candidate_lap_q <= tag_lap;
       candidate_closed_early_q <= response_q && tag_valid && tag_early;
+      candidate_old_q <= response_q && tag_valid && !tag_fresh;
 
       case (state_q)
         FIND_IDLE: begin
@@ -282,6 +309,7 @@ module dfe_slot_finder (
             block_q <= 3'd0;
             issue_q <= 1'b1;
             best_q <= 1'b0;
+            old_seen_q <= 1'b0;
             state_q <= FIND_SCAN;
           end
         end
@@ -294,6 +322,9 @@ module dfe_slot_finder (
           if (candidate_pending_q) begin
             early_block_q[candidate_block_q] <= candidate_closed_early_q;
             early_lap_q[candidate_block_q] <= candidate_lap_q;
+          end
+          if (candidate_old_q) begin
+            old_seen_q <= 1'b1;
           end
           if (candidate_q && (!best_q || (candidate_distance_q < best_distance_q))) begin
             best_q <= 1'b1;
@@ -310,7 +341,7 @@ module dfe_slot_finder (
             end else begin
               found <= 1'b0;
               lost <= 1'b1;
-              hole <= 1'b0;
+              hole <= old_seen_q;
               period_valid <= 1'b0;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;
@@ -320,6 +351,7 @@ module dfe_slot_finder (
 
         FIND_PREVIOUS: begin
           hole_ahead_q <= |early_ahead;
+          overwritten_q <= !active_q && (blocks_behind >= 4'd7);
           state_q <= FIND_FETCH;
         end
 
@@ -329,7 +361,7 @@ module dfe_slot_finder (
 
         FIND_MEASURE: begin
           span_q <= distance;
-          previous_ok_q <= tag_valid && !tag_early;
+          previous_ok_q <= tag_valid && tag_fresh && !tag_early;
           state_q <= FIND_SPAN;
         end
 
@@ -350,10 +382,18 @@ module dfe_slot_finder (
         end
 
         FIND_DIVIDE: begin
-          // a time two blocks or more past the tag is not in the ring yet
+          // An overwritten placement is lost. A time two blocks or more past the tag is not
+          // in the ring yet.
           if (step_q == 4'd0) begin
             remainder_q <= {1'b0, best_distance_q[20:0]};
-            if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
+            if (overwritten_q) begin
+              found <= 1'b0;
+              lost <= 1'b1;
+              hole <= 1'b0;
+              period_valid <= measured_q;
+              find_done[owner_q] <= 1'b1;
+              state_q <= FIND_IDLE;
+            end else if ((best_distance_q[22:21] != '0) || (best_distance_q[20:0] >= {divisor_q, 1'b0})) begin
               found <= 1'b0;
               lost <= 1'b0;
               hole <= 1'b0;

@@ -2330,9 +2330,11 @@ module dfe_tb;
   // bring its next beat, the join target T, to six blocks behind lane 4's writer. Link 1
   // at 320 MS/s is enabled once that writer is one lap past T's block and +tail_writer=N
   // samples into its own block, so that T lies in the oldest block of lane 4's ring,
-  // the one being written over, while the join decides. That block still has its tag, so
-  // the join is not launched again, and link 1 must start at T without an overrun. A
-  // negative N enables link 1 while the writer is still N samples short of that block.
+  // the one being written over, while the join decides. A negative N enables link 1 while
+  // the writer is still -N samples short of that block, one block nearer T for every 128.
+  // A pick 7 or more blocks behind the writer's block counts as overwritten, so with T's
+  // block 7 or 8 behind the join is launched again with T moved on by 128 samples of link
+  // 0, and with 6 behind link 1 starts at T. Either way it must start without an overrun.
   task automatic start_join_tail();
     localparam int HELD_BEATS = 4;
     localparam int BLOCK = 128;
@@ -2350,6 +2352,7 @@ module dfe_tb;
     int writer_block;
     int enable_index;
     int lap_blocks;
+    int moves;
     realtime target_air;
     realtime offset;
     realtime residual;
@@ -2395,15 +2398,17 @@ module dfe_tb;
     end
     wait_cycles(100);
 
-    // Let link 0 go until T reaches its place six blocks behind lane 4's writer, which
-    // leaves time for the release before the writer is a block further on. Link 0's first
-    // beat with slot 0 found gives its grid.
+    // Let link 0 go until T reaches its place six blocks behind lane 4's writer, or five
+    // when the enable comes six blocks past T's, which leaves time for the release before
+    // the writer reaches the enable. Link 0's first beat with slot 0 found gives its grid.
+    lap_blocks = (8 * BLOCK + writer_position) / BLOCK;
+    moves = (lap_blocks >= 7) ? 1 : 0;
     link_ready_mode[0] = READY_HIGH;
     wait (link_lock_count[0][0] > 0);
     link_ready_mode[0] = READY_LOW;
     newest = adc_next_beat[4] - 1 - WRITE_BEATS;
     writer_block = newest / BLOCK;
-    wanted = (writer_block - 6) * BLOCK + T_POSITION;
+    wanted = (writer_block - ((lap_blocks > 6) ? 6 : lap_blocks - 1)) * BLOCK + T_POSITION;
     target_air = beat_time[4][0] + (wanted - AIR_BEATS) * ADC_PERIOD_NS;
     release_beats = longint'($ceil((target_air - link_first_air_time[0][0]) / sample_period(0))) - HELD_BEATS;
     check(release_beats >= link_beats[0],
@@ -2417,7 +2422,6 @@ module dfe_tb;
     target_index = int'($floor((target_air - beat_time[4][0]) / ADC_PERIOD_NS + 0.5)) + AIR_BEATS;
 
     // The enable waits for lane 4's writer to enter T's block one lap on
-    lap_blocks = (writer_position < 0) ? 7 : 8;
     enable_index = (target_index / BLOCK + 8) * BLOCK + writer_position;
     wait (adc_next_beat[4] - 1 - WRITE_BEATS >= enable_index);
     newest = adc_next_beat[4] - 1 - WRITE_BEATS;
@@ -2439,22 +2443,23 @@ module dfe_tb;
       wait_cycles(16);
       axi.read(REG_LINK_STATE, state);
       polls++;
-    end while (!state[1] && polls < 100);
+    end while (!state[1] && polls < 400);
     check(state[1], $sformatf("join in the ring's tail: link 1 not running, LINK_STATE 0x%08h", state));
     $display("join in the ring's tail: link 1 runs after %0d polls of LINK_STATE, lane 4 at sample %0d",
              polls, adc_next_beat[4] - 1 - WRITE_BEATS);
     wait_slots(mapped_slots(3'b011), 2000, "join in the ring's tail");
 
-    // T has a tag, so link 1 starts at T, within half a sample and 1.5 cycles
+    // Link 1 starts at T, or at T moved on by 128 samples of link 0, within half a sample
+    // and 1.5 cycles
     tolerance = 1.5 * core_period_ns;
     offset = link_first_stated_time[1] - link_first_stated_time[0];
     samples = int'($floor(offset / sample_period(0) + 0.5));
     residual = offset - samples * sample_period(0);
     $display("join in the ring's tail: link 1 starts %0d samples of link 0 and %0.3f ns after its first beat, at lane 4 sample %0d",
              samples, residual, link_first_index[1][0]);
-    check(samples - int'(delivered) >= 0 && samples - int'(delivered) <= HELD_BEATS,
-          $sformatf("join in the ring's tail: link 1 starts %0d samples of link 0 after its first beat, T is %0d to %0d",
-                    samples, delivered, delivered + HELD_BEATS));
+    check(samples - int'(delivered) >= moves * BLOCK && samples - int'(delivered) <= moves * BLOCK + HELD_BEATS,
+          $sformatf("join in the ring's tail: link 1 starts %0d samples of link 0 after its first beat, T is %0d to %0d, moved on %0d times",
+                    samples, delivered, delivered + HELD_BEATS, moves));
     check(residual <= sample_period(1) / 2.0 + tolerance && -residual <= sample_period(1) / 2.0 + tolerance,
           $sformatf("join in the ring's tail: link 1 starts %0.3f ns off link 0's grid", residual));
 
@@ -2709,6 +2714,647 @@ module dfe_tb;
     reset_everything();
   endtask
 
+  // Index of a lane's sample in the model's stream at a code, -1 when it is absent and -2
+  // when it is not unique
+  function automatic int stream_index(int lane, int bandwidth, logic [31:0] sample);
+    int found;
+    int hits;
+    found = -1;
+    hits = 0;
+    for (int i = expected_first[lane][bandwidth]; i < expected_count[lane][bandwidth]; i++) begin
+      if (expected[lane][bandwidth][i] === sample) begin
+        found = i;
+        hits++;
+      end
+    end
+    return (hits > 1) ? -2 : found;
+  endfunction
+
+  // air time of a lane's output sample, as the monitors take it, or -1 before its beat was sent
+  function automatic realtime lane_air_ns(int lane, int bandwidth, int index);
+    int beat;
+    beat = index + 1 - (1 << bandwidth) * (FILTER_DELAY_SAMPLES + 1);
+    if (beat < 0 || beat >= adc_beat_count[lane] || beat_time[lane][beat] == 0.0) begin
+      return -1.0;
+    end
+    return beat_time[lane][beat];
+  endfunction
+
+  // A TSF value for a bench time, counted from the ticks the alignment checker saw and past
+  // the last of them in microseconds of 1,000 ns
+  function automatic logic [39:0] tsf_at(realtime when);
+    int microsecond;
+    realtime start;
+    microsecond = u_align.ticks_seen - 1;
+    start = u_align.tick_seen[microsecond];
+    while (when < start && microsecond > 0) begin
+      microsecond--;
+      start = u_align.tick_seen[microsecond];
+    end
+    while (when >= start + 1000.0) begin
+      microsecond++;
+      start += 1000.0;
+    end
+    return {29'(microsecond + u_align.first_microsecond), 11'(int'($floor((when - start) / core_period_ns + 0.5)))};
+  endfunction
+
+  task automatic write_start_time(logic [39:0] value);
+    axi.write(REG_START_TIME_LO, value[31:0]);
+    axi.write(REG_START_TIME_HI, {24'h0, value[39:32]});
+  endtask
+
+  // A start from a time two microseconds behind the current time, which the start control
+  // takes as stale
+  task automatic start_stale();
+    logic [39:0] now;
+    read_time(now);
+    write_start_time({now[39:11] - 29'd2, now[10:0]});
+    axi.write(REG_CONTROL, 32'h1);
+  endtask
+
+  // A start on running links leaves each link on its old run until its turn in the start
+  // order empties its buffer. A link's records start afresh once its valid has been low for
+  // 20 cycles, which a running link never shows.
+  task automatic restart_when_emptied(logic [LINKS-1:0] links);
+    for (int n = 0; n < LINKS; n++) begin
+      if (links[n]) begin
+        fork
+          automatic int link = n;
+          begin
+            int low;
+            int cycles;
+            low = 0;
+            cycles = 0;
+            while (low < 20 && cycles < 5000) begin
+              @(posedge clk_core);
+              low = (link_valid[link] === 1'b1) ? 0 : low + 1;
+              cycles++;
+            end
+            check(low >= 20, $sformatf("link %0d never restarted", link));
+            link_record_restarts[link]++;
+            link_beats[link] = 0;
+            for (int x = 0; x < LINKS; x++) begin
+              pair_checked[link][x] = 1'b0;
+              pair_checked[x][link] = 1'b0;
+            end
+            for (int s = 0; s < SLOTS; s++) begin
+              link_lock_count[link][s] = 0;
+            end
+          end
+        join_none
+      end
+    end
+    wait fork;
+  endtask
+
+  // Links 0 to 2 at 320 MS/s on lanes 0 to 2, 3 to 5, and 6 and 7, each lane in the slot of
+  // its place on the link, started together once every lane has closed two blocks. The
+  // converters start once the lanes are built, so that lane sample i sits at ring sample i,
+  // and those of late_lanes start late_beats later.
+  task automatic repair_setup(string what, logic [LANES-1:0] late_lanes = '0, int late_beats = 0);
+    power_up(stated_period_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      enable_link(n, 0, LINK_BITMAP);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      map_lane(l, l / 3, l % 3);
+    end
+    u_align.enabled = 1'b1;
+    u_align.late_start = '{LINKS{1'b0}};
+    u_align.reference_slot = '{LINKS{-1}};
+    wait_cycles(300);
+    start_converters(~late_lanes);
+    if (late_lanes != '0) begin
+      repeat (late_beats) @(posedge adc_clk[0]);
+      start_converters(late_lanes);
+    end
+    wait_cycles(1500);
+    links_started_together = 1'b1;
+    start_links(0);
+    wait_found('1, 3000, what);
+  endtask
+
+  // The monitor forgets a slot's lane only after the beats assembled before the change
+  task automatic unmap_later(int link, int slot);
+    fork
+      begin
+        wait_cycles(100);
+        link_slot_lane[link][slot] = -1;
+      end
+    join_none
+  endtask
+
+  // Slot s of link n has just been given from one lane to another. It may carry the old
+  // lane's samples while the beats assembled before the change drain, and must then be
+  // masked, with zero data, until the new lane is found. The new lane's first sample must
+  // lie within half a sample and 1.5 cycles of the reference slot's, in air time.
+  task automatic watch_takeover(int link, int slot, int old_lane, int new_lane, string what);
+    localparam int DRAIN_BEATS = 8;
+    localparam int TIMEOUT_CYCLES = 3000;
+    int old_beats;
+    int masked_beats;
+    int index;
+    int reference_index;
+    int reference_lane;
+    realtime offset;
+    logic [31:0] sample;
+    bit found;
+
+    reference_lane = link_slot_lane[link][0];
+    old_beats = 0;
+    masked_beats = 0;
+    found = 1'b0;
+    for (int cycle = 0; cycle < TIMEOUT_CYCLES && !found; cycle++) begin
+      @(posedge clk_core);
+      if (link_valid[link] === 1'b1 && link_ready[link] === 1'b1) begin
+        sample = link_data[link][32 * slot +: 32];
+        if (link_lane_mask[link][slot] === 1'b0) begin
+          check(sample === 32'h0, $sformatf("%s: data 0x%08h in a masked slot", what, sample));
+          masked_beats++;
+        end else if (stream_index(new_lane, link_bandwidth[link], sample) >= 0) begin
+          found = 1'b1;
+          index = stream_index(new_lane, link_bandwidth[link], sample);
+          reference_index = stream_index(reference_lane, link_bandwidth[link], link_data[link][31:0]);
+          offset = lane_air_ns(new_lane, link_bandwidth[link], index)
+                   - lane_air_ns(reference_lane, link_bandwidth[link], reference_index);
+          $display("%s: lane %0d found after %0d cycles and %0d masked beats, sample %0d, %0.3f ns from slot 0",
+                   what, new_lane, cycle, masked_beats, index, offset);
+          check(masked_beats > 0, $sformatf("%s: lane %0d appears with no masked beat before it", what, new_lane));
+          check(offset <= sample_period(link) / 2.0 + 1.5 * core_period_ns
+                && -offset <= sample_period(link) / 2.0 + 1.5 * core_period_ns,
+                $sformatf("%s: lane %0d sample %0d lies %0.3f ns from slot 0's", what, new_lane, index, offset));
+        end else if (masked_beats == 0 && stream_index(old_lane, link_bandwidth[link], sample) >= 0) begin
+          old_beats++;
+          check(old_beats <= DRAIN_BEATS, $sformatf("%s: lane %0d still read after %0d beats", what, old_lane,
+                                                    old_beats));
+        end else begin
+          fail($sformatf("%s: sample 0x%08h is neither lane %0d's nor lane %0d's", what, sample, old_lane, new_lane));
+        end
+      end
+    end
+    check(found, $sformatf("%s: lane %0d not found within %0d cycles", what, new_lane, TIMEOUT_CYCLES));
+  endtask
+
+  // Lane 4 moves to slot 2 of link 1, lane 5's, and takes it as the lower-numbered lane.
+  // Lane 4 keeps its bandwidth, so it does not restart. Converter 5 starts 3 beats late, so
+  // that the same ring position holds samples of different air times in the two lanes. The
+  // move is made at several delays after lane 5 begins a block, some of which fall into
+  // the re-check of slot 2 at lane 5's tag, and lane 4 goes back to slot 1 after each.
+  task automatic repair_take_over();
+    localparam int BLOCK = 128;
+    realtime delays [$] = '{224.0, 240.0, 248.0, 256.0, 264.0, 272.0};
+    int locks [LINKS][SLOTS];
+    int cycles;
+    string what;
+
+    what = "lane 4 moves to slot 2 of link 1";
+    repair_setup(what, 8'b0010_0000, 3);
+    wait_cycles(1000);
+    foreach (delays[i]) begin
+      locks = link_lock_count;
+      wait (adc_next_beat[5] % BLOCK == 0);
+      #(delays[i]);
+      set_lane(4, 1'b1, 1, 2);
+      link_slot_lane[1][2] = 4;
+      lane_restarts[4]++;
+      unmap_later(1, 1);
+      watch_takeover(1, 2, 5, 4, $sformatf("%s %0.1f ns into a block of lane 5", what, delays[i]));
+
+      // lane 4 back to slot 1, which gives slot 2 back to lane 5
+      wait_cycles(300);
+      locks = link_lock_count;
+      set_lane(4, 1'b1, 1, 1);
+      link_slot_lane[1][1] = 4;
+      link_slot_lane[1][2] = 5;
+      lane_restarts[4]++;
+      lane_restarts[5]++;
+      cycles = 0;
+      while ((link_lock_count[1][1] == locks[1][1] || link_lock_count[1][2] == locks[1][2]) && cycles < 2000) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(cycles < 2000, $sformatf("%s: lanes 4 and 5 not found again in slots 1 and 2", what));
+      locks[1][1] = 0;
+      locks[1][2] = 0;
+      expect_places(locks, '1, -1, -1, what);
+    end
+    expect_status(32'h0, what);
+    reset_everything();
+  endtask
+
+  // Lane 7 is mapped to slot 2 of link 1 from the start and loses it to lane 5. Lane 5 is
+  // then disabled, and lane 7 takes the slot over. Converter 5 starts 8 beats late.
+  task automatic repair_take_over_loser();
+    int locks [LINKS][SLOTS];
+    string what;
+
+    what = "lane 7 takes over slot 2 of link 1";
+    repair_setup(what, 8'b0010_0000, 8);
+    set_lane(7, 1'b1, 1, 2);
+    unmap_later(2, 1);
+    wait_cycles(2000);
+    locks = link_lock_count;
+    set_lane(5, 1'b0, 1, 2);
+    link_slot_lane[1][2] = 7;
+    lane_restarts[7]++;
+    watch_takeover(1, 2, 5, 7, what);
+    wait_cycles(1000);
+    expect_places(locks, '1, 1, 2, what);
+    expect_status(32'h0, what);
+    reset_everything();
+  endtask
+
+  // Both lanes of link 2 are taken off it, lane 6 disabled and lane 7 moved to link field 3.
+  // Link 2 runs on with masked beats at its sample rate, and lane 6 mapped again is found at
+  // its next tags on a time that kept moving.
+  task automatic repair_link_emptied();
+    localparam int WINDOW_CYCLES = 1900;
+    int locks [LINKS][SLOTS];
+    logic [31:0] state;
+    longint beats;
+    int expected_beats;
+    realtime lag;
+
+    repair_setup("link 2 emptied");
+    wait_cycles(500);
+    locks = link_lock_count;
+    set_lane(6, 1'b0, 2, 0);
+    set_lane(7, 1'b1, 3, 1);
+    unmap_later(2, 0);
+    unmap_later(2, 1);
+    wait_cycles(150);
+
+    beats = link_beats[2];
+    wait_cycles(WINDOW_CYCLES);
+    beats = link_beats[2] - beats;
+    expected_beats = int'(WINDOW_CYCLES / 3.3203125);
+    $display("link 2 emptied: %0d beats in %0d cycles, %0d at the sample rate", beats, WINDOW_CYCLES, expected_beats);
+    check(beats >= expected_beats - 2 && beats <= expected_beats + 2,
+          $sformatf("link 2 emptied: %0d beats in %0d cycles, expected %0d", beats, WINDOW_CYCLES, expected_beats));
+    axi.read(REG_LINK_STATE, state);
+    check(state[2:0] == 3'b111, $sformatf("link 2 emptied: LINK_STATE 0x%08h", state));
+
+    // lane 6 back on slot 0, restarted by its enable
+    link_earliest_air_time[2] = $realtime;
+    map_lane(6, 2, 0);
+    lane_restarts[6]++;
+    for (int cycle = 0; cycle < 3000 && link_lock_count[2][0] == locks[2][0]; cycle++) begin
+      @(posedge clk_core);
+    end
+    check(link_lock_count[2][0] > locks[2][0], "link 2 emptied: lane 6 not found again within 3000 cycles");
+    lag = link_stated_time[0] - link_stated_time[2];
+    $display("link 2 emptied: link 2's time %0.3f ns behind link 0's once lane 6 is found", lag);
+    check(lag <= 500.0 && -lag <= 500.0, $sformatf("link 2 emptied: link 2's time %0.3f ns behind link 0's", lag));
+    wait_cycles(500);
+    expect_places(locks, 3'b011, -1, -1, "link 2 emptied");
+    expect_status(32'h0, "link 2 emptied");
+    reset_everything();
+  endtask
+
+  // Starts two blocks ahead, each within a few cycles of the air time of the first sample of
+  // one of lane 0's blocks. Those just before it lie under two blocks past the tag of the
+  // block two before, within the half sample that rounds up to the second block's first
+  // sample. The first beat of link 0 must not come before its own time, and must carry the
+  // samples nearest the start time.
+  task automatic repair_late_pick();
+    localparam int BLOCK = 128;
+    localparam int WRITE_BEATS = 3;
+    int offsets [$] = '{-5, -4, -3, -2, -1, 0};
+    int offset;
+    int block;
+    realtime first_air;
+    realtime wanted;
+    realtime first_beat;
+    realtime stated;
+    realtime difference;
+    logic [39:0] start;
+
+    if ($value$plusargs("pick_offset=%d", offset)) begin
+      offsets = '{offset};
+    end
+    repair_setup("late pick");
+    foreach (offsets[i]) begin
+      stop_links();
+      wait_cycles(50);
+      restart_monitors();
+      clear_lock_counts();
+      for (int n = 0; n < LINKS; n++) begin
+        enable_link(n, 0, LINK_BITMAP);
+      end
+
+      // the block that begins two blocks past lane 0's newest written sample
+      block = (adc_next_beat[0] - 1 - WRITE_BEATS) / BLOCK + 3;
+      first_air = beat_time[0][0] + (block * BLOCK - FILTER_DELAY_SAMPLES) * ADC_PERIOD_NS;
+      wanted = first_air + offsets[i] * core_period_ns;
+      start = tsf_at(wanted);
+      write_start_time(start);
+      links_started_together = 1'b1;
+      axi.write(REG_CONTROL, 32'h1);
+      do begin
+        @(posedge clk_core);
+      end while (link_valid[0] !== 1'b1 || link_ready[0] !== 1'b1);
+      first_beat = $realtime;
+      stated = u_align.stated_time(link_time[0]);
+      difference = u_align.stated_time(start) - stated;
+      $display("late pick %0d cycles from lane 0's block %0d: first beat at %0.3f ns, its time %0.3f ns, %0.3f ns from the start time",
+               offsets[i], block, first_beat, stated, difference);
+      check(first_beat > stated, $sformatf("late pick, %0d cycles: first beat %0.3f ns before its time", offsets[i],
+                                           stated - first_beat));
+      check(difference <= sample_period(0) / 2.0 + 1.5 * core_period_ns
+            && -difference <= sample_period(0) / 2.0 + 1.5 * core_period_ns,
+            $sformatf("late pick, %0d cycles: first time %0.3f ns from the start time", offsets[i], -difference));
+      wait_found('1, 3000, $sformatf("late pick, %0d cycles", offsets[i]));
+      wait_cycles(300);
+    end
+    expect_status(32'h0, "late pick");
+    reset_everything();
+  endtask
+
+  // Lane 0 is disabled and enabled again 2^17 cycles less 1,442 later, so that its tags from
+  // before the disable look recent, and link 0 starts from a stale time once the lane has
+  // closed two blocks. The start takes the current time, so link 0's first beat must carry a
+  // time within a block of the start. The converter sends again from beat 4096 on, so that
+  // every sample of the new run has a higher index than any it wrote before. The other
+  // converters stop meanwhile, which shortens the simulation.
+  task automatic repair_tag_wrap();
+    localparam int OFF_CYCLES = 129_630;
+    localparam int NEW_BEAT = 4096;
+    realtime start_ns;
+    realtime stated;
+
+    repair_setup("tag wrap");
+    wait_cycles(2000);
+    u_align.enabled = 1'b0;
+    set_lane(0, 1'b0, 0, 0);
+    stop_converters('1);
+    park_converters('1);
+    wait_cycles(OFF_CYCLES);
+
+    set_lane(0, 1'b1, 0, 0);
+    for (int b = 0; b < MAX_BEATS; b++) begin
+      beat_time[0][b] = 0.0;
+    end
+    adc_next_beat[0] = NEW_BEAT;
+    adc_clock_parked[0] = 1'b0;
+    adc_sending[0] = 1'b1;
+    lane_restarts[0]++;
+    link_earliest_air_time[0] = $realtime;
+    wait_cycles(1400);
+
+    stop_links();
+    wait_cycles(50);
+    restart_monitors();
+    clear_lock_counts();
+    enable_link(0, 0, LINK_BITMAP);
+    enable_link(1, 0, LINK_BITMAP);
+    enable_link(2, 0, LINK_BITMAP);
+    links_started_together = 1'b0;
+    u_align.enabled = 1'b1;
+    start_stale();
+    start_ns = $realtime;
+    do begin
+      @(posedge clk_core);
+    end while (link_valid[0] !== 1'b1 || link_ready[0] !== 1'b1);
+    stated = u_align.stated_time(link_time[0]);
+    $display("tag wrap: link 0's first beat carries %0.3f ns, %0.3f ns from the start", stated, stated - start_ns);
+    check(stated - start_ns <= 400.0 && start_ns - stated <= 400.0,
+          $sformatf("tag wrap: link 0's first beat carries a time %0.3f ns from the start", stated - start_ns));
+    wait_slots(12'h001, 3000, "tag wrap");
+    wait_cycles(500);
+    $display("tag wrap: lane 0 found at sample %0d", link_first_index[0][0]);
+    check(link_first_index[0][0] >= NEW_BEAT,
+          $sformatf("tag wrap: lane 0 found at sample %0d, written before its disable", link_first_index[0][0]));
+    expect_status(32'h0, "tag wrap");
+    reset_everything();
+  endtask
+
+  // Ready is held low until the link overruns, which drops its valid once the beats that it
+  // buffered wait for ready
+  task automatic hold_until_overrun(int link, string what);
+    int cycles;
+    link_ready_mode[link] = READY_LOW;
+    wait_cycles(50);
+    cycles = 0;
+    while (link_valid[link] === 1'b1 && cycles < 6000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    check(link_valid[link] === 1'b0, $sformatf("%s: link %0d never overran", what, link));
+  endtask
+
+  // A converter reset of at least the given core cycles, and of one converter edge, so that
+  // the converter sees it
+  task automatic pulse_converter_reset(int lane, int cycles);
+    adc_reset[lane] = 1'b1;
+    wait_cycles(cycles);
+    @(posedge adc_clk[lane]);
+    #(1.0);
+    adc_reset[lane] = 1'b0;
+  endtask
+
+  // Every unmasked sample of a lane in a slot must come from beats sent after a time, but
+  // for the four beats that the reader may have assembled before.
+  task automatic watch_fresh(int link, int slot, int lane, realtime after, int cycles, string what);
+    localparam int HELD_BEATS = 4;
+    logic [31:0] sample;
+    int index;
+    int stale_samples;
+    stale_samples = 0;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (link_valid[link] === 1'b1 && link_ready[link] === 1'b1 && link_lane_mask[link][slot] === 1'b1) begin
+        sample = link_data[link][32 * slot +: 32];
+        index = stream_index(lane, link_bandwidth[link], sample);
+        if (index >= 0 && lane_air_ns(lane, link_bandwidth[link], index) < after) begin
+          stale_samples++;
+          if (stale_samples > HELD_BEATS && stale_samples <= HELD_BEATS + 3) begin
+            fail($sformatf("%s: lane %0d sample %0d from %0.3f ns, before %0.3f ns", what, lane, index,
+                           lane_air_ns(lane, link_bandwidth[link], index), after));
+          end
+        end
+      end
+    end
+    if (stale_samples > 0) begin
+      $display("%s: %0d samples of lane %0d from before %0.3f ns", what, stale_samples, lane, after);
+    end
+  endtask
+
+  // Link 1 is held until it overruns, and lane 5 gets a converter reset of the given length
+  // that many cycles after the overrun. CONTROL then starts the running links again from a
+  // stale time as the hold ends. Lane 5 must deliver nothing from before its reset but the
+  // beats that link 1 had assembled before it.
+  task automatic repair_overrun_restart(int reset_delay, int reset_cycles, int control_delay);
+    localparam int LANE = 5;
+    string what;
+    realtime reset_time;
+
+    what = $sformatf("overrun and restart, reset %0d cycles after the overrun for %0d, start %0d later", reset_delay,
+                     reset_cycles, control_delay);
+    repair_setup(what);
+    wait_cycles(500);
+    u_align.enabled = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[1][s] = 1'b1;
+    end
+    link_time_jump[1] = 1'b1;
+    hold_until_overrun(1, what);
+
+    wait_cycles(reset_delay);
+    pulse_converter_reset(LANE, reset_cycles);
+    reset_time = $realtime;
+    fork
+      begin
+        wait_cycles(100);
+        lane_restarts[LANE]++;
+      end
+    join_none
+    wait_cycles(control_delay);
+
+    links_started_together = 1'b1;
+    start_stale();
+    link_ready_mode[1] = READY_HIGH;
+    fork
+      begin
+        restart_when_emptied('1);
+        u_align.enabled = 1'b1;
+      end
+    join_none
+    watch_fresh(1, 2, LANE, reset_time, 3000, what);
+    wait_found('1, 3000, what);
+    expect_status(32'h0002_0000, what);
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[1][s] = 1'b0;
+    end
+    link_time_jump[1] = 1'b0;
+    reset_everything();
+  endtask
+
+  // Link 2 is held until it overruns, and converter 7 is reset for 9 cycles 100 cycles
+  // later, once link 2's slots have been found again, which closes lane 7's block early a
+  // few dozen samples past link 2's time. Lane 7 restarts about 200 cycles after the reset.
+  // The hold ends once lane 7 has closed its first block since, so that link 2's time still
+  // lies before the restart at that block's tag. Slot 1 must deliver nothing of lane 7 from
+  // before the reset but the beats held in the reader, and must find the lane again.
+  task automatic repair_overrun_flush();
+    localparam int LANE = 7;
+    string what;
+    realtime reset_time;
+    int locks [LINKS][SLOTS];
+
+    what = "overrun with a converter reset";
+    repair_setup(what);
+    wait_cycles(500);
+    u_align.enabled = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[2][s] = 1'b1;
+    end
+    link_time_jump[2] = 1'b1;
+    hold_until_overrun(2, what);
+    locks = link_lock_count;
+
+    wait_cycles(100);
+    pulse_converter_reset(LANE, 9);
+    reset_time = $realtime;
+    fork
+      begin
+        wait_cycles(100);
+        lane_restarts[LANE]++;
+      end
+      begin
+        wait_cycles(900);
+        link_ready_mode[2] = READY_HIGH;
+      end
+    join_none
+    watch_fresh(2, 1, LANE, reset_time, 4000, what);
+    check(link_lock_count[2][1] > locks[2][1], $sformatf("%s: lane 7 not found again", what));
+    expect_status(32'h0004_0000, what);
+    for (int s = 0; s < SLOTS; s++) begin
+      link_allow_jump[2][s] = 1'b0;
+    end
+    link_time_jump[2] = 1'b0;
+    reset_everything();
+  endtask
+
+  // Converter 5 pauses for 68 ns, just over the 64-cycle silence timeout, at one of several
+  // delays after lane 5 begins a block, each in a run of its own. In some of them lane 5 is
+  // flushed and restarts while the re-check of slot 2 at its tag is in flight. The slot
+  // must stay masked until lane 5 is found again at a tag after its restart.
+  task automatic repair_short_silence();
+    localparam int BLOCK = 128;
+    realtime delays [$] = '{190.0, 194.0, 198.0, 202.0, 206.0, 210.0};
+    int locks [LINKS][SLOTS];
+    int cycles;
+    string what;
+
+    what = "short silence of converter 5";
+    foreach (delays[i]) begin
+      repair_setup(what, 8'b0010_0000, 3);
+      wait_cycles(1000);
+      locks = link_lock_count;
+      wait (adc_next_beat[5] % BLOCK == 0);
+      #(delays[i]);
+      adc_paused[5] = 1'b1;
+      #(68.0);
+      lane_restarts[5]++;
+      adc_paused[5] = 1'b0;
+      cycles = 0;
+      while (link_lock_count[1][2] == locks[1][2] && cycles < 2000) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(cycles < 2000, $sformatf("%s, %0.1f ns into a block: lane 5 not found again", what, delays[i]));
+      wait_cycles(300);
+      expect_places(locks, '1, 1, 2, what);
+      expect_status(32'h0, what);
+      reset_everything();
+    end
+  endtask
+
+  // Repairs of the link reader, the slot finder and the tag file. Every case runs unless
+  // +case= picks one.
+  task automatic run_link_repairs();
+    string name;
+    int reset_delay;
+    int reset_cycles;
+    int control_delay;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "all";
+    end
+    if (name == "all" || name == "take_over") begin
+      repair_take_over();
+    end
+    if (name == "all" || name == "take_over_loser") begin
+      repair_take_over_loser();
+    end
+    if (name == "all" || name == "link_emptied") begin
+      repair_link_emptied();
+    end
+    if (name == "all" || name == "late_pick") begin
+      repair_late_pick();
+    end
+    if (name == "all" || name == "tag_wrap") begin
+      repair_tag_wrap();
+    end
+    if (name == "all" || name == "overrun_restart") begin
+      if (!$value$plusargs("reset_delay=%d", reset_delay)) begin
+        reset_delay = 200;
+      end
+      if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+        reset_cycles = 9;
+      end
+      if (!$value$plusargs("control_delay=%d", control_delay)) begin
+        control_delay = 1500;
+      end
+      repair_overrun_restart(reset_delay, reset_cycles, control_delay);
+    end
+    if (name == "all" || name == "overrun_flush") begin
+      repair_overrun_flush();
+    end
+    if (name == "all" || name == "short_silence") begin
+      repair_short_silence();
+    end
+  endtask
+
   // Start control with a lane or link missing. Every case runs unless +case= picks one.
   task automatic run_start_control();
     string name;
@@ -2865,6 +3511,7 @@ module dfe_tb;
         end
       end
       "start_control": run_start_control();
+      "link_repairs": run_link_repairs();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -2877,9 +3524,10 @@ module dfe_tb;
     $finish;
   end
 
-  // watchdog
+  // Watchdog. The tag wrap case of link_repairs alone waits 2^17 cycles.
   initial begin
-    #(120_000.0);
+    watchdog_ns = $test$plusargs("test=link_repairs") ? 400_000.0 : 120_000.0;
+    #(watchdog_ns);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;
