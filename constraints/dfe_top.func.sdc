@@ -37,9 +37,13 @@ set_case_analysis 0 [get_ports scan_clk]
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its own arcs take 10%.
+# The SRAM has a typical view only, so its own arcs take 10%, and its setup
+# and hold checks grow by 10%. The timer scales a setup check by the late
+# factor and a hold check by the early one, so both are 1.10.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
