@@ -281,14 +281,10 @@ $(HANDOFF)/stamps/%.def.inputs: FORCE
 $(HANDOFF)/stamps/dfe_lane.views.inputs: FORCE
 	$(call handoff_stamp,$(LANE_BUILD)/final.odb,$(LANE_VIEW_SOURCES))
 
-# GDS and constraints as they are
+# GDS as it is
 $(HANDOFF)/gds/%.gds: $(HANDOFF)/stamps/%.gds.inputs
 	@mkdir -p $(@D)
 	cp $(BUILD)/$*/final.gds $@
-
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # netlists with and without the physical cells
 define handoff_netlists
@@ -334,6 +330,35 @@ HANDOFF_TOP_LIBS := $(SRAM_LIB) $(HANDOFF)/abstract/dfe_lane_SS.lib
 $(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_top_$(corner).spef) &: $(HANDOFF)/stamps/dfe_top.def.inputs \
 		$(HANDOFF)/abstract/dfe_lane.lef $(HANDOFF)/abstract/dfe_lane_SS.lib
 	$(call handoff_spef,dfe_top,$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP_LIBS))
+
+# Constraints that stand alone. The project's constraints are run on the
+# routed layout in one session per mode and corner, as sign-off times them,
+# and each port reference that they find is written in as a register pin.
+HANDOFF_SDC_WORK := $(BUILD)/handoff_sdc
+HANDOFF_SDC_SOURCES := scripts/handoff_sdc.py scripts/handoff_reference.tcl
+HANDOFF_CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# $(call handoff_sdc,LEVEL,MACRO_OPTIONS)
+define handoff_sdc
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
+	$(PYTHON) scripts/handoff_sdc.py --level $(1) --def $(BUILD)/$(1)/final.def \
+		--spef $(HANDOFF)/spef/$(1)_@CORNER@.spef $(foreach lef,$(HANDOFF_CELL_LEFS),--lef $(lef)) $(2) \
+		--kit $(ASAP7_LIB) --openroad $(OPENROAD) --jobs $(THREADS) --work $(HANDOFF_SDC_WORK)/$(1) \
+		--out $(HANDOFF)/sdc > $(HANDOFF)/logs/sdc_$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/sdc_$(1).log; exit 1; }
+	@grep reference $(HANDOFF)/logs/sdc_$(1).log
+endef
+
+$(HANDOFF)/sdc/dfe_lane.func.sdc $(HANDOFF)/sdc/dfe_lane.shift.sdc &: $(HANDOFF)/stamps/dfe_lane.def.inputs \
+		$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_lane_$(corner).spef) \
+		constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,dfe_lane)
+
+$(HANDOFF)/sdc/dfe_top.func.sdc $(HANDOFF)/sdc/dfe_top.shift.sdc &: $(HANDOFF)/stamps/dfe_top.def.inputs \
+		$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_top_$(corner).spef) $(HANDOFF_ABSTRACT) \
+		constraints/dfe_top.func.sdc constraints/dfe_top.shift.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,dfe_top,--lef $(ASAP7)/lef/fakeram_256x64.lef --lef $(HANDOFF)/abstract/dfe_lane.lef \
+		--lib $(SRAM_LIB) --lib $(HANDOFF)/abstract/dfe_lane_@CORNER@.lib)
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES:$(HANDOFF)/%=%) > SHA256SUMS
