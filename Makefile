@@ -365,4 +365,30 @@ handoff: $(HANDOFF_FILES)
 	@echo "hand-off views in $(HANDOFF), with their sums in SHA256SUMS:"
 	@cd $(HANDOFF) && ls -l $(HANDOFF_FILES:$(HANDOFF)/%=%) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
-.PHONY: handoff
+# Port slacks of the hand-off SDC in a plain timing session, against sign-off
+# slack runs of both levels on the same layouts. It builds nothing.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_CHECK_LANE ?= $(BUILD)/signoff/lane_slack
+HANDOFF_CHECK_TOP ?= $(BUILD)/signoff/top_slack
+# $(call check_handoff_sdc,SDC_FOLDER,WORK)
+check_handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --sdc $(1) --kit $(ASAP7_LIB) \
+	--signoff dfe_lane $(HANDOFF_CHECK_LANE) --signoff dfe_top $(HANDOFF_CHECK_TOP) \
+	--top-lib $(SRAM_LIB) --top-lib $(HANDOFF)/abstract/dfe_lane_@CORNER@.lib --jobs $(THREADS) --build $(2)
+
+check-handoff-sdc:
+	$(call check_handoff_sdc,$(HANDOFF)/sdc,$(HANDOFF_CHECK))
+
+# The check must fail on copies whose references are the clocks alone, as
+# the constraints give them in a session that builds its own clocks.
+check-handoff-sdc-fault:
+	@rm -rf $(HANDOFF_CHECK)/fault && mkdir -p $(HANDOFF_CHECK)/fault/sdc
+	@for file in $(HANDOFF)/sdc/*.sdc; do \
+		sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $$file > $(HANDOFF_CHECK)/fault/sdc/$$(basename $$file); \
+	done
+	@if $(call check_handoff_sdc,$(HANDOFF_CHECK)/fault/sdc,$(HANDOFF_CHECK)/fault) > $(HANDOFF_CHECK)/fault.log 2>&1; then \
+		echo "check-handoff-sdc: passed the SDC without its reference pins"; exit 1; fi
+	@grep -v "^FAIL\|^\.\.\." $(HANDOFF_CHECK)/fault.log
+	@grep -q "^hand-off SDC port slacks against sign-off, within 1.0 ps: FAIL" $(HANDOFF_CHECK)/fault.log \
+		|| { tail -n 5 $(HANDOFF_CHECK)/fault.log; echo "check-handoff-sdc: failed for another reason"; exit 1; }
+
+.PHONY: handoff check-handoff-sdc check-handoff-sdc-fault
