@@ -37,7 +37,8 @@ scan_clk       10 ns         300 ps        shift mode only, 100 MHz
 =============  ============  ============  ========================================================
 
 Hold uncertainty is 8 ps on every clock, and OCV is 5% on every path (10% on
-the SRAM macros' arcs, see `Figures and estimates`_).
+the SRAM macros' arcs and on their setup and hold checks, see `Figures and
+estimates`_).
 
 Converter clocks
 ~~~~~~~~~~~~~~~~
@@ -106,8 +107,9 @@ both modes.
 The reference edge differs by interface. Converter data is counted from the
 ``adc_clkN`` edge at its pin and AXI from the ``clk_cfg_out`` edge at its pin.
 Link and scan ports are counted from the mean arrival of their clock at the
-block's port registers. The chip's registers at the other end should see
-the same insertion delay as the block's port registers.
+block's port registers, which the hand-off SDC gives as the arrival at one
+named register (see `Hand-off`_). The chip's registers at the other end should
+see the same insertion delay as the block's port registers.
 
 South edge
 ~~~~~~~~~~
@@ -427,8 +429,31 @@ lane LEF            the lane's abstract as described in `Lane partition and its 
 lane Liberty        the lane's timing views at SS, TT and FF
 SPEF                extracted parasitics of both levels, one file per corner. The kit has one
                     set of extraction rules, so the three files hold the same extraction.
-SDC                 the constraints of both levels, one file per mode (func, shift)
+SDC                 the constraints of both levels, one file per mode (func, shift), which stand
+                    alone as described below
 ==================  ==========================================================================
+
+The hand-off SDC is the project's constraints with their port references
+written in, so a timing session needs nothing outside the hand-off. Every
+budget that the constraints count from the mean clock arrival at the registers
+(the link and scan ports of the top, the lane's north-edge ports, and every
+port in shift mode) names one register clock pin of the routed tree as its
+``-reference_pin``, and the file propagates every clock. ``make handoff`` runs
+the project's constraints on each routed level in one session per mode and
+corner, as sign-off times them, and takes the register whose early and late
+arrivals stay nearest those of the register nearest the mean at each corner.
+A comment above each reference gives the mean arrivals and that distance. On
+the layouts of run K1 the distance was at most 0.88 ps, and a plain OpenSTA
+session of the hand-off netlist, SPEF, Liberty and SDC gave every port slack
+of sign-off within 0.88 ps at SS, TT and FF (``make check-handoff-sdc``).
+
+Note that OpenSTA passes no clock through the kit's ICG cells while ENA or SE
+is held at 1, and in shift mode ``scan_en`` holds SE at 1 on every clock gate
+but the divider's. The registers behind those gates, in the lanes, the link
+readers and the tag file, then lose their clock, and the lane's shift
+reference register is one of them. Sign-off and our check read the kit's
+sequential Liberty without the condition on the CLK to GCLK arc, and a
+chip-level OpenSTA session needs the same.
 
 The routed skew schedule, with every SRAM clock pin and accumulator group, its
 measured offset and its reason, is written by the project's clock check
@@ -446,9 +471,10 @@ Figures and estimates
 ---------------------
 
 The SRAM macros have only a typical Liberty view, so their arcs are
-derated by 10% in both modes, and every timing figure of the top rests on
-that view. Sign-off times the top against the lane's Liberty views, and counts
-each lane's power from the lane's run. Figures that rest on either are
+derated by 10% in both modes, and their setup and hold checks of 50 ps are
+raised by 10% to 55 ps. Every timing figure of the top rests on that view.
+Sign-off times the top against the lane's Liberty views, and counts each
+lane's power from the lane's run. Figures that rest on either are
 estimates and are marked so below. The lane's figures rest on neither.
 
 ===============================================  ===================  ======  =========
