@@ -45,3 +45,5 @@ C1,2026-12-22,0dd6317 (lane files of W7),dfe_lane,own stamp window check,12,,,,,
 B11,2026-12-22,b03ffca (RTL of cb8a223),dfe_top,bench,12,,,,,,,,,start_control case join_tail (320 MS/s link 1 joins 20 MS/s link 0 whose next beat lies 952 samples behind lane 4 in the oldest block of its ring) fails on the RTL: decided on that block's last-lap tag without a relaunch; overrun in link 1's first running cycle (STATUS 0x00020000); link 1 starts 130 samples of link 0 after its first beat and 23.294 ns off its grid; with T one block further in it passes; case join_wait (link 0's reference lane in reset at the enable) passes with link 1 off for 1500 cycles and fails on its planted fault; make start-runs 38.4 s with join_tail the one miss; see run record B11
 L11,2026-12-22,51dec8f (clean checkout; make signoff --release),dfe_lane,clean checkout to sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),release 1.0: SIGNOFF PASS 27 checks with the record compared (18 of 18); lock not applicable in the run and passed alone afterwards; 11.44 mW; IR 0.32%; see runs/W8_release.rst
 W8,2026-12-22,51dec8f (clean checkout; make signoff --release),dfe_top,clean checkout to sign-off,,43445,9713.6,53.1,+12.4 (sign-off),0,+7.6 (sign-off),0,0 (sign-off drc),release 1.0 (tag v1.0): SIGNOFF PASS 29 checks with the record compared (19 of 19); lock not applicable in the run and passed alone afterwards; every own check passed with link latency 4 cycles; figures those of W7; 3 h 6 min; IR 1.75%; 189.3 mW; see runs/W8_release.rst
+K1,2026-12-23,53dd66e (routed top and lane of 4f5b543),dfe_top and dfe_lane,hand-off SDC check,12,,,,,,,,,hand-off SDC stands alone: port references written in as register pins found one session per mode and corner; plain sta session against sign-off slack runs within 0.88 ps at every port (top 0.62 ps); copies with the ideal-clock reference of 4f5b543 fail with gaps up to 313 ps (func) and 597 ps (shift); see runs/K1_handoff_sdc.rst
+K2,2026-12-23,330178e (routed top of 4f5b543),dfe_top,sign-off slack,,,,,-172.1 (sign-off),,-96.4 (sign-off),,,SRAM setup and hold checks derated by 10%: worst SRAM setup +157.3 to +152.3 ps (func SS) and hold +13.0 to +8.0 ps (FF) in both modes; sdc check passes; slack fails at the lane boundary with and without the change since the top was laid out against the placed lane's views; see runs/K2_sram_check_derate.rst
