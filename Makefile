@@ -281,14 +281,10 @@ $(HANDOFF)/stamps/%.def.inputs: FORCE
 $(HANDOFF)/stamps/dfe_lane.views.inputs: FORCE
 	$(call handoff_stamp,$(LANE_BUILD)/final.odb,$(LANE_VIEW_SOURCES))
 
-# GDS and constraints as they are
+# GDS as it is
 $(HANDOFF)/gds/%.gds: $(HANDOFF)/stamps/%.gds.inputs
 	@mkdir -p $(@D)
 	cp $(BUILD)/$*/final.gds $@
-
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # netlists with and without the physical cells
 define handoff_netlists
@@ -335,9 +331,64 @@ $(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_top_$(corner).spef) &: $(HA
 		$(HANDOFF)/abstract/dfe_lane.lef $(HANDOFF)/abstract/dfe_lane_SS.lib
 	$(call handoff_spef,dfe_top,$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP_LIBS))
 
+# Constraints that stand alone. The project's constraints are run on the
+# routed layout in one session per mode and corner, as sign-off times them,
+# and each port reference that they find is written in as a register pin.
+HANDOFF_SDC_WORK := $(BUILD)/handoff_sdc
+HANDOFF_SDC_SOURCES := scripts/handoff_sdc.py scripts/handoff_reference.tcl
+HANDOFF_CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# $(call handoff_sdc,LEVEL,MACRO_OPTIONS)
+define handoff_sdc
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
+	$(PYTHON) scripts/handoff_sdc.py --level $(1) --def $(BUILD)/$(1)/final.def \
+		--spef $(HANDOFF)/spef/$(1)_@CORNER@.spef $(foreach lef,$(HANDOFF_CELL_LEFS),--lef $(lef)) $(2) \
+		--kit $(ASAP7_LIB) --openroad $(OPENROAD) --jobs $(THREADS) --work $(HANDOFF_SDC_WORK)/$(1) \
+		--out $(HANDOFF)/sdc > $(HANDOFF)/logs/sdc_$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/sdc_$(1).log; exit 1; }
+	@grep reference $(HANDOFF)/logs/sdc_$(1).log
+endef
+
+$(HANDOFF)/sdc/dfe_lane.func.sdc $(HANDOFF)/sdc/dfe_lane.shift.sdc &: $(HANDOFF)/stamps/dfe_lane.def.inputs \
+		$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_lane_$(corner).spef) \
+		constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,dfe_lane)
+
+$(HANDOFF)/sdc/dfe_top.func.sdc $(HANDOFF)/sdc/dfe_top.shift.sdc &: $(HANDOFF)/stamps/dfe_top.def.inputs \
+		$(foreach corner,$(LANE_CORNERS),$(HANDOFF)/spef/dfe_top_$(corner).spef) $(HANDOFF_ABSTRACT) \
+		constraints/dfe_top.func.sdc constraints/dfe_top.shift.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,dfe_top,--lef $(ASAP7)/lef/fakeram_256x64.lef --lef $(HANDOFF)/abstract/dfe_lane.lef \
+		--lib $(SRAM_LIB) --lib $(HANDOFF)/abstract/dfe_lane_@CORNER@.lib)
+
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES:$(HANDOFF)/%=%) > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF), with their sums in SHA256SUMS:"
 	@cd $(HANDOFF) && ls -l $(HANDOFF_FILES:$(HANDOFF)/%=%) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
-.PHONY: handoff
+# Port slacks of the hand-off SDC in a plain timing session, against sign-off
+# slack runs of both levels on the same layouts. It builds nothing.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_CHECK_LANE ?= $(BUILD)/signoff/lane_slack
+HANDOFF_CHECK_TOP ?= $(BUILD)/signoff/top_slack
+# $(call check_handoff_sdc,SDC_FOLDER,WORK)
+check_handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --sdc $(1) --kit $(ASAP7_LIB) \
+	--signoff dfe_lane $(HANDOFF_CHECK_LANE) --signoff dfe_top $(HANDOFF_CHECK_TOP) \
+	--top-lib $(SRAM_LIB) --top-lib $(HANDOFF)/abstract/dfe_lane_@CORNER@.lib --jobs $(THREADS) --build $(2)
+
+check-handoff-sdc:
+	$(call check_handoff_sdc,$(HANDOFF)/sdc,$(HANDOFF_CHECK))
+
+# The check must fail on copies whose references are the clocks alone, as
+# the constraints give them in a session that builds its own clocks.
+check-handoff-sdc-fault:
+	@rm -rf $(HANDOFF_CHECK)/fault && mkdir -p $(HANDOFF_CHECK)/fault/sdc
+	@for file in $(HANDOFF)/sdc/*.sdc; do \
+		sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $$file > $(HANDOFF_CHECK)/fault/sdc/$$(basename $$file); \
+	done
+	@if $(call check_handoff_sdc,$(HANDOFF_CHECK)/fault/sdc,$(HANDOFF_CHECK)/fault) > $(HANDOFF_CHECK)/fault.log 2>&1; then \
+		echo "check-handoff-sdc: passed the SDC without its reference pins"; exit 1; fi
+	@grep -v "^FAIL\|^\.\.\." $(HANDOFF_CHECK)/fault.log
+	@grep -q "^hand-off SDC port slacks against sign-off, within 1.0 ps: FAIL" $(HANDOFF_CHECK)/fault.log \
+		|| { tail -n 5 $(HANDOFF_CHECK)/fault.log; echo "check-handoff-sdc: failed for another reason"; exit 1; }
+
+.PHONY: handoff check-handoff-sdc check-handoff-sdc-fault
