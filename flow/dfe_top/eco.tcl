@@ -12,7 +12,9 @@ report_slack_figures routed
 set figures [report_clock_figures routed]
 report_sram_offsets routed $figures
 
-# Repair runs only where the routed layout misses. Hold misses alone are
+# Repair runs only where the routed layout misses, or for hold comes within
+# half the hold margin, because sign-off read a scan input's hold 3.4 ps below
+# this extraction. Hold misses alone are
 # mended with HB cells, so plain buffers are barred for that round. When
 # setup or slew also miss, every buffer is offered, HB cells only if hold
 # misses too.
@@ -22,7 +24,7 @@ foreach scene [scene_names] {
   if {[worst_slack -max -scene $scene] < 0} {
     set setup_missed 1
   }
-  if {[worst_slack -min -scene $scene] < 0} {
+  if {[worst_slack -min -scene $scene] < $hold_margin / 2.0} {
     set hold_missed 1
   }
 }
