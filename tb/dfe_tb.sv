@@ -2733,7 +2733,7 @@ module dfe_tb;
   // air time of a lane's output sample, as the monitors take it, or -1 before its beat was sent
   function automatic realtime lane_air_ns(int lane, int bandwidth, int index);
     int beat;
-    beat = index + 1 - (1 << bandwidth) * (FILTER_DELAY_SAMPLES + 1);
+    beat = index + 1 - (1 << bandwidth) - filter_delay_beats(1 << bandwidth);
     if (beat < 0 || beat >= adc_beat_count[lane] || beat_time[lane][beat] == 0.0) begin
       return -1.0;
     end
@@ -3044,7 +3044,7 @@ module dfe_tb;
 
       // the block that begins two blocks past lane 0's newest written sample
       block = (adc_next_beat[0] - 1 - WRITE_BEATS) / BLOCK + 3;
-      first_air = beat_time[0][0] + (block * BLOCK - FILTER_DELAY_SAMPLES) * ADC_PERIOD_NS;
+      first_air = beat_time[0][0] + (block * BLOCK - filter_delay_beats(1)) * ADC_PERIOD_NS;
       wanted = first_air + offsets[i] * core_period_ns;
       start = tsf_at(wanted);
       write_start_time(start);
