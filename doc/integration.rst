@@ -261,16 +261,6 @@ sample of its reference plus the lanes' estimate errors, because the lanes
 sample at different phases. Both promises hold only while every converter
 clock has the one frequency.
 
-One join fault is known and not yet fixed (review item N9). When the running
-link's next beat lies in the oldest block of the joining lane's ring, which
-happens only when that link lags its writers by about seven blocks (its
-``linkN_ready`` held low for long), the join is decided on that block's tag
-from the last lap. The joined link then overruns in its first running cycle,
-sets its bit in ``STATUS`` and skips forward along a grid that is not the
-running link's (23.3 ns off in the case that showed it). To avoid it, enable a
-link only while the running links take their beats, or disable and enable the
-joined link again when its overrun bit is set.
-
 The rules are given in *Interface*, section Start rules, and the bound for
 three links with its start delay in *Interface*, section Alignment budget. The
 baseband's side of the link port (valid, ready, latency and the longest ready
