@@ -18,10 +18,10 @@ set clock_trim_cell BUFx2_ASAP7_75t_L
 # to the core registers that they talk to. The register block stands at the
 # pin, so its tree is short, but from the tree's estimate to the routed
 # layout it has grown by up to 17 ps. The goal keeps it within about 60 ps of
-# the core registers and 20 ps under the limit, and trim buffers stop within
+# the core registers and 30 ps under the limit, and trim buffers stop within
 # one step of it.
 set cfg_insertion_limit 420
-set cfg_insertion_goal 400
+set cfg_insertion_goal 390
 set cfg_trim_step 12
 set cfg_out_trim_cell BUFx4_ASAP7_75t_L
 
