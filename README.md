@@ -146,8 +146,9 @@ The test command is
 
 It runs the model's self-check and regenerates its files, the sign-off
 command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
-levels, the masking filter case of the testbench at 16 taps, the link latency
-and four-state reset checks, the ring writer's
+levels, the masking filter case of the testbench at 16 taps, the link repair
+cases (`make link-repairs`), the link latency and four-state reset checks, the
+ring writer's
 module-level tag bench with its two planted faults, the lane from
 synthesis through global placement with its equivalence proof against the RTL,
 the floorplan and scan check, the top's synthesis, and the early constraint
@@ -162,8 +163,8 @@ failure of any part fails `make ci`. From a clean clone on 6 cores, `.ci/run`
 took 38 and 33 minutes in two runs, against 55 to 65 minutes when the parts
 ran one after another. Other jobs ran on the machine at the same time, so
 these figures are upper bounds. CI took 66 minutes (3,952 s) at the landing
-of commit c3903f9, with `CI_CORES` at 8. The flow part passed alone
-on 3 threads in 11 minutes, as it now runs on 15 cores.
+of commit c3903f9 with `CI_CORES` at 8, and 36 minutes (2,147 s) at the
+landing of 4f5b543 with every core of its machine.
 
 `make place-lane`, `make route-lane`, `make place-top`
 and the other stage targets build the layouts, each stage restarting from the
@@ -178,7 +179,10 @@ timing (`netlist/LEVEL.v`, without fill and tap cells) and for LVS
 (`netlist/LEVEL.lvs.v`, every cell with its supply pins), the lane's abstract
 (LEF, and Liberty at SS, TT and FF, each corner written in a session of its
 own), SPEF of both levels for each corner, and the SDC of both levels in both
-modes. The SPEF is extracted from each level's final DEF with the kit's via
+modes. Each SDC stands alone: its port budgets name a register clock pin of
+the routed tree as their reference, found by running the constraints on the
+routed level, one session per mode and corner (run K1, `make
+check-handoff-sdc` compares a plain timing session with sign-off). The SPEF is extracted from each level's final DEF with the kit's via
 resistances. The kit has one set of extraction rules, so the three corners of
 a level share one extraction. On the layouts of runs L7 and T8, the files
 matched those of the sign-off runs on them (L7 and W5) line for line but for
