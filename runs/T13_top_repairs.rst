@@ -48,7 +48,13 @@ Sign-off on this layout (each group in its own run, not one whole run)::
         grid,routing,corners,parasitics,clocks,sdc,constrained,exceptions,lvs,goals -j 5 --out build/signoff/top_static
     make function-top THREADS=3       lock, design, bench, coverage, mutants
 
-The results of the last two are in the README's table. Not run on this
+The static group passed 16 checks (size, structure, design, equiv, rtl,
+placement, lvs, crossings, grid, macros, parasitics, corners, routing,
+clocks, sdc, constrained, exceptions among them), and its goals check failed
+only because a run without the bench measures no bench figures. The function
+group passed lock and design and had not ended when this record was written.
+The hand-off SDC check (``make check-handoff-sdc`` against L12 and the slack
+group) passed, every port within 0.88 ps of sign-off. Not run on this
 layout: drc, gatesim, power, ir, levels and record, and the sign-off command
 as one whole run (about 2 h 10 min here), so the top is not signed off on
 this layout.

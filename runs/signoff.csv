@@ -1,4 +1,7 @@
 name,figure,value
+dfe_lane,bench_lane_samples_per_cycle,1.212
+dfe_lane,bench_link_cycles_per_beat,3.3
+dfe_lane,bench_link_latency_cycles,4
 dfe_lane,cell_area_um2,4617.3
 dfe_lane,core_area_um2,7435.1
 dfe_lane,die_area_um2,7916.59
@@ -7,6 +10,7 @@ dfe_lane,exceptions,10
 dfe_lane,hold_slack_ns,0.008332
 dfe_lane,max_delays_ns,0.941176
 dfe_lane,period_ns,0.941176
+dfe_lane,power_mw,11.4378
 dfe_lane,setup_slack_ns,0.0348
 dfe_lane,synth_cells,25346
 dfe_lane,timed_endpoints,27505

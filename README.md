@@ -10,116 +10,116 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top routed (release run W8)](doc/images/dfe_top_routed.png)
+![dfe_top routed (run T13)](doc/images/dfe_top_routed.png)
 
-The picture shows the routed top of the release run W8 with its signal nets:
-the eight lanes along the south edge, the keep-out at the south-west corner,
-and the SRAM array of facing pairs around the reader channel, with the top's
-own cells and the north band of link outputs and registers.
+The picture shows the routed top of run T13 with its signal nets: the eight
+lanes along the south edge, the keep-out at the south-west corner, and the
+SRAM array of facing pairs around the reader channel, with the top's own
+cells and the north band of link outputs and registers.
 
 ## Targets and results
 
-Figures come from the release run W8 (`runs/W8_release.rst`): one literal
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 51dec8f
-(release 1.0, tag v1.0) with an empty build folder. It gave SIGNOFF PASS at
-the lane (L11) and the top with the record compared, and every own check
-passed. Its figures equal those of W7 on commit cb8a223. Later commits change
-records, documents and the start control cases outside the bench list only.
+Release 1.0 is commit 51dec8f (tag v1.0), signed off at both levels in the
+release run W8 (`runs/W8_release.rst`). Main now carries repairs of the link
+readers, slot finder, start control and lane tables (run B12), the SRAM check
+derate (K2) and a hand-off SDC that stands alone (K1), and its layout is run
+T13 on commit 7c203ea. The figures below come from that layout and from the
+runs named in each row, all on the RTL of 7c203ea: the lane's whole sign-off
+run L12, the top's sign-off checks run in groups (T13), and the own checks
+(`make checks-layout`) on the T13 layout. The top has not been through one
+whole sign-off run since the repairs.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L11 | met |
-| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 43,445 synthesized cells | W8 size check | passes the size check, far over the estimate |
-| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L11 | met |
-| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check in W8 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks in W8 | met |
-| Lane static IR drop | 1% | 0.32% | L11 | met |
-| Top static IR drop, from the bumps | 2% | 1.75% (VDD) | W8 | met |
-| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +12.4 ps (func SS) / +7.6 ps (FF) | W8 | met |
-| Top setup / hold, flow's timing | 0 ps | +6.1 ps / +8.3 ps (FF), both modes | T12 (layout figures equal in W8) | met |
-| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 44.2 ps (298.2 ps on T8 with the old divider) | own check in W8 | met |
-| clk_core skew within a lane | 80 ps | 16.1 ps | own check in W8 | met |
-| clk_core insertion, every sink | 595 ps | 328.8 to 464.5 ps | own check in W8 | met |
-| clk_cfg insertion from the clk_core port | 420 ps | 409.1 to 412.9 ps | own check in W8 | met, 7 ps to spare |
-| Register block against the clk_core registers it exchanges data with | about 60 ps | +12.0 to +40.4 ps over 3,463 register pairs | own check in W8 | met |
-| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check in W8 | met |
-| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 110.3 to 111.7 ps early in four groups of four (`doc/skew_schedule.rst`) | own check in W8 | met |
-| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check in W8 (C1) | met, 0.9 ps to spare |
-| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -11.5 to +16.6 ps | own check in W8 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.47% of cell area in HB cells (4.46% from hold repair), 9.1% SLVT | own checks in W8 | met |
-| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.1% | own checks in W8 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +12.4 ps (func SS), hold +10.7 ps (func FF), +9.2 ps (shift FF) | own check in W8 | met |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check in W8 | met |
-| Four-state reset, no unknown control output | both levels | pass | own check in W8 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 | W8 | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 | W8 | met |
-| Link latency, ready to data | at most 5 cycles | 4 | own check on W8's latency run | met |
-| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | W8 | met |
-| Testbench runs passing | 12 of 12 | 12 of 12 (24 of 24 items); 18.5 s of simulation (42 to 44 s in earlier runs on a more loaded machine), against a 40 s aim | W8 | met |
-| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic); lane 28 of 30 (18 of 20) | W8 | met |
-| Top coverage, lines / branches | 90% | 97.0% / 95.7% (lane 99.6% / 98.7%) | W8 | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the record compared (18 of 18) | L11 in W8 (51dec8f) | met |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record compared (19 of 19) | W8 (51dec8f) | met |
-| CI time | about 20 minutes | 66 minutes (3,952 s) with `CI_CORES` at 8, at the landing of c3903f9 | CI | open |
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L12 | met |
+| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 44,290 synthesized cells | T13 size check | passes the size check, far over the estimate |
+| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L12 | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on T13 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on T13 | met |
+| Lane static IR drop | 1% | 0.32% | L12 | met |
+| Top static IR drop, from the bumps | 2% | 1.75% (VDD) on the W8 layout; not run on T13 | W8 | open on T13 |
+| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +22.8 ps (func SS) / +4.7 ps (FF) | T13 (slack group) | met |
+| Top setup / hold, flow's timing | 0 ps | +17.3 ps / +4.0 ps (FF), both modes | T13 | met |
+| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 53.7 ps | own check on T13 | met |
+| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T13 | met |
+| clk_core insertion, every sink | 595 ps | 354.9 to 474.6 ps | own check on T13 | met |
+| clk_cfg insertion from the clk_core port | 420 ps | 397.2 to 399.6 ps | own check on T13 | met |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | +23.2 to +46.3 ps over 3,592 register pairs | own check on T13 | met |
+| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check on T13 | met |
+| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 96.5 to 98.4 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T13 | met |
+| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check on T13 (C1) | met, 0.9 ps to spare |
+| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -8.8 to +16.4 ps | own check on T13 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 5.29% of cell area in HB cells, 7.9% SLVT | own checks on T13 | met |
+| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.2% | own checks on T13 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +22.8 ps (func SS), hold +4.7 ps (func FF), -5.3 ps (shift FF, one endpoint) | own check on T13 | missed by 5.3 ps (`signoff/pending`) |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on T13 | met |
+| Four-state reset, no unknown control output | both levels | pass | own check on T13 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 (lane run L12; the top's function group had not ended at landing) | L12 | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 (L12) | L12 | met |
+| Link latency, ready to data | at most 5 cycles | 4 (L12) | L12 | met |
+| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) on the link reader repairs before the merge | B12 | met |
+| Testbench runs passing | 12 of 12 | 12 of 12 in one bench build on main (B12); the sign-off command's bench, 13 of 13 items at the lane (L12) | B12, L12 | met |
+| Repair cases outside the bench list | every case | 33 of 33 runs (bench list, `make start-runs`, `make link-repairs`, `make check-mask-taps`) | B12 | met |
+| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic) on the link reader repairs before the merge; lane 28 of 30 (18 of 20) on main | B12, L12 | met |
+| Top coverage, lines / branches | 90% | 96.2% / 95.4% on the link reader repairs before the merge; lane 99.6% / 98.7% on main | B12, L12 | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to the record | L12 | met |
+| Sign-off of the top | SIGNOFF PASS | not run as one run on T13; slack (45 of 45), electrical and 16 static checks passed in their group runs, goals lacked the bench's figures in a run without the bench, and drc, gatesim, power, ir, levels and record were not run; the top's bench, coverage and mutants on main had not ended at landing | T13 | open |
+| CI time | about 20 minutes | 36 minutes (2,147 s) at the landing of 4f5b543 | CI | open |
 
 ## Status
 
 **Release 1.0 is commit 51dec8f, tagged v1.0, and both levels are signed off
-on it.** The release run W8 (`make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout with an empty build folder, 3 h 6 min) gave SIGNOFF PASS at the
-lane (27 checks) and at the top (29 checks), each with its figures compared to
-the record in `runs/signoff.csv`, at 1,062.5 MHz. Every own check passed,
-the link latency check included. The sign-off command's lock check found no
-locked limits beside the clean checkout and was not applicable in that run.
-Run alone afterwards on the same checkout with the limits in place, it passed
-at both levels. `signoff/pending` is empty.
+on it** (W8, SIGNOFF PASS at the lane with 27 checks and at the top with 29,
+every own check passed). Release 1.0 has the faults that run B12 lists. Main
+mends them, and its layout T13 has not been signed off as a whole.
 
-`make handoff` in that run wrote every hand-off view from the routed
-databases that the top's sign-off then judged. The routed skew schedule is in
-`doc/skew_schedule.rst`, generated from W8, and the integration notes are in
-`doc/integration.rst`.
+On main, the lane's RTL changed for its tables at other filter sizes only, and
+its netlist and layout at 12 taps are those of W8. The top's RTL changed in
+the link readers, the slot finder, the tag file and the start control (B12),
+and its constraints derate the SRAM's setup and hold checks (K2). The top was
+laid out again (T13), with two flow changes that the new layout needed: the
+ECO repairs hold that comes within half the hold margin, and the register
+block's clock is aimed at 390 ps at the tree. `make handoff` writes SDC of
+both levels and both modes that stand alone (K1). The ECO scripts of earlier
+runs are the flow's own stages and all still run; none was retired.
 
-**RTL freeze** is declared at commit a76c8a4, and the lane's RTL is unchanged
-since. The top's RTL changed after freeze for review item D4 (commit 1947589),
-for the own clock check's skew across the hierarchy (the divider, commit
-8a1aa12) and for the start and alignment review items N1 to N8 and D5 (commit
-51f4df0), each with its reason in `doc/design_review.rst`. The outline (lane
-43.632 by 181.440 um, top 472.716 by 337.770 um) is fixed in the flow and is
-a goal of the locked limits. After the release, commits on main add start
-control cases outside the bench list (B10, B11), the stamp window check (C1)
-and CI's use of every core. None of them changes the RTL or the layout.
+**RTL freeze** is declared at commit a76c8a4. The top's RTL changed after
+freeze for review items D4, N1 to N8, D5, N9 and D6 and for the divider, each
+with its reason in `doc/design_review.rst`. The outline (lane 43.632 by
+181.440 um, top 472.716 by 337.770 um) is fixed in the flow and is a goal of
+the locked limits.
 
 Open, each with its record:
 
-- A join whose target lies in the oldest block of the joining lane's ring,
-  the one being written over, is decided there, and the joined link overruns
-  in its first running cycle (review item N9, run B11). The case join_tail of
-  `make start-runs` fails for it. Release 1.0 has this fault, and
-  `doc/integration.rst` says how to avoid it. The RTL has no fix on main.
+- The top's sign-off as one run on the T13 layout, with its drc, gatesim,
+  power, ir, levels and record checks, which were not run on it (about 2 h 10
+  min here), and the top's rows of `runs/signoff.csv`, which are still those
+  of W8 and must be written again by that run with `--record`.
+- Flat timing misses shift-mode hold at FF by 5.3 ps on one endpoint, lane 4's
+  `out_valid` into the ring writer's clock gate enable (T13,
+  `signoff/pending`). Timed by the lane's Liberty view, as sign-off and the
+  ECO do, the path has at least 4.7 ps.
 - Alignment is promised for the reference samples of every pair of links after
   a common start (3.13 of 3.32 cycles for three links at 320 MS/s, a bound and
   not a sweep). A link that joins running links is placed by the same rule, but
   its alignment is not promised, because the drift of a running link's time
   over a long run is not derived. No bench run makes a join wait for an
   overrun or searching reference link, or replaces the reference in
-  mid-search (review item N6). A join whose target was overwritten (B10), a
-  join that waits for a masked reference (B11) and a first link deferred after
-  its launch (B7) are covered by `make start-runs`, outside the bench list.
+  mid-search (review item N6).
+- The repair cases run outside the sign-off bench list, so its coverage does
+  not count them. The slot finder's early-close hole path is now reached by no
+  run (review item D6). A bandwidth change during a start or join, or with no
+  other link running, has no case (B12).
 - The 50 ps window in which a beat's stamp can slip a cycle is held by an own
   check on the routed lane, not by a constraint. The write pointer's window is
-  49.1 ps, 0.9 ps inside it (C1, again in W8, `make check-stamp-lane`).
+  49.1 ps, 0.9 ps inside it (C1, `make check-stamp-lane`).
 - Two paths of the D4 fix are reached only by the ring writer's module-level
   bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- Mutant survivors 5 (an equivalent change), 19 (a tag entry written half a
-  cycle early) and 111 (the TIME high word, which stays at its reset value for
-  2.1 s) have no test (B8, again in W8).
-- CI took 66 minutes at the landing of c3903f9 with `CI_CORES` at 8, against
-  its 20-minute aim. `.ci/run` now gives it every core of its machine, and
-  that change has not yet been timed in CI.
-- `clk_cfg` reaches its registers at up to 412.9 ps, 7 ps under its limit, and
-  `clk_cfg_out` reaches its pin about 110 ps after them.
+- Mutant survivors 5, 19 and 111 (B8) and 102 (a search's dropped-result flag inverted at launch, B12) have no test in the bench list.
+- CI took 36 minutes at the last landing, against its 20-minute aim.
+- `clk_cfg_out` reaches its pin about 85 ps after the register block's clock (486.5 ps against 403.0 ps at SS, T13).
 
 ## Layout of the repository
 
