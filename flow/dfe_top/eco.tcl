@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/dfe_top/setup.tcl
 source flow/dfe_top/backend.tcl
+source tools/layout_hooks.tcl
 
 open_timed_stage 5_route
 add_shift_mode
@@ -38,7 +39,7 @@ if {$setup_missed || $hold_missed || $electrical_missed} {
   if {$hold_missed} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
+  repair_routed -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_time_limit $detail_route_time_limit]
   unset_dont_use $plain_buffers
@@ -47,6 +48,40 @@ if {$setup_missed || $hold_missed || $electrical_missed} {
 } else {
   puts "eco: routed timing met at every corner, nothing repaired"
 }
+
+# Shift-mode hold at the ring writer's clock gates. In shift, each lane's
+# registers take scan_clk from the lane's scan_clk pin through its own clock
+# mux, while the lane's timing view, written in func, counts every output
+# from clk_core. Each lane's out_valid reaches the enables of its two clock
+# gates in the ring writer, whose clocks come late in the top's tree. On the
+# layout of this stage without the cells below, flat timing across both
+# levels read that hold at shift FF from -5.3 ps (lane 4, low gate) to
+# +6.9 ps for the four thinnest, where this session, by the view, reads
+# 156 ps or more, so the repair above never sees them. Every one of the 16
+# enables gets an HB cell ahead of it; their setup slack at SS is 232 ps or
+# more.
+set gate_hold_cell HB2xp67_ASAP7_75t_L
+set gate_enables {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  foreach gate {low high} {
+    lappend gate_enables "u_ring_writer.g_lane\[$lane\].u_${gate}_gate.u_icg/ENA"
+  }
+}
+unset_dont_use [get_lib_cells $gate_hold_cell]
+open_routed_edits
+foreach enable $gate_enables {
+  set pin [get_pins $enable]
+  if {[llength $pin] != 1} {
+    error "eco: no pin $enable"
+  }
+  insert_buffer -buffer_cell $gate_hold_cell -load_pins $pin -buffer_name hold_gate_enable -net_name hold_gate_enable
+}
+set edit_result [route_edits [list -droute_time_limit $detail_route_time_limit] \
+  [list -ext_model_file $platform/rcx_patterns.rules]]
+puts "eco: [llength $gate_enables] clock gate enables delayed, $edit_result"
+set_dont_use $dont_use_cells
+report_slack_figures gated
+
 report_cell_figures eco
 puts "eco: [router_markers $build_dir/6_eco.drc.rpt] router markers"
 

@@ -140,7 +140,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.inputs
 	$(TOP_ENV) $(call layout,flow/dfe_top/route.tcl,$(TOP_BUILD)/5_route.log)
 
 $(TOP_BUILD)/6_eco.inputs: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$< constraints/dfe_top.func.sdc $(TOP_LATE_FLOW) flow/dfe_top/eco.tcl)
+	$(call stamp,$< constraints/dfe_top.func.sdc $(TOP_LATE_FLOW) flow/dfe_top/eco.tcl tools/layout_hooks.tcl)
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.inputs
 	$(TOP_ENV) $(call layout,flow/dfe_top/eco.tcl,$(TOP_BUILD)/6_eco.log)
