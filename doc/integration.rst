@@ -289,7 +289,14 @@ The lane's abstract is written from its routed database:
 The Liberty views model func mode only. The scan inputs' checks are cut in
 them, since no scan flop captures its scan input while ``scan_en`` is 0. Shift
 timing across the lane boundary is covered by the flat timing check on both
-levels' routed netlists and parasitics instead.
+levels' routed netlists and parasitics instead. In shift each lane's registers
+take ``scan_clk`` from the lane's ``scan_clk`` pin through its own clock mux,
+which no arc of the views shows, so timing by the views counts the lane's
+outputs from ``clk_core`` in that mode too. At FF that places a lane's
+``out_valid`` about 140 ps later than the flat netlists do. The enables of the
+ring writer's clock gates, which ``out_valid`` drives and whose clocks come
+late in the top's tree, are the thinnest such paths: each of the 16 has an HB
+cell ahead of it from the top's ECO stage.
 
 At the top the lanes stand in one row along the south edge, from x = 48.048
 um at a pitch of 51.6 um (an 8 um channel), on a 6 um strip for the converter
