@@ -50,3 +50,5 @@ K2,2026-12-23,330178e (routed top of 4f5b543),dfe_top,sign-off slack,,,,,-172.1 
 B12,2026-12-23,681c488 (repairs merged on main),dfe_top,bench,12,,,,,,,,,repair cases of the link readers slot finder tag file start control and lane tables: each fails on 4f5b543 and passes on the repaired RTL; on main one bench build passed 33 of 33 runs (bench list 12 start-runs 12 link-repairs 8 mask_taps 1); planted faults of each repair fail their case; see runs/B12_link_repairs.rst
 T13,2026-12-23,7c203ea (repaired RTL; SRAM check derate; ECO hold trigger; clk_cfg goal 390 ps),dfe_top,sign-off checks in groups,12,44290,9992.1,53.2,+22.8 (sign-off),0,+4.7 (sign-off),0,0 (router),slack 45 of 45 and electrical pass; the static sign-off checks and the function group pass; drc gatesim power ir levels record not run; own checks pass but flat timing (shift FF hold -5.3 ps on one endpoint; pending); clk_cfg 397.2 to 399.6 ps; see runs/T13_top_repairs.rst
 L12,2026-12-23,681c488 (repairs merged on main),dfe_lane,sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record; lane layout that of W8 (same DEF); bench 13 of 13 with the top's repaired RTL around lane 0; mutants 28 of 30 (18 of 20 control); coverage 99.6/98.7; IR 0.32%; 11.44 mW; see runs/T13_top_repairs.rst
+L13,2026-12-23,6b66308 (lane RTL as L12),dfe_lane,sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record on a new machine; lane DEF that of W8 and L12 (c854350bdb06); record rows equal to L12's; see runs/T14_top_gate_enables.rst
+T14,2026-12-23,6b66308 (T13 layout; ECO adds an HB cell ahead of each of the 16 ring writer clock gate enables that lane out_valid drives),dfe_top,sign-off,12,44290,9993.3,53.2,+22.8 (sign-off),0,+4.7 (sign-off),0,0 (router),SIGNOFF PASS 29 checks with --record; flat timing shift FF hold +7.9 ps; every own check passes; IR 1.74%; 189.88 mW; see runs/T14_top_gate_enables.rst
