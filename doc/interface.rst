@@ -218,6 +218,8 @@ of the following holds:
 * The slot is re-finding its position.
 * The slot was moved by a re-check, for the next beat only.
 * Another lane has taken the slot over and has not been found yet.
+* The slot was found again with no beat assembled since it lost its lane or
+  position, for the next beat only. This happens while ``linkN_ready`` is held.
 
 The mask bit is cleared, and the slot's data is zero, from the first beat
 assembled after ``out_flush`` of its lane rises, or after a new lane for the
@@ -321,11 +323,12 @@ cycles. Every slot is then searched for again from the new time. Alignment with
 the other links is kept because the grid is kept, and ``linkN_time`` jumps
 forward by a whole number of output sample periods.
 
-A fixed skip of 512 samples is used in two cases only. One is a search for the
-reference slot at a common start that finds the link's time overwritten (no
-tag at or before it, or only one in a block that counts as overwritten, see
-`Closed-block picks`_). The other is a round of searches after a start or an
-overrun that ends with such a loss.
+A fixed skip of 512 samples is used in three cases only. One is a search for
+the reference slot at a common start that finds the link's time overwritten
+(no tag at or before it, or only one in a block that counts as overwritten,
+see `Closed-block picks`_). Another is a round of searches after a start or an
+overrun that ends with such a loss. The third is such a loss in a running link
+that has no active slot.
 
 A running link that loses every slot (all its lanes restart or fall silent
 together, or are taken off the link) stays running. It delivers beats at its
@@ -334,7 +337,12 @@ sample rate with every ``linkN_lane_mask`` bit clear and zero data, and
 the newest written sample that it had when the last slot was lost. Each slot
 is searched for again at every new tag of its lane. A slot is found only in
 data written after its lane's restart, never past a block that its lane closed
-early, so a word of the previous lap is never delivered.
+early, so a word of the previous lap is never delivered. A link that lost its
+slots while 7 blocks or more behind its writers (after a long ready hold)
+finds its time overwritten at those searches. It then skips 512 samples along
+its grid, without an overrun, its masked beats take the new lag, and every
+slot is searched for again at once. ``linkN_time`` jumps forward by 512
+output sample periods, and the slots are found again at the lanes' next tags.
 
 Boundary input
 ~~~~~~~~~~~~~~

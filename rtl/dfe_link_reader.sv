@@ -301,33 +301,68 @@ module dfe_link_reader (
     end
   end
 
+  // A slot that stops being active, other than by a start, a stop or an overrun, is masked
+  // for the next beat, unless a beat is assembled while it is inactive. Its samples resume
+  // at another point, or come from another lane, so that without that beat a port held
+  // through the change would pass from one to the other in consecutive unmasked beats.
+  logic [3:0] active_last_q;
+  logic       flush_last_q;
+  logic [3:0] gap_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active_last_q <= '0;
+      flush_last_q <= 1'b0;
+      gap_q <= '0;
+    end else begin
+      active_last_q <= active_q;
+      flush_last_q <= flush;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (flush || assemble) begin
+          gap_q[slot] <= 1'b0;
+        end else if (active_last_q[slot] && !active_q[slot] && !flush_last_q) begin
+          gap_q[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // A running link whose every slot is lost, or that has no lane left, goes on with masked
   // beats, paced so that its time keeps the lag behind the core cycle count that it had with
   // its last active slot.
   // The grid then runs on at the sample rate, and each slot is found again at a new tag of
-  // its lane once the link time has passed the lane's restart. Twenty bits cover a port
-  // hold of several laps at 20 MS/s.
+  // its lane once the link time has passed the lane's restart. A search that finds the link
+  // time overwritten instead moves the time on by half a ring, and the lag follows the jump.
+  // Twenty bits cover a port hold of several laps at 20 MS/s.
   logic [19:0] cycle_q;
   logic [19:0] lag_q;
   logic [19:0] lag_now;
   logic        lag_reached;
   logic        masked_ready_q;
+  logic        jumped_q;
+  logic        run_lost;
+  logic        jump_lost;
 
   assign lag_now = cycle_q - beat_time_q[33:14];
   assign lag_reached = $signed(lag_now - lag_q) >= 0;
+  assign run_lost = result && (state_q == LINK_RUN) && !(|active_q) && !finder_found && finder_lost
+                    && !finder_hole;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cycle_q <= '0;
       lag_q <= '0;
       masked_ready_q <= 1'b0;
+      jumped_q <= 1'b0;
     end else begin
       cycle_q <= cycle_q + 20'd1;
-      if (|active_q) begin
+      jumped_q <= jumping;
+      if ((|active_q) || jumped_q) begin
         lag_q <= lag_now;
       end
-      // The flag lags the beat time by a cycle, so it is held low after every beat.
-      masked_ready_q <= lag_reached && !assemble;
+      // The flag lags the beat time by a cycle, so it is held low after every beat, and
+      // through a jump.
+      masked_ready_q <= lag_reached && !assemble && !jumping && !jump_lost;
     end
   end
 
@@ -341,7 +376,7 @@ module dfe_link_reader (
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (!active_q[slot] || refound_q[slot]) begin
+      if (!active_q[slot] || refound_q[slot] || gap_q[slot]) begin
         beat_data[32 * slot +: 32] = 32'd0;
       end else if (position_q[slot][0]) begin
         beat_data[32 * slot +: 32] = hold_q[slot][63:32];
@@ -424,12 +459,11 @@ module dfe_link_reader (
     overrun_skip = (skip_high > skip_low) ? skip_high : skip_low;
   end
 
-  // An anchor search that finds its time overwritten, or a link that lost every slot,
-  // moves on by half a ring.
-  logic jump_lost;
-
+  // An anchor search that finds its time overwritten, a search that lost every slot, or a
+  // running link with no active slot whose search finds its time overwritten, moves on by
+  // half a ring.
   assign jump_lost = !flush && ((result_anchor && finder_lost && !finder_hole && !join_q)
-                                || (search_over && !(|active_q) && jump_pending_q));
+                                || (search_over && !(|active_q) && jump_pending_q) || run_lost);
 
   always_ff @(posedge clk) begin
     if (lap_seen) begin
@@ -539,7 +573,7 @@ module dfe_link_reader (
             pending_q[slot] <= 1'b1;
           end else if (reference_gone && (ready_slot == 2'(slot))) begin
             pending_q[slot] <= 1'b1;
-          end else if (search_over && !(|active_q) && jump_pending_q) begin
+          end else if ((search_over && !(|active_q) && jump_pending_q) || run_lost) begin
             pending_q[slot] <= 1'b1;
           end
         end
@@ -781,7 +815,7 @@ module dfe_link_reader (
     .flush(flush),
     .beat_write(assemble),
     .beat_data(beat_data),
-    .beat_mask(active_q & ~refound_q),
+    .beat_mask(active_q & ~refound_q & ~gap_q),
     .beat_tag(time_tag_q),
     .beat_space(beat_space),
     .fast_valid(fast_valid),

@@ -3310,6 +3310,132 @@ module dfe_tb;
     end
   endtask
 
+  // Lane 4 takes slot 2 of link 1 over from lane 5 while link 1's ready is held, at the
+  // same bandwidth, so that it does not restart, and ready rises once the hold has lasted
+  // its length, within the lossless hold. Beats assembled before the move may carry lane 5,
+  // and at least one beat with slot 2 masked must come before lane 4's first sample there,
+  // so that the change of converter never looks like continuous data. Each pair of hold
+  // and move delay runs from a start of its own, and lane 4 then goes back to slot 1.
+  task automatic repair_held_take_over();
+    int holds [$] = '{1400, 1700, 2000};
+    int moves [$] = '{60, 160, 260};
+    int locks [LINKS][SLOTS];
+    int cycles;
+    string what;
+
+    foreach (holds[i]) begin
+      what = $sformatf("lane 4 moves to slot 2 of link 1, %0d cycles into a hold of %0d", moves[i], holds[i]);
+      repair_setup(what, 8'b0010_0000, 3);
+      wait_cycles(1000);
+      link_ready_mode[1] = READY_LOW;
+      fork
+        begin
+          automatic int hold = holds[i];
+          wait_cycles(hold);
+          link_ready_mode[1] = READY_HIGH;
+          // the monitor forgets slot 1's lane once the beats held before the move are out
+          wait_cycles(100);
+          link_slot_lane[1][1] = -1;
+        end
+      join_none
+      wait_cycles(moves[i]);
+      set_lane(4, 1'b1, 1, 2);
+      link_slot_lane[1][2] = 4;
+      lane_restarts[4]++;
+      watch_takeover(1, 2, 5, 4, what);
+      wait fork;
+
+      // lane 4 back to slot 1, which gives slot 2 back to lane 5
+      wait_cycles(300);
+      locks = link_lock_count;
+      set_lane(4, 1'b1, 1, 1);
+      link_slot_lane[1][1] = 4;
+      link_slot_lane[1][2] = 5;
+      lane_restarts[4]++;
+      lane_restarts[5]++;
+      cycles = 0;
+      while ((link_lock_count[1][1] == locks[1][1] || link_lock_count[1][2] == locks[1][2]) && cycles < 2000) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(cycles < 2000, $sformatf("%s: lanes 4 and 5 not found again in slots 1 and 2", what));
+      wait_cycles(300);
+      expect_status(32'h0, what);
+      reset_everything();
+    end
+  endtask
+
+  // Link 2's ready is held past the lossless hold, for less than the hold that always
+  // overruns, and converters 6 and 7, link 2's only lanes, are reset 40 cycles before the
+  // hold ends. Link 2 has then lost every slot and lags its writers by about the hold. The
+  // lanes' samples must come back in both slots, none from before the resets but the beats
+  // that the reader assembled before them, and link 2's time may jump by whole samples.
+  // Each hold runs from a start of its own.
+  task automatic repair_lost_lag();
+    localparam int TIMEOUT_CYCLES = 6000;
+    localparam int WATCH_CYCLES = 7000;
+    int holds [$] = '{2600, 2900, 3200};
+    int resets [$] = '{5, 15, 25};
+    realtime reset_time;
+    int cycles;
+    bit fresh [2];
+    string what;
+
+    foreach (holds[i]) begin
+      what = $sformatf("link 2 loses both lanes 40 cycles before the end of a hold of %0d (resets of %0d cycles)",
+                       holds[i], resets[i]);
+      repair_setup(what);
+      // The hold begins once link 2 has caught up with its writers, 40 samples into a block
+      // of lanes 6 and 7, so that the reader's current sample lies early in its block and
+      // the longest hold of 3,200 cycles ends before the slots could overrun.
+      wait_cycles(2000);
+      wait (adc_next_beat[6] % 128 == 40);
+      u_align.enabled = 1'b0;
+      link_time_jump[2] = 1'b1;
+      link_ready_mode[2] = READY_LOW;
+      wait_cycles(holds[i] - 40);
+      reset_time = $realtime;
+      fork
+        pulse_converter_reset(6, resets[i]);
+        pulse_converter_reset(7, resets[i]);
+        begin
+          wait_cycles(40);
+          link_ready_mode[2] = READY_HIGH;
+        end
+        begin
+          wait_cycles(100);
+          lane_restarts[6]++;
+          lane_restarts[7]++;
+        end
+      join
+
+      // both slots carry a sample written after the resets
+      fork
+        watch_fresh(2, 0, 6, reset_time, WATCH_CYCLES, what);
+        watch_fresh(2, 1, 7, reset_time, WATCH_CYCLES, what);
+        begin
+          fresh = '{1'b0, 1'b0};
+          cycles = 0;
+          while (!(fresh[0] && fresh[1]) && cycles < TIMEOUT_CYCLES) begin
+            @(posedge clk_core);
+            cycles++;
+            for (int s = 0; s < 2; s++) begin
+              if (!fresh[s] && link_valid[2] === 1'b1 && link_ready[2] === 1'b1 && link_lane_mask[2][s] === 1'b1
+                  && lane_air_ns(6 + s, 0, stream_index(6 + s, 0, link_data[2][32 * s +: 32])) > reset_time) begin
+                fresh[s] = 1'b1;
+                $display("%s: lane %0d back in slot %0d %0d cycles after the hold", what, 6 + s, s, cycles);
+              end
+            end
+          end
+        end
+      join
+      check(fresh[0] && fresh[1], $sformatf("%s: lanes 6 and 7 not back within %0d cycles", what, TIMEOUT_CYCLES));
+      expect_status(32'h0, what);
+      link_time_jump[2] = 1'b0;
+      reset_everything();
+    end
+  endtask
+
   // Repairs of the link reader, the slot finder and the tag file. Every case runs unless
   // +case= picks one.
   task automatic run_link_repairs();
@@ -3352,6 +3478,12 @@ module dfe_tb;
     end
     if (name == "all" || name == "short_silence") begin
       repair_short_silence();
+    end
+    if (name == "all" || name == "held_take_over") begin
+      repair_held_take_over();
+    end
+    if (name == "all" || name == "lost_lag") begin
+      repair_lost_lag();
     end
   endtask
 
