@@ -128,19 +128,21 @@ dropped without ``out_beat`` and without an overflow. A change of
 including the build. Codes 4 to 7 all run as 4, so a change among them is no
 change and does not restart the lane. A restart after silence keeps the active
 set and does not rebuild it. With the bitmap steady, the ``out_beat`` of the
-first kept beat comes at these times after the event (a new bitmap during the
+first kept beat comes at these times after the event. When two of these events
+come close together, the later of their times holds (a new bitmap during the
 build starts the build again):
 
 ==========================================  ===============================  ==========
 Event at the lane's pins                    Core cycles                      At 12 taps
 ==========================================  ===============================  ==========
 ``lane_enable`` rises                       16 × ``MASK_TAPS`` + 5 to 8      197 to 200
-``lane_bandwidth`` changes                  16 × ``MASK_TAPS`` + 6 to 9      198 to 201
+``lane_bandwidth`` changes                  16 × ``MASK_TAPS`` + 5 to 9      197 to 201
 ``rst_core_n`` or ``adc_rst_n`` rises       16 × ``MASK_TAPS`` + 26 to 32    218 to 224
 ==========================================  ===============================  ==========
 
-When a lane is flushed, the outputs completed by beats that became visible up
-to 36 core cycles before ``out_flush`` rises can be lost, at every code.
+When a lane is flushed, the outputs completed by beats whose ``out_beat`` came
+up to 39 core cycles before ``out_flush`` rises can be lost, at every code and
+every accepted ``MASK_TAPS``.
 
 The bandwidth codes are:
 
