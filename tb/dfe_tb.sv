@@ -3330,20 +3330,20 @@ module dfe_tb;
       link_ready_mode[1] = READY_LOW;
       fork
         begin
-          automatic int hold = holds[i];
-          wait_cycles(hold);
+          wait_cycles(holds[i]);
           link_ready_mode[1] = READY_HIGH;
           // the monitor forgets slot 1's lane once the beats held before the move are out
           wait_cycles(100);
           link_slot_lane[1][1] = -1;
         end
-      join_none
-      wait_cycles(moves[i]);
-      set_lane(4, 1'b1, 1, 2);
-      link_slot_lane[1][2] = 4;
-      lane_restarts[4]++;
-      watch_takeover(1, 2, 5, 4, what);
-      wait fork;
+        begin
+          wait_cycles(moves[i]);
+          set_lane(4, 1'b1, 1, 2);
+          link_slot_lane[1][2] = 4;
+          lane_restarts[4]++;
+          watch_takeover(1, 2, 5, 4, what);
+        end
+      join
 
       // lane 4 back to slot 1, which gives slot 2 back to lane 5
       wait_cycles(300);
