@@ -19,7 +19,8 @@ set clock_trim_cell BUFx2_ASAP7_75t_L
 # pin, so its tree is short, but from the tree's estimate to the routed
 # layout it has grown by up to 17 ps. The goal keeps it within about 60 ps of
 # the core registers and 30 ps under the limit, and trim buffers stop within
-# one step of it.
+# half a step of it. Stopping a whole step short left the block 61 ps ahead
+# of its latest core neighbour.
 set cfg_insertion_limit 420
 set cfg_insertion_goal 390
 set cfg_trim_step 12

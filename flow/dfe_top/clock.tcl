@@ -351,7 +351,7 @@ set trims 0
 for {set round 0} {$round < 12} {incr round} {
   set cfg_arrivals [dict values [arrivals clk_cfg $cfg_pins $scene]]
   set cfg_high [tcl::mathfunc::max {*}$cfg_arrivals]
-  if {$cfg_high >= $cfg_insertion_goal - $cfg_trim_step} break
+  if {$cfg_high >= $cfg_insertion_goal - $cfg_trim_step / 2.0} break
   incr trims [trim_pins $divider_names $clock_trim_cell divider_clock_trim]
 }
 puts [format "clock: divider gate on a tap at %s ps behind %d trim buffers, clk_cfg registers %.1f to %.1f ps" \
