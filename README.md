@@ -10,9 +10,9 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top routed (run T14)](doc/images/dfe_top_routed.png)
+![dfe_top routed (run T15)](doc/images/dfe_top_routed.png)
 
-The picture shows the routed top of run T14 with its signal nets: the eight
+The picture shows the routed top of run T15 with its signal nets: the eight
 lanes along the south edge, the keep-out at the south-west corner, and the
 SRAM array of facing pairs around the reader channel, with the top's own
 cells and the north band of link outputs and registers.
@@ -22,59 +22,61 @@ cells and the north band of link outputs and registers.
 Release 1.0 is commit 51dec8f (tag v1.0), signed off at both levels in the
 release run W8 (`runs/W8_release.rst`). Main now carries repairs of the link
 readers, slot finder, start control and lane tables (run B12), the SRAM check
-derate (K2) and a hand-off SDC that stands alone (K1). Its layout is run T14,
-the layout of commit 6b66308: T13's layout with HB cells at the ring writer's
-clock gate enables from the top's ECO stage (`runs/T14_top_gate_enables.rst`).
-The figures below come from that layout and from the runs named in each row:
-the lane's whole sign-off run L13 and the top's whole sign-off run T14, both
-with `--record` on the RTL of 6b66308, and the own checks (`make
-checks-layout`) on the T14 layout. Rows named B12 come from the bench runs of
-that record.
+derate (K2), a hand-off SDC that stands alone (K1), and the link reader's
+repairs for a held port (T15). Its layout is run T15, the top laid out again
+from the RTL of commit 1a09c7f with the flow of 552ce66
+(`runs/T15_link_reader_repairs.rst`). The figures below come from that layout
+and from the runs named in each row: the lane's whole sign-off run L14 and the
+top's whole sign-off run T15, both with `--record` on the RTL of 552ce66, and
+the own checks (`make checks-layout`) on the T15 layout. Rows named B12 come
+from the bench runs of that record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L13 | met |
-| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 44,290 synthesized cells (the sign-off record counts 44,266) | T14 size check | passes the size check, far over the estimate |
-| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L13 | met |
-| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on T14 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on T14 | met |
-| Lane static IR drop | 1% | 0.32% | L13 | met |
-| Top static IR drop, from the bumps | 2% | 1.74% (VDD) | T14 | met |
-| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +22.8 ps (func SS) / +4.7 ps (FF) | T14 | met |
-| Top setup / hold, flow's timing | 0 ps | +17.3 ps / +4.0 ps (FF), both modes | T14 | met |
-| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 53.7 ps | own check on T14 | met |
-| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T14 | met |
-| clk_core insertion, every sink | 595 ps | 354.9 to 474.6 ps | own check on T14 | met |
-| clk_cfg insertion from the clk_core port | 420 ps | 397.2 to 399.6 ps | own check on T14 | met |
-| Register block against the clk_core registers it exchanges data with | about 60 ps | +23.2 to +46.3 ps over 3,592 register pairs | own check on T14 | met |
-| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check on T14 | met |
-| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 96.5 to 98.4 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T14 | met |
-| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check on T14 (C1) | met, 0.9 ps to spare |
-| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -8.8 to +16.4 ps | own check on T14 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 5.31% of cell area in HB cells, 7.9% SLVT | own checks on T14 | met |
-| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.2% | own checks on T14 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +22.8 ps (func SS), hold +4.7 ps (func FF), +7.9 ps (shift FF) | own check on T14 | met |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on T14 | met |
-| Four-state reset, no unknown control output | both levels | pass | own check on T14 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 (the top's sign-off bench) | T14 | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 (the top's sign-off bench) | T14 | met |
-| Link latency, ready to data | at most 5 cycles | 4 (the top's sign-off bench, `make check-latency`) | T14 | met |
-| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | T14 | met |
-| Testbench runs passing | 12 of 12 | the sign-off command's bench, 24 of 24 items at the top (T14) and 13 of 13 at the lane (L13) | T14, L13 | met |
-| Repair cases outside the bench list | every case | 33 of 33 runs (bench list, `make start-runs`, `make link-repairs`, `make check-mask-taps`) | B12 | met |
-| Top mutants over all modules | 26 of 30 | 28 of 30 (19 of 20 in control logic, two more proven equivalent); lane 28 of 30 (18 of 20) | T14, L13 | met |
-| Top coverage, lines / branches | 90% | coverage check passed (3 of 3) at the top; its percentages were not read into this record, the last read being 96.2% / 95.4% (B12); lane 99.6% / 98.7% | T14, L13 | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to the record | L13 | met |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures written to the record (3 h 56 min, beside other runs) | T14 | met |
-| CI time | about 20 minutes | 68 minutes (4,079 s) at the landing of e327a82 | CI | open |
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L14 | met |
+| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 44,548 synthesized cells (the sign-off record counts 44,524) | T15 size check | passes the size check, far over the estimate |
+| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L14 | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on T15 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on T15 | met |
+| Lane static IR drop | 1% | 0.32% | L14 | met |
+| Top static IR drop, from the bumps | 2% | 1.74% (VDD) | T15 | met |
+| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +49.7 ps (func SS) / +5.2 ps (FF) | T15 | met |
+| Top setup / hold, flow's timing | 0 ps | +12.4 ps / +5.4 ps (FF), both modes | T15 | met |
+| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 42.6 ps | own check on T15 | met |
+| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T15 | met |
+| clk_core insertion, every sink | 595 ps | 300.1 to 449.8 ps | own check on T15 | met |
+| clk_cfg insertion from the clk_core port | 420 ps | 399.6 to 403.7 ps | own check on T15 | met |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | +10.1 to +42.7 ps over 3,534 register pairs | own check on T15 | met |
+| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check on T15 | met |
+| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 124.7 to 127.0 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T15 | met |
+| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check on T15 (C1) | met, 0.9 ps to spare |
+| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -9.3 to +10.7 ps | own check on T15 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.20% of cell area in HB cells, 12.9% SLVT | own checks on T15 | met |
+| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.3% | own checks on T15 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +48.4 ps (func SS), hold +11.0 ps (func FF), +5.2 ps (shift FF) | own check on T15 | met |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on T15 | met |
+| Four-state reset, no unknown control output | both levels | pass | own check on T15 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 (the top's sign-off bench) | T15 | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 (the top's sign-off bench) | T15 | met |
+| Link latency, ready to data | at most 5 cycles | 4 (the top's sign-off bench, `make check-latency`) | T15 | met |
+| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | T15 | met |
+| Testbench runs passing | 12 of 12 | the sign-off command's bench, 24 of 24 items at the top (T15) and 13 of 13 at the lane (L14) | T15, L14 | met |
+| Repair cases outside the bench list | every case | 35 of 35 runs (bench list, `make start-runs`, `make link-repairs` with held_take_over and lost_lag, `make check-mask-taps`) | T15 | met |
+| Top mutants over all modules | 26 of 30 | 27 of 30 (18 of 20 in control logic, two more proven equivalent); lane 28 of 30 (18 of 20) | T15, L14 | met |
+| Top coverage, lines / branches | 90% | 96.05% / 95.31%; lane 99.6% / 98.7% | T15, L14 | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to the record | L14 | met |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures written to the record (2 h 55 min) | T15 | met |
+| Hand-off SDC port slacks against sign-off | within 1.0 ps | top func up to 1.61 ps (SS), lane 0.88 ps (`make check-handoff-sdc`) | T15, L14 | missed |
+| CI time | about 20 minutes | 76 minutes (4,531 s) at the landing of 5d8c59d | CI | open |
 
 ## Status
 
 **Release 1.0 is commit 51dec8f, tagged v1.0, and both levels are signed off
 on it** (W8, SIGNOFF PASS at the lane with 27 checks and at the top with 29,
 every own check passed). Release 1.0 has the faults that run B12 lists.
-**Main mends them, and both levels of its layout T14 are signed off** (L13 and
-T14: SIGNOFF PASS at the lane with 27 checks and at the top with 29; every own check passed).
+**Main mends them, and both levels of its layout T15 are signed off** (L14 and
+T15: SIGNOFF PASS at the lane with 27 checks and at the top with 29). Every own layout check passes but the hand-off SDC's, whose
+top func port slacks lie up to 1.61 ps from sign-off's against 1.0 ps.
 
 On main, the lane's RTL changed for its tables at other filter sizes only, and
 its netlist and layout at 12 taps are those of W8. The top's RTL changed in
@@ -86,8 +88,15 @@ block's clock is aimed at 390 ps at the tree. T14 adds, in the ECO stage, an
 HB cell ahead of each ring writer clock gate enable that a lane's `out_valid`
 drives, because in shift the lanes clock from their `scan_clk` pins, which the
 lane's func views cannot show (`doc/integration.rst`). `make handoff` writes
-SDC of both levels and both modes that stand alone (K1). The ECO scripts of
-earlier runs are the flow's own stages and all still run; none was retired.
+SDC of both levels and both modes that stand alone (K1). In T15 the link
+reader masks a slot for one beat when it is found again with no beat assembled
+since it lost its lane or position, and a running link with no active slot
+skips 512 samples when a search finds its time overwritten (both seen with a
+held port, `doc/interface.rst`). The top was laid out again for it, and the
+register block's trim buffers now stop within half a step of their 390 ps
+goal. The lane's netlist and DEF are unchanged; its GDS was merged again and
+signed off again (L14). The ECO scripts of earlier runs are the flow's own
+stages and all still run; none was retired.
 
 **RTL freeze** is declared at commit a76c8a4. The top's RTL changed after
 freeze for review items D4, N1 to N8, D5, N9 and D6 and for the divider, each
@@ -115,13 +124,28 @@ Open, each with its record:
   bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- Mutant survivors 5, 19 and 111 (B8) and 102 (a search's dropped-result flag inverted at launch, B12) have no test in the bench list; T14's draw left 5, 19 and 102.
-- CI took 68 minutes (4,079 s) at the last landing, against its 20-minute aim.
-- `clk_cfg_out` reaches its pin about 85 ps after the register block's clock (486.5 ps against 403.0 ps at SS, T14).
+- Mutant survivors 5, 19 and 111 (B8) and 102 (a search's dropped-result flag inverted at launch, B12) have no test in the bench list. T15's draw left 5, 19, 27, 97 and 103 (27 and 97 on the register that lets the masked beats' lag follow a jump, 103 on a search's dropped-result flag). `make link-repairs` catches 97 (link_emptied) but not 27, because every slot is searched for right after the jump and found, so the lag is never used.
+- CI took 76 minutes (4,531 s) at the last landing, against its 20-minute aim.
+- `clk_cfg_out` reaches its pin about 94 ps after the register block's clock (498.6 ps against 404.9 ps at SS, flow's figures on T15).
+- The hand-off SDC names one reference register for all corners, and on T15
+  the nearest one of the top's func tree lies 1.61 ps from sign-off's choice
+  at each corner. The top's func port slacks in a plain session then differ
+  from sign-off's by up to 1.61 ps, over the 1.0 ps of `make
+  check-handoff-sdc` (lane 0.88 ps). Separate references for early and late
+  arrivals were tried and moved the gaps to 3.84 ps, so they were not kept.
+- The SRAM clocks stand about 125 ps early of the register mean on T15 rather
+  than the flow's 100 ps goal, because no tree net with an arrival between 129
+  and 163 ps lay within the SRAM tap's reach (limit 150 ps).
+- The lane's reset row of the start table (`doc/interface.rst`, 16 ×
+  MASK_TAPS + 26 to 32 cycles) was exceeded by one cycle in 1 to 3% of resets
+  at 8, 9, 14 and 15 taps in a lane-level bench. It held at 12 taps.
+- The lane's GDS carries its merge date, and `make` rebuilds it when a fresh
+  checkout dates the merge script after it, so a new machine needs the lane's
+  sign-off again even though its DEF is unchanged (L14).
 - Sign-off times the lanes by their func Liberty views in both modes, so in
   shift it counts the lanes' outputs from `clk_core` rather than from their
   `scan_clk` pins (about 140 ps late at FF on T13). Shift-mode hold across the
-  lane boundary rests on the own flat timing check alone (T14).
+  lane boundary rests on the own flat timing check alone (T15).
 - The lane's ECO script still calls the layout program's repair command
   itself rather than through `tools/layout_hooks.tcl`, since moving it would
   rebuild the signed-off lane's GDS (`tools/README.rst`).
