@@ -75,8 +75,9 @@ from the bench runs of that record.
 on it** (W8, SIGNOFF PASS at the lane with 27 checks and at the top with 29,
 every own check passed). Release 1.0 has the faults that run B12 lists.
 **Main mends them, and both levels of its layout T15 are signed off** (L14 and
-T15: SIGNOFF PASS at the lane with 27 checks and at the top with 29). Every own layout check passes but the hand-off SDC's, whose
-top func port slacks lie up to 1.61 ps from sign-off's against 1.0 ps.
+T15: SIGNOFF PASS at the lane with 27 checks and at the top with 29). Every
+own layout check passes but the hand-off SDC's, whose top func port slacks
+lie up to 1.61 ps from sign-off's against 1.0 ps.
 
 On main, the lane's RTL changed for its tables at other filter sizes only, and
 its netlist and layout at 12 taps are those of W8. The top's RTL changed in
@@ -91,8 +92,8 @@ lane's func views cannot show (`doc/integration.rst`). `make handoff` writes
 SDC of both levels and both modes that stand alone (K1). In T15 the link
 reader masks a slot for one beat when it is found again with no beat assembled
 since it lost its lane or position, and a running link with no active slot
-skips 512 samples when a search finds its time overwritten (both seen with a
-held port, `doc/interface.rst`). The top was laid out again for it, and the
+skips 512 samples when a search finds its time overwritten
+(`doc/interface.rst`). The top was laid out again for it, and the
 register block's trim buffers now stop within half a step of their 390 ps
 goal. The lane's netlist and DEF are unchanged; its GDS was merged again and
 signed off again (L14). The ECO scripts of earlier runs are the flow's own
