@@ -213,7 +213,7 @@ Reset              Applied alone                                First cycles aft
                    core logic and time base run on.
 ``adcN_rst_n``     Lane N's capture and FIFO clear and its      The lane builds its coefficient set and drops
                    core side is flushed. The ring writer        beats, without an overflow, until the first
-                   closes lane N's block early, and lane N's    kept beat 218 to 224 core cycles after the
+                   closes lane N's block early, and lane N's    kept beat 218 to 225 core cycles after the
                                                                 release at 12 taps. Its slot is normally
                    slot is masked (its ``linkN_lane_mask`` bit  found again at the first or second block the
                    clear, its data zero). Other lanes and       lane closes, each of 128 output samples (0.4 us

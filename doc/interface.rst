@@ -137,7 +137,7 @@ Event at the lane's pins                    Core cycles                      At 
 ==========================================  ===============================  ==========
 ``lane_enable`` rises                       16 × ``MASK_TAPS`` + 5 to 8      197 to 200
 ``lane_bandwidth`` changes                  16 × ``MASK_TAPS`` + 5 to 9      197 to 201
-``rst_core_n`` or ``adc_rst_n`` rises       16 × ``MASK_TAPS`` + 26 to 32    218 to 224
+``rst_core_n`` or ``adc_rst_n`` rises       16 × ``MASK_TAPS`` + 26 to 33    218 to 225
 ==========================================  ===============================  ==========
 
 When a lane is flushed, the outputs completed by beats whose ``out_beat`` came
@@ -312,9 +312,9 @@ samples past the newest written one. An overrun then needs the first word of
 the block 8 ahead, at most 1,024 + 6 samples further on, and a few cycles for
 the published pointer and the test. A hold longer than 1,040 samples (3,453
 core cycles at 320 MS/s, 55,250 at 20 MS/s) therefore always ends in an
-overrun. A hold between the two figures ends either without loss or in an
-overrun, depending on where the reader stood. Stale data is never delivered as
-current.
+overrun for a link that still has an active slot. A hold between the two
+figures ends either without loss or in an overrun, depending on where the
+reader stood. Stale data is never delivered as current.
 
 On an overrun the reader drops ``linkN_valid``, empties its buffer, sets its
 sticky bit in ``STATUS`` and its searching bit in ``LINK_STATE``. Every slot

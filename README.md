@@ -137,9 +137,6 @@ Open, each with its record:
 - The SRAM clocks stand about 125 ps early of the register mean on T15 rather
   than the flow's 100 ps goal, because no tree net with an arrival between 129
   and 163 ps lay within the SRAM tap's reach (limit 150 ps).
-- The lane's reset row of the start table (`doc/interface.rst`, 16 ×
-  MASK_TAPS + 26 to 32 cycles) was exceeded by one cycle in 1 to 3% of resets
-  at 8, 9, 14 and 15 taps in a lane-level bench. It held at 12 taps.
 - The lane's GDS carries its merge date, and `make` rebuilds it when a fresh
   checkout dates the merge script after it, so a new machine needs the lane's
   sign-off again even though its DEF is unchanged (L14).
