@@ -142,7 +142,7 @@ module dfe_slot_finder (
   logic [5:0]  candidate_words_q;
   logic        candidate_lap_q;
   logic        candidate_closed_early_q;
-  logic        candidate_old_q;
+  logic        candidate_unfilled_q;
 
   // best block so far
   logic        best_q;
@@ -161,10 +161,12 @@ module dfe_slot_finder (
   logic [7:0]  early_ahead;
   logic        hole_ahead_q;
 
-  // A tag from before the lane's last flush means that the lane has been flushed since. A
-  // wanted time older than every fresh tag then lies before the restart, where the lane
-  // has no sample, which is a hole and not an overwritten time.
-  logic        old_seen_q;
+  // A block with no tag of the lane's current run (none written since rst_core_n, or one
+  // from before the lane's last flush) means that the lane has not filled its ring since
+  // its restart, so nothing it wrote since has been overwritten. A wanted time older than
+  // every fresh tag then lies before the restart, where the lane has no sample, which is a
+  // hole and not an overwritten time.
+  logic        unfilled_q;
 
   // A placement in a block 7 or more blocks behind the block that holds its writer's last
   // word would rest on words that are being overwritten, or will be before the slot's first
@@ -292,7 +294,7 @@ module dfe_slot_finder (
       candidate_words_q <= tag_words;
       candidate_lap_q <= tag_lap;
       candidate_closed_early_q <= response_q && tag_valid && tag_early;
-      candidate_old_q <= response_q && tag_valid && !tag_fresh;
+      candidate_unfilled_q <= response_q && !(tag_valid && tag_fresh);
 
       case (state_q)
         FIND_IDLE: begin
@@ -309,7 +311,7 @@ module dfe_slot_finder (
             block_q <= 3'd0;
             issue_q <= 1'b1;
             best_q <= 1'b0;
-            old_seen_q <= 1'b0;
+            unfilled_q <= 1'b0;
             state_q <= FIND_SCAN;
           end
         end
@@ -323,8 +325,8 @@ module dfe_slot_finder (
             early_block_q[candidate_block_q] <= candidate_closed_early_q;
             early_lap_q[candidate_block_q] <= candidate_lap_q;
           end
-          if (candidate_old_q) begin
-            old_seen_q <= 1'b1;
+          if (candidate_unfilled_q) begin
+            unfilled_q <= 1'b1;
           end
           if (candidate_q && (!best_q || (candidate_distance_q < best_distance_q))) begin
             best_q <= 1'b1;
@@ -341,7 +343,7 @@ module dfe_slot_finder (
             end else begin
               found <= 1'b0;
               lost <= 1'b1;
-              hole <= old_seen_q;
+              hole <= unfilled_q;
               period_valid <= 1'b0;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;

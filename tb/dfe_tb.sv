@@ -3436,6 +3436,103 @@ module dfe_tb;
     end
   endtask
 
+  // Links 0 to 2 start together with lanes 0 to 4 and 6, and lanes 5 and 7 stay disabled
+  // from rst_core_n on, so that lane 7's tag file holds no tag. Link 2's ready is held
+  // within the lossless hold, and lane 6, link 2's only lane, is taken off the link before
+  // the hold ends, so that link 2 runs on with masked beats behind its writers. Lane 7 is
+  // then enabled in slot 1 of link 2. Its first tags come after link 2's time, which lies
+  // before the lane's first sample and is not overwritten: link 2 must keep its time
+  // moving by one sample a beat, never state a time ahead of the current one, and find
+  // lane 7 once its time reaches the lane's samples. Each hold runs from a start of its own.
+  task automatic repair_unwritten_lane();
+    localparam int FOUND_CYCLES = 5000;
+    int holds [$] = '{800, 1150, 1500};
+    int unmaps [$] = '{60, 110, 160};
+    int enables [$] = '{100, 300, 500};
+    int locks [LINKS][SLOTS];
+    int cycles;
+    int ahead;
+    bit watching;
+    logic [39:0] now;
+    string what;
+
+    foreach (holds[i]) begin
+      what = $sformatf("lane 7 joins link 2 %0d cycles after a hold of %0d that lost lane 6 %0d cycles before its end",
+                       enables[i], holds[i], unmaps[i]);
+      power_up(stated_period_ns);
+      for (int n = 0; n < LINKS; n++) begin
+        enable_link(n, 0, LINK_BITMAP);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (l != 5 && l != 7) begin
+          map_lane(l, l / 3, l % 3);
+        end
+      end
+      u_align.enabled = 1'b0;
+      wait_cycles(300);
+      start_converters('1);
+      wait_cycles(1500);
+      links_started_together = 1'b1;
+      start_links(0);
+      wait_found('1, 3000, what);
+      wait_cycles(1000);
+
+      ahead = 0;
+      watching = 1'b1;
+      locks = link_lock_count;
+      fork
+        begin
+          link_ready_mode[2] = READY_LOW;
+          fork
+            begin
+              wait_cycles(holds[i] - unmaps[i]);
+              set_lane(6, 1'b0, 3, 0);
+            end
+            wait_cycles(holds[i]);
+          join
+          link_ready_mode[2] = READY_HIGH;
+          // the monitor forgets slot 0's lane once the beats held before the change are out
+          wait_cycles(50);
+          link_slot_lane[2][0] = -1;
+          wait_cycles(enables[i] - 50);
+          set_lane(7, 1'b1, 2, 1);
+          link_slot_lane[2][1] = 7;
+          lane_restarts[7]++;
+          cycles = 0;
+          while (link_lock_count[2][1] == locks[2][1] && cycles < FOUND_CYCLES) begin
+            @(posedge clk_core);
+            cycles++;
+          end
+          check(link_lock_count[2][1] > locks[2][1],
+                $sformatf("%s: lane 7 not found in slot 1 within %0d cycles", what, FOUND_CYCLES));
+          if (link_lock_count[2][1] > locks[2][1]) begin
+            $display("%s: lane 7 found %0d cycles after its enable", what, cycles);
+          end
+          wait_cycles(300);
+          watching = 1'b0;
+        end
+        // link 2's time never lies ahead of the current time
+        begin
+          while (watching) begin
+            @(posedge clk_core);
+            if (link_valid[2] === 1'b1 && link_ready[2] === 1'b1) begin
+              now = tsf_at($realtime);
+              if (link_time[2] > now) begin
+                ahead++;
+                if (ahead <= 3) begin
+                  fail($sformatf("%s: link 2 states time 0x%010h at TSF 0x%010h", what, link_time[2], now));
+                end
+              end
+            end
+          end
+        end
+      join
+      check(ahead == 0, $sformatf("%s: %0d beats of link 2 with a time ahead of the current one", what, ahead));
+      expect_status(32'h0, what);
+      reset_everything();
+    end
+  endtask
+
   // Repairs of the link reader, the slot finder and the tag file. Every case runs unless
   // +case= picks one.
   task automatic run_link_repairs();
@@ -3484,6 +3581,9 @@ module dfe_tb;
     end
     if (name == "all" || name == "lost_lag") begin
       repair_lost_lag();
+    end
+    if (name == "all" || name == "unwritten_lane") begin
+      repair_unwritten_lane();
     end
   endtask
 
