@@ -327,10 +327,12 @@ forward by a whole number of output sample periods.
 
 A fixed skip of 512 samples is used in three cases only. One is a search for
 the reference slot at a common start that finds the link's time overwritten
-(no tag at or before it, or only one in a block that counts as overwritten,
-see `Closed-block picks`_). Another is a round of searches after a start or an
-overrun that ends with such a loss. The third is such a loss in a running link
-that has no active slot.
+(no tag at or before it in a ring that the lane has filled since its restart,
+or only one in a block that counts as overwritten, see `Closed-block
+picks`_). Another is a round of searches after a start or an overrun that ends
+with no slot found and with such a loss, or a time before a lane's restart,
+among its results, since a searching link's time stands still. The third is
+such a loss in a running link that has no active slot.
 
 A running link that loses every slot (all its lanes restart or fall silent
 together, or are taken off the link) stays running. It delivers beats at its
@@ -634,9 +636,9 @@ reference and the other slots searched with it. A reference therefore never
 rests on a position extrapolated into the open block.
 
 Every search takes only the blocks that its lane has written since its last
-restart. A target older than all of them, while the ring still holds blocks
-from before the restart, lies where the lane has no sample. That does not
-count as overwritten. The search gives no result, and a reference keeps the
+restart. A target older than all of them, while the ring still holds a block
+that the lane has not written since that restart (or since ``rst_core_n``),
+lies where the lane has no sample. That does not count as overwritten. The search gives no result, and a reference keeps the
 target as the link's time and is searched for again at the lane's next tags.
 
 A search that places a slot, for a start, a join or a slot found again in a

@@ -592,7 +592,9 @@ enable a lane again 2\ :sup:`17` cycles less 1,442 after its disable. Three
 more reset or pause a converter while its link is held, overrun or re-checking
 the lane's slot. ``held_take_over`` moves a lane into another's slot while the
 link's ready is held, and ``lost_lag`` resets both lanes of a link near the end
-of a hold past the lossless one. ``make link-repairs`` runs each case alone, and CI runs it
+of a hold past the lossless one. ``unwritten_lane`` takes a link's only lane
+off it during a hold and then gives the link a lane that has not run since
+``rst_core_n``. ``make link-repairs`` runs each case alone, and CI runs it
 with the top's function checks.
 
 ``test=mask_taps`` runs at the masking filter size of its build, because the
