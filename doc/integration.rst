@@ -443,10 +443,10 @@ arrivals stay nearest those of the register nearest the mean at each corner.
 A comment above each reference gives the mean arrivals and that distance. On
 the layouts of run K1 the distance was at most 0.88 ps, and a plain OpenSTA
 session of the hand-off netlist, SPEF, Liberty and SDC gave every port slack
-of sign-off within 0.88 ps at SS, TT and FF (``make check-handoff-sdc``). On
-the top of run T15 no register of the func tree comes nearer than 1.61 ps, and
-the top's func port slacks differ from sign-off's by up to 1.61 ps, over the
-check's 1.0 ps. The lane stays within 0.88 ps.
+of sign-off within 0.88 ps at SS, TT and FF (``make check-handoff-sdc``). The
+distance depends on the registers that the routed tree offers: on the top of
+run T16 the port slacks lie within 0.98 ps of sign-off's, inside the check's
+1.0 ps, and on that of run T15 no register came nearer than 1.61 ps.
 
 Note that OpenSTA passes no clock through the kit's ICG cells while ENA or SE
 is held at 1, and in shift mode ``scan_en`` holds SE at 1 on every clock gate

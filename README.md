@@ -10,9 +10,9 @@ block with its sample time, and delivers three time-aligned links of 128-bit
 beats to the baseband receivers on the north edge. It is built in ASAP7 at
 1,062.5 MHz.
 
-![dfe_top routed (run T15)](doc/images/dfe_top_routed.png)
+![dfe_top routed (run T16)](doc/images/dfe_top_routed.png)
 
-The picture shows the routed top of run T15 with its signal nets: the eight
+The picture shows the routed top of run T16 with its signal nets: the eight
 lanes along the south edge, the keep-out at the south-west corner, and the
 SRAM array of facing pairs around the reader channel, with the top's own
 cells and the north band of link outputs and registers.
@@ -22,62 +22,62 @@ cells and the north band of link outputs and registers.
 Release 1.0 is commit 51dec8f (tag v1.0), signed off at both levels in the
 release run W8 (`runs/W8_release.rst`). Main now carries repairs of the link
 readers, slot finder, start control and lane tables (run B12), the SRAM check
-derate (K2), a hand-off SDC that stands alone (K1), and the link reader's
-repairs for a held port (T15). Its layout is run T15, the top laid out again
-from the RTL of commit 1a09c7f with the flow of 552ce66
-(`runs/T15_link_reader_repairs.rst`). The figures below come from that layout
-and from the runs named in each row: the lane's whole sign-off run L14 and the
-top's whole sign-off run T15, both with `--record` on the RTL of 552ce66, and
-the own checks (`make checks-layout`) on the T15 layout. Rows named B12 come
+derate (K2), a hand-off SDC that stands alone (K1), the link reader's repairs
+for a held port (T15), and the slot finder's mend for a lane with no tag
+since `rst_core_n` (T16). Its layout is run T16, the top laid out again from
+the RTL of commit cf5ab95 with the flow of 552ce66
+(`runs/T16_unwritten_lane.rst`). The figures below come from that layout and
+from the runs named in each row: the lane's whole sign-off run L15 and the
+top's whole sign-off run T16, both with `--record` on the RTL of cf5ab95, and
+the own checks (`make checks-layout`) on the T16 layout. Rows named B12 come
 from the bench runs of that record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L14 | met |
-| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 44,548 synthesized cells (the sign-off record counts 44,524) | T15 size check | passes the size check, far over the estimate |
-| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L14 | met |
-| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on T15 | met |
-| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on T15 | met |
-| Lane static IR drop | 1% | 0.32% | L14 | met |
-| Top static IR drop, from the bumps | 2% | 1.74% (VDD) | T15 | met |
-| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +49.7 ps (func SS) / +5.2 ps (FF) | T15 | met |
-| Top setup / hold, flow's timing | 0 ps | +12.4 ps / +5.4 ps (FF), both modes | T15 | met |
-| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 42.6 ps | own check on T15 | met |
-| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T15 | met |
-| clk_core insertion, every sink | 595 ps | 300.1 to 449.8 ps | own check on T15 | met |
-| clk_cfg insertion from the clk_core port | 420 ps | 399.6 to 403.7 ps | own check on T15 | met |
-| Register block against the clk_core registers it exchanges data with | about 60 ps | +10.1 to +42.7 ps over 3,534 register pairs | own check on T15 | met |
-| adc_clk insertion | 595 ps | 177.4 to 196.9 ps | own check on T15 | met |
-| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 124.7 to 127.0 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T15 | met |
-| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check on T15 (C1) | met, 0.9 ps to spare |
-| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -9.3 to +10.7 ps | own check on T15 | met |
-| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.20% of cell area in HB cells, 12.9% SLVT | own checks on T15 | met |
-| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.3% | own checks on T15 | met |
-| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +48.4 ps (func SS), hold +11.0 ps (func FF), +5.2 ps (shift FF) | own check on T15 | met |
-| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on T15 | met |
-| Four-state reset, no unknown control output | both levels | pass | own check on T15 | met |
-| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 (the top's sign-off bench) | T15 | met |
-| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 (the top's sign-off bench) | T15 | met |
-| Link latency, ready to data | at most 5 cycles | 4 (the top's sign-off bench, `make check-latency`) | T15 | met |
-| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | T15 | met |
-| Testbench runs passing | 12 of 12 | the sign-off command's bench, 24 of 24 items at the top (T15) and 13 of 13 at the lane (L14) | T15, L14 | met |
-| Repair cases outside the bench list | every case | 35 of 35 runs (bench list, `make start-runs`, `make link-repairs` with held_take_over and lost_lag, `make check-mask-taps`) | T15 | met |
-| Top mutants over all modules | 26 of 30 | 27 of 30 (18 of 20 in control logic, two more proven equivalent); lane 28 of 30 (18 of 20) | T15, L14 | met |
-| Top coverage, lines / branches | 90% | 96.05% / 95.31%; lane 99.6% / 98.7% | T15, L14 | met |
-| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to the record | L14 | met |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures written to the record (2 h 55 min) | T15 | met |
-| Hand-off SDC port slacks against sign-off | within 1.0 ps | top func up to 1.61 ps (SS), lane 0.88 ps (`make check-handoff-sdc`) | T15, L14 | missed |
-| CI time | about 20 minutes | 76 minutes (4,531 s) at the landing of 5d8c59d | CI | open |
+| Lane size | about 26,000 cells | 25,346 cells at MASK_TAPS 12 | L15 | met |
+| Top's own logic | about 15,000 cells (estimate); sign-off's size check at most 1.5 times the planned cells | 44,467 synthesized cells (the sign-off record counts 44,443) | T16 size check | passes the size check, far over the estimate |
+| Lane setup / hold, sign-off's timing | 0 ps | +34.8 ps / +8.3 ps | L15 | met |
+| Lane clk_core insertion / skew | 595 ps with the top's tree / 80 ps | 214.3 to 230.4 ps in the lane / 16.1 ps | own check on T16 | met |
+| Lane hold buffers, Vt mix | at most 8%, SLVT at most 35% | 4.39% of cell area in HB cells, 9.9% SLVT | own checks on T16 | met |
+| Lane static IR drop | 1% | 0.32% | L15 | met |
+| Top static IR drop, from the bumps | 2% | 1.69% (VDD) | T16 | met |
+| Top setup / hold, sign-off's timing | 0 ps | 45 of 45 slack items, every mode and corner: +26.4 ps (func SS) / +8.4 ps (FF) | T16 | met |
+| Top setup / hold, flow's timing | 0 ps | +20.5 ps / +8.1 ps (shift SS), both modes | T16 | met |
+| clk_core skew across the hierarchy, every register, scheduled endpoints aside | 100 ps | 38.1 ps | own check on T16 | met |
+| clk_core skew within a lane | 80 ps | 16.1 ps | own check on T16 | met |
+| clk_core insertion, every sink | 595 ps | 305.7 to 446.2 ps | own check on T16 | met |
+| clk_cfg insertion from the clk_core port | 420 ps | 385.1 to 388.2 ps | own check on T16 | met |
+| Register block against the clk_core registers it exchanges data with | about 60 ps | +21.6 to +40.8 ps over 3,508 register pairs | own check on T16 | met |
+| adc_clk insertion | 595 ps | 177.4 to 196.8 ps | own check on T16 | met |
+| Scheduled offsets, SRAM clock pins | early, at most 150 ps | 123.5 to 126.4 ps early in four groups of four (`doc/skew_schedule.rst`) | own check on T16 | met |
+| Beat stamp window, write pointer on the routed lane | 50 ps | 49.1 ps (skew 14.3, setup 15.1, hold 19.6) | own check on T16 (C1) | met, 0.9 ps to spare |
+| Scheduled offsets, accumulators | late, at most 150 ps | none built; measured -3.2 to +9.1 ps | own check on T16 | met |
+| Top hold buffers, Vt mix | at most 10%, SLVT at most 35% | 4.85% of cell area in HB cells, 11.0% SLVT | own checks on T16 | met |
+| Utilization, placed, by the specification's rule | 58% lane, 53% top | 59.2% / 53.2% | own checks on T16 | met |
+| Flat timing across the hierarchy, both levels' routed netlists | 0 ps | setup +26.4 ps (func SS), hold +9.4 ps (func FF), +8.9 ps (shift FF) | own check on T16 | met |
+| Scan shift through every chain | every chain | 2 of 2 lane chains, 20 of 20 top chains | own check on T16 | met |
+| Four-state reset, no unknown control output | both levels | pass | own check on T16 | met |
+| Lane input rate, workload | at least 1.21 samples per cycle | 1.2120 (the top's sign-off bench) | T16 | met |
+| Link beat rate at 320 MHz, workload | at most 3.32 cycles per beat | 3.3000 (the top's sign-off bench) | T16 | met |
+| Link latency, ready to data | at most 5 cycles | 4 (the top's sign-off bench, `make check-latency`) | T16 | met |
+| Three-link alignment, corner phases | one output sample of the slower link | worst pair 0.735 of a sample (bound 3.13 of 3.32 cycles) | T16 | met |
+| Testbench runs passing | 12 of 12 | the sign-off command's bench, 24 of 24 items at the top (T16) and 13 of 13 at the lane (L15) | T16, L15 | met |
+| Repair cases outside the bench list | every case | 36 of 36 runs (bench list, `make start-runs`, `make link-repairs` with unwritten_lane, `make check-mask-taps`) | T16 | met |
+| Top mutants over all modules | 26 of 30 | 26 of 30 (18 of 20 in control logic, two more proven equivalent); lane 28 of 30 (18 of 20) | T16, L15 | met, at the limit |
+| Top coverage, lines / branches | 90% | 96.05% / 95.31%; lane 99.6% / 98.7% | T16, L15 | met |
+| Sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures written to the record | L15 | met |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures written to the record (3 h 6 min) | T16 | met |
+| Hand-off SDC port slacks against sign-off | within 1.0 ps | top up to 0.98 ps (func SS and FF), lane 0.88 ps (`make check-handoff-sdc`) | T16, L15 | met |
+| CI time | about 20 minutes | 91 minutes (5,489 s) at the landing of 5086721 | CI | open |
 
 ## Status
 
 **Release 1.0 is commit 51dec8f, tagged v1.0, and both levels are signed off
 on it** (W8, SIGNOFF PASS at the lane with 27 checks and at the top with 29,
 every own check passed). Release 1.0 has the faults that run B12 lists.
-**Main mends them, and both levels of its layout T15 are signed off** (L14 and
-T15: SIGNOFF PASS at the lane with 27 checks and at the top with 29). Every
-own layout check passes but the hand-off SDC's, whose top func port slacks
-lie up to 1.61 ps from sign-off's against 1.0 ps.
+**Main mends them, and both levels of its layout T16 are signed off** (L15 and
+T16: SIGNOFF PASS at the lane with 27 checks and at the top with 29). Every
+own layout check passes, the hand-off SDC's included.
 
 On main, the lane's RTL changed for its tables at other filter sizes only, and
 its netlist and layout at 12 taps are those of W8. The top's RTL changed in
@@ -95,9 +95,14 @@ since it lost its lane or position, and a running link with no active slot
 skips 512 samples when a search finds its time overwritten
 (`doc/interface.rst`). The top was laid out again for it, and the
 register block's trim buffers now stop within half a step of their 390 ps
-goal. The lane's netlist and DEF are unchanged; its GDS was merged again and
-signed off again (L14). The ECO scripts of earlier runs are the flow's own
-stages and all still run; none was retired.
+goal. In T16 the slot finder takes a time before the first sample of a lane
+that has not filled its ring since its restart or since `rst_core_n` as a
+hole, not as an overwritten time, so a running link with no active slot keeps
+its lag until it reaches a newly enabled lane's samples. The top was laid out
+again for it with the flow unchanged. The lane's netlist and DEF are
+unchanged; its GDS was merged again and signed off again (L15). The ECO
+scripts of earlier runs are the flow's own stages and all still run; none was
+retired.
 
 **RTL freeze** is declared at commit a76c8a4. The top's RTL changed after
 freeze for review items D4, N1 to N8, D5, N9 and D6 and for the divider, each
@@ -125,25 +130,30 @@ Open, each with its record:
   bench (`make check-ring-tags`).
 - From the last sample written to valid takes about 8 cycles; the 5-cycle
   latency holds for a buffered beat, which is what the bench measures.
-- Mutant survivors 5, 19 and 111 (B8) and 102 (a search's dropped-result flag inverted at launch, B12) have no test in the bench list. T15's draw left 5, 19, 27, 97 and 103 (27 and 97 on the register that lets the masked beats' lag follow a jump, 103 on a search's dropped-result flag). `make link-repairs` catches 97 (link_emptied) but not 27, because every slot is searched for right after the jump and found, so the lag is never used.
-- CI took 76 minutes (4,531 s) at the last landing, against its 20-minute aim.
-- `clk_cfg_out` reaches its pin about 94 ps after the register block's clock (498.6 ps against 404.9 ps at SS, flow's figures on T15).
-- The hand-off SDC names one reference register for all corners, and on T15
-  the nearest one of the top's func tree lies 1.61 ps from sign-off's choice
-  at each corner. The top's func port slacks in a plain session then differ
-  from sign-off's by up to 1.61 ps, over the 1.0 ps of `make
-  check-handoff-sdc` (lane 0.88 ps). Separate references for early and late
-  arrivals were tried and moved the gaps to 3.84 ps, so they were not kept.
-- The SRAM clocks stand about 125 ps early of the register mean on T15 rather
-  than the flow's 100 ps goal, because no tree net with an arrival between 129
-  and 163 ps lay within the SRAM tap's reach (limit 150 ps).
+- Mutant survivors 5, 19 and 111 (B8) and 102 (a search's dropped-result flag inverted at launch, B12) have no test in the bench list. T16's draw left 5, 15, 19, 27 and 97, so the top's 26 of 30 is exactly its limit (15 on the slot finder's hole flag held clear, 27 and 97 on the register that lets the masked beats' lag follow a jump). `make link-repairs` catches 15 (unwritten_lane, lost_lag) and 97 (link_emptied) but not 27, because every slot is searched for right after the jump and found, so the lag is never used.
+- CI took 91 minutes (5,489 s) at the last landing, against its 20-minute aim.
+- `clk_cfg_out` reaches its pin about 66 ps after the register block's clock (448.5 ps against a mean of 382.7 ps at SS, flow's figures on T16).
+- The hand-off SDC names one reference register for all corners, so how near
+  its port slacks come to sign-off's depends on the registers that the routed
+  tree offers: 0.98 ps at the top on T16, within the 1.0 ps of `make
+  check-handoff-sdc`, but 1.61 ps on T15 (lane 0.88 ps). Separate references
+  for early and late arrivals moved the gaps to 3.84 ps on T15.
+- The SRAM clocks stand about 125 ps early of the register mean on T16 as on
+  T15, rather than the flow's 100 ps goal (limit 150 ps). On T15 no tree net
+  with an arrival between 129 and 163 ps lay within the SRAM tap's reach.
 - The lane's GDS carries its merge date, and `make` rebuilds it when a fresh
   checkout dates the merge script after it, so a new machine needs the lane's
-  sign-off again even though its DEF is unchanged (L14).
+  sign-off again even though its DEF is unchanged (L14, L15).
 - Sign-off times the lanes by their func Liberty views in both modes, so in
   shift it counts the lanes' outputs from `clk_core` rather than from their
   `scan_clk` pins (about 140 ps late at FF on T13). Shift-mode hold across the
-  lane boundary rests on the own flat timing check alone (T15).
+  lane boundary rests on the own flat timing check alone (T16).
+- A round of searches after a start or an overrun that ends with no slot
+  found skips 512 samples on a time before a lane's restart as on an
+  overwritten one, since a searching link's time stands still. By reading the
+  RTL, a link whose every lane has written no tag since its restart skips
+  again after each round until a tag comes, and then waits for its writers;
+  no bench case measures the samples lost this way.
 - The lane's ECO script still calls the layout program's repair command
   itself rather than through `tools/layout_hooks.tcl`, since moving it would
   rebuild the signed-off lane's GDS (`tools/README.rst`).
