@@ -7,7 +7,9 @@
 // samples past that tag, and otherwise gives no result, so that the reader asks again at the
 // lane's next tag. Other searches may extrapolate into the open block, and a re-check keeps
 // its sample unless that sample's offset from the wanted time has moved by more than half a
-// sample since the last check.
+// sample since the last check. A lane that has closed no block since its restart has no
+// tag to measure from, so its search gives no result either, and is repeated at the lane's
+// first tag.
 module dfe_slot_finder (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -143,6 +145,7 @@ module dfe_slot_finder (
   logic        candidate_lap_q;
   logic        candidate_closed_early_q;
   logic        candidate_unfilled_q;
+  logic        candidate_fresh_q;
 
   // best block so far
   logic        best_q;
@@ -167,6 +170,11 @@ module dfe_slot_finder (
   // every fresh tag then lies before the restart, where the lane has no sample, which is a
   // hole and not an overwritten time.
   logic        unfilled_q;
+
+  // Whether the lane has closed a block since its restart. Without a fresh tag the search
+  // cannot tell a time before the restart from one in the block that the lane is writing,
+  // so it gives no result.
+  logic        tagged_q;
 
   // A placement in a block 7 or more blocks behind the block that holds its writer's last
   // word would rest on words that are being overwritten, or will be before the slot's first
@@ -295,6 +303,7 @@ module dfe_slot_finder (
       candidate_lap_q <= tag_lap;
       candidate_closed_early_q <= response_q && tag_valid && tag_early;
       candidate_unfilled_q <= response_q && !(tag_valid && tag_fresh);
+      candidate_fresh_q <= response_q && tag_valid && tag_fresh;
 
       case (state_q)
         FIND_IDLE: begin
@@ -312,6 +321,7 @@ module dfe_slot_finder (
             issue_q <= 1'b1;
             best_q <= 1'b0;
             unfilled_q <= 1'b0;
+            tagged_q <= 1'b0;
             state_q <= FIND_SCAN;
           end
         end
@@ -328,6 +338,9 @@ module dfe_slot_finder (
           if (candidate_unfilled_q) begin
             unfilled_q <= 1'b1;
           end
+          if (candidate_fresh_q) begin
+            tagged_q <= 1'b1;
+          end
           if (candidate_q && (!best_q || (candidate_distance_q < best_distance_q))) begin
             best_q <= 1'b1;
             best_distance_q <= candidate_distance_q;
@@ -342,8 +355,8 @@ module dfe_slot_finder (
               state_q <= FIND_PREVIOUS;
             end else begin
               found <= 1'b0;
-              lost <= 1'b1;
-              hole <= unfilled_q;
+              lost <= tagged_q;
+              hole <= tagged_q && unfilled_q;
               period_valid <= 1'b0;
               find_done[owner_q] <= 1'b1;
               state_q <= FIND_IDLE;

@@ -3533,6 +3533,145 @@ module dfe_tb;
     end
   endtask
 
+  // Lane 0 runs alone in slot 0 of link 0, lanes 3 to 5 on link 1 and lanes 6 and 7 on
+  // link 2, with lane 2 enabled on no link and lane 1 disabled. Link 0's ready is held until
+  // the link overruns, converter 0 is reset in that cycle, and ready rises 20 cycles after
+  // the reset ends. Lane 1 is then put in slot 1 of link 0, so that it is still writing its
+  // first block when the link searches again. Link 0's time before lane 0's restart calls for
+  // one skip of 512 samples. Lane 1 has no tag yet, so its search gives no result and calls
+  // for none. The first beat after the overrun must state a time at most 512 samples and a
+  // block past the current time at the overrun, on the link's grid, and both slots must be
+  // found. Each setting runs from a power-up of its own, and +setting=N runs setting N alone.
+  task automatic repair_tagless_lane();
+    localparam int BLOCK = 128;
+    // The bench's converter streams hold 8,192 beats, and its streams at codes 1 to 4 start
+    // at beat 2,048, so only codes 0 and 1 leave room for a start, a hold past the ring and
+    // the search after it.
+    localparam int FIRST_PHASE_BEAT = 2048;
+    int codes [$] = '{0, 0, 1, 1};
+    int delays [$] = '{500, 1000, 750, 600};
+    int resets [$] = '{10, 20, 15, 12};
+    int enables [$] = '{30, 130, 80, 55};
+    realtime lead;
+    int locks [LINKS][SLOTS];
+    int cycles;
+    int limit;
+    realtime period;
+    realtime overrun_time;
+    realtime past;
+    logic [39:0] at_overrun;
+    logic [39:0] first_time;
+    logic [39:0] now;
+    string what;
+    int only;
+
+    if (!$value$plusargs("setting=%d", only)) begin
+      only = -1;
+    end
+    foreach (codes[i]) begin
+      if (only >= 0 && i != only) begin
+        continue;
+      end
+      what = $sformatf("lane 1 joins link 0 %0d samples after an overrun with converter 0 reset for %0d cycles, code %0d",
+                       enables[i], resets[i], codes[i]);
+      period = ADC_PERIOD_NS * (1 << codes[i]);
+      power_up(stated_period_ns);
+      for (int n = 0; n < LINKS; n++) begin
+        enable_link(n, codes[i], LINK_BITMAP);
+      end
+      map_lane(0, 0, 0);
+      for (int l = 3; l < LANES; l++) begin
+        map_lane(l, l / 3, l % 3);
+      end
+      set_lane(2, 1'b1, 3, 0);
+      u_align.enabled = 1'b0;
+      wait_cycles(300);
+      start_converters('1);
+      lead = 3.0 * BLOCK * period;
+      if (codes[i] > 0) begin
+        lead = (FIRST_PHASE_BEAT + 4 * BLOCK) * ADC_PERIOD_NS;
+      end
+      wait_cycles(int'(lead / stated_period_ns));
+      links_started_together = 1'b1;
+      start_links(0);
+      wait_found('1, int'(4.0 * BLOCK * period / stated_period_ns) + 3000, what);
+      wait_cycles(delays[i]);
+      for (int s = 0; s < SLOTS; s++) begin
+        link_allow_jump[0][s] = 1'b1;
+      end
+      link_time_jump[0] = 1'b1;
+      // held until the overrun, which comes a ring of samples after the hold begins
+      link_ready_mode[0] = READY_LOW;
+      limit = int'(12.0 * BLOCK * period / stated_period_ns);
+      wait_cycles(50);
+      cycles = 0;
+      while (link_valid[0] === 1'b1 && cycles < limit) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(link_valid[0] === 1'b0, $sformatf("%s: link 0 never overran", what));
+      overrun_time = $realtime;
+      $display("%s: overrun at %0.1f ns", what, overrun_time);
+      at_overrun = tsf_at(overrun_time);
+      locks = link_lock_count;
+      fork
+        begin
+          pulse_converter_reset(0, resets[i]);
+          fork
+            begin
+              wait_cycles(100);
+              lane_restarts[0]++;
+            end
+          join_none
+          wait_cycles(20);
+          link_ready_mode[0] = READY_HIGH;
+        end
+        begin
+          #(enables[i] * period);
+          set_lane(1, 1'b1, 0, 1);
+          link_slot_lane[0][1] = 1;
+          lane_restarts[1]++;
+        end
+      join
+
+      // The link with one skip finds lane 0 within a ring and two blocks of samples.
+      limit = int'((8.0 + 2.0) * BLOCK * period / stated_period_ns) + 3000;
+      cycles = 0;
+      while (!(link_valid[0] === 1'b1 && link_ready[0] === 1'b1) && cycles < limit) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(link_valid[0] === 1'b1 && link_ready[0] === 1'b1,
+            $sformatf("%s: no beat of link 0 within %0d cycles of the overrun", what, limit));
+      if (link_valid[0] === 1'b1) begin
+        first_time = link_time[0];
+        now = tsf_at($realtime);
+        past = (real'(first_time[39:11]) - real'(at_overrun[39:11])) * 1000.0
+               + (real'(first_time[10:0]) - real'(at_overrun[10:0])) * core_period_ns;
+        $display("%s: first beat %0d cycles after the overrun, %0.1f samples past the time at the overrun", what,
+                 int'(($realtime - overrun_time) / stated_period_ns), past / period);
+        check(past <= (4.0 + 1.0) * BLOCK * period,
+              $sformatf("%s: first beat states 0x%010h, %0.1f samples past the time 0x%010h at the overrun", what,
+                        first_time, past / period, at_overrun));
+        check(first_time <= now, $sformatf("%s: first beat states 0x%010h at TSF 0x%010h", what, first_time, now));
+      end
+      cycles = 0;
+      while ((link_lock_count[0][0] == locks[0][0] || link_lock_count[0][1] == locks[0][1]) && cycles < limit) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      check(link_lock_count[0][0] > locks[0][0], $sformatf("%s: lane 0 not found again", what));
+      check(link_lock_count[0][1] > locks[0][1], $sformatf("%s: lane 1 not found", what));
+      wait_cycles(300);
+      expect_status(32'h0001_0000, what);
+      for (int s = 0; s < SLOTS; s++) begin
+        link_allow_jump[0][s] = 1'b0;
+      end
+      link_time_jump[0] = 1'b0;
+      reset_everything();
+    end
+  endtask
+
   // Repairs of the link reader, the slot finder and the tag file. Every case runs unless
   // +case= picks one.
   task automatic run_link_repairs();
@@ -3584,6 +3723,9 @@ module dfe_tb;
     end
     if (name == "all" || name == "unwritten_lane") begin
       repair_unwritten_lane();
+    end
+    if (name == "all" || name == "tagless_lane") begin
+      repair_tagless_lane();
     end
   endtask
 
