@@ -243,7 +243,7 @@ LINK_REPAIR_RUNS := "+test=link_repairs +case=take_over" "+test=link_repairs +ca
 	"+test=link_repairs +case=tag_wrap" "+test=link_repairs +case=overrun_restart" \
 	"+test=link_repairs +case=overrun_flush" "+test=link_repairs +case=short_silence" \
 	"+test=link_repairs +case=held_take_over" "+test=link_repairs +case=lost_lag" \
-	"+test=link_repairs +case=unwritten_lane"
+	"+test=link_repairs +case=unwritten_lane" "+test=link_repairs +case=tagless_lane"
 link-repairs:
 	THREADS=$(THREADS) tools/top_bench.sh $(CHECKS)/link_repairs $(LINK_REPAIR_RUNS)
 
