@@ -636,7 +636,8 @@ reference and the other slots searched with it. A reference therefore never
 rests on a position extrapolated into the open block.
 
 Every search takes only the blocks that its lane has written since its last
-restart. A target older than all of them, while the ring still holds a block
+restart. A lane that has closed no block since its restart gives no result,
+and is searched for again at its first tag. A target older than all of them, while the ring still holds a block
 that the lane has not written since that restart (or since ``rst_core_n``),
 lies where the lane has no sample. That does not count as overwritten. The search gives no result, and a reference keeps the
 target as the link's time and is searched for again at the lane's next tags.

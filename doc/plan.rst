@@ -594,8 +594,11 @@ the lane's slot. ``held_take_over`` moves a lane into another's slot while the
 link's ready is held, and ``lost_lag`` resets both lanes of a link near the end
 of a hold past the lossless one. ``unwritten_lane`` takes a link's only lane
 off it during a hold and then gives the link a lane that has not run since
-``rst_core_n``. ``make link-repairs`` runs each case alone, and CI runs it
-with the top's function checks.
+``rst_core_n``. ``tagless_lane`` resets a link's only converter as the link
+overruns and puts a newly enabled lane on the link while it searches again,
+at codes 0 and 1; the bench's converter streams are too short for a hold past
+the ring at codes 2 to 4. ``make link-repairs`` runs each case alone, and CI
+runs it with the top's function checks.
 
 ``test=mask_taps`` runs at the masking filter size of its build, because the
 bench takes ``DFE_MASK_TAPS`` as the lanes do, so it stays outside the bench
