@@ -445,8 +445,9 @@ the layouts of run K1 the distance was at most 0.88 ps, and a plain OpenSTA
 session of the hand-off netlist, SPEF, Liberty and SDC gave every port slack
 of sign-off within 0.88 ps at SS, TT and FF (``make check-handoff-sdc``). The
 distance depends on the registers that the routed tree offers: on the top of
-run T16 the port slacks lie within 0.98 ps of sign-off's, inside the check's
-1.0 ps, and on that of run T15 no register came nearer than 1.61 ps.
+run T17 the port slacks lie within 0.90 ps of sign-off's (0.98 ps on T16),
+inside the check's 1.0 ps, and on that of run T15 no register came nearer
+than 1.61 ps.
 
 Note that OpenSTA passes no clock through the kit's ICG cells while ENA or SE
 is held at 1, and in shift mode ``scan_en`` holds SE at 1 on every clock gate

@@ -56,3 +56,5 @@ L14,2026-12-24,552ce66 (lane RTL as L13; lane GDS merged again),dfe_lane,sign-of
 T15,2026-12-24,552ce66 (link reader repairs of 1a09c7f; register block trim within half a step),dfe_top,sign-off,12,44548,10104.9,53.3,+49.7 (sign-off),0,+5.2 (sign-off),0,0 (router),SIGNOFF PASS 29 checks with --record; flat timing +48.4 / +11.0 / +5.2 ps; every own check passes but the hand-off SDC's (1.61 ps against 1.0); IR 1.74%; 190.19 mW; mutants 27 of 30; see runs/T15_link_reader_repairs.rst
 L15,2026-12-24,cf5ab95 (lane RTL as L14; lane GDS merged again on a new machine),dfe_lane,sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record; lane DEF that of W8 (c854350bdb06); record rows equal to L14's; mutants 28 of 30 (18 of 20 control); see runs/T16_unwritten_lane.rst
 T16,2026-12-24,cf5ab95 (slot finder: a time before the first sample of a lane with no tag since rst_core_n is a hole),dfe_top,sign-off,12,44467,9884.2,53.2,+26.4 (sign-off),0,+8.4 (sign-off),0,0 (router),SIGNOFF PASS 29 checks with --record; flat timing +26.4 / +9.4 / +8.9 ps; every own check passes (hand-off SDC 0.98 ps against 1.0); IR 1.69%; 189.74 mW; mutants 26 of 30; see runs/T16_unwritten_lane.rst
+L16,2026-12-26,1aacc50 (lane RTL as L15; lane GDS merged again on a new machine),dfe_lane,sign-off,12,25346,4617.3,,+34.8 (sign-off),0,+8.3 (sign-off),,0 (sign-off drc),SIGNOFF PASS 27 checks with --record; lane DEF that of W8 (c854350bdb06); record rows equal to L15's; mutants 28 of 30 (18 of 20 control); see runs/T17_tagless_lane.rst
+T17,2026-12-26,1aacc50 (slot finder: a search of a lane that has closed no block since its restart gives no result),dfe_top,sign-off,12,44458,9884.0,53.2,+62.5 (sign-off),0,+8.2 (sign-off),0,0 (router),SIGNOFF PASS 29 checks with --record; flat timing +48.4 / +11.3 / +9.2 ps; every own check passes (hand-off SDC 0.90 ps against 1.0); IR 1.69%; 189.81 mW; mutants 26 of 30; see runs/T17_tagless_lane.rst
