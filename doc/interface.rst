@@ -760,12 +760,12 @@ decided its reference (0 for that link). The join works as follows.
    reference slot is chosen as at a start, and its pick is decided on closed
    blocks.
 #. If the joining link's reference lane no longer holds the target (no tag at
-   or before it, or only one in a block that counts as overwritten, see
-   `Closed-block picks`_), T is moved on by 128 samples of R and the joining
-   link is launched again at once, after the same wait for R as in the first
-   step. A step of 128 samples of R is a whole number of samples of every
-   running link, because R is the slowest. A target that has not been written
-   yet is waited for.
+   or before it in a ring that the lane has filled since its restart, or only
+   one in a block that counts as overwritten, see `Closed-block picks`_), T is
+   moved on by 128 samples of R and the joining link is launched again at
+   once, after the same wait for R as in the first step. A step of 128 samples
+   of R is a whole number of samples of every running link, because R is the
+   slowest. A target that has not been written yet is waited for.
 #. Once decided, the link runs, and its offset is R's offset plus its
    reference time less T.
 
